@@ -16,14 +16,27 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 # so it waits until the clock is nearly met.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The first full pass at 285,000 placed cells: global routing runs six
+# passes to remove overflow and then goes on with what is left (each pass
+# took 5 to 12 minutes in run r12), so that the detailed router, which
+# judges the congestion, runs within a session. Overflow left is a miss
+# that the route record gives.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 6 -congestion_report_iter_step 2 \
+                           -allow_congestion -verbose
+
 # Antenna repair: five rounds with the global routes, which cost little, and
-# two after detailed routing, each of which runs the detailed router again
+# one after detailed routing, which runs the detailed router again
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # The detailed router stops at zero violations or after this many passes;
-# what is left is listed by the route stage's DRC report
-export DETAILED_ROUTE_END_ITERATION = 30
+# what is left is listed by the route stage's DRC report and judged by
+# sign-off. Each pass over the whole block takes tens of minutes here.
+export DETAILED_ROUTE_END_ITERATION = 8
+
+# The stock metrics reports time the whole block again at each stage
+# (minutes at this size); the global route hook and sign-off report timing
+export SKIP_REPORT_METRICS = 1
 
 # Final stage settings; included here so that a change to them reruns no
 # stage before routing
