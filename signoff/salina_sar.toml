@@ -5,6 +5,10 @@
 include = "signoff/salina_sar.limits.toml"
 design  = "design.json"
 
+# About 320,000 placed cells after the clock tree, so every tool's time-out
+# is stretched fourfold
+patience = 4
+
 # The database is the final one; -D stage=4_cts reads an earlier stage's
 # database for a look at the netlist checks before routing
 [vars]
