@@ -15,3 +15,16 @@ set_global_routing_layer_adjustment  M4     0.10
 set_global_routing_layer_adjustment  M5     0.10
 set_global_routing_layer_adjustment  M6     0.10
 set_global_routing_layer_adjustment  M7     0.10
+
+# The tree's nets carry double spacing. On this placement global routing
+# took the rule off the congested clock nets a few at a time, and began its
+# overflow passes again after each round (two rounds of 50 minutes in run
+# r16, and a third had begun), so the rule is taken off every net here.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "grt_pre: non-default rule taken off $released nets"
