@@ -75,3 +75,26 @@ spot lies at x = 750 to 800 um.
 The route stage at 1e03a72 takes the non-default rule off all 3,407 clock
 nets before routing (``flow/grt_pre.tcl``), so that the router stops after
 its six passes.
+
+Netlist checks on the clock tree database
+-----------------------------------------
+
+While global routing ran, sign-off's netlist checks were pointed at the
+clock tree database (``-D stage=4_cts``) as a look ahead. Equivalence with
+the synthesized netlist (scan_en at 0) and every structure item passed, in
+278 s and 175 s. Gate-level simulation of both netlists took 86 minutes on
+two threads. Every run but lockstep passed with the random initial values
+of seed 1, and failed with seeds 2 and 3 and with all flops at one:
+
+::
+
+    fail synth/test=b2b,seed=1: fails from seed2, seed3, ones: BENCH FAIL, after:
+         ERROR cycle 0: plane 0 transmits while its link is down
+
+The fabric outputs come from flops with synchronous resets, so before the
+first clock edge of the reset they show their power-up values, although the
+interface table for the core reset has them low. Runs residue (all three),
+credits (synthesized netlist only) and resets (seed 2) also ended with
+words or cells left behind, so some state without a reset changes the
+function. Both faults were handed to an RTL fix; the routed database keeps
+the RTL of r15.
