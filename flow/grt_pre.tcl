@@ -28,3 +28,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "grt_pre: non-default rule taken off $released nets"
+
+# The stage's incremental routes after power recovery and repair carry no
+# -allow_congestion, so with overflow left they stop the stage after the main
+# route has finished (GRT-0116, run r16). While the main route allows
+# congestion, they do too.
+if {[lsearch $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {[lsearch $args -end_incremental] >= 0 && [lsearch $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::global_route_stock {*}$args]
+  }
+}
