@@ -72,9 +72,57 @@ named flop directly, most of them the table's read multiplexers, so the
 reorder table's several read ports are the main cause. A second, smaller
 spot lies at x = 750 to 800 um.
 
-The route stage at 1e03a72 takes the non-default rule off all 3,407 clock
-nets before routing (``flow/grt_pre.tcl``), so that the router stops after
-its six passes.
+The second try at 1e03a72 took the non-default rule off all 3,407 clock
+nets before routing (``flow/grt_pre.tcl``). Pin access took 20 minutes
+again, and the router stopped after its six passes, 55 minutes in all,
+with overflow left in every layer:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2975938       1742449           58.55%            10 /  2 / 65509
+    M3             2842884       2013252           70.82%             1 / 14 / 102661
+    M4             3312093       2213984           66.85%            12 /  2 / 62454
+    M5             2750348       1589338           57.79%             2 /  8 / 35965
+    M6             3577631       2058080           57.53%             8 /  1 / 64346
+    M7             2625595        818148           31.16%             2 /  5 / 15528
+    Total         18084489       10435251           57.70%            35 / 32 / 346463
+
+The following table gives the overflow of the final congestion report by
+place, in tracks summed over tiles of 50 x 25 um (the report lists the
+10,000 worst tiles of each direction, 81,143 tracks of the total).
+
+======  =====  =====  =====  ======  ======  ======  =====
+y (um)  450    500    550    600     650     700     750
+======  =====  =====  =====  ======  ======  ======  =====
+150     0      0      440    622     14      2       36
+125     0      267    1,098  1,124   2       0       9
+100     9      837    1,640  1,221   10      0       1
+75      41     870    2,186  1,094   89      3       2
+50      140    4,220  10,061 6,194   490     1       0
+25      421    6,778  14,686 11,829  1,224   3       0
+0       100    2,983  5,767  3,890   453     0       0
+======  =====  =====  =====  ======  ======  ======  =====
+
+Columns give the left edge of each tile in x. The rest of the block has
+almost none, so the reorder table alone keeps global routing from closing.
+The stage then stopped without writing its database: the flow's incremental
+route after power recovery is called without ``-allow_congestion`` and
+ended on the overflow left by the main route.
+
+::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Elapsed time: 1:20:15[h:]min:sec. CPU time: user 18962.80 sys 162.08 (397%). Peak memory: 14331876KB.
+
+The route stage at d1f17cd lets those incremental routes allow congestion
+whenever the main route does. With 346,463 tracks of overflow in one
+window, detailed routing of this placement would take longer than a
+session, so no detailed routing, GDS or whole sign-off run came from r16.
+The cause has to be removed in the RTL: the reorder table is read by
+several stages every cycle, and each read is a 128-way multiplexer of the
+table's flops placed in one block.
 
 Netlist checks on the clock tree database
 -----------------------------------------
