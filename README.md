@@ -22,24 +22,27 @@ planes, and not at the west end of the pool as the plan has them.
 
 The design is **not signed off**. The RTL of every unit, the reference model,
 the self-checking testbench, the Murphi models of the egress protocol, the
-constraints of both modes and the flow through detailed placement, an
-unrepaired clock tree and a global-routing stage exist, as do the detailed
-routing and final stages, which have not run yet. Nine of the ten bench runs
-pass; run lockstep is a listed miss (design review case S3). Routing, GDS, the
-hand-off views, the full sign-off run and the revision B ECO are not built
-yet. Every open item stands in `signoff/pending` with its figure and cause.
+constraints of both modes and the flow through global routing exist, as do
+the detailed routing and final stages, which have not run yet. Nine of the
+ten bench runs pass; run lockstep is a listed miss (design review case S3).
+Detailed routing, GDS, the hand-off views, the whole sign-off run and the
+revision B ECO are not built yet. Every open item stands in `signoff/pending`
+with its figure and cause.
 
-The last RTL changes (the ingress ready decision from flops with a three-entry
-skid buffer, shorter egress paths, and a synchronizer for each core reset
-copy) pass the bench and the four-state check. Placed once (r15), they lower
-TNS to -5,074 ns but raise WNS to -1,795 ps on a new reorder path. The RTL is
-not frozen.
+The first full pass (run r16) took the r15 placement through a balanced clock
+tree (99.3 ps of skew at SS and 109.4 ps at FF, against 448 ps before) and
+global routing, which ended with 346,463 tracks of overflow, almost all of it
+over the reorder table, whose several 128-way reads are placed in one block.
+Detailed routing of that placement would take longer than a session, so the
+cause has to be removed in the RTL first. The same run's early look at the
+netlist checks found the equivalence and structure items passing, and
+gate-level simulation failing with three of its four sets of initial values
+(fabric outputs high before the first clock edge of the reset, and state
+without a reset that changes the function). The RTL is not frozen.
 
-The largest open items are the size (about 235,000 cells against a ceiling of
-150,000), placed timing, the clock tree (448 ps of skew on the last full
-tree) and routing. The first global routing of the full placement (run r12)
-spent 38 minutes in pin access, then 5 to 12 minutes on each pass to remove
-its overflow, and was ended by the memory limit in its sixth pass.
+The largest open items are the reorder table's congestion, the size (about
+235,000 cells against a ceiling of 150,000), placed timing (WNS -1,795 ps in
+r15) and the power-up faults found by gate-level simulation.
 
 ## Targets against measured results
 
@@ -51,16 +54,16 @@ clone (r09, and the CI run of 9e79c3a).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core clock | 941 ps at SS, 0.63 V, 100 C, OCV | on the final RTL: WNS -1,795 ps, TNS -5,074 ns after repair and detailed placement, ideal clocks (worst path new, in the registered capture row of reorder); best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes; failing paths in every unit; not closed | r15, 83caee0; r14 T5, 3997a5a |
-| clock tree | | WNS -1,414 ps and TNS -26,099 ns at SS, hold -287 ps at SS and -228 ps at FF, before any repair | r11, eb4ba9e |
+| clock tree | | balanced, not repaired: WNS -1,864 ps and TNS -23,305 ns at SS, hold -202 ps at SS and -93 ps at FF (worst on scan paths between chain neighbours), placement parasitics | r16, a24b711 |
 | APB clock | 10 ns, asynchronous | constrained; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | both SDCs written; sign-off's early check passes on the placed database | r09, 47c0f04 |
 | uncertainty | setup 28 ps, hold 8 ps | set in both SDCs | constraints/ |
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | every port group met after detailed placement: egress out +327 ps, fabric in +413 ps, fabric out +316 ps, ingress in +375 ps, `ing_ready` +393 ps | r10, eb4ba9e |
 | port budgets, revision B | 470 egress, 489 fabric | not yet measured | |
 | starting utilization | 47% | 46.7%: die 872.64 x 175.50 um, core 871.56 x 174.42 um; 53.0% after detailed placement | r10, eb4ba9e |
-| layers | signal M1 to M7, power M8 and M9 | grid on M8 and M9; global routing on M2 to M7 started, its overflow not removed in six passes | r12, eb4ba9e |
+| layers | signal M1 to M7, power M8 and M9 | grid on M8 and M9; global routing on M2 to M7 ends with 346,463 tracks of overflow, almost all over the reorder table | r16, 1e03a72 |
 | SLVT share | at most 28% of cells | 9.1% after synthesis (21,352 of 234,941); 5.7% after detailed placement (15,756 of 275,681) | CI synthesis of 9e79c3a; r10, eb4ba9e |
-| core skew | 80 ps | 448.4 ps at SS and 368.8 ps at FF on the tree of r11 (scripts/clock_skew.py, placement parasitics); the balance step of r13 gave 69.6 and 78.8 ps on the r06 placement with the platform clock wire, and 105.8 ps at SS with M5 clock wires; not yet run on the current placement | r11, eb4ba9e; r13, 71b7d37 |
+| core skew | 80 ps | 99.3 ps at SS and 109.4 ps at FF, insertion delay up to 1,030 ps at SS (scripts/clock_skew.py, placement parasitics, M5 clock wires) | r16, a24b711 |
 | static IR drop | 2% per rail | not yet analysed | |
 | size | about 50,000 cells (sign-off ceiling 150,000 mapped) | 234,941 mapped cells, 220,041 without buffers and ties, 48,300 flops, 31,468 um2 | CI synthesis of 9e79c3a |
 | macros | 23 | 23, all fixed, on grid and clear of each other | r09, 47c0f04 |
