@@ -120,9 +120,13 @@ The route stage at d1f17cd lets those incremental routes allow congestion
 whenever the main route does. With 346,463 tracks of overflow in one
 window, detailed routing of this placement would take longer than a
 session, so no detailed routing, GDS or whole sign-off run came from r16.
-The cause has to be removed in the RTL: the reorder table is read by
-several stages every cycle, and each read is a 128-way multiplexer of the
-table's flops placed in one block.
+The cause has to be removed in the RTL. The reorder table is read by
+several stages every cycle, and each read is a 128-way AND-OR of the
+table's flops. ``rtl/reorder.sv`` at this commit reads the partition base
+five times, the partition size six times, the head slot five times and
+the expected sequence, held count and wait count once or twice, 186 bits
+in all, and all of them in the same block of the die. The partition base
+and size, written only by software, take 99 of those bits.
 
 Netlist checks on the clock tree database
 -----------------------------------------
