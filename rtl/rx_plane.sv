@@ -40,6 +40,8 @@ module rx_plane
   logic              sof_q;
   logic [BEAT_W-1:0] data_q;
   logic              peer_up_q;
+  logic              up_q;
+  logic              credit_q;
   logic              link_q;
 
   always_ff @(posedge clk) begin
@@ -47,13 +49,13 @@ module rx_plane
       valid_q   <= 1'b0;
       sof_q     <= 1'b0;
       peer_up_q <= 1'b0;
-      fab_up    <= 1'b0;
+      up_q      <= 1'b0;
       link_q    <= 1'b0;
     end else begin
       valid_q   <= fab_rx_valid;
       sof_q     <= fab_rx_sof;
       peer_up_q <= fab_peer_up;
-      fab_up    <= 1'b1;
+      up_q      <= 1'b1;
       link_q    <= link_up;
     end
   end
@@ -62,7 +64,12 @@ module rx_plane
     data_q <= fab_rx_data;
   end
 
-  assign link_up = fab_up & peer_up_q;
+  assign link_up = up_q & peer_up_q;
+
+  // The reset clears the port flops only at a clock edge, so it also gates
+  // the outputs, which are then low from the fall of rst_n
+  assign fab_up        = up_q & ~rst;
+  assign fab_rx_credit = credit_q & ~rst;
 
   // ==========================================================================
   // Beat classification
@@ -193,21 +200,21 @@ module rx_plane
   logic [2:0] credit_owed;
   logic       credit_send;
 
-  assign credit_send = link_up & (credit_owed != 3'd0) & ~fab_rx_credit;
+  assign credit_send = link_up & (credit_owed != 3'd0) & ~credit_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_owed   <= 3'd0;
-      fab_rx_credit <= 1'b0;
+      credit_q      <= 1'b0;
     end else if (!link_up) begin
       credit_owed   <= 3'd0;
-      fab_rx_credit <= 1'b0;
+      credit_q      <= 1'b0;
     end else begin
       credit_owed   <= credit_owed
                      + (link_q ? 3'd0 : 3'(RX_CREDITS))
                      + {2'b00, last_beat | abort_link_up}
                      - {2'b00, credit_send};
-      fab_rx_credit <= credit_send;
+      credit_q      <= credit_send;
     end
   end
 

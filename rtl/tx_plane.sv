@@ -34,6 +34,7 @@ module tx_plane
   logic               far_valid;
   logic               far_sof;
   logic [BEAT_W-1:0]  far_data;
+  logic               port_valid;
 
   // Beats already on their way east are dropped while the link is down
   always_ff @(posedge clk) begin
@@ -42,14 +43,14 @@ module tx_plane
       near_sof     <= 1'b0;
       far_valid    <= 1'b0;
       far_sof      <= 1'b0;
-      fab_tx_valid <= 1'b0;
+      port_valid   <= 1'b0;
       fab_tx_sof   <= 1'b0;
     end else begin
       near_valid   <= beat_valid;
       near_sof     <= beat_sof;
       far_valid    <= near_valid;
       far_sof      <= near_sof;
-      fab_tx_valid <= far_valid;
+      port_valid   <= far_valid;
       fab_tx_sof   <= far_sof;
     end
   end
@@ -59,6 +60,10 @@ module tx_plane
     far_data    <= near_data;
     fab_tx_data <= far_data;
   end
+
+  // The reset clears the port flop only at a clock edge, so it also gates the
+  // output, which is then low from the fall of rst_n
+  assign fab_tx_valid = port_valid & ~rst;
 
   // --------------------------------------------------------------------------
   // Credit path: port flop, then two repeater stages west
