@@ -21,9 +21,11 @@ module salina_sar_tb;
   longint      watchdog_cycles;
   realtime     apb_rise_time;
 
-  logic        clk;
+  // Both clocks start low at declaration, so that no power-up value makes an
+  // edge at time zero that the drivers and models would act on
+  logic        clk      = 1'b0;
   logic        rst_n;
-  logic        apb_pclk;
+  logic        apb_pclk = 1'b0;
   logic        apb_presetn;
   logic [47:0] tbase_time;
   logic [47:0] tbase_step;
@@ -198,7 +200,6 @@ module salina_sar_tb;
   initial begin
     real high_ns;
     real low_ns;
-    clk = 1'b0;
     #0.001;
     high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
     low_ns  = period_ns - high_ns;
@@ -211,7 +212,6 @@ module salina_sar_tb;
   end
 
   initial begin
-    apb_pclk      = 1'b0;
     apb_rise_time = 0;
     #3.3;
     forever begin
@@ -289,7 +289,6 @@ module salina_sar_tb;
   int         next_base;
   int         play_table [128];
   int         play_spacing [TRIBS];
-  bit         use_gains;
   bit         check_apb_wait;
   int         dest_step;
 
@@ -532,7 +531,9 @@ module salina_sar_tb;
     end
   endtask
 
-  // Per tributary registers; PLAY_TARGET only matters with nonzero gains
+  // Per tributary registers
+  // PLAY_TARGET is written even where the gains are zero, because its gain set
+  // field comes up undefined and a later gain write would then act on it.
   task automatic program_trib(mix_entry_t item);
     reg_write(REG_ING_DEST + 16'(4 * item.trib), 32'(item.dest) | (32'(item.slice) << 8));
     if (item.egress) begin
@@ -540,9 +541,7 @@ module salina_sar_tb;
         reg_write(REG_EGR_PART + 16'(4 * item.dest), 32'(item.base) | (32'(item.size) << 16));
       end
       reg_write(REG_PLAY_RATE + 16'(4 * item.dest), 32'(play_rate_of(item)));
-      if (use_gains) begin
-        reg_write(REG_PLAY_TARGET + 16'(4 * item.dest), 32'(item.target) | (32'(item.gain_set) << 16));
-      end
+      reg_write(REG_PLAY_TARGET + 16'(4 * item.dest), 32'(item.target) | (32'(item.gain_set) << 16));
     end
   endtask
 
@@ -802,7 +801,6 @@ module salina_sar_tb;
     watchdog_cycles = watchdog;
     dest_step       = step;
     next_base       = 0;
-    use_gains       = 1'b0;
     check_apb_wait  = 1'b1;
     mix.delete();
     for (int p = 0; p < PLANES; p++) begin
@@ -884,7 +882,6 @@ module salina_sar_tb;
     add_trib(64,  200.0 - mix_gbps(), 0, 2, 32);
 
     // The two ODU1 tributaries run their PI loops towards a target latency
-    use_gains = 1'b1;
     foreach (mix[i]) begin
       if (mix[i].gbps == ODU1_GBPS) begin
         mix[i].gain_set = 1;
@@ -2016,7 +2013,6 @@ module salina_sar_tb;
     mix[index].source = 1'b0;
     forge_dest  = mix[index].dest;
     forge_epoch = 0;
-    use_gains   = 1'b1;
     reg_write(REG_LOSS_TIMEOUT, 32'd200);
     program_mix();
     program_playout(0);
