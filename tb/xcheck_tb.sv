@@ -135,6 +135,40 @@ module xcheck_tb;
     end
   end
 
+  // Low from the fall of rst_n
+  // Checked before the first clock edge and at every edge in reset, where a
+  // flop with a synchronous reset alone would still show its power-up value.
+  int   reset_checks = 0;
+  int   reset_faults = 0;
+
+  task automatic check_low(input string name, input logic low);
+    if (!low) begin
+      if (reset_faults < 20) begin
+        $display("XCHECK %s not low in reset at %0.3f ns", name, $realtime);
+      end
+      reset_faults = reset_faults + 1;
+    end
+  endtask
+
+  task automatic check_reset_outputs();
+    check_low("egr_valid", egr_valid === 1'b0);
+    check_low("fab_tx_valid", fab_tx_valid === 4'h0);
+    check_low("fab_rx_credit", fab_rx_credit === 4'h0);
+    check_low("fab_up", fab_up === 4'h0);
+    reset_checks = reset_checks + 1;
+  endtask
+
+  initial begin
+    #(CLK_HALF / 2.0);
+    check_reset_outputs();
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      check_reset_outputs();
+    end
+  end
+
   // APB read of ID, repeated while it is refused
   task automatic apb_read(input logic [15:0] addr, output logic error);
     @(posedge apb_pclk);
@@ -183,7 +217,8 @@ module xcheck_tb;
     checking = 1'b0;
 
     $display("XCHECK %0d core-clock and %0d APB-clock samples, %0d unknown values", core_checks, apb_checks, unknowns);
-    if (unknowns == 0 && core_checks > 0 && apb_checks > 0) begin
+    $display("XCHECK %0d samples in reset, %0d outputs not low", reset_checks, reset_faults);
+    if (unknowns == 0 && core_checks > 0 && apb_checks > 0 && reset_faults == 0 && reset_checks > 0) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");
