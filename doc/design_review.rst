@@ -289,7 +289,61 @@ Survivors     Behaviour not yet checked
 106           the command capture of ``csr`` (probably equivalent, not proved)
 ============  =================================================================================================
 
-6. Status
+6. Gate-level simulation
+========================
+
+Sign-off's gate-level simulation runs every bench run on the synthesized and the clock tree netlists with the flops'
+and memories' initial values set four ways (all ones, and random with seeds 1, 2 and 3). Its early run on the
+netlists of 1e03a72 found the cases of the following table. Each was reproduced or explained on the RTL bench with
+the same initial values.
+
+====  ====================================  ========  ====================================  ==============================  ============================
+No.   Failing case                          Severity  Fix                                   Covered by                      Status
+====  ====================================  ========  ====================================  ==============================  ============================
+G1    Before the first clock edge in        medium    Each of the four outputs is its port  Gate-level runs with all-ones   fixed in the RTL (24a830d): xcheck passes with 209 samples in reset, and fails on the RTL of 1e03a72 with all four outputs unknown at 0.235 and 0.471 ns. RTL bench runs pass with all four initial values except the listed miss lockstep. The gate-level run on a netlist of the fixed RTL has not been made.
+      reset, ``fab_tx_valid``,                        flop ANDed with the inverse of its    and random initial values,
+      ``fab_rx_credit``, ``fab_up`` and               unit's reset, which the synchronizer  where the plane model checks
+      ``egr_valid`` show their flops'                 asserts asynchronously                every plane from cycle 0.
+      power-up values, because each flop              (specification section 10).           Four-state reset check
+      has a synchronous reset. With all               Outside reset the gates change        (xcheck), which samples the
+      ones and seeds 2 and 3, a plane                 nothing.                              four outputs before the first
+      transmitted and returned a receive                                                    edge and at every edge in
+      credit at cycle 0 in every run, on                                                    reset.
+      both netlists. In the RTL bench
+      these outputs read low at time zero
+      with every initial value, so it
+      does not show the case.
+G2    The bench clock was assigned low at   low       Both bench clocks start low at their  RTL bench runs residue and      fixed in the bench (e4814ac): residue and credits pass at RTL with all four initial values. Not yet rerun on the netlists.
+      time zero. Powered up high, it made             declaration.                          credits with all four initial
+      a falling edge there, on which the                                                    values.
+      ingress driver drew random numbers
+      and the other drivers acted once
+      more, so the whole stimulus
+      shifted. At RTL, residue16 then
+      failed with every design variable
+      zeroed and passed with only the
+      clock zeroed. The shift failed run
+      residue on both netlists and run
+      credits on the synthesized one.
+G3    On the stimulus shifted by G2,        medium    None yet.                             Run residue on that stimulus    open: 199.60 Gb/s taken and a backlog of 37 words at RTL, where seeds 1, 2 and 3 of the stimulus end with 7, 3 and 3 words
+      residue16 takes 199.60 Gb/s of 200                                                    (clock powered up high, bench
+      and ends its window with 37 words of                                                  of 1e03a72).
+      backlog (limit 32). The 16 x 24 B
+      case of R1 has little margin against
+      a legal change of its stimulus.
+G4    ``PLAY_TARGET`` powers up undefined,  medium    The bench writes ``PLAY_TARGET`` for  Run resets with random          fixed in the bench (e4814ac): resets passes at RTL with all four initial values (it failed with seeds 2 and 3 before). Not yet rerun on the netlists.
+      gain set field included, and the                every tributary before enabling it,   initial values, which writes
+      bench wrote it only in runs with                as the interface requires, and the    ``GAIN_KI[1]`` in traffic.
+      gains. Run resets writes                        interface now says that it must be
+      ``GAIN_KI[1]`` in traffic, so a                 written even when every gain is
+      tributary whose power-up gain set               zero (section 11.1).
+      was 1 ran its loop towards a random
+      target and stopped releasing
+      (tributary 113 held a cell on both
+      netlists with seed 2).
+====  ====================================  ========  ====================================  ==============================  ============================
+
+7. Status
 =========
 
 A finding is closed when the test or run that covers it has passed. Until then its status is open, and a finding

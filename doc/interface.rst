@@ -76,9 +76,10 @@ Name                   Dir    Width  Clock       Description
 ``scan_out``           out    17     both        chain outputs, numbered as ``scan_in``
 =====================  =====  =====  ==========  =========================================================
 
-Every output is driven from a flop, through at most one buffer. After a reset, no control output (``ing_ready``,
-``egr_valid``, ``fab_tx_valid``, ``fab_tx_sof``, ``fab_rx_credit``, ``fab_up``, ``apb_pready``, ``apb_pslverr``) is
-unknown. ``egr_trib``, ``egr_sof``, ``egr_lost`` and ``egr_data`` are defined only while ``egr_valid`` is high, and
+Every output is driven from a flop, through at most one buffer. ``egr_valid``, ``fab_tx_valid``, ``fab_rx_credit``
+and ``fab_up`` also pass one gate with their unit's reset, so that they are low from the fall of ``rst_n`` (section
+11.1). After a reset, no control output (``ing_ready``, ``egr_valid``, ``fab_tx_valid``, ``fab_tx_sof``,
+``fab_rx_credit``, ``fab_up``, ``apb_pready``, ``apb_pslverr``) is unknown. ``egr_trib``, ``egr_sof``, ``egr_lost`` and ``egr_data`` are defined only while ``egr_valid`` is high, and
 ``fab_tx_sof[p]`` and plane p's data only while ``fab_tx_valid[p]`` is high.
 
 3. Ingress client
@@ -281,7 +282,7 @@ never overflow it.
 ===============
 
 Each plane has a link state made of ``fab_up[p]``, driven by this block, and ``fab_peer_up[p]``, driven by the
-fabric. ``fab_up[p]`` is low in core reset and rises at edge 3 after ``rst_n`` rises (section 11.1). It is not
+fabric. ``fab_up[p]`` is low from the fall of ``rst_n`` and rises at edge 3 after ``rst_n`` rises (section 11.1). It is not
 lowered otherwise. Link p is up while ``fab_up[p]`` and the registered ``fab_peer_up[p]`` are both high, so the
 block sees a change of ``fab_peer_up[p]`` one cycle late. Link p comes up at this end at the first clock edge after
 which both are high.
@@ -433,7 +434,8 @@ the core's flops leave reset at edge 3, the first edge at which they act. A core
 sequence numbers, fill positions, reorder and playout state, and counters. SRAM contents are undefined after
 power-up and are kept through a core reset. ``PLAY_RATE`` and ``PLAY_TARGET`` live in SRAM and are therefore
 undefined after power-up, and software writes them, ``ING_DEST`` (reset to 0) and ``EGR_PART`` (reset to 4-cell
-partitions) before it enables a tributary.
+partitions) before it enables a tributary. ``PLAY_TARGET`` must be written even when every gain is zero, because its
+gain set field is undefined too and a later write of that set's gains would act on the tributary.
 
 While the core is in reset, no port accepts a transfer, as the following table gives.
 
@@ -441,11 +443,15 @@ While the core is in reset, no port accepts a transfer, as the following table g
 Port                   In core reset
 =====================  ============================================================================
 ingress                ``ing_ready`` low, from the first edge of ``clk`` after ``rst_n`` falls
-fabric transmit        ``fab_tx_valid`` low, credits ignored
-fabric receive         ``fab_up`` low, ``fab_rx_valid`` ignored, ``fab_rx_credit`` low
-egress                 ``egr_valid`` low
+fabric transmit        ``fab_tx_valid`` low from the fall of ``rst_n``, credits ignored
+fabric receive         ``fab_up`` and ``fab_rx_credit`` low from the fall of ``rst_n``, ``fab_rx_valid`` ignored
+egress                 ``egr_valid`` low from the fall of ``rst_n``
 APB                    every access ends at once with ``apb_pslverr`` (section 12.3)
 =====================  ============================================================================
+
+The outputs that are low from the fall of ``rst_n`` are low also before the first edge of ``clk`` after power-up,
+and they fall without waiting for an edge when ``rst_n`` falls in traffic. ``fab_tx_sof``, ``egr_sof``, ``egr_lost``
+and the data outputs hold their power-up values until the first edge, while their valid is low.
 
 ``ing_ready`` and ``fab_up`` rise at edge 3. Every tributary is disabled and each calendar page holds no valid
 entry, so no cell moves until software has programmed the block. The far end re-locks each tributary on the first

@@ -838,7 +838,9 @@ At 0.63 V the macros draw 44.5 mW / 0.63 V = 71 mA. The standard-cell load comes
 =================
 
 The port budgets count from the mean clock arrival. Every port is registered at the edge: an input goes straight to
-a flop, and an output comes straight from a flop through at most one buffer. The internal time at SS is the period
+a flop, and an output comes straight from a flop through at most one buffer. ``egr_valid``, ``fab_tx_valid``,
+``fab_rx_credit`` and ``fab_up`` also pass an AND gate with their unit's reset (section 10), so the reset nets of
+``egr_port`` and of each plane must reach those gates within the same budget. The internal time at SS is the period
 less 28 ps of setup uncertainty and the external delay, as the following table derives.
 
 ===========================  ==========  ===========================  ==========  ===========================
@@ -1010,7 +1012,10 @@ keeps every register and its traffic.
 
 No port accepts a transfer while the logic behind it is in reset. ``ing_ready`` is low, both link ends are down so
 neither direction of the fabric moves a cell, ``egr_valid`` is low, and the APB side ends every access at once with
-``apb_pslverr`` until the core's release has crossed to it. The core accepts a request only after it has seen the
+``apb_pslverr`` until the core's release has crossed to it. A synchronous reset clears a flop only at a clock edge,
+so ``fab_tx_valid``, ``fab_rx_credit``, ``fab_up`` and ``egr_valid`` are each their port flop ANDed with the inverse
+of the unit's reset. The synchronizer asserts that reset asynchronously, so the four outputs are low from the fall
+of ``rst_n``, also before the first clock edge after power-up. Outside reset the gates change nothing. The core accepts a request only after it has seen the
 request low since its own reset, and after an APB reset alone the APB side issues no new request until it sees the
 acknowledge low. A reset of either domain alone therefore neither repeats nor silently drops an access.
 
