@@ -325,12 +325,14 @@ G2    The bench clock was assigned low at   low       Both bench clocks start lo
       clock zeroed. The shift failed run
       residue on both netlists and run
       credits on the synthesized one.
-G3    On the stimulus shifted by G2,        medium    None yet.                             Run residue on that stimulus    open: 199.60 Gb/s taken and a backlog of 37 words at RTL, where seeds 1, 2 and 3 of the stimulus end with 7, 3 and 3 words
-      residue16 takes 199.60 Gb/s of 200                                                    (clock powered up high, bench
-      and ends its window with 37 words of                                                  of 1e03a72).
-      backlog (limit 32). The 16 x 24 B
-      case of R1 has little margin against
-      a legal change of its stimulus.
+G3    On the stimulus shifted by G2,        medium    None yet. Which of the shifted        Run residue on that stimulus    open: 199.60 Gb/s taken and a backlog of 37 words at RTL, where seeds 1, 2 and 3 of the stimulus end with 7, 3 and 3 words
+      residue16 takes 199.60 Gb/s of 200              draws matters (the tributaries'       (clock powered up high, bench
+      and ends its window with 37 words of            start phases are random) was not      of 1e03a72).
+      backlog (limit 32), although the                found.
+      offered rate is the same. The 16
+      x 24 B case of R1 has little margin
+      against a legal change of the
+      stimulus.
 G4    ``PLAY_TARGET`` powers up undefined,  medium    The bench writes ``PLAY_TARGET`` for  Run resets with random          fixed in the bench (e4814ac): resets passes at RTL with all four initial values (it failed with seeds 2 and 3 before). Not yet rerun on the netlists.
       gain set field included, and the                every tributary before enabling it,   initial values, which writes
       bench wrote it only in runs with                as the interface requires, and the    ``GAIN_KI[1]`` in traffic.
