@@ -300,7 +300,7 @@ the same initial values.
 ====  ====================================  ========  ====================================  ==============================  ============================
 No.   Failing case                          Severity  Fix                                   Covered by                      Status
 ====  ====================================  ========  ====================================  ==============================  ============================
-G1    Before the first clock edge in        medium    Each of the four outputs is its port  Gate-level runs with all-ones   fixed in the RTL (24a830d): xcheck passes with 209 samples in reset, and fails on the RTL of 1e03a72 with all four outputs unknown at 0.235 and 0.471 ns. RTL bench runs pass with all four initial values except the listed miss lockstep. The gate-level run on a netlist of the fixed RTL has not been made.
+G1    Before the first clock edge in        medium    Each of the four outputs is its port  Gate-level runs with all-ones   fixed in the RTL (24a830d): xcheck passes with 209 samples in reset, and fails on the RTL of 1e03a72 with all four outputs unknown at 0.235 and 0.471 ns. RTL bench runs pass with all four initial values except the listed miss lockstep. xcheck is the check that covers it now, and it runs on the RTL only.
       reset, ``fab_tx_valid``,                        flop ANDed with the inverse of its    and random initial values,
       ``fab_rx_credit``, ``fab_up`` and               unit's reset, which the synchronizer  where the plane model checks
       ``egr_valid`` show their flops'                 asserts asynchronously                every plane from cycle 0.
@@ -312,7 +312,11 @@ G1    Before the first clock edge in        medium    Each of the four outputs i
       both netlists. In the RTL bench
       these outputs read low at time zero
       with every initial value, so it
-      does not show the case.
+      does not show the case. Since G2
+      the bench's peers start down, and
+      the plane model no longer sees
+      cycle 0 with a peer up on any
+      netlist either.
 G2    The bench clock was assigned low at   low       Both bench clocks start low at their  RTL bench runs residue and      fixed in the bench (e4814ac): residue and credits pass at RTL with all four initial values. Not yet rerun on the netlists.
       time zero. Powered up high, it made             declaration.                          credits with all four initial
       a falling edge there, on which the                                                    values.

@@ -251,6 +251,14 @@ module salina_sar_tb;
     end
   end
 
+  // Core outputs low from the fall of rst_n, also at the first edge
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && {egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+      fail($sformatf("in core reset egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b", egr_valid,
+                     fab_tx_valid, fab_rx_credit, fab_up));
+    end
+  end
+
   // APB outputs while the APB side is in reset
   always @(posedge apb_pclk) begin
     if (apb_presetn === 1'b0 && cycle > 10) begin
