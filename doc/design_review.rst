@@ -300,7 +300,7 @@ the same initial values.
 ====  ====================================  ========  ====================================  ==============================  ============================
 No.   Failing case                          Severity  Fix                                   Covered by                      Status
 ====  ====================================  ========  ====================================  ==============================  ============================
-G1    Before the first clock edge in        medium    Each of the four outputs is its port  Gate-level runs with all-ones   fixed in the RTL (24a830d): xcheck passes with 209 samples in reset, and fails on the RTL of 1e03a72 with all four outputs unknown at 0.235 and 0.471 ns. RTL bench runs pass with all four initial values except the listed miss lockstep. xcheck is the check that covers it now, and it runs on the RTL only.
+G1    Before the first clock edge in        medium    Each of the four outputs is its port  Gate-level runs with all-ones   fixed in the RTL (24a830d): xcheck passes with 209 samples in reset, and fails on the RTL of 1e03a72 with all four outputs unknown at 0.235 and 0.471 ns. The bench check fails on the RTL of 1e03a72 in run resets (``fab_up`` 1111 at the first edge of each core reset in traffic) and with all-ones initial values (``egr_valid`` 1 at cycle 0). RTL bench runs pass with all four initial values except the listed miss lockstep (bench f18e940).
       reset, ``fab_tx_valid``,                        flop ANDed with the inverse of its    and random initial values,
       ``fab_rx_credit``, ``fab_up`` and               unit's reset, which the synchronizer  where the plane model checks
       ``egr_valid`` show their flops'                 asserts asynchronously                every plane from cycle 0.
@@ -308,16 +308,15 @@ G1    Before the first clock edge in        medium    Each of the four outputs i
       has a synchronous reset. With all               Outside reset the gates change        (xcheck), which samples the
       ones and seeds 2 and 3, a plane                 nothing.                              four outputs before the first
       transmitted and returned a receive                                                    edge and at every edge in
-      credit at cycle 0 in every run, on                                                    reset.
-      both netlists. In the RTL bench
-      these outputs read low at time zero
-      with every initial value, so it
-      does not show the case. Since G2
-      the bench's peers start down, and
-      the plane model no longer sees
-      cycle 0 with a peer up on any
-      netlist either.
-G2    The bench clock was assigned low at   low       Both bench clocks start low at their  RTL bench runs residue and      fixed in the bench (e4814ac): residue and credits pass at RTL with all four initial values. Not yet rerun on the netlists.
+      credit at cycle 0 in every run, on                                                    reset. Bench check of the
+      both netlists. For the same reason                                                    four outputs at every edge in
+      the outputs kept their values at the                                                  core reset.
+      first edge after ``rst_n`` fell in
+      traffic. The plane model's own
+      checks no longer see cycle 0 with a
+      peer up since G2, and the bench
+      check took their place.
+G2    The bench clock was assigned low at   low       Both bench clocks start low at their  RTL bench runs residue and      fixed in the bench (e4814ac): residue and credits pass at RTL with all four initial values, and with this bench on the synthesized netlist of 1e03a72. Run credits on that netlist with all ones also passes with only the bench clock's power-up value set low.
       time zero. Powered up high, it made             declaration.                          credits with all four initial
       a falling edge there, on which the                                                    values.
       ingress driver drew random numbers
@@ -337,7 +336,7 @@ G3    On the stimulus shifted by G2,        medium    None yet. Which of the shi
       x 24 B case of R1 has little margin
       against a legal change of the
       stimulus.
-G4    ``PLAY_TARGET`` powers up undefined,  medium    The bench writes ``PLAY_TARGET`` for  Run resets with random          fixed in the bench (e4814ac): resets passes at RTL with all four initial values (it failed with seeds 2 and 3 before). Not yet rerun on the netlists.
+G4    ``PLAY_TARGET`` powers up undefined,  medium    The bench writes ``PLAY_TARGET`` for  Run resets with random          fixed in the bench (e4814ac): resets passes at RTL with all four initial values (it failed with seeds 2 and 3 before), and with this bench on the synthesized netlist of 1e03a72. At RTL, zeroing only the target field of the loop state macro's power-up rows made seeds 2 and 3 pass on the old bench.
       gain set field included, and the                every tributary before enabling it,   initial values, which writes
       bench wrote it only in runs with                as the interface requires, and the    ``GAIN_KI[1]`` in traffic.
       gains. Run resets writes                        interface now says that it must be
