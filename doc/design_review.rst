@@ -300,7 +300,7 @@ the same initial values.
 ====  ====================================  ========  ====================================  ==============================  ============================
 No.   Failing case                          Severity  Fix                                   Covered by                      Status
 ====  ====================================  ========  ====================================  ==============================  ============================
-G1    Before the first clock edge in        medium    Each of the four outputs is its port  Gate-level runs with all-ones   fixed in the RTL (24a830d): xcheck passes with 209 samples in reset, and fails on the RTL of 1e03a72 with all four outputs unknown at 0.235 and 0.471 ns. The bench check fails on the RTL of 1e03a72 in run resets (``fab_up`` 1111 at the first edge of each core reset in traffic) and with all-ones initial values (``egr_valid`` 1 at cycle 0). RTL bench runs pass with all four initial values except the listed miss lockstep (bench f18e940).
+G1    Before the first clock edge in        medium    Each of the four outputs is its port  Gate-level runs with all-ones   fixed in the RTL (24a830d): xcheck passes with 209 samples in reset, and fails on the RTL of 1e03a72 with all four outputs unknown at 0.235 and 0.471 ns. The bench check fails on the RTL of 1e03a72 in run resets (``fab_up`` 1111 at the first edge of each core reset in traffic) and with all-ones initial values (``egr_valid`` 1 at cycle 0). RTL bench runs pass with all four initial values except the listed miss lockstep (bench f18e940). On a synthesized netlist of f18e940 (make synth), every run passes with all four initial values except lockstep at 175.55 and 174.93 Gb/s as on the RTL; the clock tree netlist was not simulated.
       reset, ``fab_tx_valid``,                        flop ANDed with the inverse of its    and random initial values,
       ``fab_rx_credit``, ``fab_up`` and               unit's reset, which the synchronizer  where the plane model checks
       ``egr_valid`` show their flops'                 asserts asynchronously                every plane from cycle 0.
