@@ -369,12 +369,17 @@ loop sweep reads the context in even cycles.
 
 Each tributary has two ready bits, one for the head slot and one for the slot after it. A bit is set one cycle after
 word 3 of a cell is taken into its slot. A release or skip copies the second bit into the first in its commit cycle
-and clears the second, and in the next cycle the slot after the new head is looked up and the second bit is set if
-that slot is already full. A capture that meets the commit is seen by one of the two. The capture cycle reads the
-tributary's partition and head and registers them as they stand after that cycle's release, skip or flush, so the
-slot sums and compares of the next cycle start from flops. The next cell of a tributary whose pool is stocked is
-therefore ready in X + 2, without waiting for a lookup. A partition of one cell has no slot after its head and keeps
-the second bit clear.
+and clears the second. The slot after the new head is then found in two steps and looked up in the third cycle after
+the commit, and the second bit is set if that slot is already full. The first step reads the row's partition base and
+next head offset in each group of 16 tributaries and registers the eight results, and the second selects one group and
+adds the two. The read is split because one read of all 128 rows, which are spread over the placed table, does not fit
+a cycle. A flush of the tributary in the two cycles between cancels the lookup. No release or skip of the tributary
+can come first, because the next release is at least eight cycles away and a skip needs a sweep visit after the
+advance (below). A capture of the slot after the new head in the commit cycle or later sets the second bit itself, and
+one made before is seen by the lookup. The capture cycle reads the tributary's partition and head and registers them
+as they stand after that cycle's release, skip or flush, so the slot sums and compares of the next cycle start from
+flops. The next cell of a tributary whose pool is stocked is therefore ready in X + 2, without waiting for a lookup. A
+partition of one cell has no slot after its head and keeps the second bit clear.
 
 A loss sweep visits one tributary a cycle, 128 cycles a round, in three stages (L0 registers the tributary, its head
 slot and partition, L1 looks the slot up and L2 decides). A release, skip or flush of the tributary in the L0 or L1
@@ -384,12 +389,13 @@ without the condition clears the sweep counter, and one with it skips when 128 x
 adds one to the counter (saturating at 1023). A skip advances e and h, sets the owed lost-cell bit and counts in
 ``CNT_LOST``, and the four ``egr_lost`` words follow at the tributary's playout pace. A skip is withheld, and the
 visit counts as one with the condition and no skip, when the fourth word of any real cell is issued in the L2 cycle
-(its release uses the slot lookup port next), when A2 holds a header or an abort of the tributary in the L1 or the
-L2 cycle (the lookup of L1 does not see an accept committed in its own cycle), or when the tributary is flushed or
-was released in the L1 cycle. The last case also keeps the lookup of the slot after the head
-that follows a release from meeting a skip. The skip therefore comes more than ``LOSS_TIMEOUT`` and less than
-``LOSS_TIMEOUT`` + 258 cycles after the condition starts, plus 128 cycles for each withheld visit. A reserved head
-is never skipped, so a cell still being written cannot land in a slot that has moved on.
+(its release enters the lookup of the slot after the head in the same cycle), when A2 holds a header or an abort of
+the tributary in the L1 or the L2 cycle (the lookup of L1 does not see an accept committed in its own cycle), or when
+the tributary is flushed or was released in the L1 cycle. A release, skip or flush restarts the sweep counter, which
+rises again only at the tributary's next visit, so no skip comes within 128 cycles of an advance and none meets the
+lookup that follows it. The skip therefore comes more than ``LOSS_TIMEOUT`` and less than ``LOSS_TIMEOUT`` + 258
+cycles after the condition starts, plus 128 cycles for each withheld visit. A reserved head is never skipped, so a
+cell still being written cannot land in a slot that has moved on.
 
 When a tributary holds no cell and its next cell is ahead of the window, or its re-lock flag is set (after a core
 reset, an enable or a partition write), e is set to that cell's sequence number. A cell late by more than the
@@ -1061,14 +1067,15 @@ reset lasts longer than any cell stays in the fabric.
 11.2 Pipeline model
 -------------------
 
-The pipeline model (``model/egress_pipeline.m``) fires one rule per clock cycle and holds, with all their tables,
-the arrival slots of two planes, the pending header and abort of each plane, A1 and A2 with the forwarding of every
-commit of A1's cycle, word capture with word 3 setting the slot full, the ready bits of the head and of the slot
-after it with the lookup that follows a release or skip, the playout's picks (one word in two cycles, a fourth word
-in any cycle), the release commit and the loss skip with the stalls that section 1.4 states, the skip decided in the sweep's three stages L0
-to L2 from a slot lookup made before the commits of the L1 cycle. It holds one tributary with a partition of 2 and a sequence space of 6, which keeps every class of arrival
-(in window, out of window, late by more than the partition and late within it). A partition write (flush) is checked
-in a separate run with one plane, because with two planes it ran past five minutes.
+The pipeline model (``model/egress_pipeline.m``) fires one rule per clock cycle and holds, with all their tables, the
+arrival slots of two planes, the pending header and abort of each plane, A1 and A2 with the forwarding of every commit
+of A1's cycle, word capture with word 3 setting the slot full, the ready bits of the head and of the slot after it
+with the lookup three cycles after a release or skip, the playout's picks (one word in two cycles, a fourth word in
+any cycle), the release commit and the loss skip with the stalls that section 1.4 states, the skip decided in the
+sweep's three stages L0 to L2 from a slot lookup made before the commits of the L1 cycle. It holds one tributary with
+a partition of 2 and a sequence space of 6, which keeps every class of arrival (in window, out of window, late by more
+than the partition and late within it). A partition write (flush) is checked in a separate run with one plane, because
+with two planes it ran past five minutes.
 
 It checks that a slot holds at most one cell, that a last word lands in the slot its own cell reserved, that an
 aborted cell still owns its reserved slot, that the held count equals the slots held, that the head is ready only
@@ -1081,9 +1088,10 @@ release does not arise in it.
 
 It leaves out more than one tributary (the loss sweep's round is folded into a free expiry input), the sweep counter
 and with it the re-lock on a late cell (section 1.4), planes 2 and 3, pool bank conflicts and the read return,
-partition values, the core reset (every table is flops, and the message model has it), words arriving with gaps, a
-new header on a plane whose previous header is still waiting or in A2 (a cell of fewer than 5 beats), and liveness
-properties, whose run did not finish in five minutes.
+partition values, the core reset (every table is flops, and the message model has it), words arriving with gaps, a new
+header on a plane whose previous header is still waiting or in A2 (a cell of fewer than 5 beats), and liveness
+properties, whose run did not finish in five minutes. Because the sweep counter is left out, the model withholds a
+skip while a lookup of the slot after the head is in flight, which the counter ensures in the design.
 
 11.3 Results
 ------------

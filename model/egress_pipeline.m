@@ -95,7 +95,7 @@ var
   picked    : word_t;
   spacing   : boolean;
   release   : boolean;
-  lookup    : boolean;
+  lookup    : 0..3;
 
   -- loss sweep visit: L0 reads the head, L1 looks it up, L2 decides
   sweep       : 0..2;
@@ -322,7 +322,7 @@ begin
   picked := 0;
   spacing := false;
   release := false;
-  lookup := false;
+  lookup := 0;
   sweep := 0;
   undefine sweep_h;
   sweep_empty := false;
@@ -399,10 +399,11 @@ begin
     release := false;
   end;
 
-  -- loss sweep L2, withheld in the cycle after a release (lookup pending).
-  -- A release, skip or flush since L0 restarts the sweep counter.
+  -- loss sweep L2. A release, skip or flush since L0 restarts the sweep
+  -- counter, which then rises only at the tributary's next visit, 128 cycles
+  -- on, so no skip meets the lookup that follows an advance.
   skip_ok := sweep = 2 & !sweep_moved & !(SWEEP_HOLD = 1 & sweep_a2)
-    & !released & !lookup & !a2.valid & !flush
+    & !released & lookup = 0 & !a2.valid & !flush
     & start.count > 0 & !start.lost
     & (sweep_empty | (SKIP_RESERVED = 1 & seen(start.h) = RESERVED));
   if skip_ok then
@@ -416,15 +417,18 @@ begin
     end;
   end;
 
-  -- readiness of the slot after the head, one cycle after a release or skip
-  if lookup then
+  -- readiness of the slot after the head, three cycles after a release or
+  -- skip (group read, slot sum, lookup)
+  if lookup = 3 then
     if SIZE > 1 & look((start.h + 1) % SIZE) = FULL & !released & !skip_ok then
       next.next := true;
     end;
-    lookup := false;
+    lookup := 0;
+  elsif lookup > 0 then
+    lookup := lookup + 1;
   end;
   if released | skip_ok then
-    lookup := true;
+    lookup := 1;
   end;
 
   -- word capture, plane p in cycles with k = p + 3 mod 4
@@ -494,7 +498,7 @@ begin
     next.lost := false;
     picked := 0;
     release := false;
-    lookup := false;
+    lookup := 0;
     for c: plane_t do
       if plane[c].cell = ACCEPTED & FLUSH_CANCEL = 1 then
         plane[c].cell := DROPPED;
@@ -638,4 +642,4 @@ invariant "a full head is ready or being released"
   seen(trib.h) = FULL -> (trib.ready | release);
 
 invariant "a full slot after the head is known or being looked up"
-  (SIZE > 1 & seen((trib.h + 1) % SIZE) = FULL) -> (trib.next | lookup);
+  (SIZE > 1 & seen((trib.h + 1) % SIZE) = FULL) -> (trib.next | lookup > 0);

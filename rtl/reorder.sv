@@ -404,7 +404,7 @@ module reorder
   // Loss sweep
   // ==========================================================================
 
-  // Stage 0 reads the visited tributary's head slot and partition, stage 1
+  // Stage 0 reads the visited tributary's head slot, stage 1
   // looks the slot up and stage 2 decides. A release, skip or flush of the
   // tributary in stage 0 or 1 clears its sweep counter or its held count, so
   // no skip is decided on a head that has moved since stage 0.
@@ -433,13 +433,6 @@ module reorder
     end
   end
 
-  logic [7:0]        next_head;
-  logic [8:0]        next_base;
-  logic [8:0]        next_size;
-  logic [8:0]        loss_slot;
-  logic [7:0]        ls_head;
-  logic [8:0]        ls_base;
-  logic [8:0]        ls_size;
   logic [TRIBS-1:0]  ptr_hot;
   logic [8:0]        ptr_base;
   logic [7:0]        ptr_head;
@@ -451,18 +444,11 @@ module reorder
   always_ff @(posedge clk) begin
     loss_next  <= loss_ptr;
     ls_slot    <= head_slot(ptr_base, ptr_head);
-    next_head  <= ptr_head;
-    next_base  <= ptr_base;
-    next_size  <= select9(part_size, ptr_hot);
 
     loss_trib  <= loss_next;
-    loss_slot  <= ls_slot;
     loss_empty <= ls_state == EMPTY;
     loss_moved <= (release_now & (rd_trib == loss_next)) | (part_write & (flush_trib == loss_next));
     loss_check <= a2_valid & (a2_trib == loss_next);
-    ls_head    <= next_head;
-    ls_base    <= next_base;
-    ls_size    <= next_size;
   end
 
   assign loss_hot     = decode(loss_trib);
@@ -553,54 +539,98 @@ module reorder
   // A partition of one cell has no slot after its head
   assign full_next_hit  = full_q & (full_size != 9'd1) & (full_slot_q == full_next_slot);
 
-  // Slot after the new head, formed in the commit cycle of a release or skip
-  // and looked up in the next
+  // Slot after the new head, looked up three cycles after the commit of a
+  // release or skip. The row has advanced its head by then, so the slot is
+  // its base plus its own next offset. The table read is split at the
+  // groups of 16 rows because one 128:1 read of the spread table does not
+  // fit a cycle. No release or skip of the same tributary can come before
+  // the lookup, since a release takes seven cycles of picks and a skip
+  // needs a sweep visit after the advance, so only a flush cancels it.
+  localparam int GROUPS = TRIBS / 16;
+
   logic              moved_q;
   logic [TRIB_W-1:0] moved_trib_q;
+  logic              moved_group_q;
+  logic [TRIB_W-1:0] moved_group_trib;
+  logic              moved_sum_q;
+  logic [TRIB_W-1:0] moved_sum_trib;
   logic              moved_hit;
-  logic [8:0]        moved_from;
+  logic [15:0]       moved_low;
+  logic [TRIBS-1:0]  part_single;
+  logic [GROUPS-1:0][8:0] group_base;
+  logic [GROUPS-1:0][7:0] group_ahead;
+  logic [GROUPS-1:0]      group_single;
+  logic [GROUPS-1:0][8:0] group_base_next;
+  logic [GROUPS-1:0][7:0] group_ahead_next;
+  logic [GROUPS-1:0]      group_single_next;
   logic [8:0]        moved_base;
-  logic [8:0]        moved_ahead;
+  logic [7:0]        moved_ahead;
   logic              moved_single;
 
-  logic [7:0]        head_from;
-  logic [8:0]        size_from;
-
-  always_comb begin
-    if (release_pick) begin
-      moved_from = rd_slot;
-      moved_base = rd_base;
-      head_from  = rd_head;
-      size_from  = select9(part_size, rd_hot);
-    end else begin
-      moved_from = loss_slot;
-      moved_base = ls_base;
-      head_from  = ls_head;
-      size_from  = ls_size;
-    end
-  end
-
-  assign moved_ahead  = {1'b0, head_from} + 9'd2;
-  assign moved_single = size_from == 9'd1;
-
+  // Commit cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       moved_q <= 1'b0;
     end else begin
-      moved_q <= (release_now | skip_valid) & ~moved_single;
+      moved_q <= release_now | skip_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     moved_trib_q <= release_pick ? rd_trib : loss_trib;
-    if (moved_ahead >= size_from) begin
-      hd_slot <= moved_base + (moved_ahead - size_from);
+  end
+
+  // Group reads
+  assign moved_low = 16'(1) << moved_trib_q[3:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_group_q <= 1'b0;
     end else begin
-      hd_slot <= moved_from + 9'd2;
+      moved_group_q <= moved_q & ~(part_write & (flush_trib == moved_trib_q));
     end
   end
 
-  assign moved_hit = moved_q & (hd_state == FULL);
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_base_next[g]   = '0;
+      group_ahead_next[g]  = '0;
+      group_single_next[g] = 1'b0;
+      for (int l = 0; l < 16; l++) begin
+        group_base_next[g]   = group_base_next[g] | (part_base[16*g+l] & {9{moved_low[l]}});
+        group_ahead_next[g]  = group_ahead_next[g] | (head_after[16*g+l] & {8{moved_low[l]}});
+        group_single_next[g] = group_single_next[g] | (part_single[16*g+l] & moved_low[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_group_trib <= moved_trib_q;
+    group_base       <= group_base_next;
+    group_ahead      <= group_ahead_next;
+    group_single     <= group_single_next;
+  end
+
+  // Slot sum
+  assign moved_base   = group_base[moved_group_trib[TRIB_W-1:4]];
+  assign moved_ahead  = group_ahead[moved_group_trib[TRIB_W-1:4]];
+  assign moved_single = group_single[moved_group_trib[TRIB_W-1:4]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_sum_q <= 1'b0;
+    end else begin
+      moved_sum_q <= moved_group_q & ~moved_single & ~(part_write & (flush_trib == moved_group_trib));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_sum_trib <= moved_group_trib;
+    hd_slot        <= head_slot(moved_base, moved_ahead);
+  end
+
+  // Lookup
+  assign moved_hit = moved_sum_q & (hd_state == FULL);
 
   // ==========================================================================
   // Tributary table update
@@ -633,7 +663,7 @@ module reorder
   assign flush_hot   = decode(flush_trib) & {TRIBS{part_write}};
   assign full_hot      = full_sel & {TRIBS{full_hit}};
   assign full_next_hot = full_sel & {TRIBS{full_next_hit}};
-  assign moved_hot     = decode(moved_trib_q) & {TRIBS{moved_hit}};
+  assign moved_hot     = decode(moved_sum_trib) & {TRIBS{moved_hit}};
   assign ectx_hot      = decode(ectx_trib) & {TRIBS{ectx_write}};
   assign enable_rise   = enable_new & ~enable & {TRIBS{enable_write}};
 
@@ -805,6 +835,7 @@ module reorder
 
     assign part_base[t]  = base_q;
     assign part_size[t]  = size_q;
+    assign part_single[t] = size_q == 9'd1;
     assign head[t]       = head_q;
     assign head_after[t] = head_next;
     assign expected[t]   = seq_q;
