@@ -302,19 +302,22 @@ link is down.
 1.4 Reorder pool
 ----------------
 
-The state of the reorder protocol is kept in flops, so that a core reset clears it. ``pool_write`` holds a slot
-table of 512 entries of 2 bits (empty, reserved or full), one for each pool cell, with one write port each for
-reserve, abort, fill, release and flush and four live 512:1 read ports. ``reorder`` holds a row per tributary with
-the expected sequence number e, the head offset h (the head slot is (base + h) mod 512), the partition base and size
-(``EGR_PART``), the count of reserved and full slots (held), a re-lock flag, the enable, a head-ready bit, a bit for
-owed lost-cell words, a bit for a cell partly played out, a loss-sweep counter and a bit that says the egress
-context holds a released fill time. Partitions may wrap past cell 511.
+The state of the reorder protocol is kept in flops, so that a core reset clears it. ``pool_write`` holds a slot table
+of 512 entries of 2 bits (empty, reserved or full), one for each pool cell, with one write port each for reserve,
+abort, fill, release and flush and four live 512:1 read ports. ``reorder`` holds a row per tributary with the expected
+sequence number e, the head offset h and the head slot (base + h) mod 512, which the row keeps beside h so that no
+reader forms the sum, the partition base and size (``EGR_PART``), the count of reserved and full slots (held), a
+re-lock flag, the enable, a head-ready bit, a bit for owed lost-cell words, a bit for a cell partly played out, a
+loss-sweep counter and a bit that says the egress context holds a released fill time. Partitions may wrap past cell
+511.
 
 Arrival checks need no queue and never stall. A free-running 2-bit counter k gives plane p the arrival slot in the
-cycles with k = p and the word-capture slot in the cycles with k = (p + 3) mod 4. A header shown by ``rx_plane`` p
-in cycle H waits at most until p's next arrival slot (A1 in H + 1 to H + 4), and it goes with any pending abort of
-p's previous accepted cell as one operation through two stages. The header of the plane whose slot comes next is
-registered one cycle early, so A1 starts from a flop. The stages are given in the following table.
+cycles with k = p and the word-capture slot in the cycles with k = (p + 3) mod 4. A header shown by ``rx_plane`` p in
+cycle H waits at most until p's next arrival slot (A1 in H + 1 to H + 4), and it goes with any pending abort of p's
+previous accepted cell as one operation through two stages. The header of the plane whose slot comes next is
+registered one cycle early, so A1 starts from a flop, and ``reorder`` registers the one-hot row select of its
+tributary in the same cycle, so the row read of A1 starts from flops beside the table. The stages are given in the
+following table.
 
 =====  =====  =================================================================================================
 Stage  Cycle  Work
@@ -357,32 +360,34 @@ the plane's next arrival slot, when the decision is known, and an accepted cell'
 empty, so the loss skip can pass it. A new header that cuts a cell while the previous header is still pending
 replaces it, so one pending header per plane is the only state and the arrival check never queues.
 
-``reorder`` releases each tributary's cells in sequence order and only from a full head slot. ``playout`` picks a
-word in cycle X, and in cycle X + 1 ``reorder`` forms the pool read and, for the fourth word of a real cell, commits
-the release: the slot returns to empty, e and h advance and held falls by one. Every row advances its own h
-(wrapping at its size) and its own e, so the commit sends no table read to the 128 rows. The slot table takes the
-release in X + 2, below every other write of that cycle, and its four lookups (the two A2 candidates, the head
-lookup and the loss sweep's L1) read the released slot as empty in X + 2, so every reader sees the slot empty from X
-+ 2 on as if it had been written in X + 1. The release reads the cell's tag in X + 2 and writes its sequence number
-and full fill time to the tributary's row of the egress context in the first odd cycle from X + 4 on, because the
-loop sweep reads the context in even cycles.
+``reorder`` releases each tributary's cells in sequence order and only from a full head slot. ``playout`` picks a word
+in cycle X and registers the picked row as a one-hot select with it, and in cycle X + 1 ``reorder`` reads the head
+slot through that select and forms the pool read and, for the fourth word of a real cell, commits the release: the
+slot returns to empty, e and h advance and held falls by one. Every row advances its own h (wrapping at its size) and
+its own e, so the commit sends no table read to the 128 rows. The slot table takes the release in X + 2, below every
+other write of that cycle, and its four lookups (the two A2 candidates, the head lookup and the loss sweep's L1) read
+the released slot as empty in X + 2, so every reader sees the slot empty from X + 2 on as if it had been written in X
++ 1. The release reads the cell's tag in X + 2 and writes its sequence number and full fill time to the tributary's
+row of the egress context in the first odd cycle from X + 4 on, because the loop sweep reads the context in even
+cycles.
 
 Each tributary has two ready bits, one for the head slot and one for the slot after it. A bit is set one cycle after
 word 3 of a cell is taken into its slot. A release or skip copies the second bit into the first in its commit cycle
 and clears the second. The slot after the new head is then found in two steps and looked up in the third cycle after
-the commit, and the second bit is set if that slot is already full. The first step reads the row's partition base and
-next head offset in each group of 16 tributaries and registers the eight results, and the second selects one group and
-adds the two. The read is split because one read of all 128 rows, which are spread over the placed table, does not fit
-a cycle. A flush of the tributary in the two cycles between cancels the lookup. No release or skip of the tributary
-can come first, because the next release is at least eight cycles away and a skip needs a sweep visit after the
-advance (below). A capture of the slot after the new head in the commit cycle or later sets the second bit itself, and
-one made before is seen by the lookup. The capture cycle reads the tributary's partition and head and registers them
-as they stand after that cycle's release, skip or flush, so the slot sums and compares of the next cycle start from
-flops. The next cell of a tributary whose pool is stocked is therefore ready in X + 2, without waiting for a lookup. A
-partition of one cell has no slot after its head and keeps the second bit clear.
+the commit, and the second bit is set if that slot is already full. The first step reads, in each group of 16
+tributaries, the slot that the row's head slot steps to next and registers the eight results, and the second selects
+one group. The read is split because one read of all 128 rows, which are spread over the placed table, does not fit a
+cycle. A flush of the tributary in the two cycles between cancels the lookup. No release or skip of the tributary can
+come first, because the next release is at least eight cycles away and a skip needs a sweep visit after the advance
+(below). A capture of the slot after the new head in the commit cycle or later sets the second bit itself, and one
+made before is seen by the lookup. The capture cycle reads the tributary's partition and head, through a row select
+registered a cycle ahead because the capture plane's cell is known then, and registers them as they stand after that
+cycle's release, skip or flush, so the slot sums and compares of the next cycle start from flops. The next cell of a
+tributary whose pool is stocked is therefore ready in X + 2, without waiting for a lookup. A partition of one cell has
+no slot after its head and keeps the second bit clear.
 
-A loss sweep visits one tributary a cycle, 128 cycles a round, in three stages (L0 registers the tributary, its head
-slot and partition, L1 looks the slot up and L2 decides). A release, skip or flush of the tributary in the L0 or L1
+A loss sweep visits one tributary a cycle, 128 cycles a round, in three stages (L0 registers the tributary and its
+head slot, L1 looks the slot up and L2 decides). A release, skip or flush of the tributary in the L0 or L1
 cycle clears its sweep counter or its held count, so no skip is decided on a head that has moved since L0. A visit
 finds the skip condition when held is above zero, no lost-cell words are owed and the head slot is empty. A visit
 without the condition clears the sweep counter, and one with it skips when 128 x counter > ``LOSS_TIMEOUT`` or else
@@ -662,12 +667,12 @@ The budget of 11 cycles therefore leaves two. Cycles are added by a skid-buffer 
 calendar (queue, credits, a busy plane) and by dispatch admission (section 1.2). Only the calendar wait is taken out
 of the ``header_cycles`` figure.
 
-The other fixed pipelines are given in the following table. A pool access shown in cycle Q drives all eight macros
-from a broadcast register placed mid-row in Q + 1. Each bank's output is registered at the macro in Q + 2, the four
-western and the four eastern banks are ORed into group registers in Q + 3, the groups are merged at the row's west
-end in Q + 4, a return register midway to the west port band holds the word in Q + 5, and ``egr_port`` drives the
-pins in Q + 7. A word picked in cycle X reaches the pins in X + 9, and a lost word takes the same path with zero
-data.
+The other fixed pipelines are given in the following table. A pool access shown in cycle Q drives the eight macros in
+Q + 1 from registers at each macro (its row and bank select) and from a write strobe and write data registered
+mid-row. Each bank's output is registered at the macro in Q + 2, the four western and the four eastern banks are ORed
+into group registers in Q + 3, the groups are merged at the row's west end in Q + 4, a return register midway to the
+west port band holds the word in Q + 5, and ``egr_port`` drives the pins in Q + 7. A word picked in cycle X reaches
+the pins in X + 9, and a lost word takes the same path with zero data.
 
 =============================  =====  ===========================================================================
 Path                           Count  Stages

@@ -418,7 +418,7 @@ begin
   end;
 
   -- readiness of the slot after the head, three cycles after a release or
-  -- skip (group read, slot sum, lookup)
+  -- skip (group read, group select, lookup)
   if lookup = 3 then
     if SIZE > 1 & look((start.h + 1) % SIZE) = FULL & !released & !skip_ok then
       next.next := true;

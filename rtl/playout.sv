@@ -39,6 +39,7 @@ module playout
   // Word issue to reorder
   output logic                 rd_valid,
   output logic [TRIB_W-1:0]    rd_trib,
+  output logic [TRIBS-1:0]     rd_hot,
   output logic [1:0]           rd_word,
   output logic                 rd_lost,
 
@@ -621,6 +622,10 @@ module playout
       end
     end
   end
+
+  // The issued row as one-hot, so that reorder selects its table rows
+  // without decoding rd_trib at the far end of the strip
+  assign rd_hot = last_pick;
 
   // ==========================================================================
   // Loop sweep slots

@@ -37,38 +37,44 @@ module pool
   localparam int RET_STAGES = 5;
 
   // ==========================================================================
-  // Address and write data broadcast, mid-row
+  // Request registers: write strobe and data mid-row, rows and bank selects
+  // at each bank
   // ==========================================================================
 
+  // The rows and bank selects are registered at each macro, so no decode or
+  // row mux follows the run along the pool row. Only the write strobe is
+  // shared, because it comes late from the slot table.
   logic                bc_wr_valid;
-  logic [2:0]          bc_wr_bank;
-  logic [7:0]          bc_wr_row;
   logic [WORD_W-1:0]   bc_wr_data;
   logic                bc_rd_valid;
-  logic                bc_rd_mem;
-  logic [2:0]          bc_rd_bank;
-  logic [7:0]          bc_rd_row;
   logic [META_W-1:0]   bc_meta;
   logic                write_clk;
+  logic [BANKS-1:0]    write_sel;
+  logic [BANKS-1:0]    bank_read;
+  logic [7:0]          write_row [BANKS];
+  logic [7:0]          read_row  [BANKS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bc_wr_valid <= 1'b0;
       bc_rd_valid <= 1'b0;
-      bc_rd_mem   <= 1'b0;
+      bank_read   <= '0;
     end else begin
       bc_wr_valid <= wr_valid;
       bc_rd_valid <= rd_valid;
-      bc_rd_mem   <= rd_valid & rd_mem;
+      for (int k = 0; k < BANKS; k++) begin
+        bank_read[k] <= rd_valid & rd_mem & (rd_bank == 3'(k));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    bc_wr_bank <= wr_bank;
-    bc_wr_row  <= wr_row;
-    bc_rd_bank <= rd_bank;
-    bc_rd_row  <= rd_row;
-    bc_meta    <= {rd_trib, rd_sof, rd_lost};
+    bc_meta <= {rd_trib, rd_sof, rd_lost};
+    for (int k = 0; k < BANKS; k++) begin
+      write_sel[k] <= wr_bank == 3'(k);
+      write_row[k] <= wr_row;
+      read_row[k]  <= rd_row;
+    end
   end
 
   clock_gate u_write_gate (
@@ -88,16 +94,14 @@ module pool
   // ==========================================================================
 
   logic [BANKS-1:0]  bank_write;
-  logic [BANKS-1:0]  bank_read;
   logic [BANKS-1:0]  bank_read_q;
   logic [7:0]        bank_addr  [BANKS];
   logic [WORD_W-1:0] bank_rdata [BANKS];
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      bank_write[k] = bc_wr_valid & (bc_wr_bank == 3'(k));
-      bank_read[k]  = bc_rd_mem & (bc_rd_bank == 3'(k));
-      bank_addr[k]  = bank_write[k] ? bc_wr_row : bc_rd_row;
+      bank_write[k] = bc_wr_valid & write_sel[k];
+      bank_addr[k]  = bank_write[k] ? write_row[k] : read_row[k];
     end
   end
 

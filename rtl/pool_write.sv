@@ -19,11 +19,11 @@ module pool_write
   input  logic [PLANES*WORD_W-1:0]  rx_word_data,
   input  logic [PLANES-1:0]         rx_cell_abort,
 
-  // Tributary table lookup in reorder
-  output logic [TRIB_W-1:0]         lk_trib,
+  // Tributary table lookup in reorder, asked a cycle ahead
+  output logic [TRIB_W-1:0]         lk_next_trib,
   input  logic [SEQ_W-1:0]          lk_expected,
   input  logic [7:0]                lk_head,
-  input  logic [8:0]                lk_base,
+  input  logic [8:0]                lk_slot,
   input  logic [8:0]                lk_size,
   input  logic [8:0]                lk_count,
   input  logic                      lk_relock,
@@ -41,6 +41,7 @@ module pool_write
   output logic [TRIB_W-1:0]         a2_trib,
   output logic                      full_valid,
   output logic [TRIB_W-1:0]         full_trib,
+  output logic [TRIB_W-1:0]         full_next_trib,
   output logic [8:0]                full_slot,
 
   // Commits from reorder
@@ -127,6 +128,8 @@ module pool_write
     next_header <= rx_hdr_data[BEAT_W*next_plane +: BEAT_W];
   end
 
+  assign lk_next_trib = rx_hdr_data[BEAT_W*next_plane + HDR_TRIB_LSB +: TRIB_W];
+
   logic [PLANES-1:0] hdr_pending;
   logic [PLANES-1:0] abort_pending;
   logic [PLANES-1:0] word_pending;
@@ -163,7 +166,6 @@ module pool_write
   assign a1_trib = op_header[HDR_TRIB_LSB +: TRIB_W];
   assign a1_seq  = op_header[HDR_SEQ_LSB +: SEQ_W];
   assign a1_time = op_header[HDR_TIME_W-1:0];
-  assign lk_trib = a1_trib;
 
   // Fill time bits 47:45 come from the local time base
   always_comb begin
@@ -202,16 +204,17 @@ module pool_write
   assign fwd_flush       = flush_valid & (flush_trib == a1_trib);
   assign fwd_flush_abort = flush_valid & (flush_trib == op_abort_trib);
 
-  // Slot base + ((head + distance) mod size), for a distance up to size.
-  // Both sums are formed side by side and one is chosen, to keep A1 short.
-  function automatic logic [8:0] wrap_slot(input logic [8:0] base, input logic [7:0] head,
+  // Slot base + ((head + distance) mod size), for a distance up to size,
+  // from the head slot base + head. Both sums are formed side by side and
+  // one is chosen, to keep A1 short.
+  function automatic logic [8:0] wrap_slot(input logic [8:0] slot, input logic [7:0] head,
                                            input logic [SEQ_W-1:0] distance, input logic [8:0] size);
     logic       in_range;
     logic [8:0] straight;
     logic [8:0] wrapped;
     in_range = ({2'b00, head} + {1'b0, distance}) < {1'b0, size};
-    straight = base + {1'b0, head} + distance;
-    wrapped  = base + {1'b0, head} + distance - size;
+    straight = slot + distance;
+    wrapped  = slot + distance - size;
     return in_range ? straight : wrapped;
   endfunction
 
@@ -227,10 +230,10 @@ module pool_write
   assign dist_normal    = a1_seq - lk_expected;
   assign dist_advanced  = dist_normal - SEQ_W'(1);
   assign dist_relocked  = a1_seq - a2_seq;
-  assign slot_normal    = wrap_slot(lk_base, lk_head, dist_normal, lk_size);
-  assign slot_relocked  = wrap_slot(lk_base, lk_head, dist_relocked, lk_size);
-  assign slot_head      = lk_base + {1'b0, lk_head};
-  assign slot_head_next = wrap_slot(lk_base, lk_head, SEQ_W'(1), lk_size);
+  assign slot_normal    = wrap_slot(lk_slot, lk_head, dist_normal, lk_size);
+  assign slot_relocked  = wrap_slot(lk_slot, lk_head, dist_relocked, lk_size);
+  assign slot_head      = lk_slot;
+  assign slot_head_next = wrap_slot(lk_slot, lk_head, SEQ_W'(1), lk_size);
 
   // Classification of one distance: late, out of window, and the two re-lock
   // cases (ahead of the window, or late by more than the partition)
@@ -578,6 +581,10 @@ module pool_write
   assign fill_slot  = capture_slot;
   assign full_valid = fill_valid;
   assign full_trib  = cell_trib[capture_plane];
+
+  // The next capture plane's cell was committed two cycles before its slot,
+  // so its tributary is final a cycle ahead
+  assign full_next_trib = cell_trib[capture_plane + 2'd1];
   assign full_slot  = capture_slot;
 
   always_ff @(posedge clk) begin

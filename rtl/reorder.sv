@@ -19,10 +19,10 @@ module reorder
   output logic                     rb_err,
 
   // Tributary table lookup for the arrival check
-  input  logic [TRIB_W-1:0]        lk_trib,
+  input  logic [TRIB_W-1:0]        lk_next_trib,
   output logic [SEQ_W-1:0]         lk_expected,
   output logic [7:0]               lk_head,
-  output logic [8:0]               lk_base,
+  output logic [8:0]               lk_slot,
   output logic [8:0]               lk_size,
   output logic [8:0]               lk_count,
   output logic                     lk_relock,
@@ -40,6 +40,7 @@ module reorder
   input  logic [TRIB_W-1:0]        a2_trib,
   input  logic                     full_valid,
   input  logic [TRIB_W-1:0]        full_trib,
+  input  logic [TRIB_W-1:0]        full_next_trib,
   input  logic [8:0]               full_slot,
 
   // Commits to pool_write
@@ -68,6 +69,7 @@ module reorder
   // Word issue from playout
   input  logic                     rd_valid,
   input  logic [TRIB_W-1:0]        rd_trib,
+  input  logic [TRIBS-1:0]         rd_hot,
   input  logic [1:0]               rd_word,
   input  logic                     rd_lost,
 
@@ -112,6 +114,8 @@ module reorder
   logic [TRIBS-1:0][7:0]        head;
   logic [TRIBS-1:0][7:0]        head_after;
   logic [TRIBS-1:0][8:0]        part_base;
+  logic [TRIBS-1:0][8:0]        part_slot;
+  logic [TRIBS-1:0][8:0]        slot_after;
   logic [TRIBS-1:0][8:0]        part_size;
   logic [TRIBS-1:0][8:0]        held;
   logic [TRIBS-1:0][WAIT_W-1:0] wait_count;
@@ -173,13 +177,17 @@ module reorder
     return value;
   endfunction
 
-  // Lookup for the arrival check
+  // Lookup for the arrival check. The header of the next arrival slot is
+  // known a cycle ahead, so its row select comes from flops next to the table.
   logic [TRIBS-1:0] lk_hot;
 
-  assign lk_hot      = decode(lk_trib);
+  always_ff @(posedge clk) begin
+    lk_hot <= decode(lk_next_trib);
+  end
+
   assign lk_expected = select9(expected, lk_hot);
   assign lk_head     = select8(head, lk_hot);
-  assign lk_base     = select9(part_base, lk_hot);
+  assign lk_slot     = select9(part_slot, lk_hot);
   assign lk_size     = select9(part_size, lk_hot);
   assign lk_count    = select9(held, lk_hot);
   assign lk_relock   = |(relock & lk_hot);
@@ -347,9 +355,6 @@ module reorder
   logic [TRIB_W-1:0] flush_trib_q;
   logic              rd_ok;
   logic [8:0]        rd_slot;
-  logic [TRIBS-1:0]  rd_hot;
-  logic [8:0]        rd_base;
-  logic [7:0]        rd_head;
   logic              release_now;
   logic              release_pick;
 
@@ -368,10 +373,7 @@ module reorder
   assign rd_ok        = rd_valid
                       & ~(flush_valid & (flush_trib == rd_trib))
                       & ~(flush_q & (flush_trib_q == rd_trib));
-  assign rd_hot       = decode(rd_trib);
-  assign rd_base      = select9(part_base, rd_hot);
-  assign rd_head      = select8(head, rd_hot);
-  assign rd_slot      = head_slot(rd_base, rd_head);
+  assign rd_slot      = select9(part_slot, rd_hot);
 
   // The new head is formed from the issued fourth word before the flush check,
   // which arrives late, and a skip is held off by the issue alone
@@ -434,16 +436,12 @@ module reorder
   end
 
   logic [TRIBS-1:0]  ptr_hot;
-  logic [8:0]        ptr_base;
-  logic [7:0]        ptr_head;
 
-  assign ptr_hot  = decode(loss_ptr);
-  assign ptr_base = select9(part_base, ptr_hot);
-  assign ptr_head = select8(head, ptr_hot);
+  assign ptr_hot = decode(loss_ptr);
 
   always_ff @(posedge clk) begin
     loss_next  <= loss_ptr;
-    ls_slot    <= head_slot(ptr_base, ptr_head);
+    ls_slot    <= select9(part_slot, ptr_hot);
 
     loss_trib  <= loss_next;
     loss_empty <= ls_state == EMPTY;
@@ -503,7 +501,9 @@ module reorder
   logic [8:0]        full_head_slot;
   logic [8:0]        full_next_slot;
 
-  assign full_row = decode(full_trib);
+  always_ff @(posedge clk) begin
+    full_row <= decode(full_next_trib);
+  end
 
   // Commits of the capture cycle to the same row
   assign full_moves   = (release_now & (rd_trib == full_trib)) | (skip_valid & (loss_trib == full_trib));
@@ -541,9 +541,9 @@ module reorder
 
   // Slot after the new head, looked up three cycles after the commit of a
   // release or skip. The row has advanced its head by then, so the slot is
-  // its base plus its own next offset. The table read is split at the
-  // groups of 16 rows because one 128:1 read of the spread table does not
-  // fit a cycle. No release or skip of the same tributary can come before
+  // the one its head slot would step to next. The table read is split at
+  // the groups of 16 rows because one 128:1 read of the spread table does
+  // not fit a cycle. No release or skip of the same tributary can come before
   // the lookup, since a release takes seven cycles of picks and a skip
   // needs a sweep visit after the advance, so only a flush cancels it.
   localparam int GROUPS = TRIBS / 16;
@@ -552,19 +552,15 @@ module reorder
   logic [TRIB_W-1:0] moved_trib_q;
   logic              moved_group_q;
   logic [TRIB_W-1:0] moved_group_trib;
-  logic              moved_sum_q;
-  logic [TRIB_W-1:0] moved_sum_trib;
+  logic              moved_slot_q;
+  logic [TRIB_W-1:0] moved_slot_trib;
   logic              moved_hit;
   logic [15:0]       moved_low;
   logic [TRIBS-1:0]  part_single;
-  logic [GROUPS-1:0][8:0] group_base;
-  logic [GROUPS-1:0][7:0] group_ahead;
+  logic [GROUPS-1:0][8:0] group_slot;
   logic [GROUPS-1:0]      group_single;
-  logic [GROUPS-1:0][8:0] group_base_next;
-  logic [GROUPS-1:0][7:0] group_ahead_next;
+  logic [GROUPS-1:0][8:0] group_slot_next;
   logic [GROUPS-1:0]      group_single_next;
-  logic [8:0]        moved_base;
-  logic [7:0]        moved_ahead;
   logic              moved_single;
 
   // Commit cycle
@@ -593,12 +589,10 @@ module reorder
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_base_next[g]   = '0;
-      group_ahead_next[g]  = '0;
+      group_slot_next[g]   = '0;
       group_single_next[g] = 1'b0;
       for (int l = 0; l < 16; l++) begin
-        group_base_next[g]   = group_base_next[g] | (part_base[16*g+l] & {9{moved_low[l]}});
-        group_ahead_next[g]  = group_ahead_next[g] | (head_after[16*g+l] & {8{moved_low[l]}});
+        group_slot_next[g]   = group_slot_next[g] | (slot_after[16*g+l] & {9{moved_low[l]}});
         group_single_next[g] = group_single_next[g] | (part_single[16*g+l] & moved_low[l]);
       end
     end
@@ -606,31 +600,28 @@ module reorder
 
   always_ff @(posedge clk) begin
     moved_group_trib <= moved_trib_q;
-    group_base       <= group_base_next;
-    group_ahead      <= group_ahead_next;
+    group_slot       <= group_slot_next;
     group_single     <= group_single_next;
   end
 
-  // Slot sum
-  assign moved_base   = group_base[moved_group_trib[TRIB_W-1:4]];
-  assign moved_ahead  = group_ahead[moved_group_trib[TRIB_W-1:4]];
+  // Group select
   assign moved_single = group_single[moved_group_trib[TRIB_W-1:4]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      moved_sum_q <= 1'b0;
+      moved_slot_q <= 1'b0;
     end else begin
-      moved_sum_q <= moved_group_q & ~moved_single & ~(part_write & (flush_trib == moved_group_trib));
+      moved_slot_q <= moved_group_q & ~moved_single & ~(part_write & (flush_trib == moved_group_trib));
     end
   end
 
   always_ff @(posedge clk) begin
-    moved_sum_trib <= moved_group_trib;
-    hd_slot        <= head_slot(moved_base, moved_ahead);
+    moved_slot_trib <= moved_group_trib;
+    hd_slot        <= group_slot[moved_group_trib[TRIB_W-1:4]];
   end
 
   // Lookup
-  assign moved_hit = moved_sum_q & (hd_state == FULL);
+  assign moved_hit = moved_slot_q & (hd_state == FULL);
 
   // ==========================================================================
   // Tributary table update
@@ -663,7 +654,7 @@ module reorder
   assign flush_hot   = decode(flush_trib) & {TRIBS{part_write}};
   assign full_hot      = full_sel & {TRIBS{full_hit}};
   assign full_next_hot = full_sel & {TRIBS{full_next_hit}};
-  assign moved_hot     = decode(moved_sum_trib) & {TRIBS{moved_hit}};
+  assign moved_hot     = decode(moved_slot_trib) & {TRIBS{moved_hit}};
   assign ectx_hot      = decode(ectx_trib) & {TRIBS{ectx_write}};
   assign enable_rise   = enable_new & ~enable & {TRIBS{enable_write}};
 
@@ -764,9 +755,11 @@ module reorder
     logic              seq_clk;
     logic              wait_clk;
     logic              relocked;
+    logic [8:0]        base_d;
     logic [8:0]        base_q;
     logic [8:0]        size_q;
     logic [7:0]        head_q;
+    logic [8:0]        slot_q;
     logic [SEQ_W-1:0]  seq_q;
     logic [WAIT_W-1:0] wait_q;
     logic [7:0]        head_next;
@@ -805,10 +798,12 @@ module reorder
       .gclk    (wait_clk)
     );
 
+    for (genvar b = 0; b < 9; b++) begin : g_base_bit
+      assign base_d[b] = BASE_RESET[b] ? base_set[b] : base_clear[b];
+    end
+
     always_ff @(posedge part_clk) begin
-      for (int b = 0; b < 9; b++) begin
-        base_q[b] <= BASE_RESET[b] ? base_set[b] : base_clear[b];
-      end
+      base_q <= base_d;
       size_q <= size_data;
     end
 
@@ -818,6 +813,14 @@ module reorder
 
     always_ff @(posedge head_clk) begin
       head_q <= (flush_hot[t] || rst) ? 8'd0 : head_next;
+    end
+
+    // Head slot, base + head mod 512, kept beside the offset so that the
+    // readout, the sweep and the arrival check read it without a sum
+    assign slot_after[t] = (head_next == 8'd0) ? base_q : slot_q + 9'd1;
+
+    always_ff @(posedge head_clk) begin
+      slot_q <= (flush_hot[t] || rst) ? base_d : slot_after[t];
     end
 
     // A re-lock and an advance of one tributary never meet; the re-lock wins
@@ -834,13 +837,14 @@ module reorder
     end
 
     assign part_base[t]  = base_q;
+    assign part_slot[t]  = slot_q;
     assign part_size[t]  = size_q;
     assign part_single[t] = size_q == 9'd1;
     assign head[t]       = head_q;
     assign head_after[t] = head_next;
     assign expected[t]   = seq_q;
     assign wait_count[t] = wait_q;
-    assign head_par[t]   = base_q[0] ^ head_q[0];
+    assign head_par[t]   = slot_q[0];
   end
 
   // ==========================================================================

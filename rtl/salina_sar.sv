@@ -469,10 +469,10 @@ module salina_sar (
   // Egress
   // --------------------------------------------------------------------------
 
-  logic [TRIB_W-1:0]       lk_trib;
+  logic [TRIB_W-1:0]       lk_next_trib;
   logic [SEQ_W-1:0]        lk_expected;
   logic [7:0]              lk_head;
-  logic [8:0]              lk_base;
+  logic [8:0]              lk_slot;
   logic [8:0]              lk_size;
   logic [8:0]              lk_count;
   logic                    lk_relock;
@@ -488,6 +488,7 @@ module salina_sar (
   logic [TRIB_W-1:0]       a2_trib;
   logic                    full_valid;
   logic [TRIB_W-1:0]       full_trib;
+  logic [TRIB_W-1:0]       full_next_trib;
   logic [8:0]              full_slot;
   logic                    rel_valid;
   logic [TRIB_W-1:0]       rel_trib;
@@ -515,6 +516,7 @@ module salina_sar (
 
   logic                    rd_valid;
   logic [TRIB_W-1:0]       rd_trib;
+  logic [TRIBS-1:0]        rd_hot;
   logic [1:0]              rd_word;
   logic                    rd_lost;
   logic [TRIBS-1:0]        head_ready;
@@ -544,64 +546,65 @@ module salina_sar (
   logic [WORD_W-1:0]       ret_data;
 
   pool_write u_pool_write (
-    .clk           (clk),
-    .rst           (rst_pool_write),
-    .scan_en       (scan_en),
-    .time_egr      (time_egr),
-    .rx_hdr_valid  (rx_hdr_valid),
-    .rx_hdr_data   (rx_hdr_data),
-    .rx_word_valid (rx_word_valid),
-    .rx_word_index (rx_word_index),
-    .rx_word_data  (rx_word_data),
-    .rx_cell_abort (rx_cell_abort),
-    .lk_trib       (lk_trib),
-    .lk_expected   (lk_expected),
-    .lk_head       (lk_head),
-    .lk_base       (lk_base),
-    .lk_size       (lk_size),
-    .lk_count      (lk_count),
-    .lk_relock     (lk_relock),
-    .lk_idle       (lk_idle),
-    .lk_enable     (lk_enable),
-    .cm_valid      (cm_valid),
-    .cm_trib       (cm_trib),
-    .cm_relock     (cm_relock),
-    .cm_seq        (cm_seq),
-    .ab_valid      (ab_valid),
-    .ab_trib       (ab_trib),
-    .a2_valid      (a2_valid),
-    .a2_trib       (a2_trib),
-    .full_valid    (full_valid),
-    .full_trib     (full_trib),
-    .full_slot     (full_slot),
-    .rel_valid     (rel_valid),
-    .rel_trib      (rel_trib),
-    .rel_slot      (rel_slot),
-    .skip_valid    (skip_valid),
-    .skip_trib     (skip_trib),
-    .flush_valid   (flush_valid),
-    .flush_trib    (flush_trib),
-    .flush_base    (flush_base),
-    .flush_size    (flush_size),
-    .walk_busy     (walk_busy),
-    .hd_slot       (hd_slot),
-    .hd_state      (hd_state),
-    .ls_slot       (ls_slot),
-    .ls_state      (ls_state),
-    .tag_rd_valid  (tag_rd_valid),
-    .tag_rd_slot   (tag_rd_slot),
-    .tag_rd_data   (tag_rd_data),
-    .wr_valid      (wr_valid),
-    .wr_bank       (wr_bank),
-    .wr_row        (wr_row),
-    .wr_data       (wr_data),
-    .bank_busy     (bank_busy),
-    .cnt_late      (cnt_late),
-    .cnt_dup       (cnt_dup),
-    .cnt_window    (cnt_window),
-    .cnt_relock    (cnt_relock),
-    .cnt_abort     (cnt_abort),
-    .cnt_egr_drop  (cnt_egr_drop)
+    .clk            (clk),
+    .rst            (rst_pool_write),
+    .scan_en        (scan_en),
+    .time_egr       (time_egr),
+    .rx_hdr_valid   (rx_hdr_valid),
+    .rx_hdr_data    (rx_hdr_data),
+    .rx_word_valid  (rx_word_valid),
+    .rx_word_index  (rx_word_index),
+    .rx_word_data   (rx_word_data),
+    .rx_cell_abort  (rx_cell_abort),
+    .lk_next_trib   (lk_next_trib),
+    .lk_expected    (lk_expected),
+    .lk_head        (lk_head),
+    .lk_slot        (lk_slot),
+    .lk_size        (lk_size),
+    .lk_count       (lk_count),
+    .lk_relock      (lk_relock),
+    .lk_idle        (lk_idle),
+    .lk_enable      (lk_enable),
+    .cm_valid       (cm_valid),
+    .cm_trib        (cm_trib),
+    .cm_relock      (cm_relock),
+    .cm_seq         (cm_seq),
+    .ab_valid       (ab_valid),
+    .ab_trib        (ab_trib),
+    .a2_valid       (a2_valid),
+    .a2_trib        (a2_trib),
+    .full_valid     (full_valid),
+    .full_trib      (full_trib),
+    .full_next_trib (full_next_trib),
+    .full_slot      (full_slot),
+    .rel_valid      (rel_valid),
+    .rel_trib       (rel_trib),
+    .rel_slot       (rel_slot),
+    .skip_valid     (skip_valid),
+    .skip_trib      (skip_trib),
+    .flush_valid    (flush_valid),
+    .flush_trib     (flush_trib),
+    .flush_base     (flush_base),
+    .flush_size     (flush_size),
+    .walk_busy      (walk_busy),
+    .hd_slot        (hd_slot),
+    .hd_state       (hd_state),
+    .ls_slot        (ls_slot),
+    .ls_state       (ls_state),
+    .tag_rd_valid   (tag_rd_valid),
+    .tag_rd_slot    (tag_rd_slot),
+    .tag_rd_data    (tag_rd_data),
+    .wr_valid       (wr_valid),
+    .wr_bank        (wr_bank),
+    .wr_row         (wr_row),
+    .wr_data        (wr_data),
+    .bank_busy      (bank_busy),
+    .cnt_late       (cnt_late),
+    .cnt_dup        (cnt_dup),
+    .cnt_window     (cnt_window),
+    .cnt_relock     (cnt_relock),
+    .cnt_abort      (cnt_abort),
+    .cnt_egr_drop   (cnt_egr_drop)
   );
 
   reorder u_reorder (
@@ -615,10 +618,10 @@ module salina_sar (
     .rb_ack           (rb_ack_reorder),
     .rb_rdata         (rb_rdata_reorder),
     .rb_err           (rb_err_reorder),
-    .lk_trib          (lk_trib),
+    .lk_next_trib     (lk_next_trib),
     .lk_expected      (lk_expected),
     .lk_head          (lk_head),
-    .lk_base          (lk_base),
+    .lk_slot          (lk_slot),
     .lk_size          (lk_size),
     .lk_count         (lk_count),
     .lk_relock        (lk_relock),
@@ -634,6 +637,7 @@ module salina_sar (
     .a2_trib          (a2_trib),
     .full_valid       (full_valid),
     .full_trib        (full_trib),
+    .full_next_trib   (full_next_trib),
     .full_slot        (full_slot),
     .rel_valid        (rel_valid),
     .rel_trib         (rel_trib),
@@ -654,6 +658,7 @@ module salina_sar (
     .tag_rd_data      (tag_rd_data),
     .rd_valid         (rd_valid),
     .rd_trib          (rd_trib),
+    .rd_hot           (rd_hot),
     .rd_word          (rd_word),
     .rd_lost          (rd_lost),
     .head_ready       (head_ready),
@@ -720,6 +725,7 @@ module salina_sar (
     .bank_busy        (bank_busy),
     .rd_valid         (rd_valid),
     .rd_trib          (rd_trib),
+    .rd_hot           (rd_hot),
     .rd_word          (rd_word),
     .rd_lost          (rd_lost),
     .sweep_valid      (sweep_valid),
