@@ -553,10 +553,10 @@ acknowledge, and in ACK it holds ``cross_ack`` until the request falls. Read dat
 error. An access on an idle crossing takes 5 cycles of ``apb_pclk`` from its setup phase to its end, and ends in the
 same time while the unit answers within about 9 cycles of ``clk`` after the launch.
 
-``csr`` decodes the whole address, bits 1:0 included, and serves ``ID`` and the 16 counters. Every other range goes
-to its unit over a request and acknowledge register bus, as the following table gives. ``rb_we``, ``rb_addr`` and
-``rb_wdata`` come from the captured fields and are steady for the whole access, and a unit's error is returned as
-``apb_pslverr``.
+``csr`` decodes the whole address, bits 1:0 included, and serves ``ID`` and the 16 counters. Every other range goes to
+its unit over a request and acknowledge register bus, as the following table gives. ``rb_we``, ``rb_addr`` and
+``rb_wdata`` come from the captured fields and are steady from the EXEC cycle, one cycle before the request, to the
+end of the access, so a unit may register a decode of the address. A unit's error is returned as ``apb_pslverr``.
 
 ===============  =================  ======================================================
 Unit             Range              Registers

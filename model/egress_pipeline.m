@@ -338,12 +338,15 @@ end;
 -- input 0 is a quiet cycle, then for each plane a header of every sequence
 -- number and an abort. A header never overtakes the arrival check of the
 -- plane's cell before it (a cell of fewer than 5 beats is not modelled).
+-- An expired sweep visit does not start while the lookup that follows an
+-- advance is in flight: the advance restarts the sweep counter, which rises
+-- again only at the tributary's next visit, 128 cycles on.
 ruleset input: 0..PLANES*(SEQ+1); word: boolean; pick: boolean; expire: boolean; flush: boolean do
 rule "cycle"
   (word = (WORD_GAPS = 0) | (WORD_GAPS = 1 & exists c: plane_t do k = (c + 3) % 4
                     & (plane[c].cell = ACCEPTED | plane[c].cell = DROPPED) end))
   & (!pick | ((trib.lost | trib.ready) & !spacing & !release))
-  & (!expire | (sweep = 0 & trib.count > 0 & !trib.lost & seen(trib.h) != FULL))
+  & (!expire | (sweep = 0 & lookup = 0 & trib.count > 0 & !trib.lost & seen(trib.h) != FULL))
   & (input = 0
    | (event_of(input) = HEADER & plane[plane_of(input)].cell != WAITING
                                & plane[plane_of(input)].cell != CHECKING)
@@ -400,8 +403,7 @@ begin
   end;
 
   -- loss sweep L2. A release, skip or flush since L0 restarts the sweep
-  -- counter, which then rises only at the tributary's next visit, 128 cycles
-  -- on, so no skip meets the lookup that follows an advance.
+  -- counter.
   skip_ok := sweep = 2 & !sweep_moved & !(SWEEP_HOLD = 1 & sweep_a2)
     & !released & lookup = 0 & !a2.valid & !flush
     & start.count > 0 & !start.lost

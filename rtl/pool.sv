@@ -41,9 +41,9 @@ module pool
   // at each bank
   // ==========================================================================
 
-  // The rows and bank selects are registered at each macro, so no decode or
-  // row mux follows the run along the pool row. Only the write strobe is
-  // shared, because it comes late from the slot table.
+  // The rows and bank selects are registered for each macro, so no decode
+  // or row mux follows the run along the pool row. Only the write strobe
+  // stays shared, because its path from pool_write takes the whole cycle.
   logic                bc_wr_valid;
   logic [WORD_W-1:0]   bc_wr_data;
   logic                bc_rd_valid;

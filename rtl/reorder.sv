@@ -315,8 +315,13 @@ module reorder
   end
 
   // The flushed tributary's partition is kept beside its number, loaded from
-  // the register read port and updated when the flush takes effect
-  assign part_hot       = decode(part_trib);
+  // the register read port and updated when the flush takes effect. The
+  // register bus address is steady from the cycle before the request, so the
+  // row select of the read port is registered from it.
+  always_ff @(posedge clk) begin
+    part_hot <= decode(part_trib);
+  end
+
   assign part_base_read = select9(part_base, part_hot);
   assign part_size_read = select9(part_size, part_hot);
 
@@ -544,8 +549,9 @@ module reorder
   // the one its head slot would step to next. The table read is split at
   // the groups of 16 rows because one 128:1 read of the spread table does
   // not fit a cycle. No release or skip of the same tributary can come before
-  // the lookup, since a release takes seven cycles of picks and a skip
-  // needs a sweep visit after the advance, so only a flush cancels it.
+  // the lookup, because the next release is eight cycles away at the least
+  // and a skip needs a sweep visit after the advance, so only a flush
+  // cancels it.
   localparam int GROUPS = TRIBS / 16;
 
   logic              moved_q;
@@ -617,7 +623,7 @@ module reorder
 
   always_ff @(posedge clk) begin
     moved_slot_trib <= moved_group_trib;
-    hd_slot        <= group_slot[moved_group_trib[TRIB_W-1:4]];
+    hd_slot         <= group_slot[moved_group_trib[TRIB_W-1:4]];
   end
 
   // Lookup
@@ -759,6 +765,7 @@ module reorder
     logic [8:0]        base_q;
     logic [8:0]        size_q;
     logic [7:0]        head_q;
+    logic              head_last;
     logic [8:0]        slot_q;
     logic [SEQ_W-1:0]  seq_q;
     logic [WAIT_W-1:0] wait_q;
@@ -808,16 +815,24 @@ module reorder
     end
 
     // Each row advances its own head and sequence number, so the release
-    // and the skip broadcast no table read to the 128 rows
-    assign head_next = head_step(head_q, size_q);
+    // and the skip broadcast no table read to the 128 rows. Whether the head
+    // is the partition's last cell is registered with it, so the step needs
+    // no compare with the size.
+    assign head_next = head_last ? 8'd0 : head_q + 8'd1;
 
     always_ff @(posedge head_clk) begin
-      head_q <= (flush_hot[t] || rst) ? 8'd0 : head_next;
+      if (flush_hot[t] || rst) begin
+        head_q    <= 8'd0;
+        head_last <= size_data == 9'd1;
+      end else begin
+        head_q    <= head_next;
+        head_last <= {1'b0, head_next} + 9'd1 == size_q;
+      end
     end
 
     // Head slot, base + head mod 512, kept beside the offset so that the
     // readout, the sweep and the arrival check read it without a sum
-    assign slot_after[t] = (head_next == 8'd0) ? base_q : slot_q + 9'd1;
+    assign slot_after[t] = head_last ? base_q : slot_q + 9'd1;
 
     always_ff @(posedge head_clk) begin
       slot_q <= (flush_hot[t] || rst) ? base_d : slot_after[t];
