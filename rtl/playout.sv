@@ -80,12 +80,16 @@ module playout
   endfunction
 
   // Calendar read as an AND-OR of the one-hot select, which maps to about
-  // half the cells of a binary mux tree
+  // half the cells of a binary mux tree. Each bit is ORed as one reduction,
+  // because the area mapping keeps a chain of ORs as deep as it is written.
   function automatic logic [TRIB_W:0] cal_select(input logic [2*PAGE-1:0][TRIB_W:0] entry, input logic [2*PAGE-1:0] hot);
-    logic [TRIB_W:0] value;
-    value = '0;
-    for (int i = 0; i < 2*PAGE; i++) begin
-      value = value | (entry[i] & {(TRIB_W+1){hot[i]}});
+    logic [TRIB_W:0]   value;
+    logic [2*PAGE-1:0] column;
+    for (int b = 0; b <= TRIB_W; b++) begin
+      for (int i = 0; i < 2*PAGE; i++) begin
+        column[i] = entry[i][b] & hot[i];
+      end
+      value[b] = |column;
     end
     return value;
   endfunction
@@ -274,12 +278,19 @@ module playout
 
   // Visited tributary's phase and increment, read through its one-hot select
   always_comb begin
-    visit_sel   = TRIBS'(decode({1'b0, visit_trib}));
-    visit_phase = '0;
-    visit_incr  = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      visit_phase = visit_phase | (nco_phase[t] & {FRAC_W{visit_sel[t]}});
-      visit_incr  = visit_incr | (nco_incr[t] & {INCR_W{visit_sel[t]}});
+    logic [TRIBS-1:0] column;
+    visit_sel = TRIBS'(decode({1'b0, visit_trib}));
+    for (int b = 0; b < FRAC_W; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        column[t] = nco_phase[t][b] & visit_sel[t];
+      end
+      visit_phase[b] = |column;
+    end
+    for (int b = 0; b < INCR_W; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        column[t] = nco_incr[t][b] & visit_sel[t];
+      end
+      visit_incr[b] = |column;
     end
   end
 
@@ -489,57 +500,62 @@ module playout
   logic [GROUPS-1:0]             first_urgent;
   logic [TRIB_W-1:0]             pick_after;
 
+  // Every gather ORs each bit as one reduction, so that it maps to a tree.
   always_comb begin
-    logic [15:0] upper_hot;
-    logic [15:0] first_hot;
+    logic [15:0]       upper_hot;
+    logic [15:0]       first_hot;
+    logic [15:0]       number_bit;
+    logic [15:0]       word_bit;
+    logic [TRIB_W-1:0] number;
 
     for (int g = 0; g < GROUPS; g++) begin
-      upper_hot       = upper_first[g];
-      first_hot       = group_first[g];
-      upper_trib[g]   = '0;
-      first_trib[g]   = '0;
-      upper_word[g]   = '0;
-      first_word[g]   = '0;
-      upper_lost[g]   = 1'b0;
-      first_lost[g]   = 1'b0;
-      upper_urgent[g] = 1'b0;
-      first_urgent[g] = 1'b0;
-      for (int l = 0; l < 16; l++) begin
-        upper_trib[g]   = upper_trib[g] | ({TRIB_W{upper_hot[l]}} & TRIB_W'(16*g + l));
-        first_trib[g]   = first_trib[g] | ({TRIB_W{first_hot[l]}} & TRIB_W'(16*g + l));
-        upper_word[g]   = upper_word[g] | ({2{upper_hot[l]}} & word_index[16*g + l]);
-        first_word[g]   = first_word[g] | ({2{first_hot[l]}} & word_index[16*g + l]);
-        upper_lost[g]   = upper_lost[g] | (upper_hot[l] & head_lost[16*g + l]);
-        first_lost[g]   = first_lost[g] | (first_hot[l] & head_lost[16*g + l]);
-        upper_urgent[g] = upper_urgent[g] | (upper_hot[l] & urgent[16*g + l]);
-        first_urgent[g] = first_urgent[g] | (first_hot[l] & urgent[16*g + l]);
+      upper_hot = upper_first[g];
+      first_hot = group_first[g];
+      for (int b = 0; b < TRIB_W; b++) begin
+        for (int l = 0; l < 16; l++) begin
+          number        = TRIB_W'(16*g + l);
+          number_bit[l] = number[b];
+        end
+        upper_trib[g][b] = |(upper_hot & number_bit);
+        first_trib[g][b] = |(first_hot & number_bit);
       end
-      upper_after[g] = upper_trib[g] + TRIB_W'(1);
-      first_after[g] = first_trib[g] + TRIB_W'(1);
+      for (int b = 0; b < 2; b++) begin
+        for (int l = 0; l < 16; l++) begin
+          word_bit[l] = word_index[16*g + l][b];
+        end
+        upper_word[g][b] = |(upper_hot & word_bit);
+        first_word[g][b] = |(first_hot & word_bit);
+      end
+      upper_lost[g]   = |(upper_hot & head_lost[16*g +: 16]);
+      first_lost[g]   = |(first_hot & head_lost[16*g +: 16]);
+      upper_urgent[g] = |(upper_hot & urgent[16*g +: 16]);
+      first_urgent[g] = |(first_hot & urgent[16*g +: 16]);
+      upper_after[g]  = upper_trib[g] + TRIB_W'(1);
+      first_after[g]  = first_trib[g] + TRIB_W'(1);
     end
   end
 
   always_comb begin
-    pick_trib   = '0;
-    pick_after  = '0;
-    pick_word   = '0;
-    pick_lost   = 1'b0;
-    pick_urgent = 1'b0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (home_hit) begin
-        pick_trib   = pick_trib | ({TRIB_W{group_home[g]}} & upper_trib[g]);
-        pick_after  = pick_after | ({TRIB_W{group_home[g]}} & upper_after[g]);
-        pick_word   = pick_word | ({2{group_home[g]}} & upper_word[g]);
-        pick_lost   = pick_lost | (group_home[g] & upper_lost[g]);
-        pick_urgent = pick_urgent | (group_home[g] & upper_urgent[g]);
-      end else begin
-        pick_trib   = pick_trib | ({TRIB_W{group_next[g]}} & first_trib[g]);
-        pick_after  = pick_after | ({TRIB_W{group_next[g]}} & first_after[g]);
-        pick_word   = pick_word | ({2{group_next[g]}} & first_word[g]);
-        pick_lost   = pick_lost | (group_next[g] & first_lost[g]);
-        pick_urgent = pick_urgent | (group_next[g] & first_urgent[g]);
+    logic [GROUPS-1:0] trib_bit;
+    logic [GROUPS-1:0] after_bit;
+    logic [GROUPS-1:0] word_bit;
+
+    for (int b = 0; b < TRIB_W; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        trib_bit[g]  = home_hit ? group_home[g] & upper_trib[g][b] : group_next[g] & first_trib[g][b];
+        after_bit[g] = home_hit ? group_home[g] & upper_after[g][b] : group_next[g] & first_after[g][b];
       end
+      pick_trib[b]  = |trib_bit;
+      pick_after[b] = |after_bit;
     end
+    for (int b = 0; b < 2; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        word_bit[g] = home_hit ? group_home[g] & upper_word[g][b] : group_next[g] & first_word[g][b];
+      end
+      pick_word[b] = |word_bit;
+    end
+    pick_lost   = home_hit ? |(group_home & upper_lost) : |(group_next & first_lost);
+    pick_urgent = home_hit ? |(group_home & upper_urgent) : |(group_next & first_urgent);
   end
 
   // Owed words: add the carry, hold at 31, take one per word issued. The
@@ -553,9 +569,12 @@ module playout
   logic [OWED_W-1:0] owed_next [TRIBS];
 
   always_comb begin
-    credit_owed = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      credit_owed = credit_owed | (owed[t] & {OWED_W{credit_hit[t]}});
+    logic [TRIBS-1:0] column;
+    for (int b = 0; b < OWED_W; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        column[t] = owed[t][b] & credit_hit[t];
+      end
+      credit_owed[b] = |column;
     end
   end
 

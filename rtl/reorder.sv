@@ -149,30 +149,40 @@ module reorder
   endfunction
 
   // Table reads as an AND-OR of the one-hot select, which maps to about half
-  // the cells of a binary mux tree
+  // the cells of a binary mux tree. Each bit is ORed as one reduction, because
+  // the area mapping keeps a chain of ORs as deep as it is written.
   function automatic logic [7:0] select8(input logic [TRIBS-1:0][7:0] field, input logic [TRIBS-1:0] hot);
-    logic [7:0] value;
-    value = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      value = value | (field[t] & {8{hot[t]}});
+    logic [7:0]       value;
+    logic [TRIBS-1:0] column;
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        column[t] = field[t][b] & hot[t];
+      end
+      value[b] = |column;
     end
     return value;
   endfunction
 
   function automatic logic [8:0] select9(input logic [TRIBS-1:0][8:0] field, input logic [TRIBS-1:0] hot);
-    logic [8:0] value;
-    value = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      value = value | (field[t] & {9{hot[t]}});
+    logic [8:0]       value;
+    logic [TRIBS-1:0] column;
+    for (int b = 0; b < 9; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        column[t] = field[t][b] & hot[t];
+      end
+      value[b] = |column;
     end
     return value;
   endfunction
 
   function automatic logic [9:0] select10(input logic [TRIBS-1:0][9:0] field, input logic [TRIBS-1:0] hot);
-    logic [9:0] value;
-    value = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      value = value | (field[t] & {10{hot[t]}});
+    logic [9:0]       value;
+    logic [TRIBS-1:0] column;
+    for (int b = 0; b < 10; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        column[t] = field[t][b] & hot[t];
+      end
+      value[b] = |column;
     end
     return value;
   endfunction
@@ -594,13 +604,15 @@ module reorder
   end
 
   always_comb begin
+    logic [15:0] column;
     for (int g = 0; g < GROUPS; g++) begin
-      group_slot_next[g]   = '0;
-      group_single_next[g] = 1'b0;
-      for (int l = 0; l < 16; l++) begin
-        group_slot_next[g]   = group_slot_next[g] | (slot_after[16*g+l] & {9{moved_low[l]}});
-        group_single_next[g] = group_single_next[g] | (part_single[16*g+l] & moved_low[l]);
+      for (int b = 0; b < 9; b++) begin
+        for (int l = 0; l < 16; l++) begin
+          column[l] = slot_after[16*g+l][b] & moved_low[l];
+        end
+        group_slot_next[g][b] = |column;
       end
+      group_single_next[g] = |(part_single[16*g +: 16] & moved_low);
     end
   end
 
