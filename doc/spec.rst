@@ -1110,8 +1110,8 @@ fabric faults             message    no error    7,391,640   149 s
 link faults               message    no error    3,563,163   77 s
 resets                    message    no error    6,506,748   129 s
 core reset, delay, cut    message    no error    3,521,151   69 s
-pipeline                  pipeline   no error    2,850,940   134 s
-flush, one plane          pipeline   no error    154,156     5 s
+pipeline                  pipeline   no error    5,193,244   269 s
+flush, one plane          pipeline   no error    224,548     9 s
 ========================  =========  ==========  ==========  ======
 
 The runs that were cut down did not count as passes: the message model with all fault kinds (stopped at 300 s past
@@ -1143,9 +1143,15 @@ no hold for an accept in L1         pipeline   loss skip of a head that holds a 
 ==================================  =========  ==========================================  ==========
 
 Both make targets (``model`` for the settled runs and ``model-variants`` for the variants) were run on 20
-December on the model files of this revision and ended with return code 0; the figures of both tables come from
-that run (15 minutes in all). The state counts of a failing variant vary a little between runs, because the search is
-multithreaded.
+December on the model files of the revision before the lookup of the slot after the head moved to the third cycle
+after the commit, and ended with return code 0. The message figures of both tables come from that run (15 minutes in
+all). The two pipeline runs of the first table were made again with the commands of ``make model`` on the model of
+this revision. The pipeline run now takes 269 s of its 300 s limit on a loaded machine. Of the pipeline variants only
+the next-slot bit (350,878 states) and the hold for an accept in L1 (81,718 states) were run again, and both fail as
+they must. The variant without the release forwarding of the lookups (``RELEASE_FORWARD=0``) no longer fails (3.25 M
+states, no error), because the head lookup now comes after the release is written, and the model holds no other case
+that the rule decides, so ``make model-variants`` fails on it. The rule stays in the design for the A2 and sweep
+lookups. The state counts of a failing variant vary a little between runs, because the search is multithreaded.
 
 
 11.4 Rules decided
