@@ -84,10 +84,12 @@ module playout
   // because the area mapping keeps a chain of ORs as deep as it is written.
   function automatic logic [TRIB_W:0] cal_select(input logic [2*PAGE-1:0][TRIB_W:0] entry, input logic [2*PAGE-1:0] hot);
     logic [TRIB_W:0]   value;
+    logic [TRIB_W:0]   element;
     logic [2*PAGE-1:0] column;
     for (int b = 0; b <= TRIB_W; b++) begin
       for (int i = 0; i < 2*PAGE; i++) begin
-        column[i] = entry[i][b] & hot[i];
+        element   = entry[i];
+        column[i] = element[b] & hot[i];
       end
       value[b] = |column;
     end
@@ -506,7 +508,14 @@ module playout
     logic [15:0]       first_hot;
     logic [15:0]       number_bit;
     logic [15:0]       word_bit;
+    logic [15:0]       lost_row;
+    logic [15:0]       urgent_row;
     logic [TRIB_W-1:0] number;
+    logic [TRIB_W-1:0] upper_number;
+    logic [TRIB_W-1:0] first_number;
+    logic [1:0]        word;
+    logic [1:0]        upper_index;
+    logic [1:0]        first_index;
 
     for (int g = 0; g < GROUPS; g++) begin
       upper_hot = upper_first[g];
@@ -516,22 +525,31 @@ module playout
           number        = TRIB_W'(16*g + l);
           number_bit[l] = number[b];
         end
-        upper_trib[g][b] = |(upper_hot & number_bit);
-        first_trib[g][b] = |(first_hot & number_bit);
+        upper_number[b] = |(upper_hot & number_bit);
+        first_number[b] = |(first_hot & number_bit);
       end
       for (int b = 0; b < 2; b++) begin
         for (int l = 0; l < 16; l++) begin
-          word_bit[l] = word_index[16*g + l][b];
+          word        = word_index[16*g + l];
+          word_bit[l] = word[b];
         end
-        upper_word[g][b] = |(upper_hot & word_bit);
-        first_word[g][b] = |(first_hot & word_bit);
+        upper_index[b] = |(upper_hot & word_bit);
+        first_index[b] = |(first_hot & word_bit);
       end
-      upper_lost[g]   = |(upper_hot & head_lost[16*g +: 16]);
-      first_lost[g]   = |(first_hot & head_lost[16*g +: 16]);
-      upper_urgent[g] = |(upper_hot & urgent[16*g +: 16]);
-      first_urgent[g] = |(first_hot & urgent[16*g +: 16]);
-      upper_after[g]  = upper_trib[g] + TRIB_W'(1);
-      first_after[g]  = first_trib[g] + TRIB_W'(1);
+      for (int l = 0; l < 16; l++) begin
+        lost_row[l]   = head_lost[16*g + l];
+        urgent_row[l] = urgent[16*g + l];
+      end
+      upper_trib[g]   = upper_number;
+      first_trib[g]   = first_number;
+      upper_word[g]   = upper_index;
+      first_word[g]   = first_index;
+      upper_lost[g]   = |(upper_hot & lost_row);
+      first_lost[g]   = |(first_hot & lost_row);
+      upper_urgent[g] = |(upper_hot & urgent_row);
+      first_urgent[g] = |(first_hot & urgent_row);
+      upper_after[g]  = upper_number + TRIB_W'(1);
+      first_after[g]  = first_number + TRIB_W'(1);
     end
   end
 
@@ -539,18 +557,30 @@ module playout
     logic [GROUPS-1:0] trib_bit;
     logic [GROUPS-1:0] after_bit;
     logic [GROUPS-1:0] word_bit;
+    logic [TRIB_W-1:0] upper_number;
+    logic [TRIB_W-1:0] first_number;
+    logic [TRIB_W-1:0] upper_next;
+    logic [TRIB_W-1:0] first_next;
+    logic [1:0]        upper_index;
+    logic [1:0]        first_index;
 
     for (int b = 0; b < TRIB_W; b++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        trib_bit[g]  = home_hit ? group_home[g] & upper_trib[g][b] : group_next[g] & first_trib[g][b];
-        after_bit[g] = home_hit ? group_home[g] & upper_after[g][b] : group_next[g] & first_after[g][b];
+        upper_number = upper_trib[g];
+        first_number = first_trib[g];
+        upper_next   = upper_after[g];
+        first_next   = first_after[g];
+        trib_bit[g]  = home_hit ? group_home[g] & upper_number[b] : group_next[g] & first_number[b];
+        after_bit[g] = home_hit ? group_home[g] & upper_next[b] : group_next[g] & first_next[b];
       end
       pick_trib[b]  = |trib_bit;
       pick_after[b] = |after_bit;
     end
     for (int b = 0; b < 2; b++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        word_bit[g] = home_hit ? group_home[g] & upper_word[g][b] : group_next[g] & first_word[g][b];
+        upper_index = upper_word[g];
+        first_index = first_word[g];
+        word_bit[g] = home_hit ? group_home[g] & upper_index[b] : group_next[g] & first_index[b];
       end
       pick_word[b] = |word_bit;
     end

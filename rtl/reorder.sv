@@ -153,10 +153,12 @@ module reorder
   // the area mapping keeps a chain of ORs as deep as it is written.
   function automatic logic [7:0] select8(input logic [TRIBS-1:0][7:0] field, input logic [TRIBS-1:0] hot);
     logic [7:0]       value;
+    logic [7:0]       element;
     logic [TRIBS-1:0] column;
     for (int b = 0; b < 8; b++) begin
       for (int t = 0; t < TRIBS; t++) begin
-        column[t] = field[t][b] & hot[t];
+        element   = field[t];
+        column[t] = element[b] & hot[t];
       end
       value[b] = |column;
     end
@@ -165,10 +167,12 @@ module reorder
 
   function automatic logic [8:0] select9(input logic [TRIBS-1:0][8:0] field, input logic [TRIBS-1:0] hot);
     logic [8:0]       value;
+    logic [8:0]       element;
     logic [TRIBS-1:0] column;
     for (int b = 0; b < 9; b++) begin
       for (int t = 0; t < TRIBS; t++) begin
-        column[t] = field[t][b] & hot[t];
+        element   = field[t];
+        column[t] = element[b] & hot[t];
       end
       value[b] = |column;
     end
@@ -177,10 +181,12 @@ module reorder
 
   function automatic logic [9:0] select10(input logic [TRIBS-1:0][9:0] field, input logic [TRIBS-1:0] hot);
     logic [9:0]       value;
+    logic [9:0]       element;
     logic [TRIBS-1:0] column;
     for (int b = 0; b < 10; b++) begin
       for (int t = 0; t < TRIBS; t++) begin
-        column[t] = field[t][b] & hot[t];
+        element   = field[t];
+        column[t] = element[b] & hot[t];
       end
       value[b] = |column;
     end
@@ -605,14 +611,22 @@ module reorder
 
   always_comb begin
     logic [15:0] column;
+    logic [15:0] single;
+    logic [8:0]  element;
+    logic [8:0]  value;
     for (int g = 0; g < GROUPS; g++) begin
       for (int b = 0; b < 9; b++) begin
         for (int l = 0; l < 16; l++) begin
-          column[l] = slot_after[16*g+l][b] & moved_low[l];
+          element   = slot_after[16*g+l];
+          column[l] = element[b] & moved_low[l];
         end
-        group_slot_next[g][b] = |column;
+        value[b] = |column;
       end
-      group_single_next[g] = |(part_single[16*g +: 16] & moved_low);
+      for (int l = 0; l < 16; l++) begin
+        single[l] = part_single[16*g+l] & moved_low[l];
+      end
+      group_slot_next[g]   = value;
+      group_single_next[g] = |single;
     end
   end
 
