@@ -470,7 +470,12 @@ module reorder
     loss_check <= a2_valid & (a2_trib == loss_next);
   end
 
-  assign loss_hot     = decode(loss_trib);
+  // The stage 2 row select is registered from stage 1, so the skip decision
+  // reads the rows without a decode first
+  always_ff @(posedge clk) begin
+    loss_hot <= decode(loss_next);
+  end
+
   assign loss_held    = |(held_any & loss_hot);
   assign loss_owes    = |(head_lost & loss_hot);
   assign wait_loss    = select10(wait_count, loss_hot);
