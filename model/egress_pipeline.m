@@ -135,7 +135,9 @@ begin
   return slot[i].state;
 end;
 
--- slot state as the A2, head and sweep lookups read it
+-- slot state as the A2, head and sweep lookups read it. Only the A2 lookup
+-- can meet a release waiting for its write, because the sweep holds off its
+-- skip after a release and the head lookup comes after the write.
 function look(i: slot_t): slot_state_t;
 begin
   if RELEASE_FORWARD = 0 then
@@ -256,6 +258,11 @@ begin
         plane[p].slot := s;
       end;
     elsif d >= HALF | d >= SIZE | look((view.h + d) % SIZE) != EMPTY then
+      -- A header may meet the slot of a release written at the end of this cycle,
+      -- one sequence past the new head. The drop must stand against the table
+      -- with that release done.
+      assert d >= HALF | d >= SIZE | seen((view.h + d) % SIZE) != EMPTY
+        "cell in the window dropped while its slot is empty";
       if live then
         plane[p].cell := DROPPED;
       end;

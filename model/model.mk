@@ -30,7 +30,8 @@
 #   FLUSH_CANCEL=0    a flush leaves the capture of an accepted cell running
 #   HEADER_CUT=0      a cut while A2 is pending leaves the cell accepted
 #   SWEEP_HOLD=0      the loss skip misses an accept made in its lookup cycle
-#   RELEASE_FORWARD=0 the lookups miss a release still waiting for its write
+#   RELEASE_FORWARD=0 the lookups miss a release still waiting for its write,
+#                     so the arrival check drops a cell one past the new head
 
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
@@ -66,7 +67,7 @@ model-variants: model-tool
 	$(call model_check,pipeline_header_cut,egress_pipeline,HEADER_CUT=0,reserved slot belongs)
 	$(call model_check,pipeline_next_clear,egress_pipeline,NEXT_CLEAR=0,next ready only with)
 	$(call model_check,pipeline_sweep_hold,egress_pipeline,SWEEP_HOLD=0,head that holds a cell)
-	$(call model_check,pipeline_release_forward,egress_pipeline,RELEASE_FORWARD=0,next ready only with)
+	$(call model_check,pipeline_release_forward,egress_pipeline,RELEASE_FORWARD=0,dropped while its slot)
 
 # Check one run: $(1) name, $(2) model, $(3) constants, $(4) the error text a
 # wrong variant must report, empty for a run that must find no error. A run
