@@ -1085,11 +1085,12 @@ with two planes it ran past five minutes.
 It checks that a slot holds at most one cell, that a last word lands in the slot its own cell reserved, that an
 aborted cell still owns its reserved slot, that the held count equals the slots held, that the head is ready only
 when full and the slot after it only when that slot is full, that only a full head is released and its tag and data
-belong to the expected cell, that the playout never reads a head that is not full, and that a re-lock never goes
-back. Progress is checked as invariants (a full head is ready or being released, and a full slot after the head is
-marked or being looked up), and that an empty head with a later cell is skipped at the next expiry is argued, not
-checked. The model has one tributary, so the rule that keeps a fourth word out of the cycle after an even-cycle
-release does not arise in it.
+belong to the expected cell, that the playout never reads a head that is not full, that a re-lock never goes back,
+and that the arrival check drops a cell in the window only when its slot holds a cell. The slot table takes a release
+one cycle after its commit, and the last check reads it with that release done. Progress is checked as invariants (a
+full head is ready or being released, and a full slot after the head is marked or being looked up), and that an empty
+head with a later cell is skipped at the next expiry is argued, not checked. The model has one tributary, so the
+rule that keeps a fourth word out of the cycle after an even-cycle release does not arise in it.
 
 It leaves out more than one tributary (the loss sweep's round is folded into a free expiry input), the sweep counter
 and with it the re-lock on a late cell (section 1.4), planes 2 and 3, pool bank conflicts and the read return,
@@ -1110,8 +1111,8 @@ fabric faults             message    no error    7,391,640   149 s
 link faults               message    no error    3,563,163   77 s
 resets                    message    no error    6,506,748   129 s
 core reset, delay, cut    message    no error    3,521,151   69 s
-pipeline                  pipeline   no error    5,193,244   269 s
-flush, one plane          pipeline   no error    224,548     9 s
+pipeline                  pipeline   no error    5,193,244   299 s
+flush, one plane          pipeline   no error    224,548     8 s
 ========================  =========  ==========  ==========  ======
 
 The runs that were cut down did not count as passes: the message model with all fault kinds (stopped at 300 s past
@@ -1132,26 +1133,37 @@ no initial credits                  message    credit sum                       
 re-lock on one late cell allowed    message    re-lock goes back to a released number      4,566
 reserved head skipped               message    released cell is not the one written        3,872
 slot states kept through reset      message    reserved slot without exactly one cell      408
-no forwarding into A2               pipeline   re-lock onto a slot that holds a cell       14,376
-reserved head skipped               pipeline   released cell is not the one written        3,365,895
-abort does not free the slot        pipeline   reserved slot without exactly one cell      18,639
-re-lock on one late cell allowed    pipeline   re-lock goes back to a released number      5,131
-flush keeps an accepted cell        pipeline   aborted cell lost its reservation           3,821
-cut while the check is in flight    pipeline   reserved slot without exactly one cell      294
-next-slot bit kept through a move   pipeline   next slot marked ready while not full       393,664
-no hold for an accept in L1         pipeline   loss skip of a head that holds a cell       23,798
+no forwarding into A2               pipeline   re-lock onto a slot that holds a cell       15,265
+reserved head skipped               pipeline   none, stopped at 300 s
+abort does not free the slot        pipeline   reserved slot without exactly one cell      20,069
+re-lock on one late cell allowed    pipeline   re-lock goes back to a released number      20,528
+flush keeps an accepted cell        pipeline   aborted cell lost its reservation           3,137
+cut while the check is in flight    pipeline   reserved slot without exactly one cell      174
+next-slot bit kept through a move   pipeline   next slot marked ready while not full       605,736
+no hold for an accept in L1         pipeline   loss skip of a head that holds a cell       88,368
+no release forwarding in lookups    pipeline   cell in the window dropped, slot empty      783,472
 ==================================  =========  ==========================================  ==========
 
-Both make targets (``model`` for the settled runs and ``model-variants`` for the variants) were run on 20
-December on the model files of the revision before the lookup of the slot after the head moved to the third cycle
-after the commit, and ended with return code 0. The message figures of both tables come from that run (15 minutes in
-all). The two pipeline runs of the first table were made again with the commands of ``make model`` on the model of
-this revision. The pipeline run now takes 269 s of its 300 s limit on a loaded machine. Of the pipeline variants only
-the next-slot bit (350,878 states) and the hold for an accept in L1 (81,718 states) were run again, and both fail as
-they must. The variant without the release forwarding of the lookups (``RELEASE_FORWARD=0``) no longer fails (3.25 M
-states, no error), because the head lookup now comes after the release is written, and the model holds no other case
-that the rule decides, so ``make model-variants`` fails on it. The rule stays in the design for the A2 and sweep
-lookups. The state counts of a failing variant vary a little between runs, because the search is multithreaded.
+Both make targets (``model`` for the settled runs and ``model-variants`` for the variants) were run on 20 December on
+the model files of the revision before the lookup of the slot after the head moved to the third cycle after the
+commit, and ended with return code 0. The message figures of both tables come from that run (15 minutes in all), and
+the message model has not changed since. The pipeline figures of both tables come from runs of the pipeline model of
+this revision, each made with the commands that the make targets use, and neither target was run whole again. The
+settled runs, the first four pipeline variants and the release forwarding variant used two threads, and the other
+pipeline variants one, because placement runs held the rest of the machine. The pipeline run took 299 s of its 300 s
+limit, and an earlier run of it on this machine was stopped at the limit, so it has almost no margin. The variant that
+skips a reserved head was stopped at 300 s without an error, so ``make model-variants`` fails on it while the machine
+is loaded like this. It found its error after 3.37 M states in the earlier run. Both are open.
+
+Since the head lookup moved to the third cycle after the commit, it reads the released slot after the release is
+written, so the variant without the release forwarding of the lookups (``RELEASE_FORWARD=0``) no longer marks the slot
+after the head ready while it is empty (3.25 M states and no error before this check was added). With a partition of 2
+the arrival check is now the lookup that meets the release. A header for e + 1 in A2 in the cycle after the release of
+e - 1 looks up the slot just released, and without the forwarding it is dropped as a duplicate, so a cell that came in
+time is lost. The variant fails on the check added for that case. The sweep lookup also meets the release, but a
+release in the L0 cycle withholds the skip anyway, so the model cannot tell whether it is forwarded. The state count
+of a failing variant varies between runs and thread counts, because the search order does (the release forwarding
+variant failed after 1,457,225 states on one thread).
 
 
 11.4 Rules decided
