@@ -302,19 +302,22 @@ link is down.
 1.4 Reorder pool
 ----------------
 
-The state of the reorder protocol is kept in flops, so that a core reset clears it. ``pool_write`` holds a slot
-table of 512 entries of 2 bits (empty, reserved or full), one for each pool cell, with one write port each for
-reserve, abort, fill, release and flush and four live 512:1 read ports. ``reorder`` holds a row per tributary with
-the expected sequence number e, the head offset h (the head slot is (base + h) mod 512), the partition base and size
-(``EGR_PART``), the count of reserved and full slots (held), a re-lock flag, the enable, a head-ready bit, a bit for
-owed lost-cell words, a bit for a cell partly played out, a loss-sweep counter and a bit that says the egress
-context holds a released fill time. Partitions may wrap past cell 511.
+The state of the reorder protocol is kept in flops, so that a core reset clears it. ``pool_write`` holds a slot table
+of 512 entries of 2 bits (empty, reserved or full), one for each pool cell, with one write port each for reserve,
+abort, fill, release and flush and four live 512:1 read ports. ``reorder`` holds a row per tributary with the expected
+sequence number e, the head offset h and the head slot (base + h) mod 512, which the row keeps beside h so that no
+reader forms the sum, the partition base and size (``EGR_PART``), the count of reserved and full slots (held), a
+re-lock flag, the enable, a head-ready bit, a bit for owed lost-cell words, a bit for a cell partly played out, a
+loss-sweep counter and a bit that says the egress context holds a released fill time. Partitions may wrap past cell
+511.
 
 Arrival checks need no queue and never stall. A free-running 2-bit counter k gives plane p the arrival slot in the
-cycles with k = p and the word-capture slot in the cycles with k = (p + 3) mod 4. A header shown by ``rx_plane`` p
-in cycle H waits at most until p's next arrival slot (A1 in H + 1 to H + 4), and it goes with any pending abort of
-p's previous accepted cell as one operation through two stages. The header of the plane whose slot comes next is
-registered one cycle early, so A1 starts from a flop. The stages are given in the following table.
+cycles with k = p and the word-capture slot in the cycles with k = (p + 3) mod 4. A header shown by ``rx_plane`` p in
+cycle H waits at most until p's next arrival slot (A1 in H + 1 to H + 4), and it goes with any pending abort of p's
+previous accepted cell as one operation through two stages. The header of the plane whose slot comes next is
+registered one cycle early, so A1 starts from a flop, and ``reorder`` registers the one-hot row select of its
+tributary in the same cycle, so the row read of A1 starts from flops beside the table. The stages are given in the
+following table.
 
 =====  =====  =================================================================================================
 Stage  Cycle  Work
@@ -357,39 +360,47 @@ the plane's next arrival slot, when the decision is known, and an accepted cell'
 empty, so the loss skip can pass it. A new header that cuts a cell while the previous header is still pending
 replaces it, so one pending header per plane is the only state and the arrival check never queues.
 
-``reorder`` releases each tributary's cells in sequence order and only from a full head slot. ``playout`` picks a
-word in cycle X, and in cycle X + 1 ``reorder`` forms the pool read and, for the fourth word of a real cell, commits
-the release: the slot returns to empty, e and h advance and held falls by one. Every row advances its own h
-(wrapping at its size) and its own e, so the commit sends no table read to the 128 rows. The slot table takes the
-release in X + 2, below every other write of that cycle, and its four lookups (the two A2 candidates, the head
-lookup and the loss sweep's L1) read the released slot as empty in X + 2, so every reader sees the slot empty from X
-+ 2 on as if it had been written in X + 1. The release reads the cell's tag in X + 2 and writes its sequence number
-and full fill time to the tributary's row of the egress context in the first odd cycle from X + 4 on, because the
-loop sweep reads the context in even cycles.
+``reorder`` releases each tributary's cells in sequence order and only from a full head slot. ``playout`` picks a word
+in cycle X and registers the picked row as a one-hot select with it, and in cycle X + 1 ``reorder`` reads the head
+slot through that select and forms the pool read and, for the fourth word of a real cell, commits the release: the
+slot returns to empty, e and h advance and held falls by one. Every row advances its own h (wrapping at its size) and
+its own e, so the commit sends no table read to the 128 rows. The slot table takes the release in X + 2, below every
+other write of that cycle, and its four lookups (the two A2 candidates, the head lookup and the loss sweep's L1) read
+the released slot as empty in X + 2, so every reader sees the slot empty from X + 2 on as if it had been written in X
++ 1. The release reads the cell's tag in X + 2 and writes its sequence number and full fill time to the tributary's
+row of the egress context in the first odd cycle from X + 4 on, because the loop sweep reads the context in even
+cycles.
 
 Each tributary has two ready bits, one for the head slot and one for the slot after it. A bit is set one cycle after
 word 3 of a cell is taken into its slot. A release or skip copies the second bit into the first in its commit cycle
-and clears the second, and in the next cycle the slot after the new head is looked up and the second bit is set if
-that slot is already full. A capture that meets the commit is seen by one of the two. The capture cycle reads the
-tributary's partition and head and registers them as they stand after that cycle's release, skip or flush, so the
-slot sums and compares of the next cycle start from flops. The next cell of a tributary whose pool is stocked is
-therefore ready in X + 2, without waiting for a lookup. A partition of one cell has no slot after its head and keeps
-the second bit clear.
+and clears the second. The slot after the new head is then found in two steps and looked up in the third cycle after
+the commit, and the second bit is set if that slot is already full. The first step reads, in each group of 16
+tributaries, the slot that the row's head slot steps to next and registers the eight results, and the second selects
+one group. The read is split because one read of all 128 rows, which are spread over the placed table, does not fit a
+cycle. A flush of the tributary in the two cycles between cancels the lookup. No release or skip of the tributary can
+come first, because the next release is at least eight cycles away and a skip needs a sweep visit after the advance
+(below). A capture of the slot after the new head in the commit cycle or later sets the second bit itself, and one
+made before is seen by the lookup. The capture cycle reads the tributary's partition and head, through a row select
+registered a cycle ahead because the capture plane's cell is known then, and registers them as they stand after that
+cycle's release, skip or flush, so the slot sums and compares of the next cycle start from flops. The next cell of a
+tributary whose pool is stocked is therefore ready in X + 2, without waiting for a lookup. A partition of one cell has
+no slot after its head and keeps the second bit clear.
 
-A loss sweep visits one tributary a cycle, 128 cycles a round, in three stages (L0 registers the tributary, its head
-slot and partition, L1 looks the slot up and L2 decides). A release, skip or flush of the tributary in the L0 or L1
+A loss sweep visits one tributary a cycle, 128 cycles a round, in three stages (L0 registers the tributary and its
+head slot, L1 looks the slot up and L2 decides). A release, skip or flush of the tributary in the L0 or L1
 cycle clears its sweep counter or its held count, so no skip is decided on a head that has moved since L0. A visit
 finds the skip condition when held is above zero, no lost-cell words are owed and the head slot is empty. A visit
 without the condition clears the sweep counter, and one with it skips when 128 x counter > ``LOSS_TIMEOUT`` or else
 adds one to the counter (saturating at 1023). A skip advances e and h, sets the owed lost-cell bit and counts in
 ``CNT_LOST``, and the four ``egr_lost`` words follow at the tributary's playout pace. A skip is withheld, and the
 visit counts as one with the condition and no skip, when the fourth word of any real cell is issued in the L2 cycle
-(its release uses the slot lookup port next), when A2 holds a header or an abort of the tributary in the L1 or the
-L2 cycle (the lookup of L1 does not see an accept committed in its own cycle), or when the tributary is flushed or
-was released in the L1 cycle. The last case also keeps the lookup of the slot after the head
-that follows a release from meeting a skip. The skip therefore comes more than ``LOSS_TIMEOUT`` and less than
-``LOSS_TIMEOUT`` + 258 cycles after the condition starts, plus 128 cycles for each withheld visit. A reserved head
-is never skipped, so a cell still being written cannot land in a slot that has moved on.
+(its release enters the lookup of the slot after the head in the same cycle), when A2 holds a header or an abort of
+the tributary in the L1 or the L2 cycle (the lookup of L1 does not see an accept committed in its own cycle), or when
+the tributary is flushed or was released in the L1 cycle. A release, skip or flush restarts the sweep counter, which
+rises again only at the tributary's next visit, so no skip comes within 128 cycles of an advance and none meets the
+lookup that follows it. The skip therefore comes more than ``LOSS_TIMEOUT`` and less than ``LOSS_TIMEOUT`` + 258
+cycles after the condition starts, plus 128 cycles for each withheld visit. A reserved head is never skipped, so a
+cell still being written cannot land in a slot that has moved on.
 
 When a tributary holds no cell and its next cell is ahead of the window, or its re-lock flag is set (after a core
 reset, an enable or a partition write), e is set to that cell's sequence number. A cell late by more than the
@@ -542,10 +553,10 @@ acknowledge, and in ACK it holds ``cross_ack`` until the request falls. Read dat
 error. An access on an idle crossing takes 5 cycles of ``apb_pclk`` from its setup phase to its end, and ends in the
 same time while the unit answers within about 9 cycles of ``clk`` after the launch.
 
-``csr`` decodes the whole address, bits 1:0 included, and serves ``ID`` and the 16 counters. Every other range goes
-to its unit over a request and acknowledge register bus, as the following table gives. ``rb_we``, ``rb_addr`` and
-``rb_wdata`` come from the captured fields and are steady for the whole access, and a unit's error is returned as
-``apb_pslverr``.
+``csr`` decodes the whole address, bits 1:0 included, and serves ``ID`` and the 16 counters. Every other range goes to
+its unit over a request and acknowledge register bus, as the following table gives. ``rb_we``, ``rb_addr`` and
+``rb_wdata`` come from the captured fields and are steady from the EXEC cycle, one cycle before the request, to the
+end of the access, so a unit may register a decode of the address. A unit's error is returned as ``apb_pslverr``.
 
 ===============  =================  ======================================================
 Unit             Range              Registers
@@ -656,12 +667,12 @@ The budget of 11 cycles therefore leaves two. Cycles are added by a skid-buffer 
 calendar (queue, credits, a busy plane) and by dispatch admission (section 1.2). Only the calendar wait is taken out
 of the ``header_cycles`` figure.
 
-The other fixed pipelines are given in the following table. A pool access shown in cycle Q drives all eight macros
-from a broadcast register placed mid-row in Q + 1. Each bank's output is registered at the macro in Q + 2, the four
-western and the four eastern banks are ORed into group registers in Q + 3, the groups are merged at the row's west
-end in Q + 4, a return register midway to the west port band holds the word in Q + 5, and ``egr_port`` drives the
-pins in Q + 7. A word picked in cycle X reaches the pins in X + 9, and a lost word takes the same path with zero
-data.
+The other fixed pipelines are given in the following table. A pool access shown in cycle Q drives the eight macros in
+Q + 1 from registers at each macro (its row and bank select) and from a write strobe and write data registered
+mid-row. Each bank's output is registered at the macro in Q + 2, the four western and the four eastern banks are ORed
+into group registers in Q + 3, the groups are merged at the row's west end in Q + 4, a return register midway to the
+west port band holds the word in Q + 5, and ``egr_port`` drives the pins in Q + 7. A word picked in cycle X reaches
+the pins in X + 9, and a lost word takes the same path with zero data.
 
 =============================  =====  ===========================================================================
 Path                           Count  Stages
@@ -1066,29 +1077,32 @@ reset lasts longer than any cell stays in the fabric.
 11.2 Pipeline model
 -------------------
 
-The pipeline model (``model/egress_pipeline.m``) fires one rule per clock cycle and holds, with all their tables,
-the arrival slots of two planes, the pending header and abort of each plane, A1 and A2 with the forwarding of every
-commit of A1's cycle, word capture with word 3 setting the slot full, the ready bits of the head and of the slot
-after it with the lookup that follows a release or skip, the playout's picks (one word in two cycles, a fourth word
-in any cycle), the release commit and the loss skip with the stalls that section 1.4 states, the skip decided in the sweep's three stages L0
-to L2 from a slot lookup made before the commits of the L1 cycle. It holds one tributary with a partition of 2 and a sequence space of 6, which keeps every class of arrival
-(in window, out of window, late by more than the partition and late within it). A partition write (flush) is checked
-in a separate run with one plane, because with two planes it ran past five minutes.
+The pipeline model (``model/egress_pipeline.m``) fires one rule per clock cycle and holds, with all their tables, the
+arrival slots of two planes, the pending header and abort of each plane, A1 and A2 with the forwarding of every commit
+of A1's cycle, word capture with word 3 setting the slot full, the ready bits of the head and of the slot after it
+with the lookup three cycles after a release or skip, the playout's picks (one word in two cycles, a fourth word in
+any cycle), the release commit and the loss skip with the stalls that section 1.4 states, the skip decided in the
+sweep's three stages L0 to L2 from a slot lookup made before the commits of the L1 cycle. It holds one tributary with
+a partition of 2 and a sequence space of 6, which keeps every class of arrival (in window, out of window, late by more
+than the partition and late within it). A partition write (flush) is checked in a separate run with one plane, because
+with two planes it ran past five minutes.
 
 It checks that a slot holds at most one cell, that a last word lands in the slot its own cell reserved, that an
 aborted cell still owns its reserved slot, that the held count equals the slots held, that the head is ready only
 when full and the slot after it only when that slot is full, that only a full head is released and its tag and data
-belong to the expected cell, that the playout never reads a head that is not full, and that a re-lock never goes
-back. Progress is checked as invariants (a full head is ready or being released, and a full slot after the head is
-marked or being looked up), and that an empty head with a later cell is skipped at the next expiry is argued, not
-checked. The model has one tributary, so the rule that keeps a fourth word out of the cycle after an even-cycle
-release does not arise in it.
+belong to the expected cell, that the playout never reads a head that is not full, that a re-lock never goes back,
+and that the arrival check drops a cell in the window only when its slot holds a cell. The slot table takes a release
+one cycle after its commit, and the last check reads it with that release done. Progress is checked as invariants (a
+full head is ready or being released, and a full slot after the head is marked or being looked up), and that an empty
+head with a later cell is skipped at the next expiry is argued, not checked. The model has one tributary, so the
+rule that keeps a fourth word out of the cycle after an even-cycle release does not arise in it.
 
 It leaves out more than one tributary (the loss sweep's round is folded into a free expiry input), the sweep counter
 and with it the re-lock on a late cell (section 1.4), planes 2 and 3, pool bank conflicts and the read return,
-partition values, the core reset (every table is flops, and the message model has it), words arriving with gaps, a
-new header on a plane whose previous header is still waiting or in A2 (a cell of fewer than 5 beats), and liveness
-properties, whose run did not finish in five minutes.
+partition values, the core reset (every table is flops, and the message model has it), words arriving with gaps, a new
+header on a plane whose previous header is still waiting or in A2 (a cell of fewer than 5 beats), and liveness
+properties, whose run did not finish in five minutes. Because the sweep counter is left out, the model withholds a
+skip while a lookup of the slot after the head is in flight, which the counter ensures in the design.
 
 11.3 Results
 ------------
@@ -1102,8 +1116,8 @@ fabric faults             message    no error    7,391,640   149 s
 link faults               message    no error    3,563,163   77 s
 resets                    message    no error    6,506,748   129 s
 core reset, delay, cut    message    no error    3,521,151   69 s
-pipeline                  pipeline   no error    2,850,940   134 s
-flush, one plane          pipeline   no error    154,156     5 s
+pipeline                  pipeline   no error    5,193,244   299 s
+flush, one plane          pipeline   no error    224,548     8 s
 ========================  =========  ==========  ==========  ======
 
 The runs that were cut down did not count as passes: the message model with all fault kinds (stopped at 300 s past
@@ -1124,20 +1138,37 @@ no initial credits                  message    credit sum                       
 re-lock on one late cell allowed    message    re-lock goes back to a released number      4,566
 reserved head skipped               message    released cell is not the one written        3,872
 slot states kept through reset      message    reserved slot without exactly one cell      408
-no forwarding into A2               pipeline   re-lock onto a slot that holds a cell       14,376
-reserved head skipped               pipeline   released cell is not the one written        3,365,895
-abort does not free the slot        pipeline   reserved slot without exactly one cell      18,639
-re-lock on one late cell allowed    pipeline   re-lock goes back to a released number      5,131
-flush keeps an accepted cell        pipeline   aborted cell lost its reservation           3,821
-cut while the check is in flight    pipeline   reserved slot without exactly one cell      294
-next-slot bit kept through a move   pipeline   next slot marked ready while not full       393,664
-no hold for an accept in L1         pipeline   loss skip of a head that holds a cell       23,798
+no forwarding into A2               pipeline   re-lock onto a slot that holds a cell       15,265
+reserved head skipped               pipeline   none, stopped at 300 s
+abort does not free the slot        pipeline   reserved slot without exactly one cell      20,069
+re-lock on one late cell allowed    pipeline   re-lock goes back to a released number      20,528
+flush keeps an accepted cell        pipeline   aborted cell lost its reservation           3,137
+cut while the check is in flight    pipeline   reserved slot without exactly one cell      174
+next-slot bit kept through a move   pipeline   next slot marked ready while not full       605,736
+no hold for an accept in L1         pipeline   loss skip of a head that holds a cell       88,368
+no release forwarding in lookups    pipeline   cell in the window dropped, slot empty      783,472
 ==================================  =========  ==========================================  ==========
 
-Both make targets (``model`` for the settled runs and ``model-variants`` for the variants) were run on 20
-December on the model files of this revision and ended with return code 0; the figures of both tables come from
-that run (15 minutes in all). The state counts of a failing variant vary a little between runs, because the search is
-multithreaded.
+Both make targets (``model`` for the settled runs and ``model-variants`` for the variants) were run on 20 December on
+the model files of the revision before the lookup of the slot after the head moved to the third cycle after the
+commit, and ended with return code 0. The message figures of both tables come from that run (15 minutes in all), and
+the message model has not changed since. The pipeline figures of both tables come from runs of the pipeline model of
+this revision, each made with the commands that the make targets use, and neither target was run whole again. The
+settled runs, the first four pipeline variants and the release forwarding variant used two threads, and the other
+pipeline variants one, because placement runs held the rest of the machine. The pipeline run took 299 s of its 300 s
+limit, and an earlier run of it on this machine was stopped at the limit, so it has almost no margin. The variant that
+skips a reserved head was stopped at 300 s without an error, so ``make model-variants`` fails on it while the machine
+is loaded like this. It found its error after 3.37 M states in the earlier run. Both are open.
+
+Since the head lookup moved to the third cycle after the commit, it reads the released slot after the release is
+written, so the variant without the release forwarding of the lookups (``RELEASE_FORWARD=0``) no longer marks the slot
+after the head ready while it is empty (3.25 M states and no error before this check was added). With a partition of 2
+the arrival check is now the lookup that meets the release. A header for e + 1 in A2 in the cycle after the release of
+e - 1 looks up the slot just released, and without the forwarding it is dropped as a duplicate, so a cell that came in
+time is lost. The variant fails on the check added for that case. The sweep lookup also meets the release, but a
+release in the L0 cycle withholds the skip anyway, so the model cannot tell whether it is forwarded. The state count
+of a failing variant varies between runs and thread counts, because the search order does (the release forwarding
+variant failed after 1,457,225 states on one thread).
 
 
 11.4 Rules decided

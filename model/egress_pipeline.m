@@ -95,7 +95,7 @@ var
   picked    : word_t;
   spacing   : boolean;
   release   : boolean;
-  lookup    : boolean;
+  lookup    : 0..3;
 
   -- loss sweep visit: L0 reads the head, L1 looks it up, L2 decides
   sweep       : 0..2;
@@ -135,7 +135,9 @@ begin
   return slot[i].state;
 end;
 
--- slot state as the A2, head and sweep lookups read it
+-- slot state as the A2, head and sweep lookups read it. Only the A2 lookup
+-- can meet a release waiting for its write, because the sweep holds off its
+-- skip after a release and the head lookup comes after the write.
 function look(i: slot_t): slot_state_t;
 begin
   if RELEASE_FORWARD = 0 then
@@ -256,6 +258,11 @@ begin
         plane[p].slot := s;
       end;
     elsif d >= HALF | d >= SIZE | look((view.h + d) % SIZE) != EMPTY then
+      -- A header may meet the slot of a release written at the end of this cycle,
+      -- one sequence past the new head. The drop must stand against the table
+      -- with that release done.
+      assert d >= HALF | d >= SIZE | seen((view.h + d) % SIZE) != EMPTY
+        "cell in the window dropped while its slot is empty";
       if live then
         plane[p].cell := DROPPED;
       end;
@@ -322,7 +329,7 @@ begin
   picked := 0;
   spacing := false;
   release := false;
-  lookup := false;
+  lookup := 0;
   sweep := 0;
   undefine sweep_h;
   sweep_empty := false;
@@ -338,12 +345,15 @@ end;
 -- input 0 is a quiet cycle, then for each plane a header of every sequence
 -- number and an abort. A header never overtakes the arrival check of the
 -- plane's cell before it (a cell of fewer than 5 beats is not modelled).
+-- An expired sweep visit does not start while the lookup that follows an
+-- advance is in flight: the advance restarts the sweep counter, which rises
+-- again only at the tributary's next visit, 128 cycles on.
 ruleset input: 0..PLANES*(SEQ+1); word: boolean; pick: boolean; expire: boolean; flush: boolean do
 rule "cycle"
   (word = (WORD_GAPS = 0) | (WORD_GAPS = 1 & exists c: plane_t do k = (c + 3) % 4
                     & (plane[c].cell = ACCEPTED | plane[c].cell = DROPPED) end))
   & (!pick | ((trib.lost | trib.ready) & !spacing & !release))
-  & (!expire | (sweep = 0 & trib.count > 0 & !trib.lost & seen(trib.h) != FULL))
+  & (!expire | (sweep = 0 & lookup = 0 & trib.count > 0 & !trib.lost & seen(trib.h) != FULL))
   & (input = 0
    | (event_of(input) = HEADER & plane[plane_of(input)].cell != WAITING
                                & plane[plane_of(input)].cell != CHECKING)
@@ -399,10 +409,10 @@ begin
     release := false;
   end;
 
-  -- loss sweep L2, withheld in the cycle after a release (lookup pending).
-  -- A release, skip or flush since L0 restarts the sweep counter.
+  -- loss sweep L2. A release, skip or flush since L0 restarts the sweep
+  -- counter.
   skip_ok := sweep = 2 & !sweep_moved & !(SWEEP_HOLD = 1 & sweep_a2)
-    & !released & !lookup & !a2.valid & !flush
+    & !released & lookup = 0 & !a2.valid & !flush
     & start.count > 0 & !start.lost
     & (sweep_empty | (SKIP_RESERVED = 1 & seen(start.h) = RESERVED));
   if skip_ok then
@@ -416,15 +426,18 @@ begin
     end;
   end;
 
-  -- readiness of the slot after the head, one cycle after a release or skip
-  if lookup then
+  -- readiness of the slot after the head, three cycles after a release or
+  -- skip (group read, group select, lookup)
+  if lookup = 3 then
     if SIZE > 1 & look((start.h + 1) % SIZE) = FULL & !released & !skip_ok then
       next.next := true;
     end;
-    lookup := false;
+    lookup := 0;
+  elsif lookup > 0 then
+    lookup := lookup + 1;
   end;
   if released | skip_ok then
-    lookup := true;
+    lookup := 1;
   end;
 
   -- word capture, plane p in cycles with k = p + 3 mod 4
@@ -494,7 +507,7 @@ begin
     next.lost := false;
     picked := 0;
     release := false;
-    lookup := false;
+    lookup := 0;
     for c: plane_t do
       if plane[c].cell = ACCEPTED & FLUSH_CANCEL = 1 then
         plane[c].cell := DROPPED;
@@ -638,4 +651,4 @@ invariant "a full head is ready or being released"
   seen(trib.h) = FULL -> (trib.ready | release);
 
 invariant "a full slot after the head is known or being looked up"
-  (SIZE > 1 & seen((trib.h + 1) % SIZE) = FULL) -> (trib.next | lookup);
+  (SIZE > 1 & seen((trib.h + 1) % SIZE) = FULL) -> (trib.next | lookup > 0);

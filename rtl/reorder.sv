@@ -19,10 +19,10 @@ module reorder
   output logic                     rb_err,
 
   // Tributary table lookup for the arrival check
-  input  logic [TRIB_W-1:0]        lk_trib,
+  input  logic [TRIB_W-1:0]        lk_next_trib,
   output logic [SEQ_W-1:0]         lk_expected,
   output logic [7:0]               lk_head,
-  output logic [8:0]               lk_base,
+  output logic [8:0]               lk_slot,
   output logic [8:0]               lk_size,
   output logic [8:0]               lk_count,
   output logic                     lk_relock,
@@ -40,6 +40,7 @@ module reorder
   input  logic [TRIB_W-1:0]        a2_trib,
   input  logic                     full_valid,
   input  logic [TRIB_W-1:0]        full_trib,
+  input  logic [TRIB_W-1:0]        full_next_trib,
   input  logic [8:0]               full_slot,
 
   // Commits to pool_write
@@ -68,6 +69,7 @@ module reorder
   // Word issue from playout
   input  logic                     rd_valid,
   input  logic [TRIB_W-1:0]        rd_trib,
+  input  logic [TRIBS-1:0]         rd_hot,
   input  logic [1:0]               rd_word,
   input  logic                     rd_lost,
 
@@ -112,6 +114,8 @@ module reorder
   logic [TRIBS-1:0][7:0]        head;
   logic [TRIBS-1:0][7:0]        head_after;
   logic [TRIBS-1:0][8:0]        part_base;
+  logic [TRIBS-1:0][8:0]        part_slot;
+  logic [TRIBS-1:0][8:0]        slot_after;
   logic [TRIBS-1:0][8:0]        part_size;
   logic [TRIBS-1:0][8:0]        held;
   logic [TRIBS-1:0][WAIT_W-1:0] wait_count;
@@ -145,41 +149,61 @@ module reorder
   endfunction
 
   // Table reads as an AND-OR of the one-hot select, which maps to about half
-  // the cells of a binary mux tree
+  // the cells of a binary mux tree. Each bit is ORed as one reduction, because
+  // the area mapping keeps a chain of ORs as deep as it is written.
   function automatic logic [7:0] select8(input logic [TRIBS-1:0][7:0] field, input logic [TRIBS-1:0] hot);
-    logic [7:0] value;
-    value = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      value = value | (field[t] & {8{hot[t]}});
+    logic [7:0]       value;
+    logic [7:0]       element;
+    logic [TRIBS-1:0] column;
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        element   = field[t];
+        column[t] = element[b] & hot[t];
+      end
+      value[b] = |column;
     end
     return value;
   endfunction
 
   function automatic logic [8:0] select9(input logic [TRIBS-1:0][8:0] field, input logic [TRIBS-1:0] hot);
-    logic [8:0] value;
-    value = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      value = value | (field[t] & {9{hot[t]}});
+    logic [8:0]       value;
+    logic [8:0]       element;
+    logic [TRIBS-1:0] column;
+    for (int b = 0; b < 9; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        element   = field[t];
+        column[t] = element[b] & hot[t];
+      end
+      value[b] = |column;
     end
     return value;
   endfunction
 
   function automatic logic [9:0] select10(input logic [TRIBS-1:0][9:0] field, input logic [TRIBS-1:0] hot);
-    logic [9:0] value;
-    value = '0;
-    for (int t = 0; t < TRIBS; t++) begin
-      value = value | (field[t] & {10{hot[t]}});
+    logic [9:0]       value;
+    logic [9:0]       element;
+    logic [TRIBS-1:0] column;
+    for (int b = 0; b < 10; b++) begin
+      for (int t = 0; t < TRIBS; t++) begin
+        element   = field[t];
+        column[t] = element[b] & hot[t];
+      end
+      value[b] = |column;
     end
     return value;
   endfunction
 
-  // Lookup for the arrival check
+  // Lookup for the arrival check. The header of the next arrival slot is
+  // known a cycle ahead, so its row select comes from flops next to the table.
   logic [TRIBS-1:0] lk_hot;
 
-  assign lk_hot      = decode(lk_trib);
+  always_ff @(posedge clk) begin
+    lk_hot <= decode(lk_next_trib);
+  end
+
   assign lk_expected = select9(expected, lk_hot);
   assign lk_head     = select8(head, lk_hot);
-  assign lk_base     = select9(part_base, lk_hot);
+  assign lk_slot     = select9(part_slot, lk_hot);
   assign lk_size     = select9(part_size, lk_hot);
   assign lk_count    = select9(held, lk_hot);
   assign lk_relock   = |(relock & lk_hot);
@@ -307,8 +331,13 @@ module reorder
   end
 
   // The flushed tributary's partition is kept beside its number, loaded from
-  // the register read port and updated when the flush takes effect
-  assign part_hot       = decode(part_trib);
+  // the register read port and updated when the flush takes effect. The
+  // register bus address is steady from the cycle before the request, so the
+  // row select of the read port is registered from it.
+  always_ff @(posedge clk) begin
+    part_hot <= decode(part_trib);
+  end
+
   assign part_base_read = select9(part_base, part_hot);
   assign part_size_read = select9(part_size, part_hot);
 
@@ -347,9 +376,6 @@ module reorder
   logic [TRIB_W-1:0] flush_trib_q;
   logic              rd_ok;
   logic [8:0]        rd_slot;
-  logic [TRIBS-1:0]  rd_hot;
-  logic [8:0]        rd_base;
-  logic [7:0]        rd_head;
   logic              release_now;
   logic              release_pick;
 
@@ -368,10 +394,7 @@ module reorder
   assign rd_ok        = rd_valid
                       & ~(flush_valid & (flush_trib == rd_trib))
                       & ~(flush_q & (flush_trib_q == rd_trib));
-  assign rd_hot       = decode(rd_trib);
-  assign rd_base      = select9(part_base, rd_hot);
-  assign rd_head      = select8(head, rd_hot);
-  assign rd_slot      = head_slot(rd_base, rd_head);
+  assign rd_slot      = select9(part_slot, rd_hot);
 
   // The new head is formed from the issued fourth word before the flush check,
   // which arrives late, and a skip is held off by the issue alone
@@ -404,7 +427,7 @@ module reorder
   // Loss sweep
   // ==========================================================================
 
-  // Stage 0 reads the visited tributary's head slot and partition, stage 1
+  // Stage 0 reads the visited tributary's head slot, stage 1
   // looks the slot up and stage 2 decides. A release, skip or flush of the
   // tributary in stage 0 or 1 clears its sweep counter or its held count, so
   // no skip is decided on a head that has moved since stage 0.
@@ -433,39 +456,26 @@ module reorder
     end
   end
 
-  logic [7:0]        next_head;
-  logic [8:0]        next_base;
-  logic [8:0]        next_size;
-  logic [8:0]        loss_slot;
-  logic [7:0]        ls_head;
-  logic [8:0]        ls_base;
-  logic [8:0]        ls_size;
   logic [TRIBS-1:0]  ptr_hot;
-  logic [8:0]        ptr_base;
-  logic [7:0]        ptr_head;
 
-  assign ptr_hot  = decode(loss_ptr);
-  assign ptr_base = select9(part_base, ptr_hot);
-  assign ptr_head = select8(head, ptr_hot);
+  assign ptr_hot = decode(loss_ptr);
 
   always_ff @(posedge clk) begin
     loss_next  <= loss_ptr;
-    ls_slot    <= head_slot(ptr_base, ptr_head);
-    next_head  <= ptr_head;
-    next_base  <= ptr_base;
-    next_size  <= select9(part_size, ptr_hot);
+    ls_slot    <= select9(part_slot, ptr_hot);
 
     loss_trib  <= loss_next;
-    loss_slot  <= ls_slot;
     loss_empty <= ls_state == EMPTY;
     loss_moved <= (release_now & (rd_trib == loss_next)) | (part_write & (flush_trib == loss_next));
     loss_check <= a2_valid & (a2_trib == loss_next);
-    ls_head    <= next_head;
-    ls_base    <= next_base;
-    ls_size    <= next_size;
   end
 
-  assign loss_hot     = decode(loss_trib);
+  // The stage 2 row select is registered from stage 1, so the skip decision
+  // reads the rows without a decode first
+  always_ff @(posedge clk) begin
+    loss_hot <= decode(loss_next);
+  end
+
   assign loss_held    = |(held_any & loss_hot);
   assign loss_owes    = |(head_lost & loss_hot);
   assign wait_loss    = select10(wait_count, loss_hot);
@@ -517,7 +527,9 @@ module reorder
   logic [8:0]        full_head_slot;
   logic [8:0]        full_next_slot;
 
-  assign full_row = decode(full_trib);
+  always_ff @(posedge clk) begin
+    full_row <= decode(full_next_trib);
+  end
 
   // Commits of the capture cycle to the same row
   assign full_moves   = (release_now & (rd_trib == full_trib)) | (skip_valid & (loss_trib == full_trib));
@@ -553,54 +565,100 @@ module reorder
   // A partition of one cell has no slot after its head
   assign full_next_hit  = full_q & (full_size != 9'd1) & (full_slot_q == full_next_slot);
 
-  // Slot after the new head, formed in the commit cycle of a release or skip
-  // and looked up in the next
+  // Slot after the new head, looked up three cycles after the commit of a
+  // release or skip. The row has advanced its head by then, so the slot is
+  // the one its head slot would step to next. The table read is split at
+  // the groups of 16 rows because one 128:1 read of the spread table does
+  // not fit a cycle. No release or skip of the same tributary can come before
+  // the lookup, because the next release is eight cycles away at the least
+  // and a skip needs a sweep visit after the advance, so only a flush
+  // cancels it.
+  localparam int GROUPS = TRIBS / 16;
+
   logic              moved_q;
   logic [TRIB_W-1:0] moved_trib_q;
+  logic              moved_group_q;
+  logic [TRIB_W-1:0] moved_group_trib;
+  logic              moved_slot_q;
+  logic [TRIB_W-1:0] moved_slot_trib;
   logic              moved_hit;
-  logic [8:0]        moved_from;
-  logic [8:0]        moved_base;
-  logic [8:0]        moved_ahead;
+  logic [15:0]       moved_low;
+  logic [TRIBS-1:0]  part_single;
+  logic [GROUPS-1:0][8:0] group_slot;
+  logic [GROUPS-1:0]      group_single;
+  logic [GROUPS-1:0][8:0] group_slot_next;
+  logic [GROUPS-1:0]      group_single_next;
   logic              moved_single;
 
-  logic [7:0]        head_from;
-  logic [8:0]        size_from;
-
-  always_comb begin
-    if (release_pick) begin
-      moved_from = rd_slot;
-      moved_base = rd_base;
-      head_from  = rd_head;
-      size_from  = select9(part_size, rd_hot);
-    end else begin
-      moved_from = loss_slot;
-      moved_base = ls_base;
-      head_from  = ls_head;
-      size_from  = ls_size;
-    end
-  end
-
-  assign moved_ahead  = {1'b0, head_from} + 9'd2;
-  assign moved_single = size_from == 9'd1;
-
+  // Commit cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       moved_q <= 1'b0;
     end else begin
-      moved_q <= (release_now | skip_valid) & ~moved_single;
+      moved_q <= release_now | skip_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     moved_trib_q <= release_pick ? rd_trib : loss_trib;
-    if (moved_ahead >= size_from) begin
-      hd_slot <= moved_base + (moved_ahead - size_from);
+  end
+
+  // Group reads
+  assign moved_low = 16'(1) << moved_trib_q[3:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_group_q <= 1'b0;
     end else begin
-      hd_slot <= moved_from + 9'd2;
+      moved_group_q <= moved_q & ~(part_write & (flush_trib == moved_trib_q));
     end
   end
 
-  assign moved_hit = moved_q & (hd_state == FULL);
+  always_comb begin
+    logic [15:0] column;
+    logic [15:0] single;
+    logic [8:0]  element;
+    logic [8:0]  value;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int b = 0; b < 9; b++) begin
+        for (int l = 0; l < 16; l++) begin
+          element   = slot_after[16*g+l];
+          column[l] = element[b] & moved_low[l];
+        end
+        value[b] = |column;
+      end
+      for (int l = 0; l < 16; l++) begin
+        single[l] = part_single[16*g+l] & moved_low[l];
+      end
+      group_slot_next[g]   = value;
+      group_single_next[g] = |single;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_group_trib <= moved_trib_q;
+    group_slot       <= group_slot_next;
+    group_single     <= group_single_next;
+  end
+
+  // Group select
+  assign moved_single = group_single[moved_group_trib[TRIB_W-1:4]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_slot_q <= 1'b0;
+    end else begin
+      moved_slot_q <= moved_group_q & ~moved_single & ~(part_write & (flush_trib == moved_group_trib));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_slot_trib <= moved_group_trib;
+    hd_slot         <= group_slot[moved_group_trib[TRIB_W-1:4]];
+  end
+
+  // Lookup
+  assign moved_hit = moved_slot_q & (hd_state == FULL);
 
   // ==========================================================================
   // Tributary table update
@@ -633,7 +691,7 @@ module reorder
   assign flush_hot   = decode(flush_trib) & {TRIBS{part_write}};
   assign full_hot      = full_sel & {TRIBS{full_hit}};
   assign full_next_hot = full_sel & {TRIBS{full_next_hit}};
-  assign moved_hot     = decode(moved_trib_q) & {TRIBS{moved_hit}};
+  assign moved_hot     = decode(moved_slot_trib) & {TRIBS{moved_hit}};
   assign ectx_hot      = decode(ectx_trib) & {TRIBS{ectx_write}};
   assign enable_rise   = enable_new & ~enable & {TRIBS{enable_write}};
 
@@ -734,9 +792,12 @@ module reorder
     logic              seq_clk;
     logic              wait_clk;
     logic              relocked;
+    logic [8:0]        base_d;
     logic [8:0]        base_q;
     logic [8:0]        size_q;
     logic [7:0]        head_q;
+    logic              head_last;
+    logic [8:0]        slot_q;
     logic [SEQ_W-1:0]  seq_q;
     logic [WAIT_W-1:0] wait_q;
     logic [7:0]        head_next;
@@ -775,19 +836,37 @@ module reorder
       .gclk    (wait_clk)
     );
 
+    for (genvar b = 0; b < 9; b++) begin : g_base_bit
+      assign base_d[b] = BASE_RESET[b] ? base_set[b] : base_clear[b];
+    end
+
     always_ff @(posedge part_clk) begin
-      for (int b = 0; b < 9; b++) begin
-        base_q[b] <= BASE_RESET[b] ? base_set[b] : base_clear[b];
-      end
+      base_q <= base_d;
       size_q <= size_data;
     end
 
     // Each row advances its own head and sequence number, so the release
-    // and the skip broadcast no table read to the 128 rows
-    assign head_next = head_step(head_q, size_q);
+    // and the skip broadcast no table read to the 128 rows. Whether the head
+    // is the partition's last cell is registered with it, so the step needs
+    // no compare with the size.
+    assign head_next = head_last ? 8'd0 : head_q + 8'd1;
 
     always_ff @(posedge head_clk) begin
-      head_q <= (flush_hot[t] || rst) ? 8'd0 : head_next;
+      if (flush_hot[t] || rst) begin
+        head_q    <= 8'd0;
+        head_last <= size_data == 9'd1;
+      end else begin
+        head_q    <= head_next;
+        head_last <= {1'b0, head_next} + 9'd1 == size_q;
+      end
+    end
+
+    // Head slot, base + head mod 512, kept beside the offset so that the
+    // readout, the sweep and the arrival check read it without a sum
+    assign slot_after[t] = head_last ? base_q : slot_q + 9'd1;
+
+    always_ff @(posedge head_clk) begin
+      slot_q <= (flush_hot[t] || rst) ? base_d : slot_after[t];
     end
 
     // A re-lock and an advance of one tributary never meet; the re-lock wins
@@ -804,12 +883,14 @@ module reorder
     end
 
     assign part_base[t]  = base_q;
+    assign part_slot[t]  = slot_q;
     assign part_size[t]  = size_q;
+    assign part_single[t] = size_q == 9'd1;
     assign head[t]       = head_q;
     assign head_after[t] = head_next;
     assign expected[t]   = seq_q;
     assign wait_count[t] = wait_q;
-    assign head_par[t]   = base_q[0] ^ head_q[0];
+    assign head_par[t]   = slot_q[0];
   end
 
   // ==========================================================================
