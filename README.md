@@ -36,9 +36,13 @@ over the reorder table, whose several 128-way reads are placed in one block.
 Detailed routing of that placement would take longer than a session, so the
 cause has to be removed in the RTL first. The same run's early look at the
 netlist checks found the equivalence and structure items passing, and
-gate-level simulation failing with three of its four sets of initial values
-(fabric outputs high before the first clock edge of the reset, and state
-without a reset that changes the function). The RTL is not frozen.
+gate-level simulation failing with three of its four sets of initial values.
+The fabric and egress outputs now stay low from the fall of `rst_n`, and the
+bench's own power-up faults are mended (design review G1 to G4). The egress
+table reads were shortened in placement trials (run r17: WNS -1,496 ps
+against -1,795 ps, TNS worse). Both changes are merged and pass the bench,
+but the merged head has not been placed. The RTL is not frozen, because the
+reorder table's reads must change before the block can route.
 
 The largest open items are the reorder table's congestion, the size (about
 235,000 cells against a ceiling of 150,000), placed timing (WNS -1,795 ps in
@@ -53,7 +57,7 @@ clone (r09, and the CI run of 9e79c3a).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV | on the final RTL: WNS -1,795 ps, TNS -5,074 ns after repair and detailed placement, ideal clocks (worst path new, in the registered capture row of reorder); best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes; failing paths in every unit; not closed | r15, 83caee0; r14 T5, 3997a5a |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV | WNS -1,496 ps, TNS -6,366 ns after repair and detailed placement, ideal clocks, on the egress table reads of trial T3 (worst path from the loss sweep register); -1,795 ps and -5,074 ns on the RTL of r15; best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes of 20 December; failing paths in every unit; not closed | r17 T3, c88b570; r15, 83caee0; r14 T5, 3997a5a |
 | clock tree | | balanced, not repaired: WNS -1,864 ps and TNS -23,305 ns at SS, hold -202 ps at SS and -93 ps at FF (worst on scan paths between chain neighbours), placement parasitics | r16, a24b711 |
 | APB clock | 10 ns, asynchronous | constrained; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | both SDCs written; sign-off's early check passes on the placed database | r09, 47c0f04 |
@@ -74,6 +78,7 @@ clone (r09, and the CI run of 9e79c3a).
 | R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 +80 ppm, largest gap 10 cycles; ODU0 largest gap 258 cycles | bench playout, CI of 9e79c3a |
 | S3 lockstep | 128 x 1.5625 Gb/s sustained | 175.6 Gb/s in lockstep, 174.9 unaligned; listed miss | bench lockstep, CI of 9e79c3a |
 | scan chains | 16 on clk, 1 on apb_pclk | 17 chains, 47,798 scan flops, 2,981 to 2,982 a clk chain, 89 on apb_pclk; scan enable tree of 1,385 buffers built at stitching | r10, eb4ba9e; scripts/check_floorplan.tcl |
+| bench run time | ten runs, under 40 s in all | 117 s for the ten runs; missed, since the workload, playout and lockstep runs each simulate tens of thousands of cycles of the full block | bench, CI of 9e79c3a |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | revision B ECO | at most 4% of cells added or moved | not started | |
 
