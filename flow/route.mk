@@ -24,10 +24,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 6 -congestion_report_iter_step 2 \
                            -allow_congestion -verbose
 
-# Antenna repair: five rounds with the global routes, which cost little, and
-# one after detailed routing, which runs the detailed router again
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# No antenna repair. The kit's technology LEF has no antenna rules and the
+# platform no diode cell (GRT-0246), so the repair can change nothing, and in
+# run r16 the stage stopped right after it, with its routes gone (EST-0005).
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The detailed router stops at zero violations or after this many passes;
 # what is left is listed by the route stage's DRC report and judged by

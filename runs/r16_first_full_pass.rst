@@ -116,10 +116,27 @@ ended on the overflow left by the main route.
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
     Elapsed time: 1:20:15[h:]min:sec. CPU time: user 18962.80 sys 162.08 (397%). Peak memory: 14331876KB.
 
-The route stage at d1f17cd lets those incremental routes allow congestion
-whenever the main route does. With 346,463 tracks of overflow in one
-window, detailed routing of this placement would take longer than a
-session, so no detailed routing, GDS or whole sign-off run came from r16.
+The third try, at d1f17cd, let those incremental routes allow congestion
+whenever the main route does. It gave the same overflow after 58 minutes
+of routing, and the incremental route passed, but the stage stopped again
+after the antenna step, which found no violation and had no diode cell to
+insert, because the routes were no longer there for the parasitics:
+
+::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [INFO ANT-0002] Found 0 net violations.
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+    Elapsed time: 1:25:35[h:]min:sec. CPU time: user 20702.28 sys 241.18 (407%). Peak memory: 15084932KB.
+
+The kit's technology LEF has no antenna rules and the platform has no
+diode cell, so antenna repair is now skipped at both stages. Whether the
+antenna step or the incremental route before it lost the routes is not
+known yet, and the stage has not been run with this change. With 346,463
+tracks of overflow in one window, detailed routing of this placement would
+in any case take longer than a session, so no detailed routing, GDS or
+whole sign-off run came from r16.
 The cause has to be removed in the RTL. The reorder table is read by
 several stages every cycle, and each read is a 128-way AND-OR of the
 table's flops. ``rtl/reorder.sv`` at this commit reads the partition base

@@ -16,3 +16,4 @@ r14-place-trials,3997a5a,detailed placement (trial T5),-911,-5508000,,,,,r14_pla
 r15-place,83caee0,detailed placement,-1795,-5073604,-9,,,,r15_placement_final_head.rst
 r16-cts,a24b711,clock tree (balanced; no repair),-1864,-23305016,-93,,,,r16_first_full_pass.rst
 r16-grt,1e03a72,global routing (six passes; stopped on the overflow in the incremental route after power recovery),,,,346463,,,r16_first_full_pass.rst
+r16-grt3,d1f17cd,global routing (six passes; stopped after the antenna step with its routes gone),,,,346463,,,r16_first_full_pass.rst
