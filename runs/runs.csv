@@ -17,3 +17,5 @@ r15-place,83caee0,detailed placement,-1795,-5073604,-9,,,,r15_placement_final_he
 r16-cts,a24b711,clock tree (balanced; no repair),-1864,-23305016,-93,,,,r16_first_full_pass.rst
 r16-grt,1e03a72,global routing (six passes; stopped on the overflow in the incremental route after power recovery),,,,346463,,,r16_first_full_pass.rst
 r16-grt3,d1f17cd,global routing (six passes; stopped after the antenna step with its routes gone),,,,346463,,,r16_first_full_pass.rst
+r17-T3,c88b570,detailed placement (trial),-1496,-6366000,-9,,,,r17_egress_timing_trials.rst
+r17-T4,a74ca95,detailed placement (trial),-1030,-5612000,-9,,,,r17_egress_timing_trials.rst

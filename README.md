@@ -39,8 +39,8 @@ netlist checks found the equivalence and structure items passing, and
 gate-level simulation failing with three of its four sets of initial values.
 The fabric and egress outputs now stay low from the fall of `rst_n`, and the
 bench's own power-up faults are mended (design review G1 to G4). The egress
-table reads were shortened in placement trials (run r17: WNS -1,496 ps
-against -1,795 ps, TNS worse). Both changes are merged and pass the bench,
+table reads were shortened in placement trials (run r17: WNS -1,030 ps
+against -1,795 ps, TNS -5,612 ns against -5,074 ns). Both changes are merged and pass the bench,
 but the merged head has not been placed. The RTL is not frozen, because the
 reorder table's reads must change before the block can route.
 
@@ -57,7 +57,7 @@ clone (r09, and the CI run of 9e79c3a).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV | WNS -1,496 ps, TNS -6,366 ns after repair and detailed placement, ideal clocks, on the egress table reads of trial T3 (worst path from the loss sweep register); -1,795 ps and -5,074 ns on the RTL of r15; best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes of 20 December; failing paths in every unit; not closed | r17 T3, c88b570; r15, 83caee0; r14 T5, 3997a5a |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV | WNS -1,030 ps, TNS -5,612 ns after repair and detailed placement, ideal clocks, on the egress table reads of trial T4 (worst path in the reorder table's wait counts), merged into main; -1,795 ps and -5,074 ns on the RTL of r15; best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes of 20 December; failing paths in every unit; not closed | r17 T4, a74ca95; r15, 83caee0; r14 T5, 3997a5a |
 | clock tree | | balanced, not repaired: WNS -1,864 ps and TNS -23,305 ns at SS, hold -202 ps at SS and -93 ps at FF (worst on scan paths between chain neighbours), placement parasitics | r16, a24b711 |
 | APB clock | 10 ns, asynchronous | constrained; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | both SDCs written; sign-off's early check passes on the placed database | r09, 47c0f04 |
@@ -80,6 +80,7 @@ clone (r09, and the CI run of 9e79c3a).
 | scan chains | 16 on clk, 1 on apb_pclk | 17 chains, 47,798 scan flops, 2,981 to 2,982 a clk chain, 89 on apb_pclk; scan enable tree of 1,385 buffers built at stitching | r10, eb4ba9e; scripts/check_floorplan.tcl |
 | bench run time | ten runs, under 40 s in all | 117 s for the ten runs; missed, since the workload, playout and lockstep runs each simulate tens of thousands of cycles of the full block | bench, CI of 9e79c3a |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
+| protocol models | every run passes within 5 minutes, every wrong variant fails | the pipeline run passes in 299 s of its 300 s cap on a loaded machine; the variant that skips a reserved head hit the cap without its error, so `make model-variants` does not pass; the release forwarding variant fails again after a new drop check | r17, 49d0162 |
 | revision B ECO | at most 4% of cells added or moved | not started | |
 
 ## Layout of the repository
