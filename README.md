@@ -45,15 +45,15 @@ but the merged head has not been placed. The RTL is not frozen, because the
 reorder table's reads must change before the block can route.
 
 The largest open items are the reorder table's congestion, the size (about
-235,000 cells against a ceiling of 150,000), placed timing (WNS -1,795 ps in
-r15) and the power-up faults found by gate-level simulation.
+242,000 cells against a ceiling of 150,000) and placed timing (WNS -1,030 ps
+in trial T4 of r17).
 
 ## Targets against measured results
 
 The following table gives each target of the specification and the figure
 measured for it, with the run and commit that made the figure. Bench figures
 come from `signoff run ... --only bench` with seed 1, run by CI on a clean
-clone (r09, and the CI run of 9e79c3a).
+clone (r09, and the CI runs of 9e79c3a and 67e4f97).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -69,14 +69,14 @@ clone (r09, and the CI run of 9e79c3a).
 | SLVT share | at most 28% of cells | 9.1% after synthesis (21,352 of 234,941); 5.7% after detailed placement (15,756 of 275,681) | CI synthesis of 9e79c3a; r10, eb4ba9e |
 | core skew | 80 ps | 99.3 ps at SS and 109.4 ps at FF, insertion delay up to 1,030 ps at SS (scripts/clock_skew.py, placement parasitics, M5 clock wires) | r16, a24b711 |
 | static IR drop | 2% per rail | not yet analysed | |
-| size | about 50,000 cells (sign-off ceiling 150,000 mapped) | 234,941 mapped cells, 220,041 without buffers and ties, 48,300 flops, 31,468 um2 | CI synthesis of 9e79c3a |
+| size | about 50,000 cells (sign-off ceiling 150,000 mapped) | 242,099 mapped cells at the synthesis of trial T4, whose RTL is merged; 234,941 (220,041 without buffers and ties, 48,300 flops, 31,468 um2) before the egress table read changes | r17 T4, a74ca95; CI synthesis of 9e79c3a |
 | macros | 23 | 23, all fixed, on grid and clear of each other | r09, 47c0f04 |
-| payload rate | at least 200 Gb/s | 200.37 Gb/s | bench workload, CI of 9e79c3a |
-| header latency | at most 11 cycles | 10 cycles | bench workload, CI of 9e79c3a |
-| R1 residue bank | 200 and 190.7 Gb/s offered | 200.04 and 190.77 Gb/s | bench residue, CI of 9e79c3a |
-| R2 synchronized start | 159 Gb/s sustained | 159.26 Gb/s | bench burst, CI of 9e79c3a |
-| R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 +80 ppm, largest gap 10 cycles; ODU0 largest gap 258 cycles | bench playout, CI of 9e79c3a |
-| S3 lockstep | 128 x 1.5625 Gb/s sustained | 175.6 Gb/s in lockstep, 174.9 unaligned; listed miss | bench lockstep, CI of 9e79c3a |
+| payload rate | at least 200 Gb/s | 200.37 Gb/s | bench workload, CI of 67e4f97 |
+| header latency | at most 11 cycles | 10 cycles | bench workload, CI of 67e4f97 |
+| R1 residue bank | 200 and 190.7 Gb/s offered | 200.04 and 190.77 Gb/s | bench residue, CI of 67e4f97 |
+| R2 synchronized start | 159 Gb/s sustained | 159.26 Gb/s | bench burst, CI of 67e4f97 |
+| R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 +185 ppm, largest gap 11 cycles; ODU0 -358 ppm, largest gap 258 cycles (the bench now writes every tributary's loop target, which moved the run) | bench playout, CI of 67e4f97 |
+| S3 lockstep | 128 x 1.5625 Gb/s sustained | 175.6 Gb/s in lockstep, 174.9 unaligned; listed miss | bench lockstep, CI of 67e4f97 |
 | scan chains | 16 on clk, 1 on apb_pclk | 17 chains, 47,798 scan flops, 2,981 to 2,982 a clk chain, 89 on apb_pclk; scan enable tree of 1,385 buffers built at stitching | r10, eb4ba9e; scripts/check_floorplan.tcl |
 | bench run time | ten runs, under 40 s in all | 117 s for the ten runs; missed, since the workload, playout and lockstep runs each simulate tens of thousands of cycles of the full block | bench, CI of 9e79c3a |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
