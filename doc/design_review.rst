@@ -49,7 +49,7 @@ R5    Serializers at the east edge learn    medium    The serializers sit in the
                                                       a cell every 17 cycles.               quiet (interface section 5.1),
                                                                                             and the workload run's payload
                                                                                             rate.
-R6    One NCO carry per 256-cycle visit     medium    A rate-weighted playout calendar of   Testbench runs with an          closed: bench run playout passes, ODU4 at +105 ppm of its NCO rate with a largest gap of 10 cycles and ODU0 with a largest gap of 259 cycles; the readout fix is case T3.
+R6    One NCO carry per 256-cycle visit     medium    A rate-weighted playout calendar of   Testbench runs with an          closed: bench run playout passes, ODU4 at +185 ppm of its NCO rate with a largest gap of 11 cycles and ODU0 at -358 ppm with a largest gap of 258 cycles (CI of 67e4f97, after the bench began writing every tributary's loop target); the readout fix is case T3.
       caps a tributary at 1.06 Gb/s, below            two 128-entry pages visits fast       ODU4-rate and an ODU0-rate
       ODU0, and taking whole words instead            tributaries often, with an increment  tributary that check each
       sends an ODU4's words in bursts with            in words a visit. The PI update       long-run rate and the largest
