@@ -80,9 +80,11 @@ variant without release forwarding stopped failing. The model now checks
 that a cell in the window is dropped only when its slot holds a cell, with
 a waiting release taken as done, and the variant fails again on the
 arrival check (783,472 states in 36 s). The variant that skips a reserved
-head ran into the 300 s cap without its error on the loaded machine, so
-``make model-variants`` does not pass at present. ``make model`` and
-``make model-variants`` were not run whole.
+head ran into the 300 s cap without its error on a loaded machine. On the
+merged head (880b80d), with only CI running beside it, ``make
+model-variants`` passed, that variant failing with its error after
+4,148,922 states in 206 s, and ``make model`` passed its six runs, the
+pipeline run in 284 s of its 300 s cap.
 
 Both T4's RTL and the power-up fixes of design review G1 to G4 are merged
 (commit d178142). The merged head passes the bench (nine of ten runs,

@@ -80,7 +80,7 @@ clone (r09, and the CI runs of 9e79c3a and 67e4f97).
 | scan chains | 16 on clk, 1 on apb_pclk | 17 chains, 47,798 scan flops, 2,981 to 2,982 a clk chain, 89 on apb_pclk; scan enable tree of 1,385 buffers built at stitching | r10, eb4ba9e; scripts/check_floorplan.tcl |
 | bench run time | ten runs, under 40 s in all | 117 s for the ten runs; missed, since the workload, playout and lockstep runs each simulate tens of thousands of cycles of the full block | bench, CI of 9e79c3a |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
-| protocol models | every run passes within 5 minutes, every wrong variant fails | the pipeline run passes in 299 s of its 300 s cap on a loaded machine; the variant that skips a reserved head hit the cap without its error, so `make model-variants` does not pass; the release forwarding variant fails again after a new drop check | r17, 49d0162 |
+| protocol models | every run passes within 5 minutes, every wrong variant fails | `make model` passes its six runs, the pipeline run in 284 s of its 300 s cap; `make model-variants` passes, each of the 16 wrong variants failing with its own error (the reserved-head skip in 206 s) | make model and make model-variants on 880b80d |
 | revision B ECO | at most 4% of cells added or moved | not started | |
 
 ## Layout of the repository
