@@ -25,7 +25,8 @@ module pool_write
   input  logic [7:0]                lk_head,
   input  logic [8:0]                lk_slot,
   input  logic [8:0]                lk_size,
-  input  logic [8:0]                lk_count,
+  input  logic                      lk_few,     // held count below four
+  input  logic [1:0]                lk_count,   // low two bits of the held count
   input  logic                      lk_relock,
   input  logic                      lk_idle,
   input  logic                      lk_enable,
@@ -41,7 +42,6 @@ module pool_write
   output logic [TRIB_W-1:0]         a2_trib,
   output logic                      full_valid,
   output logic [TRIB_W-1:0]         full_trib,
-  output logic [TRIB_W-1:0]         full_next_trib,
   output logic [8:0]                full_slot,
 
   // Commits from reorder
@@ -306,8 +306,8 @@ module pool_write
     a2_enable          <= lk_enable;
     a2_relock_flag     <= lk_relock & ~fwd_prev_accept & ~fwd_prev_relock;
     a2_idle            <= lk_idle & ~fwd_advance & ~fwd_prev_accept & ~fwd_prev_relock & ~fwd_prev_abort;
-    a2_empty_kept      <= (lk_count[8:2] == '0) & (lk_count[1:0] == count_less);
-    a2_empty_added     <= (lk_count[8:2] == '0) & ({1'b0, lk_count[1:0]} + 3'd1 == {1'b0, count_less});
+    a2_empty_kept      <= lk_few & (lk_count == count_less);
+    a2_empty_added     <= lk_few & ({1'b0, lk_count} + 3'd1 == {1'b0, count_less});
     a2_count_prev      <= fwd_prev_accept | fwd_prev_relock;
     a2_class_normal    <= classify(dist_normal, lk_size);
     a2_class_advanced  <= classify(dist_advanced, lk_size);
@@ -581,10 +581,6 @@ module pool_write
   assign fill_slot  = capture_slot;
   assign full_valid = fill_valid;
   assign full_trib  = cell_trib[capture_plane];
-
-  // The next capture plane's cell was committed two cycles before its slot,
-  // so its tributary is final a cycle ahead
-  assign full_next_trib = cell_trib[capture_plane + 2'd1];
   assign full_slot  = capture_slot;
 
   always_ff @(posedge clk) begin

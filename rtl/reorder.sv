@@ -24,7 +24,8 @@ module reorder
   output logic [7:0]               lk_head,
   output logic [8:0]               lk_slot,
   output logic [8:0]               lk_size,
-  output logic [8:0]               lk_count,
+  output logic                     lk_few,
+  output logic [1:0]               lk_count,
   output logic                     lk_relock,
   output logic                     lk_idle,
   output logic                     lk_enable,
@@ -40,7 +41,6 @@ module reorder
   input  logic [TRIB_W-1:0]        a2_trib,
   input  logic                     full_valid,
   input  logic [TRIB_W-1:0]        full_trib,
-  input  logic [TRIB_W-1:0]        full_next_trib,
   input  logic [8:0]               full_slot,
 
   // Commits to pool_write
@@ -112,13 +112,13 @@ module reorder
 
   logic [TRIBS-1:0][SEQ_W-1:0]  expected;
   logic [TRIBS-1:0][7:0]        head;
-  logic [TRIBS-1:0][7:0]        head_after;
   logic [TRIBS-1:0][8:0]        part_base;
   logic [TRIBS-1:0][8:0]        part_slot;
   logic [TRIBS-1:0][8:0]        slot_after;
   logic [TRIBS-1:0][8:0]        part_size;
   logic [TRIBS-1:0][8:0]        held;
-  logic [TRIBS-1:0][WAIT_W-1:0] wait_count;
+  logic [TRIBS-1:0]  aged;
+  logic [TRIBS-1:0]  held_few;
   logic [TRIBS-1:0]  relock;
   logic [TRIBS-1:0]  enable;
   logic [TRIBS-1:0]  fill_valid;
@@ -126,14 +126,6 @@ module reorder
   logic [15:0]       loss_timeout;
   logic              ectx_write;
   logic [TRIB_W-1:0] ectx_trib;
-
-  function automatic logic [8:0] head_slot(input logic [8:0] base, input logic [7:0] offset);
-    return base + {1'b0, offset};
-  endfunction
-
-  function automatic logic [7:0] head_step(input logic [7:0] offset, input logic [8:0] size);
-    return ({1'b0, offset} + 9'd1 == size) ? 8'd0 : offset + 8'd1;
-  endfunction
 
   // One-hot tributary select from two predecoded halves
   function automatic logic [TRIBS-1:0] decode(input logic [TRIB_W-1:0] trib);
@@ -179,11 +171,12 @@ module reorder
     return value;
   endfunction
 
-  function automatic logic [9:0] select10(input logic [TRIBS-1:0][9:0] field, input logic [TRIBS-1:0] hot);
-    logic [9:0]       value;
-    logic [9:0]       element;
+  // The low two bits of a 9-bit field
+  function automatic logic [1:0] select2(input logic [TRIBS-1:0][8:0] field, input logic [TRIBS-1:0] hot);
+    logic [1:0]       value;
+    logic [8:0]       element;
     logic [TRIBS-1:0] column;
-    for (int b = 0; b < 10; b++) begin
+    for (int b = 0; b < 2; b++) begin
       for (int t = 0; t < TRIBS; t++) begin
         element   = field[t];
         column[t] = element[b] & hot[t];
@@ -205,17 +198,19 @@ module reorder
   assign lk_head     = select8(head, lk_hot);
   assign lk_slot     = select9(part_slot, lk_hot);
   assign lk_size     = select9(part_size, lk_hot);
-  assign lk_count    = select9(held, lk_hot);
+  assign lk_few      = |(held_few & lk_hot);
+  assign lk_count    = select2(held, lk_hot);
   assign lk_relock   = |(relock & lk_hot);
   assign lk_enable   = |(enable & lk_hot);
 
   // Idle: held nothing and moved nothing for more than LOSS_TIMEOUT, counted
-  // in sweep visits like the loss timer
-  assign lk_idle     = {select10(wait_count, lk_hot), 7'd0} > {1'b0, loss_timeout};
+  // in sweep visits like the loss timer. Each row compares its own count.
+  assign lk_idle     = |(aged & lk_hot);
 
   always_comb begin
     for (int t = 0; t < TRIBS; t++) begin
       held_any[t]    = held[t] != 9'd0;
+      held_few[t]    = held[t][8:2] == 7'd0;
       trib_active[t] = held_any[t] | head_lost[t];
     end
   end
@@ -440,13 +435,11 @@ module reorder
   logic              loss_moved;
   logic              loss_check;
   logic              loss_hold;
-  logic              loss_idle;
   logic              loss_expired;
   logic              loss_blocked;
   logic [TRIBS-1:0]  loss_hot;
   logic              loss_held;
   logic              loss_owes;
-  logic [WAIT_W-1:0] wait_loss;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -478,10 +471,8 @@ module reorder
 
   assign loss_held    = |(held_any & loss_hot);
   assign loss_owes    = |(head_lost & loss_hot);
-  assign wait_loss    = select10(wait_count, loss_hot);
   assign loss_hold    = loss_held & ~loss_owes & loss_empty;
-  assign loss_idle    = ~loss_held & ~loss_owes;
-  assign loss_expired = {wait_loss, 7'd0} > {1'b0, loss_timeout};
+  assign loss_expired = |(aged & loss_hot);
   assign loss_blocked = loss_moved
                       | loss_check
                       | release_pick
@@ -509,31 +500,16 @@ module reorder
   // next cell can be picked two cycles after the fourth word of this one.
 
   // Word 3 captured into the head slot or the slot after it, one cycle later.
-  // The row is read in the capture cycle and registered as it will be after
-  // that cycle's release, skip or flush, so the next cycle starts the slot
-  // sums from flops.
+  // The capture's slot is broadcast to the rows, and each row compares it
+  // with its head slot and the slot after it, as they stand after the
+  // capture cycle's release, skip or flush. No field of the table is read
+  // out for the capture.
   logic              full_q;
   logic [TRIB_W-1:0] full_trib_q;
   logic [8:0]        full_slot_q;
-  logic              full_hit;
-  logic              full_next_hit;
   logic [TRIBS-1:0]  full_sel;
-  logic [TRIBS-1:0]  full_row;
-  logic              full_moves;
-  logic              full_flushed;
-  logic [8:0]        full_base;
-  logic [7:0]        full_head;
-  logic [8:0]        full_size;
-  logic [8:0]        full_head_slot;
-  logic [8:0]        full_next_slot;
-
-  always_ff @(posedge clk) begin
-    full_row <= decode(full_next_trib);
-  end
-
-  // Commits of the capture cycle to the same row
-  assign full_moves   = (release_now & (rd_trib == full_trib)) | (skip_valid & (loss_trib == full_trib));
-  assign full_flushed = part_write & (flush_trib == full_trib);
+  logic [TRIBS-1:0]  full_row_hit;
+  logic [TRIBS-1:0]  full_row_next_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -546,24 +522,17 @@ module reorder
   always_ff @(posedge clk) begin
     full_trib_q <= full_trib;
     full_slot_q <= full_slot;
-    if (full_flushed) begin
-      full_base <= part_base_pend;
-      full_size <= part_size_pend;
-      full_head <= 8'd0;
-    end else begin
-      full_base <= select9(part_base, full_row);
-      full_size <= select9(part_size, full_row);
-      full_head <= full_moves ? select8(head_after, full_row) : select8(head, full_row);
-    end
   end
 
-  assign full_sel       = decode(full_trib_q);
-  assign full_head_slot = head_slot(full_base, full_head);
-  assign full_next_slot = head_slot(full_base, head_step(full_head, full_size));
-  assign full_hit       = full_q & (full_slot_q == full_head_slot);
+  assign full_sel = decode(full_trib_q) & {TRIBS{full_q}};
 
   // A partition of one cell has no slot after its head
-  assign full_next_hit  = full_q & (full_size != 9'd1) & (full_slot_q == full_next_slot);
+  always_comb begin
+    for (int t = 0; t < TRIBS; t++) begin
+      full_row_hit[t]      = full_slot_q == part_slot[t];
+      full_row_next_hit[t] = ~part_single[t] & (full_slot_q == slot_after[t]);
+    end
+  end
 
   // Slot after the new head, looked up three cycles after the commit of a
   // release or skip. The row has advanced its head by then, so the slot is
@@ -689,8 +658,8 @@ module reorder
   assign skip_hot    = loss_hot & {TRIBS{skip_valid}};
   assign advance_hot = release_hot | skip_hot;
   assign flush_hot   = decode(flush_trib) & {TRIBS{part_write}};
-  assign full_hot      = full_sel & {TRIBS{full_hit}};
-  assign full_next_hot = full_sel & {TRIBS{full_next_hit}};
+  assign full_hot      = full_sel & full_row_hit;
+  assign full_next_hot = full_sel & full_row_next_hit;
   assign moved_hot     = decode(moved_slot_trib) & {TRIBS{moved_hit}};
   assign ectx_hot      = decode(ectx_trib) & {TRIBS{ectx_write}};
   assign enable_rise   = enable_new & ~enable & {TRIBS{enable_write}};
@@ -763,26 +732,17 @@ module reorder
   logic [8:0]        base_clear;
   logic [8:0]        size_data;
   logic [SEQ_W-1:0]  seq_data;
-  logic [WAIT_W-1:0] wait_data;
+  logic [8:0]        aged_limit;
 
   assign base_set   = part_base_pend | {9{rst}};
   assign base_clear = part_base_pend & ~{9{rst}};
   assign size_data  = rst ? 9'd4 : part_size_pend;
   assign seq_data   = rst ? '0 : cm_seq;
 
-  // Loss sweep visit: hold, idle or restart the visited tributary's count
-  always_comb begin
-    if (!loss_hold && !loss_idle) begin
-      wait_data = '0;
-    end else if (wait_loss != '1) begin
-      wait_data = wait_loss + WAIT_W'(1);
-    end else begin
-      wait_data = wait_loss;
-    end
-    if (rst) begin
-      wait_data = '0;
-    end
-  end
+  // A count above aged_limit is more than LOSS_TIMEOUT cycles of sweep
+  // visits: 128 x count > LOSS_TIMEOUT holds exactly when count >
+  // LOSS_TIMEOUT / 128, rounded down
+  assign aged_limit = loss_timeout[15:7];
 
   for (genvar t = 0; t < TRIBS; t++) begin : g_table
     localparam logic [8:0] BASE_RESET = 9'(4 * t);
@@ -800,6 +760,8 @@ module reorder
     logic [8:0]        slot_q;
     logic [SEQ_W-1:0]  seq_q;
     logic [WAIT_W-1:0] wait_q;
+    logic [WAIT_W-1:0] wait_d;
+    logic              wait_keep;
     logic [7:0]        head_next;
 
     assign relocked = accept_hot[t] & cm_relock;
@@ -878,18 +840,33 @@ module reorder
       end
     end
 
-    always_ff @(posedge wait_clk) begin
-      wait_q <= wait_clear[t] ? '0 : wait_data;
+    // Loss sweep visit: hold, idle or restart the row's count. The visit
+    // counts up, saturating, when the row holds a cell, owes no lost words
+    // and its head slot is empty, or when it holds nothing and owes nothing.
+    assign wait_keep = ~head_lost[t] & (held_any[t] ? loss_empty : 1'b1);
+
+    always_comb begin
+      if (wait_clear[t] || rst || !wait_keep) begin
+        wait_d = '0;
+      end else if (wait_q != '1) begin
+        wait_d = wait_q + WAIT_W'(1);
+      end else begin
+        wait_d = wait_q;
+      end
     end
+
+    always_ff @(posedge wait_clk) begin
+      wait_q <= wait_d;
+    end
+
+    assign aged[t] = wait_q > {1'b0, aged_limit};
 
     assign part_base[t]  = base_q;
     assign part_slot[t]  = slot_q;
     assign part_size[t]  = size_q;
     assign part_single[t] = size_q == 9'd1;
     assign head[t]       = head_q;
-    assign head_after[t] = head_next;
     assign expected[t]   = seq_q;
-    assign wait_count[t] = wait_q;
     assign head_par[t]   = slot_q[0];
   end
 

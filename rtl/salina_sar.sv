@@ -474,7 +474,8 @@ module salina_sar (
   logic [7:0]              lk_head;
   logic [8:0]              lk_slot;
   logic [8:0]              lk_size;
-  logic [8:0]              lk_count;
+  logic                    lk_few;
+  logic [1:0]              lk_count;
   logic                    lk_relock;
   logic                    lk_enable;
   logic                    lk_idle;
@@ -488,7 +489,6 @@ module salina_sar (
   logic [TRIB_W-1:0]       a2_trib;
   logic                    full_valid;
   logic [TRIB_W-1:0]       full_trib;
-  logic [TRIB_W-1:0]       full_next_trib;
   logic [8:0]              full_slot;
   logic                    rel_valid;
   logic [TRIB_W-1:0]       rel_trib;
@@ -561,6 +561,7 @@ module salina_sar (
     .lk_head        (lk_head),
     .lk_slot        (lk_slot),
     .lk_size        (lk_size),
+    .lk_few         (lk_few),
     .lk_count       (lk_count),
     .lk_relock      (lk_relock),
     .lk_idle        (lk_idle),
@@ -575,7 +576,6 @@ module salina_sar (
     .a2_trib        (a2_trib),
     .full_valid     (full_valid),
     .full_trib      (full_trib),
-    .full_next_trib (full_next_trib),
     .full_slot      (full_slot),
     .rel_valid      (rel_valid),
     .rel_trib       (rel_trib),
@@ -623,6 +623,7 @@ module salina_sar (
     .lk_head          (lk_head),
     .lk_slot          (lk_slot),
     .lk_size          (lk_size),
+    .lk_few           (lk_few),
     .lk_count         (lk_count),
     .lk_relock        (lk_relock),
     .lk_idle          (lk_idle),
@@ -637,7 +638,6 @@ module salina_sar (
     .a2_trib          (a2_trib),
     .full_valid       (full_valid),
     .full_trib        (full_trib),
-    .full_next_trib   (full_next_trib),
     .full_slot        (full_slot),
     .rel_valid        (rel_valid),
     .rel_trib         (rel_trib),
