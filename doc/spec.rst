@@ -380,18 +380,20 @@ one group. The read is split because one read of all 128 rows, which are spread 
 cycle. A flush of the tributary in the two cycles between cancels the lookup. No release or skip of the tributary can
 come first, because the next release is at least eight cycles away and a skip needs a sweep visit after the advance
 (below). A capture of the slot after the new head in the commit cycle or later sets the second bit itself, and one
-made before is seen by the lookup. The capture cycle reads the tributary's partition and head, through a row select
-registered a cycle ahead because the capture plane's cell is known then, and registers them as they stand after that
-cycle's release, skip or flush, so the slot sums and compares of the next cycle start from flops. The next cell of a
-tributary whose pool is stocked is therefore ready in X + 2, without waiting for a lookup. A partition of one cell has
-no slot after its head and keeps the second bit clear.
+made before is seen by the lookup. No field of the table is read out for a capture: the cycle after the capture
+registers the captured slot and the tributary, and every row compares the slot with its own head slot and the slot
+after it, which by then stand as that cycle's release, skip or flush left them. Only the selected row sets a bit. The
+next cell of a tributary whose pool is stocked is therefore ready in X + 2, without waiting for a lookup. A partition of
+one cell has no slot after its head and keeps the second bit clear.
 
 A loss sweep visits one tributary a cycle, 128 cycles a round, in three stages (L0 registers the tributary and its
 head slot, L1 looks the slot up and L2 decides). A release, skip or flush of the tributary in the L0 or L1
 cycle clears its sweep counter or its held count, so no skip is decided on a head that has moved since L0. A visit
 finds the skip condition when held is above zero, no lost-cell words are owed and the head slot is empty. A visit
 without the condition clears the sweep counter, and one with it skips when 128 x counter > ``LOSS_TIMEOUT`` or else
-adds one to the counter (saturating at 1023). A skip advances e and h, sets the owed lost-cell bit and counts in
+adds one to the counter (saturating at 1023). Each row keeps its own counter and compares it with
+``LOSS_TIMEOUT`` / 128 (rounded down), which is the same condition, so a visit reads one bit of the row instead of
+the count. A skip advances e and h, sets the owed lost-cell bit and counts in
 ``CNT_LOST``, and the four ``egr_lost`` words follow at the tributary's playout pace. A skip is withheld, and the
 visit counts as one with the condition and no skip, when the fourth word of any real cell is issued in the L2 cycle
 (its release enters the lookup of the slot after the head in the same cycle), when A2 holds a header or an abort of
