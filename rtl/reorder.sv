@@ -115,6 +115,7 @@ module reorder
   logic [TRIBS-1:0][8:0]        part_base;
   logic [TRIBS-1:0][8:0]        part_slot;
   logic [TRIBS-1:0][8:0]        slot_after;
+  logic [TRIBS-1:0]             part_single;
   logic [TRIBS-1:0][8:0]        part_size;
   logic [TRIBS-1:0][8:0]        held;
   logic [TRIBS-1:0]  aged;
@@ -208,9 +209,11 @@ module reorder
   assign lk_idle     = |(aged & lk_hot);
 
   always_comb begin
+    logic [8:0] count;
     for (int t = 0; t < TRIBS; t++) begin
-      held_any[t]    = held[t] != 9'd0;
-      held_few[t]    = held[t][8:2] == 7'd0;
+      count          = held[t];
+      held_any[t]    = count != 9'd0;
+      held_few[t]    = count[8:2] == 7'd0;
       trib_active[t] = held_any[t] | head_lost[t];
     end
   end
@@ -552,7 +555,6 @@ module reorder
   logic [TRIB_W-1:0] moved_slot_trib;
   logic              moved_hit;
   logic [15:0]       moved_low;
-  logic [TRIBS-1:0]  part_single;
   logic [GROUPS-1:0][8:0] group_slot;
   logic [GROUPS-1:0]      group_single;
   logic [GROUPS-1:0][8:0] group_slot_next;
