@@ -73,7 +73,7 @@ FINAL_IN    := $(STAMPS)/route flow/final.mk
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place report-place ci-flow check-floorplan check-floorplan-case
+.PHONY: synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
 .PHONY: cts grt route final views eco-b
 
 synth:
@@ -108,6 +108,13 @@ cts: place
 grt: cts
 	$(call stage,grt,$(GRT_IN),$(RESULTS)/5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
+
+# Global routing of the placed database with two overflow passes, to judge a
+# placement's congestion before the clock tree; nothing is saved
+grt-judge:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_judge.tcl RUN_LOG_NAME_STEM=grt_judge \
+	  GLOBAL_ROUTE_ARGS='-allow_congestion'
+	python3 scripts/congestion_tiles.py $(REPORTS)/congestion_judge.rpt
 
 # ----------------------------------------------------------------------------
 # Checks
