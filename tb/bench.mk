@@ -16,7 +16,10 @@ BENCH_MACROS    = tb/macros/fakeram7_64x256.sv tb/macros/fakeram7_128x64.sv \
                   $(BENCH_DIR)/models/fakeram7_256x256.v $(BENCH_DIR)/models/fakeram_256x64.v
 BENCH_CELLS    ?= $(wildcard tb/models/*.v)
 
+# C++ at -O1 in four output groups, as sign-off builds the bench; the build
+# takes half the time of the stock -Os one and the runs as long
 BENCH_FLAGS     = --binary --timing --x-initial unique --x-assign unique -j $(BENCH_JOBS) \
+                  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
                   -Wno-fatal -Wno-lint -Wno-style --top-module salina_sar_tb -Mdir $(BENCH_DIR)/obj
 
 # ----------------------------------------------------------------------------
