@@ -24,9 +24,11 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 
 
 # The stacks take a cut pitch of 0.114 um on every via layer: the default
 # arrays leave 34 nm between V6 cuts and 57 nm between V8 cuts, under the
-# kit's spacing.
+# kit's spacing. Each stack is two cuts wide. A stack as wide as the strap
+# puts a 2 um bar on M3 to M7 at every followpin it feeds, which left no
+# vertical track in 37% of the core and most of the overflow on M3.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # ----------------------------------------------------------------------------
 # Macro grid
