@@ -19,3 +19,6 @@ r16-grt,1e03a72,global routing (six passes; stopped on the overflow in the incre
 r16-grt3,d1f17cd,global routing (six passes; stopped after the antenna step with its routes gone),,,,346463,,,r16_first_full_pass.rst
 r17-T3,c88b570,detailed placement (trial),-1496,-6366000,-9,,,,r17_egress_timing_trials.rst
 r17-T4,a74ca95,detailed placement (trial),-1030,-5612000,-9,,,,r17_egress_timing_trials.rst
+r18-place,7484727,detailed placement (strap-wide grid stacks),-1001,-4474919,-9,,,32608,r18_table_reads_and_grid.rst
+r18-judge,7484727,global routing of the placement (two passes),,,,137663,,32608,r18_table_reads_and_grid.rst
+r18-judge-grid,ddfb4d8,global routing of the placement with the grid rebuilt (two and five passes),,,,12526 / 5364,,32608,r18_table_reads_and_grid.rst

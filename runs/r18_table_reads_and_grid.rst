@@ -1,0 +1,90 @@
+.. ---------------------------------------------------------------------------
+.. r18_table_reads_and_grid.rst    reorder table reads and the power grid's stacks
+.. ---------------------------------------------------------------------------
+
+==========================================================
+r18: reorder table reads and the power grid's via stacks
+==========================================================
+
+Run r16 ended global routing with 346,463 tracks of overflow, which its
+record put on the reorder table's read ports. This run removed part of
+those reads and then found that most of the overflow left came from the
+power grid.
+
+Reorder table reads
+-------------------
+
+Three reads of the tributary table were taken out of the 128-way ports
+(commits a746ce9 and 7484727). The function is unchanged cycle for cycle.
+
+* The capture of word 3 read the partition base, size and head (34 bits,
+  with the head after a move) to form the head slot and the slot after it.
+  Now the cycle after the capture broadcasts the captured slot, and every
+  row compares it with its own head slot and the slot after it, which by
+  then stand as that cycle's release, skip or flush left them.
+* The loss sweep and the arrival check read the 10-bit loss counter. Each
+  row now counts its own visits and compares the count with
+  ``LOSS_TIMEOUT`` / 128, so both read one bit.
+* The arrival check read the 9-bit held count and used only whether it was
+  below four and its low two bits, which it now reads as three bits.
+
+The table's 128-way reads fell from about 169 bits to 109. On the bench the
+ten runs print the same figures as before (nine pass, lockstep the listed
+miss at 175.55 Gb/s), and the four-state reset check passes. The protocol
+models were not run again, because they model the tables' function, which
+did not change. Synthesis gave 241,876 cells (49,983 flops), against
+242,099 for trial T4 of r17, so the per-row compares and counters cost
+about what the read gates saved.
+
+Placement and a first global route
+----------------------------------
+
+The new RTL was placed with the flow as committed (``make place
+NUM_CORES=8``, 1 h 20 min). After detailed placement the worst setup slack
+at SS is -1,001 ps and TNS -4,475 ns (ideal clocks, placement parasitics),
+against -1,030 ps and -5,612 ns for T4. The worst path is still the A2
+accept of ``pool_write`` broadcast to the table rows, now ending at
+``u_reorder.g_table[57].wait_q[4]`` through the count's clear. The placer's
+routability estimate ended at 1.68 (1.72 in T4).
+
+``make grt-judge`` routes the placed database with the stage's layers and
+adjustments and two overflow passes, in about 7 minutes. On this placement
+it left 137,663 tracks of overflow, and 108,502 of them were on M3, spread
+over the whole core at 200 to 400 tracks in every 50 x 25 um tile, with
+the reorder window at 1,100 to 3,100. Of the 10,000 worst vertical entries
+of the congestion report, 9,667 had a capacity of zero. They lie in
+columns about 2 um wide every 5.4 um, under the M9 straps.
+
+Power grid
+----------
+
+The grid reached every followpin from each M9 strap it crosses by a via
+stack as wide as the strap (2 um). Every stack puts a 2 um bar on each of
+M3 to M8 at every followpin of its net, one every 0.54 um, so no vertical
+track survives under a strap: about 37% of M3, M5 and M7. The stacks are
+now two cuts wide (``-max_columns 2`` in ``flow/pdn.tcl``, ddfb4d8). With
+the grid rebuilt this way on the same placed database (``pdngen -ripup``
+and the new ``flow/pdn.tcl``, then the same two passes), the router's
+vertical resources grew by half and the overflow fell to a tenth:
+
+======  ==================  ==================
+Layer   Strap-wide stacks   Two-cut stacks
+======  ==================  ==================
+M2      12,947              4,032
+M3      108,502             33
+M4      5,865               3,273
+M5      1,647               329
+M6      7,874               4,667
+M7      828                 192
+Total   137,663             12,526
+======  ==================  ==================
+
+What is left lies over the reorder table (x = 550 to 600 um, 1,100 to
+2,200 tracks a tile from y = 0 to 100 um) and at the east end of the pool
+row (x = 650 um, y = 125 to 175 um, 1,100 tracks). The static IR drop of
+the narrower stacks has not been analysed; it is judged by sign-off's IR
+check on the routed database.
+
+The grid change belongs to the floorplan, so the block was taken again
+from the floorplan through placement, clock tree and global routing with
+the committed flow.
