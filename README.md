@@ -31,22 +31,25 @@ with its figure and cause.
 
 The first full pass (run r16) took the r15 placement through a balanced clock
 tree (99.3 ps of skew at SS and 109.4 ps at FF, against 448 ps before) and
-global routing, which ended with 346,463 tracks of overflow, almost all of it
-over the reorder table, whose several 128-way reads are placed in one block.
-Detailed routing of that placement would take longer than a session, so the
-cause has to be removed in the RTL first. The same run's early look at the
-netlist checks found the equivalence and structure items passing, and
-gate-level simulation failing with three of its four sets of initial values.
-The fabric and egress outputs now stay low from the fall of `rst_n`, and the
-bench's own power-up faults are mended (design review G1 to G4). The egress
-table reads were shortened in placement trials (run r17: WNS -1,030 ps
-against -1,795 ps, TNS -5,612 ns against -5,074 ns). Both changes are merged and pass the bench,
-but the merged head has not been placed. The RTL is not frozen, because the
-reorder table's reads must change before the block can route.
+global routing, which ended with 346,463 tracks of overflow. The same run's
+early look at the netlist checks found the equivalence and structure items
+passing, and gate-level simulation failing with three of its four sets of
+initial values. The fabric and egress outputs now stay low from the fall of
+`rst_n`, and the bench's own power-up faults are mended (design review G1 to
+G4). The egress table reads were shortened in placement trials (run r17).
 
-The largest open items are the reorder table's congestion, the size (about
-242,000 cells against a ceiling of 150,000) and placed timing (WNS -1,030 ps
-in trial T4 of r17).
+Run r18 found two causes of the overflow. The reorder table now reads 60
+fewer bits through its 128-way ports (the capture compares and the loss
+counters moved into the rows, with no change of function), and the power
+grid's via stacks, which were as wide as the M9 straps and left no vertical
+track under 37% of the core, are now two cuts wide. On the r18 placement
+two passes of global routing leave 12,526 tracks of overflow with the new
+grid against 137,663 with the old one. The block is being taken again from
+the floorplan with both changes. The RTL is not frozen.
+
+The largest open items are routing to a clean database, the size (about
+242,000 cells against a ceiling of 150,000) and placed timing (WNS -1,001 ps
+in run r18, on the A2 accept broadcast to the reorder rows).
 
 ## Targets against measured results
 
@@ -57,7 +60,7 @@ clone (r09, and the CI runs of 9e79c3a and 67e4f97).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV | WNS -1,030 ps, TNS -5,612 ns after repair and detailed placement, ideal clocks, on the egress table reads of trial T4 (worst path in the reorder table's wait counts), merged into main; -1,795 ps and -5,074 ns on the RTL of r15; best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes of 20 December; failing paths in every unit; not closed | r17 T4, a74ca95; r15, 83caee0; r14 T5, 3997a5a |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV | WNS -1,001 ps, TNS -4,475 ns after repair and detailed placement, ideal clocks (worst path the A2 accept broadcast to the reorder rows); -1,030 ps and -5,612 ns in trial T4; best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes of 20 December; failing paths in every unit; not closed | r18, 7484727; r17 T4, a74ca95; r14 T5, 3997a5a |
 | clock tree | | balanced, not repaired: WNS -1,864 ps and TNS -23,305 ns at SS, hold -202 ps at SS and -93 ps at FF (worst on scan paths between chain neighbours), placement parasitics | r16, a24b711 |
 | APB clock | 10 ns, asynchronous | constrained; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | both SDCs written; sign-off's early check passes on the placed database | r09, 47c0f04 |
@@ -65,11 +68,11 @@ clone (r09, and the CI runs of 9e79c3a and 67e4f97).
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | every port group met after detailed placement: egress out +327 ps, fabric in +413 ps, fabric out +316 ps, ingress in +375 ps, `ing_ready` +393 ps | r10, eb4ba9e |
 | port budgets, revision B | 470 egress, 489 fabric | not yet measured | |
 | starting utilization | 47% | 46.7%: die 872.64 x 175.50 um, core 871.56 x 174.42 um; 53.0% after detailed placement | r10, eb4ba9e |
-| layers | signal M1 to M7, power M8 and M9 | grid on M8 and M9; global routing on M2 to M7 ends with 346,463 tracks of overflow, almost all over the reorder table | r16, 1e03a72 |
+| layers | signal M1 to M7, power M8 and M9 | grid on M1, M2, M8 and M9; global routing on M2 to M7. The r16 tree database ended with 346,463 tracks of overflow; on the r18 placement two passes leave 137,663 with strap-wide grid stacks and 12,526 with two-cut stacks (5,364 after five), mostly over the reorder table | r16, 1e03a72; r18, 7484727 and ddfb4d8 |
 | SLVT share | at most 28% of cells | 9.1% after synthesis (21,352 of 234,941); 5.7% after detailed placement (15,756 of 275,681) | CI synthesis of 9e79c3a; r10, eb4ba9e |
 | core skew | 80 ps | 99.3 ps at SS and 109.4 ps at FF, insertion delay up to 1,030 ps at SS (scripts/clock_skew.py, placement parasitics, M5 clock wires) | r16, a24b711 |
 | static IR drop | 2% per rail | not yet analysed | |
-| size | about 50,000 cells (sign-off ceiling 150,000 mapped) | 242,099 mapped cells at the synthesis of trial T4, whose RTL is merged; 234,941 (220,041 without buffers and ties, 48,300 flops, 31,468 um2) before the egress table read changes | r17 T4, a74ca95; CI synthesis of 9e79c3a |
+| size | about 50,000 cells (sign-off ceiling 150,000 mapped) | 241,876 mapped cells (49,983 flops, 32,608 um2); 242,099 at the synthesis of trial T4; 234,941 before the egress table read changes | r18, 7484727; r17 T4, a74ca95; CI synthesis of 9e79c3a |
 | macros | 23 | 23, all fixed, on grid and clear of each other | r09, 47c0f04 |
 | payload rate | at least 200 Gb/s | 200.37 Gb/s | bench workload, CI of 67e4f97 |
 | header latency | at most 11 cycles | 10 cycles | bench workload, CI of 67e4f97 |
