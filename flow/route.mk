@@ -16,12 +16,13 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 # so it waits until the clock is nearly met.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The first full pass at 285,000 placed cells: global routing runs six
-# passes to remove overflow and then goes on with what is left (each pass
-# took 5 to 12 minutes in run r12), so that the detailed router, which
-# judges the congestion, runs within a session. Overflow left is a miss
-# that the route record gives.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 6 -congestion_report_iter_step 2 \
+# Global routing runs at most 15 passes to remove overflow and then goes on
+# with what is left, so that the detailed router, which judges the
+# congestion, runs within a session. On the placement of run r18 with the
+# two-cut grid stacks, two passes left 12,526 tracks, five 5,364 and ten
+# 2,001, at about five minutes a pass on three threads. Overflow left is a
+# miss that the route record gives.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
 # No antenna repair. The kit's technology LEF has no antenna rules and the
