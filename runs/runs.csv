@@ -22,3 +22,4 @@ r17-T4,a74ca95,detailed placement (trial),-1030,-5612000,-9,,,,r17_egress_timing
 r18-place,7484727,detailed placement (strap-wide grid stacks),-1001,-4474919,-9,,,32608,r18_table_reads_and_grid.rst
 r18-judge,7484727,global routing of the placement (two passes),,,,137663,,32608,r18_table_reads_and_grid.rst
 r18-judge-grid,ddfb4d8,global routing of the placement with the grid rebuilt (two and five passes),,,,12526 / 5364,,32608,r18_table_reads_and_grid.rst
+r18-place-grid,ddfb4d8,detailed placement (two-cut grid stacks),-958,-4481421,-11,,,32608,r18_table_reads_and_grid.rst

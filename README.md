@@ -11,12 +11,12 @@ per-tributary PI loop. It is one flat block of 23 SRAM macros, timed at
 
 ![Placement by unit](doc/layout.png)
 
-Detailed placement of run r10 (commit eb4ba9e), 872.6 x 175.5 um, drawn by
-`make picture` (scripts/layout_picture.py): macros grey, ingress units orange
-to green, fabric planes teal, pool and reorder blue to purple, playout pink,
-egress port red. The port flops stand at their pins on the west and east
-edges. Reorder and playout are placed in the east half, beside the receive
-planes, and not at the west end of the pool as the plan has them.
+Detailed placement of run r18 (flow of commit ddfb4d8), 872.6 x 175.5 um, drawn
+by `make picture` (scripts/layout_picture.py): macros grey, ingress units
+orange to green, fabric planes teal, pool and reorder blue to purple, playout
+pink, egress port red. The port flops stand at their pins on the west and
+east edges. Reorder and playout are placed in the east half, beside the
+receive planes, and not at the west end of the pool as the plan has them.
 
 ## Status
 
