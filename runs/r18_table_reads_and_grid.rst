@@ -79,6 +79,19 @@ M7      828                 192
 Total   137,663             12,526
 ======  ==================  ==================
 
+More passes on the same database brought it down slowly (three threads,
+five to seven minutes a pass beside other runs), as the congestion reports
+written every five passes give:
+
+======  ========
+Passes  Overflow
+======  ========
+2       12,526
+5       5,364
+10      2,001
+15      1,717
+======  ========
+
 What is left lies over the reorder table (x = 550 to 600 um, 1,100 to
 2,200 tracks a tile from y = 0 to 100 um) and at the east end of the pool
 row (x = 650 um, y = 125 to 175 um, 1,100 tracks). The static IR drop of
@@ -86,5 +99,11 @@ the narrower stacks has not been analysed; it is judged by sign-off's IR
 check on the routed database.
 
 The grid change belongs to the floorplan, so the block was taken again
-from the floorplan through placement, clock tree and global routing with
-the committed flow.
+from the floorplan with the committed flow (``make place cts grt
+NUM_CORES=12`` at ddfb4d8 and later commits that changed no input of these
+stages but global routing's). Placement took 1 h 41 min beside other runs.
+The placer's routability estimate fell to 1.42 (1.68 with the old grid), and
+after detailed placement WNS is -958 ps and TNS -4,481 ns, with the worst
+path now in the ingress port's entry clock gates (283,879 cells, 5.5% SLVT).
+Global routing now runs at most eight passes, so that the stage ends within
+a session and saves its database.
