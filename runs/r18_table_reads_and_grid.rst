@@ -107,3 +107,22 @@ after detailed placement WNS is -958 ps and TNS -4,481 ns, with the worst
 path now in the ingress port's entry clock gates (283,879 cells, 5.5% SLVT).
 Global routing now runs at most eight passes, so that the stage ends within
 a session and saves its database.
+
+Clock tree
+----------
+
+The clock tree stage took 40 minutes beside other runs, with the balance
+step as in r16 and no repair. The tree is shorter and has fewer buffers
+than r16's, and the SS skew is closer to the target, while the FF skew is
+unchanged (``make clock-skew``, each corner in a session of its own):
+
+::
+
+    Corner   Sinks   SRAMs   Buffers  Min (ps) Mean (ps)  Max (ps) Skew (ps)
+    slow     49915      23     22775     891.5     926.7     976.9      85.3
+    fast     49915      23     22775     565.3     601.4     675.5     110.2
+    clock_skew: FAIL, core skew 110.2 ps at the fast corner (target 80 ps), insertion delay up to 976.9 ps
+
+The stage's own report with placement parasitics gives setup WNS -1,447 ps
+and TNS -22,904 ns at SS, and hold WNS -155 ps at SS and -87 ps at FF,
+against -1,864 ps, -202 ps and -93 ps for r16.

@@ -61,7 +61,7 @@ clone (r09, and the CI runs of 9e79c3a and 67e4f97).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core clock | 941 ps at SS, 0.63 V, 100 C, OCV | WNS -1,001 ps, TNS -4,475 ns after repair and detailed placement, ideal clocks (worst path the A2 accept broadcast to the reorder rows); -1,030 ps and -5,612 ns in trial T4; best WNS -911 ps (TNS -5,508 ns) on the RTL before the evening changes of 20 December; failing paths in every unit; not closed | r18, 7484727; r17 T4, a74ca95; r14 T5, 3997a5a |
-| clock tree | | balanced, not repaired: WNS -1,864 ps and TNS -23,305 ns at SS, hold -202 ps at SS and -93 ps at FF (worst on scan paths between chain neighbours), placement parasitics | r16, a24b711 |
+| clock tree | | balanced, not repaired: WNS -1,447 ps and TNS -22,904 ns at SS, hold -155 ps at SS and -87 ps at FF, placement parasitics (the stage's report); r16's tree: -1,864 ps, hold -202 and -93 ps, worst on scan paths between chain neighbours | r18, ddfb4d8; r16, a24b711 |
 | APB clock | 10 ns, asynchronous | constrained; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | both SDCs written; sign-off's early check passes on the placed database | r09, 47c0f04 |
 | uncertainty | setup 28 ps, hold 8 ps | set in both SDCs | constraints/ |
@@ -70,7 +70,7 @@ clone (r09, and the CI runs of 9e79c3a and 67e4f97).
 | starting utilization | 47% | 46.7%: die 872.64 x 175.50 um, core 871.56 x 174.42 um; 53.0% after detailed placement | r10, eb4ba9e |
 | layers | signal M1 to M7, power M8 and M9 | grid on M1, M2, M8 and M9; global routing on M2 to M7. The r16 tree database ended with 346,463 tracks of overflow; on the r18 placement two passes leave 137,663 with strap-wide grid stacks and 12,526 with two-cut stacks (5,364 after five), mostly over the reorder table | r16, 1e03a72; r18, 7484727 and ddfb4d8 |
 | SLVT share | at most 28% of cells | 9.1% after synthesis (21,352 of 234,941); 5.7% after detailed placement (15,756 of 275,681) | CI synthesis of 9e79c3a; r10, eb4ba9e |
-| core skew | 80 ps | 99.3 ps at SS and 109.4 ps at FF, insertion delay up to 1,030 ps at SS (scripts/clock_skew.py, placement parasitics, M5 clock wires) | r16, a24b711 |
+| core skew | 80 ps | 85.3 ps at SS and 110.2 ps at FF, insertion delay up to 977 ps at SS, 22,775 tree buffers (scripts/clock_skew.py, placement parasitics, M5 clock wires); 99.3 and 109.4 ps on r16's tree | r18, ddfb4d8; r16, a24b711 |
 | static IR drop | 2% per rail | not yet analysed | |
 | size | about 50,000 cells (sign-off ceiling 150,000 mapped) | 241,876 mapped cells (49,983 flops, 32,608 um2); 242,099 at the synthesis of trial T4; 234,941 before the egress table read changes | r18, 7484727; r17 T4, a74ca95; CI synthesis of 9e79c3a |
 | macros | 23 | 23, all fixed, on grid and clear of each other | r09, 47c0f04 |
