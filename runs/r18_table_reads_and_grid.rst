@@ -126,3 +126,14 @@ unchanged (``make clock-skew``, each corner in a session of its own):
 The stage's own report with placement parasitics gives setup WNS -1,447 ps
 and TNS -22,904 ns at SS, and hold WNS -155 ps at SS and -87 ps at FF,
 against -1,864 ps, -202 ps and -93 ps for r16.
+
+Not checked
+-----------
+
+The static IR drop of the two-cut stacks has not been analysed (sign-off
+judges it on the routed database). The protocol models were not run on the
+new table RTL. No hold or setup repair was run, and detailed routing has not
+started. A reading of the RTL against the specification found that the loss
+sweep withholds a skip for a header of the tributary in A2 in the L1 cycle,
+but not for an abort, which the specification's loss sweep text also names;
+this is left open.
