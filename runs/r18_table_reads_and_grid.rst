@@ -137,3 +137,25 @@ started. A reading of the RTL against the specification found that the loss
 sweep withholds a skip for a header of the tributary in A2 in the L1 cycle,
 but not for an abort, which the specification's loss sweep text also names;
 this is left open.
+
+Global routing
+--------------
+
+Global routing of the clock tree database (``make grt``, eight passes at
+most, twelve threads) finished pin access and its first route 30 minutes
+in. The congestion report after four passes lists 3,543 tracks of
+overflow in 2,703 tiles of the router, against 5,364 after five passes of
+the judge on the first r18 placement. By 50 x 25 um tile the rest lies over
+the reorder table (x = 600 to 650 um, 315 to 862 tracks a tile below
+y = 100 um) and at the east end of the pool row:
+
+::
+
+    y \ x      50     100     150     200     550     600     650     700
+      150       0       0       0       0       0       0     170      18
+      125       0       0       0       0       0       0      15       6
+      100       0       0       0       0      22      82      35      29
+       75      49      29      56       1      63     315      54      71
+       50       0       0       0       0      96     562      28       9
+       25       0       0       0       0     150     689       9       4
+        0       0       0       0       0     107     862       7       5
