@@ -159,3 +159,23 @@ y = 100 um) and at the east end of the pool row:
        50       0       0       0       0      96     562      28       9
        25       0       0       0       0     150     689       9       4
         0       0       0       0       0     107     862       7       5
+
+After all eight passes (44 minutes of routing) the router's final report
+gives 1,848 tracks of overflow, 5,373,107 um of wire:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2965291       1510027           50.92%             2 /  0 / 402
+    M3             4293106       2062848           48.05%             0 /  3 /  5
+    M4             3387591       1951487           57.61%             7 /  0 / 609
+    M5             3872652        971561           25.09%             1 /  6 / 57
+    M6             3667922       1544125           42.10%             2 /  0 / 758
+    M7             3511740        230908            6.58%             0 /  3 / 17
+    Total         21698302       8270956           38.12%            12 / 12 / 1848
+
+The stage went on to its timing report when the session had to land, so
+whether it saved its database is not recorded here, and detailed routing
+has not started. The overflow left is small against the layers' resources
+but not zero; it lies over the reorder table, whose reads are the next
+congestion work.

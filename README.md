@@ -45,7 +45,7 @@ grid's via stacks, which were as wide as the M9 straps and left no vertical
 track under 37% of the core, are now two cuts wide. On the r18 placement
 two passes of global routing leave 12,526 tracks of overflow with the new
 grid against 137,663 with the old one. Taken again from the floorplan with
-both changes, the block's clock tree database leaves 3,543 tracks after four
+both changes, the block's clock tree database leaves 1,848 tracks after eight
 passes of global routing, mostly over the reorder table. Detailed routing,
 GDS and the whole sign-off run are next. The RTL is not frozen.
 
@@ -70,7 +70,7 @@ clone (r09, and the CI runs of 9e79c3a and 67e4f97).
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | every port group met after detailed placement: egress out +327 ps, fabric in +413 ps, fabric out +316 ps, ingress in +375 ps, `ing_ready` +393 ps | r10, eb4ba9e |
 | port budgets, revision B | 470 egress, 489 fabric | not yet measured | |
 | starting utilization | 47% | 46.7%: die 872.64 x 175.50 um, core 871.56 x 174.42 um; 53.0% after detailed placement | r10, eb4ba9e |
-| layers | signal M1 to M7, power M8 and M9 | grid on M1, M2, M8 and M9; global routing on M2 to M7. The r16 tree database ended with 346,463 tracks of overflow; with two-cut grid stacks and the new table reads, global routing of the r18 tree database leaves 3,543 tracks after four passes, mostly over the reorder table; detailed routing not run | r16, 1e03a72; r18, ddfb4d8 |
+| layers | signal M1 to M7, power M8 and M9 | grid on M1, M2, M8 and M9; global routing on M2 to M7. The r16 tree database ended with 346,463 tracks of overflow; with two-cut grid stacks and the new table reads, global routing of the r18 tree database leaves 1,848 tracks after eight passes (M2 402, M4 609, M6 758), mostly over the reorder table; detailed routing not run | r16, 1e03a72; r18, ddfb4d8 |
 | SLVT share | at most 28% of cells | 9.1% after synthesis (21,352 of 234,941); 5.7% after detailed placement (15,756 of 275,681) | CI synthesis of 9e79c3a; r10, eb4ba9e |
 | core skew | 80 ps | 85.3 ps at SS and 110.2 ps at FF, insertion delay up to 977 ps at SS, 22,775 tree buffers (scripts/clock_skew.py, placement parasitics, M5 clock wires); 99.3 and 109.4 ps on r16's tree | r18, ddfb4d8; r16, a24b711 |
 | static IR drop | 2% per rail | not yet analysed | |
