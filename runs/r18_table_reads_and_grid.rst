@@ -174,8 +174,9 @@ gives 1,848 tracks of overflow, 5,373,107 um of wire:
     M7             3511740        230908            6.58%             0 /  3 / 17
     Total         21698302       8270956           38.12%            12 / 12 / 1848
 
-The stage went on to its timing report when the session had to land, so
-whether it saved its database is not recorded here, and detailed routing
-has not started. The overflow left is small against the layers' resources
+The stage then reported timing with the router's parasitics (setup WNS
+-1,434 ps and TNS -21,194 ns at SS, hold WNS -225 ps at SS and -152 ps at
+FF, unrepaired) and saved its database after 1 h 14 min in all (11.1 GB at
+most). Detailed routing has not started. The overflow left is small against the layers' resources
 but not zero; it lies over the reorder table, whose reads are the next
 congestion work.
