@@ -29,6 +29,8 @@
     "rtl/playout_loop.sv",
     "rtl/playout.sv",
     "rtl/egr_port.sv",
+    "rtl/sar_ingress.sv",
+    "rtl/sar_egress.sv",
     "rtl/salina_sar.sv"
   ],
   "inc": [],

@@ -25,16 +25,15 @@ module egr_port
 );
 
   logic data_clk;
-  logic valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q   <= 1'b0;
+      egr_valid <= 1'b0;
       egr_trib  <= '0;
       egr_sof   <= 1'b0;
       egr_lost  <= 1'b0;
     end else begin
-      valid_q   <= ret_valid;
+      egr_valid <= ret_valid;
       if (ret_valid) begin
         egr_trib <= ret_trib;
       end
@@ -42,10 +41,6 @@ module egr_port
       egr_lost  <= ret_valid & ret_lost;
     end
   end
-
-  // The reset clears the flop only at a clock edge, so it also gates the
-  // output, which is then low from the fall of rst_n
-  assign egr_valid = valid_q & ~rst;
 
   // Data loads only with a word, and a lost word carries zero
   clock_gate u_data_gate (
