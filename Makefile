@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------------------
-# Makefile    salina_sar build, synthesis to placement
+# Makefile    salina_sar build, levels, checks and sign-off
 # ----------------------------------------------------------------------------
 
-DESIGN    := salina_sar
+# One level at a time: make place DESIGN=sar_egress. The partitions are
+# sar_ingress and sar_egress, and the top salina_sar reads their views.
+DESIGN    ?= salina_sar
 NUM_CORES ?= 6
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -12,7 +14,25 @@ RESULTS   := $(WORK)/results/asap7/$(DESIGN)/base
 REPORTS   := $(WORK)/reports/asap7/$(DESIGN)/base
 STAMPS    := $(WORK)/stamps
 
-RTL_FILES ?= $(abspath rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+# ----------------------------------------------------------------------------
+# RTL by level
+# ----------------------------------------------------------------------------
+
+WRAPPERS      := sram_64x256 sram_256x256 sram_128x64 sram_256x64 clock_gate
+INGRESS_UNITS := ing_port ing_packer cell_asm cell_header tx_spray tx_plane sar_ingress
+EGRESS_UNITS  := rx_plane pool_write pool reorder playout_calendar playout_rows playout_visit \
+                 playout_pick playout_loop playout egr_port sar_egress
+TOP_UNITS     := reset_sync sync_2ff time_base apb_slave csr sar_ingress sar_egress salina_sar
+
+LEVEL_UNITS.sar_ingress := $(WRAPPERS) $(INGRESS_UNITS)
+LEVEL_UNITS.sar_egress  := $(WRAPPERS) $(EGRESS_UNITS)
+LEVEL_UNITS.salina_sar  := $(WRAPPERS) $(TOP_UNITS)
+
+ifeq ($(LEVEL_UNITS.$(DESIGN)),)
+$(error DESIGN must be sar_ingress, sar_egress or salina_sar)
+endif
+
+RTL_FILES ?= $(abspath rtl/sar_pkg.sv $(foreach unit,$(LEVEL_UNITS.$(DESIGN)),rtl/$(unit).sv))
 export RTL_FILES
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, unless it is
@@ -27,7 +47,7 @@ OPENROAD  := $(shell command -v openroad)
 YOSYS     := $(shell command -v yosys)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(DESIGN) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
   OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
 
@@ -60,11 +80,12 @@ define stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-SYNTH_IN    := $(RTL_FILES) flow/config.mk flow/synth.mk flow/flow.sdc constraints/func.sdc
-FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/reserve.tcl flow/pdn.tcl flow/scan_swap.tcl
+LEVEL_SDC   := $(if $(filter salina_sar,$(DESIGN)),constraints/func.sdc,constraints/$(DESIGN)_func.sdc)
+SYNTH_IN    := $(RTL_FILES) flow/config.mk flow/$(DESIGN)/level.mk flow/synth.mk flow/flow.sdc $(LEVEL_SDC)
+FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(wildcard flow/$(DESIGN)/*.tcl) flow/pdn.tcl flow/scan_swap.tcl
 GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_flops_release.tcl flow/scan_stitch.tcl
 PLACE_IN    := $(STAMPS)/gplace
-CTS_IN      := $(STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/flow.sdc constraints/func.sdc
+CTS_IN      := $(STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/flow.sdc $(LEVEL_SDC)
 GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_IN    := $(STAMPS)/grt flow/route.mk
 FINAL_IN    := $(STAMPS)/route flow/final.mk
@@ -73,14 +94,20 @@ FINAL_IN    := $(STAMPS)/route flow/final.mk
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
+.PHONY: netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
 .PHONY: cts grt route final views eco-b eco-b-case ir-judge
 
-synth:
-	$(call stage,synth,$(SYNTH_IN),$(RESULTS)/1_synth.odb, \
+synth: $(TOP_VIEWS)
+	$(call stage,synth,$(SYNTH_IN) $(TOP_VIEWS),$(RESULTS)/1_synth.odb, \
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/synth_cells.tcl RUN_LOG_NAME_STEM=1_3_cells)
+
+# The netlist alone, for the early check of the top before the partitions
+# have views
+netlist:
+	$(call stage,netlist,$(SYNTH_IN),$(RESULTS)/1_2_yosys.v, \
+	  $(ORFS) do-yosys-canonicalize do-yosys)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOOR_IN),$(RESULTS)/2_floorplan.odb, \

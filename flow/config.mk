@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
-# config.mk    OpenROAD-flow-scripts settings for salina_sar
+# config.mk    OpenROAD-flow-scripts settings of every level
 # ----------------------------------------------------------------------------
 
 export PROJECT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR        := $(PROJECT_DIR)/flow
 
-export DESIGN_NAME      = salina_sar
-export DESIGN_NICKNAME  = salina_sar
+# LEVEL is sar_ingress, sar_egress or the top salina_sar
+export DESIGN_NAME      = $(LEVEL)
+export DESIGN_NICKNAME  = $(LEVEL)
 export PLATFORM         = asap7
 
 # Metrics reports cost half a minute a stage; the flow writes its own
@@ -35,6 +36,7 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Stages
 # ----------------------------------------------------------------------------
 
+include $(FLOW_DIR)/$(LEVEL)/level.mk
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk

@@ -2,7 +2,7 @@
 # flow.sdc    functional constraints as the flow optimizes them
 # ----------------------------------------------------------------------------
 
-source [file join $::env(PROJECT_DIR) constraints func.sdc]
+source [file join $::env(PROJECT_DIR) $::env(FUNC_SDC)]
 
 # The flow leaves scan_en free, so that the shift paths (flop to SI) get the
 # same hold repair as the functional ones. Sign-off holds it in each mode.
@@ -13,5 +13,8 @@ unset_case_analysis [get_ports scan_en]
 # was held to the 941 ps crossing bound (-3.8 to -7.9 ns), which repair and
 # timing-driven placement then chased. Each clock's scan enables are timed
 # against that clock only.
-set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+# The partitions have clk alone.
+if {[llength [get_clocks -quiet apb_pclk]]} {
+  set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+}

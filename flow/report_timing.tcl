@@ -8,7 +8,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_sdc $::env(PROJECT_DIR)/$::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -16,20 +16,33 @@ estimate_parasitics -placement
 # Path groups by interface
 # ----------------------------------------------------------------------------
 
-set sram_insts [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-set sram_in  [get_pins -of_objects $sram_insts -filter "direction == input"]
+# Groups of the ports that this level has
+proc group_ports {name direction patterns} {
+  set ports [get_ports -quiet $patterns]
+  if {[llength $ports]} {
+    group_path -name $name -$direction $ports
+  }
+}
 
-group_path -name ingress_in  -from [get_ports {ing_valid ing_trib[*] ing_bytes[*] ing_data[*]}]
-group_path -name ingress_out -to   [get_ports ing_ready]
-group_path -name egress_out  -to   [get_ports {egr_*}]
-group_path -name fabric_in   -from [get_ports {fab_tx_credit[*] fab_rx_*[*] fab_peer_up[*]}]
-group_path -name fabric_out  -to   [get_ports {fab_tx_valid[*] fab_tx_sof[*] fab_tx_data[*] fab_rx_credit[*] fab_up[*]}]
-group_path -name time_base   -from [get_ports {tbase_time[*]}]
-group_path -name sram_read   -from $sram_insts
-group_path -name sram_write  -to   $sram_in
-group_path -name apb         -from [get_clocks apb_pclk] -to [get_clocks apb_pclk]
-group_path -name crossing    -from [get_clocks clk] -to [get_clocks apb_pclk]
-group_path -name crossing    -from [get_clocks apb_pclk] -to [get_clocks clk]
+group_ports ingress_in  from {ing_valid ing_trib[*] ing_bytes[*] ing_data[*]}
+group_ports ingress_out to   {ing_ready}
+group_ports egress_out  to   {egr_*}
+group_ports fabric_in   from {fab_tx_credit[*] fab_rx_*[*] fab_peer_up[*]}
+group_ports fabric_out  to   {fab_tx_valid[*] fab_tx_sof[*] fab_tx_data[*] fab_rx_credit[*] fab_up[*]}
+group_ports time_base   from {tbase_time[*] time_*}
+group_ports top_in      from {rb_* rst_* link_*}
+group_ports top_out     to   {rb_* cnt_* link_*}
+
+set sram_insts [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $sram_insts]} {
+  group_path -name sram_read  -from $sram_insts
+  group_path -name sram_write -to   [get_pins -of_objects $sram_insts -filter "direction == input"]
+}
+if {[llength [get_clocks -quiet apb_pclk]]} {
+  group_path -name apb      -from [get_clocks apb_pclk] -to [get_clocks apb_pclk]
+  group_path -name crossing -from [get_clocks clk] -to [get_clocks apb_pclk]
+  group_path -name crossing -from [get_clocks apb_pclk] -to [get_clocks clk]
+}
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -65,10 +78,18 @@ close $summary
 set summary [open $report a]
 puts $summary "\nPort slack against the budgets of revisions A and B"
 puts $summary [format "%-12s %10s %10s %10s" group "A ps" "B less ps" "B ps"]
-foreach {group ports direction extra} [list \
-    egress_out [get_ports {egr_*}]                                                     to   94 \
-    fabric_in  [get_ports {fab_tx_credit[*] fab_rx_*[*] fab_peer_up[*]}]                from 66 \
-    fabric_out [get_ports {fab_tx_valid[*] fab_tx_sof[*] fab_tx_data[*] fab_rx_credit[*] fab_up[*]}] to 66] {
+foreach {group patterns direction extra} {
+    egress_out {egr_*}                                                       to   94
+    fabric_in  {fab_tx_credit[*] fab_rx_*[*] fab_peer_up[*]}                  from 66
+    fabric_out {fab_tx_valid[*] fab_tx_sof[*] fab_tx_data[*] fab_rx_credit[*] fab_up[*]} to 66} {
+  set ports [get_ports -quiet $patterns]
+  if {![llength $ports]} {
+    continue
+  }
+  # A partition's budgets are revision B's already
+  if {$::env(DESIGN_NAME) ne "salina_sar"} {
+    set extra 0
+  }
   set slack [get_property [lindex [find_timing_paths -$direction $ports -path_delay max] 0] slack]
   puts $summary [format "%-12s %10.1f %10d %10.1f" $group $slack $extra [expr {$slack - $extra}]]
 }

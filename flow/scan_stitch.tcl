@@ -2,12 +2,12 @@
 # scan_stitch.tcl    stitch the scan chains by placed location
 # ----------------------------------------------------------------------------
 
-# Sixteen chains take the clk flops in sixteen slices of equal count from
-# west to east, and one chain takes the apb_pclk flops. A clk chain snakes
-# down the west half of its slice and up the east half in bands of 5.4 um,
-# and the apb_pclk chain from north to south. The script runs
-# in a session of its own on the globally placed database and writes it
-# back only when every chain is stitched.
+# The partition's clk flops form SCAN_CLK_CHAINS chains of equal count in
+# slices from west to east. A chain snakes down the west half of its slice
+# and up the east half in bands of 5.4 um, so that it starts and ends at
+# the same end of the strip. The script runs in a session of its own on the
+# globally placed database and writes it back only when every chain is
+# stitched.
 
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 set block [ord::get_db_block]
@@ -155,29 +155,11 @@ proc stitch {index chain} {
   drive_output "scan_out\[$index\]" $net
 }
 
-# The floorplan puts every scan pin in the APB span of the north edge. A clk
-# chain's pins move above the west and east ends of its slice, scan_in
-# east and scan_out west of that span where they would fall in it, because a chain at the east end of the strip otherwise drives
-# 600 um of wire to its scan_out pin in the functional mode's port budget.
-proc move_pins {index west east} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach {port along} [list scan_in [expr {$west / double($dbu) + 2.0}] scan_out [expr {$east / double($dbu) - 2.0}]] {
-    if {$along > 267.0 && $along < 292.0} {
-      set along [expr {$port eq "scan_in" ? 292.0 : 267.0}]
-    }
-    set along [expr {0.012 + round(($along - 0.012) / 0.048) * 0.048}]
-    set height [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
-    place_pin -pin_name "$port\[$index\]" -layer M5 -location [list $along $height] \
-      -pin_size {0.024 0.192} -force_to_die_boundary
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
 
 set core_flops {}
-set apb_flops  {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -187,9 +169,8 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
   switch $root {
-    clk      { lappend core_flops $inst }
-    apb_pclk { lappend apb_flops $inst }
-    default  { error "scan_stitch: [$inst getName] is clocked from '$root'" }
+    clk     { lappend core_flops $inst }
+    default { error "scan_stitch: [$inst getName] is clocked from '$root'" }
   }
 }
 
@@ -198,7 +179,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set scan_en [input_net scan_en]
-foreach inst [concat $core_flops $apb_flops] {
+foreach inst $core_flops {
   [$inst findITerm SE] connect $scan_en
 }
 
@@ -254,7 +235,7 @@ tree_level $scan_en 1 12  $small 48
 tree_level $scan_en 2 60  $large 32
 tree_level $scan_en 3 220 $large 32
 
-set core_chains 16
+set core_chains $::env(SCAN_CLK_CHAINS)
 set by_x {}
 foreach inst $core_flops {
   lappend by_x [list [lindex [$inst getLocation] 0] $inst]
@@ -272,16 +253,12 @@ for {set index 0} {$index < $core_chains} {incr index} {
   }
   set chain [safe_end [loop $slice]]
   stitch $index $chain
-  move_pins $index [lindex [lindex $by_x $first] 0] [lindex [lindex $by_x $last] 0]
   puts $report "chain $index clk [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 }
 
-set chain [safe_end [snake $apb_flops]]
-stitch $core_chains $chain
-puts $report "chain $core_chains apb_pclk [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 close $report
 
-puts "scan_stitch: [llength $core_flops] clk flops in $core_chains chains, [llength $apb_flops] apb_pclk flops in one"
+puts "scan_stitch: [llength $core_flops] clk flops in $core_chains chains"
 
 # Port buffers that placement added have open supply pins until now
 global_connect

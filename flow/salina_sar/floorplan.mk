@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# floorplan.mk    salina_sar outline, partitions, pins and grid
+# ----------------------------------------------------------------------------
+
+# sar_egress sits 12.96 um from the west edge and 10.8 um from the south
+# edge (the top margin), the top channel is 10.8 um tall, and sar_ingress
+# sits 2.16 um from the west edge. Both end 2.16 um from the east edge and
+# sar_ingress 2.16 um from the north edge. Both offsets are multiples of
+# the 10.8 um M9 pitch apart, so that the top's straps continue theirs.
+export DIE_AREA            = 0 0 930.42 200.34
+export CORE_AREA           = 0.54 0.54 929.88 199.80
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/salina_sar/partitions.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/salina_sar/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/salina_sar/pdn.tcl
+
+export INGRESS_ORIGIN      = 2.16 125.82
+export EGRESS_ORIGIN       = 12.96 10.8

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# level.mk    salina_sar top constraints and partition views
+# ----------------------------------------------------------------------------
+
+export FUNC_SDC = constraints/func.sdc
+
+# The partitions are macros of the top. Synthesis keeps them as black
+# boxes, and the later stages read their abstracts, written from each
+# partition's database at PARTITION_STAGE for the slow corner.
+export SYNTH_BLACKBOXES = sar_ingress sar_egress
+PARTITION_STAGE        ?= 3_place
+PARTITIONS              = sar_ingress sar_egress
+PARTITION_VIEWS         = $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE))
+
+ifeq ($(filter do-yosys%,$(MAKECMDGOALS)),)
+export ADDITIONAL_LEFS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE)/$(name).lef)
+export ADDITIONAL_LIBS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE)/$(name)_slow.lib)
+endif
+
+include $(FLOW_DIR)/salina_sar/floorplan.mk

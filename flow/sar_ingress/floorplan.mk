@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# floorplan.mk    sar_ingress outline, macros, pins and grid
+# ----------------------------------------------------------------------------
+
+# Sized for 47% at synthesis: 14,974 um2 of cells and 15,922 um2 of
+# macros in a core of 925.02 by 71.28 um (264 rows), 46.9%. The length is
+# the top's less its 2.16 um margins, and two rows of margin keep the
+# outer followpins inside the die.
+export DIE_AREA            = 0 0 926.10 72.36
+export CORE_AREA           = 0.54 0.54 925.56 71.82
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sar_ingress/macros.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/sar_ingress/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Scan chains 0 to 7 of the partition
+export SCAN_CLK_CHAINS     = 8
+
+# The top's APB and scan wires cross on M7 at the die's middle, 463.05 um
+# from this partition's west edge; the channel pins gather there too
+export CORRIDOR_X          = 463.05

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# pins.tcl    sar_ingress pins by interface and edge
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/pin_place.tcl
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set width  [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set middle $::env(CORRIDOR_X)
+
+# ----------------------------------------------------------------------------
+# West edge: ingress client
+# ----------------------------------------------------------------------------
+
+# The top joins each chip pin to the pin at the same height here
+set ingress [concat ing_valid ing_ready [bits ing_trib 6] [bits ing_bytes 5] [bits ing_data 255]]
+place_span [lreverse $ingress] west 1.0 [expr {$height - 1.0}]
+
+# ----------------------------------------------------------------------------
+# East edge: fabric transmit, plane 0 to the north
+# ----------------------------------------------------------------------------
+
+set fabric {}
+for {set plane 3} {$plane >= 0} {incr plane -1} {
+  set low  [expr {64 * $plane}]
+  set high [expr {$low + 63}]
+  lappend fabric "fab_tx_credit\[$plane\]" "fab_tx_sof\[$plane\]" "fab_tx_valid\[$plane\]"
+  lappend fabric {*}[lreverse [bits fab_tx_data $high $low]]
+}
+place_span $fabric east 1.0 [expr {$height - 1.0}]
+
+# ----------------------------------------------------------------------------
+# North edge: scan, under the chip's APB and scan pins
+# ----------------------------------------------------------------------------
+
+set scan [concat scan_en [bits scan_in 7] [bits scan_out 7]]
+place_span $scan north [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+
+# ----------------------------------------------------------------------------
+# South edge: the top channel
+# ----------------------------------------------------------------------------
+
+# Clock at mid-length below the root buffer, time base and resets west of
+# it, the register bus and counters east of it, under csr
+set resets [concat rst_ing_port rst_ing_packer rst_cell_asm rst_cell_header rst_tx_spray [bits rst_tx_plane 3]]
+set west_of_clock [concat [bits time_ing 44] $resets]
+set register_bus [concat rb_req_spray rb_req_header rb_we [bits rb_addr 15] [bits rb_wdata 31] \
+  rb_ack_spray [bits rb_rdata_spray 31] rb_err_spray rb_ack_header [bits rb_rdata_header 31] rb_err_header]
+set east_of_clock [concat $register_bus [bits cnt_tx_cell 3] cnt_ing_drop]
+
+place_span $west_of_clock south [expr {$middle - 40.0}] [expr {$middle - 1.0}]
+place_span clk            south [expr {$middle - 0.5}]  [expr {$middle + 0.5}]
+place_span $east_of_clock south [expr {$middle + 1.0}]  [expr {$middle + 60.0}]
+
+# Link state from the receive planes, at the east end
+place_span [bits link_up 3] south [expr {$width - 30.0}] [expr {$width - 26.0}]
+
+check_pins_placed
