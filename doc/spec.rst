@@ -2704,3 +2704,289 @@ Writing the model decided the following, which section 1.4 does not state:
   is dropped, and the ``restart`` strobes of both are ORed,
 * a header cancelled by a cut up to its A1 cycle is no operation of its tributary in A2, for the withhold as for the
   idle test.
+
+12. Hierarchy of revision 3
+===========================
+
+Revision 2 maps to 248,786 cells with 62,614 flops, five times the first plan's 50,000. At that size a flat run from
+a clean checkout to a signed-off GDS would take well over the seven hours that ``make signoff`` is allowed on the
+15-core, 47 GB build machine, and one routing pass would have no memory margin. The clock tree took about 40 minutes and global routing 74 minutes at 9.5 GB (run r26), and detailed routing of revision 1 held
+41.8 GB at half of its first pass, at about three hours a pass (run r21). Revision 3 therefore builds the block as two
+hardened partitions, split by data direction, and a top level. The function and the RTL of every unit stay as they
+are. Each partition is a module (``sar_ingress``, ``sar_egress``) that instantiates its units under the instance names
+of revision 2, so the hierarchy is proved equivalent to revision 2's flat RTL once, and each level has its own
+sign-off configuration and locked limits.
+
+12.1 Levels
+-----------
+
+The three levels are given in the following table.
+
+===============  =========  ==================================================  ======================================  =============
+Level            Kind       Units                                               Macros                                  Planned cells
+===============  =========  ==================================================  ======================================  =============
+``sar_ingress``  partition  ``ing_port``, ``ing_packer``, ``cell_asm``,         ``u_residue_0``, ``u_residue_1``,       about 111,000
+                            ``cell_header``, ``tx_spray``, ``tx_plane`` x 4     ``u_asm_0`` to ``u_asm_7``, ``u_ictx``
+                                                                                (11)
+``sar_egress``   partition  ``rx_plane`` x 4, ``pool_write``, ``pool``,         ``u_pool_0`` to ``u_pool_7``,           about 131,000
+                            ``reorder``, ``playout``, ``egr_port``, the         ``u_tag_0``, ``u_tag_1``, ``u_ectx``,
+                            ``EGR_ENABLE`` clear strobe registers               ``u_loop`` (12)
+``salina_sar``   top        both partitions, ``apb_slave``, ``csr``,            none                                    about 7,000
+                            ``time_base``, both reset synchronizers, the reset
+                            gate of ``egr_valid``, clock root, repeaters
+===============  =========  ==================================================  ======================================  =============
+
+The planned cells come from the syntheses by unit of the following table. Each unit takes the latest run that kept it
+as a module. Their sum of 225,889 cells is scaled by 248,786 / 225,889 = 1.101 to the flat synthesis of revision 2
+with the ingress changes of run r27 (the netlist placed in run r32), and each level's figure is the sum of its rows
+times that factor.
+
+===============  ===============  ============  ==========  ==============
+Unit             Level            Run           Cells       Scaled cells
+===============  ===============  ============  ==========  ==============
+``ing_port``     ``sar_ingress``  r27           3,669       4,041
+``ing_packer``   ``sar_ingress``  r27           21,323      23,484
+``cell_asm``     ``sar_ingress``  r27           42,792      47,130
+``cell_header``  ``sar_ingress``  r20           15,925      17,539
+``tx_spray``     ``sar_ingress``  r27           15,561      17,138
+``tx_plane`` x4  ``sar_ingress``  r20           1,640       1,806
+``rx_plane`` x4  ``sar_egress``   r20           5,236       5,767
+``pool_write``   ``sar_egress``   r23           17,850      19,659
+``pool``         ``sar_egress``   r23           8,663       9,541
+``reorder``      ``sar_egress``   r23           53,958      59,427
+``playout``      ``sar_egress``   r22           32,154      35,413
+``egr_port``     ``sar_egress``   r20           848         934
+``csr``          top              r20           5,444       5,996
+``apb_slave``    top              r20           476         524
+``time_base``    top              r20           288         317
+reset synchron.  top              r20           62          68
+``sar_ingress``                                 100,910     111,139
+``sar_egress``                                  118,709     130,742
+top                                             6,270       6,906
+all                                             225,889     248,786
+===============  ===============  ============  ==========  ==============
+
+The runs used three scripts (the block's flow with every module kept in r20 and r27, the ABC area script in r23 and
+the single-unit target in r22), so the split between the levels is an estimate. The figure of ``cell_header`` is
+that of revision 1, because no synthesis by unit of revision 2's ``cell_header`` has been recorded. Synthesized alone
+(section 9.5), revision 2's ``cell_header`` holds 6,587 flops against 3,663 in run r20, so the ingress figure is
+probably low and the egress figure high by a few thousand cells. The top's figure holds none of its repeaters.
+
+12.2 Ports between levels
+-------------------------
+
+Chip ports keep their names, and each partition carries its share of them under the same names. The top joins a chip
+pin to its partition pin by wire alone, so every port flop stays in its partition. The ports between the levels are
+grouped by prefix in the following table.
+
+=========  ====================================================  ====================================================  =========================
+Prefix     ``sar_ingress``                                       ``sar_egress``                                        Other end
+=========  ====================================================  ====================================================  =========================
+``rb_``    in: ``rb_req_spray``, ``rb_req_header``, ``rb_we``,   in: ``rb_req_reorder``, ``rb_req_playout``,           ``csr`` in the top
+           ``rb_addr[15:0]``, ``rb_wdata[31:0]``                 ``rb_we``, ``rb_addr[15:0]``, ``rb_wdata[31:0]``
+           out: ``rb_ack_spray``, ``rb_rdata_spray[31:0]``,      out: ``rb_ack_reorder``,
+           ``rb_err_spray``, ``rb_ack_header``,                  ``rb_rdata_reorder[31:0]``, ``rb_err_reorder``,
+           ``rb_rdata_header[31:0]``, ``rb_err_header``          ``rb_ack_playout``, ``rb_rdata_playout[31:0]``,
+                                                                 ``rb_err_playout``
+``cnt_``   out: ``cnt_tx_cell[3:0]``, ``cnt_ing_drop``           out: ``cnt_rx_cell[3:0]``, ``cnt_late``,              event register of ``csr``
+                                                                 ``cnt_dup``, ``cnt_window``, ``cnt_lost``,
+                                                                 ``cnt_relock``, ``cnt_abort``, ``cnt_egr_drop``
+``time_``  in: ``time_ing[44:0]``                                in: ``time_egr[47:0]``                                ``time_base`` copies
+``rst_``   in: ``rst_ing_port``, ``rst_ing_packer``,             in: ``rst_rx_plane[3:0]``, ``rst_pool_write``,        ``u_core_reset`` copies
+           ``rst_cell_asm``, ``rst_cell_header``,                ``rst_reorder``, ``rst_pool``, ``rst_playout``,
+           ``rst_tx_spray``, ``rst_tx_plane[3:0]``               ``rst_egr_port``
+``link_``  in: ``link_up[3:0]``                                  out: ``link_up[3:0]``                                 the other partition
+``scan_``  in: ``scan_en``, ``scan_in[7:0]``                     in: ``scan_en``, ``scan_in[7:0]``                     chip pins, and the top's
+           out: ``scan_out[7:0]`` (chains 0 to 7)                out: ``scan_out[7:0]`` (chains 8 to 15)               flops for chain 15
+clock      ``clk``                                               ``clk``                                               clock root in the top
+chip       ``ing_*``, ``fab_tx_*``                               ``egr_*``, ``fab_rx_*``, ``fab_up``, ``fab_peer_up``  chip pins, by wire
+=========  ====================================================  ====================================================  =========================
+
+Every signal between levels leaves a flop in its sending level. Only ``link_up`` runs from one partition to the other.
+Where a signal also enters a flop directly at the receiving side, its path is budgeted from its distance on the
+floorplan (section 12.6).
+
+The ``rb_`` signals are not registered again at the receiving side. ``tx_spray`` and ``cell_header`` take a new
+access in every cycle in which the request is high and the acknowledge low, and ``csr`` lowers the request only in
+the cycle after it sees the acknowledge. With one register on ``rb_req_spray`` or on ``rb_ack_spray``, a write of 1
+to ``TX_CAL_CTRL`` bit 4 is taken a second time while the delayed request is still high, and the calendar switches
+back to its old page. A register on the bus is allowed only once every unit holds its access open until the request
+falls, as ``reorder`` and ``playout`` do, and a bench case then switches a calendar page once through the hierarchy and
+checks that it stays switched. The register bus is a handshake, so such a register would add latency and change no
+protocol.
+
+Both reset synchronizers stay in the top, so every partition leaves reset at the same edge, and ``u_core_reset``
+has 20 copies. Copies 0 to 18 serve ``csr`` and the units as in revision 2. Copy 19 serves the reset gate of
+``egr_valid``, which sits in the top beside its pin (``egr_valid`` is the egress valid flop ANDed with the inverse
+of copy 19), so that revision B can move the gate with the pin. The ``egr_valid`` output of ``sar_egress`` is
+therefore the flop itself. The other outputs that are held low in reset (``ing_ready``, ``fab_tx_valid``,
+``fab_rx_credit``, ``fab_up``) keep their gates in their partitions. A reset of ``clk`` alone, or of ``apb_pclk``
+alone, does what the salina_sar interface states.
+
+12.3 Floorplan
+--------------
+
+The die stays a strip of about 5:1, and its regions are given in the following table. The heights follow from the
+planned cells at the present cell density (35,233 um2 for 248,786 cells) and the macro areas of section 9.1, at 47%
+starting utilization over the present length of about 917 um. ``sar_ingress`` holds about 31,700 um2 of cells and
+macros and ``sar_egress`` about 43,000 um2, which give heights of 73.4 and 99.7 um. Over the 907 um east of the top
+margin, a ``sar_egress`` of 99 um starts at 47.9%. The ingress macros (46.8 um) leave a band of about 27 um and the
+pool macros (84 um) one of about 15 um, and the east half of ``sar_egress`` holds no macro. These figures are a
+first floorplan, to be refined from placement and global routing.
+
+===============  ============================================  =====================================================
+Region           Place                                         Contents
+===============  ============================================  =====================================================
+``sar_ingress``  north sub-strip, full length, about 74 um     ``ing_port`` at the west end beside the ingress
+                 tall                                          client pins, residue and assembly macros in one row
+                                                               against the north edge in mirrored pairs around pin
+                                                               channels in the west half, ``u_ictx``, packer,
+                                                               header and ``tx_spray``, ``tx_plane`` at the east
+                                                               end beside the fabric transmit pins
+top channel      about 10 um tall, full length, between the    ``apb_slave``, ``csr``, ``time_base``, the reset
+                 partitions                                    synchronizers, the clock root, repeaters
+``sar_egress``   south sub-strip, full length less the top     ``rx_plane`` at the east end beside the fabric
+                 margin, about 99 um tall                      receive and link pins, pool macros in one row
+                                                               against the south edge in the west half with the
+                                                               tag, egress context and loop state macros at the
+                                                               row's east end, ``pool_write``, ``reorder``,
+                                                               ``playout``, ``egr_port`` at the west end
+top margin       about 10 um along the west edge of            egress client wires and repeaters of revisions A
+                 ``sar_egress`` and along the western 150 um   and B, the reset gate of ``egr_valid``
+                 of the south edge
+===============  ============================================  =====================================================
+
+``sar_egress`` is the southern partition because revision B moves its client bus to the western 120 um of the south
+edge, so its port flops lie within about 150 um of the pins of both revisions. The pool row sits west of the middle,
+which shortens the long egress read to the west edge. The partitions route signals on M2 to M7. M7 is kept free in
+two corridors about 20 um wide where the top crosses a partition: APB and scan from the north edge over
+``sar_ingress``, and ``clk``, ``rst_n`` and the time base from the middle of the south edge over ``sar_egress``.
+
+12.4 Clock and scan
+-------------------
+
+``clk`` enters at the middle of the south edge and reaches its root buffer in the top channel, which drives each
+partition's clock pin at mid-length. Each partition builds its own tree with its clock gates beside their leaves. The
+top balances the two insertion delays as the partitions' timing views give them. The core skew target of 80 ps holds
+across all three levels, measured by the project's skew check on the final netlists with extracted parasitics, and
+flat timing is checked the same way.
+
+The scan chains are placed as the following table gives. Each partition declares its scan ports in its RTL with the
+outputs tied low, and the flow stitches them.
+
+==========  ============  ===========================================================
+Chains      Clock         Level
+==========  ============  ===========================================================
+0 to 7      ``clk``       ``sar_ingress``
+8 to 15     ``clk``       ``sar_egress``, chain 15 continued by the top's ``clk`` flops
+16          ``apb_pclk``  top
+==========  ============  ===========================================================
+
+12.5 Power grid
+---------------
+
+Each partition's grid is that of the flat block: M1 and M2 followpins, M9 straps north to south with two-cut via
+stacks down to every rail they cross, and M8 straps over the macros to reach their M4 supply pins. M8 alone cannot
+serve a partition, because it runs parallel to the followpins and reaches only the rails under a strap. The
+partition's M9 straps are its supply pins, at a pitch and offset that the top continues over its channel and margin,
+and the top's supply pins are its M9 straps.
+
+The drops of the levels add, so the static limit of 2% per rail (12.6 mV) is shared out as the following table gives.
+
+=============================================  =======  ==========
+Path                                           Share    Drop (mV)
+=============================================  =======  ==========
+top, from its M9 pins to the partition pins    0.4%     2.5
+and its own cells
+each partition, from its M9 pins to its        1.6%     10.1
+cells and macros
+one rail in all                                2.0%     12.6
+=============================================  =======  ==========
+
+The flat grid read 2.31% (14.5 mV) at the supply pin of ``cell_header``'s context macro in run r26, fed over all of
+M9, so all of that drop lies below M9 and falls to ``sar_ingress``. The macro supply stacks are strengthened until
+every macro reads under the partition's 10.1 mV.
+
+12.6 Partition port budgets
+---------------------------
+
+A partition pin that is joined to a chip pin keeps the chip's budget of section 8, because the top joins it by wire
+of about 10 um. ``sar_egress``'s egress client outputs are the exception. Their budget is set in revision A from
+revision B's longest top route, about 200 um around the southwest corner with repeaters, which cost about 120 ps in
+run r31. They are therefore given an output delay of 470 + 120 = 590 ps, which leaves 941 - 28 - 590 = 323 ps inside
+the partition, and revision B changes nothing inside it. The 120 ps is taken to include the reset gate of
+``egr_valid`` beside the pin.
+
+The paths between a partition and a register of the top, or of the other partition, are budgeted from their distance
+with the following assumptions:
+
+* a partition pin sits on the partition's channel edge at the x of the unit behind it, so the top's route is the
+  10 um across the channel plus the distance along it,
+* ``csr`` sits in the channel below the APB corridor, at about x = 280 um, and the time base copies and reset copies
+  sit in the channel at the x of the unit they feed,
+* a flop's clock to output with its driver takes about 80 ps (DFFHQNx1 at SS gives 67 to 84 ps into 3 to 6 fF),
+* a wire with a repeater about every 100 um takes about 60 ps a 100 um (run r31),
+* a capturing flop needs about 30 ps of setup, and the top's select of the four units' responses about 60 ps.
+
+An input delay is then the launch and the top's route, and an output delay the top's route and capture. The partition
+keeps the rest of the 913 ps, as the following table gives.
+
+============================================  ===============  =========  ===========  ===================  =======
+Ports                                         Level            Direction  Route (um)   Pin delay (ps)       Inside
+============================================  ===============  =========  ===========  ===================  =======
+``rb_req_*``, ``rb_we``, ``rb_addr``,         both             in         200          80 + 120 = 200       713
+``rb_wdata``
+``rb_ack_*``, ``rb_rdata_*``, ``rb_err_*``    both             out        200          120 + 60 + 30 = 210  703
+``cnt_`` except ``cnt_rx_cell``               both             out        200          120 + 30 = 150       763
+``cnt_rx_cell``                               ``sar_egress``   out        620          370 + 30 = 400       513
+``time_ing``, ``time_egr``                    both             in         30           80 + 20 = 100        813
+``rst_``                                      both             in         10           80 + 10 = 90         823
+``link_up``                                   ``sar_egress``   out        10           913 - 170 = 743      170
+``link_up``                                   ``sar_ingress``  in         10           170 + 10 = 180       733
+``scan_in``, ``scan_out``                     ``sar_egress``   both       100          chip budget + 60
+============================================  ===============  =========  ===========  ===================  =======
+
+``link_up`` is the only path from partition to partition. It leaves ``rx_plane`` as the AND of two flops and runs up
+to about 90 um to its pin, about 170 ps in ``sar_egress``. In ``sar_ingress`` it reaches ``tx_plane`` at the east end
+and the cell buffer loads of ``tx_spray``, up to about 490 um to the west, so the receiving side keeps the rest. The
+``rst_`` inputs also start the paths to the reset gates of ``ing_ready``, ``fab_tx_valid``, ``fab_rx_credit`` and
+``fab_up``, which leave 913 - 90 - 376 = 447 ps inside ``sar_ingress`` for ``ing_ready`` and 913 - 90 - 489 = 334 ps
+for the fabric outputs at revision B's budget. The scan ports of ``sar_ingress`` keep the chip's budgets. Minimum
+delays are 0 at every partition pin, as at the chip pins, and hold across the levels is checked at the top on the
+joined netlist. These figures are estimates from the first floorplan and will move with the placed partitions. They
+stand in each partition's own sign-off configuration, not in its locked limits.
+
+12.7 Run time
+-------------
+
+``make signoff`` must rebuild revisions A and B from a clean checkout within seven hours on the build machine. Halving
+the flat run's measured stages gives ``sar_egress`` 115 minutes from synthesis to global routing (229 in run r26), 17
+minutes of pin access and track assignment and 88 minutes for one detailed routing pass (run r21), about 3 h 40 min
+before its later routing passes, GDS and sign-off. The following table gives the budget that follows. Two partitions
+at 8 threads would need 16 cores of the 15, so each gets 7.
+
+============================================  =======  =============
+Work                                          Threads  Time
+============================================  =======  =============
+``sar_ingress``, synthesis to signed-off GDS  7        about 4.5 h
+``sar_egress``, beside ``sar_ingress``        7        about 4.5 h
+top, revision B and their sign-off                     about 1.5 h
+``make signoff`` in all                                7 h at most
+============================================  =======  =============
+
+Each partition's first detailed routing records its peak memory and time at its thread count. If the two cannot route
+side by side within 45 GB, or the whole misses seven hours, the larger partition is split again at a boundary where
+every crossing signal leaves a flop, chosen from the RTL. The cut between ``reorder`` and ``playout`` is not such a
+boundary. ``reorder`` forms ``vis_active`` from a table read and a compare of the held counts, and ``playout`` takes it
+straight into a flop of the visit pipeline, so a cut there would either leave a signal between levels without a flop
+or add a cycle to the visit.
+
+12.8 Revision B
+---------------
+
+Revision B is an ECO of the top's routed database alone. The egress client pins move to the western 120 um of the
+south edge, the top's wires from ``sar_egress``'s egress pins to them are routed again through the top margin with
+repeaters in its rows, and the reset gate of ``egr_valid`` moves beside its new pin. The top margin takes the place of
+the free rows that the flat revision A kept within 60 um of the southwest corner (section 5.3). Both partitions, with
+their GDS, netlists and views, are frozen as revision A leaves them. The cells added and moved are counted against the
+standard cells of all three levels, against the limit of 4%.
