@@ -7,8 +7,8 @@ Each slice carries 200 Gb/s of ODU0 to ODU4 and ODUflex traffic in up to 128 tri
 tributary's bytes into 128-byte cells with a 64-bit header and sprays them over four credit-based fabric planes of
 64 bits. Egress writes the returning cells into a 512-cell reorder pool that software partitions per tributary,
 drops late and duplicate cells, releases the rest in sequence order and plays them out on the 256-bit egress client
-bus, paced by a per-tributary NCO that a PI loop steers. The block is one flat level in ASAP7 of about 50,000 cells
-and 23 SRAM macros, closed at 1.0625 GHz.
+bus, paced by a per-tributary NCO that a PI loop steers. The block is built in ASAP7 from 23 SRAM macros and about
+250,000 standard cells, as two hardened partitions and a top level (section 12), and is closed at 1.0625 GHz.
 
 What is seen at the ports and registers, with every rule that verification checks, is given in the salina_sar
 interface. This document gives the design behind it.
@@ -1777,12 +1777,14 @@ No latency that the salina_sar interface states changes. Its sentences were chec
 5.1 Outline
 -----------
 
-The outline is a strip of about 5:1 between the overhead processor to the north and the timing unit to the south. It
-is 918.324 x 175.50 um, with a core of 917.244 x 174.42 um (646 rows), set from the synthesis of revision 2 at 47%
-starting utilization (section 9). The plan's 742 x 148 um assumed about 11,000 um2 of cells. The macros stand
-against the north edge and the logic runs in a band along the south edge, so both 256-bit directions travel the band
-and the macro row on M6. Every macro has its pins on its west edge on M4 and blocks M1 to M4, so over the macros
-horizontal routes use M6 only.
+The outline is a strip of about 5:1 between the overhead processor to the north and the timing unit to the south. This
+section gives the floorplan of the flat block of revision 2, from which revision 3 keeps the pin edges and the order of
+the units along the strip. Revision 3 divides the strip into two partitions and a top channel (section 12.3). The flat
+outline is 918.324 x 175.50 um, with a core of 917.244 x 174.42 um (646 rows), set from the synthesis of revision 2 at
+47% starting utilization (section 9). The plan's 742 x 148 um assumed about 11,000 um2 of cells. The macros stand
+against the north edge and the logic runs in a band along the south edge, so both 256-bit directions travel the band and
+the macro row on M6. Every macro has its pins on its west edge on M4 and blocks M1 to M4, so over the macros horizontal
+routes use M6 only.
 
 The regions along the strip are given in the following table.
 
@@ -1837,7 +1839,8 @@ other pin stays. The egress flops sit in the south half of the west port band, a
 within 60 um of the southwest corner for the buffers that revision B needs. Revision B is an ECO on revision A's
 routed database with RTL, macros, power grid, clock tree, clock gates and all other pins frozen. At most 4% of the
 standard cells are added or moved, new flops join existing clock leaves and scan chains, and no latency is added, so
-revision B is proved equivalent to revision A. Its tighter budgets are given in section 8.
+revision B is proved equivalent to revision A. Its tighter budgets are given in section 8. In revision 3 the ECO
+edits the top alone, and the top margin takes the place of the free rows (section 12.8).
 
 6. Clocks and modes
 ===================
@@ -1877,31 +1880,34 @@ core sees a request pulse of one ``apb_pclk`` cycle, 128 periods of ``clk`` exce
 crossing therefore works for an ``apb_pclk`` period of 5 to 31 periods of ``clk``. ``csr`` waits for a unit's
 acknowledge without a time-out, so a unit that never answers blocks register access until a core reset. Each reset
 is asserted asynchronously and released through ``reset_sync`` in its own domain. Behind it every flop uses a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The core reset has 19 two-stage
-synchronizers, one for each unit and plane, so that each reset net spans one unit and has a whole cycle, and each
-first stage feeds only its own second stage. The core's flops leave reset at edge 3 (salina_sar interface, section
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The core reset has a two-stage
+synchronizer for each unit and plane, so that each reset net spans one unit and has a whole cycle, and each first
+stage feeds only its own second stage. Revision 2 has 19 of them, and revision 3 adds a twentieth for the reset gate
+of ``egr_valid`` in the top (section 12.2). The core's flops leave reset at edge 3 (salina_sar interface, section
 11.1). When ``rst_n`` rises within a flop's setup and hold window, two units can leave reset one cycle apart. This is
 harmless, because every tributary is disabled and both calendars are empty after a core reset, so no word or cell is
 kept, and the core lets register requests in only 128 cycles after release. A single second stage drove all 45,000
 flops through 14 buffers in 1,203 ps in placement run r05, and a single first stage feeding 19 second stages failed
 sign-off's crossing check.
 
-``clk`` enters mid-south. A trunk runs east and west along the band's centre and feeds local trees, with the SRAM
-clock pins on the register tree. The core skew target is 80 ps. Clock gates sit per plane, per unit and per register
+``clk`` enters mid-south. In the flat block a trunk runs east and west along the band's centre and feeds local trees,
+with the SRAM clock pins on the register tree. In revision 3 the root buffer sits in the top channel and each partition
+builds its own tree (section 12.4). The core skew target is 80 ps. Clock gates sit per plane, per unit and per register
 group, built with ICG cells in ``clock_gate``, whose test enable is ``scan_en``. The wrapper ORs its domain's
 synchronized reset into the enable, so a synchronous reset reaches every gated flop. The ingress gates cover the port
 flops, each skid register and its time register, every row of the fill counts, ``ING_DEST``, the sequence numbers and
-the dispatch queue, each 32-bit word of ``ING_ENABLE``, the header register, the packer's stage and history
-registers, each write buffer entry and final-word store entry, every entry of the row map, the push register, the
-context buffer, and each plane's cell buffer and serializer output register. The prefetched rows and the allocation,
-free and level-1 registers are small and load through an enable or in every cycle. ``rx_plane`` gates each of its four lane registers and
+the dispatch queue, each 32-bit word of ``ING_ENABLE``, the header register, the packer's stage and history registers,
+each write buffer entry and final-word store entry, every entry of the row map, the push register, the context buffer,
+and each plane's cell buffer and serializer output register. The prefetched rows and the allocation, free and level-1
+registers are small and load through an enable or in every cycle. ``rx_plane`` gates each of its four lane registers and
 its header register, and ``csr`` gates each of its 16 counters with a registered event. ``reorder`` gates, per
-tributary, each table field that is written for only one or two tributaries a cycle, and ``playout`` gates each
-calendar entry and each tributary's NCO phase and increment, 512 and 513 gates in all. Both units take ``scan_en``
-for the test enable of these gates.
+tributary, each table field that is written for only one or two tributaries a cycle, and ``playout`` gates each calendar
+entry and each tributary's NCO phase and increment, 512 and 513 gates in all. Both units take ``scan_en`` for the test
+enable of these gates.
 
 In scan shift mode both clocks run at 10 ns with ``scan_en`` high. There are 16 chains in the ``clk`` domain
-(``scan_in[15:0]``) and one in the ``apb_pclk`` domain (``scan_in[16]``), stitched by location after placement. No
+(``scan_in[15:0]``) and one in the ``apb_pclk`` domain (``scan_in[16]``), stitched by location after placement,
+with the levels of revision 3 given in section 12.4. No
 chain mixes clocks, so no lockup latch is needed. The reset synchronizer flops are left out of the chains.
 
 7. Power grid
@@ -1910,10 +1916,12 @@ chain mixes clocks, so no lockup latch is needed. The reset synchronizer flops a
 The grid uses the M1 and M2 followpins, M8 straps east to west and M9 straps north to south, with via stacks down to
 the followpins and to the macros' M4 supply pins. Signal routing stays on M2 to M7. The supply pins are the M9
 straps, and the IR analysis feeds each rail at the straps' north and south ends, where the chip grid joins the
-strip.
+strip. In revision 3 each partition has this grid, with M8 over the macros only, and the top continues its M9
+straps (section 12.5).
 
 The static drop limit is 2% of 0.63 V, 12.6 mV, per rail at SS, measured from the block's supply pins. The chip
-grid's own drop to those pins adds to it and is budgeted at the top level. The macro loads of the specification are
+grid's own drop to those pins adds to it and is budgeted at the top level. In revision 3 the 2% is shared between
+the top (0.4%) and each partition (1.6%), as section 12.5 gives. The macro loads of the specification are
 given in the following table.
 
 ==================  =====  ==============  ==========
@@ -1931,11 +1939,12 @@ At 0.63 V the macros draw 44.5 mW / 0.63 V = 71 mA. The standard-cell load comes
 8. Timing budgets
 =================
 
-The port budgets count from the mean clock arrival. Every port is registered at the edge: an input goes straight to
-a flop, and an output comes straight from a flop through at most one buffer. ``ing_ready``, ``egr_valid``,
-``fab_tx_valid``, ``fab_rx_credit`` and ``fab_up`` also pass an AND gate with their unit's reset (section 10), so the
-reset nets of ``ing_port``, ``egr_port`` and each plane must reach those gates within the same budget. The internal time at SS is the period
-less 28 ps of setup uncertainty and the external delay, as the following table derives.
+The port budgets count from the mean clock arrival. Every port is registered at the edge: an input goes straight to a
+flop, and an output comes straight from a flop through at most one buffer. ``ing_ready``, ``egr_valid``,
+``fab_tx_valid``, ``fab_rx_credit`` and ``fab_up`` also pass an AND gate with a core reset copy (section 10), so the
+reset nets of ``ing_port``, each plane and, for ``egr_valid``, the top's own copy must reach those gates within the same
+budget. The budgets at the partition pins of revision 3 are derived in section 12.6. The internal time at SS is the
+period less 28 ps of setup uncertainty and the external delay, as the following table derives.
 
 ===========================  ==========  ===========================  ==========  ===========================
 Interface                    External A  Internal A                   External B  Internal B
@@ -2027,12 +2036,12 @@ rounded to 742 x 148 um (109,816 um2, 46.8%) so that the regions of section 5.1 
 
 The cell area is the weak figure. Unit synthesis of the ingress half (Yosys with the ASAP7 LVT SS libraries, before
 placement) of the first RTL revision gave 16,270 cells and 3,301 flops for ``ing_packer`` and 12,707 cells and 4,535
-flops for ``tx_spray``, and an estimate from flop counts puts the ingress half alone at about 12,000 flops and
-40,000 to 45,000 cells, against 50,000 planned for the block. The large items are the four plane cell buffers (4 x
-1,024 bits), the final-word store (12 x 264), the ten write buffers (10 x 262) and the 256-bit stage registers. The
-later changes of section 1.1 (eight parking registers, the second entries of the residue-store and position-3
-buffers, the yield) add 2,661 flops (``ing_packer`` 5,967 and ``cell_asm`` 3,663 flop bits, counted by Yosys before
-mapping) and have not been synthesized.
+flops for ``tx_spray``, and an estimate from flop counts puts the ingress half alone at about 12,000 flops and 40,000 to
+45,000 cells, against the 50,000 first planned for the block. The large items are the four plane cell buffers (4 x 1,024
+bits), the final-word store (12 x 264), the ten write buffers (10 x 262) and the 256-bit stage registers. The later
+changes of section 1.1 (eight parking registers, the second entries of the residue-store and position-3 buffers, the
+yield) add 2,661 flops (``ing_packer`` 5,967 and ``cell_asm`` 3,663 flop bits, counted by Yosys before mapping) and have
+not been synthesized.
 
 The egress units count about 24,500 flops by the same per-unit Yosys count (``rx_plane`` 602 each, ``pool_write``
 1,890, ``pool`` 3,432, ``reorder`` 7,939, ``playout`` 8,588, ``egr_port`` 266), mostly the tributary table (about 60
@@ -2355,7 +2364,8 @@ take 1,920. The write-back and history registers, the longer sweep and the write
 write buses with a select in every row for the held count, the expected sequence and the owed count would save 2,944
 flops and add about as many select cells to the rows. Revision 2 keeps the split counts, because they leave no row
 select and no merge between two pipelines that decide on one tributary in one cycle. The 35 flops that register the
-``EGR_ENABLE`` bits written 0 for ``playout`` sit in the top level and are in neither table.
+``EGR_ENABLE`` bits written 0 for ``playout`` sit in the top level of revision 2, move into ``sar_egress`` in
+revision 3 and are in neither table.
 
 The present RTL (revision 1) synthesizes to 241,876 cells and 49,983 flops for the whole block (run r18). At about
 3.5 cells a flop the four units of revision 2 come to about 108,000 cells, against about 77,000 for the budget. The
@@ -2420,14 +2430,15 @@ first sweep visit of every tributary take it as 0 (section 1.5.4).
 
 No port accepts a transfer while the logic behind it is in reset. ``ing_ready`` is low, both link ends are down so
 neither direction of the fabric moves a cell, ``egr_valid`` is low, and the APB side ends every access at once with
-``apb_pslverr`` until the core's release has crossed to it. A synchronous reset clears a flop only at a clock edge,
-so ``ing_ready``, ``fab_tx_valid``, ``fab_rx_credit``, ``fab_up`` and ``egr_valid`` are each their port flop ANDed
-with the inverse of the unit's reset. The synchronizer asserts that reset asynchronously, so the five outputs are low
-from the fall of ``rst_n``, also before the first clock edge after power-up, and a word offered between the fall of
-``rst_n`` and the next edge is not transferred (salina_sar design review, case W16). Outside reset the gates change
-nothing. The core accepts a request only after it has seen the
-request low since its own reset, and after an APB reset alone the APB side issues no new request until it sees the
-acknowledge low. A reset of either domain alone therefore neither repeats nor silently drops an access.
+``apb_pslverr`` until the core's release has crossed to it. A synchronous reset clears a flop only at a clock edge, so
+``ing_ready``, ``fab_tx_valid``, ``fab_rx_credit``, ``fab_up`` and ``egr_valid`` are each their port flop ANDed with the
+inverse of a core reset copy, the unit's own copy for the first four and, in revision 3, a copy of its own in the top
+for ``egr_valid`` (section 12.2). The synchronizer asserts that reset asynchronously, so the five outputs are low from
+the fall of ``rst_n``, also before the first clock edge after power-up, and a word offered between the fall of ``rst_n``
+and the next edge is not transferred (salina_sar design review, case W16). Outside reset the gates change nothing. The
+core accepts a request only after it has seen the request low since its own reset, and after an APB reset alone the APB
+side issues no new request until it sees the acknowledge low. A reset of either domain alone therefore neither repeats
+nor silently drops an access.
 
 The core raises ``core_up`` only when 128 cycles have passed since it left reset, the synchronized request is low
 and the synchronized ``apb_up`` is low, so the APB side has seen the core down and dropped any request. The hold
