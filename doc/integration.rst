@@ -6,8 +6,10 @@
 salina_sar integration notes
 ==============================
 
-salina_sar is a flat ASAP7 block that the top level places eight times, one
-slice for each 200 Gb/s of the switch. These notes give what the top-level
+salina_sar is an ASAP7 block that the top level places eight times, one
+slice for each 200 Gb/s of the switch. It is built as two hardened
+partitions, ``sar_ingress`` and ``sar_egress``, under its own top level,
+and the chip sees only that top level. These notes give what the top-level
 owner needs beyond the ports and registers of the salina_sar interface and
 the floorplan of the salina_sar specification. The block is not signed off:
 the flow ends at placement in this revision, so the routed views listed in
@@ -16,8 +18,10 @@ section 5 are not yet delivered.
 1. Outline and pins
 ===================
 
-The outline is a strip of 918.324 x 175.50 um, set by the synthesis of
-revision 2 at 47% starting utilization. The pins are placed by interface and edge as the
+The flat outline of revision 2 is a strip of 918.324 x 175.50 um, set by
+its synthesis at 47% starting utilization. The hierarchy keeps a strip of
+about 5:1 with the same pin edges and is sized again from its partitions
+(salina_sar specification, section 12.3). The pins are placed by interface and edge as the
 following table gives. West and east pins are on M4 and north and south pins
 on M5, each on a routing track.
 
@@ -95,7 +99,11 @@ at placement, so none of them is delivered yet.
 The core grid uses the M1 and M2 followpins and M9 straps 2.0 um wide at a
 10.8 um pitch, joined to the followpins by via stacks. Each macro has its own
 grid of M8 straps over it, joined to its M4 supply pins and to the M9 straps.
-The supply pins of the block are the M9 straps. The static IR-drop limit of
-the specification is 2% of 0.63 V per rail at SS, with the SRAM loads of the
+The supply pins of the block are the M9 straps. Each partition has this
+grid, with its M9 straps as its supply pins, and the block's top level
+continues them over its channel and margins. The static IR-drop limit of the
+specification is 2% of 0.63 V per rail at SS, with the SRAM loads of the
 specification, and the drop inside the block adds to the top level's own.
-The drop has not been analysed in this revision.
+Inside the block it is shared out as 1.6% for each partition and 0.4% for
+the block's top level. The project's IR judgement read 2.31% on VDD on the
+flat clock tree database of run r26. Sign-off's IR check has not run.

@@ -77,7 +77,8 @@ Name                   Dir    Width  Clock       Description
 =====================  =====  =====  ==========  =========================================================
 
 Every output is driven from a flop, through at most one buffer. ``egr_valid``, ``fab_tx_valid``, ``fab_rx_credit``
-and ``fab_up`` also pass one gate with their unit's reset, so that they are low from the fall of ``rst_n`` (section
+and ``fab_up`` also pass one gate with a copy of the synchronized core reset, so that they are low from the fall of
+``rst_n`` (section
 11.1). After a reset, no control output (``ing_ready``, ``egr_valid``, ``fab_tx_valid``, ``fab_tx_sof``,
 ``fab_rx_credit``, ``fab_up``, ``apb_pready``, ``apb_pslverr``) is unknown. ``egr_trib``, ``egr_sof``, ``egr_lost`` and ``egr_data`` are defined only while ``egr_valid`` is high, and
 ``fab_tx_sof[p]`` and plane p's data only while ``fab_tx_valid[p]`` is high.
@@ -428,7 +429,7 @@ and egress reads it as its current time. The unit of ``PLAY_TARGET`` is one step
 ---------------------
 
 ``rst_n`` is asserted asynchronously and released into the core through two-stage synchronizers on ``clk``, one
-for each unit.
+for each unit and one for the reset gate of ``egr_valid``.
 Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the synchronizer releases at edge 2 and
 the core's flops leave reset at edge 3, the first edge at which they act. A core reset clears every flop in the
 ``clk`` domain: calendars, enables (every tributary disabled), gains, the loss timeout, credits, link state,
