@@ -1220,7 +1220,89 @@ M1    Cell e + 1 of t is accepted at        low       The cell distance of a cut
                                                                                                                             model, is not seen.
 ====  ====================================  ========  ====================================  ==============================  ============================
 
-11. Status
+11. Revision 3 hierarchy
+========================
+
+Revision 3 builds the block as two hardened partitions and a top level (specification section 12). The hierarchy was
+reviewed before its RTL and flow were written, by working cases through the levels, their interfaces, the
+floorplan, the grid and the budgets. Only faults shown with a failing case were kept. They are given in the following
+table, and the specification carries each fix.
+
+====  ====================================  ========  ====================================  ==============================  ============================
+No.   Failing case                          Severity  Fix                                   Covered by                      Status
+====  ====================================  ========  ====================================  ==============================  ============================
+H1    With only M1 and M2 followpins and    high      Each partition has the flat block's   CI's unconnected-supply check   open: no partition built yet
+      M8 straps in a partition, every                 grid, with M9 straps north to south,  and sign-off's grid check on
+      strap runs parallel to the rails.               two-cut stacks to every rail they     each partition.
+      Straps of 1.6 um at a 10.8 um pitch             cross and M8 over the macros. The M9
+      lie over 3 of the 20 rails of their             straps are the partition's supply
+      net in each pitch, so about 116 of              pins, and the top continues them
+      the 137 VDD rails of ``sar_ingress``            (specification section 12.5).
+      have no via, and the macros' M4
+      supply pins, which also run east to
+      west, meet a strap only by chance.
+H2    ``egr_valid`` is the valid flop       high      The reset gate of ``egr_valid`` and   Revision B ECO run on A's       open: no routed top yet
+      ANDed with the egress reset, and                a core reset copy of its own sit in   routed top, with egress slack
+      both sit in ``egr_port`` inside                 the top beside the pin. The egress    at B's budget, no edit inside
+      ``sar_egress``, which revision B                client outputs of ``sar_egress`` are  either partition by sign-off's
+      freezes. On the flat clock tree                 budgeted in revision A from B's       frozen check, and the bench's
+      database (run r31) the ECO with                 longest top route, 470 + 120 = 590    reset runs passing on the
+      moved pins and repeaters missed B's             ps (specification sections 12.2 and   hierarchy.
+      budget on ``egr_valid`` by 89.8 ps,             12.6).
+      and passed at +0.8 ps only after the
+      gate moved about 150 um to the new
+      pin and ``valid_q`` got two
+      repeaters, edits that would now fall
+      inside the partition. B's top route
+      of up to 200 um around the corner
+      cost about 120 ps.
+H3    ``tx_spray`` opens an access          medium    The ``rb_`` signals leave a flop in   Bench case that switches a      open: bench case not run on the hierarchy
+      whenever its request is high and its            the sending level and are not         calendar page once through the
+      acknowledge low, and ``csr`` lowers             registered again. A register on them  hierarchy and checks that it
+      the request only in the cycle after             is allowed only once every unit       stays switched, and the same
+      it sees the acknowledge. With one               holds its access open until the       with a register on the bus if
+      register on ``rb_req_spray``, a                 request falls, as ``reorder`` and     one is added.
+      write of 1 to ``TX_CAL_CTRL`` bit 4             ``playout`` do (specification
+      with the calendar idle is taken in              section 12.2).
+      cycle 1, acknowledged in cycle 2
+      with the page switched, and taken
+      again in cycle 3 while the delayed
+      request is still high, which
+      switches the page back. A register
+      on ``rb_ack_spray`` does the same.
+      ``cell_header`` re-arms the same way
+      and is harmless only because its
+      writes are idempotent.
+H4    Run r26's IR judgement, fed over all  medium    Shares of 1.6% (10.1 mV) for each     Sign-off's IR check at each     open: 2.31% on the flat grid (run r26), against 1.6%
+      of M9, read 14.5 mV (2.31%) at the              partition and 0.4% (2.5 mV) for the   level, and the project's IR
+      supply pin of ``cell_header``'s                 top, and the macro supply stacks      judgement on each partition's
+      context macro, so that drop lies                strengthened until every macro reads  placed database before
+      entirely below M9 and in the                    under the partition's share           routing.
+      hierarchy belongs to                            (specification section 12.5).
+      ``sar_ingress``, whose first share
+      was 1.5% (9.45 mV). The macro's 0.7
+      mW load does not depend on the
+      workload.
+H5    Halving the flat run's measured       medium    About 4.5 h for each partition,       First detailed routing of each  open: no partition routed yet
+      stages gives ``sar_egress`` 115 min             built side by side at 7 threads       partition, recording its peak
+      from synthesis to global routing                each, within seven hours for ``make   memory and time, and ``make
+      (229 min in run r26), 17 min of pin             signoff`` in all. A further split is  signoff`` timed from a clean
+      access and track assignment and 88              made only at a boundary where every   checkout.
+      min for one detailed routing pass               crossing signal leaves a flop
+      (run r21), 3 h 40 min before the                (specification section 12.7).
+      later passes, GDS and sign-off,
+      against a budget of 3 h. Two
+      partitions at 8 threads need 16
+      cores of the 15. The fallback that
+      moved ``playout`` and ``egr_port``
+      out of ``sar_egress`` cuts
+      ``vis_active``, which ``reorder``
+      forms from a table read and a
+      compare and ``playout`` takes
+      straight into a flop.
+====  ====================================  ========  ====================================  ==============================  ============================
+
+12. Status
 ==========
 
 A finding is closed when the test or run that covers it has passed. Until then its status is open, and a finding
