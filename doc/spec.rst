@@ -2719,14 +2719,14 @@ Writing the model decided the following, which section 1.4 does not state:
 12. Hierarchy of revision 3
 ===========================
 
-Revision 2 maps to 248,786 cells with 62,614 flops, five times the first plan's 50,000. At that size a flat run from
-a clean checkout to a signed-off GDS would take well over the seven hours that ``make signoff`` is allowed on the
-15-core, 47 GB build machine, and one routing pass would have no memory margin. The clock tree took about 40 minutes and global routing 74 minutes at 9.5 GB (run r26), and detailed routing of revision 1 held
-41.8 GB at half of its first pass, at about three hours a pass (run r21). Revision 3 therefore builds the block as two
-hardened partitions, split by data direction, and a top level. The function and the RTL of every unit stay as they
-are. Each partition is a module (``sar_ingress``, ``sar_egress``) that instantiates its units under the instance names
-of revision 2, so the hierarchy is proved equivalent to revision 2's flat RTL once, and each level has its own
-sign-off configuration and locked limits.
+Revision 2 maps to 248,786 cells with 62,614 flops, five times the first plan's 50,000. At that size a flat run from a
+clean checkout to a signed-off GDS would take well over the seven hours that ``make signoff`` is allowed on the 15-core,
+47 GB build machine, and one routing pass would have no memory margin. The clock tree took about 40 minutes and global
+routing 74 minutes at 9.5 GB (run r26), and detailed routing of revision 1 held 41.8 GB at half of its first pass, at
+about three hours a pass (run r21). Revision 3 therefore builds the block as two hardened partitions, split by data
+direction, and a top level. The function and the RTL of every unit stay as they are. Each partition is a module
+(``sar_ingress``, ``sar_egress``) that instantiates its units under the instance names of revision 2, so the hierarchy
+is proved equivalent to revision 2's flat RTL once, and each level has its own sign-off configuration and locked limits.
 
 12.1 Levels
 -----------
@@ -2813,7 +2813,9 @@ clock      ``clk``                                               ``clk``        
 chip       ``ing_*``, ``fab_tx_*``                               ``egr_*``, ``fab_rx_*``, ``fab_up``, ``fab_peer_up``  chip pins, by wire
 =========  ====================================================  ====================================================  =========================
 
-Every signal between levels leaves a flop in its sending level. Only ``link_up`` runs from one partition to the other.
+Every signal between levels leaves a flop in its sending level. ``link_up`` is the one exception in the present RTL,
+because ``rx_plane`` forms it as the AND of its ``up_q`` and ``peer_up_q`` flops. It is also the only signal that runs
+from one partition to the other.
 Where a signal also enters a flop directly at the receiving side, its path is budgeted from its distance on the
 floorplan (section 12.6).
 
@@ -2822,9 +2824,8 @@ access in every cycle in which the request is high and the acknowledge low, and 
 the cycle after it sees the acknowledge. With one register on ``rb_req_spray`` or on ``rb_ack_spray``, a write of 1
 to ``TX_CAL_CTRL`` bit 4 is taken a second time while the delayed request is still high, and the calendar switches
 back to its old page. A register on the bus is allowed only once every unit holds its access open until the request
-falls, as ``reorder`` and ``playout`` do, and a bench case then switches a calendar page once through the hierarchy and
-checks that it stays switched. The register bus is a handshake, so such a register would add latency and change no
-protocol.
+falls, as ``reorder`` and ``playout`` do. The bus is a handshake, so such a register then adds latency only, and a
+bench case that switches a calendar page once through the hierarchy checks that the page stays switched.
 
 Both reset synchronizers stay in the top, so every partition leaves reset at the same edge, and ``u_core_reset``
 has 20 copies. Copies 0 to 18 serve ``csr`` and the units as in revision 2. Copy 19 serves the reset gate of
@@ -2940,11 +2941,11 @@ with the following assumptions:
 * a capturing flop needs about 30 ps of setup, and the top's select of the four units' responses about 60 ps.
 
 An input delay is then the launch and the top's route, and an output delay the top's route and capture. The partition
-keeps the rest of the 913 ps, as the following table gives.
+keeps the rest of the 941 - 28 = 913 ps, as the following table gives.
 
-============================================  ===============  =========  ===========  ===================  =======
-Ports                                         Level            Direction  Route (um)   Pin delay (ps)       Inside
-============================================  ===============  =========  ===========  ===================  =======
+============================================  ===============  =========  ===========  ===================  ===========
+Ports                                         Level            Direction  Route (um)   Pin delay (ps)       Inside (ps)
+============================================  ===============  =========  ===========  ===================  ===========
 ``rb_req_*``, ``rb_we``, ``rb_addr``,         both             in         200          80 + 120 = 200       713
 ``rb_wdata``
 ``rb_ack_*``, ``rb_rdata_*``, ``rb_err_*``    both             out        200          120 + 60 + 30 = 210  703
@@ -2955,7 +2956,7 @@ Ports                                         Level            Direction  Route 
 ``link_up``                                   ``sar_egress``   out        10           913 - 170 = 743      170
 ``link_up``                                   ``sar_ingress``  in         10           170 + 10 = 180       733
 ``scan_in``, ``scan_out``                     ``sar_egress``   both       100          chip budget + 60
-============================================  ===============  =========  ===========  ===================  =======
+============================================  ===============  =========  ===========  ===================  ===========
 
 ``link_up`` is the only path from partition to partition. It leaves ``rx_plane`` as the AND of two flops and runs up
 to about 90 um to its pin, about 170 ps in ``sar_egress``. In ``sar_ingress`` it reaches ``tx_plane`` at the east end
