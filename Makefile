@@ -26,7 +26,8 @@ TOP_UNITS     := reset_sync sync_2ff time_base apb_slave csr sar_ingress sar_egr
 
 LEVEL_UNITS.sar_ingress := $(WRAPPERS) $(INGRESS_UNITS)
 LEVEL_UNITS.sar_egress  := $(WRAPPERS) $(EGRESS_UNITS)
-LEVEL_UNITS.salina_sar  := $(WRAPPERS) $(TOP_UNITS)
+# The top reads every unit, because the black boxes must still elaborate
+LEVEL_UNITS.salina_sar  := $(WRAPPERS) $(filter-out sar_ingress sar_egress,$(INGRESS_UNITS) $(EGRESS_UNITS)) $(TOP_UNITS)
 
 ifeq ($(LEVEL_UNITS.$(DESIGN)),)
 $(error DESIGN must be sar_ingress, sar_egress or salina_sar)
@@ -63,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # command line (GPL_TIMING_DRIVEN=0 and the like) count too;
 # thread count, build folder and check targets do not.
 TOOLS     := $(shell $(YOSYS) -V 2>&1 | head -1) $(shell $(OPENROAD) -version 2>&1 | tail -1)
-OVERRIDES := $(filter-out NUM_CORES=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=%,$(MAKEOVERRIDES))
+OVERRIDES := $(filter-out NUM_CORES=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=%,$(MAKEOVERRIDES))
 SETTINGS  := $(FLOW_HOME) $(DONT_USE) $(TOOLS) $(OVERRIDES)
 
 # stage name, input files, result file, commands
@@ -83,7 +84,8 @@ endef
 LEVEL_SDC   := $(if $(filter salina_sar,$(DESIGN)),constraints/func.sdc,constraints/$(DESIGN)_func.sdc)
 SYNTH_IN    := $(RTL_FILES) flow/config.mk flow/$(DESIGN)/level.mk flow/synth.mk flow/flow.sdc $(LEVEL_SDC)
 FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(wildcard flow/$(DESIGN)/*.tcl) flow/pdn.tcl flow/scan_swap.tcl
-GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_flops_release.tcl flow/scan_stitch.tcl
+SCAN_STITCH := $(if $(filter salina_sar,$(DESIGN)),flow/salina_sar/scan_stitch.tcl,flow/scan_stitch.tcl)
+GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_flops_release.tcl $(SCAN_STITCH) flow/scan_procs.tcl
 PLACE_IN    := $(STAMPS)/gplace
 CTS_IN      := $(STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/flow.sdc $(LEVEL_SDC)
 GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
@@ -94,10 +96,10 @@ FINAL_IN    := $(STAMPS)/route flow/final.mk
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
+.PHONY: abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
 .PHONY: cts grt route final views eco-b eco-b-case ir-judge
 
-synth: $(TOP_VIEWS)
+synth: $(if $(TOP_VIEWS),partition-views)
 	$(call stage,synth,$(SYNTH_IN) $(TOP_VIEWS),$(RESULTS)/1_synth.odb, \
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v && \
@@ -116,7 +118,7 @@ floorplan: synth
 gplace: floorplan
 	$(call stage,gplace,$(GPLACE_IN),$(RESULTS)/3_3_place_gp.odb, \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_3_scan_stitch)
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(SCAN_STITCH) RUN_LOG_NAME_STEM=3_3_scan_stitch)
 
 place: gplace
 	$(call stage,place,$(PLACE_IN),$(RESULTS)/3_place.odb, \
@@ -135,6 +137,33 @@ cts: place
 grt: cts
 	$(call stage,grt,$(GRT_IN),$(RESULTS)/5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# LEF and the slow and fast timing views of a partition's database at
+# VIEW_STAGE, each corner in a session of its own. The top reads those of
+# PARTITION_STAGE.
+VIEW_STAGE      ?= 3_place
+PARTITION_STAGE ?= 3_place
+VIEWS           := $(WORK)/views/$(VIEW_STAGE)
+STAGE_OF         = $(word 2,$(subst _, ,$(1)))
+ABSTRACT         = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl ABSTRACT_ODB=$(RESULTS)/$(VIEW_STAGE).odb \
+                   ABSTRACT_DIR=$(VIEWS)
+
+abstract:
+	$(call stage,abstract_$(VIEW_STAGE),$(STAMPS)/$(call STAGE_OF,$(VIEW_STAGE)) flow/abstract.tcl $(LEVEL_SDC),$(VIEWS)/$(DESIGN)_fast.lib, \
+	  $(ABSTRACT) ABSTRACT_CORNER=slow CORNER=WC RUN_LOG_NAME_STEM=abstract_slow && \
+	  $(ABSTRACT) ABSTRACT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=abstract_fast)
+
+ifeq ($(DESIGN),salina_sar)
+TOP_VIEWS := $(foreach name,sar_ingress sar_egress,$(addprefix $(abspath $(BUILD))/$(name)/views/$(PARTITION_STAGE)/$(name),.lef _slow.lib))
+endif
+
+partition-views:
+	$(MAKE) --no-print-directory abstract DESIGN=sar_ingress VIEW_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory abstract DESIGN=sar_egress VIEW_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 
 # Global routing of the placed database with two overflow passes, to judge a
 # placement's congestion before the clock tree; nothing is saved

@@ -30,11 +30,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # so every gated register reads as unclocked there; that mode is checked
 # for its names only, and sign-off times it.
 foreach mode {func shift} {
+  set sdc [string map [list func $mode] $::env(FUNC_SDC)]
   utl::teeStringBegin
-  read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+  read_sdc $::env(PROJECT_DIR)/$sdc
   set text [utl::teeStringEnd]
   set unmatched [regexp -all -line {^\[WARNING STA-.*(not found|matched nothing|no objects|empty).*$} $text]
-  verdict [expr {$unmatched == 0}] "$mode.sdc: every name matches ($unmatched warnings)"
+  verdict [expr {$unmatched == 0}] "$sdc: every name matches ($unmatched warnings)"
 
   if {$mode eq "func"} {
     utl::teeStringBegin
@@ -57,7 +58,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-verdict [expr {[llength $macros] == 23}] "23 macros ([llength $macros])"
+# SRAMs by partition, and the two partitions in the top
+set expected [dict get {sar_ingress 11 sar_egress 12 salina_sar 2} $::env(DESIGN_NAME)]
+verdict [expr {[llength $macros] == $expected}] "$expected macros ([llength $macros])"
 foreach inst $macros {
   set box  [$inst getBBox]
   set name [$inst getName]

@@ -22,7 +22,9 @@ export GLOBAL_PLACEMENT_ARGS  = -routability_inflation_ratio_coef 1.25 \
 # given in um.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 100}
 
-# Port flops are put beside their pins and held there during global
-# placement only
+# A partition's port flops are put beside their pins and held there during
+# global placement only. The top has no port flops of its own.
+ifneq ($(LEVEL),salina_sar)
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/port_flops.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_flops_release.tcl
+endif
