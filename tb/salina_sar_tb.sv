@@ -259,6 +259,32 @@ module salina_sar_tb;
     end
   end
 
+  // Between edges as well: 10 ps after each fall, and at any change while in
+  // reset. A fall that meets an egress word is counted, so that a run can
+  // show that the gate of egr_valid was exercised.
+  logic   egr_valid_at_fall = 1'b0;
+  longint falls_in_word     = 0;
+
+  always @(ing_ready or egr_valid or fab_tx_valid or fab_rx_credit or fab_up) begin
+    if (rst_n === 1'b1) begin
+      egr_valid_at_fall = egr_valid;
+    end else if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+      fail($sformatf("high in core reset between edges: ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+                     ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (egr_valid_at_fall === 1'b1) begin
+      falls_in_word++;
+    end
+    #0.01;
+    if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+      fail($sformatf("10 ps after the fall of rst_n ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+                     ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
+    end
+  end
+
   // APB outputs while the APB side is in reset
   always @(posedge apb_pclk) begin
     if (apb_presetn === 1'b0 && cycle > 10) begin
@@ -1827,7 +1853,48 @@ module salina_sar_tb;
 
     // Design review case X4
     flush_at_cell_boundary(mix_index(30), 8);
+
+    // Core reset in the middle of an egress word
+    reset_in_word();
+    $display("resets: %0d core resets fell while egr_valid was high", falls_in_word);
+    if (falls_in_word == 0) begin
+      fail("no core reset fell while egr_valid was high");
+    end
     drain(8000);
+  endtask
+
+  // rst_n falls half a cycle into a cycle with egr_valid high, so that the
+  // word would be transferred at the next edge unless egr_valid falls with
+  // rst_n. The monitors above check it 10 ps after the fall and at the edges.
+  task automatic reset_in_word();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          tries;
+    longint      limit;
+
+    limit = cycle + 4000;
+    do begin
+      @(negedge clk);
+    end while (egr_valid !== 1'b1 && cycle < limit);
+    if (egr_valid !== 1'b1) begin
+      fail("bench: no egress word to meet with the core reset");
+    end
+    rst_n = 1'b0;
+    u_ingress.stop_all();
+    u_ingress.flush();
+    wait_cycles(20);
+
+    clear_negedge();
+    rst_n = 1'b1;
+    tries = 0;
+    do begin
+      reg_access(1'b0, REG_ID, 32'h0, rdata, error, aborted);
+      tries++;
+    end while (error && tries < 40);
+    if (error || rdata !== ID_VALUE) begin
+      fail($sformatf("no access completed after the core reset in an egress word (ID %h)", rdata));
+    end
   endtask
 
   // X4: partition writes to a stocked tributary that plays at the largest
