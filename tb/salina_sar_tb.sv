@@ -2494,6 +2494,67 @@ module salina_sar_tb;
     watchdog_cycles = cycle + 20000;
     standin_then_partition(83, free_play_entry());
     drain(6000);
+
+    // Design review case H3: each transmit page switched once while the
+    // calendar is idle, to a page of plane 2 and back to a page of plane 1
+    watchdog_cycles = cycle + 20000;
+    tx_switch_when_idle(50, 2);
+    tx_switch_when_idle(50, 1);
+    drain(6000);
+  endtask
+
+  // With no cell queued, the sprayer waits at a valid entry, so a switch
+  // request is taken at once. TX_CAL_CTRL must read the new page at the first
+  // read and still after 300 cycles, and the next eight cells of the
+  // tributary must all leave on the one plane of the new page.
+  task automatic tx_switch_when_idle(int trib, int plane);
+    logic [31:0] data;
+    int          old_page;
+    int          planes [$];
+    longint      sent_before [PLANES];
+    longint      sent;
+    longint      limit;
+
+    reg_read(REG_TX_CAL_CTRL, data);
+    old_page = int'(data[0]);
+    for (int e = 0; e < 16; e++) begin
+      planes.push_back(plane);
+    end
+    program_tx_calendar(1 - old_page, planes);
+
+    reg_write(REG_TX_CAL_CTRL, 32'h10);
+    reg_read(REG_TX_CAL_CTRL, data);
+    u_scoreboard.switch_seen();
+    if (data !== 32'(1 - old_page)) begin
+      fail($sformatf("TX_CAL_CTRL reads %h after one switch request on the idle calendar, expected %h", data,
+                     32'(1 - old_page)));
+    end
+    wait_cycles(300);
+    reg_expect(REG_TX_CAL_CTRL, 32'(1 - old_page), "TX_CAL_CTRL 300 cycles after one switch request");
+
+    // Eight cells, 32 words of 32 bytes from any fill position
+    foreach (sent_before[p]) begin
+      sent_before[p] = u_scoreboard.tx_count[p];
+    end
+    for (int w = 0; w < 32; w++) begin
+      u_ingress.script(trib, 32, 1);
+    end
+    limit = cycle + 3000;
+    do begin
+      @(posedge clk);
+      sent = 0;
+      foreach (sent_before[p]) begin
+        sent += u_scoreboard.tx_count[p] - sent_before[p];
+      end
+    end while (sent < 8 && cycle < limit);
+    $display("protocol: page %0d of plane %0d, cells on planes 0 to 3: %0d %0d %0d %0d", 1 - old_page, plane,
+             u_scoreboard.tx_count[0] - sent_before[0], u_scoreboard.tx_count[1] - sent_before[1],
+             u_scoreboard.tx_count[2] - sent_before[2], u_scoreboard.tx_count[3] - sent_before[3]);
+    if (sent != 8 || u_scoreboard.tx_count[plane] - sent_before[plane] != 8) begin
+      fail($sformatf("%0d of %0d cells after the switch to page %0d left on its plane %0d",
+                     u_scoreboard.tx_count[plane] - sent_before[plane], sent, 1 - old_page, plane));
+    end
+    wait_cycles(200);
   endtask
 
   // No word since the mark while cells wait, so the NCO increment is zero
