@@ -2430,6 +2430,7 @@ module salina_sar_tb;
     foreach (looped[k]) begin
       expect_stopped(looped[k], loop_word[k], "the proportional term");
     end
+    reg_expect(REG_PLAY_CAL_CTRL, 32'h1, "PLAY_CAL_CTRL 1800 cycles after one switch request");
 
     // Back to gains of zero, and then the integral term alone with the
     // largest target, so that the phase error saturates
@@ -2440,6 +2441,7 @@ module salina_sar_tb;
     end
     switch_play_page(0);
     wait_cycles(1500);
+    reg_expect(REG_PLAY_CAL_CTRL, 32'h0, "PLAY_CAL_CTRL 1500 cycles after one switch request");
     if (u_scoreboard.eg_cells[steady] - released < 8) begin
       fail($sformatf("tributary %0d released %0d cells after the switch back to its playout page", steady,
                      u_scoreboard.eg_cells[steady] - released));
