@@ -259,28 +259,36 @@ module salina_sar_tb;
     end
   end
 
-  // Between edges as well: 10 ps after each fall, and at any change while in
-  // reset. A fall that meets an egress word is counted, so that a run can
-  // show that the gate of egr_valid was exercised.
+  // Between edges as well: 10 ps after each fall, and at any change from
+  // then until rst_n rises. A fall that meets an egress word is counted, so
+  // that a run can show that the gate of egr_valid was exercised.
   logic   egr_valid_at_fall = 1'b0;
+  bit     reset_settled     = 1'b0;
   longint falls_in_word     = 0;
-
-  always @(ing_ready or egr_valid or fab_tx_valid or fab_rx_credit or fab_up) begin
-    if (rst_n === 1'b1) begin
-      egr_valid_at_fall = egr_valid;
-    end else if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
-      fail($sformatf("high in core reset between edges: ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
-                     ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
-    end
-  end
 
   always @(negedge rst_n) begin
     if (egr_valid_at_fall === 1'b1) begin
       falls_in_word++;
     end
     #0.01;
-    if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
-      fail($sformatf("10 ps after the fall of rst_n ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+    if (rst_n === 1'b0) begin
+      reset_settled = 1'b1;
+      if ({ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+        fail($sformatf("10 ps after the fall of rst_n ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+                       ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    reset_settled = 1'b0;
+  end
+
+  always @(ing_ready or egr_valid or fab_tx_valid or fab_rx_credit or fab_up) begin
+    if (rst_n === 1'b1) begin
+      egr_valid_at_fall = egr_valid;
+    end else if (reset_settled && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+      fail($sformatf("rose in core reset: ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
                      ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
     end
   end
