@@ -2505,8 +2505,8 @@ module salina_sar_tb;
     standin_then_partition(83, free_play_entry());
     drain(6000);
 
-    // Design review case H3: each transmit page switched once while the
-    // calendar is idle, to a page of plane 2 and back to a page of plane 1
+    // Transmit page switched once on the idle calendar, to a page of plane 2
+    // and then back to a page of plane 1
     watchdog_cycles = cycle + 20000;
     tx_switch_when_idle(50, 2);
     tx_switch_when_idle(50, 1);
