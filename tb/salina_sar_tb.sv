@@ -259,37 +259,21 @@ module salina_sar_tb;
     end
   end
 
-  // Between edges as well: 10 ps after each fall, and at any change from
-  // then until rst_n rises. A fall that meets an egress word is counted, so
-  // that a run can show that the gate of egr_valid was exercised.
-  logic   egr_valid_at_fall = 1'b0;
-  bit     reset_settled     = 1'b0;
-  longint falls_in_word     = 0;
-
+  // Between edges as well: 10 ps after each fall, then at every change until
+  // rst_n rises. The process waits on the outputs only while in reset, because
+  // a monitor of every change slows the traffic runs by about a sixth.
   always @(negedge rst_n) begin
-    if (egr_valid_at_fall === 1'b1) begin
-      falls_in_word++;
-    end
     #0.01;
-    if (rst_n === 1'b0) begin
-      reset_settled = 1'b1;
-      if ({ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
-        fail($sformatf("10 ps after the fall of rst_n ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+    if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+      fail($sformatf("10 ps after the fall of rst_n ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+                     ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
+    end
+    while (rst_n === 1'b0) begin
+      @(ing_ready or egr_valid or fab_tx_valid or fab_rx_credit or fab_up or rst_n);
+      if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+        fail($sformatf("rose in core reset: ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
                        ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
       end
-    end
-  end
-
-  always @(posedge rst_n) begin
-    reset_settled = 1'b0;
-  end
-
-  always @(ing_ready or egr_valid or fab_tx_valid or fab_rx_credit or fab_up) begin
-    if (rst_n === 1'b1) begin
-      egr_valid_at_fall = egr_valid;
-    end else if (reset_settled && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
-      fail($sformatf("rose in core reset: ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
-                     ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
     end
   end
 
@@ -1864,10 +1848,6 @@ module salina_sar_tb;
 
     // Core reset in the middle of an egress word
     reset_in_word();
-    $display("resets: %0d core resets fell while egr_valid was high", falls_in_word);
-    if (falls_in_word == 0) begin
-      fail("no core reset fell while egr_valid was high");
-    end
     drain(8000);
   endtask
 
@@ -1888,6 +1868,7 @@ module salina_sar_tb;
     if (egr_valid !== 1'b1) begin
       fail("bench: no egress word to meet with the core reset");
     end
+    $display("resets: core reset falls in an egress word of tributary %0d", egr_trib);
     rst_n = 1'b0;
     u_ingress.stop_all();
     u_ingress.flush();
