@@ -259,6 +259,24 @@ module salina_sar_tb;
     end
   end
 
+  // Between edges as well: 10 ps after each fall, then at every change until
+  // rst_n rises. The process waits on the outputs only while in reset, because
+  // a monitor of every change slows the traffic runs by about a sixth.
+  always @(negedge rst_n) begin
+    #0.01;
+    if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+      fail($sformatf("10 ps after the fall of rst_n ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+                     ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
+    end
+    while (rst_n === 1'b0) begin
+      @(ing_ready or egr_valid or fab_tx_valid or fab_rx_credit or fab_up or rst_n);
+      if (rst_n === 1'b0 && {ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up} !== '0) begin
+        fail($sformatf("rose in core reset: ing_ready %b, egr_valid %b, fab_tx_valid %b, fab_rx_credit %b, fab_up %b",
+                       ing_ready, egr_valid, fab_tx_valid, fab_rx_credit, fab_up));
+      end
+    end
+  end
+
   // APB outputs while the APB side is in reset
   always @(posedge apb_pclk) begin
     if (apb_presetn === 1'b0 && cycle > 10) begin
@@ -1827,7 +1845,45 @@ module salina_sar_tb;
 
     // Design review case X4
     flush_at_cell_boundary(mix_index(30), 8);
+
+    // Core reset in the middle of an egress word
+    reset_in_word();
     drain(8000);
+  endtask
+
+  // rst_n falls half a cycle into a cycle with egr_valid high, so that the
+  // word would be transferred at the next edge unless egr_valid falls with
+  // rst_n. The monitors above check it 10 ps after the fall and at the edges.
+  task automatic reset_in_word();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          tries;
+    longint      limit;
+
+    limit = cycle + 4000;
+    do begin
+      @(negedge clk);
+    end while (egr_valid !== 1'b1 && cycle < limit);
+    if (egr_valid !== 1'b1) begin
+      fail("bench: no egress word to meet with the core reset");
+    end
+    $display("resets: core reset falls in an egress word of tributary %0d", egr_trib);
+    rst_n = 1'b0;
+    u_ingress.stop_all();
+    u_ingress.flush();
+    wait_cycles(20);
+
+    clear_negedge();
+    rst_n = 1'b1;
+    tries = 0;
+    do begin
+      reg_access(1'b0, REG_ID, 32'h0, rdata, error, aborted);
+      tries++;
+    end while (error && tries < 40);
+    if (error || rdata !== ID_VALUE) begin
+      fail($sformatf("no access completed after the core reset in an egress word (ID %h)", rdata));
+    end
   endtask
 
   // X4: partition writes to a stocked tributary that plays at the largest
@@ -2363,6 +2419,7 @@ module salina_sar_tb;
     foreach (looped[k]) begin
       expect_stopped(looped[k], loop_word[k], "the proportional term");
     end
+    reg_expect(REG_PLAY_CAL_CTRL, 32'h1, "PLAY_CAL_CTRL 1800 cycles after one switch request");
 
     // Back to gains of zero, and then the integral term alone with the
     // largest target, so that the phase error saturates
@@ -2373,6 +2430,7 @@ module salina_sar_tb;
     end
     switch_play_page(0);
     wait_cycles(1500);
+    reg_expect(REG_PLAY_CAL_CTRL, 32'h0, "PLAY_CAL_CTRL 1500 cycles after one switch request");
     if (u_scoreboard.eg_cells[steady] - released < 8) begin
       fail($sformatf("tributary %0d released %0d cells after the switch back to its playout page", steady,
                      u_scoreboard.eg_cells[steady] - released));
@@ -2427,6 +2485,67 @@ module salina_sar_tb;
     watchdog_cycles = cycle + 20000;
     standin_then_partition(83, free_play_entry());
     drain(6000);
+
+    // Transmit page switched once on the idle calendar, to a page of plane 2
+    // and then back to a page of plane 1
+    watchdog_cycles = cycle + 20000;
+    tx_switch_when_idle(50, 2);
+    tx_switch_when_idle(50, 1);
+    drain(6000);
+  endtask
+
+  // With no cell queued, the sprayer waits at a valid entry, so a switch
+  // request is taken at once. TX_CAL_CTRL must read the new page at the first
+  // read and still after 300 cycles, and the next eight cells of the
+  // tributary must all leave on the one plane of the new page.
+  task automatic tx_switch_when_idle(int trib, int plane);
+    logic [31:0] data;
+    int          old_page;
+    int          planes [$];
+    longint      sent_before [PLANES];
+    longint      sent;
+    longint      limit;
+
+    reg_read(REG_TX_CAL_CTRL, data);
+    old_page = int'(data[0]);
+    for (int e = 0; e < 16; e++) begin
+      planes.push_back(plane);
+    end
+    program_tx_calendar(1 - old_page, planes);
+
+    reg_write(REG_TX_CAL_CTRL, 32'h10);
+    reg_read(REG_TX_CAL_CTRL, data);
+    u_scoreboard.switch_seen();
+    if (data !== 32'(1 - old_page)) begin
+      fail($sformatf("TX_CAL_CTRL reads %h after one switch request on the idle calendar, expected %h", data,
+                     32'(1 - old_page)));
+    end
+    wait_cycles(300);
+    reg_expect(REG_TX_CAL_CTRL, 32'(1 - old_page), "TX_CAL_CTRL 300 cycles after one switch request");
+
+    // Eight cells, 32 words of 32 bytes from any fill position
+    foreach (sent_before[p]) begin
+      sent_before[p] = u_scoreboard.tx_count[p];
+    end
+    for (int w = 0; w < 32; w++) begin
+      u_ingress.script(trib, 32, 1);
+    end
+    limit = cycle + 3000;
+    do begin
+      @(posedge clk);
+      sent = 0;
+      foreach (sent_before[p]) begin
+        sent += u_scoreboard.tx_count[p] - sent_before[p];
+      end
+    end while (sent < 8 && cycle < limit);
+    $display("protocol: page %0d of plane %0d, cells on planes 0 to 3: %0d %0d %0d %0d", 1 - old_page, plane,
+             u_scoreboard.tx_count[0] - sent_before[0], u_scoreboard.tx_count[1] - sent_before[1],
+             u_scoreboard.tx_count[2] - sent_before[2], u_scoreboard.tx_count[3] - sent_before[3]);
+    if (sent != 8 || u_scoreboard.tx_count[plane] - sent_before[plane] != 8) begin
+      fail($sformatf("%0d of %0d cells after the switch to page %0d left on its plane %0d",
+                     u_scoreboard.tx_count[plane] - sent_before[plane], sent, 1 - old_page, plane));
+    end
+    wait_cycles(200);
   endtask
 
   // No word since the mark while cells wait, so the NCO increment is zero
