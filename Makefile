@@ -99,9 +99,18 @@ FINAL_IN    := $(STAMPS)/route flow/final.mk
 .PHONY: abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
 .PHONY: cts grt route final views eco-b eco-b-case ir-judge
 
+# Yosys-slang gives a black box each genvar of its body as a parameter
+# (.plane on the partitions), which the netlist reader then refuses. The
+# top's netlist drops them.
+ifeq ($(DESIGN),salina_sar)
+BLACK_BOXES = perl -0pi -e 's/\b(sar_(?:ingress|egress)) \#\((?:[^()]|\([^()]*\))*\) /$$1 /g' $(RESULTS)/1_2_yosys.v
+else
+BLACK_BOXES = true
+endif
+
 synth: $(if $(TOP_VIEWS),partition-views)
 	$(call stage,synth,$(SYNTH_IN) $(TOP_VIEWS),$(RESULTS)/1_synth.odb, \
-	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(ORFS) do-yosys-canonicalize do-yosys && $(BLACK_BOXES) && $(ORFS) do-1_synth && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/synth_cells.tcl RUN_LOG_NAME_STEM=1_3_cells)
 
@@ -109,7 +118,7 @@ synth: $(if $(TOP_VIEWS),partition-views)
 # have views
 netlist:
 	$(call stage,netlist,$(SYNTH_IN),$(RESULTS)/1_2_yosys.v, \
-	  $(ORFS) do-yosys-canonicalize do-yosys)
+	  $(ORFS) do-yosys-canonicalize do-yosys && $(BLACK_BOXES))
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOOR_IN),$(RESULTS)/2_floorplan.odb, \
@@ -142,19 +151,24 @@ grt: cts
 # Partition views
 # ----------------------------------------------------------------------------
 
-# LEF and the slow and fast timing views of a partition's database at
+# LEF and the slow, typical and fast timing views of a partition's database at
 # VIEW_STAGE, each corner in a session of its own. The top reads those of
 # PARTITION_STAGE.
 VIEW_STAGE      ?= 3_place
 PARTITION_STAGE ?= 3_place
 VIEWS           := $(WORK)/views/$(VIEW_STAGE)
-STAGE_OF         = $(word 2,$(subst _, ,$(1)))
+STAMP_OF.2_floorplan  := floorplan
+STAMP_OF.3_3_place_gp := gplace
+STAMP_OF.3_place      := place
+STAMP_OF.4_cts        := cts
+STAMP_OF.6_final      := final
 ABSTRACT         = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl ABSTRACT_ODB=$(RESULTS)/$(VIEW_STAGE).odb \
                    ABSTRACT_DIR=$(VIEWS)
 
 abstract:
-	$(call stage,abstract_$(VIEW_STAGE),$(STAMPS)/$(call STAGE_OF,$(VIEW_STAGE)) flow/abstract.tcl $(LEVEL_SDC),$(VIEWS)/$(DESIGN)_fast.lib, \
+	$(call stage,abstract_$(VIEW_STAGE),$(STAMPS)/$(STAMP_OF.$(VIEW_STAGE)) flow/abstract.tcl $(LEVEL_SDC),$(VIEWS)/$(DESIGN)_fast.lib, \
 	  $(ABSTRACT) ABSTRACT_CORNER=slow CORNER=WC RUN_LOG_NAME_STEM=abstract_slow && \
+	  $(ABSTRACT) ABSTRACT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=abstract_typical && \
 	  $(ABSTRACT) ABSTRACT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=abstract_fast)
 
 ifeq ($(DESIGN),salina_sar)
@@ -188,8 +202,6 @@ ir-judge:
 ci-flow: gplace
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_checks \
 	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan \
-	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
 
 # Floorplan and scan targets on the newest placed database
 CHECK_ODB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)

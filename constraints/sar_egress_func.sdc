@@ -14,6 +14,8 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # Scan off
+# In functional mode the scan multiplexers pass D and the clock gates
+# follow their enables, so scan_en is held low.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -88,8 +90,10 @@ set rst_in [get_ports {rst_rx_plane[*] rst_pool_write rst_reorder rst_pool rst_p
 set_input_delay {*}$core -max 90 $rst_in
 set_input_delay {*}$core -min 0  $rst_in
 
-# Link state to the transmit planes of sar_ingress, through the top
-set_output_delay {*}$core -max 743 [get_ports {link_up[*]}]
+# Link state to the transmit planes of sar_ingress, through the top. The
+# 913 ps are shared as 300 ps here, 5 ps across the channel and 608 ps in
+# sar_ingress, whose spray logic it reaches 450 um west.
+set_output_delay {*}$core -max 613 [get_ports {link_up[*]}]
 set_output_delay {*}$core -min 0   [get_ports {link_up[*]}]
 
 # Scan, 40% of the period as at the chip's pins, and 10 ps of top wire

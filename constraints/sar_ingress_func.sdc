@@ -14,6 +14,8 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # Scan off
+# In functional mode the scan multiplexers pass D and the clock gates
+# follow their enables, so scan_en is held low.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -86,8 +88,10 @@ set rst_in [get_ports {rst_ing_port rst_ing_packer rst_cell_asm rst_cell_header 
 set_input_delay {*}$core -max 90 $rst_in
 set_input_delay {*}$core -min 0  $rst_in
 
-# Link state from the receive planes of sar_egress, through the top
-set_input_delay {*}$core -max 180 [get_ports {link_up[*]}]
+# Link state from the receive planes of sar_egress, through the top, where
+# it leaves an AND of two flops 300 ps after the clock and crosses the
+# channel in 5 ps
+set_input_delay {*}$core -max 305 [get_ports {link_up[*]}]
 set_input_delay {*}$core -min 0   [get_ports {link_up[*]}]
 
 # Scan, 40% of the period as at the chip's pins, and 10 ps of top wire

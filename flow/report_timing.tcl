@@ -16,9 +16,20 @@ estimate_parasitics -placement
 # Path groups by interface
 # ----------------------------------------------------------------------------
 
-# Groups of the ports that this level has
+# Ports of this level that match any of the patterns. OpenSTA stops with
+# 'stoi' on a bus pattern that matches nothing, so each is tried alone.
+proc level_ports {patterns} {
+  set ports {}
+  foreach pattern $patterns {
+    if {![catch {get_ports -quiet $pattern} found]} {
+      set ports [concat $ports $found]
+    }
+  }
+  return $ports
+}
+
 proc group_ports {name direction patterns} {
-  set ports [get_ports -quiet $patterns]
+  set ports [level_ports $patterns]
   if {[llength $ports]} {
     group_path -name $name -$direction $ports
   }
@@ -82,7 +93,7 @@ foreach {group patterns direction extra} {
     egress_out {egr_*}                                                       to   94
     fabric_in  {fab_tx_credit[*] fab_rx_*[*] fab_peer_up[*]}                  from 66
     fabric_out {fab_tx_valid[*] fab_tx_sof[*] fab_tx_data[*] fab_rx_credit[*] fab_up[*]} to 66} {
-  set ports [get_ports -quiet $patterns]
+  set ports [level_ports $patterns]
   if {![llength $ports]} {
     continue
   }

@@ -114,24 +114,25 @@ proc snake {flops {upward 0}} {
   return $ordered
 }
 
-# A clk slice runs down its west half and up its east half, so that the
-# chain begins and ends at the north edge, where its pins are
-proc loop {flops} {
-  set by_x {}
+# A slice from its far end toward the scan pins at x (um), in columns of
+# 5.4 um that alternate north and south, so that the chain's last flop
+# lies nearest its scan_out pin
+proc toward {flops x} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set column [expr {5.4 * $dbu}]
+  set pins   [expr {$x * $dbu}]
+  set keyed  {}
   foreach inst $flops {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+    lassign [$inst getLocation] fx fy
+    set band [expr {int(abs($fx - $pins) / $column)}]
+    set along [expr {$band % 2 ? -$fy : $fy}]
+    lappend keyed [list $band $along $inst]
   }
-  set by_x [lsort -integer -index 0 $by_x]
-  set half [expr {[llength $by_x] / 2}]
-  set west {}
-  set east {}
-  foreach item [lrange $by_x 0 [expr {$half - 1}]] {
-    lappend west [lindex $item 1]
+  set ordered {}
+  foreach item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
   }
-  foreach item [lrange $by_x $half end] {
-    lappend east [lindex $item 1]
-  }
-  return [concat [snake $west] [snake $east 1]]
+  return $ordered
 }
 
 # Connect scan_in, or the given net, the flops in order and scan_out

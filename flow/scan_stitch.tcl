@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # The partition's clk flops form SCAN_CLK_CHAINS chains of equal count in
-# slices from west to east. A chain snakes down the west half of its slice
-# and up the east half in bands of 5.4 um, so that it starts and ends at
-# the same end of the strip. The script runs in a session of its own on the
-# globally placed database and writes it back only when every chain is
-# stitched.
+# slices from west to east. Each chain starts at its slice's far end and
+# ends nearest the scan pins at the middle, so that no chain drives a long
+# wire to its scan_out pin, which is timed in the functional mode. The
+# script runs in a session of its own on the globally placed database and
+# writes it back only when every chain is stitched.
 
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 set block [ord::get_db_block]
@@ -66,7 +66,7 @@ for {set index 0} {$index < $core_chains} {incr index} {
   foreach item [lrange $by_x $first $last] {
     lappend slice [lindex $item 1]
   }
-  set chain [safe_end [loop $slice]]
+  set chain [safe_end [toward $slice $::env(CORRIDOR_X)]]
   stitch $index $chain
   puts $report "chain $index clk [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 }

@@ -5,7 +5,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-flow_cores="${CI_FLOW_CORES:-10}"
+flow_cores="${CI_FLOW_CORES:-6}"
+side_cores="${CI_SIDE_CORES:-3}"
 signoff_cores="${CI_SIGNOFF_CORES:-4}"
 checks="${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 
@@ -37,43 +38,84 @@ signoff run signoff/salina_sar.toml -j "$signoff_cores" --only "$checks" \
   --out build/signoff/ci-function > build/ci/signoff-function.log 2>&1 &
 function_pid=$!
 
-# Four-state reset check in Icarus, beside the flow
+# sar_ingress through its floorplan and the top's netlist, beside the
+# main partition
+ingress_start=$SECONDS
+{ make floorplan DESIGN=sar_ingress NUM_CORES="$side_cores" && \
+  make netlist DESIGN=salina_sar NUM_CORES="$side_cores"; } > build/ci/flow-side.log 2>&1 &
+side_pid=$!
+
+# Four-state reset check in Icarus
 begin=$SECONDS
 make xcheck > build/ci/xcheck.log 2>&1
 status=$?
 tail -5 build/ci/xcheck.log
 record xcheck "$status" $((SECONDS - begin))
 
-# Flow through global placement, with its own checks
+# sar_egress through global placement, with its own checks
 begin=$SECONDS
-make ci-flow NUM_CORES="$flow_cores" $CI_FLOW_SETTINGS > build/ci/flow.log 2>&1
+make ci-flow DESIGN=sar_egress NUM_CORES="$flow_cores" $CI_FLOW_SETTINGS > build/ci/flow.log 2>&1
 status=$?
 tail -40 build/ci/flow.log
-record flow-place "$status" $((SECONDS - begin))
+record flow-place-sar_egress "$status" $((SECONDS - begin))
+
+wait "$side_pid"
+status=$?
+tail -20 build/ci/flow-side.log
+record flow-side "$status" $((SECONDS - ingress_start))
+
+# The top's floorplan on the partitions' floorplan views
+begin=$SECONDS
+make floorplan DESIGN=salina_sar PARTITION_STAGE=2_floorplan NUM_CORES="$flow_cores" > build/ci/flow-top.log 2>&1
+status=$?
+tail -20 build/ci/flow-top.log
+record flow-floorplan-salina_sar "$status" $((SECONDS - begin))
+
+# Constraints and taps of every level, beside the floorplan and scan
+# targets of every level
+results() {
+  echo "build/$1/results/asap7/$1/base/$2"
+}
+begin=$SECONDS
+signoff run signoff/sar_egress.toml -j 2 --early "$(results sar_egress 3_3_place_gp.odb)" \
+  --out build/signoff/ci-early-sar_egress > build/ci/early-sar_egress.log 2>&1 &
+early_egress=$!
+signoff run signoff/sar_ingress.toml -j 2 --early "$(results sar_ingress 2_floorplan.odb)" \
+  --out build/signoff/ci-early-sar_ingress > build/ci/early-sar_ingress.log 2>&1 &
+early_ingress=$!
+signoff run signoff/salina_sar.toml -j 2 -D views=2_floorplan --early "$(results salina_sar 2_floorplan.odb)" \
+  --out build/signoff/ci-early-salina_sar > build/ci/early-salina_sar.log 2>&1 &
+early_top=$!
+
+for level in sar_egress sar_ingress salina_sar; do
+  check_begin=$SECONDS
+  case $level in
+    sar_egress) odb="$(results sar_egress 3_3_place_gp.odb)" ;;
+    *)          odb="$(results $level 2_floorplan.odb)" ;;
+  esac
+  make check-floorplan DESIGN=$level CHECK_ODB="$(pwd)/$odb" PARTITION_STAGE=2_floorplan NUM_CORES=2 \
+    > build/ci/check-floorplan-$level.log 2>&1
+  status=$?
+  tail -30 build/ci/check-floorplan-$level.log
+  record check-floorplan-$level "$status" $((SECONDS - check_begin))
+done
+
+for level in sar_egress sar_ingress salina_sar; do
+  case $level in
+    sar_egress)  pid=$early_egress ;;
+    sar_ingress) pid=$early_ingress ;;
+    salina_sar)  pid=$early_top ;;
+  esac
+  wait "$pid"
+  status=$?
+  cat build/ci/early-$level.log
+  record signoff-early-$level "$status" $((SECONDS - begin))
+done
 
 wait "$function_pid"
 status=$?
 cat build/ci/signoff-function.log
 record signoff-function "$status" $((SECONDS - start))
-
-# Constraints and taps on the placed database, beside the floorplan and
-# scan targets
-begin=$SECONDS
-signoff run signoff/salina_sar.toml -j "$flow_cores" \
-  --early build/salina_sar/results/asap7/salina_sar/base/3_3_place_gp.odb \
-  --out build/signoff/ci-early > build/ci/signoff-early.log 2>&1 &
-early_pid=$!
-
-check_begin=$SECONDS
-make check-floorplan NUM_CORES=2 > build/ci/check-floorplan.log 2>&1
-status=$?
-tail -30 build/ci/check-floorplan.log
-record check-floorplan "$status" $((SECONDS - check_begin))
-
-wait "$early_pid"
-status=$?
-cat build/ci/signoff-early.log
-record signoff-early "$status" $((SECONDS - begin))
 
 echo "ci: failed:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -5,14 +5,17 @@
 include = "signoff/salina_sar.limits.toml"
 design  = "design.json"
 
-# About 320,000 placed cells after the clock tree, so every tool's time-out
-# is stretched fourfold
+# The top's own cells are few, but sign-off reads the partitions' layouts
+# with it, so every tool's time-out is stretched fourfold
 patience = 4
 
 # The database is the final one; -D stage=4_cts reads an earlier stage's
-# database for a look at the netlist checks before routing
+# database for a look at the netlist checks before routing. The partitions'
+# views are those of their final databases; -D views=3_place reads the
+# placed ones that a trial top was built on.
 [vars]
 stage = "6_final"
+views = "6_final"
 
 [files]
 synth = "build/salina_sar/results/asap7/salina_sar/base/1_synth.v"
@@ -48,6 +51,19 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Hardened partitions, simulated as their RTL
+[[macro]]
+name = "sar_ingress"
+lef  = "build/sar_ingress/views/$views/sar_ingress.lef"
+gds  = "build/sar_ingress/results/asap7/sar_ingress/base/6_final.gds"
+lib  = { slow = "build/sar_ingress/views/$views/sar_ingress_slow.lib", typical = "build/sar_ingress/views/$views/sar_ingress_typical.lib", fast = "build/sar_ingress/views/$views/sar_ingress_fast.lib" }
+
+[[macro]]
+name = "sar_egress"
+lef  = "build/sar_egress/views/$views/sar_egress.lef"
+gds  = "build/sar_egress/results/asap7/sar_egress/base/6_final.gds"
+lib  = { slow = "build/sar_egress/views/$views/sar_egress_slow.lib", typical = "build/sar_egress/views/$views/sar_egress_typical.lib", fast = "build/sar_egress/views/$views/sar_egress_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

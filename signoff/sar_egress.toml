@@ -83,7 +83,7 @@ input_ns  = [0.0, 0.090]
 [[timing.port]]
 name      = ["link_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.743]
+output_ns = [0.0, 0.613]
 
 [[timing.port]]
 name      = ["scan_*"]

@@ -79,7 +79,7 @@ input_ns  = [0.0, 0.090]
 [[timing.port]]
 name      = ["link_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.180]
+input_ns  = [0.0, 0.305]
 
 [[timing.port]]
 name      = ["scan_*"]

@@ -15,3 +15,11 @@ export PDN_TCL             = $(FLOW_DIR)/salina_sar/pdn.tcl
 
 export INGRESS_ORIGIN      = 2.16 125.82
 export EGRESS_ORIGIN       = 12.96 10.8
+
+# A placement halo of 1 um fits sar_ingress between the core's east and
+# west edges. Rows within 2.2 um of a partition are cut, so that no sliver
+# of row lies beside a partition out of reach of the M9 straps; the channel
+# keeps 23 rows.
+export MACRO_ROWS_HALO_X   = 2.2
+export MACRO_ROWS_HALO_Y   = 2.2
+export MACRO_PLACE_HALO    = 1 1

@@ -37,9 +37,11 @@ place_span $fabric east 1.0 [expr {$height - 1.0}]
 # North edge: the top channel
 # ----------------------------------------------------------------------------
 
-# Clock at mid-length below the root buffer, time base and resets west of
-# it, the register bus, counters and scan east of it
-set resets [concat [bits rst_rx_plane 3] rst_pool_write rst_reorder rst_pool rst_playout rst_egr_port]
+# Clock at mid-length below the root buffer, time base and unit resets west
+# of it, the register bus, counters and scan east of it. The port and plane
+# resets enter beside their units at the two ends, where the top puts their
+# synchronizer flops, because each also gates an output pin.
+set resets [concat rst_pool_write rst_reorder rst_pool rst_playout]
 set west_of_clock [concat [bits time_egr 47] $resets]
 set register_bus [concat rb_req_reorder rb_req_playout rb_we [bits rb_addr 15] [bits rb_wdata 31] \
   rb_ack_reorder [bits rb_rdata_reorder 31] rb_err_reorder rb_ack_playout [bits rb_rdata_playout 31] rb_err_playout]
@@ -49,8 +51,9 @@ set east_of_clock [concat $register_bus $counters scan_en [bits scan_in 7] [bits
 place_span $west_of_clock north [expr {$middle - 40.0}] [expr {$middle - 1.0}]
 place_span clk            north [expr {$middle - 0.5}]  [expr {$middle + 0.5}]
 place_span $east_of_clock north [expr {$middle + 1.0}]  [expr {$middle + 60.0}]
+place_span rst_egr_port   north 20.0 21.0
 
-# Link state to the transmit planes, at the east end
-place_span [bits link_up 3] north [expr {$width - 30.0}] [expr {$width - 26.0}]
+# Plane resets and link state at the east end
+place_span [concat [bits rst_rx_plane 3] [bits link_up 3]] north [expr {$width - 34.0}] [expr {$width - 26.0}]
 
 check_pins_placed

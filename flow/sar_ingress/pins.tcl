@@ -35,16 +35,19 @@ place_span $fabric east 1.0 [expr {$height - 1.0}]
 # North edge: scan, under the chip's APB and scan pins
 # ----------------------------------------------------------------------------
 
+# East of u_asm_7, which reaches 3 um past the middle
 set scan [concat scan_en [bits scan_in 7] [bits scan_out 7]]
-place_span $scan north [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+place_span $scan north [expr {$middle + 5.0}] [expr {$middle + 9.0}]
 
 # ----------------------------------------------------------------------------
 # South edge: the top channel
 # ----------------------------------------------------------------------------
 
-# Clock at mid-length below the root buffer, time base and resets west of
-# it, the register bus and counters east of it, under csr
-set resets [concat rst_ing_port rst_ing_packer rst_cell_asm rst_cell_header rst_tx_spray [bits rst_tx_plane 3]]
+# Clock at mid-length below the root buffer, time base and unit resets west
+# of it, the register bus and counters east of it, under csr. The port and
+# plane resets enter beside their units at the two ends, where the top puts
+# their synchronizer flops, because each also gates an output pin.
+set resets [concat rst_ing_packer rst_cell_asm rst_cell_header rst_tx_spray]
 set west_of_clock [concat [bits time_ing 44] $resets]
 set register_bus [concat rb_req_spray rb_req_header rb_we [bits rb_addr 15] [bits rb_wdata 31] \
   rb_ack_spray [bits rb_rdata_spray 31] rb_err_spray rb_ack_header [bits rb_rdata_header 31] rb_err_header]
@@ -53,8 +56,9 @@ set east_of_clock [concat $register_bus [bits cnt_tx_cell 3] cnt_ing_drop]
 place_span $west_of_clock south [expr {$middle - 40.0}] [expr {$middle - 1.0}]
 place_span clk            south [expr {$middle - 0.5}]  [expr {$middle + 0.5}]
 place_span $east_of_clock south [expr {$middle + 1.0}]  [expr {$middle + 60.0}]
+place_span rst_ing_port   south 20.0 21.0
 
-# Link state from the receive planes, at the east end
-place_span [bits link_up 3] south [expr {$width - 30.0}] [expr {$width - 26.0}]
+# Plane resets and link state at the east end
+place_span [concat [bits rst_tx_plane 3] [bits link_up 3]] south [expr {$width - 34.0}] [expr {$width - 26.0}]
 
 check_pins_placed
