@@ -310,3 +310,35 @@ slvt-share-case:
 	@mkdir -p $(CHECKS)
 	CASE_ODB=$(CHECK_ODB) CASE_OUT=$(CHECKS)/slvt_swapped.odb $(CASE_RUN) tests/cases/slvt_swap.tcl
 	$(call must_fail,python3 scripts/slvt_share.py $(CHECKS)/slvt_swapped.odb,$(CHECKS)/slvt_share_case.log,^slvt_share: FAIL. SLVT)
+
+# ----------------------------------------------------------------------------
+# Hierarchy equivalence
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv-hierarchy equiv-hierarchy-case
+
+# Revision 3's partitioned RTL against revision 2's flat RTL at the top ports
+EQUIV_DIR  := $(abspath $(BUILD))/equiv
+EQUIV_GOLD ?= 7f97f39
+
+# Output folder, then the folder of the revision 3 sources
+equiv_sources = $(1)/sar_pkg.sv $$(ls $(1)/*.sv | grep -v /sar_pkg.sv)
+equiv_run = ( rm -rf $(1)/gold_rtl && mkdir -p $(1)/gold_rtl && \
+	  git archive $(EQUIV_GOLD) rtl | tar -x -C $(1)/gold_rtl && \
+	  EQUIV_DIR=$(1) EQUIV_MACRO_LIBS='$(MACRO_LIBS)' \
+	  EQUIV_GOLD_FILES="$(call equiv_sources,$(1)/gold_rtl/rtl)" \
+	  EQUIV_GATE_FILES="$(call equiv_sources,$(2))" \
+	  $(YOSYS) -q -l $(1)/equiv.log -c flow/equiv_hierarchy.tcl )
+
+equiv-hierarchy:
+	mkdir -p $(EQUIV_DIR)
+	$(call equiv_run,$(EQUIV_DIR),$(CURDIR)/rtl)
+	grep -E 'names stripped|Found [0-9]+ .equiv|Of those|Equivalence' $(EQUIV_DIR)/equiv.log
+
+# One plane's receive valid taken from its start-of-cell pin
+equiv-hierarchy-case:
+	rm -rf $(EQUIV_DIR)/case && mkdir -p $(EQUIV_DIR)/case/rtl
+	cp rtl/*.sv $(EQUIV_DIR)/case/rtl
+	sed -i -f tests/cases/equiv_valid_swap.sed $(EQUIV_DIR)/case/rtl/sar_egress.sv
+	! cmp -s rtl/sar_egress.sv $(EQUIV_DIR)/case/rtl/sar_egress.sv
+	$(call must_fail,$(call equiv_run,$(EQUIV_DIR)/case,$(EQUIV_DIR)/case/rtl),$(EQUIV_DIR)/case/run.log,unproven .equiv cells in .equiv_status -assert)
