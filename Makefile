@@ -333,7 +333,7 @@ equiv_run = ( rm -rf $(1)/gold_rtl && mkdir -p $(1)/gold_rtl && \
 equiv-hierarchy:
 	mkdir -p $(EQUIV_DIR)
 	$(call equiv_run,$(EQUIV_DIR),$(CURDIR)/rtl)
-	grep -E 'names stripped|Found [0-9]+ .equiv|Of those|Equivalence' $(EQUIV_DIR)/equiv.log
+	grep -E 'Proved [0-9]+|Of those|Equivalence' $(EQUIV_DIR)/equiv.log
 
 # One plane's receive valid taken from its start-of-cell pin
 equiv-hierarchy-case:

@@ -53,3 +53,4 @@ r31-eco-b-cts,355aca7,revision B ECO on a copy of the clock tree database of r26
 r26-grt,2571b14,global routing of the clock tree database (eight passes; database saved; overflow at assembly bank 6's pins),-1261,-18699531,-92,57,,34837,r26_revision2_outline_cts.rst
 r32-place,45e73fc,detailed placement with the ingress fixes of r27 and the looped scan chains (47.0%),-260,-131486,-11,,,35233,r32_ingress_and_scan_placement.rst
 r32-cts,45e73fc,clock tree (balanced; no repair; the stage's report with scan_en free),-1050,-22586848,-86,,,35233,r32_ingress_and_scan_placement.rst
+r33-equiv,0a69541,RTL equivalence of revision 3 against the flat RTL of 7f97f39 (Yosys equiv_simple; 227252 points proven; the case with one swapped valid fails on 8),,,,,,,r33_hierarchy_equivalence.rst
