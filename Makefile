@@ -385,9 +385,12 @@ slvt-share-case:
 
 .PHONY: equiv-hierarchy equiv-hierarchy-case
 
-# Revision 3's partitioned RTL against revision 2's flat RTL at the top ports
+# Revision 3's partitioned RTL, as the split left it, against revision 2's
+# flat RTL at the top ports. Both sides are taken from their commits, so
+# later RTL changes leave the proof of the split as it was.
 EQUIV_DIR  := $(abspath $(BUILD))/equiv
 EQUIV_GOLD ?= 7f97f39
+EQUIV_GATE ?= 9ce1e33
 
 # Output folder, then the folder of the revision 3 sources
 equiv_sources = $(1)/sar_pkg.sv $$(ls $(1)/*.sv | grep -v /sar_pkg.sv)
@@ -399,14 +402,16 @@ equiv_run = ( rm -rf $(1)/gold_rtl && mkdir -p $(1)/gold_rtl && \
 	  $(YOSYS) -q -l $(1)/equiv.log -c flow/equiv_hierarchy.tcl )
 
 equiv-hierarchy:
-	mkdir -p $(EQUIV_DIR)
-	$(call equiv_run,$(EQUIV_DIR),$(CURDIR)/rtl)
+	rm -rf $(EQUIV_DIR)/gate_rtl && mkdir -p $(EQUIV_DIR)/gate_rtl
+	git archive $(EQUIV_GATE) rtl | tar -x -C $(EQUIV_DIR)/gate_rtl
+	$(call equiv_run,$(EQUIV_DIR),$(EQUIV_DIR)/gate_rtl/rtl)
 	grep -E 'Proved [0-9]+|Of those|Equivalence' $(EQUIV_DIR)/equiv.log
 
 # One plane's receive valid taken from its start-of-cell pin
 equiv-hierarchy-case:
-	rm -rf $(EQUIV_DIR)/case && mkdir -p $(EQUIV_DIR)/case/rtl
-	cp rtl/*.sv $(EQUIV_DIR)/case/rtl
+	rm -rf $(EQUIV_DIR)/case && mkdir -p $(EQUIV_DIR)/case
+	git archive $(EQUIV_GATE) rtl | tar -x -C $(EQUIV_DIR)/case
+	cp $(EQUIV_DIR)/case/rtl/sar_egress.sv $(EQUIV_DIR)/case/sar_egress.orig
 	sed -i -f tests/cases/equiv_valid_swap.sed $(EQUIV_DIR)/case/rtl/sar_egress.sv
-	! cmp -s rtl/sar_egress.sv $(EQUIV_DIR)/case/rtl/sar_egress.sv
+	! cmp -s $(EQUIV_DIR)/case/sar_egress.orig $(EQUIV_DIR)/case/rtl/sar_egress.sv
 	$(call must_fail,$(call equiv_run,$(EQUIV_DIR)/case,$(EQUIV_DIR)/case/rtl),$(EQUIV_DIR)/case/run.log,unproven .equiv cells in .equiv_status -assert)
