@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl    placed design against floorplan and scan targets
+# check_floorplan.tcl    level against its floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-# Run through the flow's make target, which gives the flow's settings in the
-# environment and the database in CHECK_ODB. Exits 1 on any miss.
+# Run through the flow's make target, which gives the level in DESIGN_NAME,
+# the flow's settings in the environment and the database in CHECK_ODB.
+# Exits 1 on any miss, and on anything it needs that is missing.
 
 set failures 0
 proc verdict {ok what} {
@@ -15,8 +16,49 @@ proc verdict {ok what} {
   }
 }
 
+proc finish {} {
+  if {$::failures} {
+    puts "check_floorplan: $::env(DESIGN_NAME) $::failures failed"
+    exit 1
+  }
+  puts "check_floorplan: $::env(DESIGN_NAME) all passed"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Level and settings
+# ----------------------------------------------------------------------------
+
+if {![info exists ::env(DESIGN_NAME)]} {
+  set ::env(DESIGN_NAME) ""
+}
+set level $::env(DESIGN_NAME)
+set partition [expr {$level in {sar_ingress sar_egress}}]
+verdict [expr {$partition || $level eq "salina_sar"}] "level '$level' is sar_ingress, sar_egress or salina_sar"
+
+set needed {CHECK_ODB CHECK_LEGAL RESULTS_DIR DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+            MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y}
+if {$partition} {
+  lappend needed CORRIDOR_X SCAN_CLK_CHAINS
+} else {
+  lappend needed INGRESS_ORIGIN EGRESS_ORIGIN
+}
+foreach name $needed {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    verdict 0 "setting $name is given"
+  }
+}
+if {[info exists ::env(CHECK_ODB)] && ![file exists $::env(CHECK_ODB)]} {
+  verdict 0 "database $::env(CHECK_ODB) exists"
+}
+if {$failures} {
+  puts "check_floorplan: nothing judged without the level, its settings and its database"
+  finish
+}
+
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
@@ -25,11 +67,95 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+proc overlaps {x0 y0 x1 y1 box} {
+  return [expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}]
+}
+
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+
+# Outline as the flow gives it
+set die_box  [list [um [$die xMin]] [um [$die yMin]] $die_x1 $die_y1]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+foreach {name box} [list DIE_AREA $die_box CORE_AREA $core_box] {
+  set same [expr {[llength $::env($name)] == 4}]
+  foreach given $::env($name) actual $box {
+    if {![string is double -strict $given] || abs($given - $actual) > 0.001} {
+      set same 0
+    }
+  }
+  verdict $same "$name ($::env($name)) is the database's ($box)"
+}
+
+# Signal layers and macro halos
+verdict [expr {$::env(MIN_ROUTING_LAYER) eq "M2"}] "signal routing starts at $::env(MIN_ROUTING_LAYER) (M2)"
+verdict [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "signal routing ends at $::env(MAX_ROUTING_LAYER) (M7)"
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+verdict [expr {$halo_x == 2 && $halo_y == 2}] "macro row halos $halo_x by $halo_y um (2 by 2, as the macro grid assumes)"
+
+if {$partition} {
+  verdict [expr {$::env(SCAN_CLK_CHAINS) == 8}] "$::env(SCAN_CLK_CHAINS) clk scan chains set (8)"
+  set corridor_x $::env(CORRIDOR_X)
+  verdict [expr {$corridor_x >= 10.0 && $corridor_x <= $die_x1 - 10.0}] "M7 corridor at x $corridor_x lies in the outline"
+} else {
+  set origins [dict create u_ingress $::env(INGRESS_ORIGIN) u_egress $::env(EGRESS_ORIGIN)]
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Each partition is sized for 47% from its own synthesis. The top has no
+# starting utilization of its own: its core holds the two partitions, the
+# channel and the margins, so its figure is reported only.
+set synth_odb $::env(RESULTS_DIR)/1_synth.odb
+if {![file exists $synth_odb]} {
+  verdict 0 "synthesis database $synth_odb exists"
+} else {
+  set synth [odb::dbDatabase_create]
+  odb::read_db $synth $synth_odb
+  set cell_area  0.0
+  set block_area 0.0
+  foreach inst [[[$synth getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {$partition || ![$master isBlock]} {
+      set cell_area [expr {$cell_area + $area}]
+    } else {
+      set block_area [expr {$block_area + $area}]
+    }
+  }
+  odb::dbDatabase_destroy $synth
+  if {$partition} {
+    set start [expr {100.0 * $cell_area / $core_area}]
+    verdict [expr {abs($start - 47.0) <= 2.0}] \
+      [format "starting utilization %.1f%% (47%% +- 2): %.0f um2 of cells and macros in %.0f um2 of core" $start $cell_area $core_area]
+  } else {
+    set free [expr {$core_area - $block_area}]
+    puts [format "NOTE  top cells %.0f um2 in the %.0f um2 of core outside the partitions (%.1f%%), no target" \
+      $cell_area $free [expr {100.0 * $cell_area / $free}]]
+  }
+}
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "NOTE  standard cells now %.0f um2" $placed_area]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -38,300 +164,424 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------------
-
-# Starting utilization from the first synthesis, which the outline is sized on
-set synth [odb::dbDatabase_create]
-odb::read_db $synth $::env(RESULTS_DIR)/1_synth.odb
-set start_area 0.0
-foreach inst [[[$synth getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set start [expr {100.0 * $start_area / $core_area}]
-verdict [expr {abs($start - 47.0) <= 2.0}] [format "starting utilization %.1f%% (47%% +- 2)" $start]
-
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-puts [format "INFO  placed utilization %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
-
-# ----------------------------------------------------------------------------
-# Macro placement and orientation
-# ----------------------------------------------------------------------------
-
-# Every macro instance of the design, found by name and master
-set expected {
-  u_residue_0 fakeram7_64x256   u_residue_1 fakeram7_64x256
-  u_asm_0 fakeram7_64x256  u_asm_1 fakeram7_64x256  u_asm_2 fakeram7_64x256  u_asm_3 fakeram7_64x256
-  u_asm_4 fakeram7_64x256  u_asm_5 fakeram7_64x256  u_asm_6 fakeram7_64x256  u_asm_7 fakeram7_64x256
-  u_ictx fakeram7_128x64   u_ectx fakeram7_128x64   u_loop fakeram7_128x64
-  u_tag_0 fakeram_256x64   u_tag_1 fakeram_256x64
-  u_pool_0 fakeram7_256x256  u_pool_1 fakeram7_256x256  u_pool_2 fakeram7_256x256  u_pool_3 fakeram7_256x256
-  u_pool_4 fakeram7_256x256  u_pool_5 fakeram7_256x256  u_pool_6 fakeram7_256x256  u_pool_7 fakeram7_256x256
-}
-set region {}
-foreach {name master} $expected {
-  set found {}
-  foreach inst $macros {
-    if {[string match *${name}* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
-      lappend found $inst
-    }
-  }
-  verdict [expr {[llength $found] == 1}] "macro $name ($master) found once"
-  if {[llength $found] == 1} {
-    dict set region [lindex $found 0] [expr {[string match u_pool_* $name] || [string match u_tag_* $name] || $name in {u_ectx u_loop} ? "pool" : "ingress"}]
-  }
-}
-verdict [expr {[llength $macros] == 23}] "23 macros in the design ([llength $macros])"
-
-# The pin edge of a macro: west in R0, east in MY
-proc pin_edge {inst} {
-  set box [$inst getBBox]
-  switch [$inst getOrient] {
-    R0      { return [list west [um [$box xMin]]] }
-    MY      { return [list east [um [$box xMax]]] }
-    default { return [list none 0] }
-  }
-}
-
-proc overlaps {x0 y0 x1 y1 box} {
-  return [expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}]
-}
-
 set soft {}
-set hard {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     lappend soft [$blockage getBBox]
-  } else {
-    lappend hard [$blockage getBBox]
   }
 }
+
+# Macros of the level by instance name and master, and the core edge that
+# their row stands against
+switch $level {
+  sar_ingress {
+    set expected {}
+    foreach name {u_residue_0 u_residue_1 u_asm_0 u_asm_1 u_asm_2 u_asm_3 u_asm_4 u_asm_5 u_asm_6 u_asm_7} {
+      lappend expected $name fakeram7_64x256
+    }
+    lappend expected u_ictx fakeram7_128x64
+    set row_edge north
+  }
+  sar_egress {
+    set expected {}
+    for {set bank 0} {$bank < 8} {incr bank} {
+      lappend expected u_pool_$bank fakeram7_256x256
+    }
+    lappend expected u_tag_0 fakeram_256x64 u_tag_1 fakeram_256x64 u_ectx fakeram7_128x64 u_loop fakeram7_128x64
+    set row_edge south
+  }
+  default {
+    set expected {u_ingress sar_ingress u_egress sar_egress}
+    set row_edge ""
+  }
+}
+
+set named {}
+foreach {name master} $expected {
+  set found {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master && ([$inst getName] eq $name || [string match *${name}.* [$inst getName]])} {
+      lappend found $inst
+    }
+  }
+  verdict [expr {[llength $found] == 1}] "macro $name ($master) found once ([llength $found])"
+  if {[llength $found] == 1} {
+    dict set named $name [lindex $found 0]
+  }
+}
+set count [expr {[llength $expected] / 2}]
+verdict [expr {[llength $macros] == $count}] "$count macros in the level ([llength $macros])"
 
 foreach inst $macros {
   set name [$inst getName]
   set box  [$inst getBBox]
-  set x0 [um [$box xMin]]
-  set y0 [um [$box yMin]]
-  set x1 [um [$box xMax]]
-  set y1 [um [$box yMax]]
-
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
-  verdict [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1}] "$name lies in the core"
-
-  # Against the north edge, or under a macro that is
-  set stacked [expr {abs($y1 - $core_y1) < 0.05}]
-  foreach other $macros {
-    set obox [$other getBBox]
-    if {$other ne $inst && abs([um [$obox yMin]] - $y1) < 0.01 && [um [$obox xMin]] < $x1 && [um [$obox xMax]] > $x0} {
-      set stacked 1
-    }
-  }
-  verdict $stacked "$name stands against the north edge"
-
-  # Region along the strip
-  if {[dict exists $region $inst]} {
-    if {[dict get $region $inst] eq "ingress"} {
-      verdict [expr {$x0 >= $core_x0 + 24.9 && $x1 <= $core_x0 + 290.1}] [format "%s in the ingress block (x %.1f to %.1f)" $name $x0 $x1]
-    } else {
-      verdict [expr {$x0 >= $core_x0 + 289.9 && $x1 <= $core_x0 + 705.1}] [format "%s in the pool row (x %.1f to %.1f)" $name $x0 $x1]
-    }
-  }
-
-  # Pins face a 20 um channel that no macro blocks, with a soft blockage
-  # over it and a mirrored macro facing back across it
-  lassign [pin_edge $inst] side edge
-  verdict [expr {$side ne "none"}] "$name orientation [$inst getOrient] puts its pins on a side edge"
-  if {$side eq "none"} {
-    continue
-  }
-  set c0 [expr {$side eq "west" ? $edge - 20.0 : $edge}]
-  set c1 [expr {$side eq "west" ? $edge : $edge + 20.0}]
-  set clear 1
-  set facing 0
-  foreach other $macros {
-    if {$other eq $inst} {
-      continue
-    }
-    set obox [$other getBBox]
-    if {[overlaps [expr {$c0 + 0.01}] $y0 [expr {$c1 - 0.01}] $y1 $obox]} {
-      set clear 0
-    }
-    lassign [pin_edge $other] oside oedge
-    set across [expr {$side eq "west" ? $c0 : $c1}]
-    if {$oside ne $side && $oside ne "none" && abs($oedge - $across) < 0.5} {
-      set facing 1
-    }
-  }
-  verdict $clear "$name pin channel $side is clear of macros"
-  verdict $facing "$name faces a mirrored macro column across its channel"
-  set covered 0
-  foreach box $soft {
-    if {[um [$box xMin]] <= $c0 + 0.5 && [um [$box xMax]] >= $c1 - 0.5 && [um [$box yMin]] <= $y0 + 0.5 && [um [$box yMax]] >= $y1 - 0.5} {
-      set covered 1
-    }
-  }
-  verdict $covered "$name pin channel has a soft blockage"
+  verdict [expr {[um [$box xMin]] >= $core_x0 && [um [$box yMin]] >= $core_y0 && [um [$box xMax]] <= $core_x1 \
+    && [um [$box yMax]] <= $core_y1}] "$name lies in the core"
 }
 
-# No two macros overlap
-set overlap 0
+set overlap {}
 foreach a $macros {
   foreach b $macros {
-    if {$a ne $b && [overlaps [um [[$a getBBox] xMin]] [um [[$a getBBox] yMin]] [um [[$a getBBox] xMax]] [um [[$a getBBox] yMax]] [$b getBBox]]} {
-      set overlap 1
+    set abox [$a getBBox]
+    if {$a ne $b && [overlaps [um [$abox xMin]] [um [$abox yMin]] [um [$abox xMax]] [um [$abox yMax]] [$b getBBox]]} {
+      lappend overlap [$a getName]
     }
   }
 }
-verdict [expr {!$overlap}] "no two macros overlap"
+verdict [expr {![llength $overlap]}] "no two macros overlap ([llength [lsort -unique $overlap]] overlapping)"
+
+# The side of a macro that its signal pins lie on, from their placed shapes
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < 500} {
+      lappend sides west
+    } elseif {[$box xMax] - [$pin xMax] < 500} {
+      lappend sides east
+    } elseif {[$pin yMin] - [$box yMin] < 500} {
+      lappend sides south
+    } elseif {[$box yMax] - [$pin yMax] < 500} {
+      lappend sides north
+    } else {
+      lappend sides inside
+    }
+  }
+  set sides [lsort -unique $sides]
+  return [expr {[llength $sides] == 1 ? $sides : "mixed"}]
+}
+
+if {$partition} {
+  # One row against the level's edge; a macro may stand on another that does
+  # with less than a row's gap, as the tags and the loop state do
+  set standing {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {($row_edge eq "north" && abs([um [$box yMax]] - $core_y1) < 0.05) \
+        || ($row_edge eq "south" && abs([um [$box yMin]] - $core_y0) < 0.05)} {
+      lappend standing $inst
+    }
+  }
+  for {set pass 0} {$pass < [llength $macros]} {incr pass} {
+    foreach inst $macros {
+      set box [$inst getBBox]
+      foreach other $standing {
+        set obox [$other getBBox]
+        set gap [expr {$row_edge eq "north" ? [um [$obox yMin]] - [um [$box yMax]] : [um [$box yMin]] - [um [$obox yMax]]}]
+        if {$inst ni $standing && $gap >= 0.0 && $gap < 0.27 && [$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin]} {
+          lappend standing $inst
+        }
+      }
+    }
+  }
+  foreach inst $macros {
+    verdict [expr {$inst in $standing}] "[$inst getName] stands in the row against the $row_edge edge"
+  }
+
+  # Pins face a 20 um channel that no macro blocks and a soft blockage covers
+  foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    set side [pin_side $inst]
+    verdict [expr {$side in {west east}}] "$name orientation [$inst getOrient] puts its pins on a side edge ($side)"
+    if {$side ni {west east}} {
+      continue
+    }
+    set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
+    if {$side eq "west"} {
+      set c0 [expr {[um [$box xMin]] - 20.0}]
+      set c1 [um [$box xMin]]
+    } else {
+      set c0 [um [$box xMax]]
+      set c1 [expr {[um [$box xMax]] + 20.0}]
+    }
+    set clear [expr {$c0 >= $core_x0 && $c1 <= $core_x1}]
+    foreach other $macros {
+      if {$other ne $inst && [overlaps [expr {$c0 + 0.01}] $y0 [expr {$c1 - 0.01}] $y1 [$other getBBox]]} {
+        set clear 0
+      }
+    }
+    verdict $clear [format "%s pins face a clear 20 um channel to the %s (x %.2f to %.2f)" $name $side $c0 $c1]
+    set covered 0
+    foreach sbox $soft {
+      if {[um [$sbox xMin]] <= $c0 + 0.5 && [um [$sbox xMax]] >= $c1 - 0.5 && [um [$sbox yMin]] <= $y0 + 0.5 \
+          && [um [$sbox yMax]] >= $y1 - 0.5} {
+        set covered 1
+      }
+    }
+    verdict $covered "$name pin channel has a soft blockage"
+  }
+} else {
+  # Partitions at their origins, unrotated, with the top margin west and
+  # south of sar_egress and the channel between them free
+  dict for {name inst} $named {
+    set box [$inst getBBox]
+    set origin [dict get $origins $name]
+    verdict [expr {[llength $origin] == 2 && abs([um [$box xMin]] - [lindex $origin 0]) < 0.001 \
+      && abs([um [$box yMin]] - [lindex $origin 1]) < 0.001 && [$inst getOrient] eq "R0"}] \
+      [format "%s at (%.2f, %.2f) %s, origin (%s) R0" $name [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $origin]
+  }
+  if {[dict exists $named u_ingress] && [dict exists $named u_egress]} {
+    set ingress [[dict get $named u_ingress] getBBox]
+    set egress  [[dict get $named u_egress] getBBox]
+    set channel [expr {[um [$ingress yMin]] - [um [$egress yMax]]}]
+    verdict [expr {$channel >= 10.0}] [format "top channel between the partitions %.2f um tall (10 at least)" $channel]
+    set regions [list \
+      "west margin"  $core_x0 $core_y0 [expr {$core_x0 + 10.0}] [um [$egress yMax]] \
+      "south margin" $core_x0 $core_y0 [expr {$core_x0 + 150.0}] [expr {$core_y0 + 10.0}] \
+      "top channel"  $core_x0 [um [$egress yMax]] $core_x1 [expr {[um [$egress yMax]] + 10.0}]]
+    foreach {region x0 y0 x1 y1} $regions {
+      set intruders {}
+      foreach inst $macros {
+        if {[overlaps $x0 $y0 $x1 $y1 [$inst getBBox]]} {
+          lappend intruders [$inst getName]
+        }
+      }
+      verdict [expr {![llength $intruders]}] [format "%s (%.2f, %.2f to %.2f, %.2f) free of partitions (%s)" \
+        $region $x0 $y0 $x1 $y1 [join $intruders {, }]]
+    }
+  } else {
+    verdict 0 "partition placement judged (a partition is missing)"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-# Macro halos: no row within 2 um of a macro
+# Macro halos: no row within the halo of a macro
 set halo_rows 0
 foreach row [$block getRows] {
   set rbox [$row getBBox]
   foreach inst $macros {
     set box [$inst getBBox]
-    if {[overlaps [expr {[um [$box xMin]] - 1.99}] [expr {[um [$box yMin]] - 1.99}] [expr {[um [$box xMax]] + 1.99}] [expr {[um [$box yMax]] + 1.99}] $rbox]} {
+    if {[overlaps [expr {[um [$box xMin]] - $halo_x + 0.01}] [expr {[um [$box yMin]] - $halo_y + 0.01}] \
+        [expr {[um [$box xMax]] + $halo_x - 0.01}] [expr {[um [$box yMax]] + $halo_y - 0.01}] $rbox]} {
       incr halo_rows
     }
   }
 }
-verdict [expr {$halo_rows == 0}] "no row within the 2 um macro halos ($halo_rows)"
+verdict [expr {[llength [$block getRows]] > 0 && $halo_rows == 0}] \
+  "no row within the macro halos ($halo_rows of [llength [$block getRows]] rows)"
 
-# Revision B reserve: 60 um by 15.12 um at the southwest corner, free of cells
-set reserve 0
-foreach box $hard {
-  if {abs([um [$box xMin]] - $core_x0) < 0.01 && abs([um [$box yMin]] - $core_y0) < 0.01 \
-      && [um [$box xMax]] >= $core_x0 + 59.99 && [um [$box yMax]] >= $core_y0 + 15.11 \
-      && [um [$box xMax]] <= $core_x0 + 60.01 && [um [$box yMax]] <= $core_y0 + 15.13} {
-    set reserve 1
-  }
-}
-verdict $reserve "revision B reserve blockage at the southwest corner"
-set intruders 0
+# Cells in the halos are judged on a legal placement only (CHECK_LEGAL=1),
+# because global placement leaves cells over macros until legalization
+set in_halo {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-  if {$x < $core_x0 + 60.0 && $y < $core_y0 + 15.12} {
-    incr intruders
+  set cbox [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[overlaps [expr {[um [$box xMin]] - $halo_x + 0.01}] [expr {[um [$box yMin]] - $halo_y + 0.01}] \
+        [expr {[um [$box xMax]] + $halo_x - 0.01}] [expr {[um [$box yMax]] + $halo_y - 0.01}] $cbox]} {
+      lappend in_halo [$inst getName]
+    }
   }
 }
-# Global placement leaves a few cells over the blockage until legalization,
-# so the cells are judged on a detailed placement only (CHECK_LEGAL=1)
 if {$::env(CHECK_LEGAL)} {
-  verdict [expr {$intruders == 0}] "no cell centre in the revision B reserve ($intruders)"
+  verdict [expr {![llength $in_halo]}] "no standard cell in a macro or its halo ([llength $in_halo]: [join [lrange $in_halo 0 4] {, }])"
 } else {
-  puts "NOTE  cells in the revision B reserve not judged before detailed placement ($intruders now)"
+  puts "NOTE  standard cells in macros and halos not judged before detailed placement ([llength $in_halo] now)"
+}
+
+# M7 corridor where the top crosses the partition
+if {$partition} {
+  set corridor 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7" && abs([um [$box xMin]] - ($corridor_x - 10.0)) < 0.01 \
+        && abs([um [$box xMax]] - ($corridor_x + 10.0)) < 0.01 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      set corridor 1
+    }
+  }
+  verdict $corridor [format "M7 obstruction over the corridor, x %.2f to %.2f, full height" \
+    [expr {$corridor_x - 10.0}] [expr {$corridor_x + 10.0}]]
+} else {
+  # The top's APB, scan, clock, reset and time base wires cross each
+  # partition on M7 at the die's middle, so its view must leave that open
+  set middle [expr {$die_x1 / 2.0}]
+  dict for {name inst} $named {
+    set ibox    [$inst getBBox]
+    set blocked {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set x0 [expr {[um [$ibox xMin]] + [um [$obstruction xMin]]}]
+      set x1 [expr {[um [$ibox xMin]] + [um [$obstruction xMax]]}]
+      if {$x0 < $middle + 10.0 && $x1 > $middle - 10.0} {
+        lappend blocked [format "%.2f to %.2f" $x0 $x1]
+      }
+    }
+    verdict [expr {![llength $blocked]}] [format "M7 corridor x %.2f to %.2f open over %s (view blocks %s)" \
+      [expr {$middle - 10.0}] [expr {$middle + 10.0}] $name [join $blocked {, }]]
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Pins by interface and edge
 # ----------------------------------------------------------------------------
 
-set die_x1 [um [$die xMax]]
-set die_y1 [um [$die yMax]]
-set middle [expr {$die_x1 / 2.0}]
-set misplaced {}
-set count 0
+# Edge of each pin group; at the top a client or fabric bus also stays
+# within the height of its partition
+switch $level {
+  sar_ingress {
+    set rules {
+      {ing_*}                            west  {}
+      {fab_tx_*}                         east  {}
+      {scan_*}                           north {}
+      {rb_* cnt_* time_* rst_* link_* clk} south {}
+    }
+  }
+  sar_egress {
+    set rules {
+      {egr_*}                            west  {}
+      {fab_rx_* fab_up* fab_peer_up*}    east  {}
+      {*}                                north {}
+    }
+  }
+  default {
+    set rules {
+      {ing_*}                            west  u_ingress
+      {egr_*}                            west  u_egress
+      {fab_tx_*}                         east  u_ingress
+      {fab_rx_* fab_up* fab_peer_up*}    east  u_egress
+      {apb_* scan_*}                     north {}
+      {tbase_time* clk rst_n}            south {}
+    }
+  }
+}
+
+set min_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set max_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set groups [dict create]
+set unruled {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
-  set bpins [$bterm getBPins]
-  if {![llength $bpins]} {
-    lappend misplaced "$name unplaced"
+  set rule -1
+  for {set index 0} {$index < [llength $rules]} {incr index 3} {
+    foreach pattern [lindex $rules $index] {
+      if {$rule < 0 && [string match $pattern $name]} {
+        set rule $index
+      }
+    }
+  }
+  if {$rule < 0} {
+    lappend unruled $name
     continue
   }
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-  set west  [expr {$x < 0.5 && $layer eq "M4"}]
-  set east  [expr {$x > $die_x1 - 0.5 && $layer eq "M4"}]
-  set north [expr {$y > $die_y1 - 0.5 && $layer eq "M5"}]
-  set south [expr {$y < 0.5 && $layer eq "M5"}]
-  switch -glob $name {
-    ing_*    { set ok [expr {$west && $y >= $die_y1 / 2.0}] }
-    egr_*    { set ok [expr {$west && $y < $die_y1 / 2.0 && $y > $core_y0 + 15.12}] }
-    fab_*    { set ok $east }
-    apb_*    -
-    scan_*   { set ok $north }
-    tbase_*  -
-    clk      -
-    rst_n    { set ok [expr {$south && abs($x - $middle) <= 15.0}] }
-    default  { set ok 0 }
-  }
-  incr count
-  if {!$ok} {
-    lappend misplaced [format "%s at (%.2f, %.2f) on %s" $name $x $y $layer]
-  }
+  dict lappend groups $rule $name
 }
-verdict [expr {![llength $misplaced]}] "$count signal pins on their interface's edge and span"
-foreach line [lrange $misplaced 0 19] {
-  puts "      $line"
+verdict [expr {![llength $unruled]}] "every signal pin belongs to a pin group ([llength $unruled] without)"
+foreach name [lrange $unruled 0 9] {
+  puts "      $name"
+}
+
+dict for {rule names} $groups {
+  lassign [lrange $rules $rule [expr {$rule + 2}]] patterns edge within
+  set misplaced {}
+  foreach name $names {
+    set boxes {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      if {[$bpin getPlacementStatus] ne "NONE"} {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+    }
+    if {[llength $boxes] != 1} {
+      lappend misplaced "$name has [llength $boxes] placed shapes"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    set routing [[$box getTechLayer] getRoutingLevel]
+    switch $edge {
+      west  { set ok [expr {[$box xMin] <= [$die xMin]}] }
+      east  { set ok [expr {[$box xMax] >= [$die xMax]}] }
+      north { set ok [expr {[$box yMax] >= [$die yMax]}] }
+      south { set ok [expr {[$box yMin] <= [$die yMin]}] }
+    }
+    set ok [expr {$ok && $routing >= $min_level && $routing <= $max_level}]
+    if {$ok && $within ne "" && [dict exists $named $within]} {
+      set pbox [[dict get $named $within] getBBox]
+      set ok [expr {[$box yMin] >= [$pbox yMin] && [$box yMax] <= [$pbox yMax]}]
+    }
+    if {!$ok} {
+      lappend misplaced [format "%s at (%.2f, %.2f) on %s" $name \
+        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $layer]
+    }
+  }
+  set group [expr {$patterns eq "*" ? "the other groups" : [join $patterns {, }]}]
+  set span  [expr {$within eq "" ? "" : ", beside $within"}]
+  verdict [expr {![llength $misplaced]}] "[llength $names] pins of $group on the $edge edge$span\
+    ([llength $misplaced] misplaced)"
+  foreach line [lrange $misplaced 0 9] {
+    puts "      $line"
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
-verdict [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "signal routing ends at $::env(MAX_ROUTING_LAYER) (M7)"
-verdict [expr {$::env(MIN_ROUTING_LAYER) in {M1 M2}}] "signal routing starts at $::env(MIN_ROUTING_LAYER)"
-
-set tech [ord::get_db_tech]
-set max_signal [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set routed 0
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer_box [$wire getGeometry false] {
-      if {[[$layer_box getTechLayer] getRoutingLevel] > $max_signal} {
-        incr high_wires
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  foreach shape [$wire getGeometry false] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $max_level} {
+      incr high_wires
     }
   }
 }
-verdict [expr {$high_wires == 0}] "no signal wire above $::env(MAX_ROUTING_LAYER) ($high_wires)"
+verdict [expr {$high_wires == 0}] "no signal wire above $::env(MAX_ROUTING_LAYER) ($high_wires, $routed nets routed)"
 
-# Supply: straps on M8 and M9 only, M3 to M7 shapes no larger than a via
-# stack's landing, and the block's supply pins on M9
-set stray 0
-set m8_over_rows 0
+# Supply straps on M8 and M9 only. M1 and M2 hold the followpins, and M3 to
+# M7 only the landings of via stacks. M8 straps lie over macros.
 foreach name {VDD VSS} {
   set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$net eq "NULL" || $bterm eq "NULL"} {
+    verdict 0 "supply $name has a net and a pin"
+    continue
+  }
+  set stray 0
+  set m8_over_rows 0
+  set m9_straps 0
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
         continue
       }
       set layer [[$wire getTechLayer] getName]
-      set w [um [expr {[$wire xMax] - [$wire xMin]}]]
-      set h [um [expr {[$wire yMax] - [$wire yMin]}]]
-      if {$layer in {M3 M4 M5 M6 M7} && min($w, $h) > 0.0 && max($w, $h) > 2.2} {
+      set width  [um [expr {[$wire xMax] - [$wire xMin]}]]
+      set height [um [expr {[$wire yMax] - [$wire yMin]}]]
+      set long   [expr {max($width, $height) > 2.2}]
+      if {$layer in {M1 M2} && min($width, $height) > 0.1} {
         incr stray
       }
-      if {$layer eq "M8" && max($w, $h) > 2.2} {
+      if {$layer in {M3 M4 M5 M6 M7} && $long} {
+        incr stray
+      }
+      if {$layer eq "M8" && $long} {
         set inside 0
         foreach inst $macros {
           set box [$inst getBBox]
@@ -344,18 +594,66 @@ foreach name {VDD VSS} {
           incr m8_over_rows
         }
       }
+      if {$layer eq "M9" && $long} {
+        incr m9_straps
+      }
     }
   }
+  verdict [expr {$stray == 0}] "$name has no strap on M1 to M7 beyond followpins and via landings ($stray)"
+  verdict [expr {$m8_over_rows == 0}] "$name M8 straps over macros only ($m8_over_rows elsewhere)"
+  verdict [expr {$m9_straps > 0}] "$name has M9 straps ($m9_straps)"
+
   set layers {}
-  foreach bpin [[$block findBTerm $name] getBPins] {
+  foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       lappend layers [[$box getTechLayer] getName]
     }
   }
-  verdict [expr {[llength $layers] > 0 && [lsort -unique $layers] eq "M9"}] "$name pins on M9 ([llength $layers] straps)"
+  verdict [expr {[llength $layers] > 0 && [lsort -unique $layers] eq "M9"}] \
+    "$name pins on M9 only ([llength $layers] shapes on [join [lsort -unique $layers] {, }])"
 }
-verdict [expr {$stray == 0}] "no supply strap on M3 to M7 ($stray)"
-verdict [expr {$m8_over_rows == 0}] "M8 straps over macros only ($m8_over_rows)"
+
+# The top's straps continue the partitions' supply pins
+if {!$partition} {
+  dict for {name inst} $named {
+    set ibox [$inst getBBox]
+    foreach supply {VDD VSS} {
+      set straps {}
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+            lappend straps $wire
+          }
+        }
+      }
+      set pins 0
+      set open {}
+      foreach mpin [[[$inst getMaster] findMTerm $supply] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M9"} {
+            continue
+          }
+          incr pins
+          set x0 [expr {[$ibox xMin] + [$geometry xMin]}]
+          set x1 [expr {[$ibox xMin] + [$geometry xMax]}]
+          set y0 [expr {[$ibox yMin] + [$geometry yMin]}]
+          set y1 [expr {[$ibox yMin] + [$geometry yMax]}]
+          set met 0
+          foreach wire $straps {
+            if {abs([$wire xMin] - $x0) <= 10 && abs([$wire xMax] - $x1) <= 10 && [$wire yMin] <= $y0 && [$wire yMax] >= $y1} {
+              set met 1
+            }
+          }
+          if {!$met} {
+            lappend open [format "%.2f" [um $x0]]
+          }
+        }
+      }
+      verdict [expr {$pins > 0 && ![llength $open]}] \
+        "$pins $supply M9 pins of $name under a top strap ([llength $open] open: [join [lrange $open 0 4] {, }])"
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -386,7 +684,8 @@ proc clock_root {net} {
   return ""
 }
 
-# The scan inputs that a net reaches, through buffers
+# The next links that a net reaches, through buffers: a scan flop's SI, or
+# a partition's scan input as "instance index"
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -394,10 +693,13 @@ proc scan_loads {net} {
       continue
     }
     set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    set master [$inst getMaster]
+    set pin    [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+      lappend found [list $inst $index]
+    } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
       set out [$inst findITerm Y]
       if {[$out getNet] ne "NULL"} {
         lappend found {*}[scan_loads [$out getNet]]
@@ -411,7 +713,9 @@ proc scan_loads {net} {
 proc port_loads {net} {
   set found {}
   foreach bterm [$net getBTerms] {
-    lappend found [$bterm getName]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [$bterm getName]
+    }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -425,90 +729,232 @@ proc port_loads {net} {
   return $found
 }
 
-set scan_flops {}
-set plain_flops {}
-set sync_resets {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    lappend scan_flops $inst
-  } elseif {[string match DFFASRHQN* $master]} {
-    lappend sync_resets $inst
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
-    lappend plain_flops "[$inst getName] ($master)"
+# The input port that drives a net, through buffers
+proc driving_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
   }
+  return ""
 }
-verdict [expr {![llength $plain_flops]}] "every flop outside the reset synchronizers is a scan flop ([llength $scan_flops] scan, [llength $plain_flops] not)"
-foreach line [lrange $plain_flops 0 9] {
-  puts "      $line"
-}
-# Two stages on apb_pclk, and on clk a two-stage synchronizer for each of the
-# 19 units and planes
-set stray_resets {}
-foreach inst $sync_resets {
-  if {![string match u_core_reset.* [$inst getName]] && ![string match u_apb_reset.* [$inst getName]]} {
-    lappend stray_resets [$inst getName]
-  }
-}
-verdict [expr {[llength $sync_resets] == 40 && ![llength $stray_resets]}] \
-  "40 reset synchronizer flops without scan, all in the synchronizers ([llength $sync_resets] found, others: [join $stray_resets {, }])"
 
-set seen [dict create]
-set lengths {}
-for {set index 0} {$index <= 16} {incr index} {
-  set port "scan_in\[$index\]"
-  set net [[$block findBTerm $port] getNet]
-  set chain {}
+# A chain from its scan input: the flops and partition crossings in order,
+# the output port it ends at, and what broke it
+proc follow_chain {index} {
+  set bterm [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL"} {
+    return [list {} "" "no port scan_in\[$index\]"]
+  }
+  set net [$bterm getNet]
+  set links {}
   set end ""
   set broken ""
   while {$net ne "NULL"} {
-    set loads [scan_loads $net]
     set ports [lsearch -all -inline [port_loads $net] scan_out*]
     if {[llength $ports]} {
       set end [lindex $ports 0]
     }
+    set loads [scan_loads $net]
     if {![llength $loads]} {
       break
     }
-    if {[llength $loads] > 1} {
-      set broken "[$net getName] reaches [llength $loads] scan inputs"
+    if {[llength $loads] > 1 || [llength $ports]} {
+      set broken "[$net getName] reaches [llength $loads] scan inputs and [llength $ports] ports"
       break
     }
-    set flop [lindex $loads 0]
-    if {[dict exists $seen [$flop getName]]} {
-      set broken "[$flop getName] reached twice"
+    set link [lindex $loads 0]
+    if {[dict exists $::on_chain $link]} {
+      set broken "[lindex $link 0] reached twice"
       break
     }
-    dict set seen [$flop getName] $index
-    lappend chain $flop
-    set net [[$flop findITerm QN] getNet]
+    dict set ::on_chain $link $index
+    lappend links $link
+    if {[llength $link] == 2} {
+      lassign $link inst pin
+      set net [[$inst findITerm "scan_out\[$pin\]"] getNet]
+    } else {
+      set net [[$link findITerm QN] getNet]
+    }
   }
-  set clock [expr {$index < 16 ? "clk" : "apb_pclk"}]
-  set roots {}
-  foreach flop $chain {
-    lappend roots [clock_root [[$flop findITerm CLK] getNet]]
-  }
-  set roots [lsort -unique $roots]
-  set last [expr {[llength $chain] ? [[lindex $chain end] getName] : ""}]
-  verdict [expr {$broken eq "" && $end eq "scan_out\[$index\]" && [llength $chain] > 0}] \
-    "chain $index runs from $port to [expr {$end eq "" ? "nothing" : $end}] through [llength $chain] flops $broken"
-  verdict [expr {$roots eq $clock}] "chain $index is clocked by $clock only ($roots)"
-  verdict [expr {![string match *stage1* $last]}] "chain $index does not end on a synchronizer's first stage"
-  if {$index < 16} {
-    lappend lengths [llength $chain]
+  return [list $links $end $broken]
+}
+
+set scan_flops {}
+set other_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    lappend other_flops $inst
   }
 }
-verdict [expr {[dict size $seen] == [llength $scan_flops]}] "every scan flop is on a chain ([dict size $seen] of [llength $scan_flops])"
-set longest  [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
-verdict [expr {$longest - $shortest <= 1}] "clk chains balanced ($shortest to $longest flops)"
+
+# Flops without scan: none in a partition; at the top only the reset
+# synchronizers, two stages for each of the 20 core reset copies and for
+# the APB reset
+set sync_flops {}
+set stray_flops {}
+foreach inst $other_flops {
+  if {!$partition && [string match DFFASRHQN* [[$inst getMaster] getName]] \
+      && [regexp {^u_(core|apb)_reset[./]} [$inst getName]]} {
+    lappend sync_flops $inst
+  } else {
+    lappend stray_flops "[$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+verdict [expr {[llength $scan_flops] > 0 && ![llength $stray_flops]}] \
+  "[llength $scan_flops] scan flops, [llength $stray_flops] other flops outside the reset synchronizers"
+foreach line [lrange $stray_flops 0 9] {
+  puts "      $line"
+}
+if {!$partition} {
+  verdict [expr {[llength $sync_flops] == 42}] "42 reset synchronizer flops without scan ([llength $sync_flops])"
+}
+
+# Scan enable from its port to every scan flop, and at the top to each
+# partition's scan_en
+set enable_nets [dict create]
+set disabled {}
+set enabled_pins {}
+foreach inst $scan_flops {
+  lappend enabled_pins [$inst findITerm SE]
+}
+foreach inst $macros {
+  set iterm [$inst findITerm scan_en]
+  if {$iterm ne "NULL"} {
+    lappend enabled_pins $iterm
+  }
+}
+foreach iterm $enabled_pins {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    lappend disabled [[$iterm getInst] getName]
+    continue
+  }
+  if {![dict exists $enable_nets $net]} {
+    dict set enable_nets $net [driving_port $net]
+  }
+  if {[dict get $enable_nets $net] ne "scan_en"} {
+    lappend disabled [[$iterm getInst] getName]
+  }
+}
+verdict [expr {![llength $disabled]}] \
+  "scan_en reaches [expr {[llength $enabled_pins] - [llength $disabled]}] of [llength $enabled_pins] scan enables"
+foreach line [lrange $disabled 0 4] {
+  puts "      $line"
+}
+
+# Chains
+set on_chain [dict create]
+if {$partition} {
+  set chains $::env(SCAN_CLK_CHAINS)
+  set ports_in  [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+  set ports_out [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_out*]]
+  verdict [expr {$ports_in == $chains && $ports_out == $chains}] "$ports_in scan inputs and $ports_out scan outputs ($chains)"
+
+  set lengths {}
+  for {set index 0} {$index < $chains} {incr index} {
+    lassign [follow_chain $index] links end broken
+    set flops {}
+    set strangers {}
+    foreach link $links {
+      if {[llength $link] == 2} {
+        lappend strangers "[[lindex $link 0] getName] scan_in"
+        continue
+      }
+      lappend flops $link
+      set root [clock_root [[$link findITerm CLK] getNet]]
+      if {![string match SDFH* [[$link getMaster] getName]] || $root ne "clk"} {
+        lappend strangers "[$link getName] ([[$link getMaster] getName] on '$root')"
+      }
+    }
+    verdict [expr {$broken eq "" && $end eq "scan_out\[$index\]" && [llength $flops] > 0}] \
+      "chain $index runs from scan_in\[$index\] to [expr {$end eq "" ? "no output" : $end}] through [llength $flops] flops $broken"
+    if {[llength $flops]} {
+      verdict [expr {![llength $strangers]}] "chain $index holds clk scan flops only ([llength $strangers] others)"
+      foreach line [lrange $strangers 0 4] {
+        puts "      $line"
+      }
+    }
+    lappend lengths [llength $flops]
+  }
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  verdict [expr {$shortest > 0 && $longest - $shortest <= 1}] "chain lengths within 1 ($shortest to $longest flops)"
+} else {
+  # Chains 0 to 14 cross a partition by wire, chain 15 leaves sar_egress
+  # on its scan_out[7] and runs through the top's clk flops, and chain 16
+  # runs through the apb_pclk flops
+  for {set index 0} {$index <= 16} {incr index} {
+    lassign [follow_chain $index] links end broken
+    set crossings {}
+    set flops {}
+    foreach link $links {
+      if {[llength $link] == 2} {
+        lappend crossings "[[lindex $link 0] getName] [lindex $link 1]"
+      } else {
+        lappend flops $link
+      }
+    }
+    if {$index < 8} {
+      set expected_crossings [list "u_ingress $index"]
+    } elseif {$index < 16} {
+      set expected_crossings [list "u_egress [expr {$index - 8}]"]
+    } else {
+      set expected_crossings {}
+    }
+    set clock [expr {$index == 16 ? "apb_pclk" : "clk"}]
+    if {$index < 15} {
+      set ordered [expr {![llength $flops]}]
+    } elseif {$index == 15} {
+      set ordered [expr {[llength $flops] > 0 && [llength [lindex $links 0]] == 2}]
+    } else {
+      set ordered [expr {[llength $flops] > 0}]
+    }
+    verdict [expr {$broken eq "" && $end eq "scan_out\[$index\]" && $crossings eq $expected_crossings && $ordered}] \
+      "chain $index runs from scan_in\[$index\] through [expr {[llength $crossings] ? [join $crossings {, }] : "no partition"}]\
+      and [llength $flops] top flops to [expr {$end eq "" ? "no output" : $end}] $broken"
+    if {$index >= 15} {
+      set strangers {}
+      foreach flop $flops {
+        set root [clock_root [[$flop findITerm CLK] getNet]]
+        if {![string match SDFH* [[$flop getMaster] getName]] || $root ne $clock} {
+          lappend strangers "[$flop getName] ([[$flop getMaster] getName] on '$root')"
+        }
+      }
+      verdict [expr {[llength $flops] > 0 && ![llength $strangers]}] \
+        "chain $index holds $clock scan flops only ([llength $strangers] others)"
+      foreach line [lrange $strangers 0 4] {
+        puts "      $line"
+      }
+      set last [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}]
+      verdict [expr {$last ne "" && ![string match *stage1* $last]}] "chain $index does not end on a synchronizer's first stage ($last)"
+    }
+  }
+}
+set chained 0
+foreach inst $scan_flops {
+  if {[dict exists $on_chain $inst]} {
+    incr chained
+  }
+}
+verdict [expr {[llength $scan_flops] > 0 && $chained == [llength $scan_flops]}] \
+  "every scan flop is on a chain ($chained of [llength $scan_flops])"
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-if {$failures} {
-  puts "check_floorplan: $failures failed"
-  exit 1
-}
-puts "check_floorplan: all passed"
+finish
