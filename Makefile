@@ -198,16 +198,28 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL)
 
-# The check must fail on the damaged copy that the case script writes
+# The check must fail on the damaged copy that the case script writes, with
+# a failing verdict for every fault in its list. A database that fails for
+# other reasons as well (a floorplan before scan stitching) still counts.
+DAMAGED_ODB  := $(WORK)/floorplan_damaged.odb
+DAMAGE_LIST  := $(WORK)/floorplan_damaged.txt
+DAMAGE_LOG   := $(WORK)/floorplan_damaged.log
 check-floorplan-case:
+	rm -f $(DAMAGED_ODB) $(DAMAGE_LIST)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_damage.tcl RUN_LOG_NAME_STEM=check_floorplan_damage \
-	  CHECK_ODB=$(CHECK_ODB) DAMAGED_ODB=$(WORK)/floorplan_damaged.odb
+	  CHECK_ODB=$(CHECK_ODB) DAMAGED_ODB=$(DAMAGED_ODB) DAMAGE_LIST=$(DAMAGE_LIST)
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_case \
-	  CHECK_ODB=$(WORK)/floorplan_damaged.odb CHECK_LEGAL=$(CHECK_LEGAL); then \
-	  echo "check-floorplan-case: the check passed a damaged floorplan"; exit 1; \
-	else \
-	  echo "check-floorplan-case: the check failed the damaged floorplan, as it must"; \
-	fi
+	  CHECK_ODB=$(DAMAGED_ODB) CHECK_LEGAL=$(CHECK_LEGAL) > $(DAMAGE_LOG) 2>&1; then \
+	  cat $(DAMAGE_LOG); echo "$@: the check passed a damaged floorplan"; exit 1; \
+	fi; \
+	cat $(DAMAGE_LOG); \
+	missing=0; \
+	while read -r line; do \
+	  if grep -qF -- "$$line" $(DAMAGE_LOG); then echo "$@: seen: $$line"; \
+	  else echo "$@: not seen: $$line"; missing=1; fi; \
+	done < $(DAMAGE_LIST); \
+	test -s $(DAMAGE_LIST) && [ $$missing -eq 0 ] || { echo "$@: the check missed a fault of the damaged floorplan"; exit 1; }; \
+	echo "$@: the check failed the damaged floorplan on every fault, as it must"
 
 # Detailed routing, antenna repair and filler cells. The route step starts
 # even when global routing left overflow; the router's report counts what

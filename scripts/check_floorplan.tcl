@@ -523,7 +523,7 @@ dict for {rule names} $groups {
   }
   set group [expr {$patterns eq "*" ? "the other groups" : [join $patterns {, }]}]
   set span  [expr {$within eq "" ? "" : ", beside $within"}]
-  verdict [expr {![llength $misplaced]}] "[llength $names] pins of $group on the $edge edge$span\
+  verdict [expr {![llength $misplaced]}] "pins of $group on the $edge edge$span: [llength $names]\
     ([llength $misplaced] misplaced)"
   foreach line [lrange $misplaced 0 9] {
     puts "      $line"
