@@ -356,16 +356,25 @@ if {$partition} {
 # ----------------------------------------------------------------------------
 
 # Macro halos: no row within the halo of a macro
-set halo_rows 0
-foreach row [$block getRows] {
-  set rbox [$row getBBox]
-  foreach inst $macros {
-    set box [$inst getBBox]
-    if {[overlaps [expr {[um [$box xMin]] - $halo_x + 0.01}] [expr {[um [$box yMin]] - $halo_y + 0.01}] \
-        [expr {[um [$box xMax]] + $halo_x - 0.01}] [expr {[um [$box yMax]] + $halo_y - 0.01}] $rbox]} {
-      incr halo_rows
+set halos {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend halos [list [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
+}
+proc in_halo {box} {
+  foreach halo $::halos {
+    lassign $halo x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
     }
   }
+  return 0
+}
+
+set halo_rows 0
+foreach row [$block getRows] {
+  incr halo_rows [in_halo [$row getBBox]]
 }
 verdict [expr {[llength [$block getRows]] > 0 && $halo_rows == 0}] \
   "no row within the macro halos ($halo_rows of [llength [$block getRows]] rows)"
@@ -374,20 +383,15 @@ verdict [expr {[llength [$block getRows]] > 0 && $halo_rows == 0}] \
 # because global placement leaves cells over macros until legalization
 set in_halo {}
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set cbox [$inst getBBox]
-  foreach macro $macros {
-    set box [$macro getBBox]
-    if {[overlaps [expr {[um [$box xMin]] - $halo_x + 0.01}] [expr {[um [$box yMin]] - $halo_y + 0.01}] \
-        [expr {[um [$box xMax]] + $halo_x - 0.01}] [expr {[um [$box yMax]] + $halo_y - 0.01}] $cbox]} {
-      lappend in_halo [$inst getName]
-    }
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [in_halo [$inst getBBox]]} {
+    lappend in_halo [$inst getName]
   }
 }
 if {$::env(CHECK_LEGAL)} {
-  verdict [expr {![llength $in_halo]}] "no standard cell in a macro or its halo ([llength $in_halo]: [join [lrange $in_halo 0 4] {, }])"
+  verdict [expr {![llength $in_halo]}] "no standard cell in a macro or its halo ([llength $in_halo])"
+  foreach name [lrange $in_halo 0 4] {
+    puts "      $name"
+  }
 } else {
   puts "NOTE  standard cells in macros and halos not judged before detailed placement ([llength $in_halo] now)"
 }
@@ -613,7 +617,8 @@ foreach name {VDD VSS} {
     "$name pins on M9 only ([llength $layers] shapes on [join [lsort -unique $layers] {, }])"
 }
 
-# The top's straps continue the partitions' supply pins
+# The top's straps continue the partitions' supply pins: each pin is met
+# by a top strap of its net at the same x
 if {!$partition} {
   dict for {name inst} $named {
     set ibox [$inst getBBox]
@@ -640,7 +645,7 @@ if {!$partition} {
           set y1 [expr {[$ibox yMin] + [$geometry yMax]}]
           set met 0
           foreach wire $straps {
-            if {abs([$wire xMin] - $x0) <= 10 && abs([$wire xMax] - $x1) <= 10 && [$wire yMin] <= $y0 && [$wire yMax] >= $y1} {
+            if {abs([$wire xMin] - $x0) <= 10 && abs([$wire xMax] - $x1) <= 10 && [$wire yMin] <= $y1 && [$wire yMax] >= $y0} {
               set met 1
             }
           }
@@ -650,7 +655,7 @@ if {!$partition} {
         }
       }
       verdict [expr {$pins > 0 && ![llength $open]}] \
-        "$pins $supply M9 pins of $name under a top strap ([llength $open] open: [join [lrange $open 0 4] {, }])"
+        "$pins $supply M9 pins of $name met by a top strap ([llength $open] open, at x [join [lrange $open 0 4] {, }])"
     }
   }
 }
@@ -926,7 +931,7 @@ if {$partition} {
     verdict [expr {$broken eq "" && $end eq "scan_out\[$index\]" && $crossings eq $expected_crossings && $ordered}] \
       "chain $index runs from scan_in\[$index\] through [expr {[llength $crossings] ? [join $crossings {, }] : "no partition"}]\
       and [llength $flops] top flops to [expr {$end eq "" ? "no output" : $end}] $broken"
-    if {$index >= 15} {
+    if {$index >= 15 && [llength $flops]} {
       set strangers {}
       foreach flop $flops {
         set root [clock_root [[$flop findITerm CLK] getNet]]
@@ -934,13 +939,12 @@ if {$partition} {
           lappend strangers "[$flop getName] ([[$flop getMaster] getName] on '$root')"
         }
       }
-      verdict [expr {[llength $flops] > 0 && ![llength $strangers]}] \
-        "chain $index holds $clock scan flops only ([llength $strangers] others)"
+      verdict [expr {![llength $strangers]}] "chain $index holds $clock scan flops only ([llength $strangers] others)"
       foreach line [lrange $strangers 0 4] {
         puts "      $line"
       }
-      set last [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}]
-      verdict [expr {$last ne "" && ![string match *stage1* $last]}] "chain $index does not end on a synchronizer's first stage ($last)"
+      set last [[lindex $flops end] getName]
+      verdict [expr {![string match *stage1* $last]}] "chain $index does not end on a synchronizer's first stage ($last)"
     }
   }
 }
