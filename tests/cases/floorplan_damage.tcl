@@ -4,8 +4,9 @@
 
 # Writes a copy of a level's database with faults that the check must
 # report, and the start of each verdict line that must fail to
-# DAMAGE_LIST. Every level gets the scan enable pin moved to the east edge.
-# A partition also gets one macro mirrored so that its pins face its
+# DAMAGE_LIST. Every level gets the scan enable pin moved to the east edge,
+# and on a stitched database one chain opened at its first flop. A
+# partition also gets one macro mirrored so that its pins face its
 # neighbour, and loses its M7 corridor; the top gets sar_egress moved 5 um
 # west into the top margin.
 
@@ -72,6 +73,27 @@ switch $level {
     $inst setPlacementStatus FIRM
     lappend expect "FAIL  u_egress at" "FAIL  west margin"
   }
+}
+
+# On a stitched database, the first flop of one chain loses its scan input
+set chain [expr {$level eq "salina_sar" ? 16 : 3}]
+set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
+set first "NULL"
+while {$net ne "NULL" && $first eq "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      set first $iterm
+    } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set net $next
+}
+if {$first ne "NULL"} {
+  $first disconnect
+  lappend expect "FAIL  chain $chain runs from scan_in\[$chain\]"
 }
 
 write_db $::env(DAMAGED_ODB)
