@@ -233,20 +233,21 @@ verdict [expr {![llength $overlap]}] "no two macros overlap ([llength [lsort -un
 
 # The side of a macro that its signal pins lie on, from their placed shapes
 proc pin_side {inst} {
-  set box [$inst getBBox]
+  set box   [$inst getBBox]
+  set near  [expr {round(0.5 * $::dbu)}]
   set sides {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set pin [$iterm getBBox]
-    if {[$pin xMin] - [$box xMin] < 500} {
+    if {[$pin xMin] - [$box xMin] < $near} {
       lappend sides west
-    } elseif {[$box xMax] - [$pin xMax] < 500} {
+    } elseif {[$box xMax] - [$pin xMax] < $near} {
       lappend sides east
-    } elseif {[$pin yMin] - [$box yMin] < 500} {
+    } elseif {[$pin yMin] - [$box yMin] < $near} {
       lappend sides south
-    } elseif {[$box yMax] - [$pin yMax] < 500} {
+    } elseif {[$box yMax] - [$pin yMax] < $near} {
       lappend sides north
     } else {
       lappend sides inside
