@@ -38,4 +38,26 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER) \
   $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+set lef_file $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+# The bloated abstract covers every layer. The top's wires cross on M7 in
+# the corridor, which the partition keeps free, and the top's M9 straps run
+# over the partition onto its supply pins, the only M9 shapes it has.
+set source [open $lef_file]
+set text   [read $source]
+close $source
+set corridor $::env(CORRIDOR_X)
+if {![regsub {    LAYER M9 ;\n     RECT  [^\n]*\n} $text "" text]} {
+  error "abstract: no M9 obstruction in $lef_file"
+}
+set m7 {    LAYER M7 ;\n     RECT  0 0 ([0-9.]+) ([0-9.]+) ;\n}
+if {![regexp $m7 $text -> width height]} {
+  error "abstract: no M7 obstruction over the whole partition in $lef_file"
+}
+set west [format %.3f [expr {$corridor - 10.0}]]
+set east [format %.3f [expr {$corridor + 10.0}]]
+regsub $m7 $text "    LAYER M7 ;\n     RECT  0 0 $west $height ;\n     RECT  $east 0 $width $height ;\n" text
+set output [open $lef_file w]
+puts -nonewline $output $text
+close $output

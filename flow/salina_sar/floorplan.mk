@@ -23,3 +23,4 @@ export EGRESS_ORIGIN       = 12.96 10.8
 export MACRO_ROWS_HALO_X   = 2.2
 export MACRO_ROWS_HALO_Y   = 2.2
 export MACRO_PLACE_HALO    = 1 1
+export POST_PDN_TCL        = $(FLOW_DIR)/salina_sar/pdn_partitions.tcl
