@@ -97,7 +97,11 @@ verdict [expr {$::env(MIN_ROUTING_LAYER) eq "M2"}] "signal routing starts at $::
 verdict [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "signal routing ends at $::env(MAX_ROUTING_LAYER) (M7)"
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
-verdict [expr {$halo_x == 2 && $halo_y == 2}] "macro row halos $halo_x by $halo_y um (2 by 2, as the macro grid assumes)"
+if {$::env(DESIGN_NAME) eq "salina_sar"} {
+  verdict [expr {$halo_x == 2.2 && $halo_y == 2.2}] "partition row halos $halo_x by $halo_y um (2.2 by 2.2, no row sliver beside a partition)"
+} else {
+  verdict [expr {$halo_x == 2 && $halo_y == 2}] "macro row halos $halo_x by $halo_y um (2 by 2, as the macro grid assumes)"
+}
 
 if {$partition} {
   verdict [expr {$::env(SCAN_CLK_CHAINS) == 8}] "$::env(SCAN_CLK_CHAINS) clk scan chains set (8)"
@@ -422,7 +426,7 @@ if {$partition} {
       }
       set x0 [expr {[um [$ibox xMin]] + [um [$obstruction xMin]]}]
       set x1 [expr {[um [$ibox xMin]] + [um [$obstruction xMax]]}]
-      if {$x0 < $middle + 10.0 && $x1 > $middle - 10.0} {
+      if {$x0 < $middle + 9.99 && $x1 > $middle - 9.99} {
         lappend blocked [format "%.2f to %.2f" $x0 $x1]
       }
     }

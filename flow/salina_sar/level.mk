@@ -18,3 +18,6 @@ export ADDITIONAL_LIBS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/v
 endif
 
 include $(FLOW_DIR)/salina_sar/floorplan.mk
+
+# The top joins each chip pin to its partition pin by wire alone
+export DONT_BUFFER_PORTS = 1
