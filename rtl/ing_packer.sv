@@ -138,7 +138,7 @@ module ing_packer
   logic                   s4_full;
   logic                   s4_last;
   logic                   s4_res;
-  logic                   s4_behind;
+  logic                   s4_final_in_row;
   logic [WORD_W-1:0]      s4_rot;
   logic [WORD_W-1:0]      s4_residue;
 
@@ -657,6 +657,14 @@ module ing_packer
     end
   end
 
+  // Final word of the cell ahead in the store when this word reaches stage 4:
+  // an entry now, or the word that stage 4 stores in this cycle. An entry
+  // read by a dispatch in the last cycle never matches a word still behind
+  // its cell, because that read cleared the word's behind flag.
+  logic                   s3_final_next;
+
+  assign s3_final_next = s3_final_own | (s4_valid & s4_last & final_room & (s4_trib == s3_trib));
+
   // ==========================================================================
   // Stage 4: merge and write
   // ==========================================================================
@@ -687,17 +695,17 @@ module ing_packer
   assign keep = ~(32'hFFFF_FFFF << s3_offset);
 
   always_ff @(posedge data_clk) begin
-    s4_trib     <= s3_trib;
-    s4_keep     <= keep;
-    s4_keep_res <= s3_full ? 32'd0 : keep;
-    s4_bank     <= s3_bank;
-    s4_row      <= s3_row;
-    s4_full     <= s3_full;
-    s4_last     <= s3_last;
-    s4_res      <= s3_res;
-    s4_behind   <= s3_behind & ~s3_done;
-    s4_rot      <= rot_fine;
-    s4_residue  <= residue_next;
+    s4_trib         <= s3_trib;
+    s4_keep         <= keep;
+    s4_keep_res     <= s3_full ? 32'd0 : keep;
+    s4_bank         <= s3_bank;
+    s4_row          <= s3_row;
+    s4_full         <= s3_full;
+    s4_last         <= s3_last;
+    s4_res          <= s3_res;
+    s4_final_in_row <= s3_behind & ~s3_done & ~s3_final_next;
+    s4_rot          <= rot_fine;
+    s4_residue      <= residue_next;
   end
 
   // Merge, and the new residue, which is the rotated word itself after a
@@ -745,7 +753,6 @@ module ing_packer
   // --------------------------------------------------------------------------
 
   logic [FINALS-1:0]      final_match;
-  logic [FINALS-1:0]      final_own;
   logic                   store_only;
 
   assign final_room = (final_valid != '1);
@@ -753,7 +760,6 @@ module ing_packer
   always_comb begin
     for (int i = 0; i < FINALS; i++) begin
       final_match[i] = final_valid[i] & (final_trib[i] == disp_trib);
-      final_own[i]   = final_valid[i] & (final_trib[i] == s4_trib);
     end
   end
 
@@ -761,7 +767,7 @@ module ing_packer
 
   // A residue may use the position-3 row unless the row holds, or this
   // word writes, the final word of a cell not yet dispatched
-  assign store_only = (s4_last & ~final_room) | (s4_behind & (final_own == '0));
+  assign store_only = (s4_last & ~final_room) | s4_final_in_row;
 
   // --------------------------------------------------------------------------
   // Residue home
