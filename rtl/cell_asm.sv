@@ -31,7 +31,7 @@ module cell_asm
   input  logic                          must_valid,
   input  logic                          must_half,
   output logic [1:0]                    buffer_busy,
-  output logic [1:0]                    buffer_next,
+  output logic [1:0]                    buffer_full,
 
   // Row allocation in the packer's stage 1, row returned in stage 2
   output logic [7:0]                    prefetch_valid,
@@ -517,19 +517,6 @@ module cell_asm
     assign busy[b] = (count != 2'd0);
     assign full[b] = (count == 2'(DEPTH));
 
-    // Full in the next cycle, formed without the count adder because it
-    // ends the late path from the dispatch grant to the packer's stall. A
-    // full buffer stays full unless it drains, and one short of full fills
-    // when a write meets a read.
-    if (b % 4 == 3) begin : g_next
-      logic             full_next;
-      logic             bank_read;
-
-      assign bank_read = res_read | disp_read;
-      assign full_next = ((count == 2'(DEPTH)) & (bank_read | new_write))
-                       | ((count == 2'(DEPTH - 1)) & bank_read & new_write);
-    end
-
     // Entry 0 is the oldest, and entry 1 moves into it when it drains
     assign slot  = (count == 2'd2) | ((count == 2'd1) & ~pop);
     assign load0 = (pop & (count == 2'd2)) | (push & ~slot);
@@ -600,8 +587,15 @@ module cell_asm
     assign buffer_data0[b] = data0;
   end
 
+  // The packer forms the next state of the position-3 buffers from these
+  // flags for either value of the dispatch grant, which holds for a depth
+  // of two only
   assign buffer_busy = {busy[7], busy[3]};
-  assign buffer_next = {g_bank[7].g_next.full_next, g_bank[3].g_next.full_next};
+  assign buffer_full = {full[7], full[3]};
+
+  if (DEPTH3 != 2) begin : g_depth_check
+    $error("cell_asm: the packer's buffer forecast needs DEPTH3 = 2");
+  end
 
   // --------------------------------------------------------------------------
   // Residue read

@@ -72,7 +72,7 @@ module ing_packer
   output logic                   asm_must_valid,
   output logic                   asm_must_half,
   input  logic [1:0]             asm_buffer_busy,
-  input  logic [1:0]             asm_buffer_next
+  input  logic [1:0]             asm_buffer_full
 );
 
   localparam int GROUPS = TRIBS / 16;
@@ -155,7 +155,8 @@ module ing_packer
 
   logic [1:0]             store_busy;
   logic [1:0]             store_full;
-  logic [1:0]             store_full_next;
+  logic [1:0]             store_full_next [2];
+  logic [1:0]             asm_full_next   [2];
   logic [1:0]             store_hit0;
   logic [1:0]             store_hit1;
   logic [WORD_W-1:0]      store_data0 [2];
@@ -220,13 +221,15 @@ module ing_packer
   logic                   prev3;
   logic                   read;
   logic [1:0]             source;
+  logic                   disp_same;
   logic                   disp_now;
   logic                   behind;
-  logic                   wait_final;
+  logic [1:0]             wait_final;
   logic                   wait_row;
-  logic                   hazard;
+  logic [1:0]             hazard;
   logic                   yield;
   logic                   context_yield;
+  logic [1:0]             stall_for;
   logic                   stall;
   logic                   leave;
   logic                   accept;
@@ -294,10 +297,12 @@ module ing_packer
   // Finished cell ahead
   // Only the word that would finish the next cell waits for the dispatch
   // read; words 0 to 2 of the next cell go to rows of their own.
-  assign disp_now   = disp_go & (disp_trib == s1_trib);
-  assign behind     = pending_now & ~disp_now;
-  assign wait_final = last & behind;
-  assign wait_row   = full & ~last & ~prefetch_valid[bank];
+  assign disp_same     = (disp_trib == s1_trib);
+  assign disp_now      = disp_go & disp_same;
+  assign behind        = pending_now & ~disp_now;
+  assign wait_final[0] = last & pending_now;
+  assign wait_final[1] = last & pending_now & ~disp_same;
+  assign wait_row      = full & ~last & ~prefetch_valid[bank];
 
   // Write buffer hazard
   // The word in stage 3 writes in the cycle this word reads. When that write
@@ -319,13 +324,15 @@ module ing_packer
   end
 
   always_comb begin
-    hazard = 1'b0;
-    if (read & s3_valid & (s3_trib[6] == half)) begin
-      if (home_now) begin
-        hazard = s3_last & ~s3_final_sure & asm_buffer_next[half];
-      end else begin
-        hazard = s3_res & store_full_next[half]
-               & ((s3_last & ~s3_final_sure) | (s3_behind & ~s3_final_own));
+    for (int g = 0; g < 2; g++) begin
+      hazard[g] = 1'b0;
+      if (read & s3_valid & (s3_trib[6] == half)) begin
+        if (home_now) begin
+          hazard[g] = s3_last & ~s3_final_sure & asm_full_next[g][half];
+        end else begin
+          hazard[g] = s3_res & store_full_next[g][half]
+                    & ((s3_last & ~s3_final_sure) | (s3_behind & ~s3_final_own));
+        end
       end
     end
   end
@@ -337,7 +344,7 @@ module ing_packer
   logic                   final_storing;
 
   assign final_storing = s4_valid & s4_last & final_room & (s4_trib == disp_trib);
-  assign yield         = disp_valid & ~disp_go & read & home_now & (half == disp_trib[6])
+  assign yield         = disp_valid & read & home_now & (half == disp_trib[6])
                        & ~final_held & ~final_storing;
 
   // Context yield
@@ -348,7 +355,15 @@ module ing_packer
   // finishing words holds back one cycle to leave a gap.
   assign context_yield = last & disp_valid & ctx_busy & s2_valid & s2_last & s3_valid & s3_last;
 
-  assign stall     = live & (wait_final | wait_row | hazard | yield | context_yield);
+  // Stall for each value of the dispatch grant
+  // The grant comes late from cell_asm's admission, and the finished-cell
+  // wait, the yield and, through the residue home, the write buffers all
+  // depend on it. Both stalls are formed from earlier signals and the grant
+  // picks one, so it passes a single select on its way to the allocation.
+  assign stall_for[0] = live & (wait_final[0] | wait_row | hazard[0] | yield | context_yield);
+  assign stall_for[1] = live & (wait_final[1] | wait_row | hazard[1] | context_yield);
+
+  assign stall     = disp_go ? stall_for[1] : stall_for[0];
   assign leave     = s1_valid & ~stall;
   assign word_take = word_valid & ~(s1_valid & stall);
   assign accept    = live & ~stall;
@@ -780,8 +795,9 @@ module ing_packer
   logic                   store_read  [2];
   logic                   res_half;
   logic                   store_direct;
-  logic                   asm_direct;
+  logic [1:0]             asm_direct;
   logic                   store_accept;
+  logic [1:0]             store_for;
   logic                   to_store;
   logic                   to_asm;
   logic                   disp_final_bank;
@@ -792,13 +808,36 @@ module ing_packer
   assign store_read[1] = s2_valid & s2_read & ~s2_read_asm &  s2_trib[6];
   assign res_half      = s4_trib[6];
   assign store_direct  = ~store_read[res_half] & ~store_busy[res_half];
-  assign asm_direct    = ~(asm_read_valid & (asm_read_half == res_half))
-                       & ~(disp_go & (disp_trib[6] == res_half) & disp_final_bank)
-                       & ~asm_buffer_busy[res_half];
+  assign asm_direct[0] = ~(asm_read_valid & (asm_read_half == res_half)) & ~asm_buffer_busy[res_half];
+  assign asm_direct[1] = asm_direct[0] & ~((disp_trib[6] == res_half) & disp_final_bank);
   assign store_accept  = ~(store_read[res_half] & store_full[res_half]);
-  assign to_store      = s4_valid & s4_res
-                       & (store_only | store_direct | (~asm_direct & store_accept));
-  assign to_asm        = s4_valid & s4_res & ~to_store;
+
+  // Home for each value of the dispatch grant, which picks one
+  assign store_for[0] = s4_valid & s4_res & (store_only | store_direct | (~asm_direct[0] & store_accept));
+  assign store_for[1] = s4_valid & s4_res & (store_only | store_direct | (~asm_direct[1] & store_accept));
+
+  assign to_store = disp_go ? store_for[1] : store_for[0];
+  assign to_asm   = s4_valid & s4_res & ~to_store;
+
+  // Position-3 write buffers of cell_asm in the next cycle
+  // These are cell_asm's own next states for each value of the grant, from
+  // its busy and full flags, which is exact for its depth of two. A full
+  // buffer stays full unless it drains, and one short of full fills when a
+  // write meets a read.
+  for (genvar g = 0; g < 2; g++) begin : g_asm_next
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic             bank_read;
+      logic             new_write;
+
+      assign bank_read = (asm_read_valid & (asm_read_half == h[0]))
+                       | (g[0] & (disp_trib[6] == h[0]) & disp_final_bank);
+      assign new_write = (s4_valid & s4_last & ~final_room & (res_half == h[0]))
+                       | (s4_valid & s4_res & ~store_for[g] & (res_half == h[0]));
+
+      assign asm_full_next[g][h] = (asm_buffer_full[h] & (bank_read | new_write))
+                                 | (asm_buffer_busy[h] & ~asm_buffer_full[h] & bank_read & new_write);
+    end
+  end
 
   assign asm_res_valid  = to_asm;
   assign asm_res_half   = res_half;
@@ -892,7 +931,17 @@ module ing_packer
 
     assign store_busy[h]      = (count != 2'd0);
     assign store_full[h]      = (count == 2'(STORE_DEPTH));
-    assign store_full_next[h] = (count_next == 2'(STORE_DEPTH));
+
+    // Full in the next cycle for each value of the grant
+    for (genvar g = 0; g < 2; g++) begin : g_grant
+      logic             push_grant;
+      logic [1:0]       count_grant;
+
+      assign push_grant  = store_for[g] & (res_half == h[0]) & (store_read[h] | store_busy[h]);
+      assign count_grant = count + {1'b0, push_grant} - {1'b0, pop};
+
+      assign store_full_next[g][h] = (count_grant == 2'(STORE_DEPTH));
+    end
 
     // Entry 0 is the oldest, and entry 1 moves into it when it drains
     assign slot  = (count == 2'd2) | ((count == 2'd1) & ~pop);

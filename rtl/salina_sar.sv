@@ -257,7 +257,7 @@ module salina_sar (
   logic                   asm_must_valid;
   logic                   asm_must_half;
   logic [1:0]             asm_buffer_busy;
-  logic [1:0]             asm_buffer_next;
+  logic [1:0]             asm_buffer_full;
 
   logic [TRIB_W-1:0]      table_trib;
   logic [7:0]             prefetch_valid;
@@ -357,7 +357,7 @@ module salina_sar (
     .asm_must_valid  (asm_must_valid),
     .asm_must_half   (asm_must_half),
     .asm_buffer_busy (asm_buffer_busy),
-    .asm_buffer_next (asm_buffer_next)
+    .asm_buffer_full (asm_buffer_full)
   );
 
   cell_asm #(
@@ -381,7 +381,7 @@ module salina_sar (
     .must_valid  (asm_must_valid),
     .must_half   (asm_must_half),
     .buffer_busy (asm_buffer_busy),
-    .buffer_next    (asm_buffer_next),
+    .buffer_full    (asm_buffer_full),
     .prefetch_valid (prefetch_valid),
     .alloc_valid    (alloc_valid),
     .alloc_bank     (alloc_bank),
