@@ -129,9 +129,11 @@ the position-3 row if that bank is neither residue-read nor dispatch-read and it
 store through its buffer, or to the position-3 row through its buffer. The position-3 row is not a candidate while it
 holds a final word that waits for dispatch, which is the case when the word finishes a cell whose final word goes to
 the bank, or when the word follows such a cell of its tributary that has not yet been dispatched. The residue then
-goes to the residue store, and the home names it. The choice is made late in S4 and is registered in S5 with the
-tributary, and the home flag is set or cleared at the end of S5 by a strobe decoded from that register. A word whose
-level-1 read came before that edge takes the home from S5 or S6 (section 4.1).
+goes to the residue store, and the home names it. For a following word this test is made in S3 against the entries of
+the final-word store and the final word that S4 stores in that cycle, and is registered, so the store compare is not
+on the S4 path to dispatch admission. The choice is made late in S4 and is registered in S5 with the tributary, and
+the home flag is set or cleared at the end of S5 by a strobe decoded from that register. A word whose level-1 read
+came before that edge takes the home from S5 or S6 (section 4.1).
 
 A finished cell's final word normally does not use the position-3 bank at all. ``cell_asm`` keeps it in a final-word
 store of 12 entries (tributary and 256-bit word, in flops) from the S4 write until the dispatch read, and the word
@@ -191,6 +193,13 @@ tributaries of its half. It can run out of free rows only while it also holds a 
 which is the second case. A write buffer fills only while reads take the bank's slots, and the only reads besides the
 one residue read of a cycle, whose write the other home takes, are dispatch reads. This is why ``ing_ready`` falls
 only while a completed cell has not started on its plane (salina_sar interface, section 3.3), which names these waits.
+
+The dispatch grant is known only late in the S1 cycle, after admission (section 1.2). The first stall case, the
+dispatch yield and, through the residue home of S4, the next state of the write buffers all depend on it. The packer
+therefore forms the stall for both values of the grant, each with its own residue home and buffer states, and the
+grant selects one, so it passes a single select on its way to the take and the row allocation. The next state of the
+position-3 buffers is formed in the packer as ``cell_asm`` forms it, from that unit's busy and full flags, which is
+exact for their depth of two.
 
 With an idle fabric the dispatch read of a cell comes at S1 + 3 of its finishing word, before the next finishing word
 of the same tributary can reach S1, because a cell takes at least four words. One tributary at up to 200 Gb/s then
@@ -1642,17 +1651,19 @@ Stage  Work
 P      level-1 reads of fill count, home, pending and enable with trib[3:0] in each group of 16,
        registered, t mod 3 formed and registered
 S1     level-2 select with trib[6:4], forwarding, fill count plus byte count, position w = f div 32,
-       full word and final word, stall cases, bypass choice, row allocation from the prefetched row
-       in the cycle the word leaves, level-1 reads of destination, sequence number and row map in
-       every S1 cycle, resolved fields into the hold register when the word stalls, home in the hold
-       register updated from S5, fill time from ``time_ing`` in the first cycle if the port's was late
+       full word and final word, stall cases for both values of the dispatch grant and the grant's
+       select, bypass choice, row allocation from the prefetched row in the cycle the word leaves,
+       level-1 reads of destination, sequence number and row map in every S1 cycle, resolved fields
+       into the hold register when the word stalls, home in the hold register updated from S5, fill
+       time from ``time_ing`` in the first cycle if the port's was late
 S2     new fill count written, row map entry (t, w) written and free flag cleared from the
        allocation register, residue read issued to the current home (no read on a bypass),
        rotation by 8 x (r div 8) bytes, for a final word: pending set, header and push registers
        loaded from the level-2 selects
 S3     old residue registered (from the SRAM, the bypass or a write buffer), rotation by r mod 8
-       bytes, lane masks of the merge and of the new residue decoded from r and registered, header
-       written to the ingress context, sequence number plus one written, queue entry written
+       bytes, lane masks of the merge and of the new residue decoded from r and registered, test for a
+       final word waiting in the position-3 row registered, header written to the ingress context,
+       sequence number plus one written, queue entry written
 S4     merge, full word written to its bank and row, final-word store or position-3 row, new
        residue written to its chosen home
 S5     tributary, new home and valid registered, home flag set or cleared at the end of S5
