@@ -100,7 +100,8 @@ of it writes its new residue in S4 and sets the home flag in S5. The hold regist
 word of its tributary in S5 at the end of every cycle in which it waits, exactly as the flag does, and the choice
 between the residue bypass and a memory read is made in the cycle in which the word leaves S1. The level-1 reads of
 the row map, ``ING_DEST`` and the sequence number are made again in every S1 cycle, so a row that the word ahead
-wrote at the end of its S2 is seen (salina_sar design review, case W13).
+wrote at the end of its S2 is seen (salina_sar design review, case W13). They take their index from a copy of S1's
+tributary register, so the load of their selects stays off the forwarding compares and the fill count.
 
 A word of a disabled tributary, and a word of zero bytes, is taken in S1 and goes no further. It changes no table,
 and because it never enters S2 it is never a forwarding source for a later word of its tributary (case W18).

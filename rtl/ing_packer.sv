@@ -99,6 +99,7 @@ module ing_packer
   logic [WORD_W-1:0]      s1_data;
   logic [HDR_TIME_W-1:0]  s1_time;
   logic                   s1_time_late;
+  logic [TRIB_W-1:0]      s1_table;
 
   logic                   s2_valid;
   logic [TRIB_W-1:0]      s2_trib;
@@ -373,7 +374,7 @@ module ing_packer
   assign alloc_bank  = bank;
   assign alloc_trib  = s1_trib;
   assign alloc_pos   = pos;
-  assign table_trib  = s1_trib;
+  assign table_trib  = s1_table;
 
   // Stage 1 registers
   logic                   s1_clk;
@@ -400,10 +401,23 @@ module ing_packer
   end
 
   always_ff @(posedge s1_clk) begin
-    s1_trib  <= word_trib;
     s1_bytes <= word_clip;
     s1_mod3  <= word_mod3;
     s1_data  <= word_data;
+  end
+
+  // Tributary, and a copy for the level-1 reads of the header tables and the
+  // row map in other units, whose selects load it with several hundred pins.
+  // The copy keeps that load off the forwarding compares and the fill count.
+  // The keep attributes stop synthesis from merging the two.
+  (* keep *)
+  always_ff @(posedge s1_clk) begin
+    s1_trib <= word_trib;
+  end
+
+  (* keep *)
+  always_ff @(posedge s1_clk) begin
+    s1_table <= word_trib;
   end
 
   // The port shows the time one cycle late for a word straight from its
