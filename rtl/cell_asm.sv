@@ -588,8 +588,8 @@ module cell_asm
   end
 
   // The packer forms the next state of the position-3 buffers from these
-  // flags for either value of the dispatch grant, which holds for a depth
-  // of two only
+  // flags for either value of the dispatch grant. Its rule holds for a depth
+  // of two only.
   assign buffer_busy = {busy[7], busy[3]};
   assign buffer_full = {full[7], full[3]};
 
