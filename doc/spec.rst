@@ -200,7 +200,10 @@ dispatch yield and, through the residue home of S4, the next state of the write 
 therefore forms the stall for both values of the grant, each with its own residue home and buffer states, and the
 grant selects one, so it passes a single select on its way to the take and the row allocation. The next state of the
 position-3 buffers is formed in the packer as ``cell_asm`` forms it, from that unit's busy and full flags, which is
-exact for their depth of two.
+exact for their depth of two. The packer's match of the dispatch against the final-word store also counts an entry
+read in the cycle before, which ``cell_asm`` leaves out. The two agree for every granted dispatch, because the next
+cell of a tributary is pushed to the queue at the earliest in the cycle after its dispatch read and granted a cycle
+later.
 
 With an idle fabric the dispatch read of a cell comes at S1 + 3 of its finishing word, before the next finishing word
 of the same tributary can reach S1, because a cell takes at least four words. One tributary at up to 200 Gb/s then

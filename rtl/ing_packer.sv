@@ -837,7 +837,10 @@ module ing_packer
   // These are cell_asm's own next states for each value of the grant, from
   // its busy and full flags, which is exact for its depth of two. A full
   // buffer stays full unless it drains, and one short of full fills when a
-  // write meets a read.
+  // write meets a read. The store flags also show an entry read in the
+  // cycle before, which cell_asm leaves out of its match. No granted
+  // dispatch can match that entry, because a tributary is never dispatched
+  // in two consecutive cycles.
   for (genvar g = 0; g < 2; g++) begin : g_asm_next
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic             bank_read;
