@@ -89,7 +89,7 @@ module sar_ingress
   logic                   asm_must_valid;
   logic                   asm_must_half;
   logic [1:0]             asm_buffer_busy;
-  logic [1:0]             asm_buffer_next;
+  logic [1:0]             asm_buffer_full;
 
   logic [TRIB_W-1:0]      table_trib;
   logic [7:0]             prefetch_valid;
@@ -188,7 +188,7 @@ module sar_ingress
     .asm_must_valid  (asm_must_valid),
     .asm_must_half   (asm_must_half),
     .asm_buffer_busy (asm_buffer_busy),
-    .asm_buffer_next (asm_buffer_next)
+    .asm_buffer_full (asm_buffer_full)
   );
 
   cell_asm #(
@@ -212,7 +212,7 @@ module sar_ingress
     .must_valid  (asm_must_valid),
     .must_half   (asm_must_half),
     .buffer_busy (asm_buffer_busy),
-    .buffer_next    (asm_buffer_next),
+    .buffer_full    (asm_buffer_full),
     .prefetch_valid (prefetch_valid),
     .alloc_valid    (alloc_valid),
     .alloc_bank     (alloc_bank),
