@@ -93,7 +93,9 @@
     "fakeram7_64x256",
     "fakeram7_256x256",
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sar_ingress",
+    "sar_egress"
   ],
   "platform": "asap7",
   "flow": {

@@ -9,7 +9,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_sdc $::env(PROJECT_DIR)/$::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
