@@ -97,7 +97,7 @@ FINAL_IN    := $(STAMPS)/route flow/final.mk
 # ----------------------------------------------------------------------------
 
 .PHONY: abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
-.PHONY: cts grt route final views eco-b eco-b-case ir-judge
+.PHONY: cts grt route final views eco-b eco-b-case ir-judge ir-judge-case
 
 # Yosys-slang gives a black box each genvar of its body as a parameter
 # (.plane on the partitions), which the netlist reader then refuses. The
@@ -189,9 +189,18 @@ grt-judge:
 # Static IR drop of the grid on the newest placed or clock tree database,
 # with the specification's macro loads and an activity of IR_ACTIVITY
 IR_ODB ?= $(firstword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
+# A partition's macro supply pins are held to its share of 1.6% per rail
+IR_MACROS = python3 scripts/ir_macros.py --vdd $(REPORTS)/ir_judge_VDD.csv --vss $(REPORTS)/ir_judge_VSS.csv
+
 ir-judge:
 	@test -n "$(IR_ODB)" || { echo "ir-judge: no placed database"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_judge.tcl RUN_LOG_NAME_STEM=ir_judge REPORT_ODB=$(IR_ODB)
+	$(if $(filter salina_sar,$(DESIGN)),,$(IR_MACROS))
+
+# The macro check must fail at a share of 0%, on the voltages of the last run
+ir-judge-case:
+	@mkdir -p $(CHECKS)
+	$(call must_fail,$(IR_MACROS) --limit-pct 0,$(CHECKS)/ir_macros_case.log,^ir_macros: FAIL. VDD)
 
 # ----------------------------------------------------------------------------
 # Checks
