@@ -18,6 +18,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(FLOW_DIR)/flow.sdc
 
+# Clock gates are copied before the tree, one for each cluster of at most
+# GATE_CLONE_SIZE sinks within GATE_CLONE_SPAN (um) on each side, which is
+# about one leaf buffer's load of the tree below.
+export GATE_CLONE_CELLS       = ICG*
+export GATE_CLONE_SIZE        = 32
+export GATE_CLONE_SPAN        = 30
+
 # The clock gates form the tree builder's macro tree. Its stock clusters of
 # four gates up to 168 um across gave leaf wires of 130 um ahead of a gate.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \

@@ -1,6 +1,8 @@
 # ----------------------------------------------------------------------------
-# cts_pre.tcl    clock wires on M5, SRAM clock pins off the tree
+# cts_pre.tcl    gate clones, clock wires on M5, SRAM clock pins off
 # ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/gate_clone.tcl
 
 # The platform estimates clock wires at 51 ohm/um, the tree is routed on
 # M4 and above, and M5 has 19.
