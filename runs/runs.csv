@@ -53,3 +53,5 @@ r31-eco-b-cts,355aca7,revision B ECO on a copy of the clock tree database of r26
 r26-grt,2571b14,global routing of the clock tree database (eight passes; database saved; overflow at assembly bank 6's pins),-1261,-18699531,-92,57,,34837,r26_revision2_outline_cts.rst
 r32-place,45e73fc,detailed placement with the ingress fixes of r27 and the looped scan chains (47.0%),-260,-131486,-11,,,35233,r32_ingress_and_scan_placement.rst
 r32-cts,45e73fc,clock tree (balanced; no repair; the stage's report with scan_en free),-1050,-22586848,-86,,,35233,r32_ingress_and_scan_placement.rst
+r34-cts-r26,e3887e2,clock tree with clock gates cloned per sink cluster on a copy of r26's placement (balanced; no repair; the stage's report with scan_en free; functional gate enable WNS -1046.0 ps against -1191.6 on r26's tree),-1170,-23392686,-77,,,,r34_gate_clone.rst
+r34-cts-r32,e3887e2,clock tree with clock gates cloned per sink cluster on a copy of r32's placement (balanced; no repair; the stage's report with scan_en free; functional gate enable WNS -1023.7 ps against -1050.0 on r32's tree),-1075,-22783172,-90,,,,r34_gate_clone.rst
