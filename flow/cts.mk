@@ -19,8 +19,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(FLOW_DIR)/flow.sdc
 
 # Clock gates are copied before the tree, one for each cluster of at most
-# GATE_CLONE_SIZE sinks within GATE_CLONE_SPAN (um) on each side, which is
-# about one leaf buffer's load of the tree below.
+# GATE_CLONE_SIZE sinks within GATE_CLONE_SPAN (um) on each side. In run
+# r34 the largest gates' enables gained up to 250 ps, but an enable then
+# crosses its gated net's width through repeaters.
 export GATE_CLONE_CELLS       = ICG*
 export GATE_CLONE_SIZE        = 32
 export GATE_CLONE_SPAN        = 30

@@ -6,8 +6,8 @@
 # root of its own subtree, several hundred ps before its leaves, and its
 # enable loses that time. Each such gate is copied once for every cluster
 # of its sinks, and each copy stands at its cluster's centre with a gated
-# net of its own, so that the tree below a gate is one leaf deep. ORFS
-# sources this inside a procedure, so shared names are global.
+# net of its own, so that the tree below a gate stays small and local.
+# ORFS sources this inside a procedure, so shared names are global.
 
 set ::clone_block [ord::get_db_block]
 set ::clone_dbu   [$::clone_block getDbUnitsPerMicron]
