@@ -134,6 +134,30 @@ moved by -110 to +256 ps (median +8 ps).
 The stage took 45 min 36 s on r26's placement (3 threads) and 54 min 53 s
 on r32's (1 thread), against 36 min 47 s for r26's tree at 8 threads.
 
+The project's skew script (``scripts/clock_skew.py``, placement
+parasitics) gives the figures of the following table against the target
+of 80 ps. Both trees with clones miss it at both corners, r26's at SS by
+0.6 ps.
+
+==================  ======  ======  ========  ========  =========  ========  =========
+Tree                Corner  Sinks   Buffers   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+==================  ======  ======  ========  ========  =========  ========  =========
+r26 (its record)    slow    60,421  27,551    892.6     915.5      965.4     72.8
+r26 (its record)    fast    60,421  27,551    569.8     588.1      675.4     105.7
+r26 with clones     slow    60,421  27,456    722.2     739.4      802.8     80.6
+r26 with clones     fast    60,421  27,456    464.2     485.4      553.8     89.6
+r32                 slow    62,546  28,473    897.5     911.9      969.5     72.0
+r32                 fast    62,546  28,473    569.3     586.3      659.5     90.2
+r32 with clones     slow    62,546  26,602    777.0     794.4      861.4     84.4
+r32 with clones     fast    62,546  26,602    498.5     518.7      589.2     90.7
+==================  ======  ======  ========  ========  =========  ========  =========
+
+The clones take 163 and 108 ps off the insertion delay at SS. The skew
+rises by 8 and 12 ps at SS, and at FF it falls from 105.7 to 89.6 ps on
+r26's placement and stays at about 90 ps on r32's. The latest sink with
+clones is an SRAM clock pin in both (assembly bank 4 on r26's placement,
+the egress context macro on r32's).
+
 Cause of the remaining misses
 -----------------------------
 
@@ -186,8 +210,8 @@ endpoint of its own, so the total setup TNS rose.
 Not run
 -------
 
-No repair after the tree, skew script, global routing or later stage was
-run, and the fast corner was read only from the stage's report. The gates
-were judged at SS with placement parasitics. Equivalence was not checked
-on the cloned netlist. The hook was not tried on the partitions
-``sar_ingress`` and ``sar_egress``.
+No repair after the tree, global routing or later stage was run. Gate
+enables were judged at SS only, with placement parasitics, and the fast
+corner's slack was read only from the stage's report. Equivalence was
+not checked on the cloned netlist. The hook was not tried on the
+partitions ``sar_ingress`` and ``sar_egress``.
