@@ -54,3 +54,5 @@ r26-grt,2571b14,global routing of the clock tree database (eight passes; databas
 r32-place,45e73fc,detailed placement with the ingress fixes of r27 and the looped scan chains (47.0%),-260,-131486,-11,,,35233,r32_ingress_and_scan_placement.rst
 r32-cts,45e73fc,clock tree (balanced; no repair; the stage's report with scan_en free),-1050,-22586848,-86,,,35233,r32_ingress_and_scan_placement.rst
 r33-equiv,0a69541,RTL equivalence of revision 3 against the flat RTL of 7f97f39 (Yosys equiv_simple; 227252 points proven; the case with one swapped valid fails on 8),,,,,,,r33_hierarchy_equivalence.rst
+r34-cts-r26,e3887e2,clock tree with clock gates cloned per sink cluster on a copy of r26's placement (balanced; no repair; the stage's report with scan_en free; functional gate enable WNS -1046.0 ps against -1191.6 on r26's tree),-1170,-23392686,-77,,,,r34_gate_clone.rst
+r34-cts-r32,e3887e2,clock tree with clock gates cloned per sink cluster on a copy of r32's placement (balanced; no repair; the stage's report with scan_en free; functional gate enable WNS -1023.7 ps against -1050.0 on r32's tree),-1075,-22783172,-90,,,,r34_gate_clone.rst
