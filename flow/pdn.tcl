@@ -52,3 +52,9 @@ add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Where an M8 strap lies over a supply pin of its net, a stack joins them
+# along the macro's width. On the first egress placement this took the
+# egress context macro from 1.72% to 1.40% of VDD and the loop state macro
+# from 1.72% to 1.17%, under the partition's 1.6% (run r35).
+add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch {0.114 0.114}
