@@ -2853,41 +2853,61 @@ alone, does what the salina_sar interface states.
 12.3 Floorplan
 --------------
 
-The die stays a strip of about 5:1, and its regions are given in the following table. The heights follow from the
-planned cells at the present cell density (35,233 um2 for 248,786 cells) and the macro areas of section 9.1, at 47%
-starting utilization over the present length of about 917 um. ``sar_ingress`` holds about 31,700 um2 of cells and
-macros and ``sar_egress`` about 43,000 um2, which give heights of 73.4 and 99.7 um. Over the 907 um east of the top
-margin, a ``sar_egress`` of 99 um starts at 47.9%. The ingress macros (46.8 um) leave a band of about 27 um and the
-pool macros (84 um) one of about 15 um, and the east half of ``sar_egress`` holds no macro. These figures are a
-first floorplan, to be refined from placement and global routing.
+The die is a strip of 930.42 x 200.34 um (4.6:1). Each partition is sized for 47% starting utilization from its own
+synthesis of revision 3, with two rows of margin inside its outline, and the top's regions follow from the partitions'
+outlines. The regions are given in the following table, with x and y measured from the die's southwest corner.
 
-===============  ============================================  =====================================================
-Region           Place                                         Contents
-===============  ============================================  =====================================================
-``sar_ingress``  north sub-strip, full length, about 74 um     ``ing_port`` at the west end beside the ingress
-                 tall                                          client pins, residue and assembly macros in one row
-                                                               against the north edge in mirrored pairs around pin
-                                                               channels in the west half, ``u_ictx``, packer,
-                                                               header and ``tx_spray``, ``tx_plane`` at the east
-                                                               end beside the fabric transmit pins
-top channel      about 10 um tall, full length, between the    ``apb_slave``, ``csr``, ``time_base``, the reset
-                 partitions                                    synchronizers, the clock root, repeaters
-``sar_egress``   south sub-strip, full length less the top     ``rx_plane`` at the east end beside the fabric
-                 margin, about 99 um tall                      receive and link pins, pool macros in one row
-                                                               against the south edge in the west half with the
-                                                               tag, egress context and loop state macros at the
-                                                               row's east end, ``pool_write``, ``reorder``,
-                                                               ``playout``, ``egr_port`` at the west end
-top margin       about 10 um along the west edge of            egress client wires and repeaters of revisions A
-                 ``sar_egress`` and along the western 150 um   and B, the reset gate of ``egr_valid``
-                 of the south edge
-===============  ============================================  =====================================================
+===============  =====================  ===================  ==================================================
+Region           Origin (um)            Size (um)            Contents
+===============  =====================  ===================  ==================================================
+``sar_ingress``  2.16, 125.82           926.10 x 72.36       ``ing_port`` at the west end beside the ingress
+                                                             client pins, the ten residue and assembly macros in
+                                                             one row against the north edge from x = 25 um in
+                                                             five mirrored pairs around 20 um pin channels,
+                                                             ``u_ictx`` east of them, packer, header and
+                                                             ``tx_spray``, ``tx_plane`` at the east end
+top channel      0.54, 115.02           full length x 10.8   ``apb_slave``, ``csr``, ``time_base``, the reset
+                                                             synchronizers, the clock root, repeaters
+``sar_egress``   12.96, 10.80           915.30 x 104.22      ``egr_port`` at the west end, the eight pool macros
+                                                             in one row against the south edge from x = 25 um in
+                                                             four mirrored pairs, the tag, egress context and
+                                                             loop state macros at the row's east end,
+                                                             ``pool_write``, ``reorder``, ``playout``, ``rx_plane``
+                                                             at the east end
+top margin       0, 0                   12.96 along the      egress client wires and repeaters of revisions A and
+                                        west edge, 10.8      B, the reset gate of ``egr_valid``, the time base
+                                        along the south      port flops
+===============  =====================  ===================  ==================================================
+
+The following table gives each level's starting utilization, taken from its synthesis.
+
+===============  ==========  ==============  ==============  ===============  ===========
+Level            Cells       Cell area       Macro area      Core             Utilization
+===============  ==========  ==============  ==============  ===============  ===========
+``sar_ingress``  103,918     14,974 um2      15,922 um2      925.02 x 71.28   46.9%
+``sar_egress``   142,031     19,850 um2      24,471 um2      914.22 x 103.14  47.0%
+===============  ==========  ==============  ==============  ===============  ===========
+
+Both partitions are 2.16 um from the die's east edge, and ``sar_ingress`` 2.16 um from its north edge. Their west
+edges lie 10.8 um apart, one M9 strap pitch, so that the top's straps continue both partitions' supply pins. The top
+margin runs along the whole south edge, because a partition is a rectangle, and its western 150 um serve the egress
+wires of revision B. The top cuts its rows within 2.2 um of a partition, which leaves 23 rows in the channel and no
+sliver of row beside a partition out of reach of its straps, and places its cells with a halo of 1 um.
+
+Each partition carries its chip pins on the edge that faces the chip pins, at the same heights and in the same order,
+so that the top joins them by short straight wires without port buffers. The pins toward the top face the channel. The
+clock pin is at mid-length, under the top's root buffer. Each unit's reset pin is at the middle of the unit's placed
+cells, and the port and plane resets at the partition's ends, where the top puts the synchronizer flop that drives
+them, because each also gates an output pin. The register bus and counter pins sit between the units that answer
+them (x = 660 to 720 um in ``sar_ingress``, 600 to 660 um in ``sar_egress``), and the time base pins beside its
+users. The scan pins of both partitions are at mid-length, below the chip's APB and scan pins.
 
 ``sar_egress`` is the southern partition because revision B moves its client bus to the western 120 um of the south
 edge, so its port flops lie within about 150 um of the pins of both revisions. The pool row sits west of the middle,
-which shortens the long egress read to the west edge. The partitions route signals on M2 to M7. M7 is kept free in
-two corridors about 20 um wide where the top crosses a partition: APB and scan from the north edge over
-``sar_ingress``, and ``clk``, ``rst_n`` and the time base from the middle of the south edge over ``sar_egress``.
+which shortens the long egress read to the west edge. The partitions route signals on M2 to M7. M7 is kept free in a
+20 um corridor at the die's middle (x = 455.21 to 475.21 um) in both partitions, where the top crosses them: APB and
+scan from the north edge over ``sar_ingress``, and ``clk``, ``rst_n`` and the time base from the middle of the south
+edge over ``sar_egress``. The partitions' views leave the corridor and M9 open to the top.
 
 12.4 Clock and scan
 -------------------
@@ -2937,20 +2957,18 @@ every macro reads under the partition's 10.1 mV.
 12.6 Partition port budgets
 ---------------------------
 
-A partition pin that is joined to a chip pin keeps the chip's budget of section 8, because the top joins it by wire
-of about 10 um. ``sar_egress``'s egress client outputs are the exception. Their budget is set in revision A from
-revision B's longest top route, about 200 um around the southwest corner with repeaters, which cost about 120 ps in
-run r31. They are therefore given an output delay of 470 + 120 = 590 ps, which leaves 941 - 28 - 590 = 323 ps inside
-the partition, and revision B changes nothing inside it. The 120 ps is taken to include the reset gate of
-``egr_valid`` beside the pin.
+The budgets at the partition pins are the port delays of each partition's SDC, held by its own sign-off
+configuration, and are derived here. A partition pin that is joined to a chip pin keeps the chip's budget and adds 10
+ps for the top's short wire. The fabric pins take revision B's budget of 489 ps already, because revision B leaves the
+partitions as they are. ``sar_egress``'s egress client outputs are set from revision B's longest top route, about
+200 um around the southwest corner with repeaters and the top's reset gate of ``egr_valid``, which cost about 120 ps
+in run r31. They get 470 + 120 = 590 ps, which leaves 941 - 28 - 590 = 323 ps inside the partition.
 
 The paths between a partition and a register of the top, or of the other partition, are budgeted from their distance
 with the following assumptions:
 
-* a partition pin sits on the partition's channel edge at the x of the unit behind it, so the top's route is the
-  10 um across the channel plus the distance along it,
-* ``csr`` sits in the channel below the APB corridor, at about x = 280 um, and the time base copies and reset copies
-  sit in the channel at the x of the unit they feed,
+* the top's flop that drives or takes a partition pin sits in the channel beside the pin, and ``csr`` sits in the
+  channel between the two register bus spans,
 * a flop's clock to output with its driver takes about 80 ps (DFFHQNx1 at SS gives 67 to 84 ps into 3 to 6 fF),
 * a wire with a repeater about every 100 um takes about 60 ps a 100 um (run r31),
 * a capturing flop needs about 30 ps of setup, and the top's select of the four units' responses about 60 ps.
@@ -2958,30 +2976,33 @@ with the following assumptions:
 An input delay is then the launch and the top's route, and an output delay the top's route and capture. The partition
 keeps the rest of the 941 - 28 = 913 ps, as the following table gives.
 
-============================================  ===============  =========  ===========  ===================  ===========
-Ports                                         Level            Direction  Route (um)   Pin delay (ps)       Inside (ps)
-============================================  ===============  =========  ===========  ===================  ===========
-``rb_req_*``, ``rb_we``, ``rb_addr``,         both             in         200          80 + 120 = 200       713
+============================================  ===============  =========  ==============  ===========
+Ports                                         Level            Direction  Delay (ps)      Inside (ps)
+============================================  ===============  =========  ==============  ===========
+``ing_*``                                     ``sar_ingress``  both       376 + 10        527
+``egr_*``                                     ``sar_egress``   out        470 + 120       323
+``fab_*``                                     both             both       489 + 10        414
+``rb_req_*``, ``rb_we``, ``rb_addr``,         both             in         80 + 120        713
 ``rb_wdata``
-``rb_ack_*``, ``rb_rdata_*``, ``rb_err_*``    both             out        200          120 + 60 + 30 = 210  703
-``cnt_`` except ``cnt_rx_cell``               both             out        200          120 + 30 = 150       763
-``cnt_rx_cell``                               ``sar_egress``   out        620          370 + 30 = 400       513
-``time_ing``, ``time_egr``                    both             in         30           80 + 20 = 100        813
-``rst_``                                      both             in         10           80 + 10 = 90         823
-``link_up``                                   ``sar_egress``   out        10           913 - 170 = 743      170
-``link_up``                                   ``sar_ingress``  in         10           170 + 10 = 180       733
-``scan_in``, ``scan_out``                     ``sar_egress``   both       100          chip budget + 60
-============================================  ===============  =========  ===========  ===================  ===========
+``rb_ack_*``, ``rb_rdata_*``, ``rb_err_*``    both             out        120 + 60 + 30   703
+``cnt_`` except ``cnt_rx_cell``               both             out        120 + 30        763
+``cnt_rx_cell``                               ``sar_egress``   out        370 + 30        513
+``time_ing``, ``time_egr``                    both             in         80 + 20         813
+``rst_``                                      both             in         80 + 10         823
+``link_up``                                   ``sar_egress``   out        5 + 608         300
+``link_up``                                   ``sar_ingress``  in         300 + 5         608
+``scan_in``, ``scan_en``, ``scan_out``        both             both       376.4 + 10      526.6
+============================================  ===============  =========  ==============  ===========
 
-``link_up`` is the only path from partition to partition. It leaves ``rx_plane`` as the AND of two flops and runs up
-to about 90 um to its pin, about 170 ps in ``sar_egress``. In ``sar_ingress`` it reaches ``tx_plane`` at the east end
-and the cell buffer loads of ``tx_spray``, up to about 490 um to the west, so the receiving side keeps the rest. The
-``rst_`` inputs also start the paths to the reset gates of ``ing_ready``, ``fab_tx_valid``, ``fab_rx_credit`` and
-``fab_up``, which leave 913 - 90 - 376 = 447 ps inside ``sar_ingress`` for ``ing_ready`` and 913 - 90 - 489 = 334 ps
-for the fabric outputs at revision B's budget. The scan ports of ``sar_ingress`` keep the chip's budgets. Minimum
-delays are 0 at every partition pin, as at the chip pins, and hold across the levels is checked at the top on the
-joined netlist. These figures are estimates from the first floorplan and will move with the placed partitions. They
-stand in each partition's own sign-off configuration, not in its locked limits.
+``link_up`` is the only path from partition to partition. It leaves ``rx_plane`` as the AND of two flops at the east
+end of ``sar_egress``, crosses the channel in about 5 ps and reaches ``tx_plane`` at the east end of ``sar_ingress``
+and the cell buffer loads of ``tx_spray``, about 450 um to the west, so ``sar_ingress`` keeps the larger share. In the
+first placement of ``sar_egress`` it needed 240 ps, against the 170 ps of the first split. The ``rst_`` inputs also
+start the paths to the reset gates of ``ing_ready``, ``fab_tx_valid``, ``fab_rx_credit`` and ``fab_up``, which leave
+913 - 90 - 386 = 437 ps inside ``sar_ingress`` for ``ing_ready`` and 913 - 90 - 499 = 324 ps for the fabric outputs,
+so the reset pins of the port and plane units sit beside them. Minimum delays are 0 at every partition pin, as at the
+chip pins, and hold across the levels is checked at the top on the joined netlist. These budgets stand in each
+partition's own sign-off configuration, not in its locked limits.
 
 12.7 Run time
 -------------
