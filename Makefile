@@ -5,7 +5,9 @@
 # One level at a time: make place DESIGN=sar_egress. The partitions are
 # sar_ingress and sar_egress, and the top salina_sar reads their views.
 DESIGN    ?= salina_sar
-NUM_CORES ?= 6
+# Runs repeat exactly at a fixed thread count, so every stage takes its
+# level's own: the partitions are built side by side at 7 each (15 cores)
+NUM_CORES ?= $(if $(filter salina_sar,$(DESIGN)),8,7)
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -96,7 +98,7 @@ FINAL_IN    := $(STAMPS)/route flow/final.mk
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
+.PHONY: partitions abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
 .PHONY: cts grt route final views eco-b eco-b-case ir-judge ir-judge-case
 
 # Yosys-slang gives a black box each genvar of its body as a parameter
@@ -146,6 +148,17 @@ cts: place
 grt: cts
 	$(call stage,grt,$(GRT_IN),$(RESULTS)/5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
+
+# Both partitions through one stage side by side: make partitions STAGE=cts
+STAGE ?= place
+partitions:
+	$(MAKE) --no-print-directory $(STAGE) DESIGN=sar_ingress > $(abspath $(BUILD))/sar_ingress_$(STAGE).log 2>&1 & \
+	first=$$!; \
+	$(MAKE) --no-print-directory $(STAGE) DESIGN=sar_egress > $(abspath $(BUILD))/sar_egress_$(STAGE).log 2>&1 & \
+	second=$$!; \
+	wait $$first; ingress=$$?; wait $$second; egress=$$?; \
+	tail -3 $(abspath $(BUILD))/sar_ingress_$(STAGE).log $(abspath $(BUILD))/sar_egress_$(STAGE).log; \
+	test $$ingress -eq 0 -a $$egress -eq 0
 
 # ----------------------------------------------------------------------------
 # Partition views

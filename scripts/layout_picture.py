@@ -9,8 +9,10 @@ import struct
 import sys
 import zlib
 
+# A top's DEF may be followed by its partitions' DEFs, drawn in place
 def_path, png_path = sys.argv[1], sys.argv[2]
 width_px = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+partition_paths = sys.argv[4:]
 
 # Cell sizes from the kit's LEF views
 sizes = {}
@@ -55,25 +57,46 @@ def fill(x0, y0, x1, y1, colour):
         pixels[start:start + (right - left) * 3] = bytes(colour) * (right - left)
 
 # Placed components; macros last, so they sit on top
-section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
 pattern = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 macros = []
-for match in pattern.finditer(section):
-    inst, master, x, y, orient = match.groups()
-    size = sizes.get(master)
-    if size is None:
-        continue
-    w, h = (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
-    x0 = int(x) / dbu - die[0] / dbu
-    y0 = int(y) / dbu - die[1] / dbu
-    if master.startswith("fakeram"):
-        macros.append((x0, y0, w, h))
-        continue
-    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
-        continue
-    unit = inst.lstrip("\\").split(".")[0].split("/")[0]
-    unit = "g_plane" if unit.startswith("g_plane") else unit
-    fill(x0, y0, x0 + w, y0 + h, colours.get(unit, other))
+blocks = {}
+
+
+def draw(text, dx, dy, prefix):
+    scale_dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    for match in pattern.finditer(section):
+        inst, master, x, y, orient = match.groups()
+        x0 = int(x) / scale_dbu + dx
+        y0 = int(y) / scale_dbu + dy
+        if master in partitions:
+            blocks[master] = (x0, y0)
+            continue
+        size = sizes.get(master)
+        if size is None:
+            continue
+        w, h = (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
+        if master.startswith("fakeram"):
+            macros.append((x0, y0, w, h))
+            continue
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        unit = inst.lstrip("\\").split(".")[0].split("/")[0]
+        unit = "g_plane" if unit.startswith("g_plane") else unit
+        fill(x0, y0, x0 + w, y0 + h, colours.get(unit, other))
+
+
+partitions = {}
+for path in partition_paths:
+    part = open(path).read()
+    partitions[re.search(r"^DESIGN (\S+) ;", part, re.M).group(1)] = part
+
+draw(text, -die[0] / dbu, -die[1] / dbu, "")
+for name, part in partitions.items():
+    if name not in blocks:
+        sys.exit("layout_picture: the top has no instance of %s" % name)
+    x0, y0 = blocks[name]
+    draw(part, x0, y0, name)
 
 for x0, y0, w, h in macros:
     fill(x0, y0, x0 + w, y0 + h, macro_fill)
