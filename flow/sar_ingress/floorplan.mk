@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.mk    sar_ingress outline, macros, pins, grid and density
+# floorplan.mk    sar_ingress outline, macros, pins and grid
 # ----------------------------------------------------------------------------
 
 # Sized for 47% at synthesis: 14,974 um2 of cells and 15,922 um2 of
@@ -19,8 +19,3 @@ export SCAN_CLK_CHAINS     = 8
 # from this partition's west edge; the channel pins gather there too
 export CORRIDOR_X          = 463.05
 
-# At the stock density of 0.50 the placer spread the logic over the whole
-# strip, and the loop from the assembly write buffers through the packer's
-# stall back to the buffers ran through 20 wire repeaters (-698 ps in run
-# r35). A density of 0.65 keeps the units closer together.
-export PLACE_DENSITY       = 0.65
