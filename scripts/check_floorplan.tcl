@@ -414,11 +414,13 @@ if {$partition} {
   verdict $corridor [format "M7 obstruction over the corridor, x %.2f to %.2f, full height" \
     [expr {$corridor_x - 10.0}] [expr {$corridor_x + 10.0}]]
 } else {
-  # The top's APB, scan, clock, reset and time base wires cross each
-  # partition on M7 at the die's middle, so its view must leave that open
-  set middle [expr {$die_x1 / 2.0}]
+  # The top's APB and scan wires cross sar_ingress on M7 and its clock,
+  # reset and time base wires cross sar_egress, each in its corridor, so
+  # each view must leave that open
+  set corridors [dict create u_ingress $::env(INGRESS_CORRIDOR_X) u_egress $::env(EGRESS_CORRIDOR_X)]
   dict for {name inst} $named {
     set ibox    [$inst getBBox]
+    set middle  [expr {[um [$ibox xMin]] + [dict get $corridors $name]}]
     set blocked {}
     foreach obstruction [[$inst getMaster] getObstructions] {
       if {[[$obstruction getTechLayer] getName] ne "M7"} {

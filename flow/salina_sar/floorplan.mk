@@ -16,6 +16,12 @@ export PDN_TCL             = $(FLOW_DIR)/salina_sar/pdn.tcl
 export INGRESS_ORIGIN      = 2.16 125.82
 export EGRESS_ORIGIN       = 12.96 10.8
 
+# The M7 corridors where the top crosses, from each partition's west edge:
+# APB and scan east of sar_ingress's macro row, clock, reset and time base
+# over sar_egress at the die's middle
+export INGRESS_CORRIDOR_X  = 742.84
+export EGRESS_CORRIDOR_X   = 452.25
+
 # A placement halo of 1 um fits sar_ingress between the core's east and
 # west edges. Rows within 2.2 um of a partition are cut, so that no sliver
 # of row lies beside a partition out of reach of the M9 straps; the channel

@@ -49,14 +49,16 @@ place_span $receive  east [expr {$egress_y + 1.0}]  [expr {$egress_y + $egress_h
 # North edge: APB and scan in the corridor over sar_ingress
 # ----------------------------------------------------------------------------
 
-# The scan pins of chains 0 to 7 lie over sar_ingress's own scan pins
+# The corridor lies east of sar_ingress's macro row. The scan pins of
+# chains 0 to 7 lie over sar_ingress's own scan pins.
+set corridor [expr {[lindex $::env(INGRESS_ORIGIN) 0] + $::env(INGRESS_CORRIDOR_X)}]
 set apb [concat apb_pclk apb_presetn apb_psel apb_penable apb_pwrite [bits apb_paddr 15] \
   [bits apb_pwdata 31] [bits apb_prdata 31] apb_pready apb_pslverr]
 set ingress_scan [concat scan_en [bits scan_in 7] [bits scan_out 7]]
 set other_scan   [concat [bits scan_in 16 8] [bits scan_out 16 8]]
-place_span $apb          north [expr {$middle - 9.5}] [expr {$middle - 2.5}]
-place_span $ingress_scan north [expr {$middle - 2.0}] [expr {$middle + 2.0}]
-place_span $other_scan   north [expr {$middle + 2.5}] [expr {$middle + 6.5}]
+place_span $apb          north [expr {$corridor - 9.5}] [expr {$corridor - 2.5}]
+place_span $ingress_scan north [expr {$corridor - 2.0}] [expr {$corridor + 2.0}]
+place_span $other_scan   north [expr {$corridor + 2.5}] [expr {$corridor + 6.5}]
 
 # ----------------------------------------------------------------------------
 # South edge: time base, clock and reset at mid-length

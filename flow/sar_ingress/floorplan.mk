@@ -15,7 +15,8 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # Scan chains 0 to 7 of the partition
 export SCAN_CLK_CHAINS     = 8
 
-# The top's APB and scan wires cross on M7 at the die's middle, 463.05 um
-# from this partition's west edge; the channel pins gather there too
-export CORRIDOR_X          = 463.05
-
+# The top's APB and scan wires cross on M7 east of the macro row, at
+# x = 745.0 um on the die, where every row runs through the corridor and
+# reaches the grid's stacks outside it. Over a pin channel between two
+# macros the corridor left the channel's rows without a stack (PDN-0179).
+export CORRIDOR_X          = 742.84

@@ -19,9 +19,8 @@ set top   [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 # reads the banks is never more than half a row away. With the row at the
 # west end (run r35) that logic was spread over the whole strip, the
 # packer's loop through the bank buffers ran through up to 20 wire
-# repeaters, and a density of 0.65 pulled it further east. The middle
-# channel is the top's M7 corridor. The two halves of one word position
-# share a channel.
+# repeaters, and a density of 0.65 pulled it further east. The two halves
+# of one word position share a channel.
 set row  242.80
 set pair 88.50
 set banks {u_residue_0 u_residue_1 u_asm_0 u_asm_4 u_asm_1 u_asm_5 u_asm_2 u_asm_6 u_asm_3 u_asm_7}

@@ -8,7 +8,8 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set width  [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set middle $::env(CORRIDOR_X)
+set middle [expr {$width / 2.0}]
+set corridor $::env(CORRIDOR_X)
 
 # ----------------------------------------------------------------------------
 # West edge: ingress client
@@ -35,9 +36,9 @@ place_span $fabric east 1.0 [expr {$height - 1.0}]
 # North edge: scan, under the chip's APB and scan pins
 # ----------------------------------------------------------------------------
 
-# Over the middle pin channel, which is the top's corridor
+# In the top's corridor, east of the macro row
 set scan [concat scan_en [bits scan_in 7] [bits scan_out 7]]
-place_span $scan north [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+place_span $scan north [expr {$corridor - 2.0}] [expr {$corridor + 2.0}]
 
 # ----------------------------------------------------------------------------
 # South edge: the top channel
