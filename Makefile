@@ -351,10 +351,20 @@ signoff: final xcheck
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) CTS_ODB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-# Layout picture of the newest placed database, committed as doc/layout.png
+# Layout picture of the newest placed database of a level, committed as
+# doc/layout_LEVEL.png; the top's is the whole die, with the partitions'
+# newest placements drawn in place, committed as doc/layout.png
+PICTURE_PNG ?= $(if $(filter salina_sar,$(DESIGN)),doc/layout.png,doc/layout_$(DESIGN).png)
+NEWEST_OF = $(firstword $(wildcard $(addprefix $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base/,6_final.odb 4_cts.odb 3_place.odb)))
 picture:
 	PICTURE_ODB=$(CHECK_ODB) PICTURE_DEF=$(WORK)/picture.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
-	python3 scripts/layout_picture.py $(WORK)/picture.def doc/layout.png 900
+ifeq ($(DESIGN),salina_sar)
+	PICTURE_ODB=$(call NEWEST_OF,sar_ingress) PICTURE_DEF=$(WORK)/picture_sar_ingress.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	PICTURE_ODB=$(call NEWEST_OF,sar_egress) PICTURE_DEF=$(WORK)/picture_sar_egress.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	python3 scripts/layout_picture.py $(WORK)/picture.def $(PICTURE_PNG) 900 $(WORK)/picture_sar_ingress.def $(WORK)/picture_sar_egress.def
+else
+	python3 scripts/layout_picture.py $(WORK)/picture.def $(PICTURE_PNG) 900
+endif
 
 # ----------------------------------------------------------------------------
 # Scan shift, core skew and SLVT share
