@@ -12,38 +12,35 @@ set top   [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 # Residue and assembly banks
 # ----------------------------------------------------------------------------
 
-# One row against the north edge in the middle of the strip, as mirrored
-# pairs around 20 um pin channels. MY puts a macro's pins on its east
-# edge. The packer and the port lie west of the row and under it, the
-# spray and header logic east of it, so that the logic that writes and
-# reads the banks is never more than half a row away. With the row at the
-# west end (run r35) that logic was spread over the whole strip, the
-# packer's loop through the bank buffers ran through up to 20 wire
-# repeaters, and a density of 0.65 pulled it further east. The two halves
-# of one word position share a channel.
-set row  242.80
-set pair 88.50
-set banks {u_residue_0 u_residue_1 u_asm_0 u_asm_4 u_asm_1 u_asm_5 u_asm_2 u_asm_6 u_asm_3 u_asm_7}
-set channels {}
-for {set index 0} {$index < 5} {incr index} {
-  set x [expr {$row + $index * $pair}]
-  place_macro_at *[lindex $banks [expr {2 * $index}]]*     fakeram7_64x256  $x                    north 0 MY
-  place_macro_at *[lindex $banks [expr {2 * $index + 1}]]* fakeram7_64x256  [expr {$x + 53.25}]  north 0 R0
-  lappend channels [expr {$x + 33.25}]
-}
+# One row against the north edge, west of the middle, as mirrored pairs
+# around 20 um pin channels. MY puts a macro's pins on its east edge. The
+# two halves of one word position share a channel, and the ingress port
+# flops keep the first 25 um. A row in the middle of the strip split the
+# spray and header logic to both of its sides (-1,107 ps against -698 ps
+# here, run r35).
+#              pattern          master            x        edge   offset  orient
+place_macro_at *u_residue_0*    fakeram7_64x256   25.00    north  0       MY
+place_macro_at *u_residue_1*    fakeram7_64x256   78.25    north  0       R0
+place_macro_at *u_asm_0*        fakeram7_64x256   113.50   north  0       MY
+place_macro_at *u_asm_4*        fakeram7_64x256   166.75   north  0       R0
+place_macro_at *u_asm_1*        fakeram7_64x256   202.00   north  0       MY
+place_macro_at *u_asm_5*        fakeram7_64x256   255.25   north  0       R0
+place_macro_at *u_asm_2*        fakeram7_64x256   290.50   north  0       MY
+place_macro_at *u_asm_6*        fakeram7_64x256   343.75   north  0       R0
+place_macro_at *u_asm_3*        fakeram7_64x256   379.00   north  0       MY
+place_macro_at *u_asm_7*        fakeram7_64x256   432.25   north  0       R0
 
 # Ingress context beside the header logic, its pins facing west
-set context [expr {$row + 5 * $pair - 2.0 + 22.0}]
-place_macro_at *u_ictx*         fakeram7_128x64   $context  north  0       R0
+place_macro_at *u_ictx*         fakeram7_128x64   487.50   north  0       R0
 
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-foreach x $channels {
+foreach x {58.25 146.75 235.25 323.75 412.25} {
   channel_blockage $x 20.0 [expr {$top - 46.8}] $top
 }
-channel_blockage [expr {$context - 22.0}] 22.0 [expr {$top - 21.6}] $top
+channel_blockage 465.50 22.0 [expr {$top - 21.6}] $top
 
 # ----------------------------------------------------------------------------
 # Top corridor
