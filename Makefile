@@ -83,6 +83,13 @@ define stage
 	@test -f $(STAMPS)/$(1)
 endef
 
+# The top's synthesis and later stages read the partitions' views of
+# PARTITION_STAGE
+PARTITION_STAGE ?= 3_place
+ifeq ($(DESIGN),salina_sar)
+TOP_VIEWS := $(foreach name,sar_ingress sar_egress,$(addprefix $(abspath $(BUILD))/$(name)/views/$(PARTITION_STAGE)/$(name),.lef _slow.lib))
+endif
+
 LEVEL_SDC   := $(if $(filter salina_sar,$(DESIGN)),constraints/func.sdc,constraints/$(DESIGN)_func.sdc)
 SYNTH_IN    := $(RTL_FILES) flow/config.mk flow/$(DESIGN)/level.mk flow/synth.mk flow/flow.sdc $(LEVEL_SDC)
 FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(wildcard flow/$(DESIGN)/*.tcl) flow/pdn.tcl flow/scan_swap.tcl
@@ -168,7 +175,6 @@ partitions:
 # VIEW_STAGE, each corner in a session of its own. The top reads those of
 # PARTITION_STAGE.
 VIEW_STAGE      ?= 3_place
-PARTITION_STAGE ?= 3_place
 VIEWS           := $(WORK)/views/$(VIEW_STAGE)
 STAMP_OF.2_floorplan  := floorplan
 STAMP_OF.3_3_place_gp := gplace
@@ -183,10 +189,6 @@ abstract:
 	  $(ABSTRACT) ABSTRACT_CORNER=slow CORNER=WC RUN_LOG_NAME_STEM=abstract_slow && \
 	  $(ABSTRACT) ABSTRACT_CORNER=typical CORNER=TC RUN_LOG_NAME_STEM=abstract_typical && \
 	  $(ABSTRACT) ABSTRACT_CORNER=fast CORNER=BC RUN_LOG_NAME_STEM=abstract_fast)
-
-ifeq ($(DESIGN),salina_sar)
-TOP_VIEWS := $(foreach name,sar_ingress sar_egress,$(addprefix $(abspath $(BUILD))/$(name)/views/$(PARTITION_STAGE)/$(name),.lef _slow.lib))
-endif
 
 partition-views:
 	$(MAKE) --no-print-directory abstract DESIGN=sar_ingress VIEW_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)

@@ -589,21 +589,24 @@ foreach name {VDD VSS} {
       if {$layer in {M1 M2} && min($width, $height) > 0.1} {
         incr stray
       }
-      if {$layer in {M3 M4 M5 M6 M7} && $long} {
+      # Over a macro, the stacks from its M4 supply pins to the M8 straps
+      # land along the pin's length on M5 to M7
+      set inside 0
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$wire yMin] >= [$box yMin] - 2 * $dbu && [$wire yMax] <= [$box yMax] + 2 * $dbu \
+            && [$wire xMin] >= [$box xMin] - 2 * $dbu && [$wire xMax] <= [$box xMax] + 2 * $dbu} {
+          set inside 1
+        }
+      }
+      if {$layer in {M3 M4} && $long} {
         incr stray
       }
-      if {$layer eq "M8" && $long} {
-        set inside 0
-        foreach inst $macros {
-          set box [$inst getBBox]
-          if {[$wire yMin] >= [$box yMin] - 2 * $dbu && [$wire yMax] <= [$box yMax] + 2 * $dbu \
-              && [$wire xMin] >= [$box xMin] - 2 * $dbu && [$wire xMax] <= [$box xMax] + 2 * $dbu} {
-            set inside 1
-          }
-        }
-        if {!$inside} {
-          incr m8_over_rows
-        }
+      if {$layer in {M5 M6 M7} && $long && !($inside && min($width, $height) < 0.2)} {
+        incr stray
+      }
+      if {$layer eq "M8" && $long && !$inside} {
+        incr m8_over_rows
       }
       if {$layer eq "M9" && $long} {
         incr m9_straps

@@ -38,11 +38,9 @@ signoff run signoff/salina_sar.toml -j "$signoff_cores" --only "$checks" \
   --out build/signoff/ci-function > build/ci/signoff-function.log 2>&1 &
 function_pid=$!
 
-# sar_ingress through its floorplan and the top's netlist, beside the
-# main partition
+# sar_ingress through global placement beside the main partition
 ingress_start=$SECONDS
-{ make floorplan DESIGN=sar_ingress NUM_CORES="$side_cores" && \
-  make netlist DESIGN=salina_sar NUM_CORES="$side_cores"; } > build/ci/flow-side.log 2>&1 &
+make gplace DESIGN=sar_ingress NUM_CORES="$side_cores" $CI_FLOW_SETTINGS > build/ci/flow-side.log 2>&1 &
 side_pid=$!
 
 # Four-state reset check in Icarus
@@ -62,14 +60,15 @@ record flow-place-sar_egress "$status" $((SECONDS - begin))
 wait "$side_pid"
 status=$?
 tail -20 build/ci/flow-side.log
-record flow-side "$status" $((SECONDS - ingress_start))
+record flow-place-sar_ingress "$status" $((SECONDS - ingress_start))
 
-# The top's floorplan on the partitions' floorplan views
+# The top through global placement on the partitions' floorplan views
 begin=$SECONDS
-make floorplan DESIGN=salina_sar PARTITION_STAGE=2_floorplan NUM_CORES="$flow_cores" > build/ci/flow-top.log 2>&1
+make gplace DESIGN=salina_sar PARTITION_STAGE=2_floorplan NUM_CORES="$flow_cores" $CI_FLOW_SETTINGS \
+  > build/ci/flow-top.log 2>&1
 status=$?
 tail -20 build/ci/flow-top.log
-record flow-floorplan-salina_sar "$status" $((SECONDS - begin))
+record flow-place-salina_sar "$status" $((SECONDS - begin))
 
 # Constraints and taps of every level, beside the floorplan and scan
 # targets of every level
@@ -80,19 +79,16 @@ begin=$SECONDS
 signoff run signoff/sar_egress.toml -j 2 --early "$(results sar_egress 3_3_place_gp.odb)" \
   --out build/signoff/ci-early-sar_egress > build/ci/early-sar_egress.log 2>&1 &
 early_egress=$!
-signoff run signoff/sar_ingress.toml -j 2 --early "$(results sar_ingress 2_floorplan.odb)" \
+signoff run signoff/sar_ingress.toml -j 2 --early "$(results sar_ingress 3_3_place_gp.odb)" \
   --out build/signoff/ci-early-sar_ingress > build/ci/early-sar_ingress.log 2>&1 &
 early_ingress=$!
-signoff run signoff/salina_sar.toml -j 2 -D views=2_floorplan --early "$(results salina_sar 2_floorplan.odb)" \
+signoff run signoff/salina_sar.toml -j 2 -D views=2_floorplan --early "$(results salina_sar 3_3_place_gp.odb)" \
   --out build/signoff/ci-early-salina_sar > build/ci/early-salina_sar.log 2>&1 &
 early_top=$!
 
 for level in sar_egress sar_ingress salina_sar; do
   check_begin=$SECONDS
-  case $level in
-    sar_egress) odb="$(results sar_egress 3_3_place_gp.odb)" ;;
-    *)          odb="$(results $level 2_floorplan.odb)" ;;
-  esac
+  odb="$(results $level 3_3_place_gp.odb)"
   make check-floorplan DESIGN=$level CHECK_ODB="$(pwd)/$odb" PARTITION_STAGE=2_floorplan NUM_CORES=2 \
     > build/ci/check-floorplan-$level.log 2>&1
   status=$?
