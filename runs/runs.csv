@@ -56,3 +56,9 @@ r32-cts,45e73fc,clock tree (balanced; no repair; the stage's report with scan_en
 r33-equiv,0a69541,RTL equivalence of revision 3 against the flat RTL of 7f97f39 (Yosys equiv_simple; 227252 points proven; the case with one swapped valid fails on 8),,,,,,,r33_hierarchy_equivalence.rst
 r34-cts-r26,e3887e2,clock tree with clock gates cloned per sink cluster on a copy of r26's placement (balanced; no repair; the stage's report with scan_en free; functional gate enable WNS -1046.0 ps against -1191.6 on r26's tree),-1170,-23392686,-77,,,,r34_gate_clone.rst
 r34-cts-r32,e3887e2,clock tree with clock gates cloned per sink cluster on a copy of r32's placement (balanced; no repair; the stage's report with scan_en free; functional gate enable WNS -1023.7 ps against -1050.0 on r32's tree),-1075,-22783172,-90,,,,r34_gate_clone.rst
+r35a-ingress,9c65755,detailed placement of sar_ingress (first; macro row at the west end; 47%),-789,-634512,11,,,14974,r35_partition_placement.rst
+r35b-ingress,97d4d5e,detailed placement of sar_ingress (the packer's S4 fix; unit reset pins),-698,-507537,11,,,14974,r35_partition_placement.rst
+r35c-ingress,ad0f70e,detailed placement of sar_ingress (density 0.65; worse),-955,-1174255,11,,,14974,r35_partition_placement.rst
+r35d-ingress,a532ce8,detailed placement of sar_ingress (macro row in the middle of the strip; worse),-1107,-2580187,11,,,14974,r35_partition_placement.rst
+r35a-egress,9c65755,detailed placement of sar_egress (first; 47%),-272,-21998,-1,,,19850,r35_partition_placement.rst
+r35b-egress,7aba424,detailed placement of sar_egress (reset pins beside their units; link_up shared anew),-281,-35397,11,,,19850,r35_partition_placement.rst
