@@ -114,23 +114,31 @@ proc snake {flops {upward 0}} {
   return $ordered
 }
 
-# A slice from its far end toward the scan pins at x (um), in columns of
-# 5.4 um that alternate north and south, so that the chain's last flop
-# lies nearest its scan_out pin
-proc toward {flops x} {
+# A band of flops as a loop from the scan pins at x (um) and back: west
+# along its upper half, east along its lower half to the pins and on to
+# the east end, and west along its upper half again, so that the chain's
+# first and last flops lie beside its pins and every step is short
+proc loop_from {flops x} {
   set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
-  set column [expr {5.4 * $dbu}]
   set pins   [expr {$x * $dbu}]
-  set keyed  {}
+  set ys     {}
+  foreach inst $flops {
+    lappend ys [lindex [$inst getLocation] 1]
+  }
+  set ys     [lsort -integer $ys]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set parts  [dict create west_upper {} west_lower {} east_lower {} east_upper {}]
   foreach inst $flops {
     lassign [$inst getLocation] fx fy
-    set band [expr {int(abs($fx - $pins) / $column)}]
-    set along [expr {$band % 2 ? -$fy : $fy}]
-    lappend keyed [list $band $along $inst]
+    set side [expr {$fx < $pins ? "west" : "east"}]
+    set half [expr {$fy >= $middle ? "upper" : "lower"}]
+    dict lappend parts ${side}_$half [list $fx $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach {part order} {west_upper -decreasing west_lower -increasing east_lower -increasing east_upper -decreasing} {
+    foreach item [lsort -integer $order -index 0 [dict get $parts $part]] {
+      lappend ordered [lindex $item 1]
+    }
   }
   return $ordered
 }

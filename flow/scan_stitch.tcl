@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # The partition's clk flops form SCAN_CLK_CHAINS chains of equal count in
-# slices from west to east. Each chain starts at its slice's far end and
-# ends nearest the scan pins at the middle, so that no chain drives a long
-# wire to its scan_out pin, which is timed in the functional mode. The
-# script runs in a session of its own on the globally placed database and
-# writes it back only when every chain is stitched.
+# bands from south to north. Each chain runs from its scan pins to one end
+# of the strip and back, past the pins to the other end and back, so that
+# its first and last flops lie beside its pins. In slices from west to
+# east, the chains of the far slices drove 640 um of wire to their scan_out
+# pins, which are timed in the functional mode (run r35). The script runs
+# in a session of its own on the globally placed database and writes it
+# back only when every chain is stitched.
 
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 set block [ord::get_db_block]
@@ -51,22 +53,22 @@ tree_level $scan_en 2 60  $large 32
 tree_level $scan_en 3 220 $large 32
 
 set core_chains $::env(SCAN_CLK_CHAINS)
-set by_x {}
+set by_y {}
 foreach inst $core_flops {
-  lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+  lappend by_y [list [lindex [$inst getLocation] 1] $inst]
 }
-set by_x  [lsort -integer -index 0 $by_x]
-set count [llength $by_x]
+set by_y  [lsort -integer -index 0 $by_y]
+set count [llength $by_y]
 
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < $core_chains} {incr index} {
   set first [expr {$index * $count / $core_chains}]
   set last  [expr {($index + 1) * $count / $core_chains - 1}]
   set slice {}
-  foreach item [lrange $by_x $first $last] {
+  foreach item [lrange $by_y $first $last] {
     lappend slice [lindex $item 1]
   }
-  set chain [safe_end [toward $slice $::env(CORRIDOR_X)]]
+  set chain [safe_end [loop_from $slice $::env(CORRIDOR_X)]]
   stitch $index $chain
   puts $report "chain $index clk [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 }
