@@ -460,7 +460,6 @@ module reorder
 
   assign part_write  = part_read2 & rb_we;
   assign pend_issue  = rd_valid & (rd_trib == flush_trib);
-  assign flush_valid = part_pending & ~pend_reading;
 
   always_ff @(posedge clk) begin
     if (part_write) begin
@@ -497,6 +496,50 @@ module reorder
       part_base_pend <= rb_wdata[POOL_SLOT_W-1:0];
       part_size_pend <= part_size_new;
     end
+  end
+
+  // The flush strobe reaches every row's clock gates, so it is registered
+  // from the next values of part_pending and pend_reading, with its row
+  // decode as a row and a group register
+  logic              part_pending_next;
+  logic              pend_reading_next;
+  logic              flush_next;
+  logic [TRIB_W-1:0] flush_trib_next;
+  logic [15:0]       flush_row;
+  logic [GROUPS-1:0] flush_group;
+
+  always_comb begin
+    part_pending_next = part_pending;
+    pend_reading_next = pend_reading;
+    flush_trib_next   = flush_trib;
+    if (part_write) begin
+      part_pending_next = 1'b1;
+      pend_reading_next = reading_read;
+      flush_trib_next   = part_trib;
+    end else begin
+      if (flush_valid) begin
+        part_pending_next = 1'b0;
+      end
+      if (pend_issue) begin
+        pend_reading_next = rd_word == 2'd0 ? 1'b1 : (rd_word == 2'd3 ? 1'b0 : pend_reading);
+      end
+    end
+  end
+
+  assign flush_next = part_pending_next & ~pend_reading_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_valid <= 1'b0;
+      flush_row   <= '0;
+    end else begin
+      flush_valid <= flush_next;
+      flush_row   <= (16'(1) << flush_trib_next[3:0]) & {16{flush_next}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_group <= GROUPS'(1) << flush_trib_next[6:4];
   end
 
   // ==========================================================================
@@ -1020,7 +1063,12 @@ module reorder
   assign bw_hot      = decode(bw_trib) & {TRIBS{bw_valid}};
   assign hd_hot      = decode(hd_wb_trib) & {TRIBS{hd_wb_valid}};
   assign sw_hot      = decode(sw_wb_trib) & {TRIBS{sw_wb_valid}};
-  assign flush_hot   = decode(flush_trib) & {TRIBS{flush_valid}};
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      flush_hot[16*g +: 16] = flush_row & {16{flush_group[g]}};
+    end
+  end
+
   assign land_hot    = decode(flush_trib) & {TRIBS{part_land}};
   assign issue_hot   = rd_hot & {TRIBS{rd_ok}};
   assign word0_hot   = issue_hot & {TRIBS{rd_word == 2'd0}};
