@@ -170,6 +170,31 @@ module reorder
     return (offset == size_less_one) ? base : slot + 1'b1;
   endfunction
 
+  // The two slots after a slot, from equality compares of its low byte with
+  // the partition's last and second-last offsets, which are formed from the
+  // partition alone and so in parallel with the choice of the slot
+  function automatic logic [2*POOL_SLOT_W-1:0] slots_after(input logic [POOL_SLOT_W-1:0] slot,
+                                                           input logic [POOL_SLOT_W-1:0] base,
+                                                           input logic [7:0] last_low,
+                                                           input logic [7:0] second_low,
+                                                           input logic single);
+    logic                   last;
+    logic                   second;
+    logic [POOL_SLOT_W-1:0] next;
+    logic [POOL_SLOT_W-1:0] after;
+    last   = slot[7:0] == last_low;
+    second = slot[7:0] == second_low;
+    next   = last ? base : slot + 1'b1;
+    if (last) begin
+      after = single ? base : base + 1'b1;
+    end else if (second) begin
+      after = base;
+    end else begin
+      after = slot + POOL_SLOT_W'(2);
+    end
+    return {next, after};
+  endfunction
+
   // ==========================================================================
   // Tributary table
   // ==========================================================================
@@ -609,22 +634,47 @@ module reorder
   logic [POOL_SLOT_W-1:0] rl_after;
   logic                   release_write;
 
+  // The head history register in R2 is the write-back register in R1, so
+  // its compare is made in R1
+  logic                   rl_forward;
+  logic [POOL_SLOT_W-1:0] rl_table_head;
+  logic [7:0]             rl_last_low;
+  logic [7:0]             rl_second_low;
+  logic                   rl_single;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rl_forward <= 1'b0;
+    end else begin
+      rl_forward <= hd_wb_valid & (hd_wb_trib == rd_trib);
+    end
+  end
+
   always_comb begin
     {rl_head_slot, rl_head_void, rl_part_base, rl_part_size, rl_advances, rl_held_out} = rl_read;
-    if (hd_hi_valid && hd_hi_trib == r2_trib) begin
-      rl_head_slot = hd_hi_slot;
-      rl_head_void = 1'b0;
-      rl_advances  = hd_hi_advances;
+    if (rl_forward) begin
+      rl_advances = hd_hi_advances;
       if (hd_hi_release) begin
         rl_held_out = hd_hi_held_out;
       end
     end
   end
 
-  assign rl_head       = rl_head_void ? rl_part_base : rl_head_slot;
-  assign rl_next       = slot_after(rl_head, rl_part_base, rl_part_size);
-  assign rl_after      = slot_after(rl_next, rl_part_base, rl_part_size);
-  assign release_write = r2_release & ~(flush_valid & (flush_trib == r2_trib));
+  // Next and after slots of the table's head and of the forwarded one,
+  // selected last
+  assign rl_table_head = rl_head_void ? rl_part_base : rl_head_slot;
+  assign rl_last_low   = 8'(rl_part_base) + rl_part_size;
+  assign rl_second_low = rl_last_low - 8'd1;
+  assign rl_single     = rl_part_size == 8'd0;
+  assign rl_head       = rl_forward ? hd_hi_slot : rl_table_head;
+
+  logic [2*POOL_SLOT_W-1:0] rl_table_slots;
+  logic [2*POOL_SLOT_W-1:0] rl_forward_slots;
+
+  assign rl_table_slots    = slots_after(rl_table_head, rl_part_base, rl_last_low, rl_second_low, rl_single);
+  assign rl_forward_slots  = slots_after(hd_hi_slot, rl_part_base, rl_last_low, rl_second_low, rl_single);
+  assign {rl_next, rl_after} = rl_forward ? rl_forward_slots : rl_table_slots;
+  assign release_write     = r2_release & ~(flush_valid & (flush_trib == r2_trib));
 
   always_ff @(posedge clk) begin
     if (rst) begin
