@@ -99,7 +99,6 @@ module pool_write
   input  logic [TRIB_W-1:0]         sw_wb_trib,
   input  logic                      sw_wb_aged,
   input  logic                      sw_hi_valid,
-  input  logic [TRIB_W-1:0]         sw_hi_trib,
   input  logic                      sw_hi_aged,
 
   // Flush of a tributary's old partition
@@ -234,12 +233,15 @@ module pool_write
 
   // A fourth word issued now is released in the next cycle, which is the
   // operation's A1, so the compare is made here and A1 starts from a flop
-  logic release_now;
-  logic release_abort;
+  logic              release_now;
+  logic              release_abort;
+  logic [TRIB_W-1:0] header_trib;
+
+  assign header_trib = rx_hdr_data[BEAT_W*header_plane + HDR_TRIB_LSB +: TRIB_W];
 
   always_ff @(posedge clk) begin
     a1_header     <= rx_hdr_data[BEAT_W*header_plane +: BEAT_W];
-    release_now   <= is_valid & (is_trib == rx_hdr_data[BEAT_W*header_plane + HDR_TRIB_LSB +: TRIB_W]);
+    release_now   <= is_valid & (is_trib == header_trib);
     release_abort <= is_valid & (is_trib == cell_trib[header_plane]);
   end
 
@@ -297,6 +299,20 @@ module pool_write
   assign bw_trib     = abt_wb.trib;
   assign bw_held_in  = abt_wb.held_in;
   assign bw_restart  = abt_wb.restart;
+
+  // A history register in A1 holds what its write-back register holds in
+  // AR, so its tributary compare is made in AR
+  logic hi_hdr_same;
+  logic hi_abt_same;
+  logic hi_hd_same;
+  logic hi_sw_same;
+
+  always_ff @(posedge clk) begin
+    hi_hdr_same <= hdr_wb.trib == header_trib;
+    hi_abt_same <= abt_wb.trib == header_trib;
+    hi_hd_same  <= hd_wb_trib == header_trib;
+    hi_sw_same  <= sw_wb_trib == header_trib;
+  end
 
   // ==========================================================================
   // Stage A1: merge, expected sequence, distances and candidate slots
@@ -381,32 +397,26 @@ module pool_write
 
   // Merge of the arrival row: header and abort writes of c - 1 and c - 2,
   // the younger first and each field from a register that enables it
-  logic [8:0]             seq_base_m;
   logic [8:0]             held_in_m;
   logic                   held_void_m;
   logic                   relock_m;
-  logic [POOL_SLOT_W-1:0] head_slot_m;
-  logic                   head_void_m;
+  logic                   hd_hi_hit;
+  logic                   hd_wb_hit;
   logic [8:0]             advances_m;
   logic [8:0]             held_out_m;
   logic                   aged_m;
   logic                   restart_m;
   logic                   busy_m;
 
-  always_comb begin
-    seq_base_m = ar_seq_base;
-    if (hdr_hi.valid && hdr_hi.seq_we && hdr_hi.trib == a1_trib) begin
-      seq_base_m = hdr_hi.seq_base;
-    end
-    if (hdr_wb.valid && hdr_wb.seq_we && hdr_wb.trib == a1_trib) begin
-      seq_base_m = hdr_wb.seq_base;
-    end
+  assign hd_hi_hit = hd_hi_valid & hi_hd_same;
+  assign hd_wb_hit = hd_wb_valid & (hd_wb_trib == a1_trib);
 
+  always_comb begin
     held_in_m = ar_held_in;
-    if (abt_hi.valid && abt_hi.trib == a1_trib) begin
+    if (abt_hi.valid && hi_abt_same) begin
       held_in_m = abt_hi.held_in;
     end
-    if (hdr_hi.valid && hdr_hi.held_we && hdr_hi.trib == a1_trib) begin
+    if (hdr_hi.valid && hdr_hi.held_we && hi_hdr_same) begin
       held_in_m = hdr_hi.held_in;
     end
     if (abt_wb.valid && abt_wb.trib == a1_trib) begin
@@ -417,28 +427,22 @@ module pool_write
     end
 
     held_void_m = ar_held_void
-                & ~(hdr_hi.valid & hdr_hi.clear & (hdr_hi.trib == a1_trib))
+                & ~(hdr_hi.valid & hdr_hi.clear & hi_hdr_same)
                 & ~(hdr_wb.valid & hdr_wb.clear & (hdr_wb.trib == a1_trib));
     relock_m    = ar_relock
-                & ~(hdr_hi.valid & hdr_hi.clear & (hdr_hi.trib == a1_trib))
+                & ~(hdr_hi.valid & hdr_hi.clear & hi_hdr_same)
                 & ~(hdr_wb.valid & hdr_wb.clear & (hdr_wb.trib == a1_trib));
 
-    head_slot_m = ar_head_slot;
-    head_void_m = ar_head_void;
-    advances_m  = ar_advances;
-    held_out_m  = ar_held_out;
-    if (hd_hi_valid && hd_hi_trib == a1_trib) begin
-      head_slot_m = hd_hi_slot;
-      head_void_m = 1'b0;
-      advances_m  = hd_hi_advances;
+    advances_m = ar_advances;
+    held_out_m = ar_held_out;
+    if (hd_hi_hit) begin
+      advances_m = hd_hi_advances;
       if (hd_hi_release) begin
         held_out_m = hd_hi_held_out;
       end
     end
-    if (hd_wb_valid && hd_wb_trib == a1_trib) begin
-      head_slot_m = hd_wb_slot;
-      head_void_m = 1'b0;
-      advances_m  = hd_wb_advances;
+    if (hd_wb_hit) begin
+      advances_m = hd_wb_advances;
       if (hd_wb_release) begin
         held_out_m = hd_wb_held_out;
       end
@@ -446,7 +450,7 @@ module pool_write
 
     aged_m    = ar_aged;
     restart_m = ar_restart;
-    if (sw_hi_valid && sw_hi_trib == a1_trib) begin
+    if (sw_hi_valid && hi_sw_same) begin
       aged_m    = sw_hi_aged;
       restart_m = 1'b0;
     end
@@ -455,12 +459,12 @@ module pool_write
       restart_m = 1'b0;
     end
 
-    busy_m = (hdr_hi.valid & (hdr_hi.trib == a1_trib))
+    busy_m = (hdr_hi.valid & hi_hdr_same)
            | (hdr_wb.valid & (hdr_wb.trib == a1_trib))
-           | (abt_hi.valid & (abt_hi.trib == a1_trib))
+           | (abt_hi.valid & hi_abt_same)
            | (abt_wb.valid & (abt_wb.trib == a1_trib))
-           | (hd_hi_valid & (hd_hi_trib == a1_trib))
-           | (hd_wb_valid & (hd_wb_trib == a1_trib));
+           | hd_hi_hit
+           | hd_wb_hit;
   end
 
   // The abort port's row of u, merged the same way
@@ -505,11 +509,11 @@ module pool_write
   logic                   prev_abort_t;
   logic                   own_abort_t;
   logic [8:0]             held_out_a1;
-  logic [8:0]             held_count;
-  logic [8:0]             expected;
+  logic [8:0]             held_diff;
+  logic [1:0]             held_taken;
   logic [8:0]             part_size_full;
+  logic [7:0]             last_low;
   logic [POOL_SLOT_W-1:0] head_m;
-  logic [7:0]             head_offset;
   logic [POOL_SLOT_W-1:0] head_next;
   logic [8:0]             dist_normal;
   logic [8:0]             dist_advanced;
@@ -519,15 +523,9 @@ module pool_write
   assign prev_abort_t   = a2_abort_live & (a2_utrib == a1_trib);
   assign own_abort_t    = op_abort & (a1_abort_trib == a1_trib);
   assign held_out_a1    = held_out_m + 9'(release_now);
-  assign held_count     = (held_void_m ? 9'd0 : held_in_m - held_out_a1)
-                        - 9'(prev_abort_t) - 9'(own_abort_t);
-  assign expected       = seq_base_m + advances_m;
+  assign held_diff      = held_in_m - held_out_m;
+  assign held_taken     = 2'(release_now) + 2'(prev_abort_t) + 2'(own_abort_t);
   assign part_size_full = {1'b0, ar_part_size} + 9'd1;
-  assign head_m         = head_void_m ? ar_part_base : head_slot_m;
-  assign head_offset    = 8'(head_m - ar_part_base);
-  assign head_next      = (head_offset == ar_part_size) ? ar_part_base : head_m + 1'b1;
-  assign dist_normal    = a1_seq - expected;
-  assign dist_advanced  = dist_normal - 9'd1;
   assign dist_relocked  = a1_seq - a2_seq_q;
 
   // Slot base + ((head + distance) mod size), for a distance below size
@@ -538,6 +536,55 @@ module pool_write
     in_range = ({2'b00, offset} + {1'b0, distance}) < {1'b0, size};
     return in_range ? head + distance : head + distance - size;
   endfunction
+
+  // The head comes from the table, the history register or the write-back
+  // register. Distances and candidate slots are formed for all three and
+  // selected last, so the tributary compares run beside the arithmetic.
+  logic [8:0]             seq_distance;
+  logic [1:0]             source;
+  logic [POOL_SLOT_W-1:0] source_head     [3];
+  logic [8:0]             source_advances [3];
+  logic [7:0]             source_offset   [3];
+  logic [8:0]             source_normal   [3];
+  logic [8:0]             source_advanced [3];
+  logic [POOL_SLOT_W-1:0] source_slot     [3];
+  logic [POOL_SLOT_W-1:0] source_relocked [3];
+
+  always_comb begin
+    seq_distance = a1_seq - ar_seq_base;
+    if (hdr_hi.valid && hdr_hi.seq_we && hi_hdr_same) begin
+      seq_distance = a1_seq - hdr_hi.seq_base;
+    end
+    if (hdr_wb.valid && hdr_wb.seq_we && hdr_wb.trib == a1_trib) begin
+      seq_distance = a1_seq - hdr_wb.seq_base;
+    end
+  end
+
+  assign source_head[0]     = ar_head_void ? ar_part_base : ar_head_slot;
+  assign source_head[1]     = hd_hi_slot;
+  assign source_head[2]     = hd_wb_slot;
+  assign source_advances[0] = ar_advances;
+  assign source_advances[1] = hd_hi_advances;
+  assign source_advances[2] = hd_wb_advances;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      source_offset[i]   = 8'(source_head[i] - ar_part_base);
+      source_normal[i]   = seq_distance - source_advances[i];
+      source_advanced[i] = seq_distance + ~source_advances[i];
+      source_slot[i]     = wrap_slot(source_head[i], source_offset[i], source_normal[i], part_size_full);
+      source_relocked[i] = wrap_slot(source_head[i], source_offset[i], dist_relocked, part_size_full);
+    end
+  end
+
+  assign source        = hd_wb_hit ? 2'd2 : (hd_hi_hit ? 2'd1 : 2'd0);
+  assign head_m        = source_head[source];
+  assign dist_normal   = source_normal[source];
+  assign dist_advanced = source_advanced[source];
+
+  // The slot after the head, from its low byte against the partition's last
+  assign last_low  = 8'(ar_part_base) + ar_part_size;
+  assign head_next = (head_m[7:0] == last_low) ? ar_part_base : head_m + 1'b1;
 
 
   // Flushes of the last two cycles, for the drop of outcome 1
@@ -584,7 +631,7 @@ module pool_write
     a2_busy           <= busy_m | release_now
                        | (a2_hdr & (a2_trib == a1_trib))
                        | (a2_abort & (a2_utrib == a1_trib));
-    a2_empty          <= held_count == 9'd0;
+    a2_empty          <= held_void_m ? ~(prev_abort_t | own_abort_t) : held_diff == 9'(held_taken);
     a2_prev_hdr       <= prev_hdr_t;
     a2_release        <= release_now;
     a2_issue          <= is_valid & (is_trib == a1_trib);
@@ -599,8 +646,8 @@ module pool_write
     a2_dist_relocked  <= dist_relocked;
     a2_cand_head      <= release_now ? head_next : head_m;
     a2_cand_next      <= head_next;
-    a2_cand_normal    <= wrap_slot(head_m, head_offset, dist_normal, part_size_full);
-    a2_cand_relocked  <= wrap_slot(head_m, head_offset, dist_relocked, part_size_full);
+    a2_cand_normal    <= source_slot[source];
+    a2_cand_relocked  <= source_relocked[source];
     a2_seq_relock     <= a1_seq - advances_m - 9'(release_now);
     a2_held_in        <= held_in_m;
     a2_held_relock    <= held_out_a1 + 9'd1;

@@ -83,7 +83,6 @@ module reorder
   output logic [TRIB_W-1:0]        sw_wb_trib,
   output logic                     sw_wb_aged,
   output logic                     sw_hi_valid,
-  output logic [TRIB_W-1:0]        sw_hi_trib,
   output logic                     sw_hi_aged,
 
   // Flush and walk
@@ -900,7 +899,6 @@ module reorder
     sw_wb_trib <= l4_trib;
     sw_wb_wait <= wait_new;
     sw_wb_aged <= wait_new > {1'b0, loss_limit} + 10'd1;
-    sw_hi_trib <= sw_wb_trib;
     sw_hi_aged <= sw_wb_aged;
     sk_trib    <= l4_trib;
   end

@@ -168,7 +168,6 @@ module sar_egress
   logic [TRIB_W-1:0]       sw_wb_trib;
   logic                    sw_wb_aged;
   logic                    sw_hi_valid;
-  logic [TRIB_W-1:0]       sw_hi_trib;
   logic                    sw_hi_aged;
   logic                    flush_valid;
   logic [TRIB_W-1:0]       flush_trib;
@@ -303,7 +302,6 @@ module sar_egress
     .sw_wb_trib        (sw_wb_trib),
     .sw_wb_aged        (sw_wb_aged),
     .sw_hi_valid       (sw_hi_valid),
-    .sw_hi_trib        (sw_hi_trib),
     .sw_hi_aged        (sw_hi_aged),
     .flush_valid       (flush_valid),
     .flush_trib        (flush_trib),
@@ -406,7 +404,6 @@ module sar_egress
     .sw_wb_trib       (sw_wb_trib),
     .sw_wb_aged       (sw_wb_aged),
     .sw_hi_valid      (sw_hi_valid),
-    .sw_hi_trib       (sw_hi_trib),
     .sw_hi_aged       (sw_hi_aged),
     .flush_valid      (flush_valid),
     .flush_trib       (flush_trib),
