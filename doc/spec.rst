@@ -639,11 +639,14 @@ Stage  Cycle  Work
 AS     c - 2  choose the header for the slot (the port flop's tributary for a beat of cycle c - 3, else the
               deserializer's or the pending header's), take the tributary u of p's open cell, and register the
               row select of the header's tributary t (arrival port) and of u (abort port)
-AR     c - 1  level 1 of both rows, header registered beside the datapath
+AR     c - 1  level 1 of both rows, header registered beside the datapath, and t compared against the
+              write-back registers, which hold in c - 1 what the history registers hold in c
 A1     c      level 2 of both rows, merge the decisions of c - 2 and c - 1 (table below), restore fill time bits
               47:45, form e, held, the head and its offset h = head - base, compute for three distances (s - e,
               s - e - 1 and, after a re-lock of t in cycle c, s - s_prev) the late, out-of-window and re-lock
-              flags and slots, and register them with the comparisons of t and u against the operation in A2
+              flags and slots, and register them with the comparisons of t and u against the operation in A2.
+              The distances and slots are formed for each source of the head (the table, the head history
+              register and the head write-back register) and the source is chosen last.
 A2     c + 1  apply the decisions of cycle c, look up both candidate slots, decide the abort and then the
               header, and load the write-back registers, the tag pipeline and the plane state
 W      c + 2  row fields, row flags and slot states land
@@ -806,10 +809,11 @@ R1     X + 1  issue: flag strobes from the registered pick (for word 0, real or 
               ``lost_owed`` cleared for a lost one), and
               level 1 of t's row (``head_slot``, ``head_void``, ``part_base``, ``part_size``, ``advances``,
               ``held_out``)
-R2     X + 2  level 2, the history forward below, the pool read of a real word registered (bank 4 x slot[0] +
-              w, row slot div 2), and for a real word 3 the release decision: S1 = slot after the head, S2 = slot
-              after S1, ``advances`` + 1, ``held_out`` + 1, the head slot freed and its tag read, all into
-              write-back registers
+R2     X + 2  level 2, the history forward below (compared on t in R1 against the head write-back register),
+              the pool read of a real word registered (bank 4 x slot[0] + w, row slot div 2), and for a real
+              word 3 the release decision: S1 = slot after the head, S2 = slot after S1, ``advances`` + 1,
+              ``held_out`` + 1, the head slot freed and its tag read, all into write-back registers. S1 and S2
+              are formed for the table's head and for the forwarded one, and one pair is chosen last.
 R3     X + 3  the row write, the slot free and ``restart`` land, ``head_void`` is cleared with the row write,
               ``next_par`` takes bit 0 of S2, the pool access is shown (Q) and the tag macro is read
 =====  =====  =================================================================================================
@@ -967,8 +971,10 @@ one is pending or being walked. The register port, which the loop sweep leaves f
 reads t's old base, size and ``reading`` flag. The pending register starts from that flag and follows t's issues
 from the cycle of the level-1 read on, as in revision 1. An issue of word 0 sets it and an issue of word 3 clears
 it, for stand-in words as for real ones. The flush takes effect in cycle F, the first cycle in which the pending
-register is clear, so t has no cell or stand-in partly played out and the flush falls between two of them. A
-stand-in must count, because one that only a real word 3 could end would hold the flush until t's next real cell,
+register is clear, so t has no cell or stand-in partly played out and the flush falls between two of them. The
+flush strobe and its row decode are registered at the end of F - 1 from the next values of the pending register,
+so they reach the rows' clock gates from flops. A stand-in must count, because one that only a real word 3 could
+end would hold the flush until t's next real cell,
 or for good when none follows, and every later partition write would wait behind it (case X1 of the salina_sar
 design review). In F, strobes from these registers set ``relock``, ``held_void``, ``head_void`` and ``restart``,
 clear ``head_ready``, ``next_ready``, ``lost_owed``, ``reading`` and ``fill_valid``, set ``head_par`` and
