@@ -843,8 +843,9 @@ module reorder
   logic              hold_now;
   logic              restart_now;
   logic              lost_now;
-  logic              skip_condition;
-  logic              idle_condition;
+  logic              over;
+  logic              step_aged;
+  logic              use_step;
   logic [8:0]        loss_limit;
   logic              skip;
   logic [WAIT_W-1:0] wait_new;
@@ -853,29 +854,26 @@ module reorder
   // A count above loss_limit is more than LOSS_TIMEOUT cycles of sweep
   // visits, because 128 x count > LOSS_TIMEOUT exactly when count >
   // LOSS_TIMEOUT / 128 rounded down
-  assign loss_limit     = loss_timeout[15:7];
-  assign hold_now       = l_hold[4] | stage_hold[4] | r2_real3;
-  assign restart_now    = l4_visit.restart | l_restart[4] | stage_restart[4];
-  assign lost_now       = l4_visit.lost_owed & ~(l_lost[4] | stage_lost[4]);
-  assign skip_condition = l4_visit.held & ~lost_now & ls_empty;
-  assign idle_condition = ~l4_visit.held & ~lost_now;
-  assign wait_step      = (l4_visit.wait_count == '1) ? l4_visit.wait_count : l4_visit.wait_count + 10'd1;
+  assign loss_limit  = loss_timeout[15:7];
+  assign hold_now    = l_hold[4] | stage_hold[4] | r2_real3;
+  assign restart_now = l4_visit.restart | l_restart[4] | stage_restart[4];
+  assign lost_now    = l4_visit.lost_owed & ~(l_lost[4] | stage_lost[4]);
+  assign wait_step   = (l4_visit.wait_count == '1) ? l4_visit.wait_count : l4_visit.wait_count + 10'd1;
+  assign over        = l4_visit.wait_count > {1'b0, loss_limit};
+  assign step_aged   = wait_step > {1'b0, loss_limit} + 10'd1;
+
+  // The withhold and lost terms forwarded from this cycle arrive last, so
+  // they are applied in the last gates
+  assign skip     = l_valid[4] & ~restart_now & l4_visit.held & ls_empty & over & ~lost_now & ~hold_now;
+  assign use_step = ~restart_now & ~lost_now & (~l4_visit.held | (ls_empty & ~(over & ~hold_now)));
 
   always_comb begin
-    skip = 1'b0;
     if (restart_now) begin
-      wait_new = lost_now ? 10'd0 : 10'd1;
-    end else if (skip_condition) begin
-      if (l4_visit.wait_count > {1'b0, loss_limit} && !hold_now) begin
-        skip     = l_valid[4];
-        wait_new = 10'd0;
-      end else begin
-        wait_new = wait_step;
-      end
-    end else if (idle_condition) begin
+      wait_new = {{(WAIT_W-1){1'b0}}, ~lost_now};
+    end else if (use_step) begin
       wait_new = wait_step;
     end else begin
-      wait_new = 10'd0;
+      wait_new = '0;
     end
   end
 
@@ -898,7 +896,7 @@ module reorder
   always_ff @(posedge clk) begin
     sw_wb_trib <= l4_trib;
     sw_wb_wait <= wait_new;
-    sw_wb_aged <= wait_new > {1'b0, loss_limit} + 10'd1;
+    sw_wb_aged <= use_step & step_aged;
     sw_hi_aged <= sw_wb_aged;
     sk_trib    <= l4_trib;
   end
