@@ -1073,8 +1073,28 @@ module pool_write
     .gclk    (write_clk)
   );
 
+  // The data select is a registered one-hot of the capture plane, because
+  // each select bit drives the whole 256-bit word
+  logic [PLANES-1:0] capture_hot;
+  logic [WORD_W-1:0] capture_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_hot <= PLANES'(1) << 1;
+    end else begin
+      capture_hot <= PLANES'(1) << (phase + 2'd2);
+    end
+  end
+
+  always_comb begin
+    capture_data = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      capture_data = capture_data | (rx_word_data[WORD_W*p +: WORD_W] & {WORD_W{capture_hot[p]}});
+    end
+  end
+
   always_ff @(posedge write_clk) begin
-    wr_data <= rx_word_data[WORD_W*capture_plane +: WORD_W];
+    wr_data <= capture_data;
   end
 
   // ==========================================================================
