@@ -408,6 +408,14 @@ module pool_write
   logic a2_hdr_same;
   logic a2_abort_same;
 
+  // Distances of s from the seq_base of the header history and write-back
+  // registers, from the values those registers take at the end of AR
+  logic [SEQ_W-1:0] header_seq;
+  logic [8:0]       seq_hi_distance;
+  logic [8:0]       seq_wb_distance;
+
+  assign header_seq = rx_hdr_data[BEAT_W*header_plane + HDR_SEQ_LSB +: SEQ_W];
+
   always_ff @(posedge clk) begin
     hi_hdr_same   <= hdr_wb.trib == header_trib;
     hi_abt_same   <= abt_wb.trib == header_trib;
@@ -577,10 +585,10 @@ module pool_write
   always_comb begin
     seq_distance = a1_seq - ar_seq_base;
     if (hdr_hi.valid && hdr_hi.seq_we && hi_hdr_same) begin
-      seq_distance = a1_seq - hdr_hi.seq_base;
+      seq_distance = seq_hi_distance;
     end
     if (hdr_wb.valid && hdr_wb.seq_we && wb_hdr_same) begin
-      seq_distance = a1_seq - hdr_wb.seq_base;
+      seq_distance = seq_wb_distance;
     end
   end
 
@@ -768,6 +776,11 @@ module pool_write
   assign own_abort_same = own_abort & a2_hdr & (a2_utrib == a2_trib);
   assign a2_abort_live  = own_abort;
 
+  always_ff @(posedge clk) begin
+    seq_hi_distance <= header_seq - hdr_wb.seq_base;
+    seq_wb_distance <= header_seq - a2_seq_relock + 9'(skip_now);
+  end
+
   always_comb begin
     if (prev_relocked) begin
       a2_class    = a2_class_relocked;
@@ -795,10 +808,18 @@ module pool_write
   // of the tributary in the previous cycle, or with a skip decided in it,
   // the tributary held no other cell, so its slots read empty in the table
   // and only the forwards can find the candidate taken.
+  // The skip compare arrives late, so the re-lock candidate is judged for
+  // the head and for the slot after it, and the skip selects
+  logic head_taken;
+  logic next_taken;
+
   assign relock_slot    = skip_now ? a2_cand_next : a2_cand_head;
   assign distance_slot  = prev_relocked ? a2_cand_relocked : a2_cand_normal;
-  assign relock_taken   = slot_view(slot_lookup(slot_taken, a2_cand_head), relock_slot, res_wb, fill_wb, free_wb,
+  assign head_taken     = slot_view(slot_lookup(slot_taken, a2_cand_head), a2_cand_head, res_wb, fill_wb, free_wb,
                                     walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
+  assign next_taken     = slot_view(slot_lookup(slot_taken, a2_cand_head), a2_cand_next, res_wb, fill_wb, free_wb,
+                                    walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
+  assign relock_taken   = skip_now ? next_taken : head_taken;
   assign distance_taken = slot_view(slot_lookup(slot_taken, a2_cand_normal) & ~prev_relocked, distance_slot, res_wb,
                                     fill_wb, free_wb, walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
   assign reserve_slot   = relock ? relock_slot : distance_slot;
