@@ -169,20 +169,20 @@ module reorder
     return (offset == size_less_one) ? base : slot + 1'b1;
   endfunction
 
-  // The two slots after a slot, from equality compares of its low byte with
-  // the partition's last and second-last offsets, which are formed from the
-  // partition alone and so in parallel with the choice of the slot
+  // The two slots after a slot, from equality compares of its low byte and
+  // the low byte's successor with the partition's last offset, which is
+  // formed from the partition alone and so in parallel with the choice of
+  // the slot
   function automatic logic [2*POOL_SLOT_W-1:0] slots_after(input logic [POOL_SLOT_W-1:0] slot,
                                                            input logic [POOL_SLOT_W-1:0] base,
                                                            input logic [7:0] last_low,
-                                                           input logic [7:0] second_low,
                                                            input logic single);
     logic                   last;
     logic                   second;
     logic [POOL_SLOT_W-1:0] next;
     logic [POOL_SLOT_W-1:0] after;
     last   = slot[7:0] == last_low;
-    second = slot[7:0] == second_low;
+    second = slot[7:0] + 8'd1 == last_low;
     next   = last ? base : slot + 1'b1;
     if (last) begin
       after = single ? base : base + 1'b1;
@@ -638,7 +638,6 @@ module reorder
   logic                   rl_forward;
   logic [POOL_SLOT_W-1:0] rl_table_head;
   logic [7:0]             rl_last_low;
-  logic [7:0]             rl_second_low;
   logic                   rl_single;
 
   always_ff @(posedge clk) begin
@@ -663,15 +662,14 @@ module reorder
   // selected last
   assign rl_table_head = rl_head_void ? rl_part_base : rl_head_slot;
   assign rl_last_low   = 8'(rl_part_base) + rl_part_size;
-  assign rl_second_low = rl_last_low - 8'd1;
   assign rl_single     = rl_part_size == 8'd0;
   assign rl_head       = rl_forward ? hd_hi_slot : rl_table_head;
 
   logic [2*POOL_SLOT_W-1:0] rl_table_slots;
   logic [2*POOL_SLOT_W-1:0] rl_forward_slots;
 
-  assign rl_table_slots    = slots_after(rl_table_head, rl_part_base, rl_last_low, rl_second_low, rl_single);
-  assign rl_forward_slots  = slots_after(hd_hi_slot, rl_part_base, rl_last_low, rl_second_low, rl_single);
+  assign rl_table_slots    = slots_after(rl_table_head, rl_part_base, rl_last_low, rl_single);
+  assign rl_forward_slots  = slots_after(hd_hi_slot, rl_part_base, rl_last_low, rl_single);
   assign {rl_next, rl_after} = rl_forward ? rl_forward_slots : rl_table_slots;
   assign release_write     = r2_release & ~(flush_valid & (flush_trib == r2_trib));
 
