@@ -639,8 +639,9 @@ Stage  Cycle  Work
 AS     c - 2  choose the header for the slot (the port flop's tributary for a beat of cycle c - 3, else the
               deserializer's or the pending header's), take the tributary u of p's open cell, and register the
               row select of the header's tributary t (arrival port) and of u (abort port)
-AR     c - 1  level 1 of both rows, header registered beside the datapath, and t compared against the
-              registers whose contents the history, write-back and A2 registers hold in c
+AR     c - 1  level 1 of both rows, header registered beside the datapath, t compared against the registers
+              whose contents the history, write-back and A2 registers hold in c, and s less the ``seq_base``
+              that the header history and write-back registers hold in c
 A1     c      level 2 of both rows, merge the decisions of c - 2 and c - 1 (table below), restore fill time bits
               47:45, form e, held, the head and its offset h = head - base, compute for three distances (s - e,
               s - e - 1 and, after a re-lock of t in cycle c, s - s_prev) the late, out-of-window and re-lock
