@@ -639,9 +639,8 @@ Stage  Cycle  Work
 AS     c - 2  choose the header for the slot (the port flop's tributary for a beat of cycle c - 3, else the
               deserializer's or the pending header's), take the tributary u of p's open cell, and register the
               row select of the header's tributary t (arrival port) and of u (abort port)
-AR     c - 1  level 1 of both rows, header registered beside the datapath, t compared against the registers
-              whose contents the history, write-back and A2 registers hold in c, and s less the ``seq_base``
-              that the header history and write-back registers hold in c
+AR     c - 1  level 1 of both rows, header registered beside the datapath, and t compared against the
+              write-back registers, which hold in c - 1 what the history registers hold in c
 A1     c      level 2 of both rows, merge the decisions of c - 2 and c - 1 (table below), restore fill time bits
               47:45, form e, held, the head and its offset h = head - base, compute for three distances (s - e,
               s - e - 1 and, after a re-lock of t in cycle c, s - s_prev) the late, out-of-window and re-lock
@@ -710,10 +709,9 @@ is ``aged`` with ``restart`` clear and no arrival, abort, release or skip of t i
 
 The two candidate slots (the head, or the slot after it when an advance is forwarded, for a re-lock, and the
 distance slot otherwise) are registered at the end of A1, and A2 reads both from the slot table in one level, 512
-entries to one, through one-hots of the two halves of the slot number, and takes the forwards of the last row of
-the table above. This is the one table read of revision 2 that is not split into two registered levels. The
-candidates are known only at the end of A1, and the interface's decision window (B + 4 to B + 7 for a header in
-the port flop in B + 1) leaves no cycle for a second level. The read
+entries to one, and takes the forwards of the last row of the table above. This is the one table read of revision 2
+that is not split into two registered levels. The candidates are known only at the end of A1, and the interface's
+decision window (B + 4 to B + 7 for a header in the port flop in B + 1) leaves no cycle for a second level. The read
 starts from registers, and its result feeds only the decision and the write-back registers, so the path ends in A2.
 
 A1 registers the head, the slot after it and the distance slots for e and for s_prev, and A2 chooses among them.

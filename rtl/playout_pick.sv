@@ -75,23 +75,14 @@ module playout_pick
 
   // A real fourth word is held for a cycle after one picked in an odd
   // cycle, because both releases would write the egress context in the
-  // same odd cycle. The hold is taken from the issue registers of that pick,
-  // whose cycle had the other parity, so it does not wait for the pick.
-  assign fourth_hold = rd_valid & (rd_word == 2'd3) & ~rd_lost & ~odd;
-
-  // The bank mask arrives last, so it enters in the final gate of each
-  // request, after the terms of the row's own flags
+  // same odd cycle
   always_comb begin
     for (int t = 0; t < TRIBS; t++) begin
-      logic open;
-      logic lost_ok;
-      logic ready_ok;
       logic bank_free;
-      open        = owed_any[t] & ~rd_hot[t];
-      lost_ok     = open & head_lost[t];
-      ready_ok    = open & ~head_lost[t] & head_ready[t] & ~(fourth_hold & (word_index[t] == 2'd3));
+      logic fourth_ok;
       bank_free   = ~bank_busy[{head_par[t], word_index[t]}];
-      eligible[t] = lost_ok | (ready_ok & bank_free);
+      fourth_ok   = ~(fourth_hold & (word_index[t] == 2'd3) & ~head_lost[t]);
+      eligible[t] = owed_any[t] & ~rd_hot[t] & fourth_ok & (head_lost[t] | (head_ready[t] & bank_free));
     end
   end
 
@@ -236,10 +227,12 @@ module playout_pick
     if (rst) begin
       pointer     <= '0;
       last_urgent <= 1'b0;
+      fourth_hold <= 1'b0;
       rd_valid    <= 1'b0;
       rd_hot      <= '0;
     end else begin
       last_urgent <= pick_urgent;
+      fourth_hold <= pick_valid & (pick_word == 2'd3) & ~pick_lost & odd;
       rd_valid    <= pick_valid;
       rd_hot      <= pick_hot;
       if (pick_urgent) begin

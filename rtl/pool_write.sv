@@ -146,20 +146,6 @@ module pool_write
   localparam int GROUPS = SLOTS / 16;
   localparam int TAG_W  = SEQ_W + TIME_W;
 
-  // One entry of a slot table, through a one-hot of each half of the slot
-  // number, so that no bit of the number drives a 512-way mux tree
-  function automatic logic slot_lookup(input logic [SLOTS-1:0] table_bits, input logic [POOL_SLOT_W-1:0] slot);
-    logic [GROUPS-1:0] high;
-    logic [15:0]       low;
-    logic [GROUPS-1:0] level;
-    high = GROUPS'(1) << slot[POOL_SLOT_W-1:4];
-    low  = 16'(1) << slot[3:0];
-    for (int g = 0; g < GROUPS; g++) begin
-      level[g] = high[g] & |(table_bits[16*g +: 16] & low);
-    end
-    return |level;
-  endfunction
-
   // One-hot of a slot number from two predecoded halves
   function automatic logic [SLOTS-1:0] decode_slot(input logic [POOL_SLOT_W-1:0] slot);
     logic [GROUPS-1:0] high;
@@ -314,6 +300,20 @@ module pool_write
   assign bw_held_in  = abt_wb.held_in;
   assign bw_restart  = abt_wb.restart;
 
+  // A history register in A1 holds what its write-back register holds in
+  // AR, so its tributary compare is made in AR
+  logic hi_hdr_same;
+  logic hi_abt_same;
+  logic hi_hd_same;
+  logic hi_sw_same;
+
+  always_ff @(posedge clk) begin
+    hi_hdr_same <= hdr_wb.trib == header_trib;
+    hi_abt_same <= abt_wb.trib == header_trib;
+    hi_hd_same  <= hd_wb_trib == header_trib;
+    hi_sw_same  <= sw_wb_trib == header_trib;
+  end
+
   // ==========================================================================
   // Stage A1: merge, expected sequence, distances and candidate slots
   // ==========================================================================
@@ -395,38 +395,6 @@ module pool_write
   logic [TRIB_W-1:0]      a2_utrib;
   logic                   a2_abort_live;
 
-  // Each register compared here holds in A1 what another register holds in
-  // AR (a history register its write-back register, a write-back register
-  // the A2 registers, an A2 register the A1 register), so the compares of t
-  // are made in AR
-  logic hi_hdr_same;
-  logic hi_abt_same;
-  logic hi_hd_same;
-  logic hi_sw_same;
-  logic wb_hdr_same;
-  logic wb_abt_same;
-  logic a2_hdr_same;
-  logic a2_abort_same;
-
-  // Distances of s from the seq_base of the header history and write-back
-  // registers, from the values those registers take at the end of AR
-  logic [SEQ_W-1:0] header_seq;
-  logic [8:0]       seq_hi_distance;
-  logic [8:0]       seq_wb_distance;
-
-  assign header_seq = rx_hdr_data[BEAT_W*header_plane + HDR_SEQ_LSB +: SEQ_W];
-
-  always_ff @(posedge clk) begin
-    hi_hdr_same   <= hdr_wb.trib == header_trib;
-    hi_abt_same   <= abt_wb.trib == header_trib;
-    hi_hd_same    <= hd_wb_trib == header_trib;
-    hi_sw_same    <= sw_wb_trib == header_trib;
-    wb_hdr_same   <= a2_trib == header_trib;
-    wb_abt_same   <= a2_utrib == header_trib;
-    a2_hdr_same   <= a1_trib == header_trib;
-    a2_abort_same <= a1_abort_trib == header_trib;
-  end
-
   // Merge of the arrival row: header and abort writes of c - 1 and c - 2,
   // the younger first and each field from a register that enables it
   logic [8:0]             held_in_m;
@@ -451,19 +419,19 @@ module pool_write
     if (hdr_hi.valid && hdr_hi.held_we && hi_hdr_same) begin
       held_in_m = hdr_hi.held_in;
     end
-    if (abt_wb.valid && wb_abt_same) begin
+    if (abt_wb.valid && abt_wb.trib == a1_trib) begin
       held_in_m = abt_wb.held_in;
     end
-    if (hdr_wb.valid && hdr_wb.held_we && wb_hdr_same) begin
+    if (hdr_wb.valid && hdr_wb.held_we && hdr_wb.trib == a1_trib) begin
       held_in_m = hdr_wb.held_in;
     end
 
     held_void_m = ar_held_void
                 & ~(hdr_hi.valid & hdr_hi.clear & hi_hdr_same)
-                & ~(hdr_wb.valid & hdr_wb.clear & wb_hdr_same);
+                & ~(hdr_wb.valid & hdr_wb.clear & (hdr_wb.trib == a1_trib));
     relock_m    = ar_relock
                 & ~(hdr_hi.valid & hdr_hi.clear & hi_hdr_same)
-                & ~(hdr_wb.valid & hdr_wb.clear & wb_hdr_same);
+                & ~(hdr_wb.valid & hdr_wb.clear & (hdr_wb.trib == a1_trib));
 
     advances_m = ar_advances;
     held_out_m = ar_held_out;
@@ -492,9 +460,9 @@ module pool_write
     end
 
     busy_m = (hdr_hi.valid & hi_hdr_same)
-           | (hdr_wb.valid & wb_hdr_same)
+           | (hdr_wb.valid & (hdr_wb.trib == a1_trib))
            | (abt_hi.valid & hi_abt_same)
-           | (abt_wb.valid & wb_abt_same)
+           | (abt_wb.valid & (abt_wb.trib == a1_trib))
            | hd_hi_hit
            | hd_wb_hit;
   end
@@ -551,8 +519,8 @@ module pool_write
   logic [8:0]             dist_advanced;
   logic [8:0]             dist_relocked;
 
-  assign prev_hdr_t     = a2_hdr & a2_hdr_same;
-  assign prev_abort_t   = a2_abort_live & a2_abort_same;
+  assign prev_hdr_t     = a2_hdr & (a2_trib == a1_trib);
+  assign prev_abort_t   = a2_abort_live & (a2_utrib == a1_trib);
   assign own_abort_t    = op_abort & (a1_abort_trib == a1_trib);
   assign held_out_a1    = held_out_m + 9'(release_now);
   assign held_diff      = held_in_m - held_out_m;
@@ -585,10 +553,10 @@ module pool_write
   always_comb begin
     seq_distance = a1_seq - ar_seq_base;
     if (hdr_hi.valid && hdr_hi.seq_we && hi_hdr_same) begin
-      seq_distance = seq_hi_distance;
+      seq_distance = a1_seq - hdr_hi.seq_base;
     end
-    if (hdr_wb.valid && hdr_wb.seq_we && wb_hdr_same) begin
-      seq_distance = seq_wb_distance;
+    if (hdr_wb.valid && hdr_wb.seq_we && hdr_wb.trib == a1_trib) begin
+      seq_distance = a1_seq - hdr_wb.seq_base;
     end
   end
 
@@ -661,8 +629,8 @@ module pool_write
     a2_relock_flag    <= relock_m;
     a2_aged           <= aged_m & ~restart_m;
     a2_busy           <= busy_m | release_now
-                       | (a2_hdr & a2_hdr_same)
-                       | (a2_abort & a2_abort_same);
+                       | (a2_hdr & (a2_trib == a1_trib))
+                       | (a2_abort & (a2_utrib == a1_trib));
     a2_empty          <= held_void_m ? ~(prev_abort_t | own_abort_t) : held_diff == 9'(held_taken);
     a2_prev_hdr       <= prev_hdr_t;
     a2_release        <= release_now;
@@ -776,11 +744,6 @@ module pool_write
   assign own_abort_same = own_abort & a2_hdr & (a2_utrib == a2_trib);
   assign a2_abort_live  = own_abort;
 
-  always_ff @(posedge clk) begin
-    seq_hi_distance <= header_seq - hdr_wb.seq_base;
-    seq_wb_distance <= header_seq - a2_seq_relock + 9'(skip_now);
-  end
-
   always_comb begin
     if (prev_relocked) begin
       a2_class    = a2_class_relocked;
@@ -808,19 +771,11 @@ module pool_write
   // of the tributary in the previous cycle, or with a skip decided in it,
   // the tributary held no other cell, so its slots read empty in the table
   // and only the forwards can find the candidate taken.
-  // The skip compare arrives late, so the re-lock candidate is judged for
-  // the head and for the slot after it, and the skip selects
-  logic head_taken;
-  logic next_taken;
-
   assign relock_slot    = skip_now ? a2_cand_next : a2_cand_head;
   assign distance_slot  = prev_relocked ? a2_cand_relocked : a2_cand_normal;
-  assign head_taken     = slot_view(slot_lookup(slot_taken, a2_cand_head), a2_cand_head, res_wb, fill_wb, free_wb,
+  assign relock_taken   = slot_view(slot_taken[a2_cand_head], relock_slot, res_wb, fill_wb, free_wb,
                                     walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
-  assign next_taken     = slot_view(slot_lookup(slot_taken, a2_cand_head), a2_cand_next, res_wb, fill_wb, free_wb,
-                                    walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
-  assign relock_taken   = skip_now ? next_taken : head_taken;
-  assign distance_taken = slot_view(slot_lookup(slot_taken, a2_cand_normal) & ~prev_relocked, distance_slot, res_wb,
+  assign distance_taken = slot_view(slot_taken[a2_cand_normal] & ~prev_relocked, distance_slot, res_wb,
                                     fill_wb, free_wb, walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
   assign reserve_slot   = relock ? relock_slot : distance_slot;
   assign dup            = relock ? relock_taken : distance_taken;
@@ -1094,28 +1049,8 @@ module pool_write
     .gclk    (write_clk)
   );
 
-  // The data select is a registered one-hot of the capture plane, because
-  // each select bit drives the whole 256-bit word
-  logic [PLANES-1:0] capture_hot;
-  logic [WORD_W-1:0] capture_data;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      capture_hot <= PLANES'(1) << 1;
-    end else begin
-      capture_hot <= PLANES'(1) << (phase + 2'd2);
-    end
-  end
-
-  always_comb begin
-    capture_data = '0;
-    for (int p = 0; p < PLANES; p++) begin
-      capture_data = capture_data | (rx_word_data[WORD_W*p +: WORD_W] & {WORD_W{capture_hot[p]}});
-    end
-  end
-
   always_ff @(posedge write_clk) begin
-    wr_data <= capture_data;
+    wr_data <= rx_word_data[WORD_W*capture_plane +: WORD_W];
   end
 
   // ==========================================================================

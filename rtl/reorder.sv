@@ -169,20 +169,20 @@ module reorder
     return (offset == size_less_one) ? base : slot + 1'b1;
   endfunction
 
-  // The two slots after a slot, from equality compares of its low byte and
-  // the low byte's successor with the partition's last offset, which is
-  // formed from the partition alone and so in parallel with the choice of
-  // the slot
+  // The two slots after a slot, from equality compares of its low byte with
+  // the partition's last and second-last offsets, which are formed from the
+  // partition alone and so in parallel with the choice of the slot
   function automatic logic [2*POOL_SLOT_W-1:0] slots_after(input logic [POOL_SLOT_W-1:0] slot,
                                                            input logic [POOL_SLOT_W-1:0] base,
                                                            input logic [7:0] last_low,
+                                                           input logic [7:0] second_low,
                                                            input logic single);
     logic                   last;
     logic                   second;
     logic [POOL_SLOT_W-1:0] next;
     logic [POOL_SLOT_W-1:0] after;
     last   = slot[7:0] == last_low;
-    second = slot[7:0] + 8'd1 == last_low;
+    second = slot[7:0] == second_low;
     next   = last ? base : slot + 1'b1;
     if (last) begin
       after = single ? base : base + 1'b1;
@@ -638,6 +638,7 @@ module reorder
   logic                   rl_forward;
   logic [POOL_SLOT_W-1:0] rl_table_head;
   logic [7:0]             rl_last_low;
+  logic [7:0]             rl_second_low;
   logic                   rl_single;
 
   always_ff @(posedge clk) begin
@@ -662,14 +663,15 @@ module reorder
   // selected last
   assign rl_table_head = rl_head_void ? rl_part_base : rl_head_slot;
   assign rl_last_low   = 8'(rl_part_base) + rl_part_size;
+  assign rl_second_low = rl_last_low - 8'd1;
   assign rl_single     = rl_part_size == 8'd0;
   assign rl_head       = rl_forward ? hd_hi_slot : rl_table_head;
 
   logic [2*POOL_SLOT_W-1:0] rl_table_slots;
   logic [2*POOL_SLOT_W-1:0] rl_forward_slots;
 
-  assign rl_table_slots    = slots_after(rl_table_head, rl_part_base, rl_last_low, rl_single);
-  assign rl_forward_slots  = slots_after(hd_hi_slot, rl_part_base, rl_last_low, rl_single);
+  assign rl_table_slots    = slots_after(rl_table_head, rl_part_base, rl_last_low, rl_second_low, rl_single);
+  assign rl_forward_slots  = slots_after(hd_hi_slot, rl_part_base, rl_last_low, rl_second_low, rl_single);
   assign {rl_next, rl_after} = rl_forward ? rl_forward_slots : rl_table_slots;
   assign release_write     = r2_release & ~(flush_valid & (flush_trib == r2_trib));
 
@@ -841,9 +843,8 @@ module reorder
   logic              hold_now;
   logic              restart_now;
   logic              lost_now;
-  logic              over;
-  logic              step_aged;
-  logic              use_step;
+  logic              skip_condition;
+  logic              idle_condition;
   logic [8:0]        loss_limit;
   logic              skip;
   logic [WAIT_W-1:0] wait_new;
@@ -852,26 +853,29 @@ module reorder
   // A count above loss_limit is more than LOSS_TIMEOUT cycles of sweep
   // visits, because 128 x count > LOSS_TIMEOUT exactly when count >
   // LOSS_TIMEOUT / 128 rounded down
-  assign loss_limit  = loss_timeout[15:7];
-  assign hold_now    = l_hold[4] | stage_hold[4] | r2_real3;
-  assign restart_now = l4_visit.restart | l_restart[4] | stage_restart[4];
-  assign lost_now    = l4_visit.lost_owed & ~(l_lost[4] | stage_lost[4]);
-  assign wait_step   = (l4_visit.wait_count == '1) ? l4_visit.wait_count : l4_visit.wait_count + 10'd1;
-  assign over        = l4_visit.wait_count > {1'b0, loss_limit};
-  assign step_aged   = wait_step > {1'b0, loss_limit} + 10'd1;
-
-  // The withhold and lost terms forwarded from this cycle arrive last, so
-  // they are applied in the last gates
-  assign skip     = l_valid[4] & ~restart_now & l4_visit.held & ls_empty & over & ~lost_now & ~hold_now;
-  assign use_step = ~restart_now & ~lost_now & (~l4_visit.held | (ls_empty & ~(over & ~hold_now)));
+  assign loss_limit     = loss_timeout[15:7];
+  assign hold_now       = l_hold[4] | stage_hold[4] | r2_real3;
+  assign restart_now    = l4_visit.restart | l_restart[4] | stage_restart[4];
+  assign lost_now       = l4_visit.lost_owed & ~(l_lost[4] | stage_lost[4]);
+  assign skip_condition = l4_visit.held & ~lost_now & ls_empty;
+  assign idle_condition = ~l4_visit.held & ~lost_now;
+  assign wait_step      = (l4_visit.wait_count == '1) ? l4_visit.wait_count : l4_visit.wait_count + 10'd1;
 
   always_comb begin
+    skip = 1'b0;
     if (restart_now) begin
-      wait_new = {{(WAIT_W-1){1'b0}}, ~lost_now};
-    end else if (use_step) begin
+      wait_new = lost_now ? 10'd0 : 10'd1;
+    end else if (skip_condition) begin
+      if (l4_visit.wait_count > {1'b0, loss_limit} && !hold_now) begin
+        skip     = l_valid[4];
+        wait_new = 10'd0;
+      end else begin
+        wait_new = wait_step;
+      end
+    end else if (idle_condition) begin
       wait_new = wait_step;
     end else begin
-      wait_new = '0;
+      wait_new = 10'd0;
     end
   end
 
@@ -894,7 +898,7 @@ module reorder
   always_ff @(posedge clk) begin
     sw_wb_trib <= l4_trib;
     sw_wb_wait <= wait_new;
-    sw_wb_aged <= use_step & step_aged;
+    sw_wb_aged <= wait_new > {1'b0, loss_limit} + 10'd1;
     sw_hi_aged <= sw_wb_aged;
     sk_trib    <= l4_trib;
   end
