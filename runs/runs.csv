@@ -54,3 +54,6 @@ r26-grt,2571b14,global routing of the clock tree database (eight passes; databas
 r32-place,45e73fc,detailed placement with the ingress fixes of r27 and the looped scan chains (47.0%),-260,-131486,-11,,,35233,r32_ingress_and_scan_placement.rst
 r32-cts,45e73fc,clock tree (balanced; no repair; the stage's report with scan_en free),-1050,-22586848,-86,,,35233,r32_ingress_and_scan_placement.rst
 r33-equiv,0a69541,RTL equivalence of revision 3 against the flat RTL of 7f97f39 (Yosys equiv_simple; 227252 points proven; the case with one swapped valid fails on 8),,,,,,,r33_hierarchy_equivalence.rst
+r35a-place,794ba6f,sar_egress detailed placement with the release and arrival A1 fixes and the registered flush strobe (was -272.2 ps),-84,-9734,4,,,44132,r35_egress_register_paths.rst
+r35b-place,c82d873,sar_egress detailed placement with the A2 slot table read by one-hots and the late loss sweep terms and bank mask (worse through the skip compare),-294,-42644,11,,,44067,r35_egress_register_paths.rst
+r35c-place,c8fde2c,sar_egress detailed placement of r35b with the capture one-hot and the late skip select (worse through the skip compare; reverted with r35b's changes in a7be260),-325,-53615,-2,,,44099,r35_egress_register_paths.rst
