@@ -83,7 +83,6 @@ module reorder
   output logic [TRIB_W-1:0]        sw_wb_trib,
   output logic                     sw_wb_aged,
   output logic                     sw_hi_valid,
-  output logic [TRIB_W-1:0]        sw_hi_trib,
   output logic                     sw_hi_aged,
 
   // Flush and walk
@@ -168,6 +167,31 @@ module reorder
     logic [7:0] offset;
     offset = 8'(slot - base);
     return (offset == size_less_one) ? base : slot + 1'b1;
+  endfunction
+
+  // The two slots after a slot, from equality compares of its low byte with
+  // the partition's last and second-last offsets, which are formed from the
+  // partition alone and so in parallel with the choice of the slot
+  function automatic logic [2*POOL_SLOT_W-1:0] slots_after(input logic [POOL_SLOT_W-1:0] slot,
+                                                           input logic [POOL_SLOT_W-1:0] base,
+                                                           input logic [7:0] last_low,
+                                                           input logic [7:0] second_low,
+                                                           input logic single);
+    logic                   last;
+    logic                   second;
+    logic [POOL_SLOT_W-1:0] next;
+    logic [POOL_SLOT_W-1:0] after;
+    last   = slot[7:0] == last_low;
+    second = slot[7:0] == second_low;
+    next   = last ? base : slot + 1'b1;
+    if (last) begin
+      after = single ? base : base + 1'b1;
+    end else if (second) begin
+      after = base;
+    end else begin
+      after = slot + POOL_SLOT_W'(2);
+    end
+    return {next, after};
   endfunction
 
   // ==========================================================================
@@ -460,7 +484,6 @@ module reorder
 
   assign part_write  = part_read2 & rb_we;
   assign pend_issue  = rd_valid & (rd_trib == flush_trib);
-  assign flush_valid = part_pending & ~pend_reading;
 
   always_ff @(posedge clk) begin
     if (part_write) begin
@@ -497,6 +520,50 @@ module reorder
       part_base_pend <= rb_wdata[POOL_SLOT_W-1:0];
       part_size_pend <= part_size_new;
     end
+  end
+
+  // The flush strobe reaches every row's clock gates, so it is registered
+  // from the next values of part_pending and pend_reading, with its row
+  // decode as a row and a group register
+  logic              part_pending_next;
+  logic              pend_reading_next;
+  logic              flush_next;
+  logic [TRIB_W-1:0] flush_trib_next;
+  logic [15:0]       flush_row;
+  logic [GROUPS-1:0] flush_group;
+
+  always_comb begin
+    part_pending_next = part_pending;
+    pend_reading_next = pend_reading;
+    flush_trib_next   = flush_trib;
+    if (part_write) begin
+      part_pending_next = 1'b1;
+      pend_reading_next = reading_read;
+      flush_trib_next   = part_trib;
+    end else begin
+      if (flush_valid) begin
+        part_pending_next = 1'b0;
+      end
+      if (pend_issue) begin
+        pend_reading_next = rd_word == 2'd0 ? 1'b1 : (rd_word == 2'd3 ? 1'b0 : pend_reading);
+      end
+    end
+  end
+
+  assign flush_next = part_pending_next & ~pend_reading_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_valid <= 1'b0;
+      flush_row   <= '0;
+    end else begin
+      flush_valid <= flush_next;
+      flush_row   <= (16'(1) << flush_trib_next[3:0]) & {16{flush_next}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_group <= GROUPS'(1) << flush_trib_next[6:4];
   end
 
   // ==========================================================================
@@ -566,22 +633,47 @@ module reorder
   logic [POOL_SLOT_W-1:0] rl_after;
   logic                   release_write;
 
+  // The head history register in R2 is the write-back register in R1, so
+  // its compare is made in R1
+  logic                   rl_forward;
+  logic [POOL_SLOT_W-1:0] rl_table_head;
+  logic [7:0]             rl_last_low;
+  logic [7:0]             rl_second_low;
+  logic                   rl_single;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rl_forward <= 1'b0;
+    end else begin
+      rl_forward <= hd_wb_valid & (hd_wb_trib == rd_trib);
+    end
+  end
+
   always_comb begin
     {rl_head_slot, rl_head_void, rl_part_base, rl_part_size, rl_advances, rl_held_out} = rl_read;
-    if (hd_hi_valid && hd_hi_trib == r2_trib) begin
-      rl_head_slot = hd_hi_slot;
-      rl_head_void = 1'b0;
-      rl_advances  = hd_hi_advances;
+    if (rl_forward) begin
+      rl_advances = hd_hi_advances;
       if (hd_hi_release) begin
         rl_held_out = hd_hi_held_out;
       end
     end
   end
 
-  assign rl_head       = rl_head_void ? rl_part_base : rl_head_slot;
-  assign rl_next       = slot_after(rl_head, rl_part_base, rl_part_size);
-  assign rl_after      = slot_after(rl_next, rl_part_base, rl_part_size);
-  assign release_write = r2_release & ~(flush_valid & (flush_trib == r2_trib));
+  // Next and after slots of the table's head and of the forwarded one,
+  // selected last
+  assign rl_table_head = rl_head_void ? rl_part_base : rl_head_slot;
+  assign rl_last_low   = 8'(rl_part_base) + rl_part_size;
+  assign rl_second_low = rl_last_low - 8'd1;
+  assign rl_single     = rl_part_size == 8'd0;
+  assign rl_head       = rl_forward ? hd_hi_slot : rl_table_head;
+
+  logic [2*POOL_SLOT_W-1:0] rl_table_slots;
+  logic [2*POOL_SLOT_W-1:0] rl_forward_slots;
+
+  assign rl_table_slots    = slots_after(rl_table_head, rl_part_base, rl_last_low, rl_second_low, rl_single);
+  assign rl_forward_slots  = slots_after(hd_hi_slot, rl_part_base, rl_last_low, rl_second_low, rl_single);
+  assign {rl_next, rl_after} = rl_forward ? rl_forward_slots : rl_table_slots;
+  assign release_write     = r2_release & ~(flush_valid & (flush_trib == r2_trib));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -807,7 +899,6 @@ module reorder
     sw_wb_trib <= l4_trib;
     sw_wb_wait <= wait_new;
     sw_wb_aged <= wait_new > {1'b0, loss_limit} + 10'd1;
-    sw_hi_trib <= sw_wb_trib;
     sw_hi_aged <= sw_wb_aged;
     sk_trib    <= l4_trib;
   end
@@ -1020,7 +1111,12 @@ module reorder
   assign bw_hot      = decode(bw_trib) & {TRIBS{bw_valid}};
   assign hd_hot      = decode(hd_wb_trib) & {TRIBS{hd_wb_valid}};
   assign sw_hot      = decode(sw_wb_trib) & {TRIBS{sw_wb_valid}};
-  assign flush_hot   = decode(flush_trib) & {TRIBS{flush_valid}};
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      flush_hot[16*g +: 16] = flush_row & {16{flush_group[g]}};
+    end
+  end
+
   assign land_hot    = decode(flush_trib) & {TRIBS{part_land}};
   assign issue_hot   = rd_hot & {TRIBS{rd_ok}};
   assign word0_hot   = issue_hot & {TRIBS{rd_word == 2'd0}};

@@ -62,3 +62,6 @@ r35c-ingress,ad0f70e,detailed placement of sar_ingress (density 0.65; worse),-95
 r35d-ingress,a532ce8,detailed placement of sar_ingress (macro row in the middle of the strip; worse),-1107,-2580187,11,,,14974,r35_partition_placement.rst
 r35a-egress,9c65755,detailed placement of sar_egress (first; 47%),-272,-21998,-1,,,19850,r35_partition_placement.rst
 r35b-egress,7aba424,detailed placement of sar_egress (reset pins beside their units; link_up shared anew),-281,-35397,11,,,19850,r35_partition_placement.rst
+r36a-place,794ba6f,sar_egress detailed placement with the release and arrival A1 fixes and the registered flush strobe (was -272.2 ps),-84,-9734,4,,,44132,r36_egress_register_paths.rst
+r36b-place,c82d873,sar_egress detailed placement with the A2 slot table read by one-hots and the late loss sweep terms and bank mask (worse through the skip compare),-294,-42644,11,,,44067,r36_egress_register_paths.rst
+r36c-place,c8fde2c,sar_egress detailed placement of r36b with the capture one-hot and the late skip select (worse through the skip compare; reverted with r35b's changes in a7be260),-325,-53615,-2,,,44099,r36_egress_register_paths.rst
