@@ -32,10 +32,12 @@ export GATE_CLONE_SPAN        = 30
 
 # The clock gates form the tree builder's macro tree. Its stock clusters of
 # four gates up to 168 um across gave leaf wires of 130 um ahead of a gate.
-# The tree keeps its buffers off the macros: in sar_ingress a leaf buffer
-# landed on an assembly bank's top edge, 28 um from the nearest row, and
-# the stage's detailed placement, which reaches 27 um, failed (DPL-0036).
+# Leaf clusters stay within 30 um. In sar_ingress one cluster took flops
+# in two pin channels 87 um apart, its buffer landed on the assembly bank
+# between them, 28 um from the nearest row, and the stage's detailed
+# placement, which reaches 27 um, failed (DPL-0036).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+                                -sink_clustering_max_diameter 30 \
                                 -buf_list $(CTS_BUF_LIST) \
                                 -macro_clustering_size 10 -macro_clustering_max_diameter 40
 
