@@ -165,6 +165,13 @@ next cycle (section 1.3). A bank's write data is its oldest buffered entry while
 new write otherwise. The banks of words 0 to 2 are read only by dispatch, and a write to them waits only behind a
 dispatch read.
 
+The busy and full flags of every bank buffer are also kept in flops formed one cycle ahead. For each value of the
+dispatch grant a bank registers the flags that its count will show in the next cycle, and a register of the grant
+selects one pair, so the selected flags always equal those of the count. Admission and the packer read only these
+flags. The bank counts, which sit along the whole macro row, then reach no grant decision in the cycle in which the
+grant returns to them. The packer sends its S4 residue write for both values of the grant, so that the position-3
+banks can form both pairs.
+
 The pending flag of a tributary marks a finished cell not yet read by its dispatch. It is set at the end of the S2
 cycle of the word that finishes the cell, from the S2 registers, and cleared at the end of the cycle after the
 dispatch read, from a register that holds the tributary of the read. A set and a clear of one flag at the end of the
@@ -199,11 +206,11 @@ The dispatch grant is known only late in the S1 cycle, after admission (section 
 dispatch yield and, through the residue home of S4, the next state of the write buffers all depend on it. The packer
 therefore forms the stall for both values of the grant, each with its own residue home and buffer states, and the
 grant selects one, so it passes a single select on its way to the take and the row allocation. The next state of the
-position-3 buffers is formed in the packer as ``cell_asm`` forms it, from that unit's busy and full flags, which is
-exact for their depth of two. The packer's match of the dispatch against the final-word store also counts an entry
-read in the cycle before, which ``cell_asm`` leaves out. The two agree for every granted dispatch, because the next
-cell of a tributary is pushed to the queue at the earliest in the cycle after its dispatch read and granted a cycle
-later.
+position-3 buffers is formed in the packer as ``cell_asm`` forms it, from that unit's registered busy and full flags,
+which is exact for their depth of two. The packer's match of the dispatch against the final-word store also counts an
+entry read in the cycle before, which ``cell_asm`` leaves out. The two agree for every granted dispatch, because the
+next cell of a tributary is pushed to the queue at the earliest in the cycle after its dispatch read and granted a
+cycle later.
 
 With an idle fabric the dispatch read of a cell comes at S1 + 3 of its finishing word, before the next finishing word
 of the same tributary can reach S1, because a cell takes at least four words. One tributary at up to 200 Gb/s then
@@ -1715,8 +1722,10 @@ Stage  Work
 =====  ==================================================================================================
 G      calendar entry of plane p valid, queue head present, credit and serializer free: grant, queue
        pop, credit taken, dispatch register loaded (tributary, rows, t mod 3, plane)
-D      admission (section 1.2), read of three or four assembly banks and the ingress context, store
-       compare, read and free registers loaded when the read is made; D repeats while admission waits
+D      admission (section 1.2) from the registered buffer flags, read of three or four assembly banks
+       and the ingress context, store compare, read and free registers loaded when the read is made,
+       buffer flags of the next cycle registered for both values of the grant; D repeats while
+       admission waits
 D + 1  word of each bank read registered beside its macro (macro output or buffered write), beat
        register loaded with the header, pending flag cleared and three free flags set at the end
 D + 2  header beat in the serializer output register (then two repeaters and the port flop), bank

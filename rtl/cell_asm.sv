@@ -25,6 +25,7 @@ module cell_asm
   input  logic [5:0]                    full_row,
   input  logic [WORD_W-1:0]             full_data,
   input  logic                          res_valid,
+  input  logic [1:0]                    res_grant,
   input  logic                          res_half,
   input  logic [5:0]                    res_row,
   input  logic [WORD_W-1:0]             res_data,
@@ -77,7 +78,8 @@ module cell_asm
   logic [BANKS-1:0]   bank_disp;
 
   logic [BANKS-1:0]   busy;
-  logic [BANKS-1:0]   full;
+  logic [BANKS-1:0]   busy_ahead;
+  logic [BANKS-1:0]   full_ahead;
   logic [BANKS-1:0]   full_hit;
   logic [BANKS-1:0]   blocked;
 
@@ -386,14 +388,16 @@ module cell_asm
 
   // A dispatch read waits for a residue read of its position-3 bank, and for
   // any bank whose buffer is full while a new write for it arrives. Otherwise
-  // that write could not be buffered.
+  // that write could not be buffered. The full flags are the registered
+  // copies of each bank, not its count, so that no bank count reaches the
+  // grant.
   for (genvar b = 0; b < BANKS; b++) begin : g_block
     if (b % 4 == 3) begin : g_final
       assign full_hit[b] = full_valid & (full_bank == 3'(b)) & ~final_room;
-      assign blocked[b]  = full[b] & (full_hit[b] | (must_valid & (must_half == b[2])));
+      assign blocked[b]  = full_ahead[b] & (full_hit[b] | (must_valid & (must_half == b[2])));
     end else begin : g_word
       assign full_hit[b] = full_valid & (full_bank == 3'(b));
-      assign blocked[b]  = full[b] & full_hit[b];
+      assign blocked[b]  = full_ahead[b] & full_hit[b];
     end
   end
 
@@ -458,6 +462,9 @@ module cell_asm
     logic [WORD_W-1:0]  data0;
     logic               hit0;
     logic               hit1;
+    logic               grant_q;
+    logic [1:0]         busy_grant;
+    logic [1:0]         full_grant;
 
     if (b % 4 == 3) begin : g_pos3
       assign res_hit   = res_valid & (res_half == b[2]);
@@ -515,7 +522,52 @@ module cell_asm
     end
 
     assign busy[b] = (count != 2'd0);
-    assign full[b] = (count == 2'(DEPTH));
+
+    // Buffer state for each value of the dispatch grant
+    // The grant reaches every bank late in the cycle, so each bank registers
+    // its busy and full flags of the next cycle for both values and a copy
+    // of the grant picks one. Admission and the packer read these flops,
+    // which equal the count's own flags, instead of the count.
+    for (genvar g = 0; g < 2; g++) begin : g_grant
+      logic             read_for;
+      logic             write_for;
+      logic             push_for;
+      logic             pop_for;
+      logic [1:0]       count_for;
+
+      if (b % 4 == 3) begin : g_pos3
+        assign read_for  = g[0] & (disp_half == b[2]) & ~final_hit;
+        assign write_for = full_hit[b] | (res_grant[g] & (res_half == b[2]));
+      end else begin : g_pos012
+        assign read_for  = g[0] & (disp_half == b[2]);
+        assign write_for = full_hit[b];
+      end
+
+      assign push_for  = write_for & (res_read | read_for | busy[b]);
+      assign pop_for   = busy[b] & ~res_read & ~read_for;
+      assign count_for = count + {1'b0, push_for} - {1'b0, pop_for};
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          busy_grant[g] <= 1'b0;
+          full_grant[g] <= 1'b0;
+        end else begin
+          busy_grant[g] <= (count_for != 2'd0);
+          full_grant[g] <= (count_for == 2'(DEPTH));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        grant_q <= 1'b0;
+      end else begin
+        grant_q <= disp_go;
+      end
+    end
+
+    assign busy_ahead[b] = grant_q ? busy_grant[1] : busy_grant[0];
+    assign full_ahead[b] = grant_q ? full_grant[1] : full_grant[0];
 
     // Entry 0 is the oldest, and entry 1 moves into it when it drains
     assign slot  = (count == 2'd2) | ((count == 2'd1) & ~pop);
@@ -590,8 +642,8 @@ module cell_asm
   // The packer forms the next state of the position-3 buffers from these
   // flags for either value of the dispatch grant. Its rule holds for a depth
   // of two only.
-  assign buffer_busy = {busy[7], busy[3]};
-  assign buffer_full = {full[7], full[3]};
+  assign buffer_busy = {busy_ahead[7], busy_ahead[3]};
+  assign buffer_full = {full_ahead[7], full_ahead[3]};
 
   if (DEPTH3 != 2) begin : g_depth_check
     $error("cell_asm: the packer's buffer forecast needs DEPTH3 = 2");

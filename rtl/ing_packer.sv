@@ -66,6 +66,7 @@ module ing_packer
   output logic [5:0]             asm_full_row,
   output logic [WORD_W-1:0]      asm_full_data,
   output logic                   asm_res_valid,
+  output logic [1:0]             asm_res_grant,
   output logic                   asm_res_half,
   output logic [5:0]             asm_res_row,
   output logic [WORD_W-1:0]      asm_res_data,
@@ -857,6 +858,7 @@ module ing_packer
   end
 
   assign asm_res_valid  = to_asm;
+  assign asm_res_grant  = {s4_valid & s4_res & ~store_for[1], s4_valid & s4_res & ~store_for[0]};
   assign asm_res_half   = res_half;
   assign asm_res_row    = s4_trib[5:0];
   assign asm_res_data   = residue_out;
