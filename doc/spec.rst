@@ -63,17 +63,17 @@ per-row logic is in single-bit flags (residue home, pending, free row), which a 
 clears. Section 3.1 lists the tables and section 4.1 the pipelines of every event class with their forwarding.
 
 ``ing_port`` registers the client word and offers it to the packer straight from the port flops. A word that the
-packer does not take waits in a three-entry skid buffer. The port flops load in every cycle in which ``ing_ready``
-is high, through a clock gate driven by the ready flop, and a valid flop records whether a word was transferred.
-``ing_valid`` then reaches only that flop and no clock gate. The tributary and byte count go to the packer through a
-select driven by a flop of its own, and every skid register loads through its own clock gate with a select that
-depends on the count alone. The word at the head of the port (the port flops, or the oldest skid entry) is in the
-packer's stage P, in which the level-1 reads of the fill count, residue home, pending flag and enable are made with
-its tributary number and registered. S1 takes the word at the end of P unless the word in S1 stalls, and the take is
-the inverse of the S1 stall. It reaches only the skid gate enables and the count, as before. The stall is formed in
-S1 from the level-1 registers, the S1 registers and the forwarding compares. Neither the port's tributary select nor
-a 128-row select lies on the path from the port flops to the entry clock gates. Whether that path now meets 941 ps
-is not known until the revised RTL is synthesized.
+packer does not take waits in a three-entry skid buffer. The port flops load in every cycle in which ``ing_ready`` is
+high, through a clock gate driven by the ready flop, and a valid flop records whether a word was transferred.
+``ing_valid`` then reaches only that flop and no clock gate. The tributary, the tributary number mod 3 and the byte
+count go to the packer through a select driven by a flop of its own, and every skid register loads through its own
+clock gate with a select that depends on the count alone. The word at the head of the port (the port flops, or the
+oldest skid entry) is in the packer's stage P, in which the level-1 reads of the fill count, residue home, pending
+flag and enable are made with its tributary number and registered. S1 takes the word at the end of P unless the word
+in S1 stalls, and the take is the inverse of the S1 stall. It reaches only the skid gate enables and the count, as
+before. The stall is formed in S1 from the level-1 registers, the S1 registers and the forwarding compares. Neither
+the port's tributary select nor a 128-row select lies on the path from the port flops to the entry clock gates.
+Whether that path now meets 941 ps is not known until the revised RTL is synthesized.
 
 The registered ready is formed from flops alone (the count, the valid of the port flops and the ready itself), so the
 take never reaches the ready flop at the pin. Ready stays high while the buffered words, the word in the port flops
@@ -297,13 +297,14 @@ dispatch queue row fields   128 x 3 x 6          rows of words 0 to 2 of each fi
 free register               3 x 6 + 3 + 1        rows, half and rotation of the cell read last cycle
 ==========================  ===================  =========================================================
 
-A row is allocated in S1. A full word at position w (0 to 2) of tributary t needs bank b = 4h + ((w + t) mod 3),
-where t mod 3 is formed in P from the tributary number and registered. The second stall case of section 1.1 looks
-at the valid bit of b's prefetched row alone. The word takes the row only in the S1 cycle in which it leaves S1, and
-only then does the allocation register load, so a word that stalls for any reason takes no row (case W17). The bank
-and row go into S2's allocation register and with the word to S4, which writes the full word there. In S2 the
-allocation register writes the row into entry (t, w) of the row map and clears the row's free flag, both at the end
-of S2. If b's prefetched row is not valid the word stalls in S1 and tries again in the next cycle.
+A row is allocated in S1. A full word at position w (0 to 2) of tributary t needs bank b = 4h + ((w + t) mod 3), where
+t mod 3 is formed in ``ing_port`` from the tributary pins, kept with the word in the port flops and skid entries, and
+registered in S1. The second stall case of section 1.1 looks at the valid bit of b's prefetched row alone. The word
+takes the row only in the S1 cycle in which it leaves S1, and only then does the allocation register load, so a word
+that stalls for any reason takes no row (case W17). The bank and row go into S2's allocation register and with the
+word to S4, which writes the full word there. In S2 the allocation register writes the row into entry (t, w) of the
+row map and clears the row's free flag, both at the end of S2. If b's prefetched row is not valid the word stalls in
+S1 and tries again in the next cycle.
 
 Each bank refills its prefetched row every cycle. Its finder takes the lowest-numbered row whose free flag is set,
 leaving out the prefetched row and the row in the allocation register when it is of the same bank, because that row's
@@ -1660,7 +1661,7 @@ Only S1 can stall, and S2 to S6 always advance.
 Stage  Work
 =====  ==================================================================================================
 P      level-1 reads of fill count, home, pending and enable with trib[3:0] in each group of 16,
-       registered, t mod 3 formed and registered
+       registered, t mod 3 from ``ing_port`` registered
 S1     level-2 select with trib[6:4], forwarding, fill count plus byte count, position w = f div 32,
        full word and final word, stall cases for both values of the dispatch grant and the grant's
        select, bypass choice, row allocation from the prefetched row in the cycle the word leaves,

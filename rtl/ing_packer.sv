@@ -15,6 +15,7 @@ module ing_packer
   // Word from the port
   input  logic                   word_valid,
   input  logic [TRIB_W-1:0]      word_trib,
+  input  logic [1:0]             word_mod3,
   input  logic [5:0]             word_bytes,
   input  logic [WORD_W-1:0]      word_data,
   input  logic [HDR_TIME_W-1:0]  word_time,
@@ -176,10 +177,8 @@ module ing_packer
   logic [GROUPS-1:0]      l1_home;
   logic [GROUPS-1:0]      l1_pending;
   logic [GROUPS-1:0]      l1_enable;
-  logic [1:0]             word_mod3;
   logic [5:0]             word_clip;
 
-  assign word_mod3 = 2'(word_trib % 7'd3);
   assign word_clip = (word_bytes > 6'd32) ? 6'd32 : word_bytes;
 
   always_ff @(posedge clk) begin

@@ -22,6 +22,7 @@ module ing_port
   // Word to the packer
   output logic                   word_valid,
   output logic [TRIB_W-1:0]      word_trib,
+  output logic [1:0]             word_mod3,
   output logic [5:0]             word_bytes,
   output logic [WORD_W-1:0]      word_data,
   output logic [HDR_TIME_W-1:0]  word_time,
@@ -35,6 +36,7 @@ module ing_port
 
   logic                   port_valid;
   logic [TRIB_W-1:0]      port_trib;
+  logic [1:0]             port_mod3;
   logic [5:0]             port_bytes;
   logic [WORD_W-1:0]      port_data;
   logic                   port_load;
@@ -62,8 +64,12 @@ module ing_port
     end
   end
 
+  // The tributary number mod 3 sets the packer's bank rotation. It is formed
+  // here from the pin, so that the packer registers it through a select
+  // only, not through a divider behind the tributary's wide fan-out.
   always_ff @(posedge port_clk) begin
     port_trib  <= ing_trib;
+    port_mod3  <= 2'(ing_trib % 7'd3);
     port_bytes <= ing_bytes;
     port_data  <= ing_data;
   end
@@ -102,6 +108,7 @@ module ing_port
   logic [2:0]             timed_above;
 
   logic [TRIB_W-1:0]      entry_trib  [4];
+  logic [1:0]             entry_mod3  [4];
   logic [5:0]             entry_bytes [4];
   logic [WORD_W-1:0]      entry_data  [4];
   logic [HDR_TIME_W-1:0]  entry_time  [4];
@@ -128,6 +135,7 @@ module ing_port
   assign held_above     = {1'b0, count == 2'd3, count[1]};
   assign timed_above    = {1'b0, entry_timed[2:1]};
   assign entry_trib[3]  = '0;
+  assign entry_mod3[3]  = '0;
   assign entry_bytes[3] = '0;
   assign entry_data[3]  = '0;
   assign entry_time[3]  = '0;
@@ -136,6 +144,7 @@ module ing_port
     logic                   word_clk;
     logic                   time_clk;
     logic [TRIB_W-1:0]      trib;
+    logic [1:0]             mod3;
     logic [5:0]             bytes;
     logic [WORD_W-1:0]      data;
     logic [HDR_TIME_W-1:0]  arrival;
@@ -159,10 +168,12 @@ module ing_port
     always_ff @(posedge word_clk) begin
       if (held_above[i]) begin
         trib  <= entry_trib[i + 1];
+        mod3  <= entry_mod3[i + 1];
         bytes <= entry_bytes[i + 1];
         data  <= entry_data[i + 1];
       end else begin
         trib  <= port_trib;
+        mod3  <= port_mod3;
         bytes <= port_bytes;
         data  <= port_data;
       end
@@ -173,6 +184,7 @@ module ing_port
     end
 
     assign entry_trib[i]  = trib;
+    assign entry_mod3[i]  = mod3;
     assign entry_bytes[i] = bytes;
     assign entry_data[i]  = data;
     assign entry_time[i]  = arrival;
@@ -196,6 +208,7 @@ module ing_port
 
   assign word_valid = head_valid | port_valid;
   assign word_trib  = head_valid ? entry_trib[0] : port_trib;
+  assign word_mod3  = head_valid ? entry_mod3[0] : port_mod3;
   assign word_bytes = head_valid ? entry_bytes[0] : port_bytes;
 
   always_comb begin

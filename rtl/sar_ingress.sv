@@ -63,6 +63,7 @@ module sar_ingress
 
   logic                   word_valid;
   logic [TRIB_W-1:0]      word_trib;
+  logic [1:0]             word_mod3;
   logic [5:0]             word_bytes;
   logic [WORD_W-1:0]      word_data;
   logic [HDR_TIME_W-1:0]  word_time;
@@ -135,6 +136,7 @@ module sar_ingress
     .time_ing       (time_ing),
     .word_valid     (word_valid),
     .word_trib      (word_trib),
+    .word_mod3      (word_mod3),
     .word_bytes     (word_bytes),
     .word_data      (word_data),
     .word_time      (word_time),
@@ -150,6 +152,7 @@ module sar_ingress
     .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_trib       (word_trib),
+    .word_mod3       (word_mod3),
     .word_bytes      (word_bytes),
     .word_data       (word_data),
     .word_time       (word_time),
