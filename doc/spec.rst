@@ -63,17 +63,17 @@ per-row logic is in single-bit flags (residue home, pending, free row), which a 
 clears. Section 3.1 lists the tables and section 4.1 the pipelines of every event class with their forwarding.
 
 ``ing_port`` registers the client word and offers it to the packer straight from the port flops. A word that the
-packer does not take waits in a three-entry skid buffer. The port flops load in every cycle in which ``ing_ready``
-is high, through a clock gate driven by the ready flop, and a valid flop records whether a word was transferred.
-``ing_valid`` then reaches only that flop and no clock gate. The tributary and byte count go to the packer through a
-select driven by a flop of its own, and every skid register loads through its own clock gate with a select that
-depends on the count alone. The word at the head of the port (the port flops, or the oldest skid entry) is in the
-packer's stage P, in which the level-1 reads of the fill count, residue home, pending flag and enable are made with
-its tributary number and registered. S1 takes the word at the end of P unless the word in S1 stalls, and the take is
-the inverse of the S1 stall. It reaches only the skid gate enables and the count, as before. The stall is formed in
-S1 from the level-1 registers, the S1 registers and the forwarding compares. Neither the port's tributary select nor
-a 128-row select lies on the path from the port flops to the entry clock gates. Whether that path now meets 941 ps
-is not known until the revised RTL is synthesized.
+packer does not take waits in a three-entry skid buffer. The port flops load in every cycle in which ``ing_ready`` is
+high, through a clock gate driven by the ready flop, and a valid flop records whether a word was transferred.
+``ing_valid`` then reaches only that flop and no clock gate. The tributary, the tributary number mod 3 and the byte
+count go to the packer through a select driven by a flop of its own, and every skid register loads through its own
+clock gate with a select that depends on the count alone. The word at the head of the port (the port flops, or the
+oldest skid entry) is in the packer's stage P, in which the level-1 reads of the fill count, residue home, pending
+flag and enable are made with its tributary number and registered. S1 takes the word at the end of P unless the word
+in S1 stalls, and the take is the inverse of the S1 stall. It reaches only the skid gate enables and the count, as
+before. The stall is formed in S1 from the level-1 registers, the S1 registers and the forwarding compares. Neither
+the port's tributary select nor a 128-row select lies on the path from the port flops to the entry clock gates.
+Whether that path now meets 941 ps is not known until the revised RTL is synthesized.
 
 The registered ready is formed from flops alone (the count, the valid of the port flops and the ready itself), so the
 take never reaches the ready flop at the pin. Ready stays high while the buffered words, the word in the port flops
@@ -165,6 +165,13 @@ next cycle (section 1.3). A bank's write data is its oldest buffered entry while
 new write otherwise. The banks of words 0 to 2 are read only by dispatch, and a write to them waits only behind a
 dispatch read.
 
+The busy and full flags of every bank buffer are also kept in flops formed one cycle ahead. For each value of the
+dispatch grant a bank registers the flags that its count will show in the next cycle, and a register of the grant
+selects one pair, so the selected flags always equal those of the count. Admission and the packer read only these
+flags. The bank counts, which sit along the whole macro row, then reach no grant decision in the cycle in which the
+grant returns to them. The packer sends its S4 residue write for both values of the grant, so that the position-3
+banks can form both pairs.
+
 The pending flag of a tributary marks a finished cell not yet read by its dispatch. It is set at the end of the S2
 cycle of the word that finishes the cell, from the S2 registers, and cleared at the end of the cycle after the
 dispatch read, from a register that holds the tributary of the read. A set and a clear of one flag at the end of the
@@ -199,11 +206,11 @@ The dispatch grant is known only late in the S1 cycle, after admission (section 
 dispatch yield and, through the residue home of S4, the next state of the write buffers all depend on it. The packer
 therefore forms the stall for both values of the grant, each with its own residue home and buffer states, and the
 grant selects one, so it passes a single select on its way to the take and the row allocation. The next state of the
-position-3 buffers is formed in the packer as ``cell_asm`` forms it, from that unit's busy and full flags, which is
-exact for their depth of two. The packer's match of the dispatch against the final-word store also counts an entry
-read in the cycle before, which ``cell_asm`` leaves out. The two agree for every granted dispatch, because the next
-cell of a tributary is pushed to the queue at the earliest in the cycle after its dispatch read and granted a cycle
-later.
+position-3 buffers is formed in the packer as ``cell_asm`` forms it, from that unit's registered busy and full flags,
+which is exact for their depth of two. The packer's match of the dispatch against the final-word store also counts an
+entry read in the cycle before, which ``cell_asm`` leaves out. The two agree for every granted dispatch, because the
+next cell of a tributary is pushed to the queue at the earliest in the cycle after its dispatch read and granted a
+cycle later.
 
 With an idle fabric the dispatch read of a cell comes at S1 + 3 of its finishing word, before the next finishing word
 of the same tributary can reach S1, because a cell takes at least four words. One tributary at up to 200 Gb/s then
@@ -290,13 +297,14 @@ dispatch queue row fields   128 x 3 x 6          rows of words 0 to 2 of each fi
 free register               3 x 6 + 3 + 1        rows, half and rotation of the cell read last cycle
 ==========================  ===================  =========================================================
 
-A row is allocated in S1. A full word at position w (0 to 2) of tributary t needs bank b = 4h + ((w + t) mod 3),
-where t mod 3 is formed in P from the tributary number and registered. The second stall case of section 1.1 looks
-at the valid bit of b's prefetched row alone. The word takes the row only in the S1 cycle in which it leaves S1, and
-only then does the allocation register load, so a word that stalls for any reason takes no row (case W17). The bank
-and row go into S2's allocation register and with the word to S4, which writes the full word there. In S2 the
-allocation register writes the row into entry (t, w) of the row map and clears the row's free flag, both at the end
-of S2. If b's prefetched row is not valid the word stalls in S1 and tries again in the next cycle.
+A row is allocated in S1. A full word at position w (0 to 2) of tributary t needs bank b = 4h + ((w + t) mod 3), where
+t mod 3 is formed in ``ing_port`` from the tributary pins, kept with the word in the port flops and skid entries, and
+registered in S1. The second stall case of section 1.1 looks at the valid bit of b's prefetched row alone. The word
+takes the row only in the S1 cycle in which it leaves S1, and only then does the allocation register load, so a word
+that stalls for any reason takes no row (case W17). The bank and row go into S2's allocation register and with the
+word to S4, which writes the full word there. In S2 the allocation register writes the row into entry (t, w) of the
+row map and clears the row's free flag, both at the end of S2. If b's prefetched row is not valid the word stalls in
+S1 and tries again in the next cycle.
 
 Each bank refills its prefetched row every cycle. Its finder takes the lowest-numbered row whose free flag is set,
 leaving out the prefetched row and the row in the allocation register when it is of the same bank, because that row's
@@ -1659,7 +1667,7 @@ Only S1 can stall, and S2 to S6 always advance.
 Stage  Work
 =====  ==================================================================================================
 P      level-1 reads of fill count, home, pending and enable with trib[3:0] in each group of 16,
-       registered, t mod 3 formed and registered
+       registered, t mod 3 from ``ing_port`` registered
 S1     level-2 select with trib[6:4], forwarding, fill count plus byte count, position w = f div 32,
        full word and final word, stall cases for both values of the dispatch grant and the grant's
        select, bypass choice, row allocation from the prefetched row in the cycle the word leaves,
@@ -1721,8 +1729,10 @@ Stage  Work
 =====  ==================================================================================================
 G      calendar entry of plane p valid, queue head present, credit and serializer free: grant, queue
        pop, credit taken, dispatch register loaded (tributary, rows, t mod 3, plane)
-D      admission (section 1.2), read of three or four assembly banks and the ingress context, store
-       compare, read and free registers loaded when the read is made; D repeats while admission waits
+D      admission (section 1.2) from the registered buffer flags, read of three or four assembly banks
+       and the ingress context, store compare, read and free registers loaded when the read is made,
+       buffer flags of the next cycle registered for both values of the grant; D repeats while
+       admission waits
 D + 1  word of each bank read registered beside its macro (macro output or buffered write), beat
        register loaded with the header, pending flag cleared and three free flags set at the end
 D + 2  header beat in the serializer output register (then two repeaters and the port flop), bank

@@ -15,6 +15,7 @@ module ing_packer
   // Word from the port
   input  logic                   word_valid,
   input  logic [TRIB_W-1:0]      word_trib,
+  input  logic [1:0]             word_mod3,
   input  logic [5:0]             word_bytes,
   input  logic [WORD_W-1:0]      word_data,
   input  logic [HDR_TIME_W-1:0]  word_time,
@@ -66,6 +67,7 @@ module ing_packer
   output logic [5:0]             asm_full_row,
   output logic [WORD_W-1:0]      asm_full_data,
   output logic                   asm_res_valid,
+  output logic [1:0]             asm_res_grant,
   output logic                   asm_res_half,
   output logic [5:0]             asm_res_row,
   output logic [WORD_W-1:0]      asm_res_data,
@@ -175,10 +177,8 @@ module ing_packer
   logic [GROUPS-1:0]      l1_home;
   logic [GROUPS-1:0]      l1_pending;
   logic [GROUPS-1:0]      l1_enable;
-  logic [1:0]             word_mod3;
   logic [5:0]             word_clip;
 
-  assign word_mod3 = 2'(word_trib % 7'd3);
   assign word_clip = (word_bytes > 6'd32) ? 6'd32 : word_bytes;
 
   always_ff @(posedge clk) begin
@@ -857,6 +857,7 @@ module ing_packer
   end
 
   assign asm_res_valid  = to_asm;
+  assign asm_res_grant  = {s4_valid & s4_res & ~store_for[1], s4_valid & s4_res & ~store_for[0]};
   assign asm_res_half   = res_half;
   assign asm_res_row    = s4_trib[5:0];
   assign asm_res_data   = residue_out;

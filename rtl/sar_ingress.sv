@@ -63,6 +63,7 @@ module sar_ingress
 
   logic                   word_valid;
   logic [TRIB_W-1:0]      word_trib;
+  logic [1:0]             word_mod3;
   logic [5:0]             word_bytes;
   logic [WORD_W-1:0]      word_data;
   logic [HDR_TIME_W-1:0]  word_time;
@@ -83,6 +84,7 @@ module sar_ingress
   logic [5:0]             asm_full_row;
   logic [WORD_W-1:0]      asm_full_data;
   logic                   asm_res_valid;
+  logic [1:0]             asm_res_grant;
   logic                   asm_res_half;
   logic [5:0]             asm_res_row;
   logic [WORD_W-1:0]      asm_res_data;
@@ -134,6 +136,7 @@ module sar_ingress
     .time_ing       (time_ing),
     .word_valid     (word_valid),
     .word_trib      (word_trib),
+    .word_mod3      (word_mod3),
     .word_bytes     (word_bytes),
     .word_data      (word_data),
     .word_time      (word_time),
@@ -149,6 +152,7 @@ module sar_ingress
     .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_trib       (word_trib),
+    .word_mod3       (word_mod3),
     .word_bytes      (word_bytes),
     .word_data       (word_data),
     .word_time       (word_time),
@@ -182,6 +186,7 @@ module sar_ingress
     .asm_full_row    (asm_full_row),
     .asm_full_data   (asm_full_data),
     .asm_res_valid   (asm_res_valid),
+    .asm_res_grant   (asm_res_grant),
     .asm_res_half    (asm_res_half),
     .asm_res_row     (asm_res_row),
     .asm_res_data    (asm_res_data),
@@ -206,6 +211,7 @@ module sar_ingress
     .full_row    (asm_full_row),
     .full_data   (asm_full_data),
     .res_valid   (asm_res_valid),
+    .res_grant   (asm_res_grant),
     .res_half    (asm_res_half),
     .res_row     (asm_res_row),
     .res_data    (asm_res_data),
