@@ -62,9 +62,10 @@ status=$?
 tail -20 build/ci/flow-side.log
 record flow-place-sar_ingress "$status" $((SECONDS - ingress_start))
 
-# The top through global placement on the partitions' floorplan views
+# The top through global placement on the partitions' globally placed views,
+# whose scan outputs are stitched
 begin=$SECONDS
-make gplace DESIGN=salina_sar PARTITION_STAGE=2_floorplan NUM_CORES="$flow_cores" $CI_FLOW_SETTINGS \
+make gplace DESIGN=salina_sar PARTITION_STAGE=3_3_place_gp NUM_CORES="$flow_cores" $CI_FLOW_SETTINGS \
   > build/ci/flow-top.log 2>&1
 status=$?
 tail -20 build/ci/flow-top.log
@@ -82,14 +83,14 @@ early_egress=$!
 signoff run signoff/sar_ingress.toml -j 2 --early "$(results sar_ingress 3_3_place_gp.odb)" \
   --out build/signoff/ci-early-sar_ingress > build/ci/early-sar_ingress.log 2>&1 &
 early_ingress=$!
-signoff run signoff/salina_sar.toml -j 2 -D views=2_floorplan --early "$(results salina_sar 3_3_place_gp.odb)" \
+signoff run signoff/salina_sar.toml -j 2 -D views=3_3_place_gp --early "$(results salina_sar 3_3_place_gp.odb)" \
   --out build/signoff/ci-early-salina_sar > build/ci/early-salina_sar.log 2>&1 &
 early_top=$!
 
 for level in sar_egress sar_ingress salina_sar; do
   check_begin=$SECONDS
   odb="$(results $level 3_3_place_gp.odb)"
-  make check-floorplan DESIGN=$level CHECK_ODB="$(pwd)/$odb" PARTITION_STAGE=2_floorplan NUM_CORES=2 \
+  make check-floorplan DESIGN=$level CHECK_ODB="$(pwd)/$odb" PARTITION_STAGE=3_3_place_gp NUM_CORES=2 \
     > build/ci/check-floorplan-$level.log 2>&1
   status=$?
   tail -30 build/ci/check-floorplan-$level.log
