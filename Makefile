@@ -150,7 +150,9 @@ report-place: place
 
 cts: place
 	$(call stage,cts,$(CTS_IN),$(RESULTS)/4_cts.odb, \
-	  $(ORFS) do-4_1_cts do-4_cts)
+	  $(ORFS) do-4_1_cts do-4_cts && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_2_timing \
+	    REPORT_ODB=$(RESULTS)/4_cts.odb REPORT_NAME=4_cts_func)
 
 grt: cts
 	$(call stage,grt,$(GRT_IN),$(RESULTS)/5_1_grt.odb, \

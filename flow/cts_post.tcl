@@ -171,6 +171,12 @@ if {$::env(CTS_REPAIR)} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The tree builder clones clock gates to their sink clusters and leaves each
+# clone's enable net as one wire, which on sar_ingress's trial tree reached
+# a clone through 3.75 ns of slew (run r37). The electrical repair buffers
+# those nets whatever the timing repair does.
+repair_design -verbose
+
 # Setup repair is bounded to the worst endpoints: the rest of the misses
 # are in the RTL. Hold is repaired fully, at both corners.
 if {$::env(CTS_REPAIR)} {

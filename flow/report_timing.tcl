@@ -8,9 +8,19 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
+
+# A database with its clock tree is timed with propagated clocks, and its
+# port budgets count from the registers' mean clock arrival
+set tree [regexp {^[456]_} [file tail $::env(REPORT_ODB)]]
+if {$tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_DIR)/$::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Path groups by interface
@@ -109,6 +119,26 @@ close $summary
 report_checks -path_delay max -group_path_count 1 -format end >> $report
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+# Clock gate enables, which lose their subtree's insertion delay once the
+# tree is built
+set gates   0
+set failing 0
+set worst   {}
+foreach pin [get_pins -hierarchical */ENA] {
+  incr gates
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack < 0} {
+    incr failing
+  }
+  if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+    set worst $slack
+  }
+}
+set summary [open $report a]
+puts $summary [format "\nClock gate enables: %d of %d failing, worst %s ps" $failing $gates \
+  [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
+close $summary
+
 # Failing register endpoints by unit, the first name of each register
 set units [dict create]
 foreach pin [all_registers -data_pins] {
