@@ -349,10 +349,19 @@ xcheck:
 # the target fails if any of them fails.
 OWN_CHECKS := check-floorplan clock-skew slvt-share scan-shift
 
-signoff: final xcheck
+# Both partitions to their final databases side by side, their final views,
+# the top on them, then sign-off of each level in order and the project's
+# own checks of each. Not yet run end to end on revision 3.
+signoff: xcheck
+	$(MAKE) --no-print-directory partitions STAGE=final
+	$(MAKE) --no-print-directory partition-views PARTITION_STAGE=6_final
+	$(MAKE) --no-print-directory final DESIGN=salina_sar PARTITION_STAGE=6_final
 	@status=0; \
-	signoff run signoff/salina_sar.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) CTS_ODB=$(RESULTS)/6_final.odb || status=1; \
+	for level in sar_ingress sar_egress salina_sar; do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
+	  $(MAKE) -k --no-print-directory $(OWN_CHECKS) DESIGN=$$level PARTITION_STAGE=6_final \
+	    CTS_ODB=$(abspath $(BUILD))/$$level/results/asap7/$$level/base/6_final.odb || status=1; \
+	done; \
 	exit $$status
 
 # Layout picture of the newest placed database of a level, committed as

@@ -15,6 +15,7 @@ PARTITION_VIEWS         = $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/v
 ifeq ($(filter do-yosys%,$(MAKECMDGOALS)),)
 export ADDITIONAL_LEFS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE)/$(name).lef)
 export ADDITIONAL_LIBS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE)/$(name)_slow.lib)
+export ADDITIONAL_GDS  += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/results/asap7/$(name)/base/6_final.gds)
 endif
 
 include $(FLOW_DIR)/salina_sar/floorplan.mk

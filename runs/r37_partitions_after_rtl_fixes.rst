@@ -1,0 +1,96 @@
+.. ---------------------------------------------------------------------------
+.. r37_partitions_after_rtl_fixes.rst    partitions and top after the fixes
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+r37: partitions after the RTL fixes, trial tree and the top
+=====================================================================
+
+Both partitions were synthesized and placed again with every RTL fix of
+runs r35 and r36 and of the second ingress pass (branch ingfix2: each
+assembly bank's busy and full flags registered a cycle ahead for both
+grant values, and the tributary number mod 3 formed at the port flops),
+with ``make place DESIGN=LEVEL`` at 7 threads. The scan chains of both now
+run in bands from south to north and start and end beside their pins. The
+figures are at SS in the functional mode, with ideal clocks and placement
+parasitics.
+
+Placements
+----------
+
+The following table compares the partitions with their best placements
+before.
+
+===============  ========  =============  ============  =============  ==========  =======
+Level            Commit    Before (ps)    WNS (ps)      TNS (ns)       Hold (ps)   Cells
+===============  ========  =============  ============  =============  ==========  =======
+``sar_ingress``  a8e60a9   -697.8 (r35b)  -396.2        -221.6         -8.0        113,529
+``sar_egress``   a8e60a9   -272.2 (r35a)  -208.8        -27.0          -10.8       151,795
+===============  ========  =============  ============  =============  ==========  =======
+
+The failing groups of ``sar_ingress`` now start in the packer's S2 read
+decision and end in the final-word store's count (-396 ps, 1,112
+endpoints), then the S4 write into the assembly macros' write enables
+(-180 ps) and ``tx_spray``'s calendar pointer into its own grant and the
+header's fetch (-176 and -166 ps). The bank count loop of run r35 and the
+port's tributary residue no longer fail. In the second pass's own
+placement the packer's S4 logic stood at about x = 663 um, some 580 um
+from its residue macros at the west end of the row, behind five wire
+repeaters, so a placement region for the packer beside its macros is the
+next floorplan step.
+
+The failing groups of ``sar_egress`` are ``reorder``'s flush tributary into
+the loss sweep's aged flag (-209 ps, 11 endpoints), ``rst_pool`` into the
+pool's east registers (-185 ps, the reset pin at 190 um feeds registers at
+both ends of the 400 um pool row), ``pool_write``'s bank busy flags into
+the playout pick (-182 ps) and ``pool_write``'s own arrival stages (-167
+ps). The same RTL placed at -84.4 ps in run r36 with the flow of its
+branch, so placement alone moves these paths by about 120 ps. Every port
+group of both partitions meets its budget (fabric out +153.5 and +140.1
+ps, egress out +181.6 ps at revision B's budget).
+
+Trial clock tree
+----------------
+
+A clock tree was built on the placement of run r35d's floorplan with the
+west macro row (commit 4687291, before the second ingress pass), by the
+stage's own steps outside the content stamps, to judge the tree. The
+first attempt stopped in the stage's detailed placement (DPL-0036): a
+leaf cluster took flops in two pin channels 87 um apart, and its buffer
+landed on the bank between them, 28 um from a row. With leaf clusters
+held within 30 um the tree was built. The stage's report with ``scan_en``
+free gives -2,706.7 ps of setup and -217.0 ps of hold at SS, and -1,822.6
+and -135.5 ps at FF. With the functional constraints, propagated clocks
+and budgets from the tree (``flow/report_timing.tcl``) it gives the
+following.
+
+==============================  =============
+Figure                          Value
+==============================  =============
+setup WNS                       -2,677.3 ps
+setup TNS                       -1,351.2 ns
+hold WNS                        -214.8 ps
+clock gate enables failing      205 of 968
+registers, worst                -1,143.7 ps
+fabric in, fabric out           +201.2, +160.1 ps
+==============================  =============
+
+The worst gate enable is a clone that the tree builder made of a word
+gate of ``ing_port``: its enable net ran as one wire with 3.75 ns of slew,
+because the stage repairs nothing after the tree. The stage now runs the
+electrical repair after the tree (a8e60a9). The register misses follow the
+placement's, which the second ingress pass has since cut from -1,000 to
+-396 ps, so the tree was not rebuilt in this run.
+
+Top
+---
+
+The top was placed on the partitions' views of these placements (LEF and
+the slow view of each, written one corner a session) with ``make place
+DESIGN=salina_sar``.
+
+Not run
+-------
+
+No clock tree of ``sar_egress`` or of the placements above, no IR
+judgement of these placements, no global routing.
