@@ -1231,7 +1231,7 @@ table, and the specification carries each fix.
 ====  ====================================  ========  ====================================  ==============================  ============================
 No.   Failing case                          Severity  Fix                                   Covered by                      Status
 ====  ====================================  ========  ====================================  ==============================  ============================
-H1    With only M1 and M2 followpins and    high      Each partition has the flat block's   CI's unconnected-supply check   open: no partition built yet
+H1    With only M1 and M2 followpins and    high      Each partition has the flat block's   CI's unconnected-supply check   partly, see below
       M8 straps in a partition, every                 grid, with M9 straps north to south,  and sign-off's grid check on
       strap runs parallel to the rails.               two-cut stacks to every rail they     each partition.
       Straps of 1.6 um at a 10.8 um pitch             cross and M8 over the macros. The M9
@@ -1241,7 +1241,7 @@ H1    With only M1 and M2 followpins and    high      Each partition has the fla
       have no via, and the macros' M4
       supply pins, which also run east to
       west, meet a strap only by chance.
-H2    ``egr_valid`` is the valid flop       high      The reset gate of ``egr_valid`` and   Revision B ECO run on A's       open: no routed top yet
+H2    ``egr_valid`` is the valid flop       high      The reset gate of ``egr_valid`` and   Revision B ECO run on A's       partly, see below
       ANDed with the egress reset, and                a core reset copy of its own sit in   routed top, with egress slack
       both sit in ``egr_port`` inside                 the top beside the pin. The egress    at B's budget, no edit inside
       ``sar_egress``, which revision B                client outputs of ``sar_egress`` are  either partition by sign-off's
@@ -1256,7 +1256,7 @@ H2    ``egr_valid`` is the valid flop       high      The reset gate of ``egr_va
       inside the partition. B's top route
       of up to 200 um around the corner
       cost about 120 ps.
-H3    ``tx_spray`` opens an access          medium    The ``rb_`` signals leave a flop in   Bench case that switches a      open: bench case not run on the hierarchy
+H3    ``tx_spray`` opens an access          medium    The ``rb_`` signals leave a flop in   Bench case that switches a      closed, see below
       whenever its request is high and its            the sending level and are not         calendar page once through the
       acknowledge low, and ``csr`` lowers             registered again. A register on them  hierarchy and checks that it
       the request only in the cycle after             is allowed only once every unit       stays switched, and the same
@@ -1273,7 +1273,7 @@ H3    ``tx_spray`` opens an access          medium    The ``rb_`` signals leave 
       ``cell_header`` re-arms the same way
       and is harmless only because its
       writes are idempotent.
-H4    Run r26's IR judgement, fed over all  medium    Shares of 1.6% (10.1 mV) for each     Sign-off's IR check at each     open: 2.31% on the flat grid (run r26), against 1.6%
+H4    Run r26's IR judgement, fed over all  medium    Shares of 1.6% (10.1 mV) for each     Sign-off's IR check at each     partly, see below
       of M9, read 14.5 mV (2.31%) at the              partition and 0.4% (2.5 mV) for the   level, and the project's IR
       supply pin of ``cell_header``'s                 top, and the macro supply stacks      judgement on each partition's
       context macro, so that drop lies                strengthened until every macro reads  placed database before
@@ -1301,6 +1301,25 @@ H5    Halving the flat run's measured       medium    About 4.5 h for each parti
       compare and ``playout`` takes
       straight into a flop.
 ====  ====================================  ========  ====================================  ==============================  ============================
+
+
+The outcomes so far are as follows. H1: every partition's grid of M1 and M2
+followpins, M9 straps with two-cut stacks and M8 over the macros is built,
+and CI's check finds every supply pin of ``sar_egress``'s globally placed
+database on its net and both grids reaching every macro and tap; sign-off's
+grid check waits for a routed database. H2: the reset gate of ``egr_valid``
+and copy 19 of the core reset sit in the top, and the bench's reset runs,
+which check the core outputs 10 ps after each fall of ``rst_n`` and at every
+change in reset, pass on the hierarchy; the revision B ECO has not been run
+on revision 3. H3: the ``protocol`` run switches the transmit calendar page
+once through the hierarchy and checks that it stays switched and that the
+next cells take the new page's plane; on a scratch copy with one register on
+``rb_req_spray`` it fails with the page read back unswitched. H4: the macro
+grid's M8 straps now also take stacks from the macros' M4 supply pins below
+them, and the IR judgement of ``sar_egress``'s placement (run r35) reads
+1.40% of VDD at its worst macro, under 1.6%, against 1.72% before; that of
+``sar_ingress`` has not been run. H5: ``make partitions`` builds both
+partitions side by side at 7 threads each; no partition has been routed.
 
 12. Status
 ==========
