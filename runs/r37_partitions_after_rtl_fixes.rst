@@ -73,7 +73,15 @@ hold WNS                        -214.8 ps
 clock gate enables failing      205 of 968
 registers, worst                -1,143.7 ps
 fabric in, fabric out           +201.2, +160.1 ps
+core skew, SS and FF            141.7, 175.1 ps
+insertion delay, SS             989.4 to 1,131.1 ps
+tree buffers                    16,861
 ==============================  =============
+
+The skew figures come from ``scripts/clock_skew.py`` (placement
+parasitics, SRAM clock pins included), against 80 ps: the earliest sinks
+at SS are ``cell_asm``'s bank counts and the latest a residue macro's
+clock pin.
 
 The worst gate enable is a clone that the tree builder made of a word
 gate of ``ing_port``: its enable net ran as one wire with 3.75 ns of slew,

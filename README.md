@@ -69,7 +69,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | starting utilization | 47% | `sar_ingress` 46.9%, `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 200.34 um | floorplan of a9befd3 |
 | layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor; partition grids of M1 and M2 followpins, M8 over the macros, M9 straps as supply pins, continued by the top's M9; no level routed | r37 |
 | SLVT share | at most 28% of cells | 4.3% of `sar_ingress`'s and 8.1% of `sar_egress`'s placed cells | r37, a8e60a9 |
-| core skew | 80 ps across all levels | not measured across the levels; trial tree of `sar_ingress` only | r37 |
+| core skew | 80 ps across all levels | not measured across the levels; trial tree of `sar_ingress`: 141.7 ps at SS and 175.1 ps at FF, insertion delay up to 1,131 ps, 16,861 tree buffers (scripts/clock_skew.py, placement parasitics) | r37, 4687291 |
 | static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_egress` placed, activity 0.2: macro supply pins 1.40% of VDD with the M4 to M8 stacks (1.72% without), worst cell pin 2.11% VDD and 2.60% VSS before the tree; `sar_ingress` and the top not judged | r35, 52461c0 |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
