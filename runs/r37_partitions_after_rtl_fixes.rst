@@ -90,15 +90,49 @@ electrical repair after the tree (a8e60a9). The register misses follow the
 placement's, which the second ingress pass has since cut from -1,000 to
 -396 ps, so the tree was not rebuilt in this run.
 
+Power grid
+----------
+
+``make ir-judge`` on both placements (activity 0.2, the specification's
+macro loads, every M9 node fed), with the macro grid's M4 to M8 stacks,
+gives the following figures.
+
+===============  ======================  ======================  =====================
+Level            Worst macro, VDD        Worst macro, VSS        Worst cell pin
+===============  ======================  ======================  =====================
+``sar_ingress``  1.32% (``u_ictx``)      1.17% (``u_ictx``)      4.97% VDD, 5.09% VSS
+``sar_egress``   1.39% (``u_ectx``)      1.23% (``u_loop``)      2.16% VDD, 2.56% VSS
+===============  ======================  ======================  =====================
+
+Every macro supply pin reads under the partition's share of 1.6%
+(``scripts/ir_macros.py`` passes on both). The worst cell pins lie at the
+clock gates, which drive their whole gated nets before the tree, as in
+run r26, where the flat placement read 3.70% and its tree 2.31%.
+
 Top
 ---
 
 The top was placed on the partitions' views of these placements (LEF and
 the slow view of each, written one corner a session) with ``make place
-DESIGN=salina_sar``.
+DESIGN=salina_sar`` (6,307 placed cells). Its chip ports, through the
+partitions' timing models, meet revision A's budgets and keep revision B's
+as margin, as the following table gives.
+
+===============  ==========  ===========  ==========
+Port group       A (ps)      B less (ps)  B (ps)
+===============  ==========  ===========  ==========
+egress out       +339.7      94           +245.7
+fabric in        +421.9      66           +355.9
+fabric out       +183.2      66           +117.2
+===============  ==========  ===========  ==========
+
+The ingress inputs have +134.0 ps and ``ing_ready`` +255.1 ps. The one
+failing path at the top (-97.5 ps) is ``rst_pool`` into ``sar_egress``,
+whose view carries the partition's own miss from that pin into the pool's
+east registers (-185 ps inside the partition).
 
 Not run
 -------
 
-No clock tree of ``sar_egress`` or of the placements above, no IR
-judgement of these placements, no global routing.
+No clock tree of ``sar_egress`` or of the placements above, and no global
+routing. The top was timed with ideal clocks.

@@ -65,3 +65,7 @@ r35b-egress,7aba424,detailed placement of sar_egress (reset pins beside their un
 r36a-place,794ba6f,sar_egress detailed placement with the release and arrival A1 fixes and the registered flush strobe (was -272.2 ps),-84,-9734,4,,,44132,r36_egress_register_paths.rst
 r36b-place,c82d873,sar_egress detailed placement with the A2 slot table read by one-hots and the late loss sweep terms and bank mask (worse through the skip compare),-294,-42644,11,,,44067,r36_egress_register_paths.rst
 r36c-place,c8fde2c,sar_egress detailed placement of r36b with the capture one-hot and the late skip select (worse through the skip compare; reverted with r35b's changes in a7be260),-325,-53615,-2,,,44099,r36_egress_register_paths.rst
+r37-ingress,a8e60a9,detailed placement of sar_ingress (second RTL pass; scan chains in bands),-396,-221632,-8,,,14974,r37_partitions_after_rtl_fixes.rst
+r37-egress,a8e60a9,detailed placement of sar_egress (register path fixes of r36),-209,-26993,-11,,,19850,r37_partitions_after_rtl_fixes.rst
+r37-cts-ingress,4687291,trial clock tree of sar_ingress (balanced; no repair; functional constraints with propagated clocks; 205 of 968 gate enables failing),-2677,-1351174,-215,,,14974,r37_partitions_after_rtl_fixes.rst
+r37-top,a8e60a9,placement of the top on the partitions' placed views (ideal clocks),-97,-97,-8,,,721,r37_partitions_after_rtl_fixes.rst

@@ -64,13 +64,13 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
-| port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | every partition port group meets its budget (specification, section 12.6); the top's ports on placed views in run r37 | r37, a8e60a9 |
-| port budgets, revision B | 470 egress, 489 fabric | the partitions take revision B's budgets: egress out +181.6 ps at 590 ps (470 and 120 ps of top route), fabric in +341.2 and +342.9 ps, fabric out +153.5 and +140.1 ps at 499 ps | r37, a8e60a9 |
+| port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top on the partitions' placed views: egress out +339.7 ps, fabric in +421.9 ps, fabric out +183.2 ps, ingress in +134.0 ps, `ing_ready` +255.1 ps; every partition port group meets its own budget | r37, a8e60a9 |
+| port budgets, revision B | 470 egress, 489 fabric | at the top with revision A's pins: egress out +245.7 ps, fabric in +355.9 ps, fabric out +117.2 ps; the partitions take revision B's budgets themselves: egress out +181.6 ps at 590 ps (470 and 120 ps of top route), fabric out +153.5 and +140.1 ps at 499 ps | r37, a8e60a9 |
 | starting utilization | 47% | `sar_ingress` 46.9%, `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 200.34 um | floorplan of a9befd3 |
 | layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor; partition grids of M1 and M2 followpins, M8 over the macros, M9 straps as supply pins, continued by the top's M9; no level routed | r37 |
 | SLVT share | at most 28% of cells | 4.3% of `sar_ingress`'s and 8.1% of `sar_egress`'s placed cells | r37, a8e60a9 |
 | core skew | 80 ps across all levels | not measured across the levels; trial tree of `sar_ingress`: 141.7 ps at SS and 175.1 ps at FF, insertion delay up to 1,131 ps, 16,861 tree buffers (scripts/clock_skew.py, placement parasitics) | r37, 4687291 |
-| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_egress` placed, activity 0.2: macro supply pins 1.40% of VDD with the M4 to M8 stacks (1.72% without), worst cell pin 2.11% VDD and 2.60% VSS before the tree; `sar_ingress` and the top not judged | r35, 52461c0 |
+| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | placed partitions, activity 0.2 (`make ir-judge`): every macro supply pin under 1.6%, worst 1.32% of VDD in `sar_ingress` and 1.39% in `sar_egress` with the M4 to M8 stacks (1.72% without); worst cell pins 4.97% and 2.16% of VDD at the clock gates before the tree; the top not judged | r37, a8e60a9; r35 |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
 | payload rate | at least 200 Gb/s | 200.02 Gb/s | bench workload, CI trial of 97d4d5e |
