@@ -66,7 +66,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # command line (GPL_TIMING_DRIVEN=0 and the like) count too;
 # thread count, build folder and check targets do not.
 TOOLS     := $(shell $(YOSYS) -V 2>&1 | head -1) $(shell $(OPENROAD) -version 2>&1 | tail -1)
-OVERRIDES := $(filter-out NUM_CORES=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=%,$(MAKEOVERRIDES))
+OVERRIDES := $(filter-out NUM_CORES=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=% STAGE=%,$(MAKEOVERRIDES))
 SETTINGS  := $(FLOW_HOME) $(DONT_USE) $(TOOLS) $(OVERRIDES)
 
 # stage name, input files, result file, commands
