@@ -35,7 +35,9 @@ ifeq ($(LEVEL_UNITS.$(DESIGN)),)
 $(error DESIGN must be sar_ingress, sar_egress or salina_sar)
 endif
 
-RTL_FILES ?= $(abspath rtl/sar_pkg.sv $(foreach unit,$(LEVEL_UNITS.$(DESIGN)),rtl/$(unit).sv))
+# Set here, not taken from the environment, because a sub-make of another
+# level inherits the exported list of its parent
+RTL_FILES := $(abspath rtl/sar_pkg.sv $(foreach unit,$(LEVEL_UNITS.$(DESIGN)),rtl/$(unit).sv))
 export RTL_FILES
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, unless it is
@@ -166,7 +168,7 @@ partitions:
 	$(MAKE) --no-print-directory $(STAGE) DESIGN=sar_egress > $(abspath $(BUILD))/sar_egress_$(STAGE).log 2>&1 & \
 	second=$$!; \
 	wait $$first; ingress=$$?; wait $$second; egress=$$?; \
-	tail -3 $(abspath $(BUILD))/sar_ingress_$(STAGE).log $(abspath $(BUILD))/sar_egress_$(STAGE).log; \
+	tail -n 3 $(abspath $(BUILD))/sar_ingress_$(STAGE).log $(abspath $(BUILD))/sar_egress_$(STAGE).log; \
 	test $$ingress -eq 0 -a $$egress -eq 0
 
 # ----------------------------------------------------------------------------
