@@ -73,18 +73,18 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | placed partitions, activity 0.2 (`make ir-judge`): every macro supply pin under 1.6%, worst 1.32% of VDD in `sar_ingress` and 1.39% in `sar_egress` with the M4 to M8 stacks (1.72% without); worst cell pins 4.97% and 2.16% of VDD at the clock gates before the tree; the top not judged | r37, a8e60a9; r35 |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
-| payload rate | at least 200 Gb/s | 200.02 Gb/s | bench workload, CI trial of 97d4d5e |
-| header latency | at most 11 cycles | 10 cycles | bench workload, CI trial of 97d4d5e |
-| R1 residue bank | 200 and 190.7 Gb/s offered | 200.03 and 190.77 Gb/s | bench residue, CI trial of 97d4d5e |
-| R2 synchronized start | 159 Gb/s sustained | 159.26 Gb/s, 159.23 unaligned | bench burst, CI trial of 97d4d5e |
-| R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 +120.1 ppm, largest gap 10 cycles; ODU0 +2,765 ppm, largest gap 259 cycles | bench playout, CI trial of 97d4d5e |
-| S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.20 unaligned | bench lockstep, CI trial of 97d4d5e |
+| payload rate | at least 200 Gb/s | 200.02 Gb/s | bench workload, CI trial of a8e60a9 |
+| header latency | at most 11 cycles | 10 cycles | bench workload, CI trial of a8e60a9 |
+| R1 residue bank | 200 and 190.7 Gb/s offered | 200.03 and 190.77 Gb/s | bench residue, CI trial of a8e60a9 |
+| R2 synchronized start | 159 Gb/s sustained | 159.26 Gb/s, 159.23 unaligned | bench burst, CI trial of a8e60a9 |
+| R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 +120.1 ppm, largest gap 10 cycles; ODU0 +2,765 ppm, largest gap 259 cycles | bench playout, CI trial of a8e60a9 |
+| S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.20 unaligned | bench lockstep, CI trial of a8e60a9 |
 | scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 | r37; 855b4a7 |
-| bench run time | all runs, under 40 s in all | 177 s by sign-off's count; missed, mostly the per-row clock gates under Verilator (run r29) | CI trial of 97d4d5e |
+| bench run time | all runs, under 40 s in all | 194 s by sign-off's count; missed, mostly the per-row clock gates under Verilator (run r29) | CI trial of a8e60a9 |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
-| coverage | 90% of lines and of branches | 99.7% of lines, 99.0% of branches | CI trial of 97d4d5e |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | 27 of 30 (90%) and 17 of 20 (85%), survivors 2, 6 and 28 and, in control logic, 104, 107 and 109 | CI trial of 97d4d5e |
+| coverage | 90% of lines and of branches | 99.8% of lines, 99.1% of branches | CI trial of a8e60a9 |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | 27 of 30 (90%) and 17 of 20 (85%), survivors 2, 6 and 28 and, in control logic, 105, 108 and 110; their reasons are not yet in the design review | CI trial of a8e60a9 |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
 | revision B ECO | at most 4% of cells added or moved | not yet redone on revision 3's top; the draft of run r31 was tried on the flat clock tree database | r31, 355aca7 |
 
