@@ -90,6 +90,37 @@ electrical repair after the tree (a8e60a9). The register misses follow the
 placement's, which the second ingress pass has since cut from -1,000 to
 -396 ps, so the tree was not rebuilt in this run.
 
+Clock trees of the placements
+-----------------------------
+
+Both partitions' trees were then built on these placements with ``make
+partitions STAGE=cts`` (7 threads each, 13 and 18 minutes), balanced, with
+the electrical repair after the tree and no timing repair. The following
+table gives the functional timing with propagated clocks and budgets from
+the tree, at SS.
+
+==============================  ================  ================
+Figure                          ``sar_ingress``   ``sar_egress``
+==============================  ================  ================
+setup WNS (ps)                  -787.9            -303.8
+setup TNS (ns)                  -638.5            -137.5
+hold WNS (ps)                   -139.5            -153.1
+clock gate enables failing      181 of 970        467 of 1,572
+worst gate enable (ps)          -787.9            -174.0
+worst register (ps)             -514.2            -303.8
+stage report, SS setup / hold   -928.6 / -193.9   -872.1 / -207.5
+stage report, FF setup / hold   -445.2 / -97.0    -342.3 / -102.0
+placed cells after the tree     127,250           167,551
+==============================  ================  ================
+
+The worst gate enable of ``sar_ingress`` runs from the packer's
+``s4_valid`` through 1,356 ps of logic to a clone of a word gate of
+``ing_port``, which the tree clocks 224 ps before the launching flop.
+Gate enables are not met on either partition: the packer's and the
+pipelines' stall decisions reach their gates late, and each gate sees
+its clock a subtree earlier than its registers. The stage's own report
+leaves ``scan_en`` free.
+
 Power grid
 ----------
 
@@ -134,5 +165,5 @@ east registers (-185 ps inside the partition).
 Not run
 -------
 
-No clock tree of ``sar_egress`` or of the placements above, and no global
-routing. The top was timed with ideal clocks.
+No timing repair after the trees, and no global routing. The top was timed
+with ideal clocks on placed views, not on the trees' views.

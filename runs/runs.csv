@@ -69,3 +69,5 @@ r37-ingress,a8e60a9,detailed placement of sar_ingress (second RTL pass; scan cha
 r37-egress,a8e60a9,detailed placement of sar_egress (register path fixes of r36),-209,-26993,-11,,,19850,r37_partitions_after_rtl_fixes.rst
 r37-cts-ingress,4687291,trial clock tree of sar_ingress (balanced; no repair; functional constraints with propagated clocks; 205 of 968 gate enables failing),-2677,-1351174,-215,,,14974,r37_partitions_after_rtl_fixes.rst
 r37-top,a8e60a9,placement of the top on the partitions' placed views (ideal clocks),-97,-97,-8,,,721,r37_partitions_after_rtl_fixes.rst
+r37-cts-ingress-final,a8e60a9,clock tree of sar_ingress on its r37 placement (balanced; electrical repair; no timing repair; functional constraints with propagated clocks),-788,-638521,-140,,,14974,r37_partitions_after_rtl_fixes.rst
+r37-cts-egress-final,a8e60a9,clock tree of sar_egress on its r37 placement (balanced; electrical repair; no timing repair; functional constraints with propagated clocks),-304,-137517,-153,,,19850,r37_partitions_after_rtl_fixes.rst

@@ -60,7 +60,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` WNS -396.2 ps, TNS -221.6 ns; `sar_egress` -208.8 ps, -27.0 ns, and -84.4 ps with the same RTL in its branch's placement; not closed | r37, a8e60a9; r36, 794ba6f |
-| clock tree | gate enables met with the tree built | trial tree of `sar_ingress` on an earlier placement: 205 of 968 gate enables failing, worst -2,677 ps on an unbuffered enable of a gate clone, registers -1,144 ps, hold -215 ps at SS; `sar_egress` and the top not built | r37, 4687291 |
+| clock tree | gate enables met with the tree built | balanced trees, no timing repair, functional constraints with propagated clocks at SS: `sar_ingress` WNS -787.9 ps on a gate enable, 181 of 970 gate enables failing, hold -139.5 ps; `sar_egress` WNS -303.8 ps, 467 of 1,572 gate enables failing (worst -174.0 ps), hold -153.1 ps; the top's tree not built | r37, a8e60a9 |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
