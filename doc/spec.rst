@@ -2814,6 +2814,10 @@ that of revision 1, because no synthesis by unit of revision 2's ``cell_header``
 (section 9.5), revision 2's ``cell_header`` holds 6,587 flops against 3,663 in run r20, so the ingress figure is
 probably low and the egress figure high by a few thousand cells. The top's figure holds none of its repeaters.
 
+Each level synthesized alone with the RTL fixes of runs r36 and r37 gives 103,836 cells and 28,457 flops for
+``sar_ingress``, 143,689 cells and 33,310 flops for ``sar_egress`` and 6,044 cells and 904 flops for the top, 253,569
+cells in all.
+
 12.2 Ports between levels
 -------------------------
 
