@@ -111,7 +111,15 @@ worst register (ps)             -514.2            -303.8
 stage report, SS setup / hold   -928.6 / -193.9   -872.1 / -207.5
 stage report, FF setup / hold   -445.2 / -97.0    -342.3 / -102.0
 placed cells after the tree     127,250           167,551
+tree buffers                    13,567            15,733
+insertion delay, SS (ps)        953.3 to 1,048.0  903.1 to 997.3
+core skew, SS / FF (ps)         94.8 / 181.8      94.2 / 168.5
 ==============================  ================  ================
+
+The skew figures come from ``scripts/clock_skew.py`` (placement
+parasitics, SRAM clock pins included) against 80 ps. The balance pass
+evens the slow corner, and the fast corner spreads where the pads of one
+branch and the buffers of another scale apart.
 
 The worst gate enable of ``sar_ingress`` runs from the packer's
 ``s4_valid`` through 1,356 ps of logic to a clone of a word gate of

@@ -69,7 +69,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | starting utilization | 47% | `sar_ingress` 46.9%, `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 200.34 um | floorplan of a9befd3 |
 | layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor; partition grids of M1 and M2 followpins, M8 over the macros, M9 straps as supply pins, continued by the top's M9; no level routed | r37 |
 | SLVT share | at most 28% of cells | 4.3% of `sar_ingress`'s and 8.1% of `sar_egress`'s placed cells | r37, a8e60a9 |
-| core skew | 80 ps across all levels | not measured across the levels; trial tree of `sar_ingress`: 141.7 ps at SS and 175.1 ps at FF, insertion delay up to 1,131 ps, 16,861 tree buffers (scripts/clock_skew.py, placement parasitics) | r37, 4687291 |
+| core skew | 80 ps across all levels | not measured across the levels; each partition alone (scripts/clock_skew.py, placement parasitics): `sar_ingress` 94.8 ps at SS and 181.8 ps at FF, insertion up to 1,048 ps, 13,567 tree buffers; `sar_egress` 94.2 and 168.5 ps, up to 997 ps, 15,733 buffers | r37, a8e60a9 |
 | static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | placed partitions, activity 0.2 (`make ir-judge`): every macro supply pin under 1.6%, worst 1.32% of VDD in `sar_ingress` and 1.39% in `sar_egress` with the M4 to M8 stacks (1.72% without); worst cell pins 4.97% and 2.16% of VDD at the clock gates before the tree; the top not judged | r37, a8e60a9; r35 |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
