@@ -43,11 +43,13 @@ decision, the assembly buffer flags, `reorder`'s release and `pool_write`'s
 arrival stages, `sar_ingress` places at -396 ps and `sar_egress` at -209 ps
 (run r37; the same egress RTL placed at -84 ps in run r36) against -47 ps.
 The remaining ingress paths start in the packer's read and write decisions,
-whose logic placed about 580 um from its residue macros. A trial clock tree
-of `sar_ingress` (run r37) built only after leaf clusters were held within
-30 um; its gate enables failed by up to 2.7 ns on an unbuffered clone enable,
-which the tree stage now repairs. Every open item stands in
-`signoff/pending` with its figure and cause.
+whose logic placed about 580 um from its residue macros. Both partitions'
+clock trees are built but not repaired (run r37): gate enables still fail
+(worst -788 ps in `sar_ingress`, -174 ps in `sar_egress`), hold misses by
+up to 153 ps, and skew is 94 ps at SS and up to 182 ps at FF against 80 ps.
+Every macro supply pin of both placed partitions reads under the 1.6% IR
+share. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets against measured results
 
