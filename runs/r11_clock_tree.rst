@@ -38,7 +38,7 @@ tree buffers          13,811              13,811
     clock_skew: FAIL, core skew 448.4 ps at the slow corner (target 80 ps), insertion delay up to 1207.8 ps
 
 The tree is worse than the r07 tree on the older placement (182.5 ps by
-the same script then, 263 ps when the lead rebuilt that tree with the
+the same script then, 263 ps when that tree was rebuilt with the
 present tool version). The latest sinks are SRAM clock pins, which the
 hook hangs about 80 um from the band, and the spread inside each unit is
 about 200 ps, so the tree's structure and not one unit sets the skew.
