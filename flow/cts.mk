@@ -57,6 +57,8 @@ export CTS_PAD_DELAY          = 24
 export CTS_PAD_WINDOW         = 50
 export CTS_PAD_PASSES         = 7
 
-# Repair after the tree: setup on the worst endpoints, then hold at both
-# corners
+# Repair after the tree: setup on the worst endpoint for a bounded number
+# of passes, then hold at both corners with a bounded buffer count
 export CTS_REPAIR             = 1
+export CTS_SETUP_PASSES       = 20
+export CTS_HOLD_BUFFERS       = 10

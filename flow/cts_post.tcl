@@ -177,11 +177,20 @@ if {$::env(CTS_REPAIR)} {
 # those nets whatever the timing repair does.
 repair_design -verbose
 
-# Setup repair is bounded to the worst endpoints: the rest of the misses
-# are in the RTL. Hold is repaired fully, at both corners.
+# Both repairs are bounded. Setup works on the worst endpoint of each pass
+# alone and stops after CTS_SETUP_PASSES passes: with 5% of the violating
+# endpoints in each pass (-repair_tns 5) it made no progress on
+# sar_egress's worst path in 47 minutes (run r39), and the misses left are
+# the RTL's and the floorplan's. Hold is repaired at both corners with at
+# most CTS_HOLD_BUFFERS percent of the cells added as buffers. Each
+# repair's run time is printed.
 if {$::env(CTS_REPAIR)} {
-  repair_timing -setup -repair_tns 5 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  set start [clock seconds]
+  repair_timing -setup -repair_tns 0 -max_passes $::env(CTS_SETUP_PASSES) -skip_gate_cloning -verbose
+  puts [format "cts_post: setup repair took %d s" [expr {[clock seconds] - $start}]]
+  set start [clock seconds]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent $::env(CTS_HOLD_BUFFERS) -verbose
+  puts [format "cts_post: hold repair took %d s" [expr {[clock seconds] - $start}]]
 } else {
   puts "cts_post: NOTE timing repair skipped, CTS_REPAIR is 0"
 }

@@ -53,11 +53,19 @@ proc place_macro_at {pattern master x edge offset orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Soft blockage over a pin channel, so that logic keeps out of it and only
-# buffers may be placed there
-proc channel_blockage {x width y0 y1} {
+# Blockage over a pin channel. A soft one keeps logic out of it at the
+# detailed placement and lets buffers in; a hard one keeps every cell out,
+# so that the channel's tracks carry the macros' pins alone.
+proc channel_blockage {x width y0 y1 {kind soft}} {
   set core [[ord::get_db_block] getCoreArea]
   set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
   set x    [expr {[$core xMin] / double($dbu) + $x}]
-  create_blockage -soft -region [list $x $y0 [expr {$x + $width}] $y1]
+  set region [list $x $y0 [expr {$x + $width}] $y1]
+  if {$kind eq "hard"} {
+    create_blockage -region $region
+  } elseif {$kind eq "soft"} {
+    create_blockage -soft -region $region
+  } else {
+    error "floorplan: channel blockage kind $kind is neither soft nor hard"
+  }
 }

@@ -38,10 +38,16 @@ place_macro_at *u_loop*         fakeram7_128x64   415.72   south  21.84   R0
 # Keep-outs
 # ----------------------------------------------------------------------------
 
+# The channels are closed to every cell. With soft blockages the placer
+# put logic in them (an AND3 at 243.9, 62.6 um between pool macros 4 and
+# 5), whose wires took the channel's vertical tracks from the macros' pins,
+# and global routing then crossed the closed tiles at the top of pool
+# macros 5 and 6 instead (23 overflows, run r39). Repeaters and the SRAMs'
+# clock buffers stand north of the channels.
 foreach x $pool_x {
-  channel_blockage [expr {$x + 33.25}] 20.0 $base [expr {$base + 84.0}]
+  channel_blockage [expr {$x + 33.25}] 20.0 $base [expr {$base + 84.0}] hard
 }
-channel_blockage 395.72 20.0 $base [expr {$base + 84.0}]
+channel_blockage 395.72 20.0 $base [expr {$base + 84.0}] hard
 
 # ----------------------------------------------------------------------------
 # Top corridor
