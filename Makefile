@@ -94,7 +94,7 @@ endif
 
 LEVEL_SDC   := $(if $(filter salina_sar,$(DESIGN)),constraints/func.sdc,constraints/$(DESIGN)_func.sdc)
 SYNTH_IN    := $(RTL_FILES) flow/config.mk flow/$(DESIGN)/level.mk flow/synth.mk flow/flow.sdc $(LEVEL_SDC)
-FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(wildcard flow/$(DESIGN)/*.tcl) flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(wildcard flow/$(DESIGN)/*.tcl) flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl flow/rows_closed.tcl
 SCAN_STITCH := $(if $(filter salina_sar,$(DESIGN)),flow/salina_sar/scan_stitch.tcl,flow/scan_stitch.tcl)
 GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_flops_release.tcl $(SCAN_STITCH) flow/scan_procs.tcl
 PLACE_IN    := $(STAMPS)/gplace flow/place_repair.tcl

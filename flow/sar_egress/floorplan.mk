@@ -18,3 +18,7 @@ export SCAN_CLK_CHAINS     = 8
 # middle, 452.25 um from this partition's west edge; the channel pins
 # gather there too
 export CORRIDOR_X          = 452.25
+
+# The pin channels are closed by hard blockages, and the rows left inside
+# them are removed with their end caps
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/rows_closed.tcl
