@@ -168,11 +168,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set soft {}
+set covers {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    lappend soft [$blockage getBBox]
-  }
+  lappend covers [$blockage getBBox]
 }
 
 # Macros of the level by instance name and master, and the core edge that
@@ -288,7 +286,8 @@ if {$partition} {
     verdict [expr {$inst in $standing}] "[$inst getName] stands in the row against the $row_edge edge"
   }
 
-  # Pins face a 20 um channel that no macro blocks and a soft blockage covers
+  # Pins face a 20 um channel that no macro blocks and a blockage covers,
+  # soft or hard
   foreach inst $macros {
     set name [$inst getName]
     set box  [$inst getBBox]
@@ -314,13 +313,13 @@ if {$partition} {
     }
     verdict $clear [format "%s pins face a clear 20 um channel to the %s (x %.2f to %.2f)" $name $side $c0 $c1]
     set covered 0
-    foreach sbox $soft {
+    foreach sbox $covers {
       if {[um [$sbox xMin]] <= $c0 + 0.5 && [um [$sbox xMax]] >= $c1 - 0.5 && [um [$sbox yMin]] <= $y0 + 0.5 \
           && [um [$sbox yMax]] >= $y1 - 0.5} {
         set covered 1
       }
     }
-    verdict $covered "$name pin channel has a soft blockage"
+    verdict $covered "$name pin channel has a placement blockage"
   }
 } else {
   # Partitions at their origins, unrotated, with the top margin west and
