@@ -1,109 +1,481 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst    salina_sar integration notes for the top level
+.. integration.rst    salina_sar integration notes for the chip's top level
 .. ---------------------------------------------------------------------------
 
 ==============================
 salina_sar integration notes
 ==============================
 
-salina_sar is an ASAP7 block that the top level places eight times, one
-slice for each 200 Gb/s of the switch. It is built as two hardened
-partitions, ``sar_ingress`` and ``sar_egress``, under its own top level,
-and the chip sees only that top level. These notes give what the top-level
-owner needs beyond the ports and registers of the salina_sar interface and
-the floorplan of the salina_sar specification. The block is not signed off:
-the flow ends at placement in this revision, so the routed views listed in
-section 5 are not yet delivered.
+salina_sar is an ASAP7 block that the chip places eight times, one slice for each 200 Gb/s of the switch. Revision 3
+of its RTL builds it as two hardened partitions, ``sar_ingress`` (client port to fabric transmit) and ``sar_egress``
+(fabric receive to client port), under its own top level ``salina_sar``, and the chip sees only that top level.
+Revision A is the top's floorplan for the present chip, and revision B is the floorplan that follows once the
+neighbouring mapper grows (salina_sar specification, section 5.3). These notes give what the chip's top-level owner
+needs beyond the ports and registers of the salina_sar interface. The block is not signed off. No level has been
+detail-routed, the partitions' flow has reached global routing (runs r38 and r39), and the top has been placed only on
+the partitions' placed views (run r37). The hand-off views (GDS, LEF, Liberty, routed netlist, SPEF) are therefore not
+delivered yet, and every routed figure in these notes is open.
 
-1. Outline and pins
-===================
+1. Outline and levels
+=====================
 
-The flat outline of revision 2 is a strip of 918.324 x 175.50 um, set by
-its synthesis at 47% starting utilization. The hierarchy keeps a strip of
-about 5:1 with the same pin edges and is sized again from its partitions
-(salina_sar specification, section 12.3). The pins are placed by interface and edge as the
-following table gives. West and east pins are on M4 and north and south pins
-on M5, each on a routing track.
+The die is 930.42 x 200.34 um. The regions of the following table are measured from the die's southwest corner
+(salina_sar specification, section 12.3).
 
-=====================  ===========================  =====================================
-Interface              Edge                         Span
-=====================  ===========================  =====================================
-Ingress client         west, north half             from the middle to 1 um below the top
-Egress client          west, south half             17 um to 1 um below the middle
-Fabric planes 0 to 3   east                         full height, plane 0 to the north
-APB and scan           north                        x 269 to 290 um
-Time base, clk, rst_n  south                        24 um centred on the middle
-=====================  ===========================  =====================================
+===============  ===============  ======================  ===============================================================
+Region           Origin (um)      Size (um)               Contents
+===============  ===============  ======================  ===============================================================
+``sar_ingress``  2.16, 125.82     926.10 x 72.36          11 macros in one row against the north edge, ingress logic,
+                                                          transmit planes at the east end
+top channel      0.54, 115.02     full length x 10.8      ``apb_slave``, ``csr``, ``time_base``, both reset synchronizers,
+                                                          the clock root, repeaters
+``sar_egress``   12.96, 10.80     915.30 x 104.22         12 macros in one row against the south edge, egress logic,
+                                                          receive planes at the east end
+top margin       0, 0             12.96 wide (west),      egress client wires of both revisions, the reset gate of
+                                  10.8 tall (south)       ``egr_valid``, the time base port flops
+===============  ===============  ======================  ===============================================================
 
-The egress pins start 17 um above the southwest corner because revision B
-moves them around that corner to the western 120 um of the south edge. The
-rows within 60 um of the southwest corner are kept free of standard cells in
-revision A for the buffers that revision B adds.
+The top crosses each partition on M7 in a 20 um corridor that the partition keeps free of its own wires: APB and scan
+cross ``sar_ingress`` at die x 735.0 to 755.0 um, east of its macro row, and ``clk``, ``rst_n`` and the time base
+cross ``sar_egress`` at die x 455.21 to 475.21 um, the die's middle. Signals are routed on M2 to M7 at every level,
+and M8 and M9 carry the supply grid.
 
-2. Clocks, resets and modes
-===========================
+2. Pins
+=======
 
-``clk`` runs at 941 ps and ``apb_pclk`` at 10 ns, asynchronous to each
-other. The reset outcomes of the interface hold for an ``apb_pclk`` period of
-5 to 31 ``clk`` periods. Each reset is asserted asynchronously and released
-through a two-stage synchronizer in its own domain. The APB master must be
-reset with ``apb_presetn``, because a transfer left on the bus across an APB
-reset can be performed twice.
+Every pin is 0.192 x 0.024 um on a 48 nm routing track. West and east pins are on M4, north and south pins on M5. Each
+group is spread evenly over its span, and the spans below are the ends of that spread, so the first and last pins sit
+half a step inside them. The client and fabric buses take the same heights and order as the partitions' own pins, so
+the top joins every chip pin to its partition pin by a short straight wire without a port buffer.
 
-The constraints are ``constraints/func.sdc`` for the functional mode and
-``constraints/shift.sdc`` for scan shift, in which both clocks run at 10 ns
-with ``scan_en`` high. Both are in ps and fF.
+2.1 Revision A
+--------------
+
+The pins of revision A are placed as the following table gives, 1,253 in all. Bus bits are listed from the start of
+the span, which is the south end of a west or east span and the west end of a north or south span.
+
+=====================  =====  =====  =====  ==================  =======  ========================================================
+Group                  Pins   Edge   Layer  Span (um)           Pitch    Order from the start of the span
+=====================  =====  =====  =====  ==================  =======  ========================================================
+ingress client         271    west   M4     y 126.82 to 197.18  0.260    ``ing_data[0]`` to ``[255]``, ``ing_bytes[0]`` to
+                                                                         ``[5]``, ``ing_trib[0]`` to ``[6]``, ``ing_ready``,
+                                                                         ``ing_valid``
+egress client          266    west   M4     y 11.80 to 114.02   0.384    ``egr_data[0]`` to ``[255]``, ``egr_trib[0]`` to
+                                                                         ``[6]``, ``egr_lost``, ``egr_sof``, ``egr_valid``
+fabric transmit        268    east   M4     y 126.82 to 197.18  0.263    plane 3 to plane 0, each as ``fab_tx_credit``,
+                                                                         ``fab_tx_sof``, ``fab_tx_valid``, then its 64 data
+                                                                         bits from bit 64p up
+fabric receive and     276    east   M4     y 11.80 to 114.02   0.370    plane 3 to plane 0, each as ``fab_peer_up``,
+link                                                                     ``fab_up``, ``fab_rx_credit``, ``fab_rx_sof``,
+                                                                         ``fab_rx_valid``, then its 64 data bits from bit 64p up
+APB                    87     north  M5     x 735.50 to 742.50  0.080    ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+                                                                         ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15]`` to
+                                                                         ``[0]``, ``apb_pwdata[31]`` to ``[0]``,
+                                                                         ``apb_prdata[31]`` to ``[0]``, ``apb_pready``,
+                                                                         ``apb_pslverr``
+scan, chains 0 to 7    17     north  M5     x 743.00 to 747.00  0.235    ``scan_en``, ``scan_in[7]`` to ``[0]``, ``scan_out[7]``
+                                                                         to ``[0]``
+scan, chains 8 to 16   18     north  M5     x 747.50 to 751.50  0.222    ``scan_in[16]`` to ``[8]``, ``scan_out[16]`` to ``[8]``
+time base, clock and   50     south  M5     x 453.21 to 477.21  0.480    ``tbase_time[47]`` to ``[24]``, ``clk``, ``rst_n``,
+reset                                                                    ``tbase_time[23]`` to ``[0]``
+=====================  =====  =====  =====  ==================  =======  ========================================================
+
+The ingress and transmit spans run from 1 um above the bottom of ``sar_ingress`` to 1 um below its top, and the
+egress and receive spans likewise over ``sar_egress``, so the two halves of the west and east edges lie 12.8 um apart,
+across the channel (y 114.02 to 126.82 um). The APB pins are the densest, at about 1.7 tracks a pin. The scan pins of
+chains 0 to 7 and ``scan_en`` lie directly over ``sar_ingress``'s own. The top wires ``scan_en`` and chains 8 to 15
+on through the channel to ``sar_egress``'s scan pins, on its north edge at die x 466.21 to 470.21 um.
+
+2.2 Revision B
+--------------
+
+Revision B moves only the egress client. Its 266 pins leave the west edge for the south edge, on M5 from x 62.04 to
+119.00 um at a pitch of 0.214 um, in the order ``egr_data[0]`` to ``[255]``, ``egr_trib[0]`` to ``[6]``,
+``egr_lost``, ``egr_sof``, ``egr_valid`` from west to east. The bus so keeps its order around the southwest corner, and
+its wires from ``sar_egress``'s west edge run through the top margin without crossing. These are the positions that
+the revision B pin script computes on revision 3's top: with no reserve blockage at the corner, it starts the span
+61.5 um east of the core's west edge. Every other pin of section 2.1 stays, and the west edge then carries the
+ingress client alone.
+
+The move is made by the revision B ECO on revision A's routed top database, with both partitions frozen as revision A
+leaves them (salina_sar specification, section 12.8). The ECO script, as written for the flat revision A, makes the
+changes of the following table.
+
+========================================  ======================================================================
+Change                                    Made by
+========================================  ======================================================================
+266 egress pins to the south edge         the revision B pin script, inside the ECO
+repeaters on the 266 egress port nets     the resizer's design repair at 100 um of wire at most, with every
+                                          other cell and net held dont_touch
+reset gate of ``egr_valid`` and its       moved beside the new ``egr_valid`` pin, counted as moved cells
+output buffer
+two repeaters on the valid net            put in by hand, beside the driver and halfway to the moved gate
+taps and end caps of the reserve rows     put back at the pitch of the rows above
+fillers and the touched nets' wires       removed, then placed and routed again
+========================================  ======================================================================
+
+The cells added and moved must stay within 4% of the standard cells of all three levels. The ECO has not been run on
+revision 3. Its only trial is run r31, on copies of revision 2's flat placed and clock tree databases, where it added
+400 cells and moved 2 (0.138% of 291,883) and met revision B's egress budget by +0.8 ps on the tree database. Read
+against revision 3's top, the script in its present form would stop at the start: it requires the reserve blockage at
+the southwest corner that the flat revision A had, where revision 3 has the top margin instead, and it expects a flop
+behind the ``egr_valid`` gate, where revision 3 has ``sar_egress``'s pin. This is a reading of the script, not a run
+(section 10).
 
 3. Port budgets
 ===============
 
-The port budgets count from the mean clock arrival at the port registers.
-Every input goes straight to a flop and every output comes straight from a
-flop through at most one buffer. The following table gives the external
-delays of revisions A and B.
+3.1 Chip pins
+-------------
 
-=============================  ===================  ===================
-Interface                      Revision A (ps)      Revision B (ps)
-=============================  ===================  ===================
-Ingress in, ``ing_ready`` out  376                  376
-Egress out                     376                  470
-Fabric in and out              423                  489
-Time base in                   329                  329
-APB in and out                 4000                 4000
-=============================  ===================  ===================
+The budgets are external delays counted from the mean clock arrival at the block's port registers. The following
+table gives them for both revisions, with the time that each leaves inside the block at SS after 28 ps of setup
+uncertainty (salina_sar specification, section 8), and the slack that the top showed at each budget in run r37.
 
-Revision A is closed with the revision B budgets as its own margin target,
-so that the revision B ECO only moves pins and adds buffers.
+=============================  ========  ========  ========  ========  ==========================================
+Interface                      A (ps)    Inside A  B (ps)    Inside B  Slack at the top, run r37
+=============================  ========  ========  ========  ========  ==========================================
+ingress in, ``ing_ready`` out  376       537       376       537       in +134.0 ps, ``ing_ready`` +255.1 ps
+egress out                     376       537       470       443       A +339.7 ps, B +245.7 ps
+fabric in                      423       490       489       424       A +421.9 ps, B +355.9 ps
+fabric out                     423       490       489       424       A +183.2 ps, B +117.2 ps
+time base in                   329       584       329       584       met, no figure in the record
+APB in and out                 4,000     5,972     4,000     5,972     met, no figure in the record
+scan in and out, ``scan_en``   376.4     536.6     376.4     536.6     met, no figure in the record
+=============================  ========  ========  ========  ========  ==========================================
 
-4. Fabric link
-==============
+The scan figures are 40% of ``clk`` for chains 0 to 15 and ``scan_en``, and chain 16 takes 4,000 ps against
+``apb_pclk``. The r37 figures were taken with ideal clocks on the partitions' placed views, and revision B's were read
+with revision A's pins. The one failing path of that run (-97.5 ps) lies inside ``sar_egress``, from its ``rst_pool``
+pin, and reaches no chip pin.
 
-Each plane has a link pair, ``fab_up`` from the block and ``fab_peer_up``
-from the fabric. A link is up while both are high. The fabric port must
-follow the credit rules of the interface: one credit is one cell, credits are
-zero while the link is down, and each end returns its initial credits no
-earlier than two cycles after it sees the link up. A reset of either end
-takes the link down and discards cells cut short in either direction.
+Both revisions assume the following:
 
-5. Hand-off views
+* every input goes straight to a flop and every output comes straight from a flop through at most one buffer, and
+  ``ing_ready``, ``egr_valid``, ``fab_tx_valid``, ``fab_rx_credit`` and ``fab_up`` also pass one AND gate with a
+  core reset copy,
+* each input is driven by a BUFx4 and each output loads 10 fF,
+* on-chip variation is 5% on cells and wires, and 10% on the SRAM macros' own delays,
+* minimum delays are 0 at every pin, and hold is checked at SS and FF with 8 ps of uncertainty.
+
+Revision A is closed with revision B's budgets as its own margin target, so that the ECO moves pins and adds buffers
+only. Revision B assumes that the neighbouring mapper's demapper half has moved to the southwest of the block, which
+lengthens the fabric routes and brings the egress bus around the southwest corner. Its egress budget of 470 ps counts at the new pins, and the top's route of about 200 um from ``sar_egress`` to them,
+with repeaters and the moved reset gate, is already taken out of ``sar_egress``'s own budget as 120 ps, a figure from
+the flat trial of run r31.
+
+3.2 Partition pins
+------------------
+
+Each partition carries its share of the chip pins with the chip's budget plus the top's wire, as the following table
+gives (salina_sar specification, section 12.6). The fabric pins take revision B's budget in both revisions, because
+revision B leaves the partitions as they are.
+
+==============================  ===============  ============  ===========
+Pins                            Level            Delay (ps)    Inside (ps)
+==============================  ===============  ============  ===========
+``ing_*``                       ``sar_ingress``  376 + 10      527
+``egr_*``                       ``sar_egress``   470 + 120     323
+``fab_*``                       both             489 + 10      414
+``scan_in``, ``scan_en``,       both             376.4 + 10    526.6
+``scan_out``
+==============================  ===============  ============  ===========
+
+Every port group of both partitions met these on their placements of run r37 (fabric out +153.5 ps in
+``sar_ingress`` and +140.1 ps in ``sar_egress``, egress out +181.6 ps).
+
+4. Clocks and modes
+===================
+
+The block has two clocks, asynchronous to each other, as the following table gives.
+
+============  ===========  ===========  =============  =====================================================
+Clock         Functional   Shift        Uncertainty    Use
+============  ===========  ===========  =============  =====================================================
+``clk``       941 ps       10 ns        setup 28 ps,   every datapath, every SRAM, every register
+                                        hold 8 ps
+``apb_pclk``  10 ns        10 ns        setup 28 ps,   APB slave and its side of the register crossing
+                                        hold 8 ps
+============  ===========  ===========  =============  =====================================================
+
+The modes and their constraints are given in the following table. Every constraint file is in ps and fF.
+
+==========  ===========  =================  ====================================================================
+Mode        Revision     Constraints        Settings
+==========  ===========  =================  ====================================================================
+functional  A            ``func.sdc``       ``scan_en`` held low, the budgets of section 3.1
+functional  B            ``func_b.sdc``     revision A's file with the egress and fabric budgets of revision B
+scan shift  A and B      ``shift.sdc``      ``scan_en`` held high, both clocks at 10 ns, every pin at 4,000 ps
+==========  ===========  =================  ====================================================================
+
+Setup is timed at SS, 0.63 V and 100 C with on-chip variation, and hold at SS and FF. The only paths between the
+clocks are those of the register crossing, bounded to 941 ps without a hold check, and the paths from ``rst_n`` and
+``apb_presetn`` have the same bound. The crossing works for an ``apb_pclk`` period of 5 to 31 periods of ``clk``, and
+``apb_pclk`` must run while the core comes out of reset (salina_sar specification, section 6).
+
+``clk`` enters at the middle of the south edge and reaches a root buffer in the top channel, which drives both
+partitions' clock pins at die x 465.21 um. Each partition builds its own tree, and the top balances the two
+insertion delays. On the trees of run r37, with placement parasitics, the insertion delay at SS was 953.3 to 1,048.0
+ps in ``sar_ingress`` and 903.1 to 997.3 ps in ``sar_egress``, and the core skew was 94.8 and 94.2 ps at SS and 181.8
+and 168.5 ps at FF against the target of 80 ps. The top's tree has not been built, so the insertion delay from the
+``clk`` pin, which sets where the mean arrival of section 3 lies for the chip, and the skew across the levels are open.
+
+5. Resets
+=========
+
+5.1 Synchronizers
+-----------------
+
+Each reset is asserted asynchronously and released through two-stage synchronizers in its own domain, and the
+synchronizers of both resets sit in the top. ``rst_n`` feeds 20 synchronizers on ``clk``, one for each unit and plane, so that every reset net spans one
+unit, and ``apb_presetn`` one on ``apb_pclk``. The copies are given in the following table.
+
+=========  =================================  ===============
+Copy       Serves                             Level
+=========  =================================  ===============
+0          ``csr``                            top
+1 to 5     ``ing_port``, ``ing_packer``,      ``sar_ingress``
+           ``cell_asm``, ``cell_header``,
+           ``tx_spray``
+6 to 10    ``pool_write``, ``reorder``,       ``sar_egress``
+           ``pool``, ``playout``,
+           ``egr_port``
+11 to 14   ``tx_plane`` 0 to 3                ``sar_ingress``
+15 to 18   ``rx_plane`` 0 to 3                ``sar_egress``
+19         reset gate of ``egr_valid``        top
+=========  =================================  ===============
+
+Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the synchronizers release at edge 2 and the
+core's flops leave reset at edge 3. Six groups inside the units take a registered copy placed beside them and leave
+reset at edge 4, which no port sees (salina_sar specification, section 10). The synchronizer flops are kit flops
+without scan and lie outside every chain.
+
+5.2 Core reset alone
+--------------------
+
+A core reset clears every control flop of the ``clk`` domain: calendars, enables (every tributary disabled), gains,
+the loss timeout, credits, link state, sequence numbers, fill positions, reorder and playout state, and counters. SRAM
+contents are kept, and they are undefined after power-up. The APB side keeps running. While the core is in reset no
+port accepts a transfer, as the following table gives (salina_sar interface, section 11.1).
+
+===========================  =========================================================================================
+Port                         In core reset
+===========================  =========================================================================================
+ingress                      ``ing_ready`` low from the fall of ``rst_n``
+fabric transmit              ``fab_tx_valid`` low from the fall of ``rst_n``, credits ignored
+fabric receive               ``fab_up`` and ``fab_rx_credit`` low from the fall of ``rst_n``, ``fab_rx_valid`` ignored
+egress                       ``egr_valid`` low from the fall of ``rst_n``
+APB                          every access ends at once with ``apb_pslverr``
+===========================  =========================================================================================
+
+The five outputs held low fall without waiting for a clock edge, and they are low before the first edge after
+power-up. ``ing_ready`` and ``fab_up`` rise at edge 3. No cell moves until software has programmed the block, because
+every tributary is disabled and both calendars are empty. The first APB access that can succeed starts about 130
+cycles of ``clk`` and 3 cycles of ``apb_pclk`` after ``rst_n`` rises (salina_sar interface, section 13.3). The
+core's hold of 128 cycles before it lets requests in also covers a second core reset soon after the first release
+(salina_sar specification, section 10).
+
+5.3 APB reset alone
+-------------------
+
+An APB reset clears only the APB side of the crossing. Every register keeps its value and traffic is not disturbed.
+While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are low. An access that the slave had launched is
+performed exactly once and its result is not returned, and the first access after the reset waits until the core has
+finished it (salina_sar interface, section 11.2). The APB master must be reset together with ``apb_presetn``, because a
+transfer left on the bus across an APB reset is taken as a new transfer and can be performed twice.
+
+6. Scan
+=======
+
+The block has 17 chains, 16 on ``clk`` and one on ``apb_pclk``, stitched by placed location after global placement
+at each level. No chain mixes clocks, so no lockup latch is needed. In scan shift mode both clocks run at 10 ns with
+``scan_en`` high, every scan flop takes its scan input and every clock gate is held open. The chains are given in the
+following table.
+
+=======  ============  ===========================================================  ==================================
+Chain    Clock         Order                                                        Flops
+=======  ============  ===========================================================  ==================================
+0 to 7   ``clk``       ``sar_ingress``, its flops split by height into 8 bands of   not recorded
+                       equal count, chain 0 the southmost band
+8 to 14  ``clk``       ``sar_egress``, split the same way into 8 bands, chain 8     not recorded
+                       the southmost band
+15       ``clk``       ``sar_egress``'s northmost band, then the top's ``clk``      partition band not recorded, then
+                       flops in a snake of 5.4 um bands from north to south         773 in the top (run r35)
+16       ``apb_pclk``  the top's ``apb_pclk`` flops in the same snake               89 (run r35)
+=======  ============  ===========================================================  ==================================
+
+In each partition a chain runs as a loop from its scan pins at the corridor: west to the partition's west end along
+the upper half of its band, east along the lower half past the pins to the east end, and west again along the upper
+half, so that its first and last flops lie beside its pins. No chain ends on the first stage of a synchronizer. The
+partitions bring their scan pins to the top by wire, and the top stitches chain 15 on from ``sar_egress``'s last scan
+output to the chip's ``scan_out[15]``. The r35 counts were taken on the top built over the partitions' floorplan views
+at commit 855b4a7, and the partitions' chain lengths are written by each stitch but are in no run record.
+
+7. Static IR drop
 =================
 
-The following views are built by ``make views`` once the flow reaches GDS:
-GDS, LEF, Liberty at the slow and fast corners, the routed netlist, SPEF and
-the SDC of each mode, for revisions A and B. In this revision the flow ends
-at placement, so none of them is delivered yet.
+The static drop limit is 2% of 0.63 V per rail at SS, measured from the block's supply pins, the M9 straps. Inside the
+block it is shared out as the following table gives (salina_sar specification, section 12.5).
 
-6. Power
+=============================================  =======  ==========
+Path                                           Share    Drop (mV)
+=============================================  =======  ==========
+top, from its M9 pins to the partition pins    0.4%     2.5
+and its own cells
+each partition, from its M9 pins to its        1.6%     10.1
+cells and macros
+one rail in all                                2.0%     12.6
+=============================================  =======  ==========
+
+The chip grid's own drop to the block's M9 straps lies outside these 12.6 mV and adds to them. The specification
+sets no figure for it, so that share is the chip owner's to set. The straps run north to south, 2.0 um wide at a
+10.8 um pitch with 3.4 um between a VDD and a VSS strap, and the analysis feeds each rail at their north and south
+ends, where the chip grid joins them.
+
+The drops measured so far come from the project's IR judgement (``make ir-judge``) on placed or clock tree
+databases, at an activity of 0.2 on every net and the specification's macro loads, every M9 node fed. They are given
+in the following table as a share of 0.63 V.
+
+===============  ======  =================================  ================  ================  ==========  ==========
+Level            Run     Database                           Macro pin, VDD    Macro pin, VSS    Cell pin,   Cell pin,
+                                                                                                VDD         VSS
+===============  ======  =================================  ================  ================  ==========  ==========
+``sar_ingress``  r37     placement                          1.32% ``u_ictx``  1.17% ``u_ictx``  4.97%       5.09%
+``sar_egress``   r35     placement b, with the macro        1.40% ``u_ectx``  not given         not given   not given
+                         stacks
+``sar_egress``   r37     placement                          1.39% ``u_ectx``  1.23% ``u_loop``  2.16%       2.56%
+``sar_egress``   r39     second pass clock tree, with the   1.57% ``u_ectx``  1.42% ``u_ectx``  4.42%       4.35%
+                         moved macro grid
+top              none    none                               not judged        not judged        not judged  not judged
+===============  ======  =================================  ================  ================  ==========  ==========
+
+Every macro supply pin of both partitions reads under the partition's 1.6%, and every worst cell pin reads over it.
+On the placements the worst cell pins lie at the clock gates, each of which drives its whole gated net before the
+tree (run r37). Run r39 did not record where the worst cell pins of its tree lie, and no database has yet shown them
+under 1.6%. Sign-off's IR check, with the workload's activity on a routed database, has not run at any level, so the
+routed figures of all three levels and the top's figure are open.
+
+8. Power
 ========
 
-The core grid uses the M1 and M2 followpins and M9 straps 2.0 um wide at a
-10.8 um pitch, joined to the followpins by via stacks. Each macro has its own
-grid of M8 straps over it, joined to its M4 supply pins and to the M9 straps.
-The supply pins of the block are the M9 straps. Each partition has this
-grid, with its M9 straps as its supply pins, and the block's top level
-continues them over its channel and margins. The static IR-drop limit of the
-specification is 2% of 0.63 V per rail at SS, with the SRAM loads of the
-specification, and the drop inside the block adds to the top level's own.
-Inside the block it is shared out as 1.6% for each partition and 0.4% for
-the block's top level. The project's IR judgement read 2.31% on VDD on the
-flat clock tree database of run r26. Sign-off's IR check has not run.
+No run has measured the block's power at SS with the workload's activity, so that figure is open at every level. The
+specification gives the macro loads of the following table, 44.5 mW or 71 mA at 0.63 V in all (salina_sar
+specification, section 7). The standard-cell load is to come from the workload run's activity.
+
+===============  ========================================  ===========
+Level            Macros                                    Load (mW)
+===============  ========================================  ===========
+``sar_ingress``  10 x fakeram7_64x256 at 1.6,              16.7
+                 1 x fakeram7_128x64 at 0.7
+``sar_egress``   8 x fakeram7_256x256 at 3.0,              27.8
+                 2 x fakeram_256x64 at 1.2,
+                 2 x fakeram7_128x64 at 0.7
+block                                                      44.5
+===============  ========================================  ===========
+
+The only whole-block total so far is the 283 mW that the IR judgement of run r26 reported on revision 2's flat clock
+tree database at an activity of 0.2 on every net. It is neither revision 3 nor the workload's activity.
+
+9. Macros
+=========
+
+The block holds 23 SRAM macros, all fixed, as the following table gives. Each instance is the ``u_macro`` inside the
+named SRAM wrapper, and the path starts at the partition. The x figure is the die coordinate of the macro's west
+edge, derived from each partition's macro placement script and its origin in the top. The ``sar_ingress`` row stands
+against the partition's north edge and the ``sar_egress`` row against its south edge.
+
+===============  ============================  ================  ===============  ========  ======
+Partition        Instance                      Master            Size (um)        x (um)    Orient
+===============  ============================  ================  ===============  ========  ======
+``sar_ingress``  ``u_ing_packer/u_residue_0``  fakeram7_64x256   33.25 x 46.8     27.70     MY
+``sar_ingress``  ``u_ing_packer/u_residue_1``  fakeram7_64x256   33.25 x 46.8     80.95     R0
+``sar_ingress``  ``u_cell_asm/u_asm_0``        fakeram7_64x256   33.25 x 46.8     116.20    MY
+``sar_ingress``  ``u_cell_asm/u_asm_4``        fakeram7_64x256   33.25 x 46.8     169.45    R0
+``sar_ingress``  ``u_cell_asm/u_asm_1``        fakeram7_64x256   33.25 x 46.8     204.70    MY
+``sar_ingress``  ``u_cell_asm/u_asm_5``        fakeram7_64x256   33.25 x 46.8     257.95    R0
+``sar_ingress``  ``u_cell_asm/u_asm_2``        fakeram7_64x256   33.25 x 46.8     293.20    MY
+``sar_ingress``  ``u_cell_asm/u_asm_6``        fakeram7_64x256   33.25 x 46.8     346.45    R0
+``sar_ingress``  ``u_cell_asm/u_asm_3``        fakeram7_64x256   33.25 x 46.8     381.70    MY
+``sar_ingress``  ``u_cell_asm/u_asm_7``        fakeram7_64x256   33.25 x 46.8     434.95    R0
+``sar_ingress``  ``u_cell_header/u_ictx``      fakeram7_128x64   16.72 x 21.6     490.20    R0
+``sar_egress``   ``u_pool/u_pool_0``           fakeram7_256x256  33.25 x 84.0     38.50     MY
+``sar_egress``   ``u_pool/u_pool_1``           fakeram7_256x256  33.25 x 84.0     91.75     R0
+``sar_egress``   ``u_pool/u_pool_2``           fakeram7_256x256  33.25 x 84.0     127.00    MY
+``sar_egress``   ``u_pool/u_pool_3``           fakeram7_256x256  33.25 x 84.0     180.25    R0
+``sar_egress``   ``u_pool/u_pool_4``           fakeram7_256x256  33.25 x 84.0     215.50    MY
+``sar_egress``   ``u_pool/u_pool_5``           fakeram7_256x256  33.25 x 84.0     268.75    R0
+``sar_egress``   ``u_pool/u_pool_6``           fakeram7_256x256  33.25 x 84.0     304.00    MY
+``sar_egress``   ``u_pool/u_pool_7``           fakeram7_256x256  33.25 x 84.0     357.25    R0
+``sar_egress``   ``u_pool_write/u_tag_0``      fakeram_256x64    16.72 x 42.0     392.50    MY
+``sar_egress``   ``u_pool_write/u_tag_1``      fakeram_256x64    16.72 x 42.0     392.50    MY
+``sar_egress``   ``u_reorder/u_ectx``          fakeram7_128x64   16.72 x 21.6     429.22    R0
+``sar_egress``   ``u_playout/u_sweep/u_loop``  fakeram7_128x64   16.72 x 21.6     429.22    R0
+===============  ============================  ================  ===============  ========  ======
+
+``sar_ingress`` holds 11 macros and ``sar_egress`` 12. Mirrored pairs (MY and R0) face 20 um pin channels. In
+``sar_egress``, ``u_tag_1`` stands 42.24 um above ``u_tag_0`` and ``u_loop`` 21.84 um above ``u_ectx``. Every macro
+has its signal pins on M4 and blocks M1 to M4, and each has an M8 grid over it, joined to its M4 supply pins. The top
+holds no macro of its own beyond the two partitions.
+
+10. Open items
+==============
+
+The items of the following table are open. Each stands in the project's pending list or its status, except those
+marked as found while writing these notes.
+
+==========================================  ==============================================================================
+Item                                        State
+==========================================  ==============================================================================
+detailed routing, every level               none yet; global routing overflowed in both partitions: ``sar_ingress``
+                                            384,767 on its r37 tree and 267,039 on the second pass's placement, from
+                                            the macro row's horizontal capacity (run r38); ``sar_egress`` 85, then 131,
+                                            47, 44 and 23 beside the pin channels of pool macros 5 and 6 (runs r38,
+                                            r39); a taller ingress strip with turned macros would change both outlines
+                                            and the top
+routed sign-off checks, every level         gate-level simulation, equivalence of the routed netlists, structure,
+                                            crossings, placement, macros, grid, antenna, power, DRC, LVS, corners,
+                                            parasitics, electrical rules, SDC, constrained endpoints and exceptions wait
+                                            for a routed database; the sign-off record is written by the first whole run
+core clock                                  not met: after setup repair at placement ``sar_ingress`` -175.1 ps and
+                                            ``sar_egress`` -89.3 ps against -47 ps (run r38)
+clock trees                                 gate enables failing on the second pass's trees: 55 of 967 in
+                                            ``sar_ingress`` (worst -524.9 ps) and 128 of 1,572 in ``sar_egress``
+                                            (-348.2 ps), hold -141.8 and -167.5 ps (run r39); the egress RTL of f3adb22
+                                            that forms those enables from registers has no tree yet; the tree stage's
+                                            repair made no progress on ``sar_egress`` and was stopped; the changed
+                                            ingress RTL has not been synthesized; the top's tree is not built
+core skew                                   94.8 and 94.2 ps at SS per partition against 80 ps (run r37); not measured
+                                            across the levels
+clock latency at the ``clk`` pin            open until the top's tree exists (section 4)
+top timing                                  no routed database; the placed top's one miss is ``rst_pool`` inside
+                                            ``sar_egress`` (-97.5 ps, run r37); no script yet times across the levels
+SLVT share                                  6.6% of ``sar_ingress``'s and 8.8% of ``sar_egress``'s cells after the
+                                            placement repair, under 28% (run r38); to be read on the routed netlists
+static IR drop                              cell pins over 1.6% in both partitions (runs r37, r39); the top not judged;
+                                            no routed figure at any level (section 7)
+power                                       not measured with the workload's activity at any level (section 8)
+hand-off views                              GDS, LEF, Liberty, routed netlist, SPEF and SDC of revisions A and B not
+                                            built; the partitions' views exist for their placed databases only
+revision B ECO                              not run on revision 3; by reading, the script still needs the flat block's
+                                            reserve blockage and a flop behind the ``egr_valid`` gate (found while
+                                            writing these notes)
+revision B sign-off configuration           carries the flat block's ceilings (100,000 cells, 2% IR drop), names two
+                                            cells of revision 2's flat database among the frozen exceptions, and lists
+                                            no partition among its macros (found while writing these notes)
+scan                                        the shift simulation reads one flat netlist, not the three levels; the
+                                            partitions' chain lengths are in no run record
+partition sign-off                          no partition has a whole sign-off run, and ``make signoff`` has not run
+                                            end to end on revision 3
+run time                                    no partition routed, so the 4.5 h a partition and 7 h in all are unmeasured
+bench run time                              208 s for sign-off's twelve runs against 40 s (CI trial of a06ac5d)
+mutant survivor 99                          ``bank_gate_rst[4]`` of the pool stuck at 0 has neither a test nor a reason
+                                            (salina_sar design review, section 12)
+bench run ``window``                        fails as a listed miss (salina_sar design review, section 3, case W10)
+protocol models                             not rerun on revision 3
+pin layers                                  the pin scripts use M4 and M5 alone, where the salina_sar specification,
+                                            sections 5.2 and 5.3, names M6 on the west and east edges and M7 for the
+                                            moved egress bus (found while writing these notes)
+APB and scan corridor                       the floorplan puts it at die x 735.0 to 755.0 um, where the salina_sar
+                                            specification, section 12.3, still puts both corridors at the die's middle
+                                            (found while writing these notes)
+==========================================  ==============================================================================
