@@ -5,7 +5,9 @@
 # A pin channel closed by a hard blockage keeps the row pieces that the tap
 # step cut between its macros, with their end caps, and the detailed
 # placement check then fails every end cap as off its rows (DPL-0033, 2,977
-# cells in sar_egress). Such rows and their cells are removed.
+# cells in sar_egress). Such rows and their cells are removed, and so are
+# those that lie across the blockage's north or south edge within its
+# width (the channels' top rows, 0.03 um inside).
 set block [ord::get_db_block]
 
 set closed {}
@@ -17,7 +19,7 @@ foreach blockage [$block getBlockages] {
 
 proc inside {box area} {
   expr {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] &&
-        [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]}
+        [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]}
 }
 
 set rows  0
