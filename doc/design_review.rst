@@ -1401,8 +1401,42 @@ runs of sign-off that include run limits). The survivors are 105, 108 and 110, w
 
 On the RTL of the second pass (f3adb22), CI's trial of a06ac5d drew again: 30 of 30 of the whole draw and 17 of 20
 of the control draw (2,563 s). Survivors 107 and 110 are 105 and 108 above. Survivor 99 is new: bit 4 of the pool's
-``bank_gate_rst`` copies stuck at 0, so that bank 4's gate no longer opens in reset. It has no test and no reason
-written yet, and it is listed as a miss until it has one.
+``bank_gate_rst`` copies stuck at 0, so that bank 4's gate no longer opens in reset.
+
+Survivor 99 is unobservable at the ports, by reasoning, not proved. A bank's gate clocks its output register
+``data_q`` and opens on ``bank_read_q``, ``bank_held`` or the bank's gate copy of the reset. The register takes a word
+only at an edge where ``bank_read_q`` is high out of reset, and that edge also sets ``bank_held``, so the gate opens
+again at the next edge and the register returns to zero unless another read follows. Whenever both flags are low the
+register already holds zero, and an edge in reset would write the zero it holds. From a start of zeros or after any
+reset the mutant therefore changes no state. Only a power-up value left in the register with both flags low survives
+the reset, and the first memory read of an odd slot replaces it before the east merge takes it, because every
+tributary's word index is 0 after a reset and word 0 of an odd slot lies in bank 4. That holds only while no cell is
+read partly as lost and partly from memory, which was not checked. A scratch copy with the mutation and a bound probe
+(not kept) ran run resets from 16 random starts (``+verilator+rand+reset+2``, seeds 1 to 16). In 2 of them (seeds 5
+and 6) bank 4's register still held its power-up value when the first reset ended, no load of the east merge took it
+before bank 4's first read, and all 16 passed.
+
+The bench therefore watches the gated clocks inside the pool. ``pool_bank_reset_check`` (tb/sar_gate_checks.sv,
+bound into ``pool``) fails a run when a bank's output register is not clocked, or is not zero, after an edge at which
+the bank's reset copy was high, from the second edge on. It is part of ``make sim`` only, because sign-off's bench may
+not reach inside the design, so sign-off's mutant check still counts 99 as a survivor, and the reason above stands
+for it. The following runs were made with ``make -f tb/bench.mk sim`` on a scratch copy of the RTL with bank 4's gate
+reset tied to 0 and on the unmodified RTL of 5a49a6e, both with this check, at one thread a build.
+
+==========================  ==========================================================  ===========================
+Build                       Outcome                                                     Run time, twelve runs
+==========================  ==========================================================  ===========================
+Mutation, with the check    All twelve runs fail, each first on ``ERROR cycle 2: pool:  75.3 s
+                            bank 4 output register not clocked at an edge in reset``
+                            (23 such errors a run, 183 in run resets) and on no other
+                            check but run window's W10. Every figure equals the
+                            unmodified build's.
+Unmodified, with the check  All twelve runs pass. Run window fails as its listed miss.  76.3 s, 81.5 s on a rerun
+==========================  ==========================================================  ===========================
+
+Built side by side on 5a49a6e, the twelve runs took 94.7 s without the check and 98.0 s with it, and 74.3 s against
+76.3 s in the runs above, so the check adds about 3%. The unmodified build with the check also passed run resets from
+8 random starts (seeds 1 to 8). Sign-off's bench and mutant checks were not rerun.
 
 13. Revision 3 placements and clock trees
 =========================================

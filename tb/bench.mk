@@ -21,7 +21,8 @@ BENCH_CELLS    ?= $(wildcard tb/models/*.v)
 # from tb/models, where sign-off writes its own models from the kit's Liberty
 # files, so the run times differ from sign-off's count. Sign-off's bench may
 # not reach inside the design, so only this build binds the SRAM activity
-# monitor of review case R10 into the wrappers and turns on its check.
+# monitor of review case R10 into the wrappers and turns on its check, and
+# only this build has the bound checks of tb/sar_gate_checks.sv.
 BENCH_FLAGS     = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DSAR_SRAM_ACTIVITY \
                   --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 \
                   -j $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \

@@ -91,7 +91,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
 | coverage | 90% of lines and of branches | 99.76% of lines, 99.09% of branches | CI trial of a06ac5d |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | 30 of 30 (100%) and 17 of 20 (85%); survivors 107 (`rb_ack` in `cell_header`) and 110 (`pool_write`'s flush abort compare), with reasons in the design review, section 12 (numbered 105 and 108 there, in the draw on the RTL before the second pass), and 99 (`bank_gate_rst[4]` of the pool stuck at 0, from f3adb22's reset copies), which has neither a test nor a reason yet | CI trial of a06ac5d |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | 30 of 30 (100%) and 17 of 20 (85%); survivors 107 (`rb_ack` in `cell_header`) and 110 (`pool_write`'s flush abort compare), with reasons in the design review, section 12 (numbered 105 and 108 there, in the draw on the RTL before the second pass), and 99 (`bank_gate_rst[4]` of the pool stuck at 0, from f3adb22's reset copies), unobservable at the ports by the reason in section 12 and caught only by a bound check of `make sim` that sign-off's bench cannot use | CI trial of a06ac5d |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
 | revision B ECO | at most 4% of cells added or moved | not yet redone on revision 3's top; the draft of run r31 was tried on the flat clock tree database | r31, 355aca7 |
 
