@@ -13,3 +13,6 @@ source $::env(PROJECT_DIR)/flow/grt_pre.tcl
 
 global_route -congestion_iterations 2 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_judge.rpt
+
+# Route guides, to count the wires of each layer across cuts of the strip
+write_guides $::env(REPORTS_DIR)/grt_judge.guide
