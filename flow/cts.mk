@@ -14,6 +14,7 @@ endif
 # the constraints again with the built tree and then repair.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export CTS_LEGAL_ROWS         = 400
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(FLOW_DIR)/flow.sdc

@@ -28,3 +28,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "cts_pre: [llength $::sram_clocks] SRAM clock pins taken off the tree"
+
+# The tree builder places buffers inside sar_egress's closed pin channels,
+# up to 84 um below the nearest row, and the stage's legalization, which
+# reaches 100 rows (27 um), failed on 23 of them (DPL-0036). Its call
+# without arguments reaches CTS_LEGAL_ROWS rows instead.
+if {[info commands ::detailed_placement_stock] eq ""} {
+  rename ::detailed_placement ::detailed_placement_stock
+  proc ::detailed_placement {args} {
+    if {[llength $args] == 0} {
+      set args [list -max_displacement [list 500 $::env(CTS_LEGAL_ROWS)]]
+    }
+    uplevel 1 [list ::detailed_placement_stock {*}$args]
+  }
+}
