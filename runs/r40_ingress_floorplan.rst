@@ -40,7 +40,8 @@ order 3/7, 2/6, 1/5, 0/4 at x = 161.5, 278.0, 394.5 and 511.0 um, each
 30 um clear of the next, so that a pair's word registers can sit beside
 it, and ``u_ictx`` at 619.5 um with its channel at 597.5 um; the row ends
 at 636.2 um against 504.2 um before. Position 3 comes first because its
-read data returns to the packer. Commit 8d39137.
+read data returns to the packer. Commit 8d39137, on branch ``ingfp``; main keeps the
+upright row of run r38.
 
 The following table gives the nets across cuts of try 1's placed database
 against r38's second pass (macro cuts pass through a macro, gaps through

@@ -86,3 +86,4 @@ r39-grt-egress-2,route1 branch with a870670,global route of sar_egress with M5 a
 r39-grt-egress-3,route1 branch with 23b77d8,global route of sar_egress with no capacity held back on M5 and M7,,,,44,,,r39_second_pass_trees_and_egress_route.rst
 r39-grt-egress-4,route1 branch with 90dc676,global route of sar_egress with the macros' 2 um edge strips open,,,,23,,,r39_second_pass_trees_and_egress_route.rst
 r40-place-ingress-pairs,8d39137,detailed placement and setup repair of sar_ingress with the assembly pairs 30 um apart (not judged),-385,-245680,,,,,r40_ingress_floorplan.rst
+r41-place-egress,d5c21f6,detailed placement and setup repair of sar_egress with its pin channels closed to every cell,-213,-7128,-10,,,,r41_egress_closed_channels.rst

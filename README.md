@@ -40,7 +40,15 @@ pins at the pool macros' top edges (85 overflows); with the grid moved, 131
 remained over the macros' interiors, 47 with the vertical layers closed over
 the SRAMs, 44 with those layers given their whole capacity and 23 with the
 macros' edge strips open, all in tiles at the top of two pool macros beside
-a crowded pin channel (run r39).
+a crowded pin channel (run r39). Those channels are now closed to every
+cell (run r41): the placement repairs to -213.1 ps, worse than the second
+pass's -89.3 ps, and the tree stage's legalization, which stopped on 23
+tree buffers inside the channels, has been widened; its tree and global
+route had not ended at this commit. A count of the nets across the ingress
+macro row by unit and bus (run r40) found the datapath buses themselves
+(`cell_data`, `asm_full_data`) at full width under the eastern macros, so
+spreading the pairs moves the excess east rather than removing it; a core
+of about 102 um (turned macros) to 112 um (upright) is the estimate.
 
 RTL changes of this pass, each with every bench run passing on revision 2's
 figures: clock gate enables formed from registers in both partitions and
