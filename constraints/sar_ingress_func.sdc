@@ -56,12 +56,13 @@ set_output_delay {*}$core -max 386 [get_ports ing_ready]
 set_output_delay {*}$core -min 0   [get_ports ing_ready]
 
 # Fabric transmit
-# Revision B's external 489 ps, and 10 ps for the top's wire to the pin.
+# Revision B's external 489 ps, and 205 ps for the top's 339 um of wire and
+# repeaters from the partition's east edge to the chip's east edge.
 set fabric_in  [get_ports {fab_tx_credit[*]}]
 set fabric_out [get_ports {fab_tx_valid[*] fab_tx_sof[*] fab_tx_data[*]}]
-set_input_delay  {*}$core -max 499 $fabric_in
+set_input_delay  {*}$core -max 694 $fabric_in
 set_input_delay  {*}$core -min 0   $fabric_in
-set_output_delay {*}$core -max 499 $fabric_out
+set_output_delay {*}$core -max 694 $fabric_out
 set_output_delay {*}$core -min 0   $fabric_out
 
 # ----------------------------------------------------------------------------
@@ -89,9 +90,9 @@ set_input_delay {*}$core -max 90 $rst_in
 set_input_delay {*}$core -min 0  $rst_in
 
 # Link state from the receive planes of sar_egress, through the top, where
-# it leaves an AND of two flops 300 ps after the clock and crosses the
-# channel in 5 ps
-set_input_delay {*}$core -max 305 [get_ports {link_up[*]}]
+# it leaves an AND of two flops 300 ps after the clock and takes 200 ps to
+# cross the channel and run 330 um west to this partition's east end
+set_input_delay {*}$core -max 500 [get_ports {link_up[*]}]
 set_input_delay {*}$core -min 0   [get_ports {link_up[*]}]
 
 # Scan, 40% of the period as at the chip's pins, and 10 ps of top wire

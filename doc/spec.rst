@@ -3108,21 +3108,24 @@ alone, does what the salina_sar interface states.
 12.3 Floorplan
 --------------
 
-The die is a strip of 930.42 x 200.34 um (4.6:1). Each partition is sized for 47% starting utilization from its own
+The die is a strip of 930.42 x 240.84 um (3.9:1). Each partition is sized for 47% starting utilization from its own
 synthesis of revision 3, with two rows of margin inside its outline, and the top's regions follow from the partitions'
 outlines. The regions are given in the following table, with x and y measured from the die's southwest corner.
 
 ===============  =====================  ===================  ==================================================
 Region           Origin (um)            Size (um)            Contents
 ===============  =====================  ===================  ==================================================
-``sar_ingress``  2.16, 125.82           926.10 x 72.36       ``ing_port`` at the west end beside the ingress
+``sar_ingress``  2.16, 125.82           589.14 x 112.86      ``ing_port`` at the west end beside the ingress
                                                              client pins, the ten residue and assembly macros in
                                                              one row against the north edge from x = 25 um in
                                                              five mirrored pairs around 20 um pin channels,
                                                              ``u_ictx`` east of them, packer, header and
-                                                             ``tx_spray``, ``tx_plane`` at the east end
+                                                             ``tx_spray`` below the row, ``tx_plane`` at the
+                                                             east end
 top channel      0.54, 115.02           full length x 10.8   ``apb_slave``, ``csr``, ``time_base``, the reset
                                                              synchronizers, the clock root, repeaters
+top east         591.30, 115.02         338.58 x 125.28      the fabric transmit wires and their repeaters, the
+                                                             APB and scan wires from the north edge
 ``sar_egress``   12.96, 10.80           915.30 x 104.22      ``egr_port`` at the west end, the eight pool macros
                                                              in one row against the south edge from x = 25 um in
                                                              four mirrored pairs, the tag, egress context and
@@ -3139,11 +3142,18 @@ The following table gives each level's starting utilization, taken from its synt
 ===============  ==========  ==============  ==============  ===============  ===========
 Level            Cells       Cell area       Macro area      Core             Utilization
 ===============  ==========  ==============  ==============  ===============  ===========
-``sar_ingress``  103,918     14,974 um2      15,922 um2      925.02 x 71.28   46.9%
+``sar_ingress``  103,918     14,974 um2      15,922 um2      588.06 x 111.78  47.0%
 ``sar_egress``   142,031     19,850 um2      24,471 um2      914.22 x 103.14  47.0%
 ===============  ==========  ==============  ==============  ===============  ===========
 
-Both partitions are 2.16 um from the die's east edge, and ``sar_ingress`` 2.16 um from its north edge. Their west
+``sar_ingress`` is as tall as the nets that cross its macro row need. About 3,100 nets cross the row, because the
+packer writes every assembly bank over 256-bit buses and the banks' read words merge into the 1,024-bit cell word of
+the spray. A vertical cut through an upright 64x256 macro offers about 44 horizontal tracks a micron below the row
+and 12 over it, so the row needs about 65 um of rows below it, with a tenth in hand. The first outline, 925.02 x
+71.28 um, left 24.5 um and did not route, upright, turned or with its pairs spread apart (runs r38 and r40). At 47%
+the taller core is 588 um long, and the top carries the fabric transmit wires over the rest of the strip.
+
+``sar_egress`` is 2.16 um from the die's east edge, and ``sar_ingress`` 2.16 um from its north edge. Their west
 edges lie 10.8 um apart, one M9 strap pitch, so that the top's straps continue both partitions' supply pins. The top
 margin runs along the whole south edge, because a partition is a rectangle, and its western 150 um serve the egress
 wires of revision B. The top cuts its rows within 2.2 um of a partition, which leaves 23 rows in the channel and no
@@ -3154,15 +3164,16 @@ so that the top joins them by short straight wires without port buffers. The pin
 clock pin is at mid-length, under the top's root buffer. Each unit's reset pin is at the middle of the unit's placed
 cells, and the port and plane resets at the partition's ends, where the top puts the synchronizer flop that drives
 them, because each also gates an output pin. The register bus and counter pins sit between the units that answer
-them (x = 660 to 720 um in ``sar_ingress``, 600 to 660 um in ``sar_egress``), and the time base pins beside its
-users. The scan pins of both partitions are at mid-length, below the chip's APB and scan pins.
+them (x = 420 to 480 um in ``sar_ingress``, 600 to 660 um in ``sar_egress``), and the time base pins beside its
+users. The scan pins of ``sar_ingress`` are on its north edge in its corridor, under the chip's APB and scan pins, and
+those of ``sar_egress`` at mid-length.
 
 ``sar_egress`` is the southern partition because revision B moves its client bus to the western 120 um of the south
 edge, so its port flops lie within about 150 um of the pins of both revisions. The pool row sits west of the middle,
 which shortens the long egress read to the west edge. The partitions route signals on M2 to M7. M7 is kept free in a
-20 um corridor at the die's middle (x = 455.21 to 475.21 um) in both partitions, where the top crosses them: APB and
-scan from the north edge over ``sar_ingress``, and ``clk``, ``rst_n`` and the time base from the middle of the south
-edge over ``sar_egress``. The partitions' views leave the corridor and M9 open to the top.
+20 um corridor in each partition, where the top crosses it: APB and scan from the north edge over ``sar_ingress``
+east of its macro row (x = 552.16 to 572.16 um on the die), and ``clk``, ``rst_n`` and the time base from the middle
+of the south edge over ``sar_egress`` (x = 455.21 to 475.21 um). The partitions' views leave the corridor and M9 open to the top.
 
 12.4 Clock and scan
 -------------------
@@ -3230,7 +3241,8 @@ every macro reads under the partition's 10.1 mV.
 The budgets at the partition pins are the port delays of each partition's SDC, held by its own sign-off
 configuration, and are derived here. A partition pin that is joined to a chip pin keeps the chip's budget and adds 10
 ps for the top's short wire. The fabric pins take revision B's budget of 489 ps already, because revision B leaves the
-partitions as they are. ``sar_egress``'s egress client outputs are set from revision B's longest top route, about
+partitions as they are. ``sar_ingress``'s fabric pins are 339 um from the chip's east edge, and that wire takes 205
+ps more. ``sar_egress``'s egress client outputs are set from revision B's longest top route, about
 200 um around the southwest corner with repeaters and the top's reset gate of ``egr_valid``, which cost about 120 ps
 in run r31. They get 470 + 120 = 590 ps, which leaves 941 - 28 - 590 = 323 ps inside the partition.
 
@@ -3251,7 +3263,8 @@ Ports                                         Level            Direction  Delay 
 ============================================  ===============  =========  ==============  ===========
 ``ing_*``                                     ``sar_ingress``  both       376 + 10        527
 ``egr_*``                                     ``sar_egress``   out        470 + 120       323
-``fab_*``                                     both             both       489 + 10        414
+``fab_*``                                     ``sar_ingress``  both       489 + 205       219
+``fab_*``                                     ``sar_egress``   both       489 + 10        414
 ``rb_req_*``, ``rb_we``, ``rb_addr``,         both             in         80 + 120        713
 ``rb_wdata``
 ``rb_ack_*``, ``rb_rdata_*``, ``rb_err_*``    both             out        120 + 60 + 30   703
@@ -3259,20 +3272,21 @@ Ports                                         Level            Direction  Delay 
 ``cnt_rx_cell``                               ``sar_egress``   out        370 + 30        513
 ``time_ing``, ``time_egr``                    both             in         80 + 20         813
 ``rst_``                                      both             in         80 + 10         823
-``link_up``                                   ``sar_egress``   out        5 + 608         300
-``link_up``                                   ``sar_ingress``  in         300 + 5         608
+``link_up``                                   ``sar_egress``   out        200 + 413       300
+``link_up``                                   ``sar_ingress``  in         300 + 200       413
 ``scan_in``, ``scan_en``, ``scan_out``        both             both       376.4 + 10      526.6
 ============================================  ===============  =========  ==============  ===========
 
 ``link_up`` is the only path from partition to partition. It leaves ``rx_plane`` as the AND of two flops at the east
-end of ``sar_egress``, crosses the channel in about 5 ps and reaches ``tx_plane`` at the east end of ``sar_ingress``
-and the cell buffer loads of ``tx_spray``, about 450 um to the west, so ``sar_ingress`` keeps the larger share. In the
+end of ``sar_egress``, crosses the channel and runs about 330 um west in the top to ``tx_plane`` at the east end of
+``sar_ingress`` in about 200 ps, and reaches the cell buffer loads of ``tx_spray`` there. ``sar_egress``'s output
+delay of 613 ps, set when the top's part was 5 ps, now holds the top's 200 ps and ``sar_ingress``'s 413 ps. In the
 first placement of ``sar_egress`` it needed 240 ps, against the 170 ps of the first split. The ``rst_`` inputs also
 start the paths to the reset gates of ``ing_ready``, ``fab_tx_valid``, ``fab_rx_credit`` and ``fab_up``, which leave
-913 - 90 - 386 = 437 ps inside ``sar_ingress`` for ``ing_ready`` and 913 - 90 - 499 = 324 ps for the fabric outputs,
-so the reset pins of the port and plane units sit beside them. Minimum delays are 0 at every partition pin, as at the
-chip pins, and hold across the levels is checked at the top on the joined netlist. These budgets stand in each
-partition's own sign-off configuration, not in its locked limits.
+913 - 90 - 386 = 437 ps inside ``sar_ingress`` for ``ing_ready``, 913 - 90 - 694 = 129 ps for its fabric outputs and
+913 - 90 - 499 = 324 ps for those of ``sar_egress``, so the reset pins of the port and plane units sit beside them.
+Minimum delays are 0 at every partition pin, as at the chip pins, and hold across the levels is checked at the top on
+the joined netlist. These budgets stand in each partition's own sign-off configuration, not in its locked limits.
 
 12.7 Run time
 -------------

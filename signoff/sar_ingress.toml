@@ -52,8 +52,8 @@ output_ns = [0.0, 0.386]
 [[timing.port]]
 name      = ["fab_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.499]
-output_ns = [0.0, 0.499]
+input_ns  = [0.0, 0.694]
+output_ns = [0.0, 0.694]
 
 [[timing.port]]
 name      = ["rb_*"]
@@ -79,7 +79,7 @@ input_ns  = [0.0, 0.090]
 [[timing.port]]
 name      = ["link_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.305]
+input_ns  = [0.0, 0.500]
 
 [[timing.port]]
 name      = ["scan_*"]

@@ -14,7 +14,7 @@ set middle [expr {$width / 2.0}]
 # in the same order, so that the top joins them by short straight wires
 set ingress_y [lindex $::env(INGRESS_ORIGIN) 1]
 set egress_y  [lindex $::env(EGRESS_ORIGIN) 1]
-set ingress_h 72.36
+set ingress_h 112.86
 set egress_h  104.22
 
 # ----------------------------------------------------------------------------

@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Sized for 47% at synthesis: 14,974 um2 of cells and 15,922 um2 of
-# macros in a core of 925.02 by 71.28 um (264 rows), 46.9%. The length is
-# the top's less its 2.16 um margins, and two rows of margin keep the
-# outer followpins inside the die.
-export DIE_AREA            = 0 0 926.10 72.36
-export CORE_AREA           = 0.54 0.54 925.56 71.82
+# macros in a core of 588.06 by 111.78 um (414 rows), 47.0%. The height
+# gives the 3,100 nets that cross the macro row 65 um of rows below it
+# (run r40), and two rows of margin keep the outer followpins inside the die.
+export DIE_AREA            = 0 0 589.14 112.86
+export CORE_AREA           = 0.54 0.54 588.60 112.32
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sar_ingress/macros.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/sar_ingress/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
@@ -16,7 +16,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export SCAN_CLK_CHAINS     = 8
 
 # The top's APB and scan wires cross on M7 east of the macro row, at
-# x = 745.0 um on the die, where every row runs through the corridor and
+# x = 562.16 um on the die, where every row runs through the corridor and
 # reaches the grid's stacks outside it. Over a pin channel between two
 # macros the corridor left the channel's rows without a stack (PDN-0179).
-export CORRIDOR_X          = 742.84
+export CORRIDOR_X          = 560.00

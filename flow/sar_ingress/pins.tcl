@@ -45,23 +45,23 @@ place_span $scan north [expr {$corridor - 2.0}] [expr {$corridor + 2.0}]
 # ----------------------------------------------------------------------------
 
 # Clock at mid-length below the root buffer. Each unit's reset enters at
-# the middle of its placed cells (first placement of run r35: packer at
-# 340 um, assembly logic 590, spray 650, header 830), where the top puts
-# its synchronizer flop, and the port and plane resets at the two ends,
-# because each also gates an output pin. The register bus and counters
-# enter between the spray and header logic, the time base west of the
-# middle, on its way to the port and the packer.
+# the middle of its placed cells, where the top puts its synchronizer flop,
+# and the port and plane resets at the two ends, because each also gates an
+# output pin. The unit positions are those of the first placement of run
+# r35 scaled to the 588 um core. The register bus and counters enter
+# between the spray and header logic, the time base west of the middle, on
+# its way to the port and the packer.
 place_span clk                   south [expr {$middle - 0.5}] [expr {$middle + 0.5}]
-place_span [bits time_ing 44]    south 300.0 340.0
+place_span [bits time_ing 44]    south 190.0 216.0
 place_span rst_ing_port          south 20.0 21.0
-place_span rst_ing_packer        south 345.0 346.0
-place_span rst_cell_asm          south 590.0 591.0
-place_span rst_tx_spray          south 650.0 651.0
-place_span rst_cell_header       south 830.0 831.0
+place_span rst_ing_packer        south 220.0 221.0
+place_span rst_cell_asm          south 375.0 376.0
+place_span rst_tx_spray          south 413.0 414.0
+place_span rst_cell_header       south 528.0 529.0
 
 set register_bus [concat rb_req_spray rb_req_header rb_we [bits rb_addr 15] [bits rb_wdata 31] \
   rb_ack_spray [bits rb_rdata_spray 31] rb_err_spray rb_ack_header [bits rb_rdata_header 31] rb_err_header]
-place_span [concat $register_bus [bits cnt_tx_cell 3] cnt_ing_drop] south 660.0 720.0
+place_span [concat $register_bus [bits cnt_tx_cell 3] cnt_ing_drop] south 420.0 480.0
 
 # Plane resets and link state at the east end
 place_span [concat [bits rst_tx_plane 3] [bits link_up 3]] south [expr {$width - 34.0}] [expr {$width - 26.0}]
