@@ -440,6 +440,76 @@ slvt-share-case:
 	$(call must_fail,python3 scripts/slvt_share.py $(CHECKS)/slvt_swapped.odb,$(CHECKS)/slvt_share_case.log,^slvt_share: FAIL. SLVT)
 
 # ----------------------------------------------------------------------------
+# Flat timing across the levels
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-views flat-timing flat-timing-case
+
+# Each level's netlist and SPEF: the final stage's own, or for an earlier
+# stage those that flat-views writes from its database
+LEVELS         := salina_sar sar_ingress sar_egress
+LEVEL_RESULTS   = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
+FLAT_WORK      := $(abspath $(BUILD))/flat
+FLAT_STAGE     ?= 6_final
+FLAT_MODES     ?= func shift
+FLAT_CORNERS   ?= slow fast
+FLAT_CLOCKS    ?= propagated
+FLAT_THREADS   ?= 2
+$(foreach level,$(LEVELS),$(eval FLAT_ODB.$(level) ?= $(call LEVEL_RESULTS,$(level))/$(FLAT_STAGE).odb))
+ifeq ($(FLAT_STAGE),6_final)
+$(foreach level,$(LEVELS),$(eval FLAT_NETLIST.$(level) ?= $(call LEVEL_RESULTS,$(level))/6_final.v))
+$(foreach level,$(LEVELS),$(eval FLAT_SPEF.$(level) ?= $(call LEVEL_RESULTS,$(level))/6_final.spef))
+else
+$(foreach level,$(LEVELS),$(eval FLAT_NETLIST.$(level) ?= $(FLAT_WORK)/views/$(level)_$(FLAT_STAGE).v))
+$(foreach level,$(LEVELS),$(eval FLAT_SPEF.$(level) ?= $(FLAT_WORK)/views/$(level)_$(FLAT_STAGE).spef))
+endif
+
+# Netlist and parasitics of each level's database at FLAT_STAGE, one level
+# a session
+flat-views:
+	@mkdir -p $(FLAT_WORK)/views
+	@status=0; \
+	for level in $(LEVELS); do \
+	  case $$level in salina_sar) odb=$(FLAT_ODB.salina_sar);; sar_ingress) odb=$(FLAT_ODB.sar_ingress);; *) odb=$(FLAT_ODB.sar_egress);; esac; \
+	  if [ ! -f $$odb ]; then echo "$@: no database $$odb"; status=1; continue; fi; \
+	  FLOW_HOME=$(FLOW_HOME) LEVEL_ODB=$$odb LEVEL_NETLIST=$(FLAT_WORK)/views/$${level}_$(FLAT_STAGE).v \
+	    LEVEL_SPEF=$(FLAT_WORK)/views/$${level}_$(FLAT_STAGE).spef \
+	    $(CASE_RUN) -threads $(FLAT_THREADS) scripts/level_parasitics.tcl > $(FLAT_WORK)/views/$${level}_$(FLAT_STAGE).log 2>&1 || status=1; \
+	  grep '^level_parasitics' $(FLAT_WORK)/views/$${level}_$(FLAT_STAGE).log || status=1; \
+	done; \
+	exit $$status
+
+FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+  FLAT_TOP_NETLIST=$(FLAT_NETLIST.salina_sar) FLAT_TOP_SPEF=$(FLAT_SPEF.salina_sar) \
+  FLAT_INGRESS_NETLIST=$(FLAT_NETLIST.sar_ingress) FLAT_INGRESS_SPEF=$(FLAT_SPEF.sar_ingress) \
+  FLAT_EGRESS_NETLIST=$(FLAT_NETLIST.sar_egress)
+FLAT_RUN = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
+
+# Every mode at every corner, each in a session of its own; the target
+# fails if any of them fails
+flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_WORK)/flat_timing_$${mode}_$$corner.log; \
+	    $(FLAT_INPUTS) FLAT_EGRESS_SPEF=$(FLAT_SPEF.sar_egress) FLAT_WORK=$(FLAT_WORK) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(FLAT_RUN) > $$log 2>&1 || status=1; \
+	    grep -v '^Warning' $$log; \
+	    grep -q '^flat_timing: PASS' $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The egress SPEF missing, then with nine nets in ten dropped
+FLAT_CASE = $(FLAT_INPUTS) FLAT_WORK=$(FLAT_WORK)/case FLAT_MODE=func FLAT_CORNER=slow
+flat-timing-case:
+	@mkdir -p $(FLAT_WORK)/case
+	$(call must_fail,$(FLAT_CASE) FLAT_EGRESS_SPEF=$(FLAT_WORK)/case/missing.spef $(FLAT_RUN),$(FLAT_WORK)/case/no_spef.log,^flat_timing: FAIL.*no SPEF of sar_egress)
+	python3 tests/cases/spef_damage.py --keep-one-in 10 $(FLAT_SPEF.sar_egress) $(FLAT_WORK)/case/thin.spef
+	$(call must_fail,$(FLAT_CASE) FLAT_EGRESS_SPEF=$(FLAT_WORK)/case/thin.spef $(FLAT_RUN),$(FLAT_WORK)/case/thin.log,^flat_timing: FAIL.*sar_egress annotated [0-9.]*% of its nets)
+
+# ----------------------------------------------------------------------------
 # Hierarchy equivalence
 # ----------------------------------------------------------------------------
 
