@@ -440,10 +440,10 @@ slvt-share-case:
 	$(call must_fail,python3 scripts/slvt_share.py $(CHECKS)/slvt_swapped.odb,$(CHECKS)/slvt_share_case.log,^slvt_share: FAIL. SLVT)
 
 # ----------------------------------------------------------------------------
-# Flat timing across the levels
+# Flat timing and core skew across the levels
 # ----------------------------------------------------------------------------
 
-.PHONY: flat-views flat-timing flat-timing-case
+.PHONY: flat-views flat-timing flat-timing-case clock-skew-levels clock-skew-levels-case
 
 # Each level's netlist and SPEF: the final stage's own, or for an earlier
 # stage those that flat-views writes from its database
@@ -508,6 +508,26 @@ flat-timing-case:
 	$(call must_fail,$(FLAT_CASE) FLAT_EGRESS_SPEF=$(FLAT_WORK)/case/missing.spef $(FLAT_RUN),$(FLAT_WORK)/case/no_spef.log,^flat_timing: FAIL.*no SPEF of sar_egress)
 	python3 tests/cases/spef_damage.py --keep-one-in 10 $(FLAT_SPEF.sar_egress) $(FLAT_WORK)/case/thin.spef
 	$(call must_fail,$(FLAT_CASE) FLAT_EGRESS_SPEF=$(FLAT_WORK)/case/thin.spef $(FLAT_RUN),$(FLAT_WORK)/case/thin.log,^flat_timing: FAIL.*sar_egress annotated [0-9.]*% of its nets)
+
+comma := ,
+SKEW_LEVELS = python3 scripts/clock_skew.py --threads $(FLAT_THREADS) \
+  --level salina_sar=$(FLAT_NETLIST.salina_sar),$(FLAT_SPEF.salina_sar) \
+  --level sar_ingress=$(FLAT_NETLIST.sar_ingress),$(FLAT_SPEF.sar_ingress)
+
+clock-skew-levels:
+	@mkdir -p $(FLAT_WORK)/skew
+	$(SKEW_LEVELS) --level sar_egress=$(FLAT_NETLIST.sar_egress),$(FLAT_SPEF.sar_egress) \
+	  --work $(FLAT_WORK)/skew --log $(FLAT_WORK)/skew/clock_skew_levels
+
+# The egress SPEF missing, then one egress leaf clock net's wire made fifty
+# times heavier, which delays its sinks far past the target
+clock-skew-levels-case:
+	@mkdir -p $(FLAT_WORK)/skew_case
+	$(call must_fail,$(SKEW_LEVELS) --level sar_egress=$(FLAT_NETLIST.sar_egress)$(comma)$(FLAT_WORK)/skew_case/missing.spef \
+	  --work $(FLAT_WORK)/skew_case,$(FLAT_WORK)/skew_case/no_spef.log,^clock_skew: FAIL. .*no SPEF of sar_egress)
+	python3 tests/cases/spef_damage.py --clock-scale 50 $(FLAT_SPEF.sar_egress) $(FLAT_WORK)/skew_case/heavy.spef
+	$(call must_fail,$(SKEW_LEVELS) --level sar_egress=$(FLAT_NETLIST.sar_egress)$(comma)$(FLAT_WORK)/skew_case/heavy.spef \
+	  --work $(FLAT_WORK)/skew_case,$(FLAT_WORK)/skew_case/heavy.log,^clock_skew: FAIL. core skew)
 
 # ----------------------------------------------------------------------------
 # Hierarchy equivalence

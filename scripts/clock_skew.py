@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+LEVELS = ("salina_sar", "sar_ingress", "sar_egress")
 
 
 class CheckError(Exception):
@@ -22,15 +23,25 @@ class CheckError(Exception):
 
 def measure(args, corner, spef):
     env = dict(os.environ)
-    env.update(SKEW_ODB=os.path.abspath(args.database), SKEW_CORNER=corner, SKEW_CLOCK=args.clock,
-               SKEW_MAX_FANOUT=str(args.max_fanout), SKEW_SPEF=spef or "", SKEW_WIRE_RC=args.wire_rc or "")
+    env.update(SKEW_CORNER=corner, SKEW_CLOCK=args.clock, SKEW_MAX_FANOUT=str(args.max_fanout))
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads),
-               os.path.join(HERE, "clock_skew.tcl")]
+    if args.levels:
+        # All three levels' netlists joined in one OpenSTA session
+        env.update(SKEW_NETLISTS=" ".join(args.levels[level][0] for level in LEVELS),
+                   SKEW_TOP_SPEF=args.levels["salina_sar"][1], SKEW_INGRESS_SPEF=args.levels["sar_ingress"][1],
+                   SKEW_EGRESS_SPEF=args.levels["sar_egress"][1], SKEW_WORK=args.work)
+        tool = "sta"
+        command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                   os.path.join(HERE, "clock_skew_levels.tcl")]
+    else:
+        env.update(SKEW_ODB=os.path.abspath(args.database), SKEW_SPEF=spef or "", SKEW_WIRE_RC=args.wire_rc or "")
+        tool = "openroad"
+        command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads),
+                   os.path.join(HERE, "clock_skew.tcl")]
     try:
         result = subprocess.run(command, env=env, capture_output=True, text=True)
     except FileNotFoundError:
-        raise CheckError("openroad is not installed")
+        raise CheckError("%s is not installed" % tool)
     if args.log:
         with open("%s.%s.log" % (args.log, corner), "w") as log:
             log.write(result.stdout + result.stderr)
@@ -49,7 +60,7 @@ def measure(args, corner, spef):
     if result.returncode != 0 or not any(line.startswith("SINKS ") for line in lines):
         output = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()]
         errors = [line for line in output if "Error" in line or "ERROR" in line]
-        raise CheckError("openroad failed at the %s corner: %s" % (corner, " | ".join((errors or output)[-3:])))
+        raise CheckError("%s failed at the %s corner: %s" % (tool, corner, " | ".join((errors or output)[-3:])))
 
     sinks = {}
     tree = None
@@ -87,7 +98,10 @@ def measure(args, corner, spef):
 
 def main():
     parser = argparse.ArgumentParser(description="core skew and insertion delay after clock tree synthesis")
-    parser.add_argument("database", help="database after clock tree synthesis (.odb)")
+    parser.add_argument("database", nargs="?", help="database after clock tree synthesis (.odb)")
+    parser.add_argument("--level", action="append", default=[], metavar="LEVEL=NETLIST,SPEF",
+                        help="netlist and extracted parasitics of each of the three levels, timed together")
+    parser.add_argument("--work", default=".", help="folder for the joined parasitics of --level")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--target", type=float, default=80.0, help="largest core skew in ps")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
@@ -101,8 +115,25 @@ def main():
     args = parser.parse_args()
 
     results = []
+    args.levels = {}
     try:
-        if not os.path.isfile(args.database):
+        for item in args.level:
+            level, _, files = item.partition("=")
+            netlist, _, spef = files.partition(",")
+            if level not in LEVELS:
+                raise CheckError("unknown level %s" % level)
+            args.levels[level] = (netlist, spef)
+        if args.levels:
+            missing = []
+            for level in LEVELS:
+                netlist, spef = args.levels.get(level, ("", ""))
+                if not netlist or not os.path.isfile(netlist):
+                    missing.append("no netlist of %s (%s)" % (level, netlist))
+                if not spef or not os.path.isfile(spef):
+                    missing.append("no SPEF of %s (%s)" % (level, spef))
+            if missing:
+                raise CheckError("; ".join(missing))
+        elif not args.database or not os.path.isfile(args.database):
             raise CheckError("no file %s" % args.database)
         for corner in args.corners:
             spef = getattr(args, "spef_" + corner)
