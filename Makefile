@@ -453,7 +453,6 @@ FLAT_WORK      := $(abspath $(BUILD))/flat
 FLAT_STAGE     ?= 6_final
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= slow fast
-FLAT_CLOCKS    ?= propagated
 FLAT_THREADS   ?= 2
 $(foreach level,$(LEVELS),$(eval FLAT_ODB.$(level) ?= $(call LEVEL_RESULTS,$(level))/$(FLAT_STAGE).odb))
 ifeq ($(FLAT_STAGE),6_final)
@@ -479,7 +478,7 @@ flat-views:
 	done; \
 	exit $$status
 
-FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) \
   FLAT_TOP_NETLIST=$(FLAT_NETLIST.salina_sar) FLAT_TOP_SPEF=$(FLAT_SPEF.salina_sar) \
   FLAT_INGRESS_NETLIST=$(FLAT_NETLIST.sar_ingress) FLAT_INGRESS_SPEF=$(FLAT_SPEF.sar_ingress) \
   FLAT_EGRESS_NETLIST=$(FLAT_NETLIST.sar_egress)

@@ -179,11 +179,18 @@ foreach level [dict keys $levels] {
 # Constraints of the mode, clocks as after the tree
 # ----------------------------------------------------------------------------
 
-set clocks [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
+# Without a built tree in every level the clocks stay ideal, which no
+# flat run may pass
+source $here/clock_network.tcl
+set most [expr {[info exists ::env(FLAT_MAX_FANOUT)] ? $::env(FLAT_MAX_FANOUT) : 64}]
+set network [clock_network clk]
+dict with network {}
+puts "\nClock tree of clk: $buffers buffers, $gates gates, $levels levels, at most $fanout sinks a net"
+set clocks [expr {$buffers > 0 && $fanout <= $most ? "propagated" : "ideal"}]
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 } else {
-  miss "clocks ideal, no tree timed"
+  miss "no clock tree on clk ($buffers buffers, $fanout sinks on one net), timed with ideal clocks"
 }
 read_sdc [file dirname $here]/constraints/$mode.sdc
 if {$clocks eq "propagated"} {
