@@ -187,8 +187,13 @@ The following were not run or not checked:
 * flat timing and core skew with a placed, routed or final top, with any
   clock tree, and on extracted parasitics; every figure above is from
   placement estimates with ideal clocks,
-* ``flat_spef.py`` on an extracted SPEF (a name map and coupling
-  capacitance, which it renames per level but which no run has exercised),
+* ``flat_spef.py`` on an extracted SPEF. OpenRCX writes a name map, other
+  units (pF and ohm against the estimate's fF and kohm) and coupling
+  capacitance. The joiner expands the map and converts each partition's
+  values to the top's units, which two hand-written three-cell cases
+  checked, but no extracted file of this design has been through it. A
+  coupling capacitance from a joined net to another joined net keeps the
+  other net's partition name and is not moved to its joined node,
 * the second skew case (section 5),
 * the mean clock arrival that ``at_mean_arrival`` takes for the port
   budgets: under OpenSTA alone it counts the SRAM clock pins, which the

@@ -24,6 +24,9 @@ class SpefError(Exception):
 # Reading
 # ----------------------------------------------------------------------------
 
+UNITS = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "UF": 1e-6, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+
+
 class Spef:
     def __init__(self, path):
         self.path = path
@@ -33,6 +36,17 @@ class Spef:
         self.order = []
         self.names = {}
         self.read()
+        self.capacitance = self.unit("*C_UNIT")
+        self.resistance = self.unit("*R_UNIT")
+
+    def unit(self, key):
+        for line in self.header:
+            fields = line.split()
+            if fields and fields[0] == key:
+                if len(fields) != 3 or fields[2].upper() not in UNITS:
+                    raise SpefError("%s: unparsed line: %s" % (self.path, line))
+                return float(fields[1]) * UNITS[fields[2].upper()]
+        raise SpefError("%s: no %s" % (self.path, key))
 
     def expand(self, token):
         if not self.names or "*" not in token:
@@ -148,6 +162,10 @@ def write_spef(path, source, skipped, extra=()):
             write_net(output, *net)
 
 
+def scaled(value, scale):
+    return value if scale == 1.0 else "%g" % (float(value) * scale)
+
+
 def port_nets(spef):
     # Partition port name to the net that carries it
     found = {}
@@ -206,12 +224,16 @@ def join(top, levels):
                     return "%s:%d" % (name, base + int(tail))
                 return prefix + token
 
-            piece = levels[path].nets[inner]
+            # The partition's values in the top's units
+            source = levels[path]
+            scale_c = source.capacitance / top.capacitance
+            scale_r = source.resistance / top.resistance
+            piece = source.nets[inner]
             for fields in piece["conn"]:
                 if fields[0] == "*I":
                     conn.append([fields[0], prefix + fields[1]] + fields[2:])
-            caps += [([rename(token) for token in nodes], value) for nodes, value in piece["cap"]]
-            resistors += [([rename(token) for token in nodes], value) for nodes, value in piece["res"]]
+            caps += [([rename(token) for token in nodes], scaled(value, scale_c)) for nodes, value in piece["cap"]]
+            resistors += [([rename(token) for token in nodes], scaled(value, scale_r)) for nodes, value in piece["res"]]
         joined.append((name, conn, caps, resistors))
     return joined, used, shared
 
