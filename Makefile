@@ -351,6 +351,8 @@ xcheck:
 # checks of the targets that sign-off does not measure. Every check runs;
 # the target fails if any of them fails.
 OWN_CHECKS := check-floorplan clock-skew slvt-share scan-shift
+# and those of the three levels together
+LEVEL_CHECKS := flat-timing clock-skew-levels
 
 # Both partitions to their final databases side by side, their final views,
 # the top on them, then sign-off of each level in order and the project's
@@ -365,6 +367,7 @@ signoff: xcheck
 	  $(MAKE) -k --no-print-directory $(OWN_CHECKS) DESIGN=$$level PARTITION_STAGE=6_final \
 	    CTS_ODB=$(abspath $(BUILD))/$$level/results/asap7/$$level/base/6_final.odb || status=1; \
 	done; \
+	$(MAKE) -k --no-print-directory $(LEVEL_CHECKS) FLAT_STAGE=6_final || status=1; \
 	exit $$status
 
 # Layout picture of the newest placed database of a level, committed as

@@ -125,7 +125,7 @@ if {$top_spef eq "" || ![file isfile $top_spef]} {
 } else {
   lappend joiner --top $top_spef
 }
-set annotated {salina_sar}
+set annotated {}
 foreach level {sar_ingress sar_egress} {
   set spef [input $level spef]
   if {$spef eq "" || ![file isfile $spef]} {
@@ -146,8 +146,8 @@ foreach level {sar_ingress sar_egress} {
   }
 }
 
-# Annotated share by level, counted as drivers without parasitics against
-# the level's nets
+# Annotated share by level, counted as drivers without full parasitics
+# against the level's nets
 set least [expr {[info exists ::env(FLAT_MIN_ANNOTATED)] ? $::env(FLAT_MIN_ANNOTATED) : 99.0}]
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set bare  {salina_sar 0 sar_ingress 0 sar_egress 0}
