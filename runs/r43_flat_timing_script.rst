@@ -155,10 +155,11 @@ and the flat script was not changed for it.
 salina_sar ()``. With the probe top SPEF of section 2 it printed
 ``clock_skew: FAIL, no clock tree on clk: 2546 gates and no buffer below the
 port``. No skew figure exists across the levels. The arrival part of
-``clock_skew_levels.tcl`` ran only in a probe without parasitics and
-without the tree check, on the synthesized top and the detail-placed
-partitions, where it printed 63,066 sinks (23 of them SRAMs). Its reading
-of the joined SPEF at a sink has not run.
+``clock_skew_levels.tcl`` ran in a probe copy with the tree check taken
+out, on the placed partitions with the probe top SPEF joined (82 s at SS).
+It printed an arrival for each of the 63,066 sinks (23 of them SRAMs). On
+clock nets of up to 13,479 sinks without a tree those arrivals mean
+nothing, so they are not given.
 
 5. Case targets
 ===============
