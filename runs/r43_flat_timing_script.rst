@@ -42,7 +42,9 @@ File or target                       Function
 
 With ``FLAT_STAGE=6_final`` (the default) the inputs are each level's
 ``6_final.v`` and ``6_final.spef`` as the final stage writes them, and each
-can be overridden (``FLAT_NETLIST.LEVEL``, ``FLAT_SPEF.LEVEL``). The
+can be overridden (``FLAT_NETLIST.LEVEL``, ``FLAT_SPEF.LEVEL``). ``make
+signoff`` runs ``flat-timing`` and ``clock-skew-levels`` on them after each
+level's own checks. The
 Liberty is the platform's LVT and SLVT NLDM of the corner with the SRAMs'
 typical views, one corner a session as the flow's views are written. The
 SDC is the top's ``constraints/func.sdc`` or ``constraints/shift.sdc``.
@@ -196,6 +198,9 @@ The following were not run or not checked:
   coupling capacitance from a joined net to another joined net keeps the
   other net's partition name and is not moved to its joined node,
 * the second skew case (section 5),
+* the extraction branch of ``level_parasitics.tcl`` for a routed
+  database, and a verdict of PASS from either script, which no input yet
+  can give,
 * the mean clock arrival that ``at_mean_arrival`` takes for the port
   budgets: under OpenSTA alone it counts the SRAM clock pins, which the
   same helper leaves out under OpenROAD. With ideal clocks it was not used,
