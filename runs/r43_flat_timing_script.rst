@@ -95,15 +95,15 @@ wire was not separated, and a placed top will buffer its side.
 
 The inputs were the following.
 
-===============  ===========================================================  ==================================
-Level            Database                                                     Parasitics
-===============  ===========================================================  ==================================
-``salina_sar``   none; ``make netlist`` (1_2_yosys.v, 6,044 cells) at 3f34255  none
-``sar_ingress``  3_place.odb of the ``ing112`` worktree (3f34255 with its       placement estimate
+===============  ==============================================================  ==================
+Level            Database                                                        Parasitics
+===============  ==============================================================  ==================
+``salina_sar``   none; ``make netlist`` at 3f34255 (1_2_yosys.v, 6,044 cells)     none
+``sar_ingress``  3_place.odb of the ``ing112`` worktree (3f34255 with its          placement estimate
                  uncommitted new outline), 17:05 UTC
-``sar_egress``   3_place.odb of main's build at 3f34255 (run r41's placement),  placement estimate
+``sar_egress``   3_place.odb of main's build at 3f34255 (run r41's placement),   placement estimate
                  17:12 UTC
-===============  ===========================================================  ==================================
+===============  ==============================================================  ==================
 
 ``make flat-views FLAT_STAGE=3_place`` wrote the partitions' netlists and
 SPEFs (about 30 s each) and failed on the missing top database, as it
