@@ -100,7 +100,8 @@ Level            Database                                                       
 ===============  ==============================================================  ==================
 ``salina_sar``   none; ``make netlist`` at 3f34255 (1_2_yosys.v, 6,044 cells)     none
 ``sar_ingress``  3_place.odb of the ``ing112`` worktree (3f34255 with its          placement estimate
-                 uncommitted new outline), 17:05 UTC
+                 uncommitted new outline, since committed as 741383c; the
+                 files were not compared), 17:05 UTC
 ``sar_egress``   3_place.odb of main's build at 3f34255 (run r41's placement),   placement estimate
                  17:12 UTC
 ===============  ==============================================================  ==================
