@@ -44,9 +44,9 @@ With ``FLAT_STAGE=6_final`` (the default) the inputs are each level's
 ``6_final.v`` and ``6_final.spef`` as the final stage writes them, and each
 can be overridden (``FLAT_NETLIST.LEVEL``, ``FLAT_SPEF.LEVEL``). ``make
 signoff`` runs ``flat-timing`` and ``clock-skew-levels`` on them after each
-level's own checks. The
-Liberty is the platform's LVT and SLVT NLDM of the corner with the SRAMs'
-typical views, one corner a session as the flow's views are written. The
+level's own checks. The Liberty is the platform's LVT and SLVT NLDM of
+the corner with the SRAMs' typical views, one corner a session as the
+flow's views are written. The
 SDC is the top's ``constraints/func.sdc`` or ``constraints/shift.sdc``.
 When every net below ``clk`` has a tree (at most 64 sinks a net, as in the
 skew check) the clocks are propagated after ``::clock_tree_built`` is set,
@@ -80,7 +80,7 @@ wire delay to the partition's cell 12.5 ps.
 With no placed top, no top SPEF exists, so the runs of section 3 time the
 crossing nets without their wires and fail for it. To check the join on the
 real names, a probe top SPEF with 0.5 fF and 10 ohm a pin was written for
-each top net (not committed, and not an input of any figure below). The
+each top net (not committed, and not used for section 3's figures). The
 joiner then hung all 739 ingress and 751 egress pin nets from 1,435 top
 nets, and the levels read 99.99%, 99.99% and 99.98% annotated. On the
 placed partitions of section 3 the worst setup path across a pin (``u_csr``'s
