@@ -189,7 +189,14 @@ if {$::env(CTS_REPAIR)} {
   repair_timing -setup -repair_tns 0 -max_passes $::env(CTS_SETUP_PASSES) -skip_gate_cloning -verbose
   puts [format "cts_post: setup repair took %d s" [expr {[clock seconds] - $start}]]
   set start [clock seconds]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent $::env(CTS_HOLD_BUFFERS) -verbose
+  # The buffer bound ends the repair with an error (RSZ-0060); the buffers
+  # already inserted stay, and the stage goes on with the hold left over
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $::env(CTS_HOLD_BUFFERS) -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "cts_post: hold repair stopped at its bound of $::env(CTS_HOLD_BUFFERS)% buffers"
+  }
   puts [format "cts_post: hold repair took %d s" [expr {[clock seconds] - $start}]]
 } else {
   puts "cts_post: NOTE timing repair skipped, CTS_REPAIR is 0"
