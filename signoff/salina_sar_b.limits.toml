@@ -1,17 +1,17 @@
 # ------------------------------------------------------------------
-# salina_sar_b.limits.toml    salina_sar revision B targets
+# salina_sar_b.limits.toml    salina_sar top-level targets, revision B
 # ------------------------------------------------------------------
 
-# Revision A's targets with the egress and fabric budgets of revision B.
-# Revision A's file is not included: its port entries would come first
-# and bind, and the tighter budgets below would not be held.
+# The top's targets with the egress and fabric budgets of revision B.
+# Revision A's file is not included, because its port entries would come
+# first and bind, and the budgets below would not be held.
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000              # ceiling: twice the planned 50,000 cells
+cells = 14000               # ceiling: twice the top's own planned 7,000 cells
 
 [limits]
-ir_drop_pct = 2             # static drop per rail
+ir_drop_pct = 0.4           # the top's share of 2% per rail; each partition has 1.6
 
 [routing]
 top_layer        = "M7"     # signal on M1 to M7
