@@ -283,25 +283,33 @@ views:
 	@echo "$@: not built yet; the flow ends at the final database and GDS"
 	@exit 1
 
-# Revision B: egress pins moved to the south edge and repeaters added on
-# revision A's routed database, with its own results folder. Any later-stage
-# database of revision A can stand in as ECO_B_START for a trial.
+# Revision B: egress pins moved to the south edge, with repeaters in the
+# top margin, on the top's routed database, with its own results folder.
+# Any later-stage database of the top can stand in as ECO_B_START for a
+# trial. The limit counts the standard cells of all three levels, so the
+# partitions' databases are read as well.
 RESULTS_B       := $(WORK)/results/asap7/$(DESIGN)/revb
 ECO_B_START     ?= $(RESULTS)/6_final.odb
+ECO_B_INGRESS   ?= $(abspath $(BUILD))/sar_ingress/results/asap7/sar_ingress/base/6_final.odb
+ECO_B_EGRESS    ?= $(abspath $(BUILD))/sar_egress/results/asap7/sar_egress/base/6_final.odb
 ECO_B_SPEF      ?=
 ECO_B_LIMIT_PCT ?= 4
 ECO_B_WIRE_UM   ?= 100
+ECO_B_REPEATER  ?= BUFx6f_ASAP7_75t_L
+ECO_B_INPUTS     = $(ECO_B_START) $(ECO_B_INGRESS) $(ECO_B_EGRESS)
 ECO_B = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_b.tcl \
-  ECO_B_START=$(abspath $(ECO_B_START)) ECO_B_SPEF=$(ECO_B_SPEF) ECO_B_WIRE_UM=$(ECO_B_WIRE_UM)
+  ECO_B_START=$(abspath $(ECO_B_START)) ECO_B_INGRESS_ODB=$(abspath $(ECO_B_INGRESS)) \
+  ECO_B_EGRESS_ODB=$(abspath $(ECO_B_EGRESS)) ECO_B_SPEF=$(ECO_B_SPEF) \
+  ECO_B_WIRE_UM=$(ECO_B_WIRE_UM) ECO_B_REPEATER=$(ECO_B_REPEATER)
 
 eco-b:
-	@test -f $(ECO_B_START) || { echo "eco-b: no start database $(ECO_B_START)"; exit 1; }
+	@for file in $(ECO_B_INPUTS); do test -f $$file || { echo "eco-b: no database $$file"; exit 1; }; done
 	$(ECO_B) RUN_LOG_NAME_STEM=eco_b ECO_B_LIMIT_PCT=$(ECO_B_LIMIT_PCT) \
 	  ECO_B_RESULTS=$(RESULTS_B) ECO_B_REPORT=$(REPORTS)/eco_b.rpt
 
 # The count of cells added and moved must stop the ECO at a limit of 0%
 eco-b-case:
-	@test -f $(ECO_B_START) || { echo "eco-b-case: no start database $(ECO_B_START)"; exit 1; }
+	@for file in $(ECO_B_INPUTS); do test -f $$file || { echo "eco-b-case: no database $$file"; exit 1; }; done
 	@mkdir -p $(CHECKS)
 	$(call must_fail,$(ECO_B) RUN_LOG_NAME_STEM=eco_b_case ECO_B_LIMIT_PCT=0 \
 	  ECO_B_RESULTS=$(WORK)/eco_b_case ECO_B_REPORT=$(WORK)/eco_b_case/eco_b.rpt,$(CHECKS)/eco_b_case.log,^eco_b: FAIL. .* against 0%)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_b.tcl    revision B by ECO on revision A's database
+# eco_b.tcl    revision B by ECO on the top's database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -13,6 +13,7 @@ file mkdir $output [file dirname $report]
 read_db $start
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
 # State of the start database
@@ -43,23 +44,56 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc physical_only {master} {
-  regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]
+set egress_macro [$block findInst u_egress]
+if {$egress_macro eq "NULL" || ![[$egress_macro getMaster] isBlock]} {
+  error "eco_b: $start has no sar_egress macro u_egress"
 }
 
-set cells 0
+# ----------------------------------------------------------------------------
+# Standard cells of the three levels
+# ----------------------------------------------------------------------------
+
+proc standard_cell {master} {
+  expr {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}
+}
+
+proc partition_cells {path name} {
+  if {![file exists $path]} {
+    error "eco_b: no database of $name at $path"
+  }
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  set partition [[$database getChip] getBlock]
+  if {[$partition getName] ne $name} {
+    error "eco_b: $path holds [$partition getName], not $name"
+  }
+  set count 0
+  foreach inst [$partition getInsts] {
+    if {[standard_cell [$inst getMaster]]} {
+      incr count
+    }
+  }
+  odb::dbDatabase_destroy $database
+  return $count
+}
+
+set top_cells 0
 set before [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match FILLER* [$master getName]]} {
     continue
   }
-  if {![$master isBlock] && ![physical_only $master]} {
-    incr cells
+  if {[standard_cell $master]} {
+    incr top_cells
   }
   dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
-puts "eco_b: $start, $cells standard cells, routed $routed, global routes $guided, clock tree $clocked"
+set ingress_cells [partition_cells $::env(ECO_B_INGRESS_ODB) sar_ingress]
+set egress_cells  [partition_cells $::env(ECO_B_EGRESS_ODB) sar_egress]
+set cells [expr {$top_cells + $ingress_cells + $egress_cells}]
+puts "eco_b: $start, $top_cells standard cells in the top, routed $routed, global routes $guided, clock tree $clocked"
+puts "eco_b: $ingress_cells in sar_ingress ($::env(ECO_B_INGRESS_ODB)), $egress_cells in sar_egress ($::env(ECO_B_EGRESS_ODB)), $cells in all"
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
@@ -68,6 +102,9 @@ puts "eco_b: $start, $cells standard cells, routed $routed, global routes $guide
 set ::clock_tree_built $clocked
 read_sdc $::env(PROJECT_DIR)/constraints/func_b.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$clocked} {
+  set_propagated_clock [all_clocks]
+}
 
 # Sign-off's SPEF of the start times only the start; edited nets are
 # estimated from their global routes.
@@ -129,66 +166,6 @@ if {$guided} {
 }
 
 # ----------------------------------------------------------------------------
-# Reserve rows
-# ----------------------------------------------------------------------------
-
-# Revision A blocked the rows by the southwest corner and took their taps
-# and end caps out; they go back at the pitch of the first rows above.
-set core [$block getCoreArea]
-set reserve ""
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]} {
-    set reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-  }
-}
-if {$reserve eq ""} {
-  error "eco_b: no reserve blockage at the southwest corner"
-}
-lassign $reserve reserve_x0 reserve_y0 reserve_x1 reserve_y1
-
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
-set pattern [dict create]
-set taps 0
-foreach row $rows {
-  set box [$row getBBox]
-  if {[$box xMin] >= $reserve_x1 || [$box yMin] < $reserve_y1 || [dict size $pattern] == 2} {
-    continue
-  }
-  set parity [$row getOrient]
-  if {[dict exists $pattern $parity]} {
-    continue
-  }
-  set sites {}
-  foreach inst [$block getInsts] {
-    set location [$inst getLocation]
-    if {[$inst getMaster] eq $tap_master && [lindex $location 1] == [$box yMin] && [lindex $location 0] < $reserve_x1} {
-      lappend sites [lindex $location 0]
-      set tap_status [$inst getPlacementStatus]
-    }
-  }
-  dict set pattern $parity $sites
-}
-foreach row $rows {
-  set box [$row getBBox]
-  if {[$box yMin] >= $reserve_y1 || [$box xMin] >= $reserve_x1} {
-    continue
-  }
-  set index 0
-  foreach x [dict get $pattern [$row getOrient]] {
-    set inst [odb::dbInst_create $block $tap_master "ECO_B_TAP_[$row getName]_$index"]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus $tap_status
-    incr index
-    incr taps
-  }
-}
-puts "eco_b: reserve [expr {($reserve_x1 - $reserve_x0) / double($dbu)}] by [expr {($reserve_y1 - $reserve_y0) / double($dbu)}] um opened, $taps taps and end caps put back"
-
-# ----------------------------------------------------------------------------
 # Egress pins
 # ----------------------------------------------------------------------------
 
@@ -198,49 +175,185 @@ source $::env(FLOW_DIR)/pins_b.tcl
 # egr_valid gate beside its pin
 # ----------------------------------------------------------------------------
 
-# egr_valid is valid_q gated by the egress port's core reset, which arrives
-# from the reset synchronizers in the middle of the strip. The gate and its
-# output buffer move beside the new pin, so that the reset no longer runs to
-# the west edge and back. Both count as moved cells.
-proc driver_inst {net} {
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+      return $iterm
     }
   }
-  error "eco_b: [$net getName] has no driver"
+  error "eco_b: [$net getName] has no driving cell"
 }
 
-set valid_box [[lindex [[$block findBTerm egr_valid] getBPins] 0] getBBox]
-set valid_buffer [driver_inst [[$block findBTerm egr_valid] getNet]]
-set valid_gate ""
-foreach iterm [$valid_buffer getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-    set valid_gate [driver_inst [$iterm getNet]]
+proc buffer {inst} {
+  regexp {^BUF} [[$inst getMaster] getName]
+}
+
+proc flop {inst} {
+  regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]
+}
+
+# The cell at the head of a chain of buffers and inverters that ends on net
+proc source_iterm {net} {
+  set iterm [driver_iterm $net]
+  while {![[[$iterm getInst] getMaster] isBlock] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    set iterm [driver_iterm [[[$iterm getInst] findITerm A] getNet]]
+  }
+  return $iterm
+}
+
+# egr_valid is sar_egress's valid flop ANDed in the top with the inverse of
+# the core reset's copy 19. The gate, and its output buffer if placement
+# added one, move beside the new pin. Both count as moved cells.
+set valid_port [$block findBTerm egr_valid]
+set moving {}
+set valid_gate [[driver_iterm [$valid_port getNet]] getInst]
+while {[buffer $valid_gate]} {
+  lappend moving $valid_gate
+  set valid_gate [[driver_iterm [[$valid_gate findITerm A] getNet]] getInst]
+}
+set valid_input ""
+set reset_input ""
+foreach iterm [$valid_gate getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set head [source_iterm [$iterm getNet]]
+  if {[$head getInst] eq $egress_macro && [[$head getMTerm] getName] eq "egr_valid"} {
+    set valid_input $iterm
+  } elseif {[flop [$head getInst]]} {
+    set reset_input $iterm
+    set reset_flop [$head getInst]
   }
 }
-if {![string match BUF* [[$valid_buffer getMaster] getName]] || [regexp {^(SDF|DFF)} [[$valid_gate getMaster] getName]]} {
-  error "eco_b: egr_valid is not driven by a gate and a buffer"
+if {[flop $valid_gate] || $valid_input eq "" || $reset_input eq ""} {
+  error "eco_b: [$valid_gate getName] driving egr_valid is not the gate of sar_egress's egr_valid and a reset flop"
 }
-set moving [list $valid_buffer $valid_gate]
+set moving [linsert $moving end $valid_gate]
+puts "eco_b: egr_valid gate [$valid_gate getName] ([[$valid_gate getMaster] getName]), reset from [$reset_flop getName], buffers [lmap inst [lrange $moving 0 end-1] {$inst getName}]"
+
+set pin_box [[lindex [$valid_port getBPins] 0] getBBox]
+set x [$pin_box xMin]
 foreach inst $moving {
-  $inst setLocation [expr {[$valid_box xMin] - [[$inst getMaster] getWidth]}] [$core yMin]
+  set x [expr {$x - [[$inst getMaster] getWidth]}]
+  $inst setLocation $x [$core yMin]
   $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
-# Repeaters on the egress port nets
+# Top margin
 # ----------------------------------------------------------------------------
 
-# Only the port nets may change: every cell and every other net is
-# dont_touch, so the resizer neither sizes an existing cell nor buffers a
-# net of revision A. The input nets of the moved egr_valid gate keep their
-# loads on dont_touch cells (scan and reset), which the resizer cannot
-# buffer (RSZ-3006), so they are only routed again.
-set egress_nets {}
-foreach port $egress_ports {
-  lappend egress_nets [[$block findBTerm [get_full_name $port]] getNet]
+# The margin's rows lie west of sar_egress and south of it, below its north
+# edge. Each row segment stops short of the partition by the row halo.
+set egress_box [$egress_macro getBBox]
+set west_x1  ""
+set south_y1 ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [$egress_box yMin]} {
+    if {$south_y1 eq "" || [$box yMax] > $south_y1} {
+      set south_y1 [$box yMax]
+    }
+  } elseif {[$box xMax] <= [$egress_box xMin] && [$box yMax] <= [$egress_box yMax]} {
+    if {$west_x1 eq "" || [$box xMax] > $west_x1} {
+      set west_x1 [$box xMax]
+    }
+  }
 }
+if {$west_x1 eq "" || $south_y1 eq ""} {
+  error "eco_b: no rows in the top margin west and south of sar_egress"
+}
+set west_x0  [$core xMin]
+set south_y0 [$core yMin]
+puts "eco_b: margin rows x [expr {$west_x0 / double($dbu)}] to [expr {$west_x1 / double($dbu)}] um west of sar_egress, y [expr {$south_y0 / double($dbu)}] to [expr {$south_y1 / double($dbu)}] um south of it"
+
+proc in_margin {box} {
+  global west_x1 south_y1 egress_box
+  expr {[$box yMax] <= $south_y1 || ([$box xMax] <= $west_x1 && [$box yMax] <= [$egress_box yMax])}
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters in the margin
+# ----------------------------------------------------------------------------
+
+# Each wire runs west from its source to a lane of the west margin, south
+# to a lane of the south margin, east to its pin and down. The lanes nest
+# in the pin order, bit 0 innermost, and the repeaters are spread evenly
+# along that path at most ECO_B_WIRE_UM apart. The resizer is not used,
+# because it places repeaters on the straight line between the ends, which
+# runs over sar_egress.
+set lanes [llength $egress]
+set wire_limit [expr {$::env(ECO_B_WIRE_UM) * $dbu}]
+set repeater $::env(ECO_B_REPEATER)
+set repeater_width [[[ord::get_db] findMaster $repeater] getWidth]
+
+proc point_along {path distance} {
+  set index 0
+  while {$index + 3 < [llength $path]} {
+    lassign [lrange $path $index [expr {$index + 3}]] x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length || $index + 5 >= [llength $path]} {
+      set share [expr {$length == 0 ? 0.0 : min(1.0, $distance / double($length))}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set distance [expr {$distance - $length}]
+    incr index 2
+  }
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "eco_b: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no place"
+  }
+  list $x $y
+}
+
+proc pin_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+}
+
+proc timing_net {net} {
+  set found [get_nets -quiet [$net getName]]
+  if {[llength $found] != 1 || [sta::sta_to_db_net [lindex $found 0]] ne $net} {
+    error "eco_b: the timer does not find net [$net getName]"
+  }
+  return $found
+}
+
+# The dont_touch of the driver is lifted for each insertion, because
+# insert_buffer refuses a net whose driver is dont_touch (RSZ-3003).
+proc repeat_net {net sink_x sink_y lane} {
+  global dbu lanes wire_limit repeater repeater_width west_x0 west_x1 south_y0 south_y1
+  lassign [location [driver_iterm $net]] source_x source_y
+  set lane_x [expr {round($west_x1 - ($lane + 0.5) * ($west_x1 - $west_x0) / double($lanes))}]
+  set lane_y [expr {round($south_y1 - ($lane + 0.5) * ($south_y1 - $south_y0) / double($lanes))}]
+  set path [list $source_x $source_y $lane_x $source_y $lane_x $lane_y $sink_x $lane_y $sink_x $sink_y]
+  set length 0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {int(ceil($length / double($wire_limit))) - 1}]
+  set added {}
+  for {set index 1} {$index <= $count} {incr index} {
+    lassign [point_along $path [expr {$length * $index / double($count + 1)}]] x y
+    if {$y > $south_y1} {
+      set x [expr {min($x, $west_x1 - $repeater_width)}]
+    }
+    set driver [[driver_iterm $net] getInst]
+    set touch [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set inst [insert_buffer -buffer_cell $repeater -net [timing_net $net] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_b_repeater -net_name eco_b_net]
+    $driver setDoNotTouch $touch
+    lappend added [sta::sta_to_db_inst $inst]
+  }
+  return $added
+}
+
+# Only the touched nets may change: every other cell and net is dont_touch.
 set held {}
 foreach object [concat [$block getInsts] [$block getNets]] {
   if {![$object isDoNotTouch]} {
@@ -248,43 +361,35 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     lappend held $object
   }
 }
-foreach net $egress_nets {
-  $net setDoNotTouch 0
-}
 
-set_dont_use $::env(DONT_USE_CELLS)
-parasitics
-repair_design -max_wire_length $::env(ECO_B_WIRE_UM)
-parasitics
-set table_buffered [port_table "Port slack at the revision B budgets, pins of revision B, after repair_design"]
-puts $table_buffered
+set touched [dict create]
+set port_repeaters {}
+set lane 0
+foreach name $egress {
+  set net [[$block findBTerm $name] getNet]
+  dict set touched $net 1
+  $net setDoNotTouch 0
+  if {$name ne "egr_valid"} {
+    lassign [pin_location [lindex [$net getBTerms] 0]] x y
+    set port_repeaters [concat $port_repeaters [repeat_net $net $x $y $lane]]
+  }
+  incr lane
+}
+set gate_repeaters {}
+foreach iterm [list $valid_input $reset_input] {
+  set net [$iterm getNet]
+  dict set touched $net 1
+  $net setDoNotTouch 0
+  lassign [location $iterm] x y
+  set gate_repeaters [concat $gate_repeaters [repeat_net $net $x $y [expr {$lanes - 1}]]]
+}
 
 foreach object $held {
   $object setDoNotTouch 0
 }
-
-# The moved gate takes valid_q 200 um from its port flop, whose net also
-# reaches a scan input. The resizer does not buffer a net with dont_touch
-# loads, so two repeaters are put in by hand, one beside the flop and one
-# halfway to the gate.
-set valid_input ""
-foreach iterm [$valid_gate getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [regexp {^(SDF|DFF)} [[[driver_inst [$iterm getNet]] getMaster] getName]]} {
-    set valid_input $iterm
-  }
-}
-if {$valid_input eq ""} {
-  error "eco_b: no flop drives the egr_valid gate"
-}
-lassign [[driver_inst [$valid_input getNet]] getLocation] flop_x flop_y
-lassign [$valid_gate getLocation] gate_x gate_y
-set valid_load "[$valid_gate getName]/[[$valid_input getMTerm] getName]"
-foreach {index x y} [list 0 $flop_x $flop_y 1 [expr {($flop_x + $gate_x) / 2}] [expr {($flop_y + $gate_y) / 2}]] {
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $valid_load] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_b_valid_$index -net_name eco_b_valid_$index
-}
 parasitics
+set table_buffered [port_table "Port slack at the revision B budgets, pins of revision B, with the repeaters"]
+puts $table_buffered
 
 # ----------------------------------------------------------------------------
 # Legalization of the new cells
@@ -305,6 +410,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+set outside {}
+foreach inst [concat $added $moving] {
+  if {![in_margin [$inst getBBox]]} {
+    lappend outside "[$inst getName] at [lmap value [$inst getLocation] {format %.3f [expr {$value / double($dbu)}]}]"
+  }
+}
+if {[llength $outside] > 0} {
+  error "eco_b: [llength $outside] cells outside the top margin: [join [lrange $outside 0 9] {, }]"
+}
+
 # ----------------------------------------------------------------------------
 # Cells added and moved against the limit
 # ----------------------------------------------------------------------------
@@ -316,18 +431,21 @@ dict for {name place} $before {
     error "eco_b: $name of revision A is gone"
   }
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $place 0 2]} {
+    if {[lsearch -exact $moving $inst] < 0} {
+      error "eco_b: $name of revision A moved"
+    }
     incr moved
   }
 }
-set buffers [expr {[llength $added] - $taps}]
-set limit   $::env(ECO_B_LIMIT_PCT)
-set share   [expr {100.0 * ([llength $added] + $moved) / $cells}]
-set counts  [join [list \
-  "Cells added and moved against revision A's $cells standard cells" \
-  [format "  %-28s %8d" "buffers added" $buffers] \
-  [format "  %-28s %8d" "taps and end caps put back" $taps] \
-  [format "  %-28s %8d" "cells moved" $moved] \
-  [format "  %-28s %7.3f%% of at most %s%%" "added and moved" $share $limit]] \n]
+set limit  $::env(ECO_B_LIMIT_PCT)
+set share  [expr {100.0 * ([llength $added] + $moved) / $cells}]
+set counts [join [list \
+  "Cells added and moved against the $cells standard cells of the three levels ($top_cells top, $ingress_cells sar_ingress, $egress_cells sar_egress)" \
+  [format "  %-32s %8d" "repeaters on the egress port nets" [llength $port_repeaters]] \
+  [format "  %-32s %8d" "repeaters on the gate's inputs" [llength $gate_repeaters]] \
+  [format "  %-32s %8d" "other cells added" [expr {[llength $added] - [llength $port_repeaters] - [llength $gate_repeaters]}]] \
+  [format "  %-32s %8d" "cells moved" $moved] \
+  [format "  %-32s %7.3f%% of at most %s%%" "added and moved" $share $limit]] \n]
 puts $counts
 if {$share > $limit} {
   puts "eco_b: FAIL. [llength $added] cells added and $moved moved, [format %.3f $share]% of the standard cells against $limit%"
@@ -339,18 +457,7 @@ check_placement
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
-set touched [dict create]
-foreach net $egress_nets {
-  dict set touched $net 1
-}
-foreach inst $moving {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set touched [$iterm getNet] 1
-    }
-  }
-}
-foreach inst $added {
+foreach inst [concat $moving $added] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       dict set touched [$iterm getNet] 1
@@ -386,7 +493,7 @@ if {$routed} {
 
 parasitics
 set table_after [port_table "Port slack at the revision B budgets, after routing ($steps)"]
-append table_after \n[format "  %-12s %10.1f ps, TNS %.1f ps" "block WNS" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+append table_after \n[format "  %-12s %10.1f ps, TNS %.1f ps" "top WNS" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $table_after
 
 # ----------------------------------------------------------------------------
@@ -398,9 +505,12 @@ write_verilog $output/eco_b.v
 
 set channel [open $report w]
 puts $channel "Revision B ECO on $start\n"
-puts $channel "$table_before\n\n$table_buffered\n\n$table_after\n\n$counts"
+puts $channel "$table_before\n\n$table_buffered\n\n$table_after\n\n$counts\n"
+puts $channel "Moved: [join [lmap inst $moving {list [$inst getName] [[$inst getMaster] getName]}] {, }]"
+puts $channel "Reset of the gate from [$reset_flop getName]\n"
 close $channel
 report_checks -path_delay max -to $egress_ports -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay max -to [get_ports {egr_trib[*] egr_sof egr_lost egr_data[*]}] -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
 foreach pin [get_pins -of_objects [get_cells [$valid_gate getName]] -filter "direction == input"] {
   report_checks -path_delay max -through $pin -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
 }

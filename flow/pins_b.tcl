@@ -2,33 +2,25 @@
 # pins_b.tcl    revision B egress pins on the south edge
 # ----------------------------------------------------------------------------
 
-# The egress bus turns the southwest corner and keeps its order along the
-# outline: the bit next to the corner in revision A (egr_data[0]) stays the
-# westmost, so the routes from the port flops in the west port band nest
-# without crossing. The span starts east of the reserve rows, which take the
-# repeaters, and ends inside the western 120 um.
-
+# The span is the one that the integration notes give the chip (x 62.04 to
+# 119.00 um). Its west end was set by the flat block's reserve rows and
+# stays where the chip expects it, although revision 3 routes through the
+# top margin instead.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set reserve_east 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]} {
-    set reserve_east [$box xMax]
-  }
-}
-if {$reserve_east == 0} {
-  set reserve_east [expr {[$core xMin] + round(60.0 * $dbu)}]
-}
-set span_west [expr {$reserve_east + round(1.5 * $dbu)}]
+set span_west [expr {[$core xMin] + round(61.5 * $dbu)}]
 set span_east [expr {round(119.0 * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Order, west to east
 # ----------------------------------------------------------------------------
 
+# Bit 0 sits next to the corner on both edges, as in revision A. With the
+# sources on sar_egress's west edge, each route's drop to its pin crosses
+# the south legs of the bits east of it, which the router takes on
+# another layer.
 set egress {}
 for {set bit 0} {$bit < 256} {incr bit} {
   lappend egress "egr_data\[$bit\]"
