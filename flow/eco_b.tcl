@@ -244,13 +244,15 @@ foreach inst $moving {
 # ----------------------------------------------------------------------------
 
 # The margin's rows lie west of sar_egress and south of it, below its north
-# edge. Each row segment stops short of the partition by the row halo.
+# edge, and stop short of the partition by the row halo. The rows south of
+# it run under its whole width, and the short rows at the corner belong to
+# the west margin.
 set egress_box [$egress_macro getBBox]
 set west_x1  ""
 set south_y1 ""
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [$egress_box yMin]} {
+  if {[$box yMax] <= [$egress_box yMin] && [$box xMax] > [$egress_box xMin]} {
     if {$south_y1 eq "" || [$box yMax] > $south_y1} {
       set south_y1 [$box yMax]
     }

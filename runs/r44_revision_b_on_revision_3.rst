@@ -12,7 +12,7 @@ and the fabric budgets to 489 ps. In revision 3 it is an ECO of the top
 alone. The wires from ``sar_egress``'s west edge run through the top
 margin, and the reset gate of ``egr_valid`` moves beside its new pin. The
 draft of run r31 was written for the flat block and was rewritten for the
-top on branch revb3 (0b2056b). The trial ran ``make eco-b DESIGN=salina_sar
+top on branch revb3. The trial ran ``make eco-b DESIGN=salina_sar
 NUM_CORES=2`` on copies read from the lead's build, which were the
 following:
 
@@ -116,8 +116,10 @@ cells moved (``_10831_``)                1
 added and moved                          285 (0.106% of 268,641)
 =======================================  =======
 
-Legalization moved the 285 cells by 1.9 um at most. The repeaters reach
-x 41.148 um along the south margin and y 58.05 um up the west margin.
+Legalization moved the 285 cells by 2.4 um at most. The repeaters reach
+x 40.554 um along the south margin and y 58.05 um up the west margin. The
+margin's rows run from y 0.54 to 8.37 um under ``sar_egress`` and from x
+0.54 to 10.746 um beside it, each 2.2 um short of the partition.
 
 ``make eco-b-case`` ran the same start with a limit of 0% and stopped as
 it must:
@@ -129,8 +131,8 @@ it must:
 
 The margin check was seen to fail once, on a scratch copy of the script
 that took the south margin as 1.54 um tall. It stopped with
-``eco_b: 177 cells outside the top margin: eco_b_repeater3901 at 36.882
-1.350, ...``.
+``eco_b: 170 cells outside the top margin: eco_b_repeater3905 at 37.260
+2.160, ...``.
 
 4. Sign-off configuration
 =========================
