@@ -9,12 +9,12 @@ r44: revision B ECO on revision 3's placed top
 Revision B moves the 266 egress client pins from the west edge to the
 western 120 um of the south edge and tightens the egress budget to 470 ps
 and the fabric budgets to 489 ps. In revision 3 it is an ECO of the top
-alone. The wires from ``sar_egress``'s west edge run through the top
-margin, and the reset gate of ``egr_valid`` moves beside its new pin. The
-draft of run r31 was written for the flat block and was rewritten for the
-top on branch revb3. The trial ran ``make eco-b DESIGN=salina_sar
-NUM_CORES=2`` on copies read from the lead's build, which were the
-following:
+alone. The wires from ``sar_egress``'s west edge run through the top margin,
+and the reset gate of ``egr_valid`` moves beside its new pin. The draft of
+run r31 was written for the flat block and was rewritten for the top on
+branch revb3, and the figures below come from its script at 318a629. The
+trial ran ``make eco-b DESIGN=salina_sar NUM_CORES=2`` on databases read in
+place from the lead's build, which were the following:
 
 =============  ============================================  ===========  ============
 Level          Database                                      Written      sha256
@@ -43,8 +43,9 @@ the ``egr_valid`` gate beside the new pin.
 In this netlist ``egr_valid`` is driven by the NOR2 ``_10831_``, whose
 inputs are the inverter ``_10830_`` on ``sar_egress``'s ``egr_valid`` pin and
 the core reset's copy 19 (``u_core_reset.g_copy[19].u_stage2``). Placement
-added no output buffer. The NOR2 moves from beside the old pin to
-(118.584, 0.540) um. The inverter stays in the channel at (12.906, 117.450)
+added no output buffer. The NOR2 moves from the channel at (13.068,
+117.450) um, about 13 um from the old pin, to (118.584, 0.540) um beside
+the new one. The inverter stays beside its old place at (12.906, 117.450)
 um, and the reset flop stays at (25.650, 119.340) um, because it is a
 sink of the clock tree.
 

@@ -87,4 +87,4 @@ r39-grt-egress-3,route1 branch with 23b77d8,global route of sar_egress with no c
 r39-grt-egress-4,route1 branch with 90dc676,global route of sar_egress with the macros' 2 um edge strips open,,,,23,,,r39_second_pass_trees_and_egress_route.rst
 r40-place-ingress-pairs,8d39137,detailed placement and setup repair of sar_ingress with the assembly pairs 30 um apart (not judged),-385,-245680,,,,,r40_ingress_floorplan.rst
 r41-place-egress,d5c21f6,detailed placement and setup repair of sar_egress with its pin channels closed to every cell,-213,-7128,-10,,,,r41_egress_closed_channels.rst
-r44-eco-b,0b2056b,revision B ECO on the placed top (placement parasitics; egress out +70.3 ps at 470 ps),-64,-232,,,,,r44_revision_b_on_revision_3.rst
+r44-eco-b,318a629,revision B ECO on the placed top (placement parasitics; egress out +70.3 ps at 470 ps),-64,-232,,,,,r44_revision_b_on_revision_3.rst
