@@ -91,36 +91,30 @@ on through the channel to ``sar_egress``'s scan pins, on its north edge at die x
 
 Revision B moves only the egress client. Its 266 pins leave the west edge for the south edge, on M5 from x 62.04 to
 119.00 um at a pitch of 0.214 um, in the order ``egr_data[0]`` to ``[255]``, ``egr_trib[0]`` to ``[6]``,
-``egr_lost``, ``egr_sof``, ``egr_valid`` from west to east. The bus so keeps its order around the southwest corner, and
-its wires from ``sar_egress``'s west edge run through the top margin without crossing. These are the positions that
-the revision B pin script computes on revision 3's top: with no reserve blockage at the corner, it starts the span
-61.5 um east of the core's west edge. Every other pin of section 2.1 stays, and the west edge then carries the
-ingress client alone.
+``egr_lost``, ``egr_sof``, ``egr_valid`` from west to east, and their wires from ``sar_egress``'s west edge run through
+the top margin. Bit 0 sits next to the southwest corner on both edges, so each wire's drop to its pin crosses the
+south legs of the bits east of it on another layer. The span starts 61.5 um east of the core's west edge. Every other
+pin of section 2.1 stays, and the west edge then carries the ingress client alone.
 
-The move is made by the revision B ECO on revision A's routed top database, with both partitions frozen as revision A
-leaves them (salina_sar specification, section 12.8). The ECO script, as written for the flat revision A, makes the
-changes of the following table.
+The move is made by the revision B ECO on the top's routed database, with both partitions frozen as revision A leaves
+them (salina_sar specification, section 12.8). The ECO makes the changes of the following table.
 
 ========================================  ======================================================================
 Change                                    Made by
 ========================================  ======================================================================
 266 egress pins to the south edge         the revision B pin script, inside the ECO
-repeaters on the 266 egress port nets     the resizer's design repair at 100 um of wire at most, with every
-                                          other cell and net held dont_touch
-reset gate of ``egr_valid`` and its       moved beside the new ``egr_valid`` pin, counted as moved cells
-output buffer
-two repeaters on the valid net            put in by hand, beside the driver and halfway to the moved gate
-taps and end caps of the reserve rows     put back at the pitch of the rows above
+reset gate of ``egr_valid`` (and its      moved beside the new ``egr_valid`` pin, counted as moved cells
+output buffer, if placement added one)
+repeaters on the 266 egress port nets     BUFx6f at most 100 um apart, put in by hand along lanes of the top
+and on the gate's two inputs              margin and legalized in the margin's rows, with every other cell and
+                                          net held dont_touch
 fillers and the touched nets' wires       removed, then placed and routed again
 ========================================  ======================================================================
 
-The cells added and moved must stay within 4% of the standard cells of all three levels. The ECO has not been run on
-revision 3. Its only trial is run r31, on copies of revision 2's flat placed and clock tree databases, where it added
-400 cells and moved 2 (0.138% of 291,883) and met revision B's egress budget by +0.8 ps on the tree database. Read
-against revision 3's top, the script in its present form would stop at the start: it requires the reserve blockage at
-the southwest corner that the flat revision A had, where revision 3 has the top margin instead, and it expects a flop
-behind the ``egr_valid`` gate, where revision 3 has ``sar_egress``'s pin. This is a reading of the script, not a run
-(section 10).
+The cells added and moved must stay within 4% of the standard cells of all three levels. On the placed top of run r44
+the ECO added 284 repeaters and moved the gate, 0.106% of 268,641 cells, and met revision B's egress budget by +70.3
+ps, on the path from the gate's reset copy, with ideal clocks and placement parasitics. The top has not been routed,
+so the ECO's routing steps have not run.
 
 3. Port budgets
 ===============
@@ -456,12 +450,9 @@ static IR drop                              cell pins over 1.6% in both partitio
 power                                       not measured with the workload's activity at any level (section 8)
 hand-off views                              GDS, LEF, Liberty, routed netlist, SPEF and SDC of revisions A and B not
                                             built; the partitions' views exist for their placed databases only
-revision B ECO                              not run on revision 3; by reading, the script still needs the flat block's
-                                            reserve blockage and a flop behind the ``egr_valid`` gate (found while
-                                            writing these notes)
-revision B sign-off configuration           carries the flat block's ceilings (100,000 cells, 2% IR drop), names two
-                                            cells of revision 2's flat database among the frozen exceptions, and lists
-                                            no partition among its macros (found while writing these notes)
+revision B ECO                              run only on the placed top (run r44, 0.106% of the cells, egress out
+                                            +70.3 ps); its routing steps, sign-off's frozen check and equivalence have
+                                            not run on a routed top
 scan                                        the shift simulation reads one flat netlist, not the three levels; the
                                             partitions' chain lengths are in no run record
 partition sign-off                          no partition has a whole sign-off run, and ``make signoff`` has not run

@@ -101,7 +101,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | coverage | 90% of lines and of branches | 99.76% of lines, 99.09% of branches | CI trial of a06ac5d |
 | mutants | 85% of 30 caught, 70% of 20 in control logic | 30 of 30 (100%) and 17 of 20 (85%); survivors 107 (`rb_ack` in `cell_header`) and 110 (`pool_write`'s flush abort compare), with reasons in the design review, section 12 (numbered 105 and 108 there, in the draw on the RTL before the second pass), and 99 (`bank_gate_rst[4]` of the pool stuck at 0, from f3adb22's reset copies), unobservable at the ports by the reason in section 12 and caught only by a bound check of `make sim` that sign-off's bench cannot use | CI trial of a06ac5d |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
-| revision B ECO | at most 4% of cells added or moved | not yet redone on revision 3's top; the draft of run r31 was tried on the flat clock tree database | r31, 355aca7 |
+| revision B ECO | at most 4% of cells added or moved | on the placed top, 284 repeaters in the top margin and one gate moved, 0.106% of the three levels' 268,641 cells; egress out +70.3 ps at 470 ps (ideal clocks, placement parasitics); not routed | r44, 318a629 |
 
 ## Layout of the repository
 
@@ -145,7 +145,7 @@ corner a session, which the top reads at `PARTITION_STAGE`. Other targets:
 a stated activity, with a partition's macro supply pins held to 1.6%),
 `make xcheck`, `make scan-shift`, `make clock-skew` and `make slvt-share`
 (the project's own checks, each with a `-case` target that must see it fail
-on a damaged input), `make picture`, `make eco-b` (the revision B ECO draft)
+on a damaged input), `make picture`, `make eco-b` (the revision B ECO)
 and `make signoff`, which builds both partitions to their GDS side by side,
 then the top on their final views, and runs the whole sign-off and the own
 scripts of each level. It takes hours and has not yet been run end to end on
