@@ -155,7 +155,11 @@ accepts both files. No sign-off check was run.
   did not run. Placement parasitics take the Manhattan distance between
   pins, which is up to about 25 um shorter than the route around the
   corner through the margin.
-* One corner (SS), ideal clocks, no hold check.
+* The ECO times SS alone, with ideal clocks. A separate session with the
+  kit's FF libraries and the partitions' fast views, on the same
+  placement parasitics, gave egress hold slack of +62.0 ps on the start
+  (``egr_data[70]``) and +83.6 ps after the ECO (``egr_data[0]``), and
+  fabric out +68.4 ps on both. SS and FF were never loaded together.
 * Sign-off was not run, so neither frozen nor equivalence nor timing has
   judged the result. The ECO adds buffers and moves one gate by
   construction, and no proof of that was run.
