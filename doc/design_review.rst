@@ -1462,7 +1462,7 @@ P2    After the tree 181 of 970 gate        high      Gates whose enable was a s
       ``ing_port``.                                   and selects, registered reset
                                                       copies); gates of flops without a
                                                       reset lose the reset input.
-P3    The packer's logic places about 580   high      A placement region for the packer's   That path's wire length and     open, see below
+P3    The packer's logic places about 580   high      A placement region for the packer's   That path's wire length and     partly, see below
       um from its residue macros, and its             registers beside its macros.          slack before and after.
       stall loop crosses the macro row
       twice (-396 ps).
@@ -1493,6 +1493,15 @@ doubled the nets across its edge (4,900 against 2,057 at x = 300 um) and the det
 was taken out; the second pass's RTL starts 144 ps better without it. P5: the pool's paths no longer start at the
 pin. P6: on the partitions' databases of run r37 no supply shape lies on M7 to M9 inside either corridor, only the
 M1 and M2 followpins; the abstract keeps any that a later grid puts there, and the top has not been routed.
+
+Run r42 gave ``sar_ingress`` the height that its macro row needs (588.06 x 111.78 um at 47%, was 925.02 x 71.28). P3:
+with 65 um of rows below the row the packer's logic places under its macros, and the partition repairs to -21.6 ps
+(-303.1 ps before repair), inside -47 ps; the packer's bank selection is within 16 ps of the period, and the worst
+path is now the plane reset into ``fab_tx_valid`` against the new fabric budget. P3 stays open until the tree and
+routing keep it. Run r45 built ``sar_egress``'s tree with the stage's repair. P4: core skew 180.9 ps at SS and 228.6
+ps at FF, insertion up to 1,350.9 ps; the clock gates arrive about 600 ps before their leaf flops, and the balance
+pads every branch toward the latest leaf, so both the insertion and the gate enables need the trunk of the fix
+column, which has not been tried.
 
 14. Status
 ==========

@@ -19,16 +19,18 @@ delivered yet, and every routed figure in these notes is open.
 1. Outline and levels
 =====================
 
-The die is 930.42 x 200.34 um. The regions of the following table are measured from the die's southwest corner
+The die is 930.42 x 240.84 um. The regions of the following table are measured from the die's southwest corner
 (salina_sar specification, section 12.3).
 
 ===============  ===============  ======================  ===============================================================
 Region           Origin (um)      Size (um)               Contents
 ===============  ===============  ======================  ===============================================================
-``sar_ingress``  2.16, 125.82     926.10 x 72.36          11 macros in one row against the north edge, ingress logic,
+``sar_ingress``  2.16, 125.82     589.14 x 112.86         11 macros in one row against the north edge, ingress logic,
                                                           transmit planes at the east end
 top channel      0.54, 115.02     full length x 10.8      ``apb_slave``, ``csr``, ``time_base``, both reset synchronizers,
                                                           the clock root, repeaters
+top east         591.30, 115.02   338.58 x 125.28         the fabric transmit wires and their repeaters, the APB and
+                                                          scan wires
 ``sar_egress``   12.96, 10.80     915.30 x 104.22         12 macros in one row against the south edge, egress logic,
                                                           receive planes at the east end
 top margin       0, 0             12.96 wide (west),      egress client wires of both revisions, the reset gate of
@@ -36,7 +38,7 @@ top margin       0, 0             12.96 wide (west),      egress client wires of
 ===============  ===============  ======================  ===============================================================
 
 The top crosses each partition on M7 in a 20 um corridor that the partition keeps free of its own wires: APB and scan
-cross ``sar_ingress`` at die x 735.0 to 755.0 um, east of its macro row, and ``clk``, ``rst_n`` and the time base
+cross ``sar_ingress`` at die x 552.16 to 572.16 um, east of its macro row, and ``clk``, ``rst_n`` and the time base
 cross ``sar_egress`` at die x 455.21 to 475.21 um, the die's middle. Signals are routed on M2 to M7 at every level,
 and M8 and M9 carry the supply grid.
 
@@ -57,25 +59,25 @@ the span, which is the south end of a west or east span and the west end of a no
 =====================  =====  =====  =====  ==================  =======  ========================================================
 Group                  Pins   Edge   Layer  Span (um)           Pitch    Order from the start of the span
 =====================  =====  =====  =====  ==================  =======  ========================================================
-ingress client         271    west   M4     y 126.82 to 197.18  0.260    ``ing_data[0]`` to ``[255]``, ``ing_bytes[0]`` to
+ingress client         271    west   M4     y 126.82 to 237.68  0.409    ``ing_data[0]`` to ``[255]``, ``ing_bytes[0]`` to
                                                                          ``[5]``, ``ing_trib[0]`` to ``[6]``, ``ing_ready``,
                                                                          ``ing_valid``
 egress client          266    west   M4     y 11.80 to 114.02   0.384    ``egr_data[0]`` to ``[255]``, ``egr_trib[0]`` to
                                                                          ``[6]``, ``egr_lost``, ``egr_sof``, ``egr_valid``
-fabric transmit        268    east   M4     y 126.82 to 197.18  0.263    plane 3 to plane 0, each as ``fab_tx_credit``,
+fabric transmit        268    east   M4     y 126.82 to 237.68  0.414    plane 3 to plane 0, each as ``fab_tx_credit``,
                                                                          ``fab_tx_sof``, ``fab_tx_valid``, then its 64 data
                                                                          bits from bit 64p up
 fabric receive and     276    east   M4     y 11.80 to 114.02   0.370    plane 3 to plane 0, each as ``fab_peer_up``,
 link                                                                     ``fab_up``, ``fab_rx_credit``, ``fab_rx_sof``,
                                                                          ``fab_rx_valid``, then its 64 data bits from bit 64p up
-APB                    87     north  M5     x 735.50 to 742.50  0.080    ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+APB                    87     north  M5     x 552.66 to 559.66  0.080    ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
                                                                          ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15]`` to
                                                                          ``[0]``, ``apb_pwdata[31]`` to ``[0]``,
                                                                          ``apb_prdata[31]`` to ``[0]``, ``apb_pready``,
                                                                          ``apb_pslverr``
-scan, chains 0 to 7    17     north  M5     x 743.00 to 747.00  0.235    ``scan_en``, ``scan_in[7]`` to ``[0]``, ``scan_out[7]``
+scan, chains 0 to 7    17     north  M5     x 560.16 to 564.16  0.235    ``scan_en``, ``scan_in[7]`` to ``[0]``, ``scan_out[7]``
                                                                          to ``[0]``
-scan, chains 8 to 16   18     north  M5     x 747.50 to 751.50  0.222    ``scan_in[16]`` to ``[8]``, ``scan_out[16]`` to ``[8]``
+scan, chains 8 to 16   18     north  M5     x 564.66 to 568.66  0.222    ``scan_in[16]`` to ``[8]``, ``scan_out[16]`` to ``[8]``
 time base, clock and   50     south  M5     x 453.21 to 477.21  0.480    ``tbase_time[47]`` to ``[24]``, ``clk``, ``rst_n``,
 reset                                                                    ``tbase_time[23]`` to ``[0]``
 =====================  =====  =====  =====  ==================  =======  ========================================================
@@ -466,7 +468,7 @@ protocol models                             not rerun on revision 3
 pin layers                                  the pin scripts use M4 and M5 alone, where the salina_sar specification,
                                             sections 5.2 and 5.3, names M6 on the west and east edges and M7 for the
                                             moved egress bus (found while writing these notes)
-APB and scan corridor                       the floorplan puts it at die x 735.0 to 755.0 um, where the salina_sar
-                                            specification, section 12.3, still puts both corridors at the die's middle
-                                            (found while writing these notes)
+die outline                                 930.42 x 240.84 um (3.9:1) against the plan's strip of about 5:1, because
+                                            ``sar_ingress`` needs 112 um of height for the nets across its macro row at
+                                            47% utilization (run r42)
 ==========================================  ==============================================================================

@@ -15,54 +15,52 @@ the partitions and the chip pins.
 
 ![Whole die by unit](doc/layout.png)
 
-The whole die after detailed placement (run r37), 930.42 x 200.34 um, drawn
+The whole die, 930.42 x 240.84 um, with `sar_ingress` after detailed
+placement (run r42) and `sar_egress` after its clock tree (run r45), drawn
 by `make picture DESIGN=salina_sar` (scripts/layout_picture.py): macros grey,
-`sar_ingress` in the north sub-strip (ingress units orange to green,
-transmit planes teal at the east end), the top's cells in the channel,
-`sar_egress` in the south sub-strip (pool row grey at the west, pool and
-reorder blue to purple, playout pink, receive planes teal). Each level's own
-picture is doc/layout_LEVEL.png; those of the partitions show the second
-pass's placements (run r38, 032ac86).
+`sar_ingress` in the north-west (ingress units orange to green, transmit
+planes teal at its east end), the top's cells in the channel and in its
+east region, where it carries the fabric transmit wires, `sar_egress` in
+the south sub-strip (pool row grey at the west, pool and reorder blue to
+purple, playout pink, receive planes teal). Each level's own picture is
+doc/layout_LEVEL.png.
 
 ## Status
 
-The design is **not signed off**, and no level has been detail-routed. The
-first full pass of the hierarchy stopped at global routing (run r38), because
-both partitions' routes left overflow, and detailed routing waits for none.
-In `sar_ingress` the macro row leaves 24 um under the macros for every wire
-along the strip: about 3,100 nets cross the row where it offers about 1,600
-horizontal tracks, and global routing overflowed by 384,767 (267,039 in two
-passes on the second pass's placement). Turning the macros a quarter halved
-that (140,982) but does not route; a taller ingress strip with turned macros
-in both partitions is the step that matches the demand, and it changes both
-outlines and the top. In `sar_egress` the macro grid's stacks walled the
-pins at the pool macros' top edges (85 overflows); with the grid moved, 131
-remained over the macros' interiors, 47 with the vertical layers closed over
-the SRAMs, 44 with those layers given their whole capacity and 23 with the
-macros' edge strips open, all in tiles at the top of two pool macros beside
-a crowded pin channel (run r39). Those channels are now closed to every
-cell (run r41): the placement repairs to -213.1 ps, worse than the second
-pass's -89.3 ps, and the tree stage's legalization, which stopped on 23
-tree buffers inside the channels, has been widened; its tree and global
-route had not ended at this commit. A count of the nets across the ingress
-macro row by unit and bus (run r40) found the datapath buses themselves
-(`cell_data`, `asm_full_data`) at full width under the eastern macros, so
-spreading the pairs moves the excess east rather than removing it; a core
-of about 102 um (turned macros) to 112 um (upright) is the estimate.
+The design is **not signed off**, and no level has a routed database.
+`sar_egress` went through its tree (with the stage's bounded repair) and
+global routing for the first time and started detailed routing with 70
+global-route overflows, against the rule of none, to learn the stage's
+memory and time: its first iteration took 40 minutes at 9 threads and 38.6
+GB and left 100,576 violations, and the run was stopped at the session's
+end (run r45). ROUTE_STATUS
 
-RTL changes of this pass, each with every bench run passing on revision 2's
-figures: clock gate enables formed from registers in both partitions and
-the pool's registered reset copies (review cases P2 and P5), bench tests
-for the mutant survivors 2, 6 and 28 and runs for the open review cases W6
-and W7 (`limits`), W10 (`window`, failing as a listed miss) and R10 (SRAM
-activity). The flow now repairs setup after detailed placement (P1): the
-second pass places `sar_ingress` at -175.1 ps and `sar_egress` at -89.3 ps,
-against -47 ps. Its tree stage repairs as well, but on `sar_egress` the
-repair made no progress on its worst path in 47 minutes and was stopped;
-its tree without repair leaves 128 of 1,572 gate enables failing, worst
--348.2 ps from the `rst_pool_write` pin, which the merged second round of
-egress RTL fixes. Every open item stands in `signoff/pending` with its
-figure and cause.
+`sar_ingress` now has the height that its macro row needs (run r42). About
+3,100 nets cross the row, which at 71.28 um left 24.5 um of rows below it
+and overflowed global routing by 267,039. At 47% its core is 588.06 x
+111.78 um, the die 930.42 x 240.84 um (3.9:1 against the plan's 5:1), and
+the top carries the fabric transmit wires over the 339 um east of it. The
+partition places at -21.6 ps after repair, inside the -47 ps target for
+the first time, and its global route judge leaves 568 overflows, against
+267,039. Both partitions' remaining overflow is one class: read data of
+the banks next to a crowded pin channel, routed over the macro on M6 and
+dropped at its logic-facing edge into tiles with no vertical track (runs
+r42, r45). `sar_egress`'s tree leaves setup at -280.3 ps and hold at
+-313.3 ps after its repair, with core skew of 180.9 ps at SS: its clock
+gates arrive about 600 ps before their leaf flops, and insertion reaches
+1,351 ps (review case P4, not yet worked). The top places at +2.3 ps on the
+partitions' placed views, and revision B's ECO has been rewritten for the
+top and tried on that placement (run r44, 0.106% of cells against 4%).
+Scripts for flat timing and core skew across the three levels exist (run
+r43) and have not yet had routed levels to read.
+
+RTL changes of the earlier passes, each with every bench run passing on
+revision 2's figures: clock gate enables formed from registers in both
+partitions and the pool's registered reset copies (review cases P2 and
+P5), bench tests for the mutant survivors 2, 6, 28 and 99 and runs for
+the open review cases W6 and W7 (`limits`), W10 (`window`, failing as a
+listed miss) and R10 (SRAM activity). Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets against measured results
 
@@ -74,17 +72,17 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | after detailed placement and setup repair: `sar_ingress` -175.1 ps, TNS -45.9 ns (-252.5 ps before repair); `sar_egress` -89.3 ps, -0.54 ns (-247.3 ps before); not closed | r38, 032ac86 |
-| clock tree | gate enables met with the tree built | second pass, balanced, no timing repair, SS: `sar_ingress` 55 of 967 gate enables failing, worst -524.9 ps (copies of the port's word gates, enabled from one `port_valid` flop), registers -310.0 ps, hold -141.8 ps; `sar_egress` 128 of 1,572 failing, worst -348.2 ps (`rst_pool_write` into `pool_write`'s gate, fixed with nine other classes in f3adb22, not yet built), registers -160.5 ps, hold -167.5 ps; the tree stage's own repair made no progress on `sar_egress`'s worst path in 47 min and was stopped; the top's tree not built | r38, r39; 032ac86 |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r42, 741383c; r45, 3f34255 |
+| clock tree | gate enables met with the tree built | `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress`'s tree on the new outline built, not yet read; the top's tree not built | r45, 3f34255 |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top on the partitions' placed views: egress out +339.7 ps, fabric in +421.9 ps, fabric out +183.2 ps, ingress in +134.0 ps, `ing_ready` +255.1 ps; every partition port group meets its own budget | r37, a8e60a9 |
 | port budgets, revision B | 470 egress, 489 fabric | at the top with revision A's pins: egress out +245.7 ps, fabric in +355.9 ps, fabric out +117.2 ps; the partitions take revision B's budgets themselves: egress out +181.6 ps at 590 ps (470 and 120 ps of top route), fabric out +153.5 and +140.1 ps at 499 ps | r37, a8e60a9 |
-| starting utilization | 47% | `sar_ingress` 46.9%, `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 200.34 um | floorplan of a9befd3 |
-| layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; partition grids of M1 and M2 followpins, M8 over the macros with a strap offset for each SRAM master, M9 straps as supply pins; global route overflow `sar_ingress` 384,767, `sar_egress` 85 (r37 trees), then 131, 47, 44 and 23 (second pass); no level detail-routed | r38, r39 |
-| SLVT share | at most 28% of cells | after the placement repair 6.6% of `sar_ingress`'s and 8.8% of `sar_egress`'s cells | r38, 032ac86 |
-| core skew | 80 ps across all levels | not measured across the levels; each partition alone (scripts/clock_skew.py, placement parasitics): `sar_ingress` 94.8 ps at SS and 181.8 ps at FF, insertion up to 1,048 ps, 13,567 tree buffers; `sar_egress` 94.2 and 168.5 ps, up to 997 ps, 15,733 buffers | r37, a8e60a9 |
+| starting utilization | 47% | `sar_ingress` 47.0% (588.06 x 111.78 um core), `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height) | floorplan of 741383c |
+| layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; partition grids of M1 and M2 followpins, M8 over the macros with a strap offset for each SRAM master, M9 straps as supply pins; global route overflow `sar_egress` 70 on its tree (r45), `sar_ingress` 568 judged on its new outline's placement (r42, was 267,039); `sar_egress`'s detailed route stopped after two iterations with 37,705 violations, 44.1 GB at 9 threads | r42, r45 |
+| SLVT share | at most 28% of cells | after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r42, r45 |
+| core skew | 80 ps across all levels | not measured across the levels (scripts/clock_skew.py --level exists and has not yet had three trees to read, run r43); each partition alone, placement parasitics: `sar_egress` 180.9 ps at SS and 228.6 ps at FF, insertion up to 1,350.9 ps, 17,847 tree buffers; `sar_ingress` 94.8 and 181.8 ps on its old outline's tree | r45; r37 |
 | static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `make ir-judge`, activity 0.2: `sar_egress`'s second tree with the moved macro grid, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`), worst cell pins 4.42% and 4.35%, over the share; `sar_ingress` 1.32% at its worst macro on r37's placement, 4.97% at cell pins; the top not judged | r38, 032ac86; r37 |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
