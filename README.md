@@ -31,9 +31,10 @@ The design is **not signed off**, and no level has a routed database.
 `sar_egress` went through its tree (with the stage's bounded repair) and
 global routing for the first time and started detailed routing with 70
 global-route overflows, against the rule of none, to learn the stage's
-memory and time: its first iteration took 40 minutes at 9 threads and 38.6
-GB and left 100,576 violations, and the run was stopped at the session's
-end (run r45). ROUTE_STATUS
+memory and time: two iterations took 83 minutes at 9 threads, peaked at
+44.1 GB and took the violations from 118,660 to 37,705, mostly on M2, and
+the run was then stopped at the session's end (run r45). At that peak the
+two partitions cannot route side by side on the 47 GB machine.
 
 `sar_ingress` now has the height that its macro row needs (run r42). About
 3,100 nets cross the row, which at 71.28 um left 24.5 um of rows below it
