@@ -92,11 +92,37 @@ up) leave without a track. A judge with M5 left open over the macros
 macros is not what causes them. ``sar_egress`` showed the same class at the
 top edge of two pool macros (run r39).
 
-4 Not run
+4 Tree and global route
+-----------------------
+
+The tree stage (main's database, 6 threads, 24 min) built the tree, repaired
+setup for 780 s and stopped its hold repair at its bound of 10% buffers
+(12,475 hold buffers), which had ended the stage with RSZ-0060 before the
+bound was made to end without an error (2a3cbbe). Insertion runs from 308
+to 669 ps, against up to 1,351 ps in ``sar_egress``, because the
+partition is shorter.
+
+===========================  ===============  ===============
+Figure, SS unless stated     before repair    after repair
+===========================  ===============  ===============
+setup WNS                    -114.2 ps        -97.2 ps
+setup TNS                    -57.07 ns        -9.92 ns
+hold WNS                     -112.3 ps        -95.7 ps
+hold WNS, FF                 -57.4 ps         -46.7 ps
+===========================  ===============  ===============
+
+The stage's timing report of the saved database reads -101.5 ps, hold
+-71.0 ps, 131,007 cells and SLVT 5.1%. The global route stage (8 overflow
+passes, 4 threads, beside a CI trial) left 64 overflows, 49 on M5, against
+568 at the judge of the placement: 43 of them in tiles with no capacity at
+y = 67 um, just inside the bottom edge of the macros, on the banks' read
+data (``u_asm_5.rdata`` 36, ``u_asm_6`` 16), the class that ``sar_egress``
+shows (run r45).
+
+5 Not run
 ---------
 
-No tree, global route stage or detailed route of the new outline in this
-record. The top was placed on the new outline with both partitions'
+No detailed route of the new outline. The top was placed on the new outline with both partitions'
 placed views (``make place DESIGN=salina_sar``, 6 threads): WNS +2.3 ps
 after its repair, 6,787 cells, SLVT 14.9%, and the floorplan check passes;
 its fabric outputs meet revision A's budget by 2.3 ps and miss revision

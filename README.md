@@ -42,8 +42,8 @@ and overflowed global routing by 267,039. At 47% its core is 588.06 x
 111.78 um, the die 930.42 x 240.84 um (3.9:1 against the plan's 5:1), and
 the top carries the fabric transmit wires over the 339 um east of it. The
 partition places at -21.6 ps after repair, inside the -47 ps target for
-the first time, and its global route judge leaves 568 overflows, against
-267,039. Both partitions' remaining overflow is one class: read data of
+the first time. After its tree the global route stage leaves 64
+overflows, against 267,039 at the old height. Both partitions' remaining overflow is one class: read data of
 the banks next to a crowded pin channel, routed over the macro on M6 and
 dropped at its logic-facing edge into tiles with no vertical track (runs
 r42, r45). `sar_egress`'s tree leaves setup at -280.3 ps and hold at
@@ -74,14 +74,14 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r42, 741383c; r45, 3f34255 |
-| clock tree | gate enables met with the tree built | `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress`'s tree on the new outline built, not yet read; the top's tree not built | r45, 3f34255 |
+| clock tree | gate enables met with the tree built | `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r45, 3f34255; r42, 2a3cbbe |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top on the partitions' placed views: egress out +339.7 ps, fabric in +421.9 ps, fabric out +183.2 ps, ingress in +134.0 ps, `ing_ready` +255.1 ps; every partition port group meets its own budget | r37, a8e60a9 |
 | port budgets, revision B | 470 egress, 489 fabric | at the top with revision A's pins: egress out +245.7 ps, fabric in +355.9 ps, fabric out +117.2 ps; the partitions take revision B's budgets themselves: egress out +181.6 ps at 590 ps (470 and 120 ps of top route), fabric out +153.5 and +140.1 ps at 499 ps | r37, a8e60a9 |
 | starting utilization | 47% | `sar_ingress` 47.0% (588.06 x 111.78 um core), `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height) | floorplan of 741383c |
-| layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; partition grids of M1 and M2 followpins, M8 over the macros with a strap offset for each SRAM master, M9 straps as supply pins; global route overflow `sar_egress` 70 on its tree (r45), `sar_ingress` 568 judged on its new outline's placement (r42, was 267,039); `sar_egress`'s detailed route stopped after two iterations with 37,705 violations, 44.1 GB at 9 threads | r42, r45 |
+| layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; partition grids of M1 and M2 followpins, M8 over the macros with a strap offset for each SRAM master, M9 straps as supply pins; global route overflow `sar_egress` 70 on its tree (r45), `sar_ingress` 64 on its new outline's tree (r42, was 267,039 at 71.28 um); `sar_egress`'s detailed route stopped after two iterations with 37,705 violations, 44.1 GB at 9 threads | r42, r45 |
 | SLVT share | at most 28% of cells | after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r42, r45 |
 | core skew | 80 ps across all levels | not measured across the levels (scripts/clock_skew.py --level exists and has not yet had three trees to read, run r43); each partition alone, placement parasitics: `sar_egress` 180.9 ps at SS and 228.6 ps at FF, insertion up to 1,350.9 ps, 17,847 tree buffers; `sar_ingress` 94.8 and 181.8 ps on its old outline's tree | r45; r37 |
 | static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `make ir-judge`, activity 0.2: `sar_egress`'s second tree with the moved macro grid, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`), worst cell pins 4.42% and 4.35%, over the share; `sar_ingress` 1.32% at its worst macro on r37's placement, 4.97% at cell pins; the top not judged | r38, 032ac86; r37 |
