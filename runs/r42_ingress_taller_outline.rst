@@ -119,6 +119,14 @@ y = 67 um, just inside the bottom edge of the macros, on the banks' read
 data (``u_asm_5.rdata`` 36, ``u_asm_6`` 16), the class that ``sar_egress``
 shows (run r45).
 
+The same database and ``flow/grt_pre.tcl`` routed again by a script outside
+the repository with the stage's 8 overflow passes gave 24 overflows (16 on
+M5) at 8 threads, and 51 (33 on M5) at 4 threads with the closed area's
+margin widened from 2 to 4 um. Global routing therefore does not repeat
+across thread counts here, and its count of this class moves by more than
+the settings tried change it; the stage's own figure at its own thread
+count is the one recorded.
+
 5 Not run
 ---------
 
