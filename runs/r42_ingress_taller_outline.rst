@@ -127,10 +127,22 @@ across thread counts here, and its count of this class moves by more than
 the settings tried change it; the stage's own figure at its own thread
 count is the one recorded.
 
-5 Not run
+5 Detailed route, stopped
+------------------------
+
+Detailed routing of that global route was started at 12 threads, alone on
+the machine (``make route``, 8 iterations set). Pin access took 4.3
+minutes. The first iteration reached 80% in 17.4 minutes with 41,449
+violations, at 45.4 GB by the router's count and 46.2 GB resident, 93% of
+the machine's memory, and was stopped there before the kernel would stop
+it. ``sar_egress`` peaked at 44.1 GB at 9 threads (run r45), so the
+router's memory grows with its thread count as much as with the design,
+and ``sar_ingress`` has to route at 8 to 9 threads.
+
+6 Not run
 ---------
 
-No detailed route of the new outline. The top was placed on the new outline with both partitions'
+No complete detailed route of the new outline. The top was placed on the new outline with both partitions'
 placed views (``make place DESIGN=salina_sar``, 6 threads): WNS +2.3 ps
 after its repair, 6,787 cells, SLVT 14.9%, and the floorplan check passes;
 its fabric outputs meet revision A's budget by 2.3 ps and miss revision

@@ -92,5 +92,6 @@ r42-place-ingress-2,741383c with 30 um channels (not kept),detailed placement an
 r42-place-ingress-main,741383c,detailed placement and setup repair of sar_ingress at 589.14 x 112.86 um on main; grt-judge,-22,-59,-5,568,,,r42_ingress_taller_outline.rst
 r42-place-top,741383c,detailed placement of salina_sar on the partitions' placed views at 930.42 x 240.84 um,2,0,-8,,,,r42_ingress_taller_outline.rst
 r42-grt-ingress,2a3cbbe,clock tree and global route of sar_ingress at its new outline,-97,-9921,-96,64,,,r42_ingress_taller_outline.rst
+r42-route-ingress,a4d2bcd,detailed route of sar_ingress at 12 threads stopped at 80% of its first iteration (46.2 GB),,,,64,41449,,r42_ingress_taller_outline.rst
 r44-eco-b,318a629,revision B ECO on the placed top (placement parasitics; egress out +70.3 ps at 470 ps),-64,-232,,,,,r44_revision_b_on_revision_3.rst
 r45-route-egress,3f34255,clock tree and global route of sar_egress; detailed route stopped after two iterations (peak 44.1 GB at 9 threads),-280,-30795,-313,70,37705,,r45_egress_first_route.rst

@@ -34,7 +34,9 @@ global-route overflows, against the rule of none, to learn the stage's
 memory and time: two iterations took 83 minutes at 9 threads, peaked at
 44.1 GB and took the violations from 118,660 to 37,705, mostly on M2, and
 the run was then stopped at the session's end (run r45). At that peak the
-two partitions cannot route side by side on the 47 GB machine.
+two partitions cannot route side by side on the 47 GB machine, and
+`sar_ingress`'s first iteration at 12 threads reached 46.2 GB at 80% and
+was stopped (run r42), so each partition routes alone at 8 to 9 threads.
 
 `sar_ingress` now has the height that its macro row needs (run r42). About
 3,100 nets cross the row, which at 71.28 um left 24.5 um of rows below it
