@@ -16,13 +16,13 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 # so it waits until the clock is nearly met.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Global routing runs at most eight passes to remove overflow and then goes
-# on with what is left, so that the stage ends within a session and the
-# detailed router, which judges the congestion, can start from its database.
-# On the placement of run r18 with the two-cut grid stacks, two passes left
-# 12,526 tracks, five 5,364 and ten 2,001, at five to seven minutes a pass.
-# Overflow left is a miss that the route record gives.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 8 -congestion_report_iter_step 4 \
+# Global routing runs at most fifty passes to remove overflow and then goes
+# on with what is left, which the route record gives as a miss. On the
+# trees of run r42 (sar_ingress) and r45 (sar_egress) eight passes left 64
+# and 70 overflows in tiles beside the banks' pin channels, which no layer
+# adjustment tried removed; on the same sar_ingress database ten passes
+# left none (run r46), at about 20 s a pass.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 \
                            -allow_congestion -verbose
 
 # No antenna repair. The kit's technology LEF has no antenna rules and the
