@@ -68,7 +68,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # command line (GPL_TIMING_DRIVEN=0 and the like) count too;
 # thread count, build folder and check targets do not.
 TOOLS     := $(shell $(YOSYS) -V 2>&1 | head -1) $(shell $(OPENROAD) -version 2>&1 | tail -1)
-OVERRIDES := $(filter-out NUM_CORES=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=% STAGE=%,$(MAKEOVERRIDES))
+OVERRIDES := $(filter-out NUM_CORES=% ROUTE_CORES=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=% STAGE=%,$(MAKEOVERRIDES))
 SETTINGS  := $(FLOW_HOME) $(DONT_USE) $(TOOLS) $(OVERRIDES)
 
 # stage name, input files, result file, commands
@@ -365,8 +365,16 @@ LEVEL_CHECKS := flat-timing clock-skew-levels
 # Both partitions to their final databases side by side, their final views,
 # the top on them, then sign-off of each level in order and the project's
 # own checks of each. Not yet run end to end on revision 3.
+# The partitions are built side by side through global routing. The
+# detailed router needs about 4 GB a thread on either partition (run r45:
+# 44.1 GB peak for sar_egress at 9 threads, run r42: 46.2 GB for
+# sar_ingress at 12), so two cannot route at once on a 47 GB machine: they
+# route one after the other at ROUTE_CORES threads each.
+ROUTE_CORES ?= 8
 signoff: xcheck
-	$(MAKE) --no-print-directory partitions STAGE=final
+	$(MAKE) --no-print-directory partitions STAGE=grt
+	$(MAKE) --no-print-directory final DESIGN=sar_ingress NUM_CORES=$(ROUTE_CORES)
+	$(MAKE) --no-print-directory final DESIGN=sar_egress NUM_CORES=$(ROUTE_CORES)
 	$(MAKE) --no-print-directory partition-views PARTITION_STAGE=6_final
 	$(MAKE) --no-print-directory final DESIGN=salina_sar PARTITION_STAGE=6_final
 	@status=0; \

@@ -137,7 +137,9 @@ Every stage takes the level as `DESIGN` (`sar_ingress`, `sar_egress` or
 `salina_sar`) and reruns only when the content of its inputs changed:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make final`. `make partitions STAGE=place` builds both
-partitions side by side at 7 threads each, and `make abstract` writes a
+partitions side by side at 7 threads each (through `grt` only: the
+detailed router needs about 4 GB a thread, so `make signoff` routes them
+one after the other at `ROUTE_CORES`, 8), and `make abstract` writes a
 partition's LEF and its slow, typical and fast views of `VIEW_STAGE`, one
 corner a session, which the top reads at `PARTITION_STAGE`. Other targets:
 `make sim` (testbench runs), `make model` (protocol models, outside CI),
