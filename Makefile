@@ -68,7 +68,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # command line (GPL_TIMING_DRIVEN=0 and the like) count too;
 # thread count, build folder and check targets do not.
 TOOLS     := $(shell $(YOSYS) -V 2>&1 | head -1) $(shell $(OPENROAD) -version 2>&1 | tail -1)
-OVERRIDES := $(filter-out NUM_CORES=% ROUTE_CORES=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=% STAGE=%,$(MAKEOVERRIDES))
+OVERRIDES := $(filter-out NUM_CORES=% ROUTE_CORES=% ROUTE_MEMORY_GB=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=% STAGE=%,$(MAKEOVERRIDES))
 SETTINGS  := $(FLOW_HOME) $(DONT_USE) $(TOOLS) $(OVERRIDES)
 
 # stage name, input files, result file, commands
@@ -265,9 +265,16 @@ check-floorplan-case:
 # Detailed routing, antenna repair and filler cells. The route step starts
 # even when global routing left overflow; the router's report counts what
 # that leaves (run r21).
+# The detailed router's peak (49 GB and rising when sar_ingress was
+# stopped by the kernel in run r46) is above this machine's 47 GB, so the
+# stage needs swap, and refuses to start without enough
+ROUTE_MEMORY_GB ?= 80
+ROUTE_MEMORY = awk '/^(MemTotal|SwapTotal):/ { total += $$2 } END { gb = total / 1048576; \
+  if (gb < $(ROUTE_MEMORY_GB)) { printf "route: %.0f GB of memory and swap, under the $(ROUTE_MEMORY_GB) GB that detailed routing needs\n", gb; exit 1 } }' /proc/meminfo
+
 route: grt
 	$(call stage,route,$(ROUTE_IN),$(RESULTS)/5_route.odb, \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(ROUTE_MEMORY) && $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, netlist and DEF, then the GDS with the macros' layouts
 final: route
@@ -365,11 +372,12 @@ LEVEL_CHECKS := flat-timing clock-skew-levels
 # Both partitions to their final databases side by side, their final views,
 # the top on them, then sign-off of each level in order and the project's
 # own checks of each. Not yet run end to end on revision 3.
-# The partitions are built side by side through global routing. The
-# detailed router needs about 4 GB a thread on either partition (run r45:
-# 44.1 GB peak for sar_egress at 9 threads, run r42: 46.2 GB for
-# sar_ingress at 12), so two cannot route at once on a 47 GB machine: they
-# route one after the other at ROUTE_CORES threads each.
+# The partitions are built side by side through global routing, then
+# routed one after the other at ROUTE_CORES threads each. The detailed
+# router keeps every finished worker of a batch until the batch ends, so
+# its memory follows the partition's area, not its threads: sar_ingress
+# reached 49 GB at 8 threads and 46.2 GB at 12 (runs r46, r42), and
+# sar_egress 44.1 GB at 9 (run r45).
 ROUTE_CORES ?= 8
 signoff: xcheck
 	$(MAKE) --no-print-directory partitions STAGE=grt

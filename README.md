@@ -138,8 +138,9 @@ Every stage takes the level as `DESIGN` (`sar_ingress`, `sar_egress` or
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make final`. `make partitions STAGE=place` builds both
 partitions side by side at 7 threads each (through `grt` only: the
-detailed router needs about 4 GB a thread, so `make signoff` routes them
-one after the other at `ROUTE_CORES`, 8), and `make abstract` writes a
+detailed router's memory follows the partition's area, about 49 GB each,
+so `make signoff` routes them one after the other at `ROUTE_CORES`, 8,
+and the route stage needs 80 GB of memory and swap), and `make abstract` writes a
 partition's LEF and its slow, typical and fast views of `VIEW_STAGE`, one
 corner a session, which the top reads at `PARTITION_STAGE`. Other targets:
 `make sim` (testbench runs), `make model` (protocol models, outside CI),
