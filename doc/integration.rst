@@ -461,13 +461,11 @@ partition sign-off                          no partition has a whole sign-off ru
                                             end to end on revision 3
 run time                                    no partition routed, so the 4.5 h a partition and 7 h in all are unmeasured
 bench run time                              208 s for sign-off's twelve runs against 40 s (CI trial of a06ac5d)
-mutant survivor 99                          ``bank_gate_rst[4]`` of the pool stuck at 0 has neither a test nor a reason
-                                            (salina_sar design review, section 12)
+mutant survivor 99                          ``bank_gate_rst[4]`` of the pool stuck at 0 is unobservable at the ports
+                                            by reasoning, not proved, and caught only by a bound check of ``make sim``
+                                            that sign-off's bench cannot use (salina_sar design review, section 12)
 bench run ``window``                        fails as a listed miss (salina_sar design review, section 3, case W10)
 protocol models                             not rerun on revision 3
-pin layers                                  the pin scripts use M4 and M5 alone, where the salina_sar specification,
-                                            sections 5.2 and 5.3, names M6 on the west and east edges and M7 for the
-                                            moved egress bus (found while writing these notes)
 die outline                                 930.42 x 240.84 um (3.9:1) against the plan's strip of about 5:1, because
                                             ``sar_ingress`` needs 112 um of height for the nets across its macro row at
                                             47% utilization (run r42)

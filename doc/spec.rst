@@ -1954,7 +1954,8 @@ APB                    87     north
 scan                   35     north
 =====================  =====  ============================================
 
-The west edge carries 537 pins in 148 um (0.28 um a pin) and the east edge 544, on the horizontal layers M4 and M6.
+The west edge carries 537 pins and the east edge 544. Pins of the west and east edges lie on M4 and those of the
+north and south edges on M5, each on a routing track. The integration notes give each group's span.
 The egress pins of revision A sit on the south half of the west edge, next to the corner they move around in
 revision B.
 
@@ -1963,7 +1964,7 @@ revision B.
 
 Revision B is the top level's next floorplan, which awaits the approval of the neighbouring mapper. The mapper grows
 and its demapper half moves to the southwest of this block, so the fabric routes lengthen and the egress client bus,
-266 pins, moves to the western 120 um of the south edge (0.45 um a pin on the vertical layers M5 and M7). Every
+266 pins, moves to the western 120 um of the south edge (0.45 um a pin, on M5). Every
 other pin stays. The egress flops sit in the south half of the west port band, and revision A leaves free rows
 within 60 um of the southwest corner for the buffers that revision B needs. Revision B is an ECO on revision A's
 routed database with RTL, macros, power grid, clock tree, clock gates and all other pins frozen. At most 4% of the
