@@ -2,7 +2,6 @@
   "top": "sar_egress",
   "files": [
     "rtl/sar_pkg.sv",
-    "rtl/sram_64x256.sv",
     "rtl/sram_256x256.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x64.sv",
@@ -63,6 +62,7 @@
   "bench": {
     "top": "salina_sar_tb",
     "files": [
+      "rtl/sram_64x256.sv",
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/time_base.sv",

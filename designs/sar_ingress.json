@@ -3,9 +3,7 @@
   "files": [
     "rtl/sar_pkg.sv",
     "rtl/sram_64x256.sv",
-    "rtl/sram_256x256.sv",
     "rtl/sram_128x64.sv",
-    "rtl/sram_256x64.sv",
     "rtl/clock_gate.sv",
     "rtl/ing_port.sv",
     "rtl/ing_packer.sv",
@@ -58,6 +56,8 @@
   "bench": {
     "top": "salina_sar_tb",
     "files": [
+      "rtl/sram_256x64.sv",
+      "rtl/sram_256x256.sv",
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/time_base.sv",

@@ -101,6 +101,11 @@ output_pct = [0, 40]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The bench is the top's, so it builds sar_ingress's SRAMs as well
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]

@@ -105,6 +105,13 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name  = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
+# The bench is the top's, so it builds sar_egress's SRAMs as well
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
