@@ -19,6 +19,16 @@ odb   = "build/sar_ingress/results/asap7/sar_ingress/base/$stage.odb"
 gds   = "build/sar_ingress/results/asap7/sar_ingress/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The sprayer's registers have fields in bits 0, 1 and 4 only
+[[allow]]
+what   = "constant_output"
+names  = ["rb_rdata_spray[2]", "rb_rdata_spray[3]", "rb_rdata_spray[5]", "rb_rdata_spray[6]", "rb_rdata_spray[7]", "rb_rdata_spray[8]", "rb_rdata_spray[9]", "rb_rdata_spray[10]", "rb_rdata_spray[11]", "rb_rdata_spray[12]", "rb_rdata_spray[13]", "rb_rdata_spray[14]", "rb_rdata_spray[15]", "rb_rdata_spray[16]", "rb_rdata_spray[17]", "rb_rdata_spray[18]", "rb_rdata_spray[19]", "rb_rdata_spray[20]", "rb_rdata_spray[21]", "rb_rdata_spray[22]", "rb_rdata_spray[23]", "rb_rdata_spray[24]", "rb_rdata_spray[25]", "rb_rdata_spray[26]", "rb_rdata_spray[27]", "rb_rdata_spray[28]", "rb_rdata_spray[29]", "rb_rdata_spray[30]", "rb_rdata_spray[31]"]
+reason = "read-back bits of TX_CAL_CTRL and TX_CAL that the register map leaves empty (salina_sar interface, section 12.2) read as zero; csr returns them as zeros at the top"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
