@@ -95,3 +95,8 @@ r42-grt-ingress,2a3cbbe,clock tree and global route of sar_ingress at its new ou
 r42-route-ingress,a4d2bcd,detailed route of sar_ingress at 12 threads stopped at 80% of its first iteration (46.2 GB),,,,64,41449,,r42_ingress_taller_outline.rst
 r44-eco-b,318a629,revision B ECO on the placed top (placement parasitics; egress out +70.3 ps at 470 ps),-64,-232,,,,,r44_revision_b_on_revision_3.rst
 r45-route-egress,3f34255,clock tree and global route of sar_egress; detailed route stopped after two iterations (peak 44.1 GB at 9 threads),-280,-30795,-313,70,37705,,r45_egress_first_route.rst
+r46-grt-ingress,45a88a0,global route of sar_ingress's tree with up to fifty overflow passes (none left after 10),-270,-64853,-92,0,,,r46_ingress_first_route.rst
+r46-grt-egress,45a88a0,global route of sar_egress's tree with up to fifty overflow passes (none left after 16),-263,-66472,-360,0,,,r46_ingress_first_route.rst
+r46-route-ingress,45a88a0,detailed route of sar_ingress at 8 threads (2 h 14 min; 48.9 GB peak with swap) to final database and GDS; router left 293,,,,0,293,,r46_ingress_first_route.rst
+r46-signoff-ingress,b1bb101,whole sign-off run of sar_ingress on its final database (routed parasitics; SS setup and hold),-357,-193800,-89,0,84,20190,r46_ingress_first_route.rst
+r47-tree-egress,8bd42bf,sar_egress tree rebuilt on branch p4 (64.9 ps core skew SS before repair; stage stopped for memory),-170,-64400,-132,,,,r47_egress_tree.rst

@@ -27,35 +27,33 @@ doc/layout_LEVEL.png.
 
 ## Status
 
-The design is **not signed off**, and no level has a routed database.
-`sar_egress` went through its tree (with the stage's bounded repair) and
-global routing for the first time and started detailed routing with 70
-global-route overflows, against the rule of none, to learn the stage's
-memory and time: two iterations took 83 minutes at 9 threads, peaked at
-44.1 GB and took the violations from 118,660 to 37,705, mostly on M2, and
-the run was then stopped at the session's end (run r45). At that peak the
-two partitions cannot route side by side on the 47 GB machine, and
-`sar_ingress`'s first iteration at 12 threads reached 46.2 GB at 80% and
-was stopped (run r42), so each partition routes alone at 8 to 9 threads.
+The design is **not signed off**. `sar_ingress` is the first level of
+revision 3 routed to a GDS and run through the whole sign-off (run r46):
+its verdict is open on slack, clocks, slew, IR drop, routing, DRC, LVS and
+the record, and every function, logic and most layout checks pass (bench,
+coverage, mutants, gate simulation, equivalence, crossings, placement,
+grid, power). Routed, it misses setup by 357.2 ps and hold by 89.0 ps at
+SS with no repair after the tree stage; the router left 293 violations
+after its 8 passes, at the banks' read data pins, which sign-off reads as
+23 shorts. Global routing of both partitions now ends with no overflow:
+the class of runs r42 and r45 was the stage's limit of eight overflow
+passes, and ten and sixteen remove it. The detailed router keeps about 49
+GB of either partition whatever its threads, above the machine's 47 GB, so
+the route stage needs swap (80 GB of memory and swap, checked by the stage)
+and `make signoff` routes the partitions one after the other.
+`sar_egress`'s detailed route started from a global route without
+overflow and was still running when this was written.
 
-`sar_ingress` now has the height that its macro row needs (run r42). About
-3,100 nets cross the row, which at 71.28 um left 24.5 um of rows below it
-and overflowed global routing by 267,039. At 47% its core is 588.06 x
-111.78 um, the die 930.42 x 240.84 um (3.9:1 against the plan's 5:1), and
-the top carries the fabric transmit wires over the 339 um east of it. The
-partition places at -21.6 ps after repair, inside the -47 ps target for
-the first time. After its tree the global route stage leaves 64
-overflows, against 267,039 at the old height. Both partitions' remaining overflow is one class: read data of
-the banks next to a crowded pin channel, routed over the macro on M6 and
-dropped at its logic-facing edge into tiles with no vertical track (runs
-r42, r45). `sar_egress`'s tree leaves setup at -280.3 ps and hold at
--313.3 ps after its repair, with core skew of 180.9 ps at SS: its clock
-gates arrive about 600 ps before their leaf flops, and insertion reaches
-1,351 ps (review case P4, not yet worked). The top places at +2.3 ps on the
-partitions' placed views, and revision B's ECO has been rewritten for the
-top and tried on that placement (run r44, 0.106% of cells against 4%).
-Scripts for flat timing and core skew across the three levels exist (run
-r43) and have not yet had routed levels to read.
+`sar_egress`'s tree of run r45 leaves setup at -280.3 ps and hold at
+-313.3 ps after its repair, with core skew of 180.9 ps at SS. A rebuilt
+tree without the tree builder's delay buffers (run r47, branch `p4`, not
+merged) reaches 64.9 ps at SS and 108.9 ps at FF before repair, with
+insertion 848 to 913 ps; its stage has not yet ended its repair. The top
+places at +2.3 ps on the partitions' placed views and has not been built
+on their final views, and revision B's ECO has been tried on that
+placement only (run r44, 0.106% of cells against 4%). The flat timing and
+cross-level skew scripts (run r43) have not yet had three routed levels to
+read.
 
 RTL changes of the earlier passes, each with every bench run passing on
 revision 2's figures: clock gate enables formed from registers in both
@@ -75,20 +73,22 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r42, 741383c; r45, 3f34255 |
-| clock tree | gate enables met with the tree built | `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r45, 3f34255; r42, 2a3cbbe |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` routed, sign-off with routed parasitics and no repair after the tree: setup -357.2 ps SS (2,599 endpoints), -114.0 ps TT, +20.2 ps FF, hold -89.0 ps SS and -48.9 ps FF, not met; after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r46, b1bb101; r42, 741383c; r45, 3f34255 |
+| clock tree | gate enables met with the tree built | `sar_egress` rebuilt on branch `p4` (not merged): setup -169.6 ps and hold -132.2 ps before repair, the stage stopped in its repair for memory; `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r47, 8bd42bf; r45, 3f34255; r42, 2a3cbbe |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top on the partitions' placed views: egress out +339.7 ps, fabric in +421.9 ps, fabric out +183.2 ps, ingress in +134.0 ps, `ing_ready` +255.1 ps; every partition port group meets its own budget | r37, a8e60a9 |
 | port budgets, revision B | 470 egress, 489 fabric | at the top with revision A's pins: egress out +245.7 ps, fabric in +355.9 ps, fabric out +117.2 ps; the partitions take revision B's budgets themselves: egress out +181.6 ps at 590 ps (470 and 120 ps of top route), fabric out +153.5 and +140.1 ps at 499 ps | r37, a8e60a9 |
 | starting utilization | 47% | `sar_ingress` 47.0% (588.06 x 111.78 um core), `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height) | floorplan of 741383c |
-| layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; partition grids of M1 and M2 followpins, M8 over the macros with a strap offset for each SRAM master, M9 straps as supply pins; global route overflow `sar_egress` 70 on its tree (r45), `sar_ingress` 64 on its new outline's tree (r42, was 267,039 at 71.28 um); `sar_egress`'s detailed route stopped after two iterations with 37,705 violations, 44.1 GB at 9 threads | r42, r45 |
-| SLVT share | at most 28% of cells | after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r42, r45 |
-| core skew | 80 ps across all levels | not measured across the levels (scripts/clock_skew.py --level exists and has not yet had three trees to read, run r43); each partition alone, placement parasitics: `sar_egress` 180.9 ps at SS and 228.6 ps at FF, insertion up to 1,350.9 ps, 17,847 tree buffers; `sar_ingress` 94.8 and 181.8 ps on its old outline's tree | r45; r37 |
-| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `make ir-judge`, activity 0.2: `sar_egress`'s second tree with the moved macro grid, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`), worst cell pins 4.42% and 4.35%, over the share; `sar_ingress` 1.32% at its worst macro on r37's placement, 4.97% at cell pins; the top not judged | r38, 032ac86; r37 |
+| layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; global route without overflow on both partitions' trees with up to fifty overflow passes (10 and 16 used; 64 and 70 were left by eight); `sar_ingress` routed in 2 h 14 min at 8 threads, 48.9 GB peak with swap, 293 router violations left after 8 passes, 84 DRC markers (M7.W.2 and M7.AUX.3, 142 of 708 windows) and 23 LVS shorts; `sar_egress`'s detailed route not finished | r46, 45a88a0 and b1bb101 |
+| SLVT share | at most 28% of cells | `sar_ingress` routed 5.15% of 131,007 cells (`make slvt-share`); after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r46; r42, r45 |
+| core skew | 80 ps across all levels | `sar_ingress` routed: 67.2 ps at SS and 89.2 ps at FF (project script, placement parasitics, insertion up to 663.5 ps), sign-off's port register skew 57.2 ps against 47.05; `sar_egress` rebuilt tree on branch `p4` before repair: 64.9 ps SS, 108.9 ps FF, insertion 848 to 913 ps; not measured across the levels (scripts/clock_skew.py --level exists and has not yet had three trees to read, run r43); each partition alone, placement parasitics: `sar_egress` 180.9 ps at SS and 228.6 ps at FF, insertion up to 1,350.9 ps, 17,847 tree buffers; `sar_ingress` 94.8 and 181.8 ps on its old outline's tree | r46; r47, 8bd42bf; r45; r37 |
+| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_ingress` routed, sign-off on its workload: 1.87% of VDD and 2.70% of VSS at clock buffers; `make ir-judge`, activity 0.2: `sar_egress`'s second tree with the moved macro grid, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`), worst cell pins 4.42% and 4.35%, over the share; `sar_ingress` 1.32% at its worst macro on r37's placement, 4.97% at cell pins; the top not judged | r46, b1bb101; r38, 032ac86; r37 |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
+| sign-off | SIGNOFF PASS at every level | `sar_ingress`'s first whole run on its final database: open on slack, clocks, electrical, IR, routing, DRC, LVS and record, every other check passed or not applicable (1 h 27 min at 4 cores); `sar_egress` and the top not run | r46, b1bb101 |
+| power | reported | `sar_ingress` 99.0 mW on sign-off's workload at SS, 50.3 mW of it in its SRAMs and 10.7 mW in its clock | r46, b1bb101 |
 | payload rate | at least 200 Gb/s | 200.02 Gb/s | bench workload, CI trial of a06ac5d |
 | header latency | at most 11 cycles | 10 cycles | bench workload, CI trial of a06ac5d |
 | R1 residue bank | 200 and 190.7 Gb/s offered | 200.03 and 190.77 Gb/s | bench residue, CI trial of a06ac5d |
@@ -100,7 +100,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
 | coverage | 90% of lines and of branches | 99.76% of lines, 99.09% of branches | CI trial of a06ac5d |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | 30 of 30 (100%) and 17 of 20 (85%); survivors 107 (`rb_ack` in `cell_header`) and 110 (`pool_write`'s flush abort compare), with reasons in the design review, section 12 (numbered 105 and 108 there, in the draw on the RTL before the second pass), and 99 (`bank_gate_rst[4]` of the pool stuck at 0, from f3adb22's reset copies), unobservable at the ports by the reason in section 12 and caught only by a bound check of `make sim` that sign-off's bench cannot use | CI trial of a06ac5d |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | `sar_ingress`'s own draw in its whole run: 90% and 75%, survivors not yet read; 30 of 30 (100%) and 17 of 20 (85%); survivors 107 (`rb_ack` in `cell_header`) and 110 (`pool_write`'s flush abort compare), with reasons in the design review, section 12 (numbered 105 and 108 there, in the draw on the RTL before the second pass), and 99 (`bank_gate_rst[4]` of the pool stuck at 0, from f3adb22's reset copies), unobservable at the ports by the reason in section 12 and caught only by a bound check of `make sim` that sign-off's bench cannot use | r46; CI trial of a06ac5d |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
 | revision B ECO | at most 4% of cells added or moved | on the placed top, 284 repeaters in the top margin and one gate moved, 0.106% of the three levels' 268,641 cells; egress out +70.3 ps at 470 ps (ideal clocks, placement parasitics); not routed | r44, 318a629 |
 
