@@ -422,34 +422,38 @@ marked as found while writing these notes.
 ==========================================  ==============================================================================
 Item                                        State
 ==========================================  ==============================================================================
-detailed routing, every level               none yet; global routing overflowed in both partitions: ``sar_ingress``
-                                            384,767 on its r37 tree and 267,039 on the second pass's placement, from
-                                            the macro row's horizontal capacity (run r38); ``sar_egress`` 85, then 131,
-                                            47, 44 and 23 beside the pin channels of pool macros 5 and 6 (runs r38,
-                                            r39); a taller ingress strip with turned macros would change both outlines
-                                            and the top
-routed sign-off checks, every level         gate-level simulation, equivalence of the routed netlists, structure,
-                                            crossings, placement, macros, grid, antenna, power, DRC, LVS, corners,
-                                            parasitics, electrical rules, SDC, constrained endpoints and exceptions wait
-                                            for a routed database; the sign-off record is written by the first whole run
-core clock                                  not met: after setup repair at placement ``sar_ingress`` -175.1 ps and
-                                            ``sar_egress`` -89.3 ps against -47 ps (run r38)
+detailed routing, every level               ``sar_ingress`` routed with 293 router violations left after 8 passes, at its
+                                            banks' read data pins (run r46); ``sar_egress``'s detailed route started from
+                                            a global route without overflow and has not finished; the top waits for both;
+                                            global routing of both partitions ends with no overflow once the stage may run
+                                            up to fifty overflow passes (run r46)
+routed sign-off checks, every level         ``sar_ingress`` (run r46) passes gate-level simulation, equivalence,
+                                            structure, crossings, placement, macros, grid, power, corners, parasitics,
+                                            SDC, constrained endpoints and exceptions on its routed database, and is open
+                                            on slack, clocks, electrical rules, IR drop, routing, DRC, LVS and the record;
+                                            ``sar_egress`` and the top wait for their final databases
+core clock                                  not met: ``sar_ingress`` routed misses setup by 357.2 ps and hold by 89.0 ps
+                                            at SS with no repair after the tree stage (run r46); ``sar_egress`` after its
+                                            tree -280.3 ps (run r45)
 clock trees                                 gate enables failing on the second pass's trees: 55 of 967 in
                                             ``sar_ingress`` (worst -524.9 ps) and 128 of 1,572 in ``sar_egress``
                                             (-348.2 ps), hold -141.8 and -167.5 ps (run r39); the egress RTL of f3adb22
                                             that forms those enables from registers has no tree yet; the tree stage's
                                             repair made no progress on ``sar_egress`` and was stopped; the changed
                                             ingress RTL has not been synthesized; the top's tree is not built
-core skew                                   94.8 and 94.2 ps at SS per partition against 80 ps (run r37); not measured
-                                            across the levels
+core skew                                   ``sar_ingress`` routed 67.2 ps at SS and 89.2 ps at FF by the project's script
+                                            (run r46); ``sar_egress`` 180.9 and 228.6 ps (run r45), 64.9 and 108.9 ps
+                                            before repair with the tree of branch ``p4`` (run r47); not measured across
+                                            the levels
 clock latency at the ``clk`` pin            open until the top's tree exists (section 4)
 top timing                                  no routed database; the placed top's one miss is ``rst_pool`` inside
                                             ``sar_egress`` (-97.5 ps, run r37); no script yet times across the levels
-SLVT share                                  6.6% of ``sar_ingress``'s and 8.8% of ``sar_egress``'s cells after the
-                                            placement repair, under 28% (run r38); to be read on the routed netlists
-static IR drop                              cell pins over 1.6% in both partitions (runs r37, r39); the top not judged;
-                                            no routed figure at any level (section 7)
-power                                       not measured with the workload's activity at any level (section 8)
+SLVT share                                  5.15% of ``sar_ingress``'s routed cells (run r46) and 8.1% of ``sar_egress``'s
+                                            after its tree (run r45), under 28%
+static IR drop                              ``sar_ingress`` routed: 1.87% of VDD and 2.70% of VSS at clock buffers against
+                                            1.6% (run r46); ``sar_egress`` and the top not judged routed (section 7)
+power                                       ``sar_ingress`` 99.0 mW on sign-off's workload at SS (run r46); ``sar_egress``
+                                            and the top not measured (section 8)
 hand-off views                              GDS, LEF, Liberty, routed netlist, SPEF and SDC of revisions A and B not
                                             built; the partitions' views exist for their placed databases only
 revision B ECO                              run only on the placed top (run r44, 0.106% of the cells, egress out
@@ -457,9 +461,11 @@ revision B ECO                              run only on the placed top (run r44,
                                             not run on a routed top
 scan                                        the shift simulation reads one flat netlist, not the three levels; the
                                             partitions' chain lengths are in no run record
-partition sign-off                          no partition has a whole sign-off run, and ``make signoff`` has not run
-                                            end to end on revision 3
-run time                                    no partition routed, so the 4.5 h a partition and 7 h in all are unmeasured
+partition sign-off                          ``sar_ingress`` has one whole run, open (run r46); ``sar_egress`` none; ``make
+                                            signoff`` has not run end to end on revision 3
+run time                                    ``sar_ingress`` took 2 h 14 min to detail-route at 8 threads with a peak of
+                                            48.9 GB, above the machine's 47 GB, so the route stage needs swap; the rest of
+                                            a level and the whole build are unmeasured
 bench run time                              208 s for sign-off's twelve runs against 40 s (CI trial of a06ac5d)
 mutant survivor 99                          ``bank_gate_rst[4]`` of the pool stuck at 0 is unobservable at the ports
                                             by reasoning, not proved, and caught only by a bound check of ``make sim``
