@@ -149,6 +149,15 @@ ir              open       1.87% of VDD and 2.70% of VSS at clock buffers (limit
 record          open       run without --record
 ==============  =========  ====================================================================
 
+The DRC markers are the grid's, read from the final database at their
+places: under each M9 strap at y = 65.57 um the stack from M9 down to the
+SRAMs' M4 supply pins lands on M5 to M7 as 2 um wide pads (``via7_8`` of
+2000 x 96 nm with 18 cuts), beyond M7's 640 nm (M7.W.2), and at (411.6,
+70.15) um the macro grid's M7 bar under its M8 strap runs 32 um
+(M7.AUX.3). Fewer cut columns in the grid's connections through M7 would
+remove both; that changes the floorplan stage and was left for the next
+build.
+
 The worst setup path runs from ``u_cell_asm.g_bank[7].read_slot`` to the
 packer's ``s4_residue[141]``, the packer-to-bank distance of review case P3,
 and the router's detours add to it: -269.5 ps at global route, -357.2 ps
@@ -177,4 +186,3 @@ this record beyond that.
   and the scan shift simulation were not run.
 - The whole sign-off run was not repeated with the moved pending rows or
   with ``--record``.
-- The DRC markers of M7 were not traced to their shapes (grid or router).
