@@ -1466,7 +1466,7 @@ P3    The packer's logic places about 580   high      A placement region for the
       um from its residue macros, and its             registers beside its macros.          slack before and after.
       stall loop crosses the macro row
       twice (-396 ps).
-P4    Insertion of 953 to 1,048 ps and SS   medium    The trunk on the upper layers with    The project's skew script       open: not yet worked
+P4    Insertion of 953 to 1,048 ps and SS   medium    The trunk on the upper layers with    The project's skew script       open, see below (r47)     
       skew of 94.8 and 94.2 ps against 80.            a non-default rule, balance at SS.    across the levels.
 P5    One ``rst_pool`` pin feeds registers  medium    Every pool stage and bank takes its   Placement slack on the reset    partly, see below
       at both ends of the 400 um pool row             reset from a registered copy beside   paths, and the bench's reset
@@ -1502,6 +1502,16 @@ routing keep it. Run r45 built ``sar_egress``'s tree with the stage's repair. P4
 ps at FF, insertion up to 1,350.9 ps; the clock gates arrive about 600 ps before their leaf flops, and the balance
 pads every branch toward the latest leaf, so both the insertion and the gate enables need the trunk of the fix
 column, which has not been tried.
+
+Run r47 read that tree by cell kind: the mean sink's 1,195 ps are 435 ps of tree buffers, 358 ps of the tree
+builder's own delay buffers and 304 ps of balance pads, and every sink over 1,250 ps hangs on a feed chain that the
+stage's last legalization moved. A tree built without the builder's delay buffers, with the gates copied to their
+clusters and balanced on the platform's clock wire, reads 64.9 ps of core skew at SS and 108.9 ps at FF before
+repair (insertion 848 to 913 ps, 38,828 tree buffers, 30,121 of them pads). Its stage was stopped in its repair
+twice for the machine's memory, so its changes stay on branch ``p4``; the FF miss comes from the late tail's feed
+chains, which are mostly wire. P4 stays open. P1: ``sar_ingress`` routed with no repair after the tree stage misses
+setup by 357.2 ps and hold by 89.0 ps at SS and has 714 pins over the slew limit (run r46), so the repair at global
+route and the ECO stage on the routed database are still to come.
 
 14. Status
 ==========
