@@ -166,6 +166,13 @@ the final database reads 67.2 ps of core skew at SS and 89.2 ps at FF
 (placement parasitics; insertion up to 663.5 ps), and the SLVT share is
 5.15% of 131,007 cells.
 
+The partition's views for the top were then written from the final
+database with its SPEF (``make abstract DESIGN=sar_ingress
+VIEW_STAGE=6_final``, one corner a session, 3 min 46 s): LEF and slow,
+typical and fast Liberty. The abstract found no supply shape on M7 inside
+the corridor, so it keeps none there (review case P6); the top has not yet
+been built on these views.
+
 4 ``sar_egress``'s detailed route
 ---------------------------------
 
