@@ -169,3 +169,9 @@ outside the repository:
 | Icarus Verilog | four-state reset check and scan shift simulation |
 | rumur (Debian package, installed by `make model`) | protocol models |
 | Python 3 | layout picture, own sign-off scripts and generators |
+
+The detailed route of a partition needs 80 GB of memory and swap together
+(48.9 GB peak for `sar_ingress` in run r46), which the route stage checks
+before it starts. On a machine with 47 GB, add swap first, for example
+`fallocate -l 64G /var/swapfile && chmod 600 /var/swapfile && mkswap
+/var/swapfile && swapon /var/swapfile`.
