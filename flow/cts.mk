@@ -9,7 +9,7 @@ ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS))$(TWO_CORNERS),)
 export CORNERS = slow fast
 endif
 
-# A BUFx12 tree with M5 wires. The tree's own repair is skipped: the hooks
+# A BUFx12 tree. The tree's own repair is skipped: the hooks
 # hang the SRAM clock pins on the register tree, balance the branches, read
 # the constraints again with the built tree and then repair.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
@@ -19,14 +19,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(FLOW_DIR)/flow.sdc
 
-# Clock gates can be copied before the tree, one for each cluster of at
-# most GATE_CLONE_SIZE sinks within GATE_CLONE_SPAN (um) on each side. In
-# run r34 the largest gates' enables gained up to 250 ps, but an enable
-# then crosses its gated net's width through repeaters, and on the flat
-# placements the worst enable gained 26 and 145 ps only, because the
-# enable logic itself was longer than the cycle. It stays off until a
-# partition's tree shows gates whose enables fail on their place alone.
-export GATE_CLONE            ?= 0
+# Clock gates are copied before the tree, one for each cluster of at most
+# GATE_CLONE_SIZE sinks within GATE_CLONE_SPAN (um) on each side. The
+# pool's bank gates each clock 256 flops spread over 300 um, and in run
+# r45 their subtrees reached their leaves up to 460 ps after the gate. In
+# run r34 an enable gained at most 145 ps from the copies, because it then
+# crosses the gated net's width through repeaters.
+export GATE_CLONE            ?= 1
 export GATE_CLONE_CELLS       = ICG*
 export GATE_CLONE_SIZE        = 32
 export GATE_CLONE_SPAN        = 30
@@ -37,21 +36,28 @@ export GATE_CLONE_SPAN        = 30
 # in two pin channels 87 um apart, its buffer landed on the assembly bank
 # between them, 28 um from the nearest row, and the stage's detailed
 # placement, which reaches 27 um, failed (DPL-0036).
+# The tree builder's own latency balance is off: it balances mean arrivals
+# of the gated trees and in run r45 put 13 to 17 delay buffers (up to 390
+# ps) ahead of every register. The branch balance below works on the
+# arrival of every sink instead.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
                                 -sink_clustering_max_diameter 30 \
                                 -buf_list $(CTS_BUF_LIST) \
-                                -macro_clustering_size 10 -macro_clustering_max_diameter 40
+                                -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
+                                -no_insertion_delay
 
 # Branch balance after the tree, timed at the slow corner. Leaves later
 # than the quantile get a feed chain of tree buffers, one a step (um), in
-# the feed passes. Branches early for the window (ps) get pads of about the
-# pad delay in the remaining passes of CTS_PAD_PASSES. The pads of one pass
-# speed up their parent nets, so that each pass leaves about half of the
-# last one's shortfall.
+# the feed passes. Only the last 1% are fed: the tree builder's own spread
+# is about 300 ps from 1% to 99%, and the tail above it (up to 240 ps more)
+# hangs on detours. Branches early for the window (ps) get pads of about
+# the pad delay in the remaining passes of CTS_PAD_PASSES. The pads of one
+# pass speed up their parent nets, so that each pass leaves about half of
+# the last one's shortfall.
 export CTS_FEED_CELL          = BUFx12_ASAP7_75t_L
 export CTS_FEED_STEP          = 50
 export CTS_FEED_STAGE         = 35
-export CTS_FEED_QUANTILE      = 0.9
+export CTS_FEED_QUANTILE      = 0.99
 export CTS_FEED_PASSES        = 1
 export CTS_PAD_CELL           = BUFx2_ASAP7_75t_L
 export CTS_PAD_DELAY          = 24

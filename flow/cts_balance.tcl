@@ -165,12 +165,14 @@ proc place_pads {net given} {
 
 # A leaf buffer whose registers arrive after the window hangs at the end of
 # a long unbuffered wire or a detour of the tree, and the SRAM clock buffers
-# hang 55 to 140 um from the logic band. Such leaves are grouped by
-# clock gate and by an 80 um grid, and each group is fed by a chain of tree
-# buffers, 50 um apart, from the net of the same gate whose driver is early
-# enough for the chain's length. The chain starts beside that driver, so
-# that a gate's output takes one more buffer input only. Padding then brings
-# the group into the window.
+# hang 55 to 140 um from the logic band. A late register below a clock
+# gate makes the gate itself the leaf, since the tree builder reaches some
+# gates through detours of 500 um around the pool macros. Such leaves are
+# grouped by the gate above them and by an 80 um grid, and each group is
+# fed by a chain of tree buffers, 50 um apart, from the net of the same
+# gate whose driver is early enough for the chain's length. The chain
+# starts beside that driver, so that a gate's output takes one more buffer
+# input only. Padding then brings the group into the window.
 proc driver_output_arrival {net} {
   if {![info exists ::net_driver($net)]} {
     return 0.0
@@ -228,8 +230,8 @@ proc feed_late_leaves {limit} {
       continue
     }
     set leaf $::net_driver($net)
-    if {[string match ICG* [[[$leaf getInst] getMaster] getName]]} {
-      continue
+    if {$::net_domain($net) ne ""} {
+      set leaf [$::net_domain($net) findITerm CLK]
     }
     set input [$leaf getNet]
     set domain $::net_domain($input)
@@ -322,6 +324,63 @@ proc feed_late_leaves {limit} {
       $count [$net getName] $estimate]
   }
   puts "cts_balance: $buffers feed buffers in $chains chains"
+  remove_idle_buffers
+  legalize_tree
+}
+
+# Tree buffers left without a load once their leaves are fed elsewhere,
+# with the tree builder's dummy loads on their nets
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {![regexp {^(clkbuf_|clkfeed_|wire|max_length)} [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {![info exists ::net_domain($net)]} {
+        continue
+      }
+      set dummies {}
+      set loads   0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} {
+          lappend dummies $load
+        } else {
+          incr loads
+        }
+      }
+      if {$loads} {
+        continue
+      }
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  puts "cts_balance: $removed idle tree buffers removed"
+}
+
+# Feeds and pads are placed on their targets, which can lie on a macro.
+# They are legalized before the next pass times them: in run r45 a feed
+# chain timed at 925 ps reached its leaves at 1,246 ps after the stage's
+# last legalization moved it.
+proc legalize_tree {} {
+  detailed_placement
   estimate_parasitics -placement
 }
 
@@ -329,9 +388,8 @@ proc feed_late_leaves {limit} {
 # Passes
 # ----------------------------------------------------------------------------
 
-set ::pad_index 0
-set ::pad_delay $::env(CTS_PAD_DELAY)
-for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
+# Arrival at every sink, and the earliest and latest
+proc time_sinks {} {
   balance_walk $::balance_clock
   array unset ::sink_arrival
   sta::worst_slack -max
@@ -345,6 +403,13 @@ for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
       set early $arrival
     }
   }
+  return [list $early $late]
+}
+
+set ::pad_index 0
+set ::pad_delay $::env(CTS_PAD_DELAY)
+for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
+  lassign [time_sinks] early late
   set ::pad_low [expr {$late - $::pad_window}]
   puts [format "cts_balance: pass %d, %d sinks from %.1f to %.1f ps, padding up to %.1f ps" \
     $pass [llength $::balance_sinks] $early $late $::pad_low]
@@ -371,7 +436,8 @@ for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
   if {$::pad_count == 0} {
     break
   }
-  estimate_parasitics -placement
+  legalize_tree
 }
 
-set_wire_rc -clock -layer M5
+lassign [time_sinks] early late
+puts [format "cts_balance: balanced and legalized, %d sinks from %.1f to %.1f ps" [llength $::balance_sinks] $early $late]

@@ -163,6 +163,10 @@ proc clock_report {file title {brief 0}} {
   puts [exec cat $file]
 }
 
+# The balanced tree before repair, so that the skew check can read the
+# tree apart from the repair's changes
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
 if {$::env(CTS_REPAIR)} {
   clock_report $::env(REPORTS_DIR)/4_cts_before_repair.rpt "Clock tree built, before repair"
 }

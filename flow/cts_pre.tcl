@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_pre.tcl    gate clones, clock wires on M5, SRAM clock pins off
+# cts_pre.tcl    gate clones, SRAM clock pins off
 # ----------------------------------------------------------------------------
 
 # Clock gates cloned beside their sink clusters, when GATE_CLONE is 1
@@ -7,9 +7,9 @@ if {$::env(GATE_CLONE)} {
   source $::env(FLOW_DIR)/gate_clone.tcl
 }
 
-# The platform estimates clock wires at 51 ohm/um, the tree is routed on
-# M4 and above, and M5 has 19.
-set_wire_rc -clock -layer M5
+# The tree is built and balanced with the platform's clock wire (51
+# ohm/um), by which the skew check times it. Built for M5 (19 ohm/um) in
+# run r45, its long wires came out up to 2.7 times slower than planned.
 
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks
 # them well before their flops. Their clock pins are taken off now and hung

@@ -44,6 +44,11 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 # egress context macro from 1.72% to 1.40% of VDD and the loop state macro
 # from 1.72% to 1.17%, under the partition's 1.6% (run r35).
 #
+# Where an M9 strap crosses a supply pin, the stack between them is two cuts
+# wide, as in the core grid: a stack as wide as the strap left 2 um pads on
+# M5 to M7, wider than M7's 640 nm in x (rule M7.W.2, 68 markers on the
+# routed sar_ingress of run r46).
+#
 # Each stack is a bar on M5 to M7 across the macro, which no vertical wire
 # crosses. A bar at a macro's top edge walled in the signal pins beside it,
 # and the read data of the pool banks overflowed there (85 tracks in run
@@ -70,7 +75,7 @@ foreach {master offset spacing} $sram_straps {
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
   add_pdn_stripe -grid sram_$master -layer M8 -width 1.6 -spacing $spacing -pitch 10.8 -offset $offset
 
-  add_pdn_connect -grid sram_$master -layers {M4 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid sram_$master -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
   add_pdn_connect -grid sram_$master -layers {M8 M9} -cut_pitch {0.114 0.114}
   add_pdn_connect -grid sram_$master -layers {M4 M8} -cut_pitch {0.114 0.114}
 }
