@@ -25,7 +25,7 @@ The die is 930.42 x 240.84 um. The regions of the following table are measured f
 ===============  ===============  ======================  ===============================================================
 Region           Origin (um)      Size (um)               Contents
 ===============  ===============  ======================  ===============================================================
-``sar_ingress``  2.16, 125.82     589.14 x 112.86         11 macros in one row against the north edge, ingress logic,
+``sar_ingress``  2.16, 125.808    589.14 x 112.86         11 macros in one row against the north edge, ingress logic,
                                                           transmit planes at the east end
 top channel      0.54, 115.02     full length x 10.8      ``apb_slave``, ``csr``, ``time_base``, both reset synchronizers,
                                                           the clock root, repeaters

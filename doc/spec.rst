@@ -3116,7 +3116,7 @@ outlines. The regions are given in the following table, with x and y measured fr
 ===============  =====================  ===================  ==================================================
 Region           Origin (um)            Size (um)            Contents
 ===============  =====================  ===================  ==================================================
-``sar_ingress``  2.16, 125.82           589.14 x 112.86      ``ing_port`` at the west end beside the ingress
+``sar_ingress``  2.16, 125.808          589.14 x 112.86      ``ing_port`` at the west end beside the ingress
                                                              client pins, the ten residue and assembly macros in
                                                              one row against the north edge from x = 25 um in
                                                              five mirrored pairs around 20 um pin channels,
