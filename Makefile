@@ -101,14 +101,15 @@ PLACE_IN    := $(STAMPS)/gplace flow/place_repair.tcl
 CTS_IN      := $(STAMPS)/place flow/cts.mk flow/gate_clone.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/flow.sdc $(LEVEL_SDC)
 GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_IN    := $(STAMPS)/grt flow/route.mk
-FINAL_IN    := $(STAMPS)/route flow/final.mk
+ECO_IN      := $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/grt_pre.tcl flow/flow.sdc $(LEVEL_SDC)
+FINAL_IN    := $(STAMPS)/eco flow/final.mk
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 .PHONY: partitions abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
-.PHONY: cts grt route final views eco-b eco-b-case ir-judge ir-judge-case
+.PHONY: cts grt route eco eco-case final views eco-b eco-b-case ir-judge ir-judge-case
 
 # Yosys-slang gives a black box each genvar of its body as a parameter
 # (.plane on the partitions), which the netlist reader then refuses. The
@@ -276,10 +277,40 @@ route: grt
 	$(call stage,route,$(ROUTE_IN),$(RESULTS)/5_route.odb, \
 	  $(ROUTE_MEMORY) && $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Final database, netlist and DEF, then the GDS with the macros' layouts
-final: route
+# Timing repair of the routed database, within the bounds of flow/eco.mk,
+# at both corners. Its database is 5_4_eco.odb and its report eco.rpt; a
+# level with nothing to repair keeps its routed database as it is. The
+# ECO's detailed route reads the whole level, and its memory has not yet
+# been measured on a partition, so the route stage's memory check applies.
+include flow/eco.mk
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl TWO_CORNERS=1
+
+eco: route
+	$(call stage,eco,$(ECO_IN),$(RESULTS)/5_4_eco.odb, \
+	  $(ROUTE_MEMORY) && $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(RESULTS)/5_route.odb \
+	    ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_REPORT=$(REPORTS)/eco.rpt)
+
+# The ECO must stop on a missing routed database, and on a routed database
+# with every other LVT cell swapped to SLVT
+eco-case:
+	@mkdir -p $(CHECKS)
+	$(call must_fail,$(ECO_RUN) RUN_LOG_NAME_STEM=eco_case_missing ECO_INPUT=$(CHECKS)/missing.odb \
+	  ECO_OUTPUT=$(CHECKS)/eco_missing.odb ECO_REPORT=$(CHECKS)/eco_missing.rpt,$(CHECKS)/eco_case_missing.log,^eco: FAIL. no routed database)
+	CASE_ODB=$(RESULTS)/5_route.odb CASE_OUT=$(CHECKS)/route_slvt_swapped.odb $(CASE_RUN) tests/cases/slvt_swap.tcl
+	$(call must_fail,$(ECO_RUN) RUN_LOG_NAME_STEM=eco_case_slvt ECO_INPUT=$(CHECKS)/route_slvt_swapped.odb \
+	  ECO_OUTPUT=$(CHECKS)/eco_slvt.odb ECO_REPORT=$(CHECKS)/eco_slvt.rpt,$(CHECKS)/eco_case_slvt.log,^eco: FAIL. SLVT share .* over the limit)
+
+# Final database, netlist and DEF, then the GDS with the macros' layouts,
+# from the ECO's database. The platform has no metal fill (USE_FILL 0), for
+# which ORFS's fill step only copies 5_route.odb, so the copy is made here
+# from the ECO's database; with fill turned on the stage stops instead.
+FILL_OFF = test "$$($(ORFS) print-USE_FILL)" = "USE_FILL: 0" || \
+  { echo "final: USE_FILL is on, and the fill step would not read the ECO's database"; exit 1; }
+
+final: eco
 	$(call stage,final,$(FINAL_IN),$(RESULTS)/6_final.gds, \
-	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(FILL_OFF) && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && \
+	  $(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  $(ORFS) do-gds)
 
 # ----------------------------------------------------------------------------
@@ -416,7 +447,7 @@ endif
 .PHONY: scan-shift scan-shift-case clock-skew clock-skew-case slvt-share slvt-share-case
 
 CHECKS      := $(WORK)/checks
-NEWEST_ODB  ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) $(CHECK_ODB))
+NEWEST_ODB  ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) $(CHECK_ODB))
 SCAN_ODB    ?= $(NEWEST_ODB)
 SCAN_REPORT ?= $(RESULTS)/scan_chains.txt
 CTS_ODB     ?= $(RESULTS)/4_cts.odb
