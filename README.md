@@ -136,7 +136,12 @@ routability-driven passes; the full flow keeps them.
 Every stage takes the level as `DESIGN` (`sar_ingress`, `sar_egress` or
 `salina_sar`) and reruns only when the content of its inputs changed:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
-`make route`, `make final`. `make partitions STAGE=place` builds both
+`make route`, `make eco`, `make final`. `make eco` repairs the routed
+database's timing at both corners within set bounds, holds the SLVT share
+within 28% and routes the changed nets again (run r48, not yet run on a
+level of the design), and the final stage starts from its database; `make
+eco-case` must see it stop on a missing or SLVT-heavy database.
+`make partitions STAGE=place` builds both
 partitions side by side at 7 threads each (through `grt` only: the
 detailed router's memory follows the partition's area, about 49 GB each,
 so `make signoff` routes them one after the other at `ROUTE_CORES`, 8,
