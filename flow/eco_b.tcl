@@ -476,8 +476,9 @@ if {$guided} {
   global_route -end_incremental -allow_congestion
 }
 if {$routed} {
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  # The layers come from set_routing_layers in grt_pre.tcl: this
+  # detailed_route refuses -bottom_routing_layer (DRT-0509, run r48)
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -output_drc $::env(REPORTS_DIR)/eco_b_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
