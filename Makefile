@@ -68,7 +68,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # command line (GPL_TIMING_DRIVEN=0 and the like) count too;
 # thread count, build folder and check targets do not.
 TOOLS     := $(shell $(YOSYS) -V 2>&1 | head -1) $(shell $(OPENROAD) -version 2>&1 | tail -1)
-OVERRIDES := $(filter-out NUM_CORES=% ROUTE_CORES=% ROUTE_MEMORY_GB=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=% STAGE=%,$(MAKEOVERRIDES))
+OVERRIDES := $(filter-out NUM_CORES=% ROUTE_CORES=% ROUTE_MEMORY_GB=% BUILD=% RTL_FILES=% CHECK_ODB=% CHECK_LEGAL=% VIEW_STAGE=% STAGE=% \
+  VIEWS_STAGE=% VIEWS_REVISION=% VIEWS_REVISIONS=% VIEWS_THREADS=%,$(MAKEOVERRIDES))
 SETTINGS  := $(FLOW_HOME) $(DONT_USE) $(TOOLS) $(OVERRIDES)
 
 # stage name, input files, result file, commands
@@ -286,10 +287,6 @@ final: route
 # Later stages
 # ----------------------------------------------------------------------------
 
-views:
-	@echo "$@: not built yet; the flow ends at the final database and GDS"
-	@exit 1
-
 # Revision B: egress pins moved to the south edge, with repeaters in the
 # top margin, on the top's routed database, with its own results folder.
 # Any later-stage database of the top can stand in as ECO_B_START for a
@@ -320,6 +317,120 @@ eco-b-case:
 	@mkdir -p $(CHECKS)
 	$(call must_fail,$(ECO_B) RUN_LOG_NAME_STEM=eco_b_case ECO_B_LIMIT_PCT=0 \
 	  ECO_B_RESULTS=$(WORK)/eco_b_case ECO_B_REPORT=$(WORK)/eco_b_case/eco_b.rpt,$(CHECKS)/eco_b_case.log,^eco_b: FAIL. .* against 0%)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: level-views views-netlist
+
+# The views of revision A come from every level's database at VIEWS_STAGE,
+# those of revision B from the ECO's database of the top and revision A's
+# partitions, which B leaves frozen. Each revision's views are collected
+# with a manifest in build/views/A and build/views/B.
+VIEWS_STAGE     ?= 6_final
+VIEWS_REVISIONS ?= A B
+VIEWS_THREADS   ?= 2
+VIEWS_DIR       := $(abspath $(BUILD))/views
+VIEWS_CORNERS   := slow typical fast
+VIEWS_MODES     := func shift
+VIEWS_B_RESULTS := $(abspath $(BUILD))/salina_sar/results/asap7/salina_sar/revb
+VIEWS_B_ODB     ?= $(VIEWS_B_RESULTS)/eco_b.odb
+VIEWS_B_GDS     ?= $(VIEWS_B_RESULTS)/6_final.gds
+PRODUCTS_OF      = $(abspath $(BUILD))/$(1)/views/$(2)
+
+VIEWS_INPUTS.A = $(foreach level,$(LEVELS),$(call LEVEL_RESULTS,$(level))/$(VIEWS_STAGE).odb $(call LEVEL_RESULTS,$(level))/6_final.gds)
+VIEWS_INPUTS.B = $(VIEWS_B_ODB) $(VIEWS_B_GDS)
+VIEWS_PARTITIONS.A = $(foreach level,sar_ingress sar_egress,--level $(level)=$(call PRODUCTS_OF,$(level),$(VIEWS_STAGE))$(comma)$(call LEVEL_RESULTS,$(level))/6_final.gds$(comma)$(call LEVEL_RESULTS,$(level))/$(VIEWS_STAGE).odb)
+VIEWS_LEVELS.A = $(VIEWS_PARTITIONS.A) --level salina_sar=$(call PRODUCTS_OF,salina_sar,$(VIEWS_STAGE))$(comma)$(call LEVEL_RESULTS,salina_sar)/6_final.gds$(comma)$(call LEVEL_RESULTS,salina_sar)/$(VIEWS_STAGE).odb$(comma)top
+VIEWS_LEVELS.B = $(VIEWS_PARTITIONS.A) --level salina_sar=$(call PRODUCTS_OF,salina_sar,eco_b)$(comma)$(VIEWS_B_GDS)$(comma)$(VIEWS_B_ODB)$(comma)top
+
+# Every input is looked for before anything runs, and the collection
+# fails on any view that a step did not leave
+views:
+	@missing=0; \
+	for file in $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_INPUTS.$(revision))); do \
+	  test -f $$file || { echo "views: no $$file"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 || { echo "views: inputs missing, no view built"; exit 1; }
+	$(MAKE) --no-print-directory abstract DESIGN=sar_ingress VIEW_STAGE=$(VIEWS_STAGE) NUM_CORES=$(VIEWS_THREADS)
+	$(MAKE) --no-print-directory abstract DESIGN=sar_egress VIEW_STAGE=$(VIEWS_STAGE) NUM_CORES=$(VIEWS_THREADS)
+	$(MAKE) --no-print-directory level-views DESIGN=sar_ingress VIEWS_REVISION=A
+	$(MAKE) --no-print-directory level-views DESIGN=sar_egress VIEWS_REVISION=A
+	$(foreach revision,$(VIEWS_REVISIONS),$(MAKE) --no-print-directory level-views DESIGN=salina_sar VIEWS_REVISION=$(revision) &&) true
+	$(foreach revision,$(VIEWS_REVISIONS),python3 scripts/collect_views.py --revision $(revision) --out $(VIEWS_DIR)/$(revision) \
+	  $(if $(filter B,$(revision)),--reuse $(VIEWS_DIR)/A) $(VIEWS_LEVELS.$(revision)) &&) true
+
+# One level of one revision: netlist, SPEF of each corner, the top's
+# stand-alone SDC of each mode and its timing model of each corner, and
+# timing reports of every mode and corner. Each step is a session of its
+# own with a content stamp.
+VIEWS_REVISION ?= A
+VIEWS_NAME      = $(if $(filter B,$(VIEWS_REVISION)),eco_b,$(VIEWS_STAGE))
+VIEWS_ODB       = $(if $(filter B,$(VIEWS_REVISION)),$(VIEWS_B_ODB),$(RESULTS)/$(VIEWS_STAGE).odb)
+VIEWS_OUT       = $(call PRODUCTS_OF,$(DESIGN),$(VIEWS_NAME))
+VIEWS_LOGS      = $(VIEWS_OUT)/logs
+VIEWS_TOP       = $(filter salina_sar,$(DESIGN))
+VIEWS_PARTITION_LIBS = $(if $(VIEWS_TOP),$(foreach level,sar_ingress sar_egress,$(call PRODUCTS_OF,$(level),$(VIEWS_STAGE))/$(level)_CORNER.lib))
+
+# Constraints of each mode, and the files that they read
+VIEWS_SDC.func   = $(if $(VIEWS_TOP),constraints/func$(if $(filter B,$(VIEWS_REVISION)),_b).sdc,constraints/$(DESIGN)_func.sdc)
+VIEWS_SDC.shift  = $(if $(VIEWS_TOP),constraints/shift.sdc,constraints/$(DESIGN)_shift.sdc)
+VIEWS_READS.func = $(VIEWS_SDC.func) $(if $(VIEWS_TOP),constraints/func.sdc)
+VIEWS_READS.shift = $(VIEWS_SDC.shift)
+
+VIEW_RUN = FLOW_HOME=$(FLOW_HOME) VIEW_ODB=$(VIEWS_ODB) VIEW_LEVEL=$(DESIGN) VIEW_REVISION=$(VIEWS_REVISION) \
+  VIEW_DIR=$(VIEWS_OUT) $(if $(VIEWS_TOP),VIEW_PARTITION_LIBS='$(VIEWS_PARTITION_LIBS)')
+
+# Log name, then the session's own settings and script
+view_session = ( mkdir -p $(VIEWS_LOGS) && \
+  $(VIEW_RUN) $(2) $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) $(3) > $(VIEWS_LOGS)/$(1).log 2>&1 && \
+  grep '^views: wrote' $(VIEWS_LOGS)/$(1).log || { tail -n 20 $(VIEWS_LOGS)/$(1).log; false; } )
+
+level-views: views-netlist $(addprefix views-spef-,$(VIEWS_CORNERS)) \
+  $(if $(VIEWS_TOP),$(addprefix views-sdc-,$(VIEWS_MODES)) $(addprefix views-model-,$(VIEWS_CORNERS))) \
+  $(foreach mode,$(VIEWS_MODES),$(addprefix views-timing-$(mode)-,$(VIEWS_CORNERS)))
+
+# Inputs of each step, with the corner or mode as $*
+VIEW_SCRIPTS     = scripts/view_common.tcl
+VIEWS_SPEF_IN    = $(VIEWS_ODB) scripts/view_parasitics.tcl $(VIEW_SCRIPTS)
+VIEWS_SDC_IN     = $(VIEWS_ODB) $(VIEWS_READS.$*) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(DESIGN)_$(corner).spef) \
+                   $(foreach corner,$(VIEWS_CORNERS),$(subst CORNER,$(corner),$(VIEWS_PARTITION_LIBS))) scripts/view_sdc.tcl $(VIEW_SCRIPTS)
+VIEWS_MODEL_IN   = $(VIEWS_ODB) $(VIEWS_OUT)/$(DESIGN)_func.sdc $(VIEWS_OUT)/$(DESIGN)_$*.spef \
+                   $(subst CORNER,$*,$(VIEWS_PARTITION_LIBS)) scripts/view_model.tcl $(VIEW_SCRIPTS)
+
+views-netlist:
+	$(call stage,views_$(VIEWS_NAME)_netlist,$(VIEWS_SPEF_IN),$(VIEWS_OUT)/$(DESIGN).v, \
+	  $(call view_session,netlist,VIEW_CORNER=slow VIEW_NETLIST=$(VIEWS_OUT)/$(DESIGN).v,scripts/view_parasitics.tcl))
+
+views-spef-%:
+	$(call stage,views_$(VIEWS_NAME)_spef_$*,$(VIEWS_SPEF_IN),$(VIEWS_OUT)/$(DESIGN)_$*.spef, \
+	  $(call view_session,spef_$*,VIEW_CORNER=$* VIEW_SPEF=$(VIEWS_OUT)/$(DESIGN)_$*.spef,scripts/view_parasitics.tcl))
+
+views-sdc-%:
+	$(call stage,views_$(VIEWS_NAME)_sdc_$*,$(VIEWS_SDC_IN),$(VIEWS_OUT)/$(DESIGN)_$*.sdc, \
+	  $(call view_session,sdc_$*,VIEW_MODE=$* VIEW_SDC='$(abspath $(VIEWS_SDC.$*))' \
+	    VIEW_SPEF=$(VIEWS_OUT)/$(DESIGN)_CORNER.spef VIEW_OUT=$(VIEWS_OUT)/$(DESIGN)_$*.sdc,scripts/view_sdc.tcl))
+
+views-model-%:
+	$(call stage,views_$(VIEWS_NAME)_model_$*,$(VIEWS_MODEL_IN),$(VIEWS_OUT)/$(DESIGN)_$*.lib, \
+	  $(call view_session,model_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEWS_OUT)/$(DESIGN)_func.sdc VIEW_SPEF=$(VIEWS_OUT)/$(DESIGN)_$*.spef \
+	    $(if $(filter slow,$*),VIEW_LEF=$(VIEWS_OUT)/$(DESIGN).lef),scripts/view_model.tcl))
+
+# views-timing-MODE-CORNER
+mode_of         = $(word 1,$(subst -, ,$(1)))
+corner_of       = $(word 2,$(subst -, ,$(1)))
+VIEWS_MODE      = $(call mode_of,$*)
+VIEWS_CORNER    = $(call corner_of,$*)
+VIEWS_REPORT    = $(VIEWS_OUT)/timing/$(DESIGN)_$(VIEWS_MODE)_$(VIEWS_CORNER).rpt
+VIEWS_TIMING_IN = $(VIEWS_ODB) $(VIEWS_READS.$(VIEWS_MODE)) $(VIEWS_OUT)/$(DESIGN)_$(VIEWS_CORNER).spef \
+                  $(subst CORNER,$(VIEWS_CORNER),$(VIEWS_PARTITION_LIBS)) scripts/view_timing.tcl $(VIEW_SCRIPTS)
+
+views-timing-%:
+	$(call stage,views_$(VIEWS_NAME)_timing_$(VIEWS_MODE)_$(VIEWS_CORNER),$(VIEWS_TIMING_IN),$(VIEWS_REPORT), \
+	  $(call view_session,timing_$(VIEWS_MODE)_$(VIEWS_CORNER),VIEW_MODE=$(VIEWS_MODE) VIEW_CORNER=$(VIEWS_CORNER) \
+	    VIEW_SDC='$(abspath $(VIEWS_SDC.$(VIEWS_MODE)))' VIEW_SPEF=$(VIEWS_OUT)/$(DESIGN)_$(VIEWS_CORNER).spef \
+	    VIEW_REPORT=$(VIEWS_REPORT),scripts/view_timing.tcl))
 
 # ----------------------------------------------------------------------------
 # Unit synthesis
