@@ -322,7 +322,7 @@ eco-b-case:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: level-views views-netlist
+.PHONY: level-views views-netlist views-case
 
 # The views of revision A come from every level's database at VIEWS_STAGE,
 # those of revision B from the ECO's database of the top and revision A's
@@ -431,6 +431,22 @@ views-timing-%:
 	  $(call view_session,timing_$(VIEWS_MODE)_$(VIEWS_CORNER),VIEW_MODE=$(VIEWS_MODE) VIEW_CORNER=$(VIEWS_CORNER) \
 	    VIEW_SDC='$(abspath $(VIEWS_SDC.$(VIEWS_MODE)))' VIEW_SPEF=$(VIEWS_OUT)/$(DESIGN)_$(VIEWS_CORNER).spef \
 	    VIEW_REPORT=$(VIEWS_REPORT),scripts/view_timing.tcl))
+
+# The top's products of revision A with one timing report missing, then
+# with the project's own func.sdc in place of the stand-alone one; each
+# must stop the collection. The copies are links, and the products stay.
+VIEWS_CASE     := $(VIEWS_DIR)/case
+VIEWS_CASE_TOP  = $(call LEVEL_RESULTS,salina_sar)/6_final.gds$(comma)$(call LEVEL_RESULTS,salina_sar)/$(VIEWS_STAGE).odb$(comma)top
+VIEWS_COLLECT_CASE = python3 scripts/collect_views.py --revision A --out $(VIEWS_CASE)/out $(VIEWS_PARTITIONS.A) --level salina_sar=$(1)$(comma)$(VIEWS_CASE_TOP)
+
+views-case:
+	rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)
+	cp -rs $(call PRODUCTS_OF,salina_sar,$(VIEWS_STAGE)) $(VIEWS_CASE)/missing
+	rm $(VIEWS_CASE)/missing/timing/salina_sar_func_slow.rpt
+	$(call must_fail,$(call VIEWS_COLLECT_CASE,$(VIEWS_CASE)/missing),$(VIEWS_CASE)/missing.log,^views: no salina_sar timing func slow)
+	cp -rs $(call PRODUCTS_OF,salina_sar,$(VIEWS_STAGE)) $(VIEWS_CASE)/sourced
+	ln -sf $(CURDIR)/constraints/func.sdc $(VIEWS_CASE)/sourced/salina_sar_func.sdc
+	$(call must_fail,$(call VIEWS_COLLECT_CASE,$(VIEWS_CASE)/sourced),$(VIEWS_CASE)/sourced.log,^views: salina_sar/salina_sar_func.sdc .* sources another file)
 
 # ----------------------------------------------------------------------------
 # Unit synthesis

@@ -7,12 +7,16 @@ import argparse
 import datetime
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
 
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
+STANDALONE = [(r"^\s*source\s", "sources another file"),
+              (r"(?<![\w.])/(?:[\w.-]+/)+", "names a file path"),
+              (r"at_mean_arrival|mean_clock_arrival", "calls sign-off's budget procedures")]
 
 
 def views_of(level, products, gds, top):
@@ -84,6 +88,20 @@ def main():
         print(f"views: revision {args.revision} misses {len(missing)} of its files:")
         for line in missing:
             print(f"views: no {line}")
+        return 1
+
+    # The SDC views must read on a machine without the project or its tools
+    faults = []
+    for view, kind, source in views:
+        if kind.startswith("SDC"):
+            with open(source) as text:
+                for number, line in enumerate(text, 1):
+                    for pattern, reason in STANDALONE:
+                        if re.search(pattern, line):
+                            faults.append(f"{view} ({source}) {reason}, line {number}: {line.strip()}")
+    if faults:
+        for line in faults:
+            print(f"views: {line}")
         return 1
 
     reused = earlier(os.path.join(args.reuse, "manifest.txt")) if args.reuse else {}

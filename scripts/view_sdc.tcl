@@ -41,7 +41,7 @@ foreach sdc $::env(VIEW_SDC) {
 }
 
 file delete $output
-write_sdc -no_timestamp $output.tmp
+write_sdc -no_timestamp -digits 3 $output.tmp
 
 # Banner, then the timer's text
 set source [open $output.tmp]
@@ -59,16 +59,6 @@ set banner [join [list \
   "# [file tail $::env(VIEW_ODB)], $clocks." \
   "" ""] \n]
 
-# The file must stand alone
-foreach {pattern reason} {
-  {(?n)^\s*source\s}   "sources another file"
-  {/opt/|/usr/}        "names a path of a tool installation"
-  {at_mean_arrival}    "calls sign-off's budget procedure"
-} {
-  if {[regexp $pattern $text line]} {
-    error "view_sdc: $output $reason: $line"
-  }
-}
 set channel [open $output w]
 puts -nonewline $channel "$banner$text"
 close $channel
