@@ -13,8 +13,8 @@ Revision A is the top's floorplan for the present chip, and revision B is the fl
 neighbouring mapper grows (salina_sar specification, section 5.3). These notes give what the chip's top-level owner
 needs beyond the ports and registers of the salina_sar interface. The block is not signed off. No level has been
 detail-routed, the partitions' flow has reached global routing (runs r38 and r39), and the top has been placed only on
-the partitions' placed views (run r37). The hand-off views (GDS, LEF, Liberty, routed netlist, SPEF) are therefore not
-delivered yet, and every routed figure in these notes is open.
+the partitions' placed views (run r37). The hand-off views of section 10 are built by ``make views`` but not yet from
+final databases, and every routed figure in these notes is open.
 
 1. Outline and levels
 =====================
@@ -413,7 +413,51 @@ Partition        Instance                      Master            Size (um)      
 has its signal pins on M4 and blocks M1 to M4, and each has an M8 grid over it, joined to its M4 supply pins. The top
 holds no macro of its own beyond the two partitions.
 
-10. Open items
+10. Hand-off views
+==================
+
+``make views`` writes the views of both revisions from the committed scripts and collects each revision's files in
+``build/views/A`` and ``build/views/B``, one folder per level, with a manifest. Revision A's views come from every
+level's final database. Revision B's top comes from the ECO's database with ``func_b.sdc``, and its partitions are
+revision A's files, because revision B leaves them frozen. Each level has the files of the following table.
+
+================  ==================================  ===========================================================
+View              File                                Contents
+================  ==================================  ===========================================================
+layout            ``LEVEL.gds``                       the final GDS, with the macros' layouts
+abstract          ``LEVEL.lef``                       outline, placed pins, supply pins on the M9 straps, and
+                                                      obstructions over every layer that the level uses
+timing models     ``LEVEL_slow.lib``, ``_typical``,   SS, TT and FF, each written with one corner loaded, from
+                  ``_fast``                           the functional constraints without the driving cell
+netlist           ``LEVEL.v``                         the final netlist without physical-only cells
+parasitics        ``LEVEL_slow.spef``, ``_typical``,  extracted from the final database, one corner a session
+                  ``_fast``
+constraints       ``salina_sar_func.sdc``,            the top's modes, standing alone (top only)
+                  ``salina_sar_shift.sdc``
+timing reports    ``timing/LEVEL_MODE_CORNER.rpt``    func and shift at SS, TT and FF
+manifest          ``manifest.txt``, ``SHA256SUMS``    sha256, size and source of every file, and the sha256 of
+                                                      each database
+================  ==================================  ===========================================================
+
+The chip places ``salina_sar`` alone and reads its LEF, Liberty and GDS. The partitions' files are there for a flat
+analysis, which links the three netlists and reads each partition's SPEF under its instance (``u_ingress``,
+``u_egress``). The partitions' own LEFs keep the top's M7 corridor open and carry no M9 obstruction, because the top's
+straps run over them.
+
+The platform's extraction rules hold a single process corner, so the slow, typical and fast SPEFs of a level carry the
+same RC, and the corners differ in the cell libraries alone. The three placement estimates of run r49 were identical
+byte for byte. Extraction of a routed level has not yet run through ``make views``.
+
+The SDC files are the project's constraints read on the top's database and written back by the timer, so they source
+no file and name no path. The port budgets count from the mean clock arrival at the block's registers. Once the top
+has its clock tree, every port delay names as ``-reference_pin`` the register clock pin nearest that mean at all three
+corners, so the SDC must be read with the top's netlist and parasitics, not with its timing model alone. Before the
+tree, the delays count from the ideal clock.
+
+The timing reports read the project's constraints as sign-off does, with the level's SPEF of the corner, and time the
+top on the partitions' timing models of the same corner, so the top's reports leave out paths inside the partitions.
+
+11. Open items
 ==============
 
 The items of the following table are open. Each stands in the project's pending list or its status, except those
@@ -454,8 +498,9 @@ static IR drop                              ``sar_ingress`` routed: 1.87% of VDD
                                             1.6% (run r46); ``sar_egress`` and the top not judged routed (section 7)
 power                                       ``sar_ingress`` 99.0 mW on sign-off's workload at SS (run r46); ``sar_egress``
                                             and the top not measured (section 8)
-hand-off views                              GDS, LEF, Liberty, routed netlist, SPEF and SDC of revisions A and B not
-                                            built; the partitions' views exist for their placed databases only
+hand-off views                              ``make views`` (section 10) has run on placed databases only, with stand-in
+                                            GDS files (run r49); no level has a final database, and no target writes
+                                            revision B's GDS
 revision B ECO                              run only on the placed top (run r44, 0.106% of the cells, egress out
                                             +70.3 ps); its routing steps, sign-off's frozen check and equivalence have
                                             not run on a routed top

@@ -155,6 +155,32 @@ then the top on their final views, and runs the whole sign-off and the own
 scripts of each level. It takes hours and has not yet been run end to end on
 revision 3, whose flow has run to global routing (runs r38 and r39).
 
+## Hand-off views
+
+`make views` builds the views of both revisions and collects them, each
+with a manifest, in `build/views/A` and `build/views/B`, one folder per
+level. Revision A takes every level's database at `VIEWS_STAGE` (6_final),
+and revision B takes the ECO's database of the top (`revb/eco_b.odb`) with
+revision A's partition views, which revision B leaves frozen. The target
+looks for every database and GDS before any step runs and stops naming each
+one that is missing. `VIEWS_REVISIONS=A` builds revision A alone. The
+views are listed in the following table.
+
+| View | File | Made by |
+|---|---|---|
+| GDS | `LEVEL.gds` | `make final`, copied; revision B's top from `revb/6_final.gds` |
+| LEF with the placed pins | `LEVEL.lef` | partitions: `make abstract`; top: `scripts/view_model.tcl` |
+| Liberty, SS, TT and FF | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `write_timing_model`, one corner a session, partitions by `make abstract`, top by `scripts/view_model.tcl` on the partitions' models of the same corner |
+| netlist | `LEVEL.v` | `scripts/view_parasitics.tcl`, without physical-only cells |
+| SPEF | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | `scripts/view_parasitics.tcl`, the platform's extraction rules, one corner a session |
+| SDC of each mode | `salina_sar_func.sdc`, `salina_sar_shift.sdc` | `scripts/view_sdc.tcl`, the top's constraints read on its database and written back with no `source` and no path |
+| timing reports | `timing/LEVEL_MODE_CORNER.rpt` | `scripts/view_timing.tcl`, func and shift at SS, TT and FF, one session each |
+| manifest | `manifest.txt`, `SHA256SUMS` | `scripts/collect_views.py`, with the sha256, size and source of every file |
+
+Each step has a content stamp and runs again only when its database,
+constraints or script change. The views have been built from placed
+databases only (run r49), and no target writes revision B's GDS yet.
+
 ## Tools
 
 The project needs the tools installed on the build machine and nothing from
