@@ -100,3 +100,4 @@ r46-grt-egress,45a88a0,global route of sar_egress's tree with up to fifty overfl
 r46-route-ingress,45a88a0,detailed route of sar_ingress at 8 threads (2 h 14 min; 48.9 GB peak with swap) to final database and GDS; router left 293,,,,0,293,,r46_ingress_first_route.rst
 r46-signoff-ingress,b1bb101,whole sign-off run of sar_ingress on its final database (routed parasitics; SS setup and hold),-357,-193800,-89,0,84,20190,r46_ingress_first_route.rst
 r47-tree-egress,8bd42bf,sar_egress tree rebuilt on branch p4 (64.9 ps core skew SS before repair; stage stopped for memory),-170,-64400,-132,,,,r47_egress_tree.rst
+r49-views,fd846cf,"make views on placed databases of the three levels and revision B's ECO on them (stand-in GDS; placement-estimate SPEF, ideal clocks)",,,,,,,r49_views.rst
