@@ -39,12 +39,13 @@ proc corner_libraries {corner} {
   return $files
 }
 
-proc read_corner_libraries {corner {scene ""}} {
+# Into the session's one corner, or into the named one of several
+proc read_corner_libraries {corner {timer_corner ""}} {
   foreach file [corner_libraries $corner] {
-    if {$scene eq ""} {
+    if {$timer_corner eq ""} {
       read_liberty $file
     } else {
-      read_liberty -corner $scene $file
+      read_liberty -corner $timer_corner $file
     }
   }
 }
