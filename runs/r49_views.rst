@@ -140,6 +140,10 @@ sha256). After the SDC script changed, only the top's SDC and model steps
 of both revisions ran again. A run with nothing changed kept all 52 steps
 and took 7 s.
 
+After a change to the shared library procedures (23e0fb9), every step
+except the partitions' abstracts ran again, 50 sessions in about 12 min, and
+all 94 collected files of both revisions came out byte for byte as before.
+
 The first trial wrote the clock period as 940.9999 ps, the timer's single
 precision value at four decimals. The SDC is now written at three
 (941.000).
