@@ -435,6 +435,7 @@ views-timing-%:
 # The top's products of revision A with one timing report missing, then
 # with the project's own func.sdc in place of the stand-alone one; each
 # must stop the collection. The copies are links, and the products stay.
+# It needs every other view in place, so it runs after make views.
 VIEWS_CASE     := $(VIEWS_DIR)/case
 VIEWS_CASE_TOP  = $(call LEVEL_RESULTS,salina_sar)/6_final.gds$(comma)$(call LEVEL_RESULTS,salina_sar)/$(VIEWS_STAGE).odb$(comma)top
 VIEWS_COLLECT_CASE = python3 scripts/collect_views.py --revision A --out $(VIEWS_CASE)/out $(VIEWS_PARTITIONS.A) --level salina_sar=$(1)$(comma)$(VIEWS_CASE_TOP)
