@@ -1419,7 +1419,89 @@ module salina_sar_tb;
       $display("MISS unaligned_gbps: 128 x 1.5625 Gb/s with unaligned fills is not sustained");
       fail("unaligned burst not sustained");
     end
+    bank_runs(4);
     drain(8000);
+  endtask
+
+  // Tributaries of one half spaced by three write word w of their cells to
+  // one bank, so a round of them writes that bank in consecutive cycles. Four
+  // cells finished on idle planes hold all four planes, and the next four, of
+  // alternating halves, are read in consecutive cycles as the planes come
+  // free, in the middle of such a run to bank 2 or bank 4. A read that meets
+  // the run leaves a write in the bank's one-entry buffer, and the next read
+  // of that half must wait for the run to end (specification section 1.2).
+  task automatic bank_runs(int trials);
+    int     low [$];
+    int     high [$];
+    int     ends [8];
+    longint slips;
+    longint words;
+
+    // Runners of bank 2 and bank 4, and two sets of finishers
+    for (int t = 2; t < 64; t += 3) begin
+      low.push_back(t);
+    end
+    for (int t = 66; t < 128; t += 3) begin
+      high.push_back(t);
+    end
+    ends = '{1, 4, 7, 10, 0, 67, 3, 70};
+
+    // Every open cell finished, so that no bank is short of rows
+    for (int t = 0; t < TRIBS; t++) begin
+      int rest;
+      rest = (128 - u_scoreboard.packer.open_bytes(t)) % 128;
+      if (rest % 32 != 0) begin
+        u_ingress.script(t, rest % 32, 1);
+      end
+      for (int w = 0; w < rest / 32; w++) begin
+        u_ingress.script(t, 32, 1);
+      end
+    end
+    wait_dispatched();
+
+    slips = u_scoreboard.slip_count;
+    words = u_ingress.handshakes;
+    for (int trial = 0; trial < trials; trial++) begin
+      int first [$];
+      int second [$];
+      first  = (trial % 2 == 0) ? high : low;
+      second = (trial % 2 == 0) ? low : high;
+
+      for (int w = 0; w < 3; w++) begin
+        foreach (ends[k]) begin
+          u_ingress.script(ends[k], 32, 1);
+        end
+      end
+      wait_dispatched();
+
+      foreach (ends[k]) begin
+        u_ingress.script(ends[k], 32, 1);
+      end
+      foreach (first[k]) begin
+        u_ingress.script(first[k], 32, (k == 0) ? 1 + trial / 2 : 1);
+      end
+      foreach (second[k]) begin
+        u_ingress.script(second[k], 32, 1);
+      end
+      for (int w = 1; w < 4; w++) begin
+        foreach (low[k]) begin
+          u_ingress.script(low[k], 32, 1);
+          u_ingress.script(high[k], 32, 1);
+        end
+      end
+      wait_dispatched();
+    end
+    $display("lockstep: bank runs, %0d words, %0d loaded-plane starts later than 17 cycles",
+             u_ingress.handshakes - words, u_scoreboard.slip_count - slips);
+  endtask
+
+  // Every word taken and every completed cell started on its plane
+  task automatic wait_dispatched();
+    wait_script();
+    while (u_scoreboard.dispatch.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
   endtask
 
   // ==========================================================================
