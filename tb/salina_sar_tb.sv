@@ -771,9 +771,10 @@ module salina_sar_tb;
     end
   endfunction
 
-  function automatic void expect_no_loss();
-    if (u_scoreboard.total_lost() != 0) begin
-      fail($sformatf("%0d lost stand-ins in a run without faults", u_scoreboard.total_lost()));
+  function automatic void expect_no_loss(longint planned = 0);
+    if (u_scoreboard.total_lost() != planned) begin
+      fail($sformatf("%0d lost stand-ins in a run with %0d cells lost on the planes", u_scoreboard.total_lost(),
+                     planned));
     end
     for (int k = int'(ARRIVE_LATE); k <= int'(ARRIVE_DUP); k++) begin
       arrival_t outcome;
@@ -1393,9 +1394,17 @@ module salina_sar_tb;
       u_ingress.first_bytes[mix[i].trib] = 16;
     end
     burst_phase("burst_unaligned", ODU0_GBPS, 16, held);
+
+    // One cell of every tributary lost on its plane, so that every egress
+    // row holds a later cell while its head is missing and its loss sweep
+    // count runs to the timeout before the skip (specification section 1.4.7)
+    foreach (mix[i]) begin
+      u_planes.add_fault(mix[i].dest, future_seq(mix[i].trib, 1), u_planes.FAULT_DROP, 0, 0);
+    end
+    burst_phase("burst_loss", ODU0_GBPS, 12, held);
     drain(8000);
     check_header_cycles(10);
-    expect_no_loss();
+    expect_no_loss(TRIBS);
     expect_released(8);
   endtask
 
@@ -2111,9 +2120,16 @@ module salina_sar_tb;
     reg_expect(REG_EGR_PART + 16'(4 * free_dest), 32'h0100_01FF, "EGR_PART fields, size above 256 kept as 256");
     reg_write(REG_PLAY_RATE + 16'(4 * free_dest), 32'hFFFF_FFFF);
     reg_expect(REG_PLAY_RATE + 16'(4 * free_dest), 32'h000F_FFFF, "PLAY_RATE fields");
+
+    // A second pattern, so that the read returns other data than the access
+    // before it, whatever the loop state held at power-up
+    reg_write(REG_PLAY_RATE + 16'(4 * free_dest), 32'h0005_A5A5);
+    reg_expect(REG_PLAY_RATE + 16'(4 * free_dest), 32'h0005_A5A5, "PLAY_RATE after a second write");
     reg_write(REG_PLAY_RATE + 16'(4 * free_dest), 32'h0);
     reg_write(REG_PLAY_TARGET + 16'(4 * free_dest), 32'hFFFF_FFFF);
     reg_expect(REG_PLAY_TARGET + 16'(4 * free_dest), 32'h0003_FFFF, "PLAY_TARGET fields");
+    reg_write(REG_PLAY_TARGET + 16'(4 * free_dest), 32'h0001_5A5A);
+    reg_expect(REG_PLAY_TARGET + 16'(4 * free_dest), 32'h0001_5A5A, "PLAY_TARGET after a second write");
     reg_write(REG_GAIN + 16'd24, 32'hFFFF_FFFF);
     reg_expect(REG_GAIN + 16'd24, 32'h0000_FFFF, "GAIN_KP[3] fields");
     reg_write(REG_GAIN + 16'd28, 32'hFFFF_FFFF);
