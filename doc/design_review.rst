@@ -1438,6 +1438,153 @@ Built side by side on 5a49a6e, the twelve runs took 94.7 s without the check and
 76.3 s in the runs above, so the check adds about 3%. The unmodified build with the check also passed run resets from
 8 random starts (seeds 1 to 8). Sign-off's bench and mutant checks were not rerun.
 
+12.1 Draws of each level
+------------------------
+
+Each level's sign-off configuration draws its own mutants from the RTL that it builds, ``sar_ingress`` and
+``sar_egress`` each from their own units and the top from the whole block, and judges them with the top's bench. A
+number therefore names a different mutant in each draw. Run r50 ran the check of each level (``--only mutants``) on
+b625f13 and again with the tests of section 12.2. The following table gives the counts against the bars of 26 of 30
+for the whole draw and 14 of 20 for the control draw.
+
+===============  ========  ==============  ==============  =======================================  ========
+Level            Commit    Whole draw      Control draw    Survivors                                Verdict
+===============  ========  ==============  ==============  =======================================  ========
+``sar_ingress``  b625f13   27 of 30, 90%   15 of 20, 75%   9, 14, 25; 93, 94, 97, 101, 103          passes
+``sar_ingress``  a048137   27 of 30, 90%   17 of 20, 85%   9, 14, 25; 93, 94, 97                    passes
+``sar_egress``   b625f13   24 of 30, 80%   18 of 20, 90%   8, 12, 17, 20, 23, 27; 103, 107          fails
+``sar_egress``   a048137   26 of 30, 87%   19 of 20, 95%   8, 12, 17, 23; 107                       passes
+``salina_sar``   b625f13   30 of 30, 100%  18 of 20, 90%   99, 110                                  passes
+``salina_sar``   a048137   30 of 30, 100%  17 of 20, 85%   99, 107, 110                             passes
+===============  ========  ==============  ==============  =======================================  ========
+
+Mutant 91 of the ingress control draw and mutant 100 of the top's were set aside as changes of a RAM's idle pins.
+The top's survivors 99, 107 and 110 are survivor 99 of this section and survivors 105 and 108 of its first table,
+whose reasons stand. Mutant 107 was proved equivalent and replaced in the first run on b625f13 and stood as a
+survivor in the second, on an unchanged RTL and draw.
+
+12.2 Survivors of the partitions' draws
+---------------------------------------
+
+The outcome of each survivor of the partitions' first draws is given in the following table. Every mutation was
+also written by hand into a scratch copy of the RTL, built as ``make sim`` builds the bench and run through the
+twelve runs from the all-ones start of sign-off's mutant runs. A test fails there against its mutant and passes on
+the unmodified RTL. For the others the scratch copy gave a digest of every core and APB output (scan aside) in
+every cycle after reset, which was compared with the unmodified RTL's. A survivor that changes only when a dispatch or a word is taken is not seen by
+any bench check, because the interface gives no cycle for a start while words are packed (sections 5.1 and 5.4). A
+cycle-exact reference of the admission rules of specification section 1.2 would catch it, and the bench has none.
+
+=======  ============================================  ===================================================================
+No.      Mutation                                      Outcome
+=======  ============================================  ===================================================================
+ing 9    Reset value of bank 3's busy flag kept for a  Changes no output, by reasoning. The flag is read only through
+         granted dispatch (``cell_asm.sv`` line 562,   ``grant_q``, in the cycle after a dispatch read, and ``grant_q`` is
+         ``busy_grant[1]``) stuck at 1.                cleared by the same reset pin. The first dispatch read comes after
+                                                       an edge out of reset, at which the flag loads the count's value,
+                                                       so its reset value is never read. The digests are equal in all
+                                                       twelve runs.
+ing 14   ``must_valid & (must_half == b[2])`` stuck    Timing only. A dispatch of half 1 whose final word lies in bank 7
+         at 1 in bank 7's ``blocked`` (line 400). The  waits while that bank's buffer is full, with or without a write for
+         dispatch waits for a full buffer without a    it. The final word lies there only while all 12 entries of the
+         write for the bank.                           final-word store are taken, so the cell waits behind at least ten
+                                                       finished cells, and the bytes are unchanged. Runs burst and
+                                                       lockstep give other digests (``unaligned_gbps`` 200.066 against
+                                                       200.196), and all twelve runs pass.
+ing 25   ``pop_for`` of bank 3 for a granted dispatch  Timing only, by reasoning, and no run changes. For one cycle after a
+         stuck at 0 (line 558).                        dispatch read the flags count one entry more than the buffer holds,
+                                                       never fewer. A dispatch of half 0 can then wait a cycle longer, a
+                                                       word can stall a cycle for its hazard, or a residue can take the
+                                                       residue store instead of bank 3. Both homes hold a residue
+                                                       correctly and ``cell_asm`` writes by its own count. The digests are
+                                                       equal in all twelve runs.
+ing 93   ``final_room`` stuck at 1 in the packer's     Changes no output, by reasoning. The term counts only while the
+         ``final_storing`` (``ing_packer.sv`` line     dispatch register holds the cell whose final word is in S4. That
+         348).                                         cell came straight from the push register, so every cell finished
+                                                       before it has been read, and at most the entry read in the cycle
+                                                       before is still taken. The store has room whenever the term
+                                                       counts. A probe on the unmodified scratch copy found no cycle with
+                                                       the term set and the store full, and the digests are equal.
+ing 94   ``s4_trib[6]`` stuck at 1 in ``disp_trib[6]   Timing only. In a cycle with a granted dispatch that reads a
+         == res_half`` of ``asm_direct[1]`` (line      position-3 bank, which needs the final-word store full, a residue
+         864).                                         of half 0 takes bank 3 through its buffer instead of the residue
+                                                       store, or the reverse. The packer's forecasts and ``cell_asm``'s
+                                                       counts follow the choice made, and the bytes are unchanged. Runs
+                                                       burst and lockstep give other digests, and all twelve runs pass.
+ing 97   ``store_full[1]`` stuck at 1 in               Timing only. A residue of half 1 that meets a read of the residue
+         ``store_accept`` (line 865).                  store goes to bank 7 through its buffer, as a write that the bank
+                                                       must take, instead of to the store's buffer. Admission holds a
+                                                       dispatch of half 1 while that buffer is full, and the bytes are
+                                                       unchanged. Runs burst and lockstep give other digests, and all
+                                                       twelve runs pass.
+ing 101  Reset pin inverted as the condition of bank   Killed. No run wrote bank 2 in consecutive cycles while a dispatch
+         2's full flag kept for a cycle without a      read its half, which specification section 1.2 shows a run of
+         granted dispatch (line 562). The flag stays   consecutive tributaries never does, so no read met its full
+         low.                                          one-entry buffer with a write arriving. Run lockstep now ends with
+                                                       four trials in which 21 tributaries of one half, spaced by three,
+                                                       write word 0 to bank 2 or bank 4 in consecutive cycles while four
+                                                       cells of alternating halves are read in consecutive cycles. With
+                                                       the mutation a second read of half 0 is admitted against the full
+                                                       buffer, word 0 of tributary 32 is lost and the run fails.
+ing 103  ``count_for == 2'(DEPTH)`` inverted in bank   Killed by the same trials. Word 0 of tributary 99 is lost and run
+         4's full flag kept for a cycle without a      lockstep fails.
+         granted dispatch (line 562).
+egr 8    Reset value of ``enable_clear_valid``         Changes no output, by reasoning. It is survivor 14 of section 5,
+         inverted (``sar_egress.sv`` line 482).        the same strobe, which revision 3 moved from ``reorder`` into the
+                                                       partition, and that reason stands. The digests are equal in all
+                                                       twelve runs.
+egr 12   Bit 4 of the loop-state write data inverted   Survivor 21 of section 5, whose reason stands. The digests are
+         at the macro pin (``u_playout.u_sweep.u_loop  equal in all twelve runs, so no run's playout moved by a word.
+         .u_macro``).
+egr 17   ``hd_hi_held_out[0]`` inverted (``reorder     Not resolved. The released count forwarded from a release two
+         .sv`` line 946).                              cycles old reaches an output only through an arrival check of the
+                                                       same tributary in ``pool_write``'s A1, where it moves the held count
+                                                       one up or down. By reasoning, a cell ahead of the window whose
+                                                       check meets the release of its tributary's last cell there would be
+                                                       dropped out of window instead of re-locking the tributary, before
+                                                       the order-free window of interface section 13.1. No run reaches it
+                                                       (digests equal). A trial sweep on the scratch copy, a cell ahead of
+                                                       the window sent at 24 offsets across the release of a tributary's
+                                                       only held cell in run protocol, did not reach it either: the
+                                                       release's fourth word came at B + 8 or 9 or at B + 15 and later,
+                                                       never between, and the digests stayed equal. The sweep was not
+                                                       kept, and no test reaches the case.
+egr 20   ``slot_q[2]`` of ``reorder``'s row 120        Killed. Tributary 120 kept a 16-cell partition at slots 240 to 255
+         stuck at 0 (line 1389), bit 2 of the          in run lockstep, but its head never reached slot 244. The bank runs
+         tributary's head slot.                        of ingress survivor 101 finish more of its cells, and with the
+                                                       mutation its cell 28 is read from the slots of cell 24 and the run
+                                                       fails.
+egr 23   ``s3_kp[2]`` inverted in the low partial      Seen at the ports, below what any check resolves. P moves by (4 x
+         product of ``GAIN_KP`` (``playout_loop.sv``   err) >>> 16, at most 2.25 increment steps with err up to 36,863,
+         line 415).                                    which shifts a tributary by at most one word in about 29,000
+                                                       visits. Nine of the twelve runs give other digests and all pass,
+                                                       because the pacing checks allow thousands of ppm. A check needs a
+                                                       tributary on all 128 calendar entries, a held error and an exact
+                                                       word count over some 60,000 cycles. It was not written.
+egr 27   ``wait_q[9]`` of ``reorder``'s row 4 stuck    Killed. Only the tributaries of run faults ever waited with a cell
+         at 1 (line 1410), the top bit of tributary    held. Run burst now loses one cell of each of its 128 tributaries,
+         4's loss sweep count.                         so every row's count runs to the timeout before its skip
+                                                       (specification section 1.4.7). With the mutation tributary 4 skips
+                                                       759 cycles after its wait began against a timeout of 1,024, and the
+                                                       run fails.
+egr 103  ``loop_done`` inverted as the select of       Killed. A read of ``PLAY_RATE`` or ``PLAY_TARGET`` then returns the
+         ``playout``'s read data (``playout.sv`` line  data of the loop-state access before it. The register check wrote
+         166).                                         all ones and read them back, and sign-off's runs start every memory
+                                                       at all ones, so the stale data was right. Run resets now writes and
+                                                       reads a second pattern. With the mutation it reads 0x000FFFFF for
+                                                       0x0005A5A5 and the run fails.
+egr 107  ``~dup`` stuck at 1 in ``relock_ok``          Not resolved. A re-lock finds its candidate slot taken only through
+         (``pool_write.sv`` line 788).                 a forward, because its tributary holds no cell, for example the free
+                                                       of the slot of its last released cell. The mutant then counts one
+                                                       cell both as a re-lock and as a duplicate. No run reaches it
+                                                       (digests equal), nor did the trial sweep named for 17.
+=======  ============================================  ===================================================================
+
+Sign-off's checks on a048137 catch ingress 101 and 103 and egress 20 in run lockstep, egress 27 in run burst and
+egress 103 in run resets. The tests add about 3,100 cycles to run lockstep, 4,800 to run burst and 290 to run
+resets, 8,200 of the twelve runs' 625,800 cycles (1.3%). Run back to back from sign-off's bench builds, the three
+runs took 8.3, 5.2 and 7.0 s against 7.5, 4.8 and 6.4 s, about 2 s more, and sign-off's count of all twelve runs
+went from 98 s to 104 s in runs made beside other work (run r50). The bench was already far over its 40 s.
+
 13. Revision 3 placements and clock trees
 =========================================
 
