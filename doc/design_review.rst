@@ -1568,10 +1568,10 @@ egr 27   ``wait_q[9]`` of ``reorder``'s row 4 stuck    Killed. Only the tributar
                                                        run fails.
 egr 103  ``loop_done`` inverted as the select of       Killed. A read of ``PLAY_RATE`` or ``PLAY_TARGET`` then returns the
          ``playout``'s read data (``playout.sv`` line  data of the loop-state access before it. The register check wrote
-         166).                                         all ones and read them back, and sign-off's runs start every memory
-                                                       at all ones, so the stale data was right. Run resets now writes and
-                                                       reads a second pattern. With the mutation it reads 0x000FFFFF for
-                                                       0x0005A5A5 and the run fails.
+         166).                                         all ones and read them back, and sign-off's mutant runs start every
+                                                       memory at all ones, so the stale data was right. Run resets now
+                                                       writes and reads a second pattern. With the mutation it reads
+                                                       0x000FFFFF for 0x0005A5A5 and the run fails.
 egr 107  ``~dup`` stuck at 1 in ``relock_ok``          Not resolved. A re-lock finds its candidate slot taken only through
          (``pool_write.sv`` line 788).                 a forward, because its tributary holds no cell, for example the free
                                                        of the slot of its last released cell. The mutant then counts one

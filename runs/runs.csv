@@ -100,3 +100,4 @@ r46-grt-egress,45a88a0,global route of sar_egress's tree with up to fifty overfl
 r46-route-ingress,45a88a0,detailed route of sar_ingress at 8 threads (2 h 14 min; 48.9 GB peak with swap) to final database and GDS; router left 293,,,,0,293,,r46_ingress_first_route.rst
 r46-signoff-ingress,b1bb101,whole sign-off run of sar_ingress on its final database (routed parasitics; SS setup and hold),-357,-193800,-89,0,84,20190,r46_ingress_first_route.rst
 r47-tree-egress,8bd42bf,sar_egress tree rebuilt on branch p4 (64.9 ps core skew SS before repair; stage stopped for memory),-170,-64400,-132,,,,r47_egress_tree.rst
+r50-mutants,a048137,"mutant checks of the three levels before (b625f13) and after the survivor tests: sar_ingress 90%/75% to 90%/85%, sar_egress 80% (fail)/90% to 86.7%/95%, top 100%/90% to 100%/85%",,,,,,,r50_mutant_survivors.rst

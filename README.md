@@ -96,11 +96,11 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 -9.6 ppm, largest gap 10 cycles; ODU0 +2,866 ppm, largest gap 261 cycles; rows 2 and 105 at +1,210 and +924 ppm | bench playout, CI trial of a06ac5d |
 | S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.20 unaligned | bench lockstep, CI trial of a06ac5d |
 | scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 | r37; 855b4a7 |
-| bench run time | all runs, under 40 s in all | 208 s by sign-off's count for its twelve runs; missed, mostly the per-row clock gates under Verilator (run r29) | CI trial of a06ac5d |
+| bench run time | all runs, under 40 s in all | 208 s by sign-off's count for its twelve runs; missed, mostly the per-row clock gates under Verilator (run r29); run r50's tests add 1.3% of the cycles, and sign-off counted 98 s before and 104 s after them at two threads on a shared machine | CI trial of a06ac5d; r50, a048137 |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
-| coverage | 90% of lines and of branches | 99.76% of lines, 99.09% of branches | CI trial of a06ac5d |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | `sar_ingress`'s own draw in its whole run: 90% and 75%, survivors not yet read; 30 of 30 (100%) and 17 of 20 (85%); survivors 107 (`rb_ack` in `cell_header`) and 110 (`pool_write`'s flush abort compare), with reasons in the design review, section 12 (numbered 105 and 108 there, in the draw on the RTL before the second pass), and 99 (`bank_gate_rst[4]` of the pool stuck at 0, from f3adb22's reset copies), unobservable at the ports by the reason in section 12 and caught only by a bound check of `make sim` that sign-off's bench cannot use | r46; CI trial of a06ac5d |
+| coverage | 90% of lines and of branches | 99.76% of lines, 99.20% of branches | r50, a048137 |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | each level's own draw after run r50's bench tests: `sar_ingress` 27 of 30 (90%) and 17 of 20 (85%), `sar_egress` 26 of 30 (86.7%) and 19 of 20 (95%), top 30 of 30 and 17 of 20 (85%); `sar_egress` failed at 80% before them; every survivor's outcome is in the design review, section 12, and egress survivors 17 and 107 are not resolved | r50, a048137 |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
 | revision B ECO | at most 4% of cells added or moved | on the placed top, 284 repeaters in the top margin and one gate moved, 0.106% of the three levels' 268,641 cells; egress out +70.3 ps at 470 ps (ideal clocks, placement parasitics); not routed | r44, 318a629 |
 
