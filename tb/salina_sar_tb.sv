@@ -771,9 +771,10 @@ module salina_sar_tb;
     end
   endfunction
 
-  function automatic void expect_no_loss();
-    if (u_scoreboard.total_lost() != 0) begin
-      fail($sformatf("%0d lost stand-ins in a run without faults", u_scoreboard.total_lost()));
+  function automatic void expect_no_loss(longint planned = 0);
+    if (u_scoreboard.total_lost() != planned) begin
+      fail($sformatf("%0d lost stand-ins in a run with %0d cells lost on the planes", u_scoreboard.total_lost(),
+                     planned));
     end
     for (int k = int'(ARRIVE_LATE); k <= int'(ARRIVE_DUP); k++) begin
       arrival_t outcome;
@@ -1393,9 +1394,17 @@ module salina_sar_tb;
       u_ingress.first_bytes[mix[i].trib] = 16;
     end
     burst_phase("burst_unaligned", ODU0_GBPS, 16, held);
+
+    // One cell of every tributary lost on its plane, so that every egress
+    // row holds a later cell while its head is missing and its loss sweep
+    // count runs to the timeout before the skip (specification section 1.4.7)
+    foreach (mix[i]) begin
+      u_planes.add_fault(mix[i].dest, future_seq(mix[i].trib, 1), u_planes.FAULT_DROP, 0, 0);
+    end
+    burst_phase("burst_loss", ODU0_GBPS, 12, held);
     drain(8000);
     check_header_cycles(10);
-    expect_no_loss();
+    expect_no_loss(TRIBS);
     expect_released(8);
   endtask
 
@@ -1419,7 +1428,89 @@ module salina_sar_tb;
       $display("MISS unaligned_gbps: 128 x 1.5625 Gb/s with unaligned fills is not sustained");
       fail("unaligned burst not sustained");
     end
+    bank_runs(4);
     drain(8000);
+  endtask
+
+  // Tributaries of one half spaced by three write word w of their cells to
+  // one bank, so a round of them writes that bank in consecutive cycles. Four
+  // cells finished on idle planes hold all four planes, and the next four, of
+  // alternating halves, are read in consecutive cycles as the planes come
+  // free, in the middle of such a run to bank 2 or bank 4. A read that meets
+  // the run leaves a write in the bank's one-entry buffer, and the next read
+  // of that half must wait for the run to end (specification section 1.2).
+  task automatic bank_runs(int trials);
+    int     low [$];
+    int     high [$];
+    int     ends [8];
+    longint slips;
+    longint words;
+
+    // Runners of bank 2 and bank 4, and two sets of finishers
+    for (int t = 2; t < 64; t += 3) begin
+      low.push_back(t);
+    end
+    for (int t = 66; t < 128; t += 3) begin
+      high.push_back(t);
+    end
+    ends = '{1, 4, 7, 10, 0, 67, 3, 70};
+
+    // Every open cell finished, so that no bank is short of rows
+    for (int t = 0; t < TRIBS; t++) begin
+      int rest;
+      rest = (128 - u_scoreboard.packer.open_bytes(t)) % 128;
+      if (rest % 32 != 0) begin
+        u_ingress.script(t, rest % 32, 1);
+      end
+      for (int w = 0; w < rest / 32; w++) begin
+        u_ingress.script(t, 32, 1);
+      end
+    end
+    wait_dispatched();
+
+    slips = u_scoreboard.slip_count;
+    words = u_ingress.handshakes;
+    for (int trial = 0; trial < trials; trial++) begin
+      int first [$];
+      int second [$];
+      first  = (trial % 2 == 0) ? high : low;
+      second = (trial % 2 == 0) ? low : high;
+
+      for (int w = 0; w < 3; w++) begin
+        foreach (ends[k]) begin
+          u_ingress.script(ends[k], 32, 1);
+        end
+      end
+      wait_dispatched();
+
+      foreach (ends[k]) begin
+        u_ingress.script(ends[k], 32, 1);
+      end
+      foreach (first[k]) begin
+        u_ingress.script(first[k], 32, (k == 0) ? 1 + trial / 2 : 1);
+      end
+      foreach (second[k]) begin
+        u_ingress.script(second[k], 32, 1);
+      end
+      for (int w = 1; w < 4; w++) begin
+        foreach (low[k]) begin
+          u_ingress.script(low[k], 32, 1);
+          u_ingress.script(high[k], 32, 1);
+        end
+      end
+      wait_dispatched();
+    end
+    $display("lockstep: bank runs, %0d words, %0d loaded-plane starts later than 17 cycles",
+             u_ingress.handshakes - words, u_scoreboard.slip_count - slips);
+  endtask
+
+  // Every word taken and every completed cell started on its plane
+  task automatic wait_dispatched();
+    wait_script();
+    while (u_scoreboard.dispatch.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
   endtask
 
   // ==========================================================================
@@ -2029,9 +2120,16 @@ module salina_sar_tb;
     reg_expect(REG_EGR_PART + 16'(4 * free_dest), 32'h0100_01FF, "EGR_PART fields, size above 256 kept as 256");
     reg_write(REG_PLAY_RATE + 16'(4 * free_dest), 32'hFFFF_FFFF);
     reg_expect(REG_PLAY_RATE + 16'(4 * free_dest), 32'h000F_FFFF, "PLAY_RATE fields");
+
+    // A second pattern, so that the read returns other data than the access
+    // before it, whatever the loop state held at power-up
+    reg_write(REG_PLAY_RATE + 16'(4 * free_dest), 32'h0005_A5A5);
+    reg_expect(REG_PLAY_RATE + 16'(4 * free_dest), 32'h0005_A5A5, "PLAY_RATE after a second write");
     reg_write(REG_PLAY_RATE + 16'(4 * free_dest), 32'h0);
     reg_write(REG_PLAY_TARGET + 16'(4 * free_dest), 32'hFFFF_FFFF);
     reg_expect(REG_PLAY_TARGET + 16'(4 * free_dest), 32'h0003_FFFF, "PLAY_TARGET fields");
+    reg_write(REG_PLAY_TARGET + 16'(4 * free_dest), 32'h0001_5A5A);
+    reg_expect(REG_PLAY_TARGET + 16'(4 * free_dest), 32'h0001_5A5A, "PLAY_TARGET after a second write");
     reg_write(REG_GAIN + 16'd24, 32'hFFFF_FFFF);
     reg_expect(REG_GAIN + 16'd24, 32'h0000_FFFF, "GAIN_KP[3] fields");
     reg_write(REG_GAIN + 16'd28, 32'hFFFF_FFFF);
