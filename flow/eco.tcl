@@ -153,6 +153,10 @@ step "routes opened" {
       odb::dbObstruction_destroy $obstruction
     }
   }
+  # The router's own routes first: started on the routed database alone,
+  # the incremental router took the repair's first changes off edges it had
+  # never counted, and stopped on sar_ingress with GRT-0228 (usage 65535)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   global_route -start_incremental
   set start_cells [cell_records]
 }
