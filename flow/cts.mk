@@ -50,13 +50,14 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obst
 # than the quantile get a feed chain of tree buffers, one a step (um), in
 # the feed passes. Only the last 1% are fed: the tree builder's own spread
 # is about 300 ps from 1% to 99%, and the tail above it (up to 240 ps more)
-# hangs on detours. Branches early for the window (ps) get pads of about
-# the pad delay in the remaining passes of CTS_PAD_PASSES. The pads of one
-# pass speed up their parent nets, so that each pass leaves about half of
-# the last one's shortfall.
+# hangs on detours. The feed stage (ps) is the delay of one 48 um step of
+# a straight chain, as measured in run r52. Branches early for the window
+# (ps) get pads of about the pad delay in the remaining passes of
+# CTS_PAD_PASSES. The pads of one pass speed up their parent nets, so that
+# each pass leaves about half of the last one's shortfall.
 export CTS_FEED_CELL          = BUFx12_ASAP7_75t_L
 export CTS_FEED_STEP          = 50
-export CTS_FEED_STAGE         = 35
+export CTS_FEED_STAGE         = 42
 export CTS_FEED_QUANTILE      = 0.99
 export CTS_FEED_PASSES        = 1
 export CTS_PAD_CELL           = BUFx2_ASAP7_75t_L

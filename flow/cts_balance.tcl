@@ -160,6 +160,159 @@ proc place_pads {net given} {
 }
 
 # ----------------------------------------------------------------------------
+# Free rows for feed chains
+# ----------------------------------------------------------------------------
+
+# A chain laid straight across the pool's macro row is moved off the macros
+# by the legalizer, 80 um up to the rows above them, and reached its leaves
+# about 250 ps later than planned (run r52). Chains follow a path over the
+# rows instead, found on a grid of 2 um cells. A cell is free when its
+# centre lies on a row and clear of every macro and hard blockage.
+proc map_rows {} {
+  set ::grid_pitch [expr {2 * $::dbu}]
+  set half [expr {$::grid_pitch / 2}]
+  array unset ::grid_free
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set top    [expr {int(ceil(([$box yMin] - $half) / double($::grid_pitch)))}]
+    set bottom [expr {int(floor(([$box yMax] - 1 - $half) / double($::grid_pitch)))}]
+    set first  [expr {int(ceil(([$box xMin] - $half) / double($::grid_pitch)))}]
+    set last   [expr {int(floor(([$box xMax] - $half) / double($::grid_pitch)))}]
+    for {set j $top} {$j <= $bottom} {incr j} {
+      for {set i $first} {$i <= $last} {incr i} {
+        set ::grid_free($i,$j) 1
+      }
+    }
+  }
+
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  foreach box $boxes {
+    set first  [expr {int(floor(([$box xMin] - $half) / double($::grid_pitch)))}]
+    set last   [expr {int(ceil(([$box xMax] - $half) / double($::grid_pitch)))}]
+    set top    [expr {int(floor(([$box yMin] - $half) / double($::grid_pitch)))}]
+    set bottom [expr {int(ceil(([$box yMax] - $half) / double($::grid_pitch)))}]
+    for {set j $top} {$j <= $bottom} {incr j} {
+      for {set i $first} {$i <= $last} {incr i} {
+        set x [expr {$i * $::grid_pitch + $half}]
+        set y [expr {$j * $::grid_pitch + $half}]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          unset -nocomplain ::grid_free($i,$j)
+        }
+      }
+    }
+  }
+}
+
+proc cell_centre {cell} {
+  lassign [split $cell ,] i j
+  set half [expr {$::grid_pitch / 2}]
+  return [list [expr {$i * $::grid_pitch + $half}] [expr {$j * $::grid_pitch + $half}]]
+}
+
+# Free cell nearest to a point, within 40 cells
+proc nearest_free {x y} {
+  set i [expr {$x / $::grid_pitch}]
+  set j [expr {$y / $::grid_pitch}]
+  for {set reach 0} {$reach <= 40} {incr reach} {
+    set best ""
+    for {set di -$reach} {$di <= $reach} {incr di} {
+      for {set dj -$reach} {$dj <= $reach} {incr dj} {
+        if {max(abs($di), abs($dj)) != $reach || ![info exists ::grid_free([expr {$i + $di}],[expr {$j + $dj}])]} {
+          continue
+        }
+        set cell [expr {$i + $di}],[expr {$j + $dj}]
+        lassign [cell_centre $cell] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $cell $distance]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lindex $best 0]
+    }
+  }
+  return ""
+}
+
+# Steps over free cells from the chain's end to every cell it can reach
+proc grid_distances {start} {
+  array unset ::grid_distance
+  set ::grid_distance($start) 0
+  set queue [list $start]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [split [lindex $queue $index] ,] i j
+    set next [expr {$::grid_distance($i,$j) + 1}]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set cell [expr {$i + $di}],[expr {$j + $dj}]
+      if {[info exists ::grid_free($cell)] && ![info exists ::grid_distance($cell)]} {
+        set ::grid_distance($cell) $next
+        lappend queue $cell
+      }
+    }
+  }
+}
+
+# Reached cell beside a point with the shortest path, as the cell and the
+# length (dbu), or nothing when the point is cut off
+proc path_start {x y} {
+  set i [expr {$x / $::grid_pitch}]
+  set j [expr {$y / $::grid_pitch}]
+  set best ""
+  for {set di -2} {$di <= 2} {incr di} {
+    for {set dj -2} {$dj <= 2} {incr dj} {
+      set cell [expr {$i + $di}],[expr {$j + $dj}]
+      if {![info exists ::grid_distance($cell)]} {
+        continue
+      }
+      lassign [cell_centre $cell] cx cy
+      set length [expr {$::grid_distance($cell) * $::grid_pitch + abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $length < [lindex $best 1]} {
+        set best [list $cell $length]
+      }
+    }
+  }
+  return $best
+}
+
+# Cell centres from a start cell down to the chain's end, keeping the
+# direction as long as it leads closer, so that the path has few bends
+proc grid_path {start} {
+  set points [list [cell_centre $start]]
+  set cell   $start
+  set way    {}
+  while {$::grid_distance($cell) > 0} {
+    lassign [split $cell ,] i j
+    set want [expr {$::grid_distance($cell) - 1}]
+    set moves [list {1 0} {-1 0} {0 1} {0 -1}]
+    if {$way ne ""} {
+      set moves [linsert $moves 0 $way]
+    }
+    foreach move $moves {
+      lassign $move di dj
+      set next [expr {$i + $di}],[expr {$j + $dj}]
+      if {[info exists ::grid_distance($next)] && $::grid_distance($next) == $want} {
+        set cell $next
+        set way  $move
+        break
+      }
+    }
+    lappend points [cell_centre $cell]
+  }
+  return $points
+}
+
+# ----------------------------------------------------------------------------
 # Feeds for late leaves
 # ----------------------------------------------------------------------------
 
@@ -169,10 +322,11 @@ proc place_pads {net given} {
 # gate makes the gate itself the leaf, since the tree builder reaches some
 # gates through detours of 500 um around the pool macros. Such leaves are
 # grouped by the gate above them and by an 80 um grid, and each group is
-# fed by a chain of tree buffers, 50 um apart, from the net of the same
-# gate whose driver is early enough for the chain's length. The chain
-# starts beside that driver, so that a gate's output takes one more buffer
-# input only. Padding then brings the group into the window.
+# fed by a chain of tree buffers, 50 um apart along a path over free rows,
+# from the net of the same gate whose driver is early enough for the
+# path's length. The chain starts beside that driver, so that a gate's
+# output takes one more buffer input only. Padding then brings the group
+# into the window.
 proc driver_output_arrival {net} {
   if {![info exists ::net_driver($net)]} {
     return 0.0
@@ -192,19 +346,43 @@ proc net_source_location {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-proc build_feed {net from to count} {
-  lassign $from sx sy
-  lassign $to tx ty
-  set length [expr {abs($tx - $sx) + abs($ty - $sy)}]
-  for {set i 0} {$i < $count} {incr i} {
-    set along [expr {$count > 1 ? $length * $i / double($count - 1) : 0.0}]
-    if {$along <= abs($tx - $sx)} {
-      set x [expr {$sx + ($tx > $sx ? 1 : -1) * $along}]
-      set y $sy
+# Latest sink below a net of the walk
+proc latest_sink {net} {
+  set latest 0.0
+  foreach load $::branch_loads($net) {
+    lassign $load kind iterm
+    if {$kind eq "sink"} {
+      set arrival [pin_arrival $iterm]
     } else {
-      set x $tx
-      set y [expr {$sy + ($ty > $sy ? 1 : -1) * ($along - abs($tx - $sx))}]
+      set arrival [latest_sink $::branch_output($iterm)]
     }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+# Buffers spread evenly along the path, the first beside the source and the
+# last on the path's end. Returns the chain's buffers and nets, the last
+# net feeding the leaves.
+proc build_feed {net path count} {
+  set along 0.0
+  set lengths {}
+  set previous [lindex $path 0]
+  foreach point $path {
+    set along [expr {$along + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    lappend lengths $along
+    set previous $point
+  }
+
+  set buffers {}
+  set nets    {}
+  set index   0
+  for {set i 0} {$i < $count} {incr i} {
+    set wanted [expr {$count > 1 ? $along * $i / double($count - 1) : 0.0}]
+    while {$index < [llength $path] - 1 && [lindex $lengths $index] < $wanted} {
+      incr index
+    }
+    lassign [lindex $path $index] x y
     set buffer [odb::dbInst_create $::block $::feed_master clkfeed_$::feed_index]
     set output [odb::dbNet_create $::block clkfeednet_$::feed_index]
     $output setSigType CLOCK
@@ -212,10 +390,12 @@ proc build_feed {net from to count} {
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    lappend nets $output
     set net $output
     incr ::feed_index
   }
-  return $net
+  return [list $buffers $nets]
 }
 
 proc feed_late_leaves {limit} {
@@ -250,6 +430,7 @@ proc feed_late_leaves {limit} {
     lappend domains [lindex $key 0]
     foreach leaf $groups($key) {
       set leaf_arrival($leaf) [pin_arrival $leaf]
+      set sink_before($leaf)  [latest_sink $::branch_output($leaf)]
     }
   }
   foreach net [array names ::net_domain] {
@@ -257,9 +438,9 @@ proc feed_late_leaves {limit} {
       set ::source_arrival($net) [driver_output_arrival $net]
     }
   }
+  map_rows
 
-  set chains 0
-  set buffers 0
+  set chains {}
   foreach key [array names groups] {
     set domain [lindex $key 0]
     set leaves $groups($key)
@@ -279,7 +460,15 @@ proc feed_late_leaves {limit} {
         set aim $wanted
       }
     }
-    set target [list [expr {$sx / [llength $leaves]}] [expr {$sy / [llength $leaves]}]]
+    set cx [expr {$sx / [llength $leaves]}]
+    set cy [expr {$sy / [llength $leaves]}]
+    set end [nearest_free $cx $cy]
+    if {$end eq ""} {
+      puts [format "cts_balance: %d leaves at (%.0f %.0f) have no free row within 80 um, not fed" \
+        [llength $leaves] [expr {$cx / double($::dbu)}] [expr {$cy / double($::dbu)}]]
+      continue
+    }
+    grid_distances $end
 
     # Latest source that still reaches the group in time
     set best ""
@@ -291,16 +480,18 @@ proc feed_late_leaves {limit} {
       if {$domain ne "" && ![info exists ::net_driver($net)]} {
         continue
       }
-      lassign [net_source_location $net] x y
-      lassign $target tx ty
-      set length [expr {abs($tx - $x) + abs($ty - $y)}]
+      set start [path_start {*}[net_source_location $net]]
+      if {$start eq ""} {
+        continue
+      }
+      lassign $start cell length
       set count [expr {1 + int(round($length / double($step)))}]
       set estimate [expr {$::source_arrival($net) + $count * $::feed_stage}]
       if {$estimate <= $aim && ($best eq "" || $estimate > [lindex $best 1])} {
-        set best [list $net $estimate $count [list $x $y]]
+        set best [list $net $estimate $count $cell $length]
       }
       if {$fastest eq "" || $estimate < [lindex $fastest 1]} {
-        set fastest [list $net $estimate $count [list $x $y]]
+        set fastest [list $net $estimate $count $cell $length]
       }
     }
 
@@ -311,21 +502,64 @@ proc feed_late_leaves {limit} {
       }
       set best $fastest
     }
-    lassign $best net estimate count from
-    set end [build_feed $net $from $target $count]
+    lassign $best net estimate count start length
+    lassign [build_feed $net [grid_path $start] $count] buffers nets
     foreach leaf $leaves {
+      set old_net($leaf) [$leaf getNet]
       $leaf disconnect
-      $leaf connect $end
+      $leaf connect [lindex $nets end]
     }
-    incr chains
-    incr buffers $count
-    puts [format "cts_balance: %d leaves at (%.0f %.0f) fed by %d buffers from %s, about %.1f ps" \
-      [llength $leaves] [expr {[lindex $target 0] / double($::dbu)}] [expr {[lindex $target 1] / double($::dbu)}] \
-      $count [$net getName] $estimate]
+    lappend chains [list $leaves $buffers $nets]
+    lassign [cell_centre $end] x y
+    puts [format "cts_balance: %d leaves at (%.0f %.0f) fed by %d buffers over %.0f um from %s, about %.1f ps" \
+      [llength $leaves] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $count \
+      [expr {$length / double($::dbu)}] [$net getName] $estimate]
   }
-  puts "cts_balance: $buffers feed buffers in $chains chains"
-  remove_idle_buffers
   legalize_tree
+
+  # A chain whose leaves or their latest sinks arrive later than before it
+  # is taken out again: its leaves go back to their old nets and its
+  # buffers and nets are destroyed. The estimate misses slews, loads and
+  # the legalizer's moves.
+  sta::worst_slack -max
+  set kept   0
+  set undone 0
+  set buffers_kept 0
+  foreach chain $chains {
+    lassign $chain leaves buffers nets
+    set later 0.0
+    set before ""
+    set after  ""
+    foreach leaf $leaves {
+      set arrival [pin_arrival $leaf]
+      set latest  [latest_sink $::branch_output($leaf)]
+      set later   [expr {max($later, $arrival - $leaf_arrival($leaf), $latest - $sink_before($leaf))}]
+      set before  [expr {$before eq "" ? $sink_before($leaf) : max($before, $sink_before($leaf))}]
+      set after   [expr {$after eq "" ? $latest : max($after, $latest)}]
+    }
+    set name [format "%s to %s" [[lindex $buffers 0] getName] [[lindex $buffers end] getName]]
+    if {$later > 0.0} {
+      foreach leaf $leaves {
+        $leaf disconnect
+        $leaf connect $old_net($leaf)
+      }
+      foreach buffer $buffers {
+        odb::dbInst_destroy $buffer
+      }
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+      incr undone
+      puts [format "cts_balance: chain %s undone, latest sink %.1f ps against %.1f ps before" $name $after $before]
+    } else {
+      incr kept
+      incr buffers_kept [llength $buffers]
+      puts [format "cts_balance: chain %s kept, latest sink %.1f ps against %.1f ps before" $name $after $before]
+    }
+  }
+  puts "cts_balance: $buffers_kept feed buffers in $kept chains kept, $undone chains undone"
+  remove_idle_buffers
+  estimate_parasitics -placement
 }
 
 # Tree buffers left without a load once their leaves are fed elsewhere,
