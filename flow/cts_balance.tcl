@@ -165,7 +165,7 @@ proc place_pads {net given} {
 
 # A chain laid straight across the pool's macro row is moved off the macros
 # by the legalizer, 80 um up to the rows above them, and reached its leaves
-# about 250 ps later than planned (run r52). Chains follow a path over the
+# about 260 ps later than planned (run r52). Chains follow a path over the
 # rows instead, found on a grid of 2 um cells. A cell is free when its
 # centre lies on a row and clear of every macro and hard blockage.
 proc map_rows {} {
