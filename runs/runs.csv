@@ -101,3 +101,4 @@ r46-route-ingress,45a88a0,detailed route of sar_ingress at 8 threads (2 h 14 min
 r46-signoff-ingress,b1bb101,whole sign-off run of sar_ingress on its final database (routed parasitics; SS setup and hold),-357,-193800,-89,0,84,20190,r46_ingress_first_route.rst
 r47-tree-egress,8bd42bf,sar_egress tree rebuilt on branch p4 (64.9 ps core skew SS before repair; stage stopped for memory),-170,-64400,-132,,,,r47_egress_tree.rst
 r48-eco-standin,3b9624f,ECO stage (make eco then make final) tried on a stand-in block of the flow's examples and not on a level of the design: SS setup -158.4 to -48.5 ps; FF hold -16.2 to +7.1 ps; SLVT 0 to 8.70%; router count 0 and whole-die check 8,-49,-53,7,,0,,r48_eco_stage.rst
+r52-feed-egress,18eed5d,sar_egress tree balance with feed chains planned around the macros on the placement of b625f13 (insertion 966.4 to 1035.0 ps SS; core skew 68.6 ps SS and 188.8 ps FF before repair; stage stopped in its setup repair),-200,-73246,-185,,,,r52_feed_chains.rst
