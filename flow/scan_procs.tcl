@@ -61,10 +61,14 @@ proc input_net {port} {
   return $net
 }
 
-# Drive an output port from a chain's last net, dropping its tie cell
+# Drive an output port from a chain's last net through its port buffer,
+# dropping its tie cell. Timing-driven global placement removes the
+# synthesized buffers of tied outputs, and buffer_ports then skips them, so
+# a missing buffer is added beside the pin.
 proc drive_output {port net} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  set sink  $bterm
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set sink  ""
   set old   [$bterm getNet]
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
@@ -73,9 +77,27 @@ proc drive_output {port net} {
       }
     }
   }
-  set tie_net [$sink getNet]
-  $sink disconnect
+
+  if {$sink eq ""} {
+    set tie_net $old
+    if {$old ne "NULL"} {
+      $bterm disconnect
+    }
+    set name   [string map {[ _ ] ""} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
+    set output [odb::dbNet_create $block ${name}_port]
+    [$buffer findITerm Y] connect $output
+    $bterm connect $output
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    set sink [$buffer findITerm A]
+  } else {
+    set tie_net [$sink getNet]
+    $sink disconnect
+  }
   $sink connect $net
+
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} {
