@@ -153,11 +153,6 @@ step "routes opened" {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  # The router's own routes first: started on the routed database alone,
-  # the incremental router took the repair's first changes off edges it had
-  # never counted, and stopped on sar_ingress with GRT-0228 (usage 65535)
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  global_route -start_incremental
   set start_cells [cell_records]
 }
 
@@ -166,9 +161,13 @@ step "routes opened" {
 # ----------------------------------------------------------------------------
 
 # The resizer cannot extract the nets it changes and falls back to wire load
-# models on a SPEF (EST-0027), so the repair is timed on the global routes'
-# estimate. The report gives that estimate next to the extracted figures.
-estimate_parasitics -global_routing
+# models on a SPEF (EST-0027), so the repair is timed on the placement
+# estimate. The global routes' estimate would serve better, but the
+# incremental router, started on a routed database, stopped sar_ingress's
+# repair twice with GRT-0228 (edge usage 65535), a whole global route
+# before it or not. The report gives the estimate next to the extracted
+# figures.
+estimate_parasitics -placement
 set estimate_before [figures]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -350,8 +349,10 @@ set violations 0
 set access_opened 0
 set tries 0
 if {$changed} {
+  # Global routing skips every net that still has its wire, so it routes
+  # the opened nets alone
   step "global route" {
-    global_route -end_incremental -allow_congestion
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   }
 
   # Layers as the route stage's, set by grt_pre.tcl
@@ -410,7 +411,7 @@ if {$changed} {
 set channel [open $report w]
 puts $channel "ECO of $input\n"
 puts $channel "Parasitics extracted from the routes by OpenRCX (the platform's rules, one process"
-puts $channel "corner for both timing corners). The repair was timed on the global route estimate.\n"
+puts $channel "corner for both timing corners). The repair was timed on the placement estimate.\n"
 puts $channel [format "%-22s %12s %12s %12s %12s" figure "before" "after" "est. before" "est. after"]
 set rows {
   "setup WNS SS (ps)" 0 %.1f  "setup TNS SS (ps)" 1 %.1f  "hold WNS SS (ps)" 2 %.1f
