@@ -31,13 +31,48 @@ if {[file exists $spef]} {
 }
 
 # A built tree gives the model its insertion delay
-if {[regexp {^[456]_} [file tail $::env(ABSTRACT_ODB)]]} {
+set tree [regexp {^[456]_} [file tail $::env(ABSTRACT_ODB)]]
+if {$tree} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER) \
-  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER).lib
+set lib_file $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER).lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER) $lib_file
+
+# Before the tree the clock port drives the whole clock net, and the model
+# gives the pin that net's load (8,370.7 fF in sar_egress's placed view), on
+# which the top's driver took 3.6 ns. Such a view gives each clock pin the
+# input of the tree's root buffer instead, and no clock tree path, because
+# its arcs are timed with ideal clocks.
+if {!$tree} {
+  set root_pin [lindex [get_lib_pins */[lindex $::env(CTS_BUF_LIST) 0]/A] 0]
+  set root_load [format %.4f [get_property $root_pin capacitance]]
+  set source [open $lib_file]
+  set text   [read $source]
+  close $source
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set name  [get_full_name $port]
+      set start [string first "    pin(\"$name\") \{\n" $text]
+      set end   [string first "\n    \}\n" $text $start]
+      set timing [string first "      timing() \{\n" $text $start]
+      if {$start < 0 || $end < 0} {
+        error "abstract: no clock pin $name in $lib_file"
+      }
+      set cut  [expr {$timing > $start && $timing < $end ? $timing - 1 : $end}]
+      set head [string range $text $start [expr {$cut - 1}]]
+      if {![regsub {capacitance : [0-9.]+;} $head "capacitance : $root_load;" head]} {
+        error "abstract: clock pin $name has no capacitance in $lib_file"
+      }
+      set text [string replace $text $start [expr {$end - 1}] $head]
+      puts "abstract: clock pin $name given $root_load fF and no clock tree path"
+    }
+  }
+  set output [open $lib_file w]
+  puts -nonewline $output $text
+  close $output
+}
 set lef_file $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
