@@ -89,7 +89,7 @@ endef
 # PARTITION_STAGE
 PARTITION_STAGE ?= 3_place
 ifeq ($(DESIGN),salina_sar)
-TOP_VIEWS := $(foreach name,sar_ingress sar_egress,$(addprefix $(abspath $(BUILD))/$(name)/views/$(PARTITION_STAGE)/$(name),.lef _slow.lib))
+TOP_VIEWS := $(foreach name,sar_ingress sar_egress,$(addprefix $(abspath $(BUILD))/$(name)/views/$(PARTITION_STAGE)/$(name),.lef _top.lef _slow.lib))
 endif
 
 LEVEL_SDC   := $(if $(filter salina_sar,$(DESIGN)),constraints/func.sdc,constraints/$(DESIGN)_func.sdc)

@@ -135,3 +135,19 @@ regsub $m7 $text "    LAYER M7 ;\n     RECT  0 0 $west $height ;\n     RECT  $ea
 set output [open $lef_file w]
 puts -nonewline $output $text
 close $output
+
+# The top's global router kept both corridors closed while the macro had an
+# M6 obstruction under them, with or without the M7 cut (10,671 and 10,639
+# overflows on 893453f's tree, run r51), and used them once M6 and M7 were
+# obstructions of the top instead (304). The top reads a copy of the LEF
+# without its M6 and M7 obstructions, and its floorplan lays those of this
+# LEF as routing obstructions of its own.
+set top_text $text
+foreach layer {M6 M7} {
+  if {![regsub "    LAYER $layer ;\n(     RECT  \[^\n\]*\n)+" $top_text "" top_text]} {
+    error "abstract: no $layer obstruction in $lef_file"
+  }
+}
+set output [open [file rootname $lef_file]_top.lef w]
+puts -nonewline $output $top_text
+close $output

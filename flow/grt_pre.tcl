@@ -28,11 +28,14 @@ set_global_routing_layer_adjustment  M7     0.00
 # by the pin channels. The 2 um margin along each edge, which the grid keeps
 # free of bars, stays open: with 1 um, 44 wires still crossed closed tiles
 # at the top of two pool macros beside their crowded channel (run r39).
+# The SRAMs alone are closed: at the top the partitions are blocks too, and
+# closing M7 over them would shut the corridors that the top's floorplan
+# leaves open.
 set block  [ord::get_db_block]
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set closed 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -43,7 +46,7 @@ foreach inst [$block getInsts] {
   }
   incr closed
 }
-puts "grt_pre: M5 and M7 closed over $closed macros"
+puts "grt_pre: M5 and M7 closed over $closed SRAMs"
 
 # The tree's nets carry double spacing. On this placement global routing
 # took the rule off the congested clock nets a few at a time, and began its

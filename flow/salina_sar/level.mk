@@ -12,8 +12,10 @@ PARTITION_STAGE        ?= 3_place
 PARTITIONS              = sar_ingress sar_egress
 PARTITION_VIEWS         = $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE))
 
+# The top reads each partition's LEF without its M6 and M7 obstructions,
+# which its floorplan lays itself (flow/abstract.tcl)
 ifeq ($(filter do-yosys%,$(MAKECMDGOALS)),)
-export ADDITIONAL_LEFS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE)/$(name).lef)
+export ADDITIONAL_LEFS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE)/$(name)_top.lef)
 export ADDITIONAL_LIBS += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/views/$(PARTITION_STAGE)/$(name)_slow.lib)
 export ADDITIONAL_GDS  += $(foreach name,$(PARTITIONS),$(WORK_HOME)/../$(name)/results/asap7/$(name)/base/6_final.gds)
 
