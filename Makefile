@@ -90,6 +90,7 @@ endef
 PARTITION_STAGE ?= 3_place
 ifeq ($(DESIGN),salina_sar)
 TOP_VIEWS := $(foreach name,sar_ingress sar_egress,$(addprefix $(abspath $(BUILD))/$(name)/views/$(PARTITION_STAGE)/$(name),.lef _top.lef _slow.lib))
+TOP_CTS   := flow/cts_top_pre.tcl flow/cts_top_post.tcl
 endif
 
 LEVEL_SDC   := $(if $(filter salina_sar,$(DESIGN)),constraints/func.sdc,constraints/$(DESIGN)_func.sdc)
@@ -98,7 +99,7 @@ FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(w
 SCAN_STITCH := $(if $(filter salina_sar,$(DESIGN)),flow/salina_sar/scan_stitch.tcl,flow/scan_stitch.tcl)
 GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_flops_release.tcl $(SCAN_STITCH) flow/scan_procs.tcl
 PLACE_IN    := $(STAMPS)/gplace flow/place_repair.tcl
-CTS_IN      := $(STAMPS)/place flow/cts.mk flow/gate_clone.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/flow.sdc $(LEVEL_SDC)
+CTS_IN      := $(STAMPS)/place flow/cts.mk flow/gate_clone.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/flow.sdc $(LEVEL_SDC) $(TOP_CTS)
 GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_IN    := $(STAMPS)/grt flow/route.mk
 ECO_IN      := $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/grt_pre.tcl flow/flow.sdc $(LEVEL_SDC)
