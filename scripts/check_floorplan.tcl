@@ -415,24 +415,41 @@ if {$partition} {
 } else {
   # The top's APB and scan wires cross sar_ingress on M7 and its clock,
   # reset and time base wires cross sar_egress, each in its corridor, so
-  # each view must leave that open
+  # neither the view nor the top's own obstructions over the partition may
+  # close it, and the top's must close M7 beside it
   set corridors [dict create u_ingress $::env(INGRESS_CORRIDOR_X) u_egress $::env(EGRESS_CORRIDOR_X)]
   dict for {name inst} $named {
     set ibox    [$inst getBBox]
     set middle  [expr {[um [$ibox xMin]] + [dict get $corridors $name]}]
-    set blocked {}
+    set shapes  {}
     foreach obstruction [[$inst getMaster] getObstructions] {
-      if {[[$obstruction getTechLayer] getName] ne "M7"} {
+      if {[[$obstruction getTechLayer] getName] eq "M7"} {
+        lappend shapes [list [expr {[um [$ibox xMin]] + [um [$obstruction xMin]]}] \
+          [expr {[um [$ibox xMin]] + [um [$obstruction xMax]]}]]
+      }
+    }
+    set beside 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] ne "M7" || [$box yMax] <= [$ibox yMin] || [$box yMin] >= [$ibox yMax] \
+          || [$box xMax] <= [$ibox xMin] || [$box xMin] >= [$ibox xMax]} {
         continue
       }
-      set x0 [expr {[um [$ibox xMin]] + [um [$obstruction xMin]]}]
-      set x1 [expr {[um [$ibox xMin]] + [um [$obstruction xMax]]}]
+      lappend shapes [list [um [$box xMin]] [um [$box xMax]]]
+      if {[um [$box xMax]] <= $middle - 9.99 || [um [$box xMin]] >= $middle + 9.99} {
+        incr beside
+      }
+    }
+    set blocked {}
+    foreach shape $shapes {
+      lassign $shape x0 x1
       if {$x0 < $middle + 9.99 && $x1 > $middle - 9.99} {
         lappend blocked [format "%.2f to %.2f" $x0 $x1]
       }
     }
-    verdict [expr {![llength $blocked]}] [format "M7 corridor x %.2f to %.2f open over %s (view blocks %s)" \
+    verdict [expr {![llength $blocked]}] [format "M7 corridor x %.2f to %.2f open over %s (M7 blocked at %s)" \
       [expr {$middle - 10.0}] [expr {$middle + 10.0}] $name [join $blocked {, }]]
+    verdict [expr {$beside >= 2}] "M7 obstructions of the top beside the corridor over $name ($beside)"
   }
 }
 

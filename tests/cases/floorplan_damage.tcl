@@ -7,8 +7,8 @@
 # DAMAGE_LIST. Every level gets the scan enable pin moved to the east edge,
 # and on a stitched database one chain opened at its first flop. A
 # partition also gets one macro mirrored so that its pins face its
-# neighbour, and loses its M7 corridor; the top gets sar_egress moved 5 um
-# west into the top margin.
+# neighbour, and loses its M7 corridor; the top gets sar_ingress's corridor
+# closed and sar_egress moved 5 um west into the top margin.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -66,6 +66,14 @@ switch $level {
     lappend expect "FAIL  M7 obstruction over the corridor"
   }
   default {
+    # sar_ingress's corridor closed by an obstruction of the top
+    set ibox [[find_inst u_ingress] getBBox]
+    set x    [expr {[$ibox xMin] + round($::env(INGRESS_CORRIDOR_X) * $dbu)}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+      [expr {$x - 2 * $dbu}] [$ibox yMin] [expr {$x + 2 * $dbu}] [$ibox yMax]
+    lappend expect [format "FAIL  M7 corridor x %.2f to %.2f open over u_ingress" \
+      [expr {($x - 10 * $dbu) / double($dbu)}] [expr {($x + 10 * $dbu) / double($dbu)}]]
+
     set inst [find_inst u_egress]
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
