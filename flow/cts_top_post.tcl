@@ -205,7 +205,22 @@ estimate_parasitics -placement
 
 for {set pass 1} {$pass <= $::env(TOP_BALANCE_PASSES)} {incr pass} {
   lassign [top_time] early late
-  set low   [expr {$late - $::env(CTS_PAD_WINDOW)}]
+  set flop_late 0.0
+  foreach iterm $::top_sinks {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set flop_late [expr {max($flop_late, $::top_effective($iterm))}]
+    }
+  }
+
+  # A partition pin that cannot arrive earlier than its insertion allows
+  # sets the window: the flops are padded into its upper half, so that
+  # their mean meets the pin (51 ps below it with the whole window, in a
+  # trial of run r51 with sar_ingress's tree view)
+  set window $::env(CTS_PAD_WINDOW)
+  if {$flop_late < $late} {
+    set window [expr {0.5 * $window}]
+  }
+  set low   [expr {$late - $window}]
   set sum   0.0
   set flops 0
   foreach iterm $::top_sinks {
