@@ -126,6 +126,12 @@ global_connect
 set ::balance_clock clk
 source $::env(FLOW_DIR)/cts_balance.tcl
 
+# A level whose clock wires route uncongested on a known layer times them
+# on that layer's resistance rather than the platform's clock wire
+if {[env_var_exists_and_non_empty CTS_CLOCK_LAYER]} {
+  set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+}
+
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------

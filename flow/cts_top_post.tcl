@@ -196,9 +196,14 @@ foreach inst [$::top_block getInsts] {
   }
 }
 
-# Timed as the skew check times it, on the platform's clock wire without
-# derate; cts_post reads the constraints again
+# Timed without derate, with clock wires on M5 rather than the platform's
+# clock wire (51 ohm/um), because the top's clock nets route uncongested
+# on M4 to M7 (12 to 20 ohm/um). On run r51's first tree the global routes
+# put the channel's and the east's sinks 32 and 85 ps earlier than the
+# platform's wire did, and M5 came within 16 ps of them in every region.
+# cts_post reads the constraints again.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

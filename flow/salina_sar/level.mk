@@ -29,14 +29,16 @@ include $(FLOW_DIR)/salina_sar/floorplan.mk
 
 # The top's own tree: a root at the corridor, a tap for each of its regions
 # and a driver for each partition clock pin, then a balance against the
-# partitions' insertion. The partitions' balance is off, because its feed
-# chains run straight across the partitions. Set with override, since
-# flow/cts.mk is read after this file.
+# partitions' insertion, timed with clock wires on CTS_CLOCK_LAYER. The
+# partitions' balance is off, because its feed chains run straight across
+# the partitions. Set with override, since flow/cts.mk is read after this
+# file.
 override export PRE_CTS_TCL     = $(FLOW_DIR)/cts_top_pre.tcl
 override export POST_CTS_TCL    = $(FLOW_DIR)/cts_top_post.tcl
 override export CTS_FEED_PASSES = 0
 override export CTS_PAD_PASSES  = 0
 export TOP_BALANCE_PASSES       = 7
+export CTS_CLOCK_LAYER          = M5
 
 # The top joins each chip pin to its partition pin by wire alone
 export DONT_BUFFER_PORTS = 1
