@@ -101,3 +101,5 @@ r46-route-ingress,45a88a0,detailed route of sar_ingress at 8 threads (2 h 14 min
 r46-signoff-ingress,b1bb101,whole sign-off run of sar_ingress on its final database (routed parasitics; SS setup and hold),-357,-193800,-89,0,84,20190,r46_ingress_first_route.rst
 r47-tree-egress,8bd42bf,sar_egress tree rebuilt on branch p4 (64.9 ps core skew SS before repair; stage stopped for memory),-170,-64400,-132,,,,r47_egress_tree.rst
 r48-eco-standin,3b9624f,ECO stage (make eco then make final) tried on a stand-in block of the flow's examples and not on a level of the design: SS setup -158.4 to -48.5 ps; FF hold -16.2 to +7.1 ps; SLVT 0 to 8.70%; router count 0 and whole-die check 8,-49,-53,7,,0,,r48_eco_stage.rst
+r51-grt-top,7eafdd6,top's own tree (root at the corridor; a tap a region; balance against the partitions' view insertion) and global route on the partitions' placed views with both corridors open (overflow 10671 at 893453f),-159,-4062,-28,0,,,r51_top_tree_and_route.rst
+r51-route-top,7eafdd6,detailed route of the top at 4 threads (26 min; 15.1 GB peak); routed timing not extracted,,,,0,0,,r51_top_tree_and_route.rst
