@@ -104,3 +104,5 @@ r48-eco-standin,3b9624f,ECO stage (make eco then make final) tried on a stand-in
 r49-views,fd846cf,"make views on placed databases of the three levels and revision B's ECO on them (stand-in GDS; placement-estimate SPEF, ideal clocks)",,,,,,,r49_views.rst
 r50-mutants,a048137,"mutant checks of the three levels before (b625f13) and after the survivor tests: sar_ingress 90%/75% to 90%/85%, sar_egress 80% (fail)/90% to 86.7%/95%, top 100%/90% to 100%/85%",,,,,,,r50_mutant_survivors.rst
 r52-feed-egress,18eed5d,sar_egress tree balance with feed chains planned around the macros on the placement of b625f13 (insertion 966.4 to 1035.0 ps SS; core skew 68.6 ps SS and 188.8 ps FF before repair; stage stopped in its setup repair),-200,-73246,-185,,,,r52_feed_chains.rst
+r51-grt-top,7eafdd6,top's own tree (root at the corridor; a tap a region; balance against the partitions' view insertion) and global route on the partitions' placed views with both corridors open (overflow 10671 at 893453f),-159,-4062,-28,0,,,r51_top_tree_and_route.rst
+r51-route-top,7eafdd6,detailed route of the top at 4 threads (26 min; 15.1 GB peak); routed timing not extracted,,,,0,0,,r51_top_tree_and_route.rst
