@@ -129,30 +129,8 @@ proc cell_records {} {
   return $records
 }
 
-# grt_pre.tcl gives global routing the stage's layers and its capacity
-# adjustments. It also closes M5 and M7 over the macros, which the routed
-# database already holds from global routing, so the copies it adds are
-# removed again.
-proc obstruction_key {obstruction} {
-  set box [$obstruction getBBox]
-  list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
 step "routes opened" {
   remove_fillers
-  set held [dict create]
-  foreach obstruction [$block getObstructions] {
-    dict set held [obstruction_key $obstruction] 1
-  }
-  source $::env(FLOW_DIR)/grt_pre.tcl
-  foreach obstruction [$block getObstructions] {
-    set key [obstruction_key $obstruction]
-    if {[dict exists $held $key]} {
-      dict unset held $key
-    } else {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
   set start_cells [cell_records]
 }
 
@@ -297,6 +275,11 @@ if {$changed} {
   }
 }
 
+proc obstruction_key {obstruction} {
+  set box [$obstruction getBBox]
+  list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # Wires of changed nets removed
 proc open_net {net} {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -349,9 +332,27 @@ set violations 0
 set access_opened 0
 set tries 0
 if {$changed} {
-  # Global routing skips every net that still has its wire, so it routes
-  # the opened nets alone
+  # grt_pre.tcl gives global routing the stage's layers and its capacity
+  # adjustments. It also closes M5 and M7 over the macros, which the routed
+  # database already holds, so the copies it adds are removed again. It is
+  # read only now: once the router is set up, every pin the repair moves
+  # calls it back, and SwapPinsMove then crashed in addDirtyNet on
+  # sar_ingress. Global routing skips every net that still has its wire, so
+  # it routes the opened nets alone.
   step "global route" {
+    set held [dict create]
+    foreach obstruction [$block getObstructions] {
+      dict set held [obstruction_key $obstruction] 1
+    }
+    source $::env(FLOW_DIR)/grt_pre.tcl
+    foreach obstruction [$block getObstructions] {
+      set key [obstruction_key $obstruction]
+      if {[dict exists $held $key]} {
+        dict unset held $key
+      } else {
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   }
 
