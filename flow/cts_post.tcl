@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl    SRAM clocks, branch balance, repair, reports
+# cts_post.tcl    SRAM clocks, branch balance, scan order, repair, reports
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -125,6 +125,16 @@ global_connect
 
 set ::balance_clock clk
 source $::env(FLOW_DIR)/cts_balance.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+# The top's chains run through both partitions and keep their placement
+# order
+if {$::env(DESIGN_NAME) ne "salina_sar"} {
+  source $::env(FLOW_DIR)/scan_order.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
