@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# scan_shift.py    scan shift simulation of the placed netlist
+# scan_shift.py    scan shift simulation of a level's placed netlist
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -21,6 +21,7 @@ CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
 KIT_SRAMS = ["fakeram7_256x256.v", "fakeram_256x64.v"]
 OWN_SRAMS = ["tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram7_128x64.sv"]
 
+LEVELS = ["salina_sar", "sar_ingress", "sar_egress"]
 MARKER = 64
 CLOCK_TO_OUTPUT_NS = 0.1
 
@@ -100,8 +101,9 @@ EMPTY = re.compile(r"^\s*(?:TAPCELL|FILLER\w*|DECAP\w*)_ASAP7_75t_\w+\s+(?:\\\S+
 def prepare(netlist, cells, work):
     text = open(netlist).read()
     top = re.findall(r"^module\s+(\w+)", text, re.M)
-    if top != ["salina_sar"]:
-        raise CheckError("expected the flat module salina_sar in %s, found %s" % (netlist, top or "none"))
+    if len(top) != 1 or top[0] not in LEVELS:
+        raise CheckError("expected one flat module of %s in %s, found %s"
+                         % (", ".join(LEVELS), netlist, top or "none"))
 
     # Physical cells carry no function
     text, physical = EMPTY.subn("", text)
@@ -163,9 +165,9 @@ def prepare(netlist, cells, work):
                 handle.write("  assign #%g %s = %s_state;\n" % (CLOCK_TO_OUTPUT_NS, port, port))
             handle.write("endmodule\n")
 
-    print("netlist: %d cells in %d types, %d scan flops, %d chains, %d physical cells left out"
-          % (sum(used.values()), len(used), scan_flops, chains, physical))
-    return simulation, wrappers, chains, scan_flops, set(used)
+    print("netlist: %s, %d cells in %d types, %d scan flops, %d chains, %d physical cells left out"
+          % (top[0], sum(used.values()), len(used), scan_flops, chains, physical))
+    return simulation, wrappers, top[0], chains, scan_flops, set(used)
 
 
 # ----------------------------------------------------------------------------
@@ -218,7 +220,7 @@ def main():
 
         netlist = write_netlist(args.odb, args.work) if args.odb else args.netlist
         cells = kit_cells(os.path.join(kit, "stdcell"))
-        simulation, wrappers, chains, scan_flops, used = prepare(netlist, cells, args.work)
+        simulation, wrappers, level, chains, scan_flops, used = prepare(netlist, cells, args.work)
 
         # Kit SRAM models without their specify blocks, which Icarus rejects
         memories = []
@@ -256,10 +258,12 @@ def main():
         # Build and run
         image = os.path.join(args.work, "shift.vvp")
         models = sorted({cells[base + "_ASAP7_75t_R"][2] for base in used})
+        defines = ['-DSCAN_PATTERN="%s"' % pattern_file, '-DSCAN_TRACE="%s"' % trace_file]
+        if level != "salina_sar":
+            defines.append("-DSCAN_PARTITION=%s" % level)
         compile_command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb",
-                           "-P", "scan_shift_tb.CHAINS=%d" % chains, "-P", "scan_shift_tb.CYCLES=%d" % cycles,
-                           '-DSCAN_PATTERN="%s"' % pattern_file, '-DSCAN_TRACE="%s"' % trace_file,
-                           os.path.join(HERE, "scan_shift_tb.v"), wrappers, simulation] + models + memories
+                           "-P", "scan_shift_tb.CHAINS=%d" % chains, "-P", "scan_shift_tb.CYCLES=%d" % cycles] + \
+                          defines + [os.path.join(HERE, "scan_shift_tb.v"), wrappers, simulation] + models + memories
         seconds = run(compile_command, os.path.join(args.work, "compile.log"))
         print("icarus: compiled in %.0f s" % seconds)
         seconds = run(["vvp", "-n", image], os.path.join(args.work, "simulate.log"))

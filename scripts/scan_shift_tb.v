@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// scan_shift_tb.v    scan shift through every chain of salina_sar
+// scan_shift_tb.v    scan shift through every chain of a level
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -17,7 +17,17 @@ module scan_shift_tb;
   integer           cycle;
   integer           trace;
 
-  // Shift mode: both clocks at 10 ns in phase, resets released, scan_en high
+  // Shift mode: both clocks at 10 ns in phase, resets released, scan_en high.
+  // A partition's resets and data inputs are left open, since scan_en
+  // selects SI at every flop and enables every clock gate.
+`ifdef SCAN_PARTITION
+  `SCAN_PARTITION dut (
+    .clk         (clk),
+    .scan_en     (1'b1),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+`else
   salina_sar dut (
     .clk         (clk),
     .apb_pclk    (clk),
@@ -27,6 +37,7 @@ module scan_shift_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+`endif
 
   // scan_in changes after the falling edge, and scan_out is sampled 1 ns
   // ahead of the rising edge
