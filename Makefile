@@ -111,7 +111,7 @@ FINAL_IN    := $(STAMPS)/eco flow/final.mk
 # ----------------------------------------------------------------------------
 
 .PHONY: partitions abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
-.PHONY: cts grt route eco eco-case final views eco-b eco-b-case ir-judge ir-judge-case
+.PHONY: cts hold-endpoints grt route eco eco-case final views eco-b eco-b-case ir-judge ir-judge-case
 
 # Yosys-slang gives a black box each genvar of its body as a parameter
 # (.plane on the partitions), which the netlist reader then refuses. The
@@ -159,6 +159,14 @@ cts: place
 	  $(ORFS) do-4_1_cts do-4_cts && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_2_timing \
 	    REPORT_ODB=$(RESULTS)/4_cts.odb REPORT_NAME=4_cts_func)
+
+# Failing hold endpoints of a tree database by pin kind, timed as the tree
+# stage times them before its repair
+HOLD_ODB  ?= $(RESULTS)/4_1_balanced.odb
+HOLD_NAME ?= $(basename $(notdir $(HOLD_ODB)))
+hold-endpoints:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_endpoints.tcl RUN_LOG_NAME_STEM=hold_endpoints_$(HOLD_NAME) \
+	  TWO_CORNERS=1 REPORT_ODB=$(HOLD_ODB) REPORT_NAME=$(HOLD_NAME)
 
 grt: cts
 	$(call stage,grt,$(GRT_IN),$(RESULTS)/5_1_grt.odb, \
@@ -573,7 +581,7 @@ endif
 # Scan shift, core skew and SLVT share
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-shift scan-shift-case clock-skew clock-skew-case slvt-share slvt-share-case
+.PHONY: scan-shift scan-shift-case scan-order-case clock-skew clock-skew-case slvt-share slvt-share-case
 
 CHECKS      := $(WORK)/checks
 NEWEST_ODB  ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) $(CHECK_ODB))
@@ -605,6 +613,16 @@ scan-shift-case:
 	@mkdir -p $(CHECKS)
 	CASE_ODB=$(SCAN_ODB) CASE_OUT=$(CHECKS)/scan_broken.odb $(CASE_RUN) tests/cases/scan_break.tcl
 	$(call must_fail,$(SCAN_SHIFT) --odb $(CHECKS)/scan_broken.odb --work $(CHECKS)/scan_shift_case,$(CHECKS)/scan_shift_case.log,^scan_shift: FAIL. 1 of)
+
+# The tree stage's chain order must stop on a chain with an open scan input.
+# The balanced tree is taken, because the case's chain walk does not pass
+# the hold buffers of the repair.
+SCAN_ORDER_ODB ?= $(RESULTS)/4_1_balanced.odb
+SCAN_ORDER_RUN  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_order_case.tcl RUN_LOG_NAME_STEM=scan_order_case
+scan-order-case:
+	@mkdir -p $(CHECKS)
+	CASE_ODB=$(SCAN_ORDER_ODB) CASE_OUT=$(CHECKS)/scan_order_broken.odb $(CASE_RUN) tests/cases/scan_break.tcl
+	$(call must_fail,$(SCAN_ORDER_RUN) CASE_ODB=$(CHECKS)/scan_order_broken.odb CASE_DIR=$(CHECKS),$(CHECKS)/scan_order_case.log,scan_order: chain 5 ends at .* short of scan_out.5.)
 
 clock-skew:
 	@mkdir -p $(CHECKS)
