@@ -103,3 +103,4 @@ r47-tree-egress,8bd42bf,sar_egress tree rebuilt on branch p4 (64.9 ps core skew 
 r48-eco-standin,3b9624f,ECO stage (make eco then make final) tried on a stand-in block of the flow's examples and not on a level of the design: SS setup -158.4 to -48.5 ps; FF hold -16.2 to +7.1 ps; SLVT 0 to 8.70%; router count 0 and whole-die check 8,-49,-53,7,,0,,r48_eco_stage.rst
 r49-views,fd846cf,"make views on placed databases of the three levels and revision B's ECO on them (stand-in GDS; placement-estimate SPEF, ideal clocks)",,,,,,,r49_views.rst
 r50-mutants,a048137,"mutant checks of the three levels before (b625f13) and after the survivor tests: sar_ingress 90%/75% to 90%/85%, sar_egress 80% (fail)/90% to 86.7%/95%, top 100%/90% to 100%/85%",,,,,,,r50_mutant_survivors.rst
+r54-tree-order-ingress,4059ed9,"tree stage of sar_ingress on the main build's placement of b625f13 with the chains stitched again by clock gate and leaf (SI failing hold before repair at SS 4,649 to 412; hold repair ended within its bound)",-99,-23286,-57,,,,r54_scan_order.rst

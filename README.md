@@ -95,7 +95,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | R2 synchronized start | 159 Gb/s sustained | 159.26 Gb/s, 159.23 unaligned | bench burst, CI trial of a06ac5d |
 | R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 -9.6 ppm, largest gap 10 cycles; ODU0 +2,866 ppm, largest gap 261 cycles; rows 2 and 105 at +1,210 and +924 ppm | bench playout, CI trial of a06ac5d |
 | S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.20 unaligned | bench lockstep, CI trial of a06ac5d |
-| scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 | r37; 855b4a7 |
+| scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins; the tree stage stitches each partition chain again by clock gate and leaf, which on `sar_ingress` leaves 412 of 4,649 scan inputs failing hold at SS before repair and 0 after, and its 8 chains shift in simulation; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 | r37; 855b4a7; r54, 4059ed9 |
 | bench run time | all runs, under 40 s in all | 208 s by sign-off's count for its twelve runs; missed, mostly the per-row clock gates under Verilator (run r29); run r50's tests add 1.3% of the cycles, and sign-off counted 98 s before and 104 s after them at two threads on a shared machine | CI trial of a06ac5d; r50, a048137 |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
@@ -152,9 +152,12 @@ corner a session, which the top reads at `PARTITION_STAGE`. Other targets:
 `make equiv-hierarchy` (the proof of run r33, with its `-case` target),
 `make check-floorplan`, `make ir-judge` (static IR drop of a placed grid at
 a stated activity, with a partition's macro supply pins held to 1.6%),
-`make xcheck`, `make scan-shift`, `make clock-skew` and `make slvt-share`
+`make xcheck`, `make scan-shift` (a partition alone or the flat top),
+`make clock-skew` and `make slvt-share`
 (the project's own checks, each with a `-case` target that must see it fail
-on a damaged input), `make picture`, `make eco-b` (the revision B ECO)
+on a damaged input), `make scan-order-case` (the tree stage's chain order
+must stop on a broken chain), `make hold-endpoints` (failing hold endpoints
+of a tree database by pin kind), `make picture`, `make eco-b` (the revision B ECO)
 and `make signoff`, which builds both partitions to their GDS side by side,
 then the top on their final views, and runs the whole sign-off and the own
 scripts of each level. It takes hours and has not yet been run end to end on
