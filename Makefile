@@ -100,7 +100,8 @@ FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(w
 SCAN_STITCH := $(if $(filter salina_sar,$(DESIGN)),flow/salina_sar/scan_stitch.tcl,flow/scan_stitch.tcl)
 GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_flops_release.tcl $(SCAN_STITCH) flow/scan_procs.tcl
 PLACE_IN    := $(STAMPS)/gplace flow/place_repair.tcl
-CTS_IN      := $(STAMPS)/place flow/cts.mk flow/gate_clone.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/flow.sdc $(LEVEL_SDC) $(TOP_CTS)
+CTS_IN      := $(STAMPS)/place flow/cts.mk flow/gate_clone.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
+               flow/scan_order.tcl flow/scan_procs.tcl flow/flow.sdc $(LEVEL_SDC) $(TOP_CTS)
 GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_IN    := $(STAMPS)/grt flow/route.mk
 ECO_IN      := $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/grt_pre.tcl flow/flow.sdc $(LEVEL_SDC)
@@ -111,7 +112,7 @@ FINAL_IN    := $(STAMPS)/eco flow/final.mk
 # ----------------------------------------------------------------------------
 
 .PHONY: partitions abstract partition-views netlist synth floorplan gplace place report-place grt-judge ci-flow check-floorplan check-floorplan-case
-.PHONY: cts grt route eco eco-case final views eco-b eco-b-case ir-judge ir-judge-case
+.PHONY: cts hold-endpoints grt route eco eco-case final views eco-b eco-b-case ir-judge ir-judge-case
 
 # Yosys-slang gives a black box each genvar of its body as a parameter
 # (.plane on the partitions), which the netlist reader then refuses. The
@@ -159,6 +160,14 @@ cts: place
 	  $(ORFS) do-4_1_cts do-4_cts && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_2_timing \
 	    REPORT_ODB=$(RESULTS)/4_cts.odb REPORT_NAME=4_cts_func)
+
+# Failing hold endpoints of a tree database by pin kind, timed as the tree
+# stage times them before its repair
+HOLD_ODB  ?= $(RESULTS)/4_1_balanced.odb
+HOLD_NAME ?= $(basename $(notdir $(HOLD_ODB)))
+hold-endpoints:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_endpoints.tcl RUN_LOG_NAME_STEM=hold_endpoints_$(HOLD_NAME) \
+	  TWO_CORNERS=1 REPORT_ODB=$(HOLD_ODB) REPORT_NAME=$(HOLD_NAME)
 
 grt: cts
 	$(call stage,grt,$(GRT_IN),$(RESULTS)/5_1_grt.odb, \
@@ -573,7 +582,7 @@ endif
 # Scan shift, core skew and SLVT share
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-shift scan-shift-case clock-skew clock-skew-case slvt-share slvt-share-case
+.PHONY: scan-shift scan-shift-case scan-order-case clock-skew clock-skew-case slvt-share slvt-share-case
 
 CHECKS      := $(WORK)/checks
 NEWEST_ODB  ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) $(CHECK_ODB))
@@ -605,6 +614,16 @@ scan-shift-case:
 	@mkdir -p $(CHECKS)
 	CASE_ODB=$(SCAN_ODB) CASE_OUT=$(CHECKS)/scan_broken.odb $(CASE_RUN) tests/cases/scan_break.tcl
 	$(call must_fail,$(SCAN_SHIFT) --odb $(CHECKS)/scan_broken.odb --work $(CHECKS)/scan_shift_case,$(CHECKS)/scan_shift_case.log,^scan_shift: FAIL. 1 of)
+
+# The tree stage's chain order must stop on a chain with an open scan input.
+# The balanced tree is taken, because the case's chain walk does not pass
+# the hold buffers of the repair.
+SCAN_ORDER_ODB ?= $(RESULTS)/4_1_balanced.odb
+SCAN_ORDER_RUN  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_order_case.tcl RUN_LOG_NAME_STEM=scan_order_case
+scan-order-case:
+	@mkdir -p $(CHECKS)
+	CASE_ODB=$(SCAN_ORDER_ODB) CASE_OUT=$(CHECKS)/scan_order_broken.odb $(CASE_RUN) tests/cases/scan_break.tcl
+	$(call must_fail,$(SCAN_ORDER_RUN) CASE_ODB=$(CHECKS)/scan_order_broken.odb CASE_DIR=$(CHECKS),$(CHECKS)/scan_order_case.log,scan_order: chain 5 ends at .* short of scan_out.5.)
 
 clock-skew:
 	@mkdir -p $(CHECKS)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl    SRAM clocks, branch balance, repair, reports
+# cts_post.tcl    SRAM clocks, branch balance, scan order, repair, reports
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -130,6 +130,16 @@ source $::env(FLOW_DIR)/cts_balance.tcl
 # on that layer's resistance rather than the platform's clock wire
 if {[env_var_exists_and_non_empty CTS_CLOCK_LAYER]} {
   set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+# The top's chains run through both partitions and keep their placement
+# order
+if {$::env(DESIGN_NAME) ne "salina_sar"} {
+  source $::env(FLOW_DIR)/scan_order.tcl
 }
 
 # ----------------------------------------------------------------------------

@@ -106,3 +106,4 @@ r50-mutants,a048137,"mutant checks of the three levels before (b625f13) and afte
 r52-feed-egress,18eed5d,sar_egress tree balance with feed chains planned around the macros on the placement of b625f13 (insertion 966.4 to 1035.0 ps SS; core skew 68.6 ps SS and 188.8 ps FF before repair; stage stopped in its setup repair),-200,-73246,-185,,,,r52_feed_chains.rst
 r51-grt-top,7eafdd6,top's own tree (root at the corridor; a tap a region; balance against the partitions' view insertion) and global route on the partitions' placed views with both corridors open (overflow 10671 at 893453f),-159,-4062,-28,0,,,r51_top_tree_and_route.rst
 r51-route-top,7eafdd6,detailed route of the top at 4 threads (26 min; 15.1 GB peak); routed timing not extracted,,,,0,0,,r51_top_tree_and_route.rst
+r54-tree-order-ingress,4059ed9,"tree stage of sar_ingress on the main build's placement of b625f13 with the chains stitched again by clock gate and leaf (SI failing hold before repair at SS 4,649 to 412; hold repair ended within its bound)",-99,-23286,-57,,,,r54_scan_order.rst
