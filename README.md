@@ -27,33 +27,37 @@ doc/layout_LEVEL.png.
 
 ## Status
 
-The design is **not signed off**. `sar_ingress` is the first level of
-revision 3 routed to a GDS and run through the whole sign-off (run r46):
-its verdict is open on slack, clocks, slew, IR drop, routing, DRC, LVS and
-the record, and every function, logic and most layout checks pass (bench,
-coverage, mutants, gate simulation, equivalence, crossings, placement,
-grid, power). Routed, it misses setup by 357.2 ps and hold by 89.0 ps at
-SS with no repair after the tree stage; the router left 293 violations
-after its 8 passes, at the banks' read data pins, which sign-off reads as
-23 shorts. Global routing of both partitions now ends with no overflow:
-the class of runs r42 and r45 was the stage's limit of eight overflow
-passes, and ten and sixteen remove it. The detailed router keeps about 49
-GB of either partition whatever its threads, above the machine's 47 GB, so
-the route stage needs swap (80 GB of memory and swap, checked by the stage)
-and `make signoff` routes the partitions one after the other.
-`sar_egress`'s detailed route started from a global route without
-overflow and was still running when this was written.
+The design is **not signed off**. The build folder of the last pass was
+lost with its machine, so both partitions were built again from synthesis
+(run r53, b625f13) with run r47's clock tree and the macro grid's stacks
+two cuts wide. `sar_ingress` placed at -22.6 ps after repair, within the
+placement target, and was routed again: global routing without overflow
+at -149.9 ps of setup (run r46: -269.5 ps), detailed routing with 599
+violations left after 8 passes in 2 h 49 min (46.4 GB resident, with
+swap). Its second whole sign-off run is recorded in run r53. The ECO stage
+(run r48) is part of the flow now (`route`, `eco`, `final`); on
+`sar_ingress` its incremental global router stopped the repair twice with
+GRT-0228, so the repair is now timed on the placement estimate and the
+changed nets are routed by a whole global route.
 
-`sar_egress`'s tree of run r45 leaves setup at -280.3 ps and hold at
--313.3 ps after its repair, with core skew of 180.9 ps at SS. A rebuilt
-tree without the tree builder's delay buffers (run r47, branch `p4`, not
-merged) reaches 64.9 ps at SS and 108.9 ps at FF before repair, with
-insertion 848 to 913 ps; its stage has not yet ended its repair. The top
-places at +2.3 ps on the partitions' placed views and has not been built
-on their final views, and revision B's ECO has been tried on that
-placement only (run r44, 0.106% of cells against 4%). The flat timing and
-cross-level skew scripts (run r43) have not yet had three routed levels to
-read.
+`sar_egress` places at -141.3 ps, its worst path 30 levels of the pool
+writer's candidate slot logic, which waits for the RTL. Its tree stage did
+not end: a feed chain of the balance laid across the pool's macro row made
+the latest sinks later, the pads raised every sink to about 1.3 ns, and
+the hold repair met 31,681 failing endpoints and was stopped after 45
+minutes. Run r52 plans the chains around the macros (insertion 966 to
+1,035 ps at SS), and FF skew stays at 188.8 ps against 80. Most hold
+misses of both partitions' trees are scan inputs, whose chains were
+stitched before the tree: run r54 stitches them again by clock leaf after
+the balance.
+
+The top has a tree of its own and its corridors open to the global router
+(run r51): on the partitions' placed views it routes globally without
+overflow (10,671 before) at -159.0 ps of setup and -85.9 ps of hold at
+SS, and its detailed route ended with no violation in 26 minutes. It has
+not been built on the partitions' final views, and revision B's ECO has
+not been run on a routed top. `make views` collects the hand-off views of
+both revisions (run r49, tried on placed databases only).
 
 RTL changes of the earlier passes, each with every bench run passing on
 revision 2's figures: clock gate enables formed from registers in both
