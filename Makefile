@@ -308,7 +308,7 @@ eco-case:
 	$(call must_fail,$(ECO_RUN) RUN_LOG_NAME_STEM=eco_case_missing ECO_INPUT=$(CHECKS)/missing.odb \
 	  ECO_OUTPUT=$(CHECKS)/eco_missing.odb ECO_REPORT=$(CHECKS)/eco_missing.rpt,$(CHECKS)/eco_case_missing.log,^eco: FAIL. no routed database)
 	CASE_ODB=$(RESULTS)/5_route.odb CASE_OUT=$(CHECKS)/route_slvt_swapped.odb $(CASE_RUN) tests/cases/slvt_swap.tcl
-	$(call must_fail,$(ECO_RUN) RUN_LOG_NAME_STEM=eco_case_slvt ECO_INPUT=$(CHECKS)/route_slvt_swapped.odb \
+	$(call must_fail,$(ECO_RUN) RUN_LOG_NAME_STEM=eco_case_slvt ECO_REPAIR=1 ECO_INPUT=$(CHECKS)/route_slvt_swapped.odb \
 	  ECO_OUTPUT=$(CHECKS)/eco_slvt.odb ECO_REPORT=$(CHECKS)/eco_slvt.rpt,$(CHECKS)/eco_case_slvt.log,^eco: FAIL. SLVT share .* over the limit)
 
 # Final database, netlist and DEF, then the GDS with the macros' layouts,

@@ -2,6 +2,14 @@
 # eco.mk    timing repair settings of the routed database
 # ----------------------------------------------------------------------------
 
+# The repair is off. On sar_ingress's routed database every repair_timing
+# crashed in the global router's pin callback (GRT-0228 with the
+# incremental router, signal 11 in addDirtyNet without it), and a bare
+# session that reads 5_route.odb and repairs crashed too (run r53). Until
+# that is solved the stage passes the routed database through, and the
+# final stage reads it.
+export ECO_REPAIR         ?= 0
+
 # Margins as the tree stage repairs: none for setup beyond the constraints'
 # uncertainty, 10 ps for hold
 export ECO_SETUP_MARGIN   ?= 0

@@ -13,6 +13,16 @@ if {![file exists $input]} {
 file delete -force $output
 file mkdir [file dirname $output] [file dirname $report]
 
+# Repair off (flow/eco.mk)
+if {!$::env(ECO_REPAIR)} {
+  file copy -force $input $output
+  set channel [open $report w]
+  puts $channel "ECO of $input\n\nRepair off (ECO_REPAIR = 0): the routed database is passed through unchanged."
+  close $channel
+  puts "eco: NOTE repair off (ECO_REPAIR = 0), $input passed through unchanged"
+  exit 0
+}
+
 # Step times
 set times {}
 proc step {name body} {
