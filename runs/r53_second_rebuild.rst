@@ -101,8 +101,79 @@ M3 121 and M4 105. Most lie in one column at x = 412 to 413 um, y = 40 to
 57 um, under the M9 strap at x = 412.4 um between the assembly banks
 ``u_asm_3`` and ``u_asm_7`` (run r46 had a cluster at the same x).
 
-4 Not run
+4 The ECO stage on ``sar_ingress``
+----------------------------------
+
+``make final`` now runs the ECO stage of run r48 between the route and the
+final stage. Its extraction read setup -220.8 ps (TNS -154.4 ns) and hold
+-96.5 ps at SS, -77.2 ps at FF, on the routed database. Every repair then
+crashed in the global router's pin callback:
+
+=====================================================  ============================================
+Attempt (commit)                                       Outcome
+=====================================================  ============================================
+incremental router from the routed database (9e3edaa)  GRT-0228 at gcell (646, 35), usage 65535,
+                                                       after about 1,000 setup repair passes
+a whole global route first (a099e27)                   it routed no net (every net has its wire);
+                                                       GRT-0228 at the same gcell
+placement estimate, no incremental router (7c48dfa)    signal 11 in ``GlobalRouter::addDirtyNet``
+                                                       from ``SwapPinsMove``, first pass
+grt_pre.tcl only after the repair (97aeb6d)            the same signal 11, first pass
+=====================================================  ============================================
+
+A bare session that reads ``5_route.odb``, its SDC and placement
+parasitics and runs ``repair_timing -setup`` crashed the same way, with and
+without the routed SPEF, so the router's callback is set up by the repair
+on a detail-routed database whatever the script does. The stage's repair
+is now off by default (``ECO_REPAIR = 0``, 7e02680) and passes the routed
+database through, so that ``make final`` and ``make signoff`` run; the
+repair stays open (``sar_ingress:slack`` and the design review, case P1).
+Next to try: repair at global route (``SKIP_INCREMENTAL_REPAIR = 0``),
+where the router is in its own session, and only a small residue after the
+detailed route.
+
+The run of ``make final`` that followed the first merges of this session
+began to rebuild the partition from global placement, because the scan
+stitch had changed, and was stopped before it wrote a database; the
+attempts above ran from a worktree at the build's own commits (branch
+``ecorun``), whose stage inputs matched the build.
+
+5 Sign-off of ``sar_ingress``
+-----------------------------
+
+Because the ECO stage had not passed, the final database and GDS were made
+by b625f13's own final stage (route, then final) on a copy of the build,
+and ``signoff run signoff/sar_ingress.toml -j 6`` ran whole on it in 55 min
+38 s. Its verdict is SIGNOFF OPEN with 19 checks passed:
+
+==============  =========  ====================================================================
+Check           Verdict    Figures (run r46's in parentheses)
+==============  =========  ====================================================================
+slack           open       setup -220.8 ps SS (-357.2), -3.4 ps TT (-114.0); hold -96.5 ps SS
+                           (-89.0), -75.1 ps FF (-48.9), 4,064 endpoints at FF, worst on scan
+                           inputs; fab_tx_valid[1] -8.9 ps (-10.0)
+clocks          open       port register skew 60.3 ps SS (57.2) against 47.05
+electrical      open       867 pins over 320 ps of slew at SS (714), 2 over capacitance
+ir              open       3.26% of VDD (1.87) and 2.51% of VSS (2.70) at balance cells near
+                           the corridor
+drc             open       M7.W.2 14 (68), M7.AUX.3 12 (16), and the router's column at x 413
+                           um on M4, M6 and V6; 3 of 11 rule items pass
+lvs             open       46 shorts (23)
+routing         open       the router's 599 left-over violations
+record          open       run without --record
+others          pass       bench, coverage, gatesim, equiv, rtl, structure, crossings,
+                           placement, grid, macros, power (119.1 mW), corners, parasitics,
+                           sdc, constrained, exceptions, size, design
+==============  =========  ====================================================================
+
+The SLVT share of the final database is 5.06% of 153,035 cells
+(``scripts/slvt_share.py``).
+
+6 Not run
 ---------
 
-- ``sar_egress`` has no tree database, so no global or detailed route.
-- The top's figures of this session are run r51's.
+- ``sar_egress`` has no tree database, so no global or detailed route, and
+  no sign-off.
+- No ECO repair on any level; no views of the final databases, so the top
+  was not built on them, and revision B's ECO did not run on a routed top.
+- The top's figures of this session are run r51's, on placed views.

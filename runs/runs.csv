@@ -107,3 +107,11 @@ r52-feed-egress,18eed5d,sar_egress tree balance with feed chains planned around 
 r51-grt-top,7eafdd6,top's own tree (root at the corridor; a tap a region; balance against the partitions' view insertion) and global route on the partitions' placed views with both corridors open (overflow 10671 at 893453f),-159,-4062,-28,0,,,r51_top_tree_and_route.rst
 r51-route-top,7eafdd6,detailed route of the top at 4 threads (26 min; 15.1 GB peak); routed timing not extracted,,,,0,0,,r51_top_tree_and_route.rst
 r54-tree-order-ingress,4059ed9,"tree stage of sar_ingress on the main build's placement of b625f13 with the chains stitched again by clock gate and leaf (SI failing hold before repair at SS 4,649 to 412; hold repair ended within its bound)",-99,-23286,-57,,,,r54_scan_order.rst
+r53-place-ingress,b625f13,detailed placement and setup repair of sar_ingress rebuilt from synthesis,-23,-526,-8,,,,r53_second_rebuild.rst
+r53-place-egress,b625f13,detailed placement and setup repair of sar_egress rebuilt from synthesis,-141,-6398,-10,,,,r53_second_rebuild.rst
+r53-cts-ingress,b625f13,sar_ingress tree stage with run r47's tree (hold repair at its 10% bound),-91,-21187,-84,,,,r53_second_rebuild.rst
+r53-cts-egress,b625f13,sar_egress tree stage stopped in its hold repair (feed chain across the pool row; before-repair figures),-242,-139153,-193,,,,r53_second_rebuild.rst
+r53-grt-ingress,b625f13,global route of sar_ingress (no overflow after 8 passes),-150,-70289,-72,0,,,r53_second_rebuild.rst
+r53-route-ingress,b625f13,detailed route of sar_ingress at 8 threads (2 h 49 min; 46.4 GB resident with swap),,,,0,599,,r53_second_rebuild.rst
+r53-eco-ingress,97aeb6d,ECO stage on routed sar_ingress: four attempts crashed in the global router's callback; repair off since 7e02680,-221,-154383,-97,,,,r53_second_rebuild.rst
+r53-signoff-ingress,b625f13,whole sign-off of sar_ingress rebuilt (no ECO): SIGNOFF OPEN with 19 passed,-221,-158500,-97,0,599,22333,r53_second_rebuild.rst

@@ -34,11 +34,14 @@ two cuts wide. `sar_ingress` placed at -22.6 ps after repair, within the
 placement target, and was routed again: global routing without overflow
 at -149.9 ps of setup (run r46: -269.5 ps), detailed routing with 599
 violations left after 8 passes in 2 h 49 min (46.4 GB resident, with
-swap). Its second whole sign-off run is recorded in run r53. The ECO stage
-(run r48) is part of the flow now (`route`, `eco`, `final`); on
-`sar_ingress` its incremental global router stopped the repair twice with
-GRT-0228, so the repair is now timed on the placement estimate and the
-changed nets are routed by a whole global route.
+swap). Its second whole sign-off run, on a final database without ECO, is
+SIGNOFF OPEN with 19 checks passed and open on slack (setup -220.8 ps,
+hold -96.5 ps at SS), clocks, slew, IR drop (3.26%), DRC (M7.W.2 down from
+68 markers to 14), LVS (46 shorts), routing and the record. The ECO stage
+(run r48) is part of the flow now (`route`, `eco`, `final`), but every
+repair_timing on the routed partition crashed in the global router's pin
+callback (four attempts and a bare session), so its repair is off by
+default and the stage passes the routed database through.
 
 `sar_egress` places at -141.3 ps, its worst path 30 levels of the pool
 writer's candidate slot logic, which waits for the RTL. Its tree stage did
@@ -77,22 +80,22 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` routed, sign-off with routed parasitics and no repair after the tree: setup -357.2 ps SS (2,599 endpoints), -114.0 ps TT, +20.2 ps FF, hold -89.0 ps SS and -48.9 ps FF, not met; after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r46, b1bb101; r42, 741383c; r45, 3f34255 |
-| clock tree | gate enables met with the tree built | `sar_egress` rebuilt on branch `p4` (not merged): setup -169.6 ps and hold -132.2 ps before repair, the stage stopped in its repair for memory; `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r47, 8bd42bf; r45, 3f34255; r42, 2a3cbbe |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` rebuilt and routed (b625f13), sign-off with routed parasitics and no repair after the tree: setup -220.8 ps SS (2,308 endpoints), -3.4 ps TT, hold -96.5 ps SS and -75.1 ps FF, not met; after its placement repair -22.6 ps (met), `sar_egress` -141.3 ps (not met, the pool writer's candidate slot logic); `sar_ingress` routed, sign-off with routed parasitics and no repair after the tree: setup -357.2 ps SS (2,599 endpoints), -114.0 ps TT, +20.2 ps FF, hold -89.0 ps SS and -48.9 ps FF, not met; after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r53, b625f13; r46, b1bb101; r42, 741383c; r45, 3f34255 |
+| clock tree | gate enables met with the tree built | `sar_ingress` with run r47's tree: balance 586.7 to 650.8 ps, setup -245.4 and -91.3 ps, hold -102.4 and -84.0 ps before and after repair (FF -72.3 ps), 13,963 hold buffers at the bound; with the chains in tree order (run r54) the hold repair ends within its bound at -56.8 ps SS and -52.3 ps FF; `sar_egress`'s stage stopped in its hold repair (31,681 failing endpoints) after a feed chain across the pool row raised the tree to 1,257 to 1,321 ps, which run r52 brings to 985 to 1,054 ps; `sar_egress` rebuilt on branch `p4` (not merged): setup -169.6 ps and hold -132.2 ps before repair, the stage stopped in its repair for memory; `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r53, b625f13; r54, 4059ed9; r52, 18eed5d; r47, 8bd42bf; r45, 3f34255; r42, 2a3cbbe |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top on the partitions' placed views: egress out +339.7 ps, fabric in +421.9 ps, fabric out +183.2 ps, ingress in +134.0 ps, `ing_ready` +255.1 ps; every partition port group meets its own budget | r37, a8e60a9 |
 | port budgets, revision B | 470 egress, 489 fabric | at the top with revision A's pins: egress out +245.7 ps, fabric in +355.9 ps, fabric out +117.2 ps; the partitions take revision B's budgets themselves: egress out +181.6 ps at 590 ps (470 and 120 ps of top route), fabric out +153.5 and +140.1 ps at 499 ps | r37, a8e60a9 |
 | starting utilization | 47% | `sar_ingress` 47.0% (588.06 x 111.78 um core), `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height) | floorplan of 741383c |
-| layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; global route without overflow on both partitions' trees with up to fifty overflow passes (10 and 16 used; 64 and 70 were left by eight); `sar_ingress` routed in 2 h 14 min at 8 threads, 48.9 GB peak with swap, 293 router violations left after 8 passes, 84 DRC markers (M7.W.2 and M7.AUX.3, 142 of 708 windows) and 23 LVS shorts; `sar_egress`'s detailed route not finished | r46, 45a88a0 and b1bb101 |
-| SLVT share | at most 28% of cells | `sar_ingress` routed 5.15% of 131,007 cells (`make slvt-share`); after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r46; r42, r45 |
-| core skew | 80 ps across all levels | `sar_ingress` routed: 67.2 ps at SS and 89.2 ps at FF (project script, placement parasitics, insertion up to 663.5 ps), sign-off's port register skew 57.2 ps against 47.05; `sar_egress` rebuilt tree on branch `p4` before repair: 64.9 ps SS, 108.9 ps FF, insertion 848 to 913 ps; not measured across the levels (scripts/clock_skew.py --level exists and has not yet had three trees to read, run r43); each partition alone, placement parasitics: `sar_egress` 180.9 ps at SS and 228.6 ps at FF, insertion up to 1,350.9 ps, 17,847 tree buffers; `sar_ingress` 94.8 and 181.8 ps on its old outline's tree | r46; r47, 8bd42bf; r45; r37 |
-| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_ingress` routed, sign-off on its workload: 1.87% of VDD and 2.70% of VSS at clock buffers; `make ir-judge`, activity 0.2: `sar_egress`'s second tree with the moved macro grid, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`), worst cell pins 4.42% and 4.35%, over the share; `sar_ingress` 1.32% at its worst macro on r37's placement, 4.97% at cell pins; the top not judged | r46, b1bb101; r38, 032ac86; r37 |
+| layers | signal M1 to M7, power M8 and M9 | `sar_ingress` rebuilt: global route without overflow after 8 passes, detailed route 2 h 49 min at 8 threads (46.4 GB resident with swap), 599 router violations after 8 passes, mostly in one column under the M9 strap at x 412.4 um; sign-off DRC: M7.W.2 14 markers (68 in r46), M7.AUX.3 12, and the router's column; LVS 46 shorts; the top on placed views routed with no violation (26 min, 15.1 GB); signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; global route without overflow on both partitions' trees with up to fifty overflow passes (10 and 16 used; 64 and 70 were left by eight); `sar_ingress` routed in 2 h 14 min at 8 threads, 48.9 GB peak with swap, 293 router violations left after 8 passes, 84 DRC markers (M7.W.2 and M7.AUX.3, 142 of 708 windows) and 23 LVS shorts; `sar_egress`'s detailed route not finished | r53, b625f13; r51, 7eafdd6; r46, 45a88a0 and b1bb101 |
+| SLVT share | at most 28% of cells | `sar_ingress` rebuilt and routed: 5.06% of 153,035 cells (`scripts/slvt_share.py` on its final database); `sar_ingress` routed 5.15% of 131,007 cells (`make slvt-share`); after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r53, b625f13; r46; r42, r45 |
+| core skew | 80 ps across all levels | `sar_egress` balanced tree of r53: 63.7 ps at SS and 166.1 ps at FF (insertion up to 1,302.2 ps); with run r52's feed chains 68.6 and 188.8 ps (insertion up to 1,035.0 ps); sign-off's port register skew on `sar_ingress` routed 60.3 ps SS against 47.05; `sar_ingress` routed: 67.2 ps at SS and 89.2 ps at FF (project script, placement parasitics, insertion up to 663.5 ps), sign-off's port register skew 57.2 ps against 47.05; `sar_egress` rebuilt tree on branch `p4` before repair: 64.9 ps SS, 108.9 ps FF, insertion 848 to 913 ps; not measured across the levels (scripts/clock_skew.py --level exists and has not yet had three trees to read, run r43); each partition alone, placement parasitics: `sar_egress` 180.9 ps at SS and 228.6 ps at FF, insertion up to 1,350.9 ps, 17,847 tree buffers; `sar_ingress` 94.8 and 181.8 ps on its old outline's tree | r53; r52, 18eed5d; r46; r47, 8bd42bf; r45; r37 |
+| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_ingress` routed, sign-off: 3.26% of VDD and 2.51% of VSS at clock cells of the balance near the corridor; `make ir-judge` on its tree with the macro stacks two cuts wide: every macro under 1.6% (worst `u_ictx`, 1.54% VDD and 1.57% VSS); `sar_ingress` routed, sign-off on its workload: 1.87% of VDD and 2.70% of VSS at clock buffers; `make ir-judge`, activity 0.2: `sar_egress`'s second tree with the moved macro grid, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`), worst cell pins 4.42% and 4.35%, over the share; `sar_ingress` 1.32% at its worst macro on r37's placement, 4.97% at cell pins; the top not judged | r53, b625f13; r46, b1bb101; r38, 032ac86; r37 |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
-| sign-off | SIGNOFF PASS at every level | `sar_ingress`'s first whole run on its final database: open on slack, clocks, electrical, IR, routing, DRC, LVS and record, every other check passed or not applicable (1 h 27 min at 4 cores); `sar_egress` and the top not run | r46, b1bb101 |
-| power | reported | `sar_ingress` 99.0 mW on sign-off's workload at SS, 50.3 mW of it in its SRAMs and 10.7 mW in its clock | r46, b1bb101 |
+| sign-off | SIGNOFF PASS at every level | `sar_ingress`'s second whole run on its rebuilt final database (no ECO): SIGNOFF OPEN, 19 checks passed, open on routing, IR, DRC, LVS, slack, clocks, electrical and record (55 min at 6 cores); `sar_ingress`'s first whole run on its final database: open on slack, clocks, electrical, IR, routing, DRC, LVS and record, every other check passed or not applicable (1 h 27 min at 4 cores); `sar_egress` and the top not run | r53, b625f13; r46, b1bb101 |
+| power | reported | `sar_ingress` 119.1 mW on sign-off's workload at SS (run r53); run r46: 99.0 mW on sign-off's workload at SS, 50.3 mW of it in its SRAMs and 10.7 mW in its clock | r53, b625f13; r46, b1bb101 |
 | payload rate | at least 200 Gb/s | 200.02 Gb/s | bench workload, CI trial of a06ac5d |
 | header latency | at most 11 cycles | 10 cycles | bench workload, CI trial of a06ac5d |
 | R1 residue bank | 200 and 190.7 Gb/s offered | 200.03 and 190.77 Gb/s | bench residue, CI trial of a06ac5d |
