@@ -1660,6 +1660,20 @@ chains, which are mostly wire. P4 stays open. P1: ``sar_ingress`` routed with no
 setup by 357.2 ps and hold by 89.0 ps at SS and has 714 pins over the slew limit (run r46), so the repair at global
 route and the ECO stage on the routed database are still to come.
 
+Run r53 rebuilt both partitions with run r47's tree on main (b625f13). P1: ``sar_ingress`` repairs at placement to
+-22.6 ps and routes at -220.8 ps of setup and -96.5 ps of hold at SS (sign-off, no repair after the tree stage);
+``sar_egress`` repairs at placement to -141.3 ps only, its worst path 30 levels of ``pool_write``'s candidate slot
+logic, which needs the RTL. The ECO stage (run r48) is in the flow, but every repair on the routed ``sar_ingress``
+crashed in the global router's pin callback, so its repair is off and P1 stays open; repair at global route is the
+next step. P4: on the new placement ``sar_egress``'s balance laid a feed chain across the pool's macro row and
+raised the tree to 1,257 to 1,321 ps; run r52 plans the chains around the macros (966 to 1,035 ps, 68.6 ps of skew
+at SS and 188.8 ps at FF). The hold repair after both trees met thousands of failing endpoints, most of them scan
+inputs whose chains were stitched before the tree; run r54 stitches each chain again in tree order, and on
+``sar_ingress`` the repair then ends within its bound at -56.8 ps SS and -52.3 ps FF (was -84.0 and -72.3 ps at
+its bound). P6: the top reads views without M6 and M7 obstructions and lays those itself around the corridors, and
+routes globally without overflow on placed views (run r51); its routed DRC over the partitions' GDS waits for their
+final views. P4 and P6 stay open.
+
 14. Status
 ==========
 
