@@ -102,7 +102,7 @@ GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_f
 PLACE_IN    := $(STAMPS)/gplace flow/place_repair.tcl
 CTS_IN      := $(STAMPS)/place flow/cts.mk flow/gate_clone.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
                flow/scan_order.tcl flow/scan_procs.tcl flow/flow.sdc $(LEVEL_SDC) $(TOP_CTS)
-GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
+GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_repair.tcl
 ROUTE_IN    := $(STAMPS)/grt flow/route.mk
 ECO_IN      := $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/grt_pre.tcl flow/flow.sdc $(LEVEL_SDC)
 FINAL_IN    := $(STAMPS)/eco flow/final.mk

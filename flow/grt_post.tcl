@@ -1,10 +1,21 @@
 # ----------------------------------------------------------------------------
-# grt_post.tcl    timing with global routing parasitics
+# grt_post.tcl    repair and timing with global routing parasitics
 # ----------------------------------------------------------------------------
+
+if {$::env(GRT_REPAIR)} {
+  source $::env(FLOW_DIR)/grt_repair.tcl
+}
 
 set report $::env(REPORTS_DIR)/5_1_grt.rpt
 set channel [open $report w]
 puts $channel "Global route, parasitics from the routes"
+if {$::env(GRT_REPAIR)} {
+  puts $channel "\nRepair (flow/grt_repair.tcl)"
+  puts $channel [join $::grt_repair_lines \n]
+} else {
+  puts $channel "\nRepair off (GRT_REPAIR = 0)"
+}
+puts $channel ""
 foreach corner {slow fast} {
   puts $channel [format "%-6s setup WNS %9.1f ps  TNS %12.1f ps  hold WNS %9.1f ps  hold TNS %10.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \

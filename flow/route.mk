@@ -12,9 +12,23 @@ export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 
-# Repair at global route takes hours while the RTL misses by a nanosecond,
-# so it waits until the clock is nearly met.
+# The flow's own repair at global route has no bound in time; the hook's
+# repair (grt_repair.tcl) takes its place. Every repair on a routed database
+# crashed in run r53, so this is the last stage that repairs before the
+# routes are final. Setup in rounds over the worst share of the failing
+# endpoints (percent) with a bound on passes, rounds and minutes; hold at
+# both corners with a 10 ps margin, as the tree stage, and a bound on
+# buffers (percent of the cells); SLVT share as the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR             ?= 1
+export GRT_SETUP_TNS          ?= 20
+export GRT_SETUP_PASSES       ?= 10
+export GRT_SETUP_ROUNDS       ?= 4
+export GRT_SETUP_MINUTES      ?= 45
+export GRT_HOLD_MARGIN        ?= 10
+export GRT_HOLD_BUFFERS       ?= 3
+export GRT_SLVT_LIMIT_PCT     ?= 28
+export GRT_SLVT_GUARD_PCT     ?= 2
 
 # Global routing runs at most fifty passes to remove overflow and then goes
 # on with what is left, which the route record gives as a miss. On the
