@@ -164,6 +164,9 @@ step "repair_design" {
   slvt_guard "after repair_design"
 }
 
+# No pin swaps: on sar_ingress's routed database the swap move called the
+# global router back, which has no grid in this session, and crashed in
+# addDirtyNet (run r53).
 # Setup is repaired in rounds of ECO_SETUP_PASSES passes over the worst
 # ECO_SETUP_TNS percent of the failing endpoints. A round is not stopped
 # once begun, so the stage's bound in time is ECO_SETUP_MINUTES plus one
@@ -177,7 +180,7 @@ step "setup repair" {
       break
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_SETUP_TNS) \
-      -max_passes $::env(ECO_SETUP_PASSES) -skip_gate_cloning -verbose
+      -max_passes $::env(ECO_SETUP_PASSES) -skip_gate_cloning -skip_pin_swap -verbose
     incr rounds
     slvt_guard "after setup round $rounds"
   }
