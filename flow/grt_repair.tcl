@@ -53,7 +53,7 @@ proc grt_figures {title} {
 # Moved and added cells legalised, their nets routed again
 proc grt_legalise {name} {
   global_route -start_incremental
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  detailed_placement {*}$::env(GRT_DPL_ARGS)
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
   estimate_parasitics -global_routing

@@ -29,6 +29,9 @@ export GRT_HOLD_MARGIN        ?= 10
 export GRT_HOLD_BUFFERS       ?= 3
 export GRT_SLVT_LIMIT_PCT     ?= 28
 export GRT_SLVT_GUARD_PCT     ?= 2
+# Legalisation after each repair reaches as far as the placement's, whose
+# setting the flow does not pass to this stage
+export GRT_DPL_ARGS            = -max_displacement {100 100}
 
 # Global routing runs at most fifty passes to remove overflow and then goes
 # on with what is left, which the route record gives as a miss. On the
