@@ -81,7 +81,8 @@ set top_cells 0
 set before [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} {
+  # Fillers and decaps that fill_cells placed go with remove_fillers
+  if {[string match FILLER* [$master getName]] || [string match FILLER_* [$inst getName]]} {
     continue
   }
   if {[standard_cell $master]} {
@@ -353,6 +354,22 @@ proc repeat_net {net sink_x sink_y lane} {
     lappend added [sta::sta_to_db_inst $inst]
   }
   return $added
+}
+
+# insert_buffer legalises each new cell on the detailed placer's grid, which
+# a session has only after a detailed_placement: without one the first
+# insertion stopped in pointOffMacro (signal 8, run r56). One pass with every
+# cell locked sets the grid up and moves nothing.
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  $inst setPlacementStatus [dict get $status [$inst getName]]
 }
 
 # Only the touched nets may change: every other cell and net is dont_touch.
