@@ -741,8 +741,10 @@ Stage  Cycle  Work
 AS     c - 2  choose the header for the slot (the port flop's tributary for a beat of cycle c - 3, else the
               deserializer's or the pending header's), take the tributary u of p's open cell, and register the
               row select of the header's tributary t (arrival port) and of u (abort port)
-AR     c - 1  level 1 of both rows, header registered beside the datapath, and t compared against the
-              write-back registers, which hold in c - 1 what the history registers hold in c
+AR     c - 1  level 1 of both rows, header registered beside the datapath, t compared against the write-back
+              registers, which hold in c - 1 what the history registers hold in c, and against the operation in
+              A2, whose header write-back A1 reads, and the distances s - s_prev and s less the header
+              write-back's ``seq_base`` (the history register's in c) registered
 A1     c      level 2 of both rows, merge the decisions of c - 2 and c - 1 (table below), restore fill time bits
               47:45, form e, held, the head and its offset h = head - base, compute for three distances (s - e,
               s - e - 1 and, after a re-lock of t in cycle c, s - s_prev) the late, out-of-window and re-lock
@@ -750,7 +752,8 @@ A1     c      level 2 of both rows, merge the decisions of c - 2 and c - 1 (tabl
               The distances and slots are formed for each source of the head (the table, the head history
               register and the head write-back register) and the source is chosen last.
 A2     c + 1  apply the decisions of cycle c, look up both candidate slots, decide the abort and then the
-              header, and load the write-back registers, the tag pipeline and the plane state
+              header, and load the write-back registers, the tag pipeline and the plane state, with the
+              distance from the new ``seq_base`` to the sequence number of the header then in AR
 W      c + 2  row fields, row flags and slot states land
 =====  =====  =================================================================================================
 

@@ -237,8 +237,10 @@ module pool_write
   logic              release_now;
   logic              release_abort;
   logic [TRIB_W-1:0] header_trib;
+  logic [SEQ_W-1:0]  header_seq;
 
   assign header_trib = rx_hdr_data[BEAT_W*header_plane + HDR_TRIB_LSB +: TRIB_W];
+  assign header_seq  = rx_hdr_data[BEAT_W*header_plane + HDR_SEQ_LSB +: SEQ_W];
 
   always_ff @(posedge clk) begin
     a1_header     <= rx_hdr_data[BEAT_W*header_plane +: BEAT_W];
@@ -276,7 +278,8 @@ module pool_write
   header_write_t hdr_wb;
   abort_write_t  abt_wb;
   slot_write_t   res_wb;
-  // The restart strobes of the history registers are not forwarded
+  // The restart strobes of the history registers are not forwarded, and
+  // the header history's seq_base is read through hi_distance
   // verilator lint_off UNUSEDSIGNAL
   header_write_t hdr_hi;
   abort_write_t  abt_hi;
@@ -396,6 +399,21 @@ module pool_write
   logic [TRIB_W-1:0]      a2_utrib;
   logic                   a2_abort_live;
 
+  // The header write-back register holds in A1 what A2 holds in AR, so its
+  // tributary compare and the distances from its seq_base, the history
+  // register's and s_prev are formed in AR. The write-back register's
+  // distance is loaded with it, after the skip.
+  logic       wb_hdr_same;
+  logic [8:0] hi_distance;
+  logic [8:0] wb_distance;
+  logic [8:0] dist_relocked;
+
+  always_ff @(posedge clk) begin
+    wb_hdr_same   <= a2_trib == header_trib;
+    hi_distance   <= header_seq - hdr_wb.seq_base;
+    dist_relocked <= header_seq - a1_seq;
+  end
+
   // Merge of the arrival row: header and abort writes of c - 1 and c - 2,
   // the younger first and each field from a register that enables it
   logic [8:0]             held_in_m;
@@ -423,16 +441,16 @@ module pool_write
     if (abt_wb.valid && abt_wb.trib == a1_trib) begin
       held_in_m = abt_wb.held_in;
     end
-    if (hdr_wb.valid && hdr_wb.held_we && hdr_wb.trib == a1_trib) begin
+    if (hdr_wb.valid && hdr_wb.held_we && wb_hdr_same) begin
       held_in_m = hdr_wb.held_in;
     end
 
     held_void_m = ar_held_void
                 & ~(hdr_hi.valid & hdr_hi.clear & hi_hdr_same)
-                & ~(hdr_wb.valid & hdr_wb.clear & (hdr_wb.trib == a1_trib));
+                & ~(hdr_wb.valid & hdr_wb.clear & wb_hdr_same);
     relock_m    = ar_relock
                 & ~(hdr_hi.valid & hdr_hi.clear & hi_hdr_same)
-                & ~(hdr_wb.valid & hdr_wb.clear & (hdr_wb.trib == a1_trib));
+                & ~(hdr_wb.valid & hdr_wb.clear & wb_hdr_same);
 
     advances_m = ar_advances;
     held_out_m = ar_held_out;
@@ -461,7 +479,7 @@ module pool_write
     end
 
     busy_m = (hdr_hi.valid & hi_hdr_same)
-           | (hdr_wb.valid & (hdr_wb.trib == a1_trib))
+           | (hdr_wb.valid & wb_hdr_same)
            | (abt_hi.valid & hi_abt_same)
            | (abt_wb.valid & (abt_wb.trib == a1_trib))
            | hd_hi_hit
@@ -518,7 +536,6 @@ module pool_write
   logic [POOL_SLOT_W-1:0] head_next;
   logic [8:0]             dist_normal;
   logic [8:0]             dist_advanced;
-  logic [8:0]             dist_relocked;
 
   assign prev_hdr_t     = a2_hdr & (a2_trib == a1_trib);
   assign prev_abort_t   = a2_abort_live & (a2_utrib == a1_trib);
@@ -527,7 +544,6 @@ module pool_write
   assign held_diff      = held_in_m - held_out_m;
   assign held_taken     = 2'(release_now) + 2'(prev_abort_t) + 2'(own_abort_t);
   assign part_size_full = {1'b0, ar_part_size} + 9'd1;
-  assign dist_relocked  = a1_seq - a2_seq_q;
 
   // Slot base + ((head + distance) mod size), for a distance below size
   function automatic logic [POOL_SLOT_W-1:0] wrap_slot(input logic [POOL_SLOT_W-1:0] head,
@@ -554,10 +570,10 @@ module pool_write
   always_comb begin
     seq_distance = a1_seq - ar_seq_base;
     if (hdr_hi.valid && hdr_hi.seq_we && hi_hdr_same) begin
-      seq_distance = a1_seq - hdr_hi.seq_base;
+      seq_distance = hi_distance;
     end
-    if (hdr_wb.valid && hdr_wb.seq_we && hdr_wb.trib == a1_trib) begin
-      seq_distance = a1_seq - hdr_wb.seq_base;
+    if (hdr_wb.valid && hdr_wb.seq_we && wb_hdr_same) begin
+      seq_distance = wb_distance;
     end
   end
 
@@ -842,6 +858,7 @@ module pool_write
     hdr_wb.trib     <= a2_trib;
     hdr_wb.seq_we   <= relock_ok;
     hdr_wb.seq_base <= skip_now ? a2_seq_relock - 9'd1 : a2_seq_relock;
+    wb_distance     <= header_seq - a2_seq_relock + 9'(skip_now);
     hdr_wb.held_we  <= accept | relock_ok | own_abort_same;
     if (relock_ok) begin
       hdr_wb.held_in <= a2_held_relock;
