@@ -749,8 +749,8 @@ A1     c      level 2 of both rows, merge the decisions of c - 2 and c - 1 (tabl
               47:45, form e, held, the head and its offset h = head - base, compute for three distances (s - e,
               s - e - 1 and, after a re-lock of t in cycle c, s - s_prev) the late, out-of-window and re-lock
               flags and slots, and register them with the comparisons of t and u against the operation in A2.
-              The distances and slots are formed for each source of the head (the table, the head history
-              register and the head write-back register) and the source is chosen last.
+              The slots are formed for each source of the head (the table, the head history register and the
+              head write-back register) and the source is chosen last. The flags take the merged ``advances``.
 A2     c + 1  apply the decisions of cycle c, look up both candidate slots, decide the abort and then the
               header, and load the write-back registers, the tag pipeline and the plane state, with the
               distance from the new ``seq_base`` to the sequence number of the header then in AR

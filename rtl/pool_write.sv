@@ -353,6 +353,14 @@ module pool_write
     logic far_late;
   } class_t;
 
+  // (distance - base) mod 512 < bound - base, for bound - base from -254 to
+  // 256. The difference is not formed: the distance, plus 512 where the
+  // difference wraps, is compared with the bound, which is summed apart.
+  function automatic logic below(input logic [8:0] distance, input logic [8:0] base,
+                                 input logic signed [10:0] bound);
+    return $signed({1'b0, distance < base, distance}) < bound;
+  endfunction
+
   function automatic class_t classify(input logic [8:0] distance, input logic [8:0] size);
     class_t result;
     result.late     = distance[8];
@@ -545,25 +553,22 @@ module pool_write
   assign held_taken     = 2'(release_now) + 2'(prev_abort_t) + 2'(own_abort_t);
   assign part_size_full = {1'b0, ar_part_size} + 9'd1;
 
-  // Slot base + ((head + distance) mod size), for a distance below size
-  function automatic logic [POOL_SLOT_W-1:0] wrap_slot(input logic [POOL_SLOT_W-1:0] head,
-                                                       input logic [7:0] offset, input logic [8:0] distance,
-                                                       input logic [8:0] size);
-    logic in_range;
-    in_range = ({2'b00, offset} + {1'b0, distance}) < {1'b0, size};
-    return in_range ? head + distance : head + distance - size;
-  endfunction
-
   // The head comes from the table, the history register or the write-back
-  // register. Distances and candidate slots are formed for all three and
-  // selected last, so the tributary compares run beside the arithmetic.
+  // register. Candidate slots are formed for all three and selected last,
+  // so the tributary compares run beside the arithmetic. A candidate is
+  // head + d, less the size unless d is below the room (size - offset).
+  // For d = s - e the sums take head - advances and the compare takes
+  // advances + room, both formed beside seq_distance, which then meets one
+  // adder and one compare.
   logic [8:0]             seq_distance;
   logic [1:0]             source;
   logic [POOL_SLOT_W-1:0] source_head     [3];
   logic [8:0]             source_advances [3];
   logic [7:0]             source_offset   [3];
-  logic [8:0]             source_normal   [3];
-  logic [8:0]             source_advanced [3];
+  logic signed [10:0]     source_room     [3];
+  logic signed [10:0]     source_bound    [3];
+  logic [POOL_SLOT_W-1:0] source_near     [3];
+  logic [POOL_SLOT_W-1:0] source_far      [3];
   logic [POOL_SLOT_W-1:0] source_slot     [3];
   logic [POOL_SLOT_W-1:0] source_relocked [3];
 
@@ -587,17 +592,24 @@ module pool_write
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       source_offset[i]   = 8'(source_head[i] - ar_part_base);
-      source_normal[i]   = seq_distance - source_advances[i];
-      source_advanced[i] = seq_distance + ~source_advances[i];
-      source_slot[i]     = wrap_slot(source_head[i], source_offset[i], source_normal[i], part_size_full);
-      source_relocked[i] = wrap_slot(source_head[i], source_offset[i], dist_relocked, part_size_full);
+      source_room[i]     = $signed(11'(part_size_full) - 11'(source_offset[i]));
+      source_bound[i]    = $signed(11'(source_advances[i]) + 11'(part_size_full) - 11'(source_offset[i]));
+      source_near[i]     = source_head[i] - source_advances[i];
+      source_far[i]      = source_head[i] - source_advances[i] - part_size_full;
+
+      source_slot[i]     = below(seq_distance, source_advances[i], source_bound[i])
+                         ? seq_distance + source_near[i] : seq_distance + source_far[i];
+      source_relocked[i] = below(dist_relocked, 9'd0, source_room[i])
+                         ? source_head[i] + dist_relocked : source_head[i] - part_size_full + dist_relocked;
     end
   end
 
-  assign source        = hd_wb_hit ? 2'd2 : (hd_hi_hit ? 2'd1 : 2'd0);
-  assign head_m        = source_head[source];
-  assign dist_normal   = source_normal[source];
-  assign dist_advanced = source_advanced[source];
+  assign source = hd_wb_hit ? 2'd2 : (hd_hi_hit ? 2'd1 : 2'd0);
+  assign head_m = source_head[source];
+
+  // The classes take the merged advances, which are known before seq_distance
+  assign dist_normal   = seq_distance - advances_m;
+  assign dist_advanced = seq_distance + ~advances_m;
 
   // The slot after the head, from its low byte against the partition's last
   assign last_low  = 8'(ar_part_base) + ar_part_size;
