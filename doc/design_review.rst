@@ -1674,6 +1674,14 @@ its bound). P6: the top reads views without M6 and M7 obstructions and lays thos
 routes globally without overflow on placed views (run r51); its routed DRC over the partitions' GDS waits for their
 final views. P4 and P6 stay open.
 
+Run r56 rebuilt both partitions on 67e1bff and repaired at global route. P1: the global route stage now repairs
+within bounds in time and buffers (``flow/grt_repair.tcl``); on ``sar_ingress`` setup went from -210.2 to -166.3 ps
+and hold from -32.8 to -6.4 ps at SS (-33.3 to -23.4 ps at FF). The placement repair left ``sar_ingress`` at
+-125.0 ps this time, against -22.6 ps in run r53, and ``sar_egress`` at -139.7 ps; run r55 shortens the pool
+writer's path in the RTL (not yet placed in the partition). The ECO stage's setup repair now skips pin swaps, the
+move that crashed, and has not been run since. P1 stays open. P4: both tree stages ended, ``sar_egress``'s for the
+first time, with 1,628 and 17,687 hold buffers. P4 stays open.
+
 14. Status
 ==========
 

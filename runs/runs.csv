@@ -115,3 +115,10 @@ r53-grt-ingress,b625f13,global route of sar_ingress (no overflow after 8 passes)
 r53-route-ingress,b625f13,detailed route of sar_ingress at 8 threads (2 h 49 min; 46.4 GB resident with swap),,,,0,599,,r53_second_rebuild.rst
 r53-eco-ingress,97aeb6d,ECO stage on routed sar_ingress: four attempts crashed in the global router's callback; repair off since 7e02680,-221,-154383,-97,,,,r53_second_rebuild.rst
 r53-signoff-ingress,b625f13,whole sign-off of sar_ingress rebuilt (no ECO): SIGNOFF OPEN with 19 passed,-221,-158500,-97,0,599,22333,r53_second_rebuild.rst
+r56-place-ingress,67e1bff,detailed placement and setup repair of sar_ingress rebuilt from synthesis (worst path packer s4_valid to the allocator rows),-125,-10367,-8,,,,r56_third_rebuild_grt_repair.rst
+r56-place-egress,67e1bff,detailed placement and setup repair of sar_egress rebuilt from synthesis,-140,-6744,-10,,,,r56_third_rebuild_grt_repair.rst
+r56-cts-ingress,67e1bff,sar_ingress tree stage with the chains in tree order (1628 hold buffers within the bound; FF hold -63.2),-188,-37927,-57,,,,r56_third_rebuild_grt_repair.rst
+r56-cts-egress,67e1bff,sar_egress tree stage ended for the first time (17687 hold buffers; FF hold -112.6),-239,-50594,-91,,,,r56_third_rebuild_grt_repair.rst
+r56-grt-ingress,89be234,global route of sar_ingress with the bounded repair of grt_repair.tcl (before: -210.2 setup and -32.8 hold; FF hold -23.4 after),-166,-21759,-6,0,,,r56_third_rebuild_grt_repair.rst
+r56-grt-top,89be234,global route of the top on the partitions' placed views with the bounded repair (before -117.2 setup),-110,-674,-87,0,,,r56_third_rebuild_grt_repair.rst
+r56-route-top,89be234,detailed route of the top on the partitions' placed views at 4 threads (1 h 12 min; 15.1 GB peak),,,,0,0,,r56_third_rebuild_grt_repair.rst

@@ -27,9 +27,27 @@ doc/layout_LEVEL.png.
 
 ## Status
 
-The design is **not signed off**. The build folder of the last pass was
-lost with its machine, so both partitions were built again from synthesis
-(run r53, b625f13) with run r47's clock tree and the macro grid's stacks
+The design is **not signed off**. Run r56 built both partitions again
+from synthesis on a new machine (67e1bff) and added a bounded timing
+repair to global routing (`flow/grt_repair.tcl`), which takes the place of
+the ECO stage's repair while that crashes on routed databases. On
+`sar_ingress` it took setup from -210.2 to -166.3 ps and hold from -32.8 to
+-6.4 ps at SS (-33.3 to -23.4 ps at FF), with 1,232 hold buffers, in 72
+minutes. Both tree stages ended this time: with the scan chains in tree
+order `sar_ingress` needed 1,628 hold buffers (13,963 in run r53) and
+`sar_egress`'s stage, which had never ended, closed at -239.1 ps setup and
+-91.3 ps hold. Placement left `sar_ingress` at -125.0 ps (run r53: -22.6
+ps), on a path from the packer's `s4_valid` into the assembly's allocator
+rows. The pool writer's candidate slot path was shortened in the RTL (run
+r55, proved equal to the old unit by a scratch equivalence run, every
+bench run passing): placed alone the unit went from -69.3 to -11.8 ps
+before repair; `sar_egress` has not been placed with it. No partition was
+detail-routed in this session. The top, routed on the partitions' placed
+views with no violation, carried revision B's ECO (section on revision B
+below and run r56).
+
+Earlier: the build folder of run r53's pass was lost with its machine, so
+both partitions were built again from synthesis (run r53, b625f13) with run r47's clock tree and the macro grid's stacks
 two cuts wide. `sar_ingress` placed at -22.6 ps after repair, within the
 placement target, and was routed again: global routing without overflow
 at -149.9 ps of setup (run r46: -269.5 ps), detailed routing with 599
@@ -80,8 +98,8 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` rebuilt and routed (b625f13), sign-off with routed parasitics and no repair after the tree: setup -220.8 ps SS (2,308 endpoints), -3.4 ps TT, hold -96.5 ps SS and -75.1 ps FF, not met; after its placement repair -22.6 ps (met), `sar_egress` -141.3 ps (not met, the pool writer's candidate slot logic); `sar_ingress` routed, sign-off with routed parasitics and no repair after the tree: setup -357.2 ps SS (2,599 endpoints), -114.0 ps TT, +20.2 ps FF, hold -89.0 ps SS and -48.9 ps FF, not met; after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r53, b625f13; r46, b1bb101; r42, 741383c; r45, 3f34255 |
-| clock tree | gate enables met with the tree built | `sar_ingress` with run r47's tree: balance 586.7 to 650.8 ps, setup -245.4 and -91.3 ps, hold -102.4 and -84.0 ps before and after repair (FF -72.3 ps), 13,963 hold buffers at the bound; with the chains in tree order (run r54) the hold repair ends within its bound at -56.8 ps SS and -52.3 ps FF; `sar_egress`'s stage stopped in its hold repair (31,681 failing endpoints) after a feed chain across the pool row raised the tree to 1,257 to 1,321 ps, which run r52 brings to 985 to 1,054 ps; `sar_egress` rebuilt on branch `p4` (not merged): setup -169.6 ps and hold -132.2 ps before repair, the stage stopped in its repair for memory; `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r53, b625f13; r54, 4059ed9; r52, 18eed5d; r47, 8bd42bf; r45, 3f34255; r42, 2a3cbbe |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` rebuilt (r56): -125.0 ps after placement repair, -187.5 ps after the tree's repair, -210.2 ps at global route and -166.3 ps after its repair (not met); `sar_egress` -139.7 ps after placement repair, -239.1 ps after the tree's; the pool writer's unit alone -69.3 to -11.8 ps before repair with run r55's RTL; `sar_ingress` rebuilt and routed (b625f13), sign-off with routed parasitics and no repair after the tree: setup -220.8 ps SS (2,308 endpoints), -3.4 ps TT, hold -96.5 ps SS and -75.1 ps FF, not met; after its placement repair -22.6 ps (met), `sar_egress` -141.3 ps (not met, the pool writer's candidate slot logic); `sar_ingress` routed, sign-off with routed parasitics and no repair after the tree: setup -357.2 ps SS (2,599 endpoints), -114.0 ps TT, +20.2 ps FF, hold -89.0 ps SS and -48.9 ps FF, not met; after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r56, 67e1bff and 89be234; r55, 5e561c8; r53, b625f13; r46, b1bb101; r42, 741383c; r45, 3f34255 |
+| clock tree | gate enables met with the tree built | r56: both tree stages ended; `sar_ingress` balance 555.7 to 624.8 ps, hold -87.5 to -56.5 ps SS (FF -63.2 ps) with 1,628 buffers; `sar_egress` balance 998.3 to 1,067.4 ps, hold -149.7 to -91.3 ps SS (FF -192.2 to -112.6 ps) with 17,687 buffers in 51 min; `sar_ingress` with run r47's tree: balance 586.7 to 650.8 ps, setup -245.4 and -91.3 ps, hold -102.4 and -84.0 ps before and after repair (FF -72.3 ps), 13,963 hold buffers at the bound; with the chains in tree order (run r54) the hold repair ends within its bound at -56.8 ps SS and -52.3 ps FF; `sar_egress`'s stage stopped in its hold repair (31,681 failing endpoints) after a feed chain across the pool row raised the tree to 1,257 to 1,321 ps, which run r52 brings to 985 to 1,054 ps; `sar_egress` rebuilt on branch `p4` (not merged): setup -169.6 ps and hold -132.2 ps before repair, the stage stopped in its repair for memory; `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r56, 67e1bff; r53, b625f13; r54, 4059ed9; r52, 18eed5d; r47, 8bd42bf; r45, 3f34255; r42, 2a3cbbe |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
