@@ -105,7 +105,9 @@ FF: four setup rounds in a row gained nothing after the first, and the
 hold repair added 20 buffers. A round that gains nothing should end the
 loop; the script does not yet check that.
 
-``sar_egress``: SEE_EGRESS_GRT
+``sar_egress`` (4 threads, started 12:52): its global route was still in
+its overflow passes (47 of 50) at 15:10, when this record was written, so
+its repair has no figure here.
 
 4 The top routed, and revision B's ECO on it
 --------------------------------------------
@@ -115,7 +117,34 @@ violation after 1 h 12 min at 4 threads beside the partitions' stages
 (15.1 GB peak; run r51: 26 minutes). Its final stage stopped in the GDS
 merge, since the partitions have no GDS yet.
 
-SEE_ECO_B
+``make eco-b`` then ran on the routed top (``ECO_B_START`` its
+``5_route.odb``, the partitions' placed databases for the count). Two
+faults of ``flow/eco_b.tcl`` showed on the routed database and were fixed
+(aa36df0): the first repeater stopped ``insert_buffer`` in the detailed
+placer's ``pointOffMacro`` (signal 8), since the session had no placer
+grid, and the count found the fill cells that ``remove_fillers`` had taken
+out. With one locked ``detailed_placement`` pass ahead of the insertions
+and the fill cells out of the list, its report reads:
+
+.. code-block:: text
+
+   Cells added and moved against the 270261 standard cells of the three levels (7755 top, 107922 sar_ingress, 154584 sar_egress)
+     repeaters on the egress port nets      280
+     repeaters on the gate's inputs          4
+     cells moved                             1
+     added and moved                    0.105% of at most 4%
+   Port slack at the revision B budgets, pins of revision B, with the repeaters
+     group            WNS ps  failing
+     egress_out         49.6        0
+     fabric_in        -100.1        2
+     fabric_out       -140.0      121
+
+The port slack is at placement parasitics on the partitions' placed views.
+The fabric groups miss revision B's budgets with revision A's pins as
+well (the same figures before the ECO), so they are not the ECO's. The
+ECO's detailed route of the top was in its third pass (2,279 violations
+at 60% of the pass) when this record was written; its end, the routed
+port slack and B's sign-off run are not in this record.
 
 5 Not done
 ----------

@@ -43,8 +43,9 @@ r55, proved equal to the old unit by a scratch equivalence run, every
 bench run passing): placed alone the unit went from -69.3 to -11.8 ps
 before repair; `sar_egress` has not been placed with it. No partition was
 detail-routed in this session. The top, routed on the partitions' placed
-views with no violation, carried revision B's ECO (section on revision B
-below and run r56).
+views with no violation, carried revision B's ECO for the first time on a
+routed database: 0.105% of the cells added or moved, its detailed route
+not ended in the session (run r56).
 
 Earlier: the build folder of run r53's pass was lost with its machine, so
 both partitions were built again from synthesis (run r53, b625f13) with run r47's clock tree and the macro grid's stacks
@@ -127,7 +128,7 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | coverage | 90% of lines and of branches | 99.76% of lines, 99.20% of branches | r50, a048137 |
 | mutants | 85% of 30 caught, 70% of 20 in control logic | each level's own draw after run r50's bench tests: `sar_ingress` 27 of 30 (90%) and 17 of 20 (85%), `sar_egress` 26 of 30 (86.7%) and 19 of 20 (95%), top 30 of 30 and 17 of 20 (85%); `sar_egress` failed at 80% before them; every survivor's outcome is in the design review, section 12, and egress survivors 17 and 107 are not resolved | r50, a048137 |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
-| revision B ECO | at most 4% of cells added or moved | on the placed top, 284 repeaters in the top margin and one gate moved, 0.106% of the three levels' 268,641 cells; egress out +70.3 ps at 470 ps (ideal clocks, placement parasitics); not routed | r44, 318a629 |
+| revision B ECO | at most 4% of cells added or moved | on the top routed on the partitions' placed views, 280 repeaters on the egress port nets, 4 on the gate's inputs and one gate moved, 0.105% of the three levels' 270,261 cells; egress out +49.6 ps at 470 ps (placement parasitics); fabric in -100.1 ps and fabric out -140.0 ps at revision B's budgets before and after the ECO; its detailed route not finished in the session; on the placed top, 284 repeaters in the top margin and one gate moved, 0.106% of the three levels' 268,641 cells; egress out +70.3 ps at 470 ps (ideal clocks, placement parasitics); not routed | r56, aa36df0; r44, 318a629 |
 
 ## Layout of the repository
 
