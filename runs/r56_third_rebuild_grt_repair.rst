@@ -105,9 +105,12 @@ FF: four setup rounds in a row gained nothing after the first, and the
 hold repair added 20 buffers. A round that gains nothing should end the
 loop; the script does not yet check that.
 
-``sar_egress`` (4 threads, started 12:52): its global route was still in
-its overflow passes (47 of 50) at 15:10, when this record was written, so
-its repair has no figure here.
+``sar_egress`` (4 threads, started 12:52): its global route used all 50
+overflow passes and ended with 3 overflows (1 horizontal, 2 vertical; 29.8%
+of the resources used) after 1 h 35 min (run r46 had none after 16 passes
+on its older tree). The stage goes on with the overflow as the route
+record's miss; its repair was in ``repair_design`` at 15:24, so it has no
+figure here.
 
 4 The top routed, and revision B's ECO on it
 --------------------------------------------
@@ -142,8 +145,9 @@ and the fill cells out of the list, its report reads:
 The port slack is at placement parasitics on the partitions' placed views.
 The fabric groups miss revision B's budgets with revision A's pins as
 well (the same figures before the ECO), so they are not the ECO's. The
-ECO's detailed route of the top was in its third pass (2,279 violations
-at 60% of the pass) when this record was written; its end, the routed
+ECO's detailed route of the top read 7,739, 297 and 451 violations after
+its first three passes and was still running when this record was
+written; its end, the routed
 port slack and B's sign-off run are not in this record.
 
 5 Not done

@@ -123,3 +123,4 @@ r56-grt-ingress,89be234,global route of sar_ingress with the bounded repair of g
 r56-grt-top,89be234,global route of the top on the partitions' placed views with the bounded repair (before -117.2 setup),-110,-674,-87,0,,,r56_third_rebuild_grt_repair.rst
 r56-route-top,89be234,detailed route of the top on the partitions' placed views at 4 threads (1 h 12 min; 15.1 GB peak),,,,0,0,,r56_third_rebuild_grt_repair.rst
 r55-pool_write,273d428,unit placement of pool_write alone with LEVEL=sar_egress (repair_timing and detailed placement; -3.3 ps at b2eefd1; before repair -11.8 and -69.3 ps),1,0,,,,2742,r55_pool_writer_path.rst
+r56-grt-egress,89be234,global route of sar_egress before its repair at 4 threads (50 overflow passes; 1 h 35 min),,,,3,,,r56_third_rebuild_grt_repair.rst
