@@ -773,7 +773,8 @@ Decision                        Made in       Taken  Compared on   Effect on the
 arrival operation (header of    c - 2         A1     t, u          ``seq_base``, ``held_in``, ``held_void`` and ``relock``,
 t, or abort of a cell of t)     (history)                          each from the younger of the two registers whose
                                                                    enable for that field is set, and t counts as busy
-                                                                   for the idle test
+                                                                   for the idle test after an accept, a re-lock or an
+                                                                   abort
 the same                        c - 1         A1     t, u          as above, taking precedence over c - 2
                                 (write-back)
 the same, by the operation      c             A2     t, u (in A1)  A1 prepares both outcomes (held count as it is and with
@@ -810,7 +811,8 @@ A release decided in A2's own cycle is not seen, so the operation decides on the
 included. This keeps the order between arrival checks and releases of revision 1 (salina_sar interface, sections
 8.2 and 13.1) and its open case W10 of the salina_sar design review. Enable writes are not forwarded, so an
 operation whose row is read in the cycle of an ``EGR_ENABLE`` write uses the old value. The idle test of outcome 4
-is ``aged`` with ``restart`` clear and no arrival, abort, release or skip of t in c - 2 to c.
+is ``aged`` with ``restart`` clear and no accepted or re-locked header, abort, release or skip of t in c - 2 to c. A
+dropped or cancelled header leaves t idle.
 
 The two candidate slots (the head, or the slot after it when an advance is forwarded, for a re-lock, and the
 distance slot otherwise) are registered at the end of A1, and A2 reads both from the slot table in one level, 512
@@ -882,6 +884,8 @@ read at the macro at the end of X + 4, the same edge as a capture in X + 1, and 
 read at the end of X + 3, the same edge as the tag write of a header in A2 in X - 1.
 
 An abort while the plane's header is still pending, up to its A1 cycle, cancels the header, so no slot is reserved.
+Such an abort leaves the plane's pending word and its capture alone, because that word is the last of the cell
+still open before the cancelled header, which is captured into its own slot.
 An abort of a cell whose header is in A2, or was accepted earlier, is kept and settled in the plane's next arrival
 slot, when the decision is known, and an accepted cell's slot then returns from reserved to empty, so the loss skip
 can pass it. A new header that cuts a cell while the previous header is still pending replaces it, so one pending

@@ -486,8 +486,8 @@ module pool_write
       restart_m = 1'b0;
     end
 
-    busy_m = (hdr_hi.valid & hi_hdr_same)
-           | (hdr_wb.valid & wb_hdr_same)
+    busy_m = (hdr_hi.valid & hdr_hi.clear & hi_hdr_same)
+           | (hdr_wb.valid & hdr_wb.clear & wb_hdr_same)
            | (abt_hi.valid & hi_abt_same)
            | (abt_wb.valid & (abt_wb.trib == a1_trib))
            | hd_hi_hit
@@ -658,7 +658,6 @@ module pool_write
     a2_relock_flag    <= relock_m;
     a2_aged           <= aged_m & ~restart_m;
     a2_busy           <= busy_m | release_now
-                       | (a2_hdr & (a2_trib == a1_trib))
                        | (a2_abort & (a2_utrib == a1_trib));
     a2_empty          <= held_void_m ? ~(prev_abort_t | own_abort_t) : held_diff == 9'(held_taken);
     a2_prev_hdr       <= prev_hdr_t;
@@ -787,6 +786,8 @@ module pool_write
   end
 
   assign aged_now = (sw_wb_valid & (sw_wb_trib == a2_trib)) ? sw_wb_aged : a2_aged;
+  // Only accepted and re-locked headers end idleness, and one from the
+  // operation ahead in A2 counts through prev_added, in empty
   assign idle     = aged_now & ~a2_busy & ~skip_now;
   assign empty    = a2_empty & ~prev_added;
   assign dropped  = ~a2_enable | a2_flush_seen | (flush_valid & (flush_trib == a2_trib))
@@ -975,8 +976,10 @@ module pool_write
         end
 
         // A word shown in its own capture slot is taken at once and must not
-        // stay pending, or the next slot would write it a second time
-        if (rx_cell_abort[p]) begin
+        // stay pending, or the next slot would write it a second time. An
+        // abort with a header still unchecked cuts that header's cell, which
+        // has no slot, so the pending word is the open cell's last
+        if (rx_cell_abort[p] && !hdr_pending[p]) begin
           word_pending[p] <= 1'b0;
         end else if (capture_plane == 2'(p)) begin
           word_pending[p] <= 1'b0;
@@ -1043,7 +1046,8 @@ module pool_write
   assign capture_index    = rx_word_index[2*capture_plane +: 2];
   assign capture_slot     = cell_slot[capture_plane];
   assign capture_trib     = cell_trib[capture_plane];
-  assign capture          = capture_word & cell_open[capture_plane] & ~rx_cell_abort[capture_plane];
+  assign capture          = capture_word & cell_open[capture_plane]
+                          & ~(rx_cell_abort[capture_plane] & ~hdr_pending[capture_plane]);
   assign capture_last     = capture_index == 2'd3;
   assign capture_distance = cell_distance[capture_plane] - 8'(cell_advance[capture_plane]);
   assign capture_flushed  = flush_valid & (flush_trib == capture_trib);

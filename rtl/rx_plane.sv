@@ -99,8 +99,10 @@ module rx_plane
   assign gap_expired = in_cell & ~beat_in & (gap == 6'(GAP_LIMIT));
   assign abort       = in_cell & (start | gap_expired | ~link_q);
 
-  // A cell cut short while the link stays up still used one credit
-  assign abort_link_up = abort & link_up;
+  // A cell cut short while the link stays up still used one credit. After a
+  // one-cycle fall the abort lands with link_up high again, and link_q tells
+  // it apart, since link-up already returns every credit
+  assign abort_link_up = abort & link_q & link_up;
 
   assign hdr_next_valid = start;
   assign hdr_next_trib  = data_q[HDR_TRIB_LSB +: TRIB_W];
