@@ -99,12 +99,12 @@ SYNTH_IN    := $(RTL_FILES) flow/config.mk flow/$(DESIGN)/level.mk flow/synth.mk
 FLOOR_IN    := $(STAMPS)/synth flow/floorplan.mk flow/$(DESIGN)/floorplan.mk $(wildcard flow/$(DESIGN)/*.tcl) flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl flow/rows_closed.tcl
 SCAN_STITCH := $(if $(filter salina_sar,$(DESIGN)),flow/salina_sar/scan_stitch.tcl,flow/scan_stitch.tcl)
 GPLACE_IN   := $(STAMPS)/floorplan flow/place.mk flow/port_flops.tcl flow/port_flops_release.tcl $(SCAN_STITCH) flow/scan_procs.tcl
-PLACE_IN    := $(STAMPS)/gplace flow/place_repair.tcl
+PLACE_IN    := $(STAMPS)/gplace flow/place_repair.tcl flow/slvt_count.tcl
 CTS_IN      := $(STAMPS)/place flow/cts.mk flow/gate_clone.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
                flow/scan_order.tcl flow/scan_procs.tcl flow/flow.sdc $(LEVEL_SDC) $(TOP_CTS)
-GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_repair.tcl
+GRT_IN      := $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_repair.tcl flow/slvt_count.tcl
 ROUTE_IN    := $(STAMPS)/grt flow/route.mk
-ECO_IN      := $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/grt_pre.tcl flow/flow.sdc $(LEVEL_SDC)
+ECO_IN      := $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/slvt_count.tcl flow/eco_extract.tcl flow/grt_pre.tcl flow/flow.sdc $(LEVEL_SDC)
 FINAL_IN    := $(STAMPS)/eco flow/final.mk
 
 # ----------------------------------------------------------------------------

@@ -52,23 +52,7 @@ set block [ord::get_db_block]
 # SLVT share
 # ----------------------------------------------------------------------------
 
-# Counted as scripts/slvt_share.py counts it: macros, taps, fillers and
-# decaps are left out
-proc slvt_share {} {
-  set cells 0
-  set slvt  0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  return [list $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
-}
+source $::env(FLOW_DIR)/slvt_count.tcl
 
 # The stage stops over the limit. Within ECO_SLVT_GUARD_PCT of it, SLVT cells
 # are barred from the rest of the repair, so that a round's swaps cannot

@@ -9,28 +9,13 @@
 # resizer reroutes the nets it changes itself while the parasitics come from
 # global routing. Each step has its bound, so that the stage ends.
 
-# SLVT share, counted as scripts/slvt_share.py counts it
-proc grt_slvt_share {} {
-  set cells 0
-  set slvt  0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  return [list $cells [expr {100.0 * $slvt / max($cells, 1)}]]
-}
+source $::env(FLOW_DIR)/slvt_count.tcl
 
 # Over the limit the stage stops; within the guard of it SLVT cells are
 # barred from the rest of the repair
 set ::grt_slvt_barred 0
 proc grt_slvt_guard {when} {
-  lassign [grt_slvt_share] cells share
+  lassign [slvt_share] cells slvt share
   if {$share > $::env(GRT_SLVT_LIMIT_PCT)} {
     error [format "grt_repair: SLVT share %.2f%% of %d cells %s, over the limit of %s%%" \
       $share $cells $when $::env(GRT_SLVT_LIMIT_PCT)]
@@ -43,7 +28,7 @@ proc grt_slvt_guard {when} {
 }
 
 proc grt_figures {title} {
-  lassign [grt_slvt_share] cells share
+  lassign [slvt_share] cells slvt share
   format "%-14s SS setup WNS %8.1f ps  TNS %12.1f ps  SS hold WNS %8.1f ps  FF hold WNS %8.1f ps  TNS %10.1f ps  cells %7d  SLVT %5.2f%%  at %5d s" \
     $title [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
@@ -71,18 +56,27 @@ grt_legalise post_repair_design
 lappend ::grt_repair_lines [grt_figures "repair_design"]
 
 # Setup in rounds over the worst share of the failing endpoints; no round
-# starts after the time bound or the round bound
+# starts after the time bound or the round bound, or after a round that
+# gained less than 1 ps of WNS and 1% of TNS
 set rounds 0
 while {$rounds < $::env(GRT_SETUP_ROUNDS) && [sta::worst_slack -max -corner slow] < 0} {
   if {[clock seconds] - $::grt_repair_start > 60 * $::env(GRT_SETUP_MINUTES)} {
     lappend ::grt_repair_lines "setup repair stopped after $rounds rounds at its bound of $::env(GRT_SETUP_MINUTES) minutes"
     break
   }
+  set wns_before [sta::worst_slack -max -corner slow]
+  set tns_before [sta::total_negative_slack -max -corner slow]
   repair_timing -setup -repair_tns $::env(GRT_SETUP_TNS) -max_passes $::env(GRT_SETUP_PASSES) \
     -skip_gate_cloning -verbose
   incr rounds
   grt_slvt_guard "after setup round $rounds"
   lappend ::grt_repair_lines [grt_figures "setup round $rounds"]
+  set wns_gain [expr {[sta::worst_slack -max -corner slow] - $wns_before}]
+  set tns_gain [expr {[sta::total_negative_slack -max -corner slow] - $tns_before}]
+  if {$wns_gain < 1.0 && $tns_gain < 0.01 * abs($tns_before)} {
+    lappend ::grt_repair_lines [format "setup repair stopped after round %d, which gained %.1f ps of WNS" $rounds $wns_gain]
+    break
+  }
 }
 
 # Hold at both corners with a bound on buffers; the bound ends the repair

@@ -8,24 +8,10 @@ load_design 3_5_place_dp.odb 2_floorplan.sdc
 set report [open $::env(REPORTS_DIR)/3_place_repair.rpt w]
 set start  [clock seconds]
 
-proc slvt_share {} {
-  set cells 0
-  set slvt  0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  return [list $cells [expr {100.0 * $slvt / max($cells, 1)}]]
-}
+source $::env(FLOW_DIR)/slvt_count.tcl
 
 proc figures {channel title} {
-  lassign [slvt_share] cells share
+  lassign [slvt_share] cells slvt share
   puts $channel [format "%-8s setup WNS %8.1f ps  TNS %11.1f ps  hold WNS %8.1f ps  cells %7d  SLVT %5.1f%%" $title \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $cells $share]
   flush $channel
