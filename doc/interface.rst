@@ -122,7 +122,7 @@ for one cycle at a time, when a write of the packer must wait for a memory that 
 gives a memory or a header slot to a dispatch that waits for it.
 
 Back-to-back words of one tributary are never held back for any other reason, and one tributary at up to 200 Gb/s,
-with every plane of the calendar holding credits, never sees ``ing_ready`` low.
+with every entry of the active page valid and every plane holding credits, never sees ``ing_ready`` low.
 
 The following table gives the sustained ingress rates that the design must hold.
 
@@ -206,13 +206,13 @@ Completed cells are dispatched in the order of their completing handshakes, over
 completes in a cycle.
 
 The transmit calendar has two pages of 16 entries. Each entry names a plane and carries a valid bit. The sprayer
-steps through the active page from entry 0 to entry 15 and back to entry 0, skipping invalid entries. It stays at an
-entry until it has given that entry's plane one cell, which needs a waiting cell, a credit on the plane and the
-plane's serializer in the last beat of a cell or idle. The k-th cell dispatched after a core reset or a page switch
-therefore goes to the plane of the k-th valid entry visited. The sprayer waits at an entry whose plane has no credit
-even when other planes could take the cell. Once given to a plane, the cell is read from the assembly memories, and
-that read waits while the packer holds a memory that it needs (section 13.1). Cells given later wait behind it, so
-the wait delays the following calendar entries as well.
+steps through the active page from entry 0 to entry 15 and back to entry 0, skipping invalid entries, and passing an
+invalid entry takes one cycle. It stays at an entry until it has given that entry's plane one cell, which needs a
+waiting cell, a credit on the plane and the plane's serializer in the last beat of a cell or idle. The k-th cell
+dispatched after a core reset or a page switch therefore goes to the plane of the k-th valid entry visited. The sprayer
+waits at an entry whose plane has no credit even when other planes could take the cell. Once given to a plane, the cell
+is read from the assembly memories, and that read waits while the packer holds a memory that it needs (section 13.1).
+Cells given later wait behind it, so the wait delays the following calendar entries as well.
 
 A page switch is requested by writing 1 to ``TX_CAL_CTRL`` bit 4. It is taken when the sprayer leaves an entry
 (after giving it a cell, or passing it as invalid), or at once while the sprayer waits at a valid entry to which no
@@ -231,7 +231,7 @@ which it drives ``fab_peer_up[p]`` high and has seen ``fab_up[p]`` high. At the 
 on plane p since its link came up never exceeds the number of credit pulses received on plane p since then. The
 fabric grants 4 credits when the link comes up and one for each cell that has left its receive buffer after that, so
 it never holds more than 4 cells of a plane beyond the credits it has returned. Four credits run a plane at a cell
-every 17 cycles provided each credit returns within 68 cycles of the header of the cell that used it.
+every 17 cycles provided each credit returns within 58 cycles of the header of the cell that used it.
 
 5.4 Header latency
 ------------------
@@ -318,12 +318,12 @@ and is being written) or full (all four of its words are in the pool).
 
 The arrival check is made on a cell's header, one header at a time. The tributary of a cell is its header's
 destination tributary. A header whose beat is at the port in cycle B is decided in one of the cycles B + 4 to B + 7,
-according to the plane's place in a fixed rotation of the four planes. The check sees a release of the same
-tributary (section 8.3) whose fourth word reaches the egress port in cycle R always when R <= B + 11, never when
-R >= B + 15, and either way in between. Two headers of one tributary on two planes that reach the ports up to 3
-cycles apart may be checked in either order, and headers further apart are checked in port order. With d as above
-and N the partition size, the check decides exactly one of the outcomes in the following table, taken in the order
-given.
+according to the plane's place in a fixed rotation of the four planes. A header whose cell is cut within four beats
+may be cancelled before its check, and then decides nothing and counts only in ``CNT_ABORT``. The check sees a release
+of the same tributary (section 8.3) whose fourth word reaches the egress port in cycle R always when R <= B + 11, never
+when R >= B + 15, and either way in between. Two headers of one tributary on two planes that reach the ports up to 3
+cycles apart may be checked in either order, and headers further apart are checked in port order. With d as above and N
+the partition size, the check decides exactly one of the outcomes in the following table, taken in the order given.
 
 =====  ==============================================================  ===================  ==================
 Order  Condition                                                       Outcome              Counter
@@ -410,7 +410,7 @@ partition settles at zero. The loop law is given in the salina_sar specification
 
 With gains zero and t's head ready, and t's entries spaced evenly S cycles apart, the largest gap between two words
 of t is at most 2S cycles when ``PLAY_RATE[t]`` is at least one word (65536), and at most S x (ceil(65536 /
-``PLAY_RATE[t]``) + 1) cycles otherwise.
+``PLAY_RATE[t]``) + 1) cycles otherwise. These bounds hold while no other tributary is owed words.
 
 A page switch, requested by writing 1 to ``PLAY_CAL_CTRL`` bit 4, is taken when the page wraps from entry 127 to
 entry 0. A request written in the cycle of the wrap waits for the next wrap.
@@ -485,10 +485,10 @@ back, so ``apb_pready`` is low for the round trip. On an idle crossing an access
 its setup phase to its end (3 wait states), and one more when it follows the previous access at once. A register
 that its unit answers late (``PLAY_RATE`` and ``PLAY_TARGET`` take 10 to 16 cycles of ``clk``) adds about one cycle
 of ``apb_pclk`` for every 10.6 cycles of ``clk`` beyond 5. No access takes more than 10 cycles of ``apb_pclk`` in
-its access phase. Registers are 32 bits wide at byte addresses that are multiples of 4, and an address whose bits
-1:0 are not zero names no register. Bits that a register does not define read 0 and ignore writes. Writes to
-read-only registers and fields are ignored without an error. ``apb_prdata`` is zero for a write and for a failed
-access.
+its access phase, except an ``EGR_PART`` write that waits for an earlier partition write (section 13.2). Registers are
+32 bits wide at byte addresses that are multiples of 4, and an address whose bits 1:0 are not zero names no register.
+Bits that a register does not define read 0 and ignore writes. Writes to read-only registers and fields are ignored
+without an error. ``apb_prdata`` is zero for a write and for a failed access.
 
 12.2 Register map
 -----------------
