@@ -223,26 +223,28 @@ page holds no valid entry, no cell is dispatched.
 5.3 Transmit credits
 --------------------
 
-The credit unit is one cell. Each plane's transmit credit counter is zero while the link is down. While the link is
-up, every ``fab_tx_credit[p]`` pulse adds one, up to 15, and every cell started on plane p takes one. Credit pulses
-that arrive while the link is down are ignored. A pulse takes three cycles from the port to the counter, one more
-than the link state takes to see ``fab_peer_up[p]`` rise, so the fabric may send credits from the first cycle in
-which it drives ``fab_peer_up[p]`` high and has seen ``fab_up[p]`` high. At the ports, the number of cells started
-on plane p since its link came up never exceeds the number of credit pulses received on plane p since then. The
-fabric grants 4 credits when the link comes up and one for each cell that has left its receive buffer after that, so
-it never holds more than 4 cells of a plane beyond the credits it has returned. Four credits run a plane at a cell
-every 17 cycles provided each credit returns within 58 cycles of the header of the cell that used it.
+The credit unit is one cell, and each cycle in which ``fab_tx_credit[p]`` is high returns one credit. Each plane's
+transmit credit counter is zero while the link is down. While the link is up, every ``fab_tx_credit[p]`` pulse adds one,
+up to 15, and every cell started on plane p takes one. Credit pulses that arrive while the link is down are ignored. A
+pulse takes three cycles from the port to the counter, one more than the link state takes to see ``fab_peer_up[p]``
+rise, so the fabric may send credits from the first cycle in which it drives ``fab_peer_up[p]`` high and has seen
+``fab_up[p]`` high. At the ports, the number of cells started on plane p since its link came up never exceeds the number
+of credit pulses received on plane p since then. The fabric grants 4 credits when the link comes up and one for each
+cell that has left its receive buffer after that, so it never holds more than 4 cells of a plane beyond the credits it
+has returned. Four credits run a plane at a cell every 17 cycles provided each credit returns within 58 cycles of the
+header of the cell that used it.
 
 5.4 Header latency
 ------------------
 
-A cell's header reaches its plane's port within 11 cycles of the handshake that completed it, not counting the
-cycles the cell waits for its calendar entry. For a cell that completes when the dispatch queue is empty and the
-plane of the current calendar entry is idle with a credit, ``fab_tx_sof`` is high no later than cycle n + 11, where
-cycle n is the completing handshake. The workload run reports the worst figure as ``header_cycles``, with the
-calendar wait taken out (cycles in which the cell is queued behind another cell or its entry's plane has no credit
-or is busy). While other words are being packed, the dispatch read can also wait for the assembly or context
-memories (section 5.2). Those cycles are not a calendar wait and count in the figure.
+A cell's header reaches its plane's port within 11 cycles of the handshake that completed it, not counting its
+calendar wait. The calendar wait is the cycles in which the cell is queued behind the cell dispatched before it (until
+one cycle after that cell's header, three cycles when both are of one tributary), while the sprayer passes invalid
+entries to reach its entry, or while its entry's plane has no credit or is busy. For a cell that completes when the
+dispatch queue is empty and the plane of the current calendar entry is idle with a credit, ``fab_tx_sof`` is high no
+later than cycle n + 11, where cycle n is the completing handshake. The workload run reports the worst figure as
+``header_cycles``, with the calendar wait taken out. While other words are being packed, the dispatch read can also wait
+for the assembly or context memories (section 5.2). Those cycles are not a calendar wait and count in the figure.
 
 6. Fabric receive
 =================
@@ -273,12 +275,11 @@ passed its arrival check, its slot returns to empty, so the loss skip of section
 
 When link p comes up, plane p returns ``RX_CREDITS`` = 4 credits as four one-cycle pulses on ``fab_rx_credit[p]``.
 The first rises at the second clock edge after link p comes up at this end, so a fabric that registers ``fab_up[p]``
-once has seen the link up and counts it. After that it returns one pulse for every cell whose header it accepted,
-after the cell's 17th beat or its abort, whatever the arrival check decided. A pulse is always followed by a low
-cycle. No pulses are sent while the link is down, and a cell aborted because the link went down returns none. The
-fabric must not start a cell on plane p without a credit. The receive side never holds a whole cell, because a
-cell's credit goes back with its last beat and each of its words reaches the pool within 4 cycles, so 4 credits
-never overflow it.
+once has seen the link up and counts it. After that it returns one pulse for every cell whose header it received, after
+the cell's 17th beat or its abort, whatever the arrival check decided. A pulse is always followed by a low cycle. No
+pulses are sent while the link is down, and a cell aborted because the link went down returns none. The fabric must not
+start a cell on plane p without a credit. The receive side never holds a whole cell, because a cell's credit goes back
+with its last beat and each of its words reaches the pool within 4 cycles, so 4 credits never overflow it.
 
 7. Fabric links
 ===============
@@ -293,6 +294,8 @@ While link p is down:
 
 * the transmit credit counter of plane p is zero,
 * the serializer of plane p stops, and a cell in progress is cut short and lost (the fabric aborts it),
+* a cell already given to plane p whose header has not reached the port is lost as a cell in progress is, and the
+  cells not yet given wait at p's calendar entry until it holds a credit again or the page switches,
 * ``fab_tx_valid[p]`` is low after edge k + 1, where edge k is the first to sample ``fab_peer_up[p]`` low,
 * receive plane p discards any open cell (an abort) and ignores ``fab_rx_valid[p]``,
 * ``fab_rx_credit[p]`` is low.
@@ -343,16 +346,17 @@ Order  Condition                                                       Outcome  
 =====  ==============================================================  ===================  ==================
 
 "t holds no cell" means that no slot of t is reserved or full. t is idle when it has held no cell, and has accepted,
-aborted, released and skipped nothing, for longer than ``LOSS_TIMEOUT`` cycles. Idleness is checked like the loss
-skip (section 8.4), so a late cell re-locks t when t has been idle for ``LOSS_TIMEOUT`` + 258 cycles, never when t
-has been idle for ``LOSS_TIMEOUT`` cycles or less, and either way in between. A straggler more than a partition
-behind is therefore dropped as late, while a far slice that restarts its sequence after a pause still re-locks t. A
-re-lock sets e to s and reserves the head slot for the cell, or drops it as a duplicate if that slot is not empty.
-The sequence numbers that a re-lock jumps over get no ``egr_lost`` words, and the jump is seen only in
-``CNT_RELOCK``. A counter counts at the check, so a checked cell that is then aborted is also counted in
-``CNT_ABORT``. A dropped cell is still received whole and its credit returned. A reserved slot becomes full when the
-cell's 17th beat has been written to the pool. Cells that a tributary holds when it is disabled keep playing out and
-are skipped as usual, and only its new arrivals are dropped.
+aborted, released and skipped nothing, for longer than ``LOSS_TIMEOUT`` cycles. A cell is accepted when its check
+reserves a slot or re-locks t, and aborted when such a cell is cut short. A dropped or cancelled header leaves t idle.
+Idleness is checked like the loss skip (section 8.4), so a late cell re-locks t when t has been idle for
+``LOSS_TIMEOUT`` + 258 cycles, never when t has been idle for ``LOSS_TIMEOUT`` cycles or less, and either way in
+between. A straggler more than a partition behind is therefore dropped as late, while a far slice that restarts its
+sequence after a pause still re-locks t. A re-lock sets e to s and reserves the head slot for the cell, or drops it as a
+duplicate if that slot is not empty. The sequence numbers that a re-lock jumps over get no ``egr_lost`` words, and the
+jump is seen only in ``CNT_RELOCK``. A counter counts at the check, so a checked cell that is then aborted is also
+counted in ``CNT_ABORT``. A dropped cell is still received whole and its credit returned. A reserved slot becomes full
+when the cell's 17th beat has been written to the pool. Cells that a tributary holds when it is disabled keep playing
+out and are skipped as usual, and only its new arrivals are dropped.
 
 8.3 Release
 -----------
@@ -565,7 +569,8 @@ and holds up to 7 more, so a plane that is cut short more than 7 times in 28 cyc
 ==================  ===============================================================================================
 Counter             Event
 ==================  ===============================================================================================
-``CNT_TX_CELLS``    a header beat leaves on plane p, including a cell later cut short
+``CNT_TX_CELLS``    a header beat leaves plane p's serializer, 3 cycles before the port, including a cell that is later
+                    cut short or stopped by its link before the port
 ``CNT_RX_CELLS``    a cell on plane p reaches its 17th beat, whatever its arrival check decides
 ``CNT_LATE``        arrival check outcome 5 of section 8.2
 ``CNT_DUP``         arrival check outcome 7
@@ -573,7 +578,7 @@ Counter             Event
 ``CNT_LOST``        a head skipped (four ``egr_lost`` words)
 ``CNT_RELOCK``      arrival check outcomes 2 to 4
 ``CNT_ABORT``       a receive cell cut short (section 6.2)
-``CNT_ING_DROP``    an ingress word of a disabled tributary
+``CNT_ING_DROP``    a word of a disabled tributary, ``ing_bytes`` = 0 included
 ``CNT_EGR_DROP``    arrival check outcome 1
 ==================  ===============================================================================================
 
@@ -650,7 +655,9 @@ Register written                 Use and outcome
 ``TX_CAL_CTRL`` switch request   taken at the next entry boundary or wait (section 5.2), reads 1 until taken
 ``PLAY_CAL`` (active page)       visits before use the old entry, those after the new one
 ``PLAY_CAL_CTRL`` switch         taken at the next page wrap
-``ING_ENABLE``                   each word is wholly packed or wholly dropped, old value before, new after
+``ING_ENABLE``                   each word is wholly packed or wholly dropped, old value before, new after, and
+                                 a word uses the value of the cycle in which it leaves the port's skid buffer,
+                                 the cycle after its handshake or later while the port holds words back
 ``ING_DEST``                     a cell's header uses one value, taken when the header is built, two or more
                                  cycles after the completing handshake, old before, new after
 ``EGR_ENABLE``                   each cell's arrival check uses one value, old before, new after
@@ -662,13 +669,17 @@ counter read                     a read that meets an event returns the count be
 ===============================  ===============================================================================
 
 A write to ``EGR_PART[t]`` may be made in traffic. Its acknowledge waits until no earlier partition write is pending
-or being flushed. The new partition takes effect in the first cycle in which t has no cell partly played out, and
-the four stand-in words of a skip count as a cell here. Then the cells that t holds, and any of its cells still being
-received, are discarded without stand-in words, stand-in words owed for a skip whose first word has not been issued
-for readout are not sent (the skip stays counted in ``CNT_LOST``), t's re-lock flag is set, and the old
-partition's slots are freed one a cycle, at most (old size) cycles plus one cycle for each release meanwhile. Until
-they are free, t's arrivals are dropped and counted in ``CNT_EGR_DROP``. The first cell after that re-locks, so t
-recovers within one cell, and its new partition may overlap its old one.
+or being flushed. A read returns the partition in effect, which is the old one until the new one takes effect. The
+new partition takes effect in the first cycle in which t has no cell partly played out, and the four stand-in words of
+a skip count as a cell here. Then the cells that t holds, and any of its cells still being received, are discarded
+without stand-in words, stand-in words owed for a skip whose first word has not been issued for readout are not sent
+(the skip stays counted in ``CNT_LOST``), t's re-lock flag is set, and the old partition's slots are freed one a cycle,
+at most (old size) cycles plus one cycle for each release meanwhile. Until they are free, t's arrivals are dropped and
+counted in ``CNT_EGR_DROP``. The first cell after that re-locks, so t recovers within one cell, and its new partition
+may overlap its old one.
+
+A header of t at the port in cycle B sees the new partition always when the fourth word of t's last partly played cell
+reaches the egress port in cycle B + 12 or earlier, never when in cycle B + 16 or later, and either way in between.
 
 13.3 APB against the resets
 ---------------------------
