@@ -165,20 +165,28 @@ the flat trial of run r31.
 
 Each partition carries its share of the chip pins with the chip's budget plus the top's wire, as the following table
 gives (salina_sar specification, section 12.6). The fabric pins take revision B's budget in both revisions, because
-revision B leaves the partitions as they are.
+revision B leaves the partitions as they are, and ``sar_ingress``'s fabric pins add 205 ps for the top's 339 um of wire
+to the chip's east edge. The last two columns give the newest slack recorded for each group, setup at SS unless
+stated, and the run that made it.
 
-==============================  ===============  ============  ===========
-Pins                            Level            Delay (ps)    Inside (ps)
-==============================  ===============  ============  ===========
-``ing_*``                       ``sar_ingress``  376 + 10      527
-``egr_*``                       ``sar_egress``   470 + 120     323
-``fab_*``                       both             489 + 10      414
-``scan_in``, ``scan_en``,       both             376.4 + 10    526.6
-``scan_out``
-==============================  ===============  ============  ===========
+=============================  ===============  =====  ==========  ===========  ==============================  ====
+Pins                           Level            Dir    Delay (ps)  Inside (ps)  Newest slack                    Run
+=============================  ===============  =====  ==========  ===========  ==============================  ====
+``ing_*``                      ``sar_ingress``  both   376 + 10    527          met, no figure recorded         r37
+``fab_tx_*``                   ``sar_ingress``  out    489 + 205   219          -8.9 ps (``fab_tx_valid[1]``)   r53
+``fab_tx_credit``              ``sar_ingress``  in     489 + 205   219          hold -23.4 ps at FF             r56
+``egr_*``                      ``sar_egress``   out    470 + 120   323          +181.3 ps                       r41
+``fab_rx_*``, ``fab_peer_up``  ``sar_egress``   in     489 + 10    414          +342.6 ps                       r41
+``fab_rx_credit``, ``fab_up``  ``sar_egress``   out    489 + 10    414          +131.4 ps                       r41
+``scan_*``                     both             both   376.4 + 10  526.6        met, no figure recorded         r37
+=============================  ===============  =====  ==========  ===========  ==============================  ====
 
-Every port group of both partitions met these on their placements of run r37 (fabric out +153.5 ps in
-``sar_ingress`` and +140.1 ps in ``sar_egress``, egress out +181.6 ps).
+The figures come from different stages. Run r37 placed both partitions with ideal clocks, ``sar_ingress`` on its
+earlier outline, and recorded only that every port group met its budget. Run r41 placed ``sar_egress`` with ideal
+clocks, and no later build of it recorded its port groups. Two groups of ``sar_ingress`` miss: ``fab_tx_valid[1]`` by
+8.9 ps in the sign-off run on the routed database of run r53, on the path from ``rst_tx_plane[1]`` through the plane's
+reset gate, and the ``fab_tx_credit`` inputs in hold at their port flops, which the repair at global routing of run
+r56 left.
 
 4. Clocks and modes
 ===================

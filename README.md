@@ -104,8 +104,8 @@ parasitics. Bench figures come from `signoff run ... --only bench` with seed
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
-| port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top on the partitions' placed views: egress out +339.7 ps, fabric in +421.9 ps, fabric out +183.2 ps, ingress in +134.0 ps, `ing_ready` +255.1 ps; every partition port group meets its own budget | r37, a8e60a9 |
-| port budgets, revision B | 470 egress, 489 fabric | at the top with revision A's pins: egress out +245.7 ps, fabric in +355.9 ps, fabric out +117.2 ps; the partitions take revision B's budgets themselves: egress out +181.6 ps at 590 ps (470 and 120 ps of top route), fabric out +153.5 and +140.1 ps at 499 ps | r37, a8e60a9 |
+| port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top with its own tree, globally routed on the partitions' placed views, read on the global routes at SS and FF: fabric out misses setup by 124.5 ps from the top's flops to `fab_tx_valid` (3 endpoints) and by 86.3 ps from `sar_ingress`'s pins to `fab_tx_*` (36); 2 inputs into `sar_ingress`'s pins miss setup by 34.0 ps; the inputs that reach a partition pin by wire miss hold by 56.6 ps into `sar_ingress` (278 endpoints; 8.8 ps on 265 at FF) and by 31.5 ps into `sar_egress` (268; met at FF); egress out, `ing_ready`, time base and APB have no failing endpoint, with no figure recorded; not met. The top rebuilt in r56 was not timed by port group at these budgets | r51, 7eafdd6; r56, 89be234 |
+| port budgets, revision B | 470 egress, 489 fabric | revision B's ECO on the top routed on the partitions' placed views, SS, placement parasitics: egress out +49.6 ps at 470 ps with revision B's pins; fabric in -100.1 ps (2 failing) and fabric out -140.0 ps (121 failing) at 489 ps, the same before the ECO with revision A's pins; the ECO's detailed route not ended, so no routed figure; not met. The partitions hold revision B's budgets themselves: `sar_ingress`'s `fab_tx_valid[1]` misses its 694 ps by 8.9 ps (r53, routed, sign-off) and its `fab_tx_credit` inputs miss hold by 23.4 ps at FF (r56, global route after repair); `sar_egress` egress out +181.3 ps at 590 ps, fabric in +342.6 ps and fabric out +131.4 ps at 499 ps (r41, placement, ideal clocks) | r56, aa36df0 and 89be234; r53, b625f13; r41, d5c21f6 |
 | starting utilization | 47% | `sar_ingress` 47.0% (588.06 x 111.78 um core), `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height) | floorplan of 741383c |
 | layers | signal M1 to M7, power M8 and M9 | `sar_ingress` rebuilt: global route without overflow after 8 passes, detailed route 2 h 49 min at 8 threads (46.4 GB resident with swap), 599 router violations after 8 passes, mostly in one column under the M9 strap at x 412.4 um; sign-off DRC: M7.W.2 14 markers (68 in r46), M7.AUX.3 12, and the router's column; LVS 46 shorts; the top on placed views routed with no violation (26 min, 15.1 GB); signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; global route without overflow on both partitions' trees with up to fifty overflow passes (10 and 16 used; 64 and 70 were left by eight); `sar_ingress` routed in 2 h 14 min at 8 threads, 48.9 GB peak with swap, 293 router violations left after 8 passes, 84 DRC markers (M7.W.2 and M7.AUX.3, 142 of 708 windows) and 23 LVS shorts; `sar_egress`'s detailed route not finished | r53, b625f13; r51, 7eafdd6; r46, 45a88a0 and b1bb101 |
 | SLVT share | at most 28% of cells | `sar_ingress` rebuilt and routed: 5.06% of 153,035 cells (`scripts/slvt_share.py` on its final database); `sar_ingress` routed 5.15% of 131,007 cells (`make slvt-share`); after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r53, b625f13; r46; r42, r45 |
