@@ -27,108 +27,86 @@ doc/layout_LEVEL.png.
 
 ## Status
 
-The design is **not signed off**. Run r56 built both partitions again
-from synthesis on a new machine (67e1bff) and added a bounded timing
-repair to global routing (`flow/grt_repair.tcl`), which takes the place of
-the ECO stage's repair while that crashes on routed databases. On
-`sar_ingress` it took setup from -210.2 to -166.3 ps and hold from -32.8 to
--6.4 ps at SS (-33.3 to -23.4 ps at FF), with 1,232 hold buffers, in 72
-minutes. Both tree stages ended this time: with the scan chains in tree
-order `sar_ingress` needed 1,628 hold buffers (13,963 in run r53) and
-`sar_egress`'s stage, which had never ended, closed at -239.1 ps setup and
--91.3 ps hold. Placement left `sar_ingress` at -125.0 ps (run r53: -22.6
-ps), on a path from the packer's `s4_valid` into the assembly's allocator
-rows. The pool writer's candidate slot path was shortened in the RTL (run
-r55, proved equal to the old unit by a scratch equivalence run, every
-bench run passing): placed alone the unit went from -69.3 to -11.8 ps
-before repair; `sar_egress` has not been placed with it. No partition was
-detail-routed in this session. The top, routed on the partitions' placed
-views with no violation, carried revision B's ECO for the first time on a
-routed database: 0.105% of the cells added or moved, its detailed route
-not ended in the session (run r56).
+The design is **not signed off**. No level has passed sign-off, and every
+open item stands in `signoff/pending` with its figure and cause.
 
-Earlier: the build folder of run r53's pass was lost with its machine, so
-both partitions were built again from synthesis (run r53, b625f13) with run r47's clock tree and the macro grid's stacks
-two cuts wide. `sar_ingress` placed at -22.6 ps after repair, within the
-placement target, and was routed again: global routing without overflow
-at -149.9 ps of setup (run r46: -269.5 ps), detailed routing with 599
-violations left after 8 passes in 2 h 49 min (46.4 GB resident, with
-swap). Its second whole sign-off run, on a final database without ECO, is
-SIGNOFF OPEN with 19 checks passed and open on slack (setup -220.8 ps,
-hold -96.5 ps at SS), clocks, slew, IR drop (3.26%), DRC (M7.W.2 down from
-68 markers to 14), LVS (46 shorts), routing and the record. The ECO stage
-(run r48) is part of the flow now (`route`, `eco`, `final`), but every
-repair_timing on the routed partition crashed in the global router's pin
-callback (four attempts and a bare session), so its repair is off by
-default and the stage passes the routed database through.
+Run r56 built both partitions from synthesis (67e1bff) through their clock
+trees and global routing, which now repairs timing with the router's
+parasitics. `sar_ingress` routes globally without overflow at -166.3 ps of
+setup and -6.4 ps of hold at SS (r56, 89be234). `sar_egress`'s global
+route left 3 overflows after 50 passes (r56), and no detailed route of it
+has ever ended. The newest detailed route and sign-off run of
+`sar_ingress` are those of run r53 (b625f13), with 599 router violations
+left and SIGNOFF OPEN on 19 passed checks. The top is detail-routed with
+no violation on the partitions' placed views, not yet on their final
+views, and revision B's ECO on that routed top adds or moves 0.105% of the
+cells, its detailed route not ended (r56). `make views` has run on placed
+databases only (r49).
 
-`sar_egress` places at -141.3 ps, its worst path 30 levels of the pool
-writer's candidate slot logic, which waits for the RTL. Its tree stage did
-not end: a feed chain of the balance laid across the pool's macro row made
-the latest sinks later, the pads raised every sink to about 1.3 ns, and
-the hold repair met 31,681 failing endpoints and was stopped after 45
-minutes. Run r52 plans the chains around the macros (insertion 966 to
-1,035 ps at SS), and FF skew stays at 188.8 ps against 80. Most hold
-misses of both partitions' trees are scan inputs, whose chains were
-stitched before the tree: run r54 stitches them again by clock leaf after
-the balance.
+Setup is missed at every level. `sar_ingress` places at -125.0 ps on a
+path from the packer's `s4_valid` into the assembly's allocator rows,
+through a cell that the placement repair left unsized for a reason not yet
+traced (r56). `sar_egress` places at -139.7 ps on the pool writer's
+candidate slot path (r56). Run r55 shortened that path in the RTL, but the
+partition has not been placed with it. The top reads -109.8 ps after its
+repair at global routing (r56). Hold is not closed either, at -6.4
+ps (SS) and -23.4 ps (FF) in `sar_ingress` after the repair at global
+routing and at -91.3 ps (SS) in `sar_egress` after its tree (r56). The core
+skew at FF misses 80 ps in both partitions (89.2 ps in r46, 188.8 ps in
+r52), in `sar_egress` because its latest sinks sit behind long tree wires
+while the balance pads at SS alone.
 
-The top has a tree of its own and its corridors open to the global router
-(run r51): on the partitions' placed views it routes globally without
-overflow (10,671 before) at -159.0 ps of setup and -85.9 ps of hold at
-SS, and its detailed route ended with no violation in 26 minutes. It has
-not been built on the partitions' final views, and revision B's ECO has
-not been run on a routed top. `make views` collects the hand-off views of
-both revisions (run r49, tried on placed databases only).
-
-RTL changes of the earlier passes, each with every bench run passing on
-revision 2's figures: clock gate enables formed from registers in both
-partitions and the pool's registered reset copies (review cases P2 and
-P5), bench tests for the mutant survivors 2, 6, 28 and 99 and runs for
-the open review cases W6 and W7 (`limits`), W10 (`window`, failing as a
-listed miss) and R10 (SRAM activity). Every open item stands in
-`signoff/pending` with its figure and cause.
+`sar_ingress`'s routed database carries a column of router violations
+under the M9 strap at the mouth of the channel between `u_asm_3` and
+`u_asm_7`, 46 LVS shorts, and 3.26% of static IR drop at balance cells near
+the corridor against 1.6% (r53). The ECO stage's timing repair crashed on
+that routed database (r53), so it is off by default and the repair runs at
+global routing instead. At the chip pins the fabric outputs miss revision
+A's budget (r51) and both fabric groups miss revision B's (r56). The bench
+takes 104 s against 40 s (r50).
 
 ## Targets against measured results
 
-The following table gives each target of the specification and the figure
-measured for it, with the run and commit that made the figure. Placement
-figures are at SS in the functional mode with ideal clocks and placement
-parasitics. Bench figures come from `signoff run ... --only bench` with seed
-1 on a clean clone.
+The following table gives each target of the specification and the newest
+figure measured for it at each level, with the run and commit that made the
+figure. Where the newest run of a level did not measure a figure, the last
+one that did is named. Older figures are in the run records (runs/).
+Placement figures are at SS in the functional mode with ideal clocks and
+placement parasitics. Bench figures come from `signoff run ... --only
+bench` with seed 1 on a clean clone.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` rebuilt (r56): -125.0 ps after placement repair, -187.5 ps after the tree's repair, -210.2 ps at global route and -166.3 ps after its repair (not met); `sar_egress` -139.7 ps after placement repair, -239.1 ps after the tree's; the pool writer's unit alone -69.3 to -11.8 ps before repair with run r55's RTL; `sar_ingress` rebuilt and routed (b625f13), sign-off with routed parasitics and no repair after the tree: setup -220.8 ps SS (2,308 endpoints), -3.4 ps TT, hold -96.5 ps SS and -75.1 ps FF, not met; after its placement repair -22.6 ps (met), `sar_egress` -141.3 ps (not met, the pool writer's candidate slot logic); `sar_ingress` routed, sign-off with routed parasitics and no repair after the tree: setup -357.2 ps SS (2,599 endpoints), -114.0 ps TT, +20.2 ps FF, hold -89.0 ps SS and -48.9 ps FF, not met; after detailed placement and setup repair: `sar_ingress` -21.6 ps, TNS -0.06 ns (-303.1 ps before repair), met, its worst path the reset gate of `fab_tx_valid[0]` against the new fabric budget; `sar_egress` -213.1 ps, TNS -7.13 ns (-306.8 ps before), not met, worst from the pool's `east_rst` into `east_q`, whose flops placed 550 um from their AND-OR; top +2.3 ps on the partitions' placed views | r56, 67e1bff and 89be234; r55, 5e561c8; r53, b625f13; r46, b1bb101; r42, 741383c; r45, 3f34255 |
-| clock tree | gate enables met with the tree built | r56: both tree stages ended; `sar_ingress` balance 555.7 to 624.8 ps, hold -87.5 to -56.5 ps SS (FF -63.2 ps) with 1,628 buffers; `sar_egress` balance 998.3 to 1,067.4 ps, hold -149.7 to -91.3 ps SS (FF -192.2 to -112.6 ps) with 17,687 buffers in 51 min; `sar_ingress` with run r47's tree: balance 586.7 to 650.8 ps, setup -245.4 and -91.3 ps, hold -102.4 and -84.0 ps before and after repair (FF -72.3 ps), 13,963 hold buffers at the bound; with the chains in tree order (run r54) the hold repair ends within its bound at -56.8 ps SS and -52.3 ps FF; `sar_egress`'s stage stopped in its hold repair (31,681 failing endpoints) after a feed chain across the pool row raised the tree to 1,257 to 1,321 ps, which run r52 brings to 985 to 1,054 ps; `sar_egress` rebuilt on branch `p4` (not merged): setup -169.6 ps and hold -132.2 ps before repair, the stage stopped in its repair for memory; `sar_egress` with the tree stage's bounded repair, SS: setup -460.3 ps before repair and -280.3 ps after, hold -274.3 and -313.3 ps (FF -167.2 ps), 1,633 hold buffers, 212,822 cells; the clock gates arrive about 600 ps before their leaf flops, so enable paths lose that much of the period; `sar_ingress` on its new outline: setup -114.2 and -97.2 ps, hold -112.3 and -95.7 ps (FF -46.7 ps) before and after repair, 12,475 hold buffers at the repair's bound, insertion 308 to 669 ps; the top's tree not built | r56, 67e1bff; r53, b625f13; r54, 4059ed9; r52, 18eed5d; r47, 8bd42bf; r45, 3f34255; r42, 2a3cbbe |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress`: -125.0 ps after the placement repair, not within -47 ps; -187.5 ps after the tree stage's repair; setup -166.3 ps and hold -6.4 ps at SS (-23.4 ps at FF) after the repair at global route (r56); routed, sign-off read setup -220.8 ps at SS and -3.4 ps at TT and hold -96.5 ps at SS and -75.1 ps at FF, with no repair after the tree (r53, not measured since). `sar_egress`: -139.7 ps after the placement repair; setup -239.1 ps and hold -91.3 ps at SS after the tree stage's repair (r56); its global route of r56 has no timing figure, and it has never been detail-routed. Its worst path ends at the pool writer's `a2_cand_normal`, which r55 shortened in the RTL (the unit placed alone went from -69.3 to -11.8 ps before repair); the partition has not been placed with that RTL. Top, on the partitions' placed views: setup -109.8 ps and hold -86.5 ps at SS (-25.9 ps at FF) after the repair at global route (r56); its detailed route has no timing figure. Revision B: port groups only (row below). Not met at any level. | r56, 67e1bff and 89be234; r55, 273d428 (5e561c8 on main); r53, b625f13 |
+| clock tree | gate enables met with the tree built | `sar_ingress`: balance 555.7 to 624.8 ps at SS; after the stage's repair setup -187.5 ps and hold -56.5 ps at SS (-63.2 ps at FF), with 1,628 hold buffers and the scan chains in tree order (r56). `sar_egress`: balance 998.3 to 1,067.4 ps; after the stage's repair setup -239.1 ps and hold -91.3 ps at SS (-112.6 ps at FF), with 17,687 hold buffers in 51 min (r56). Top: its own tree on the partitions' placed views, balanced at 509.9 to 571.8 ps, setup -109.7 ps and hold -86.7 ps at SS (+51.2 and -32.0 ps at FF) after the stage's repair; the `apb_pclk` tree is not balanced (r51). Gate enables were last counted on the second pass's trees: 55 of 967 failing in `sar_ingress` and 128 of 1,572 in `sar_egress`, worst -524.9 and -348.2 ps (r39, not measured since). Not met. | r56, 67e1bff; r51, 7eafdd6; r39, 032ac86 (branch `route1`) |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top with its own tree, globally routed on the partitions' placed views, read on the global routes at SS and FF: fabric out misses setup by 124.5 ps from the top's flops to `fab_tx_valid` (3 endpoints) and by 86.3 ps from `sar_ingress`'s pins to `fab_tx_*` (36); 2 inputs into `sar_ingress`'s pins miss setup by 34.0 ps; the inputs that reach a partition pin by wire miss hold by 56.6 ps into `sar_ingress` (278 endpoints; 8.8 ps on 265 at FF) and by 31.5 ps into `sar_egress` (268; met at FF); egress out, `ing_ready`, time base and APB have no failing endpoint, with no figure recorded; not met. The top rebuilt in r56 was not timed by port group at these budgets | r51, 7eafdd6; r56, 89be234 |
 | port budgets, revision B | 470 egress, 489 fabric | revision B's ECO on the top routed on the partitions' placed views, SS, placement parasitics: egress out +49.6 ps at 470 ps with revision B's pins; fabric in -100.1 ps (2 failing) and fabric out -140.0 ps (121 failing) at 489 ps, the same before the ECO with revision A's pins; the ECO's detailed route not ended, so no routed figure; not met. The partitions hold revision B's budgets themselves: `sar_ingress`'s `fab_tx_valid[1]` misses its 694 ps by 8.9 ps (r53, routed, sign-off) and its `fab_tx_credit` inputs miss hold by 23.4 ps at FF (r56, global route after repair); `sar_egress` egress out +181.3 ps at 590 ps, fabric in +342.6 ps and fabric out +131.4 ps at 499 ps (r41, placement, ideal clocks) | r56, aa36df0 and 89be234; r53, b625f13; r41, d5c21f6 |
-| starting utilization | 47% | `sar_ingress` 47.0% (588.06 x 111.78 um core), `sar_egress` 47.0%, each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height) | floorplan of 741383c |
-| layers | signal M1 to M7, power M8 and M9 | `sar_ingress` rebuilt: global route without overflow after 8 passes, detailed route 2 h 49 min at 8 threads (46.4 GB resident with swap), 599 router violations after 8 passes, mostly in one column under the M9 strap at x 412.4 um; sign-off DRC: M7.W.2 14 markers (68 in r46), M7.AUX.3 12, and the router's column; LVS 46 shorts; the top on placed views routed with no violation (26 min, 15.1 GB); signal on M2 to M7 at every level, M7 open in each partition's corridor, M5 and M7 closed over the SRAMs at global route; global route without overflow on both partitions' trees with up to fifty overflow passes (10 and 16 used; 64 and 70 were left by eight); `sar_ingress` routed in 2 h 14 min at 8 threads, 48.9 GB peak with swap, 293 router violations left after 8 passes, 84 DRC markers (M7.W.2 and M7.AUX.3, 142 of 708 windows) and 23 LVS shorts; `sar_egress`'s detailed route not finished | r53, b625f13; r51, 7eafdd6; r46, 45a88a0 and b1bb101 |
-| SLVT share | at most 28% of cells | `sar_ingress` rebuilt and routed: 5.06% of 153,035 cells (`scripts/slvt_share.py` on its final database); `sar_ingress` routed 5.15% of 131,007 cells (`make slvt-share`); after the placement repair 5.3% of `sar_ingress`'s and 9.4% of `sar_egress`'s cells; `sar_egress` after its tree 8.1%; top 14.9% | r53, b625f13; r46; r42, r45 |
-| core skew | 80 ps across all levels | `sar_egress` balanced tree of r53: 63.7 ps at SS and 166.1 ps at FF (insertion up to 1,302.2 ps); with run r52's feed chains 68.6 and 188.8 ps (insertion up to 1,035.0 ps); sign-off's port register skew on `sar_ingress` routed 60.3 ps SS against 47.05; `sar_ingress` routed: 67.2 ps at SS and 89.2 ps at FF (project script, placement parasitics, insertion up to 663.5 ps), sign-off's port register skew 57.2 ps against 47.05; `sar_egress` rebuilt tree on branch `p4` before repair: 64.9 ps SS, 108.9 ps FF, insertion 848 to 913 ps; not measured across the levels (scripts/clock_skew.py --level exists and has not yet had three trees to read, run r43); each partition alone, placement parasitics: `sar_egress` 180.9 ps at SS and 228.6 ps at FF, insertion up to 1,350.9 ps, 17,847 tree buffers; `sar_ingress` 94.8 and 181.8 ps on its old outline's tree | r53; r52, 18eed5d; r46; r47, 8bd42bf; r45; r37 |
-| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_ingress` routed, sign-off: 3.26% of VDD and 2.51% of VSS at clock cells of the balance near the corridor; `make ir-judge` on its tree with the macro stacks two cuts wide: every macro under 1.6% (worst `u_ictx`, 1.54% VDD and 1.57% VSS); `sar_ingress` routed, sign-off on its workload: 1.87% of VDD and 2.70% of VSS at clock buffers; `make ir-judge`, activity 0.2: `sar_egress`'s second tree with the moved macro grid, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`), worst cell pins 4.42% and 4.35%, over the share; `sar_ingress` 1.32% at its worst macro on r37's placement, 4.97% at cell pins; the top not judged | r53, b625f13; r46, b1bb101; r38, 032ac86; r37 |
-| size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 103,836 (28,457 flops), `sar_egress` 143,689 (33,310 flops), top 6,044 (904 flops) | syntheses of r37 |
-| macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed, on grid and clear of each other; the top's two partitions | r37 |
-| sign-off | SIGNOFF PASS at every level | `sar_ingress`'s second whole run on its rebuilt final database (no ECO): SIGNOFF OPEN, 19 checks passed, open on routing, IR, DRC, LVS, slack, clocks, electrical and record (55 min at 6 cores); `sar_ingress`'s first whole run on its final database: open on slack, clocks, electrical, IR, routing, DRC, LVS and record, every other check passed or not applicable (1 h 27 min at 4 cores); `sar_egress` and the top not run | r53, b625f13; r46, b1bb101 |
-| power | reported | `sar_ingress` 119.1 mW on sign-off's workload at SS (run r53); run r46: 99.0 mW on sign-off's workload at SS, 50.3 mW of it in its SRAMs and 10.7 mW in its clock | r53, b625f13; r46, b1bb101 |
+| starting utilization | 47% | `sar_ingress` 47.0% (588.06 x 111.78 um core, r42), `sar_egress` 47% (r35), each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height, r42) | r42, 741383c; r35, 9ce1e33 |
+| layers | signal M1 to M7, power M8 and M9 | Signals are routed on M2 to M7 (`flow/route.mk`) and the grid takes M8 and M9 at every level, met. Routing itself is not clean. `sar_ingress`: global route without overflow (r56); its newest detailed route left 599 router violations after 8 passes (2 h 49 min at 8 threads, 46.4 GB resident with swap), most of them in one column under the M9 strap at x 412.4 um, and sign-off read DRC M7.W.2 14, M7.AUX.3 12 and the router's column, and LVS 46 shorts (r53, not measured since). `sar_egress`: global route with 3 overflows after 50 passes (r56); no detailed route has ended. Top on the partitions' placed views: detailed route with no violation in 1 h 12 min at 4 threads, 15.1 GB peak (r56); M7 is used only inside the partitions' corridors (r51). Revision B: the ECO's detailed route read 7,739, 297 and 451 violations after its first three passes and had not ended (r56). Not met. | r56, 89be234 and aa36df0; r53, b625f13; r51, 7eafdd6 |
+| SLVT share | at most 28% of cells | `sar_ingress` 4.93% of 148,865 cells after the repair at global route (r56); `sar_egress` 9.4% after the placement repair (r56); top 14.9% of its placed cells (r42, not measured since); revision B not counted. Met. | r56, 89be234 and 67e1bff; r42, 741383c |
+| core skew | 80 ps across all levels | Not measured across the levels: `make clock-skew-levels` needs every level's final netlist and SPEF (r43). Each level alone, placement parasitics: `sar_ingress` 67.2 ps at SS and 89.2 ps at FF on its final database, insertion up to 663.5 ps (r46, not measured since), and sign-off's port register skew on its routed database 60.3 ps at SS against 47.05 ps (r53); `sar_egress` 68.6 ps at SS and 188.8 ps at FF on its balanced tree before repair, insertion up to 1,035.0 ps (r52, not measured since; the tree of r56 was not checked); top not measured, because `make clock-skew` stops on the top's tree database (r51). Not met. | r53, b625f13; r52, 18eed5d; r51, 7eafdd6; r46, 45a88a0 |
+| static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_ingress` routed, sign-off on its workload: 3.26% of VDD and 2.51% of VSS at clock cells of the balance near the corridor (r53, not measured since). `sar_egress`: `make ir-judge` at an activity of 0.2 on the second pass's tree, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`) and the worst cell pins at 4.42% and 4.35% (r39, not measured since). Top not judged. Not met. | r53, b625f13; r39, 032ac86 (branch `route1`) |
+| size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 94,753 logic cells by sign-off's size check of its final database (r46; the check passed again in r53 with no figure recorded); `sar_egress` 142,031 cells by synthesis (r35, not counted in a run record since); top 6,044 cells by synthesis (r43). Met. | r53, b625f13; r46, b1bb101; r43, 3f34255; r35, 9ce1e33 |
+| macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed; sign-off's macros check passes on `sar_ingress`'s final database (r53) and has not run on `sar_egress` or the top | r53, b625f13 |
+| sign-off | SIGNOFF PASS at every level | `sar_ingress`: SIGNOFF OPEN on its rebuilt final database without ECO, 19 checks passed, open on slack, clocks, electrical, IR, DRC, LVS, routing and the record (r53, 55 min 38 s at 6 jobs, not run since). `sar_egress`, the top and revision B: not run, since none has a final database. Not met. | r53, b625f13 |
+| power | reported | `sar_ingress` 119.1 mW on sign-off's workload at SS (r53, not measured since); `sar_egress` and the top not measured | r53, b625f13 |
 | payload rate | at least 200 Gb/s | 200.02 Gb/s | bench workload, CI trial of a06ac5d |
 | header latency | at most 11 cycles | 10 cycles | bench workload, CI trial of a06ac5d |
 | R1 residue bank | 200 and 190.7 Gb/s offered | 200.03 and 190.77 Gb/s | bench residue, CI trial of a06ac5d |
 | R2 synchronized start | 159 Gb/s sustained | 159.26 Gb/s, 159.23 unaligned | bench burst, CI trial of a06ac5d |
 | R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 -9.6 ppm, largest gap 10 cycles; ODU0 +2,866 ppm, largest gap 261 cycles; rows 2 and 105 at +1,210 and +924 ppm | bench playout, CI trial of a06ac5d |
 | S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.20 unaligned | bench lockstep, CI trial of a06ac5d |
-| scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins; the tree stage stitches each partition chain again by clock gate and leaf, which on `sar_ingress` leaves 412 of 4,649 scan inputs failing hold at SS before repair and 0 after, and its 8 chains shift in simulation; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 | r37; 855b4a7; r54, 4059ed9 |
-| bench run time | all runs, under 40 s in all | 208 s by sign-off's count for its twelve runs; missed, mostly the per-row clock gates under Verilator (run r29); run r50's tests add 1.3% of the cycles, and sign-off counted 98 s before and 104 s after them at two threads on a shared machine | CI trial of a06ac5d; r50, a048137 |
+| scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins (r37); the tree stage stitches each partition chain again by clock gate and leaf, which on `sar_ingress` leaves 412 scan inputs failing hold at SS before repair (4,649 in placement order) and none after, and its 8 chains shift in simulation (r54); `sar_egress`'s chains have not been simulated; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 (r35) | r54, 4059ed9; r37, a8e60a9; r35, 855b4a7 |
+| bench run time | all runs, under 40 s in all | 104 s by sign-off's count of its twelve runs at two jobs, beside other work on the machine (r50); missed, mostly because every table row's clock gate is a clock domain of its own under Verilator (r29) | r50, a048137; r29 |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
 | coverage | 90% of lines and of branches | 99.76% of lines, 99.20% of branches | r50, a048137 |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | each level's own draw after run r50's bench tests: `sar_ingress` 27 of 30 (90%) and 17 of 20 (85%), `sar_egress` 26 of 30 (86.7%) and 19 of 20 (95%), top 30 of 30 and 17 of 20 (85%); `sar_egress` failed at 80% before them; every survivor's outcome is in the design review, section 12, and egress survivors 17 and 107 are not resolved | r50, a048137 |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | each level's own draw after run r50's bench tests: `sar_ingress` 27 of 30 (90%) and 17 of 20 (85%), `sar_egress` 26 of 30 (86.7%) and 19 of 20 (95%), top 30 of 30 and 17 of 20 (85%); every survivor's outcome is in the design review, section 12, and egress survivors 17 and 107 are not resolved | r50, a048137 |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
-| revision B ECO | at most 4% of cells added or moved | on the top routed on the partitions' placed views, 280 repeaters on the egress port nets, 4 on the gate's inputs and one gate moved, 0.105% of the three levels' 270,261 cells; egress out +49.6 ps at 470 ps (placement parasitics); fabric in -100.1 ps and fabric out -140.0 ps at revision B's budgets before and after the ECO; its detailed route not finished in the session; on the placed top, 284 repeaters in the top margin and one gate moved, 0.106% of the three levels' 268,641 cells; egress out +70.3 ps at 470 ps (ideal clocks, placement parasitics); not routed | r56, aa36df0; r44, 318a629 |
+| revision B ECO | at most 4% of cells added or moved | on the top routed on the partitions' placed views, 280 repeaters on the egress port nets, 4 on the gate's inputs and one gate moved, 0.105% of the three levels' 270,261 cells, met (r56); its port slack is in the revision B row above; the ECO's detailed route had not ended when recorded, and sign-off's frozen and equivalence checks have not judged it | r56, aa36df0 |
 
 ## Layout of the repository
 
@@ -162,11 +140,14 @@ routability-driven passes; the full flow keeps them.
 Every stage takes the level as `DESIGN` (`sar_ingress`, `sar_egress` or
 `salina_sar`) and reruns only when the content of its inputs changed:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
-`make route`, `make eco`, `make final`. `make eco` repairs the routed
-database's timing at both corners within set bounds, holds the SLVT share
-within 28% and routes the changed nets again (run r48, not yet run on a
-level of the design), and the final stage starts from its database; `make
-eco-case` must see it stop on a missing or SLVT-heavy database.
+`make route`, `make eco`, `make final`. `make grt` repairs setup and hold
+at both corners with the global routes' parasitics within set bounds
+(`GRT_REPAIR`, run r56). `make eco` can repair the routed database's timing
+in the same way and route the changed nets again (`ECO_REPAIR`), but its
+repair is off by default, because every repair on `sar_ingress`'s routed
+database crashed in the global router (run r53), so the stage passes the
+routed database through to the final stage. `make eco-case` must see it
+stop on a missing or SLVT-heavy database.
 `make partitions STAGE=place` builds both
 partitions side by side at 7 threads each (through `grt` only: the
 detailed router's memory follows the partition's area, about 49 GB each,
@@ -187,7 +168,9 @@ of a tree database by pin kind), `make picture`, `make eco-b` (the revision B EC
 and `make signoff`, which builds both partitions to their GDS side by side,
 then the top on their final views, and runs the whole sign-off and the own
 scripts of each level. It takes hours and has not yet been run end to end on
-revision 3, whose flow has run to global routing (runs r38 and r39).
+revision 3. The furthest any level has gone is `sar_ingress`'s final
+database and whole sign-off run (run r53) and the top's detailed route on
+the partitions' placed views (run r56).
 
 ## Hand-off views
 
