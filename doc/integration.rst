@@ -11,10 +11,12 @@ of its RTL builds it as two hardened partitions, ``sar_ingress`` (client port to
 (fabric receive to client port), under its own top level ``salina_sar``, and the chip sees only that top level.
 Revision A is the top's floorplan for the present chip, and revision B is the floorplan that follows once the
 neighbouring mapper grows (salina_sar specification, section 5.3). These notes give what the chip's top-level owner
-needs beyond the ports and registers of the salina_sar interface. The block is not signed off. No level has been
-detail-routed, the partitions' flow has reached global routing (runs r38 and r39), and the top has been placed only on
-the partitions' placed views (run r37). The hand-off views of section 10 are built by ``make views`` but not yet from
-final databases, and every routed figure in these notes is open.
+needs beyond the ports and registers of the salina_sar interface. The block is not signed off. ``sar_ingress`` has
+been detail-routed twice (runs r46 and r53), and its whole sign-off run on the final database of run r53 is open.
+``sar_egress`` has been taken through its tree and global routing (run r56), and no detailed route of it has ended. The
+top has been detail-routed on the partitions' placed views (runs r51 and r56), not yet on their final views, and
+revision B's ECO has run on that routed top (run r56). The hand-off views of section 10 are built by ``make views``
+but not yet from final databases, so every figure of the top on the partitions' final views is open.
 
 1. Outline and levels
 =====================
@@ -113,10 +115,11 @@ and on the gate's two inputs              margin and legalized in the margin's r
 fillers and the touched nets' wires       removed, then placed and routed again
 ========================================  ======================================================================
 
-The cells added and moved must stay within 4% of the standard cells of all three levels. On the placed top of run r44
-the ECO added 284 repeaters and moved the gate, 0.106% of 268,641 cells, and met revision B's egress budget by +70.3
-ps, on the path from the gate's reset copy, with ideal clocks and placement parasitics. The top has not been routed,
-so the ECO's routing steps have not run.
+The cells added and moved must stay within 4% of the standard cells of all three levels. On the top routed on the
+partitions' placed views the ECO added 280 repeaters on the egress port nets and 4 on the gate's inputs and moved the
+gate, 0.105% of 270,261 cells, and met revision B's egress budget by +49.6 ps at placement parasitics (run r56). Its
+detailed route read 7,739, 297 and 451 violations after its first three passes and had not ended when the run was
+recorded, so revision B has no routed figure yet, and sign-off has not judged it.
 
 3. Port budgets
 ===============
@@ -126,24 +129,42 @@ so the ECO's routing steps have not run.
 
 The budgets are external delays counted from the mean clock arrival at the block's port registers. The following
 table gives them for both revisions, with the time that each leaves inside the block at SS after 28 ps of setup
-uncertainty (salina_sar specification, section 8), and the slack that the top showed at each budget in run r37.
+uncertainty (salina_sar specification, section 8), and the newest setup slack that the top showed at each, with its
+run.
 
-=============================  ========  ========  ========  ========  ==========================================
-Interface                      A (ps)    Inside A  B (ps)    Inside B  Slack at the top, run r37
-=============================  ========  ========  ========  ========  ==========================================
-ingress in, ``ing_ready`` out  376       537       376       537       in +134.0 ps, ``ing_ready`` +255.1 ps
-egress out                     376       537       470       443       A +339.7 ps, B +245.7 ps
-fabric in                      423       490       489       424       A +421.9 ps, B +355.9 ps
-fabric out                     423       490       489       424       A +183.2 ps, B +117.2 ps
-time base in                   329       584       329       584       met, no figure in the record
-APB in and out                 4,000     5,972     4,000     5,972     met, no figure in the record
-scan in and out, ``scan_en``   376.4     536.6     376.4     536.6     met, no figure in the record
-=============================  ========  ========  ========  ========  ==========================================
+=============================  ========  ========  ========  ========  ==============================================
+Interface                      A (ps)    Inside A  B (ps)    Inside B  Newest setup slack at the top
+=============================  ========  ========  ========  ========  ==============================================
+ingress in, ``ing_ready`` out  376       537       376       537       A ``ing_ready`` no failing endpoint, no
+                                                                       figure recorded, inputs as below (r51), B not
+                                                                       timed
+egress out                     376       537       470       443       A no failing endpoint, no figure recorded
+                                                                       (r51), B +49.6 ps (r56)
+fabric in                      423       490       489       424       A no failing endpoint, no figure recorded
+                                                                       (r51), B -100.1 ps, 2 failing (r56)
+fabric out                     423       490       489       424       A -124.5 ps from the top's flops to
+                                                                       ``fab_tx_valid`` (3 failing) and -86.3 ps
+                                                                       from ``sar_ingress``'s pins to ``fab_tx_*``
+                                                                       (36) (r51), B -140.0 ps, 121 failing (r56)
+time base in                   329       584       329       584       A no failing endpoint, no figure recorded
+                                                                       (r51), B not timed
+APB in and out                 4,000     5,972     4,000     5,972     A no failing endpoint, no figure recorded
+                                                                       (r51), B not timed
+scan in and out, ``scan_en``   376.4     536.6     376.4     536.6     not timed by port group in a run record
+=============================  ========  ========  ========  ========  ==============================================
 
 The scan figures are 40% of ``clk`` for chains 0 to 15 and ``scan_en``, and chain 16 takes 4,000 ps against
-``apb_pclk``. The r37 figures were taken with ideal clocks on the partitions' placed views, and revision B's were read
-with revision A's pins. The one failing path of that run (-97.5 ps) lies inside ``sar_egress``, from its ``rst_pool``
-pin, and reaches no chip pin.
+``apb_pclk``. Revision A's figures were read at SS and FF on the global routes of the top with its own tree, on the
+partitions' placed views (run r51). Revision B's were read by the ECO at SS with placement parasitics, on the top
+routed on the same views, with revision B's pins (run r56). Its fabric groups read the same before the ECO with
+revision A's pins, so those misses are not the ECO's. No port figure of either revision exists on routed parasitics or
+on the partitions' final views.
+
+The chip inputs that reach a partition pin by wire were read without a port group (run r51). Two of those into
+``sar_ingress`` miss setup by 34.0 ps. In hold they miss by 56.6 ps at SS on 278 endpoints into ``sar_ingress`` (8.8 ps
+on 265 at FF) and by 31.5 ps at SS on 268 into ``sar_egress`` (met at FF). The top has no row within 2.2 um of a die
+edge to put delay on them, and the miss grows with the top's clock latency, which the partitions' own input budgets
+do not include (run r51).
 
 Both revisions assume the following:
 
