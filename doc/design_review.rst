@@ -852,7 +852,7 @@ V6    Counted from the revision 2           medium    The specification's count 
       each field one writer (1,920) and
       the write-back, history and added
       pipeline registers.
-V7    A header whose beat is at the port    medium    The arrival check reads its two       Timing of the placed revision   open: RTL of pool_write written (A2 reads its candidates in one level from registers), not placed; unplaced unit timing in run r23 only
+V7    A header whose beat is at the port    medium    The arrival check reads its two       Timing of the placed revision   open: A2 reads its candidates in one level from registers. The placed ``sar_egress`` misses by 139.7 ps on the pool writer's path into ``a2_cand_normal`` (r56), and the unit placed alone with the path shortened in run r55 meets after repair (+0.6 ps, r55).
       in B reaches the port flop in B + 1.            candidate slots in one level in A2    2 (A2 and the pick), and the
       With the row read and the slot                  from registered slot numbers, and     bench runs protocol and
       lookup each split into two                      its result drives only write-back     workload.
@@ -1291,7 +1291,7 @@ H4    Run r26's IR judgement, fed over all  medium    Shares of 1.6% (10.1 mV) f
       was 1.5% (9.45 mV). The macro's 0.7
       mW load does not depend on the
       workload.
-H5    Halving the flat run's measured       medium    About 4.5 h for each partition,       First detailed routing of each  open: no partition routed yet
+H5    Halving the flat run's measured       medium    About 4.5 h for each partition,       First detailed routing of each  open, see below
       stages gives ``sar_egress`` 115 min             built side by side at 7 threads       partition, recording its peak
       from synthesis to global routing                each, within seven hours for ``make   memory and time, and ``make
       (229 min in run r26), 17 min of pin             signoff`` in all. A further split is  signoff`` timed from a clean
@@ -1311,23 +1311,26 @@ H5    Halving the flat run's measured       medium    About 4.5 h for each parti
 ====  ====================================  ========  ====================================  ==============================  ============================
 
 
-The outcomes so far are as follows. H1: every partition's grid of M1 and M2
-followpins, M9 straps with two-cut stacks and M8 over the macros is built,
-and CI's check finds every supply pin of ``sar_egress``'s globally placed
-database on its net and both grids reaching every macro and tap; sign-off's
-grid check waits for a routed database. H2: the reset gate of ``egr_valid``
-and copy 19 of the core reset sit in the top, and the bench's reset runs,
-which check the core outputs 10 ps after each fall of ``rst_n`` and at every
-change in reset, pass on the hierarchy; the revision B ECO has not been run
-on revision 3. H3: the ``protocol`` run switches the transmit calendar page
-once through the hierarchy and checks that it stays switched and that the
-next cells take the new page's plane; on a scratch copy with one register on
-``rb_req_spray`` it fails with the page read back unswitched. H4: the macro
-grid's M8 straps now also take stacks from the macros' M4 supply pins below
-them, and the IR judgement of ``sar_egress``'s placement (run r35) reads
-1.40% of VDD at its worst macro, under 1.6%, against 1.72% before; that of
-``sar_ingress`` has not been run. H5: ``make partitions`` builds both
-partitions side by side at 7 threads each; no partition has been routed.
+The state of each case is as follows. H1: every partition's grid of M1 and M2 followpins, M9 straps with two-cut
+stacks and M8 over the macros is built, and CI's check finds every supply pin of ``sar_egress``'s globally placed
+database on its net and both grids reaching every macro and tap. Sign-off's grid check passes on ``sar_ingress``'s
+routed final database (run r53) and has not run on ``sar_egress`` or the top, which have no final database. H2: the
+reset gate of ``egr_valid`` and copy 19 of the core reset sit in the top, and the bench's reset runs, which check the
+core outputs 10 ps after each fall of ``rst_n`` and at every change in reset, pass on the hierarchy. Revision B's ECO
+on the top routed on the partitions' placed views meets B's egress budget by +49.6 ps at placement parasitics (run
+r56). Its detailed route had not ended when the run was recorded, and sign-off's frozen check has not judged it. H3:
+the ``protocol`` run switches the transmit calendar page once through the hierarchy and checks that it stays switched
+and that the next cells take the new page's plane. On a scratch copy with one register on ``rb_req_spray`` it fails
+with the page read back unswitched. H4: the macro grid's M8 straps also take stacks from the macros' M4 supply pins
+below them. The IR judgement reads every macro supply pin under 1.6%, at worst 1.57% of VDD at ``sar_egress``'s
+``u_ectx`` on the second pass's tree (run r39) and 1.32% at ``sar_ingress``'s ``u_ictx`` on its placement before
+the outline of run r42 (run r37). Sign-off's IR check on ``sar_ingress``'s routed database reads 3.26% of VDD and
+2.51% of VSS at clock cells of the balance, over the partition's 1.6% (run r53), and has not run on ``sar_egress`` or
+the top. H5: ``make partitions`` builds both partitions side by side at 7 threads each through global routing. The
+detailed router's memory follows the partition's area, so the partitions route one after the other.
+``sar_ingress``'s detailed route took 2 h 49 min at 8 threads with 46.4 GB resident and about 9 GB more in swap (run
+r53), no detailed route of ``sar_egress`` has ended, and ``make signoff`` has not been timed from a clean checkout.
+
 
 12. Revision 3 mutant survivors (P7)
 ====================================
@@ -1613,7 +1616,7 @@ P3    The packer's logic places about 580   high      A placement region for the
       um from its residue macros, and its             registers beside its macros.          slack before and after.
       stall loop crosses the macro row
       twice (-396 ps).
-P4    Insertion of 953 to 1,048 ps and SS   medium    The trunk on the upper layers with    The project's skew script       open, see below (r47)     
+P4    Insertion of 953 to 1,048 ps and SS   medium    The trunk on the upper layers with    The project's skew script       open, see below
       skew of 94.8 and 94.2 ps against 80.            a non-default rule, balance at SS.    across the levels.
 P5    One ``rst_pool`` pin feeds registers  medium    Every pool stage and bank takes its   Placement slack on the reset    partly, see below
       at both ends of the 400 um pool row             reset from a registered copy beside   paths, and the bench's reset
@@ -1625,62 +1628,57 @@ P6    The partitions' abstracts have their  medium    The abstract keeps every s
       there.
 ====  ====================================  ========  ====================================  ==============================  ============================
 
-The outcomes so far are as follows (run r38). P1: with ``scan_en`` held to the shift period, the placement repair took
-``sar_egress`` of the second pass from -247.3 to -89.3 ps (TNS -35.9 to -0.54 ns, SLVT 8.8%, 879 s) and
-``sar_ingress`` from -252.5 to -175.1 ps (-83.4 to -45.9 ns, 6.6%, 637 s), both short of -47 ps; before the
-multicycle it repaired scan enables first. P2: every bench run passes with revision 2's figures, and the enables of
-the r37 list now start at flops. The second pass's trees (balanced, no timing repair, SS) leave 55 of 967 enables
-failing in ``sar_ingress`` (was 181 of 970), worst -524.9 ps, and 128 of 1,572 in ``sar_egress`` (was 467), worst
--348.2 ps. In ``sar_ingress`` the rest start at ``port_valid`` and the packer's ``s2_valid``, flops whose gates the
-placement's electrical repair copied to their sink clusters, so that each copy's enable crosses the partition from
-one flop; in ``sar_egress`` ten classes remain (``rst_pool_write`` into ``pool_write``'s gate, reorder's per-row
-decodes and the playout reset pins), which the second round of egress RTL (f3adb22) forms from registers; its tree
-has not been built. P3: the region of the packer's registers in the west 300 um
-doubled the nets across its edge (4,900 against 2,057 at x = 300 um) and the detailed placer did not finish, so it
-was taken out; the second pass's RTL starts 144 ps better without it. P5: the pool's paths no longer start at the
-pin. P6: on the partitions' databases of run r37 no supply shape lies on M7 to M9 inside either corridor, only the
-M1 and M2 followpins; the abstract keeps any that a later grid puts there, and the top has not been routed.
+The state of each case is as follows.
 
-Run r42 gave ``sar_ingress`` the height that its macro row needs (588.06 x 111.78 um at 47%, was 925.02 x 71.28). P3:
-with 65 um of rows below the row the packer's logic places under its macros, and the partition repairs to -21.6 ps
-(-303.1 ps before repair), inside -47 ps; the packer's bank selection is within 16 ps of the period, and the worst
-path is now the plane reset into ``fab_tx_valid`` against the new fabric budget. P3 stays open until the tree and
-routing keep it. Run r45 built ``sar_egress``'s tree with the stage's repair. P4: core skew 180.9 ps at SS and 228.6
-ps at FF, insertion up to 1,350.9 ps; the clock gates arrive about 600 ps before their leaf flops, and the balance
-pads every branch toward the latest leaf, so both the insertion and the gate enables need the trunk of the fix
-column, which has not been tried.
+P1: every stage before the route now repairs timing within bounds, setup after detailed placement, setup and hold
+after the tree, and setup and hold at global route with the router's parasitics (``flow/grt_repair.tcl``), with the
+flow's ``scan_en`` paths timed at the shift period. The ECO stage's repair on a routed database crashed in the global
+router's pin callback on ``sar_ingress`` (run r53), so it is off by default, and its repair without pin swaps has not
+been run. The placement repair leaves ``sar_ingress`` at -125.0 ps (SLVT 5.5%) and ``sar_egress`` at -139.7 ps
+(9.4%), both short of -47 ps (run r56). ``sar_egress``'s worst path is the pool writer's candidate slot path, which
+run r55 shortened in the RTL (the unit placed alone went from -69.3 to -11.8 ps before repair), and the partition has
+not been placed with that RTL. ``sar_ingress``'s worst path runs from the packer's ``s4_valid`` into the allocator
+rows through a cell that the repair left unsized, for a reason not yet traced (run r56). On ``sar_ingress`` the repair
+at global route took setup from -210.2 to -166.3 ps and hold from -32.8 to -6.4 ps at SS (-33.3 to -23.4 ps at FF)
+(run r56). P1 stays open.
 
-Run r47 read that tree by cell kind: the mean sink's 1,195 ps are 435 ps of tree buffers, 358 ps of the tree
-builder's own delay buffers and 304 ps of balance pads, and every sink over 1,250 ps hangs on a feed chain that the
-stage's last legalization moved. A tree built without the builder's delay buffers, with the gates copied to their
-clusters and balanced on the platform's clock wire, reads 64.9 ps of core skew at SS and 108.9 ps at FF before
-repair (insertion 848 to 913 ps, 38,828 tree buffers, 30,121 of them pads). Its stage was stopped in its repair
-twice for the machine's memory, so its changes stay on branch ``p4``; the FF miss comes from the late tail's feed
-chains, which are mostly wire. P4 stays open. P1: ``sar_ingress`` routed with no repair after the tree stage misses
-setup by 357.2 ps and hold by 89.0 ps at SS and has 714 pins over the slew limit (run r46), so the repair at global
-route and the ECO stage on the routed database are still to come.
+P2: every bench run passes but the listed miss ``window`` (run r55), and the enables of the r37 list start at flops.
+Gate enables were last counted on the second pass's trees (balanced, no timing repair, SS), with 55 of 967 failing in
+``sar_ingress``, worst -524.9 ps, and 128 of 1,572 in ``sar_egress``, worst -348.2 ps (run r39). In ``sar_ingress``
+those start at ``port_valid`` and the packer's ``s2_valid``, flops whose gates the placement's electrical repair
+copied to their sink clusters, so that each copy's enable crosses the partition from one flop. In ``sar_egress`` ten
+classes remained (``rst_pool_write`` into ``pool_write``'s gate, reorder's per-row decodes and the playout reset pins),
+which the egress RTL of f3adb22 forms from registers. Every tree since has been built on that RTL, and none has had
+its enables counted. The worst setup path after the tree is a data path in both partitions (``sar_egress`` run r47,
+``sar_ingress`` run r54). P2 stays open.
 
-Run r53 rebuilt both partitions with run r47's tree on main (b625f13). P1: ``sar_ingress`` repairs at placement to
--22.6 ps and routes at -220.8 ps of setup and -96.5 ps of hold at SS (sign-off, no repair after the tree stage);
-``sar_egress`` repairs at placement to -141.3 ps only, its worst path 30 levels of ``pool_write``'s candidate slot
-logic, which needs the RTL. The ECO stage (run r48) is in the flow, but every repair on the routed ``sar_ingress``
-crashed in the global router's pin callback, so its repair is off and P1 stays open; repair at global route is the
-next step. P4: on the new placement ``sar_egress``'s balance laid a feed chain across the pool's macro row and
-raised the tree to 1,257 to 1,321 ps; run r52 plans the chains around the macros (966 to 1,035 ps, 68.6 ps of skew
-at SS and 188.8 ps at FF). The hold repair after both trees met thousands of failing endpoints, most of them scan
-inputs whose chains were stitched before the tree; run r54 stitches each chain again in tree order, and on
-``sar_ingress`` the repair then ends within its bound at -56.8 ps SS and -52.3 ps FF (was -84.0 and -72.3 ps at
-its bound). P6: the top reads views without M6 and M7 obstructions and lays those itself around the corridors, and
-routes globally without overflow on placed views (run r51); its routed DRC over the partitions' GDS waits for their
-final views. P4 and P6 stay open.
+P3: a placement region for the packer's registers in the west 300 um doubled the nets across its edge (4,900 against
+2,057 at x = 300 um) and the detailed placer did not finish, so it was taken out (run r38). Since ``sar_ingress`` was
+given the height that its macro row needs (588.06 x 111.78 um at 47%, run r42), the packer's logic places under its
+macros. Routed without repair after the tree, the partition's worst path still runs from the assembly's bank counts
+into the packer's ``s4_residue`` (-220.8 ps at SS, run r53), and its newest placement's worst path runs from the
+packer's ``s4_valid`` into the allocator rows (-125.0 ps after repair, run r56). P3 stays open until routing keeps the
+packer's paths within the period.
 
-Run r56 rebuilt both partitions on 67e1bff and repaired at global route. P1: the global route stage now repairs
-within bounds in time and buffers (``flow/grt_repair.tcl``); on ``sar_ingress`` setup went from -210.2 to -166.3 ps
-and hold from -32.8 to -6.4 ps at SS (-33.3 to -23.4 ps at FF). The placement repair left ``sar_ingress`` at
--125.0 ps this time, against -22.6 ps in run r53, and ``sar_egress`` at -139.7 ps; run r55 shortens the pool
-writer's path in the RTL (not yet placed in the partition). The ECO stage's setup repair now skips pin swaps, the
-move that crashed, and has not been run since. P1 stays open. P4: both tree stages ended, ``sar_egress``'s for the
-first time, with 1,628 and 17,687 hold buffers. P4 stays open.
+P4: the tree is built without the tree builder's delay buffers, with the clock gates copied to clusters of their
+sinks, balanced on the platform's clock wire, and with its feed chains planned around the macros (runs r47 and r52).
+``sar_egress``'s balance ends at 998.3 to 1,067.4 ps at SS and ``sar_ingress``'s at 555.7 to 624.8 ps (run r56). The
+project's skew script reads 68.6 ps of core skew at SS and 188.8 ps at FF on ``sar_egress``'s balanced tree (run r52)
+and 67.2 and 89.2 ps on ``sar_ingress``'s final database (run r46), against 80 ps. ``sar_egress`` misses at FF
+because its latest sinks sit behind 438 um of the tree builder's repeaters while the balance pads at SS alone (run
+r52). The trunk on the upper layers of the fix column has not been tried, and the skew across the levels needs every
+level's final view. P4 stays open.
+
+P5: every pool stage and bank takes its reset from a registered copy, and no pool path starts at the pin (run r38).
+The bench's reset runs pass (run r55). The placement of run r45 put the flop of the pool's ``east_q[15]`` 550 um from
+its AND-OR, which made the path from ``east_rst`` the partition's worst (-213.1 ps). Since run r53 the worst path of
+``sar_egress``'s placement is the pool writer's, and the reset paths have not been read on their own. P5 stays open.
+
+P6: on the partitions' databases of run r37 no supply shape lies on M7 to M9 inside either corridor, only the M1 and
+M2 followpins, and the abstract of ``sar_ingress``'s final database found none on M7 there (run r46). The abstract
+keeps any that a later grid puts there. The top reads views without the M6 and M7 obstructions and lays those itself
+around the corridors (run r51), and it is routed with no violation on the partitions' placed views (run r56). Its
+routed DRC over the partitions' GDS waits for their final views. P6 stays open.
 
 14. Status
 ==========

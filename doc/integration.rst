@@ -238,12 +238,37 @@ clocks are those of the register crossing, bounded to 941 ps without a hold chec
 ``apb_presetn`` have the same bound. The crossing works for an ``apb_pclk`` period of 5 to 31 periods of ``clk``, and
 ``apb_pclk`` must run while the core comes out of reset (salina_sar specification, section 6).
 
-``clk`` enters at the middle of the south edge and reaches a root buffer in the top channel, which drives both
-partitions' clock pins at die x 465.21 um. Each partition builds its own tree, and the top balances the two
-insertion delays. On the trees of run r37, with placement parasitics, the insertion delay at SS was 953.3 to 1,048.0
-ps in ``sar_ingress`` and 903.1 to 997.3 ps in ``sar_egress``, and the core skew was 94.8 and 94.2 ps at SS and 181.8
-and 168.5 ps at FF against the target of 80 ps. The top's tree has not been built, so the insertion delay from the
-``clk`` pin, which sets where the mean arrival of section 3 lies for the chip, and the skew across the levels are open.
+``clk`` enters at the middle of the south edge and drives a tap in the south margin and a root buffer at the north
+end of ``sar_egress``'s corridor (465.0, 120.4 um). The root drives a tap in the channel, a tap among the east
+region's sinks through 4 repeaters along the channel, and a driver 2 um outside each partition's clock pin,
+``sar_ingress``'s through 3 repeaters. Each partition builds its own tree. The top's balance reads each partition's
+insertion from its view and pads the top's flops into a 50 ps window below the latest sink, so that each partition
+pin, with its insertion, meets the mean arrival of the top's flops, from which the budgets of section 3 count. The
+``apb_pclk`` tree is built by the tree builder alone and is not balanced (run r51).
+
+The newest tree figures of each level are given in the following table. Arrivals and skew are at SS unless stated,
+timed as the balance and the project's skew check time a tree, on the platform's clock wire with placement parasitics
+and no derate.
+
+===============  ==================================  =========================================  ==========================
+Level            Sink arrivals after the balance     Core skew by the project's check           Database of the skew
+===============  ==================================  =========================================  ==========================
+``sar_ingress``  555.7 to 624.8 ps (run r56)         67.2 ps, 89.2 ps at FF, insertion up to    final database (run r46)
+                                                     663.5 ps
+``sar_egress``   998.3 to 1,067.4 ps (run r56)       68.6 ps, 188.8 ps at FF, insertion 966.4   balanced tree before
+                                                     to 1,035.0 ps                              repair (run r52)
+top              509.9 to 571.8 ps, partition pins   not measured, because ``make clock-skew``  tree database (run r51)
+                 at 539.5 and 541.9 ps, the top's    stops on the top's tree database
+                 flops at 547.2 ps on average
+                 (run r51)
+===============  ==================================  =========================================  ==========================
+
+Both partitions meet the target of 80 ps at SS and miss it at FF. The trees of run r56 have not been checked. In
+``sar_egress`` the latest sinks sit behind three repeaters of the tree builder over 438 um, while the balance pads at
+SS alone, so the pads, whose delay scales with the corner, leave that wire-heavy tail late at FF (run r52). The top
+was balanced on the partitions' placed views, whose clock pins carry no insertion. The insertion delay from the
+``clk`` pin to the partitions' registers, which sets where the mean arrival of section 3 lies for the chip, and the
+skew across the levels therefore wait for the partitions' final views.
 
 5. Resets
 =========
@@ -312,16 +337,17 @@ transfer left on the bus across an APB reset is taken as a new transfer and can 
 6. Scan
 =======
 
-The block has 17 chains, 16 on ``clk`` and one on ``apb_pclk``, stitched by placed location after global placement
-at each level. No chain mixes clocks, so no lockup latch is needed. In scan shift mode both clocks run at 10 ns with
-``scan_en`` high, every scan flop takes its scan input and every clock gate is held open. The chains are given in the
-following table.
+The block has 17 chains, 16 on ``clk`` and one on ``apb_pclk``. Every level stitches its chains by placed location
+after global placement, and each partition stitches its own chains again in clock tree order after the balance of its
+tree (``flow/scan_order.tcl``). No chain mixes clocks, so no lockup latch is needed. In scan shift mode both clocks
+run at 10 ns with ``scan_en`` high, every scan flop takes its scan input and every clock gate is held open. The
+chains are given in the following table.
 
 =======  ============  ===========================================================  ==================================
-Chain    Clock         Order                                                        Flops
+Chain    Clock         Order at placement                                           Flops
 =======  ============  ===========================================================  ==================================
-0 to 7   ``clk``       ``sar_ingress``, its flops split by height into 8 bands of   not recorded
-                       equal count, chain 0 the southmost band
+0 to 7   ``clk``       ``sar_ingress``, its flops split by height into 8 bands of   3,591 or 3,592 a chain, 28,733 in
+                       equal count, chain 0 the southmost band                      all (run r54)
 8 to 14  ``clk``       ``sar_egress``, split the same way into 8 bands, chain 8     not recorded
                        the southmost band
 15       ``clk``       ``sar_egress``'s northmost band, then the top's ``clk``      partition band not recorded, then
@@ -329,12 +355,21 @@ Chain    Clock         Order                                                    
 16       ``apb_pclk``  the top's ``apb_pclk`` flops in the same snake               89 (run r35)
 =======  ============  ===========================================================  ==================================
 
-In each partition a chain runs as a loop from its scan pins at the corridor: west to the partition's west end along
-the upper half of its band, east along the lower half past the pins to the east end, and west again along the upper
-half, so that its first and last flops lie beside its pins. No chain ends on the first stage of a synchronizer. The
-partitions bring their scan pins to the top by wire, and the top stitches chain 15 on from ``sar_egress``'s last scan
-output to the chip's ``scan_out[15]``. The r35 counts were taken on the top built over the partitions' floorplan views
-at commit 855b4a7, and the partitions' chain lengths are written by each stitch but are in no run record.
+At placement a partition's chain runs as a loop from its scan pins at the corridor: west to the partition's west end
+along the upper half of its band, east along the lower half past the pins to the east end, and west again along the
+upper half, so that its first and last flops lie beside its pins. After the balance each chain keeps its flops, its
+length and its pins, and its flops are grouped by the clock gate above them, or by their leaf on the ungated tree. The
+groups follow the placement loop by their centroids, and within a group the leaves, and within a leaf the flops,
+follow the loop's direction in x. Neighbours in a chain then change leaf as seldom as the chain's flops allow, because
+a QN-to-SI hop has almost no data delay to cover the skew between two leaves. No chain ends on the first stage of a
+synchronizer. The top's chains 15 and 16 run through the levels and keep their placement order. The partitions bring
+their scan pins to the top by wire, and the top stitches chain 15 on from ``sar_egress``'s last scan output to the
+chip's ``scan_out[15]``.
+
+On ``sar_ingress`` the tree order cut the hops between two leaves from 23,975 to 6,050 and the scan inputs failing
+hold at SS before repair from 4,649 to 412, and the 8 chains shift their 28,733 flops in simulation of the tree
+database (run r54). ``sar_egress``'s chains have not been simulated, and their lengths are in no run record. The r35
+counts were taken on the top built over the partitions' floorplan views at commit 855b4a7.
 
 7. Static IR drop
 =================
@@ -357,35 +392,35 @@ sets no figure for it, so that share is the chip owner's to set. The straps run 
 10.8 um pitch with 3.4 um between a VDD and a VSS strap, and the analysis feeds each rail at their north and south
 ends, where the chip grid joins them.
 
-The drops measured so far come from the project's IR judgement (``make ir-judge``) on placed or clock tree
-databases, at an activity of 0.2 on every net and the specification's macro loads, every M9 node fed. They are given
-in the following table as a share of 0.63 V.
+Two analyses have measured the drop. Sign-off's IR check reads a routed database with the workload's activity. The
+project's IR judgement (``make ir-judge``) reads a placed or clock tree database at an activity of 0.2 on every net
+with the specification's macro loads, every M9 node fed. The following table gives the newest figure of each level
+and analysis as a share of 0.63 V.
 
-===============  ======  =================================  ================  ================  ==========  ==========
-Level            Run     Database                           Macro pin, VDD    Macro pin, VSS    Cell pin,   Cell pin,
-                                                                                                VDD         VSS
-===============  ======  =================================  ================  ================  ==========  ==========
-``sar_ingress``  r37     placement                          1.32% ``u_ictx``  1.17% ``u_ictx``  4.97%       5.09%
-``sar_egress``   r35     placement b, with the macro        1.40% ``u_ectx``  not given         not given   not given
-                         stacks
-``sar_egress``   r37     placement                          1.39% ``u_ectx``  1.23% ``u_loop``  2.16%       2.56%
-``sar_egress``   r39     second pass clock tree, with the   1.57% ``u_ectx``  1.42% ``u_ectx``  4.42%       4.35%
-                         moved macro grid
-top              none    none                               not judged        not judged        not judged  not judged
-===============  ======  =================================  ================  ================  ==========  ==========
+===============  ====  =====================================  ================  ================  ==========  ==========
+Level            Run   Analysis and database                  Macro pin, VDD    Macro pin, VSS    Cell pin,   Cell pin,
+                                                                                                  VDD         VSS
+===============  ====  =====================================  ================  ================  ==========  ==========
+``sar_ingress``  r53   sign-off, routed final database        not recorded      not recorded      3.26%       2.51%
+``sar_ingress``  r37   ``make ir-judge``, placement on the    1.32% ``u_ictx``  1.17% ``u_ictx``  4.97%       5.09%
+                       outline before run r42
+``sar_egress``   r39   ``make ir-judge``, second pass clock   1.57% ``u_ectx``  1.42% ``u_ectx``  4.42%       4.35%
+                       tree with the moved macro grid
+top              none  none                                   not judged        not judged        not judged  not judged
+===============  ====  =====================================  ================  ================  ==========  ==========
 
-Every macro supply pin of both partitions reads under the partition's 1.6%, and every worst cell pin reads over it.
-On the placements the worst cell pins lie at the clock gates, each of which drives its whole gated net before the
-tree (run r37). Run r39 did not record where the worst cell pins of its tree lie, and no database has yet shown them
-under 1.6%. Sign-off's IR check, with the workload's activity on a routed database, has not run at any level, so the
-routed figures of all three levels and the top's figure are open.
+Every macro supply pin judged reads under the partition's 1.6%, and every worst cell pin reads over it. On
+``sar_ingress``'s routed database both worst cell pins are clock cells of the tree's balance near the M7 corridor,
+``clkpad_4184`` for VDD and ``clkload144`` for VSS (run r53). On the placements they lie at the clock gates, each of
+which drives its whole gated net before the tree (run r37), and run r39 did not record where they lie on its tree.
+``sar_egress`` and the top have no final database, so sign-off's IR check has run on ``sar_ingress`` alone, and the
+top has never been judged.
 
 8. Power
 ========
 
-No run has measured the block's power at SS with the workload's activity, so that figure is open at every level. The
-specification gives the macro loads of the following table, 44.5 mW or 71 mA at 0.63 V in all (salina_sar
-specification, section 7). The standard-cell load is to come from the workload run's activity.
+The specification gives the macro loads of the following table, 44.5 mW or 71 mA at 0.63 V in all (salina_sar
+specification, section 7).
 
 ===============  ========================================  ===========
 Level            Macros                                    Load (mW)
@@ -398,8 +433,11 @@ Level            Macros                                    Load (mW)
 block                                                      44.5
 ===============  ========================================  ===========
 
-The only whole-block total so far is the 283 mW that the IR judgement of run r26 reported on revision 2's flat clock
-tree database at an activity of 0.2 on every net. It is neither revision 3 nor the workload's activity.
+Sign-off's power check reads 119.1 mW for ``sar_ingress`` on the workload's activity at SS, on its routed final
+database (run r53). ``sar_egress`` and the top have no final database, so their power and the block's total on the
+workload are not measured. The only whole-block total is the 283 mW that the IR judgement of run r26 reported on
+revision 2's flat clock tree database at an activity of 0.2 on every net, which is neither revision 3 nor the
+workload's activity.
 
 9. Macros
 =========
@@ -489,58 +527,71 @@ top on the partitions' timing models of the same corner, so the top's reports le
 11. Open items
 ==============
 
-The items of the following table are open. Each stands in the project's pending list or its status, except those
-marked as found while writing these notes.
+The items of the following table are open. Each gives its newest figure with the run that made it.
 
 ==========================================  ==============================================================================
 Item                                        State
 ==========================================  ==============================================================================
-detailed routing, every level               ``sar_ingress`` routed with 293 router violations left after 8 passes, at its
-                                            banks' read data pins (run r46); ``sar_egress``'s detailed route started from
-                                            a global route without overflow and has not finished; the top waits for both;
-                                            global routing of both partitions ends with no overflow once the stage may run
-                                            up to fifty overflow passes (run r46)
-routed sign-off checks, every level         ``sar_ingress`` (run r46) passes gate-level simulation, equivalence,
-                                            structure, crossings, placement, macros, grid, power, corners, parasitics,
-                                            SDC, constrained endpoints and exceptions on its routed database, and is open
-                                            on slack, clocks, electrical rules, IR drop, routing, DRC, LVS and the record;
-                                            ``sar_egress`` and the top wait for their final databases
-core clock                                  not met: ``sar_ingress`` routed misses setup by 357.2 ps and hold by 89.0 ps
-                                            at SS with no repair after the tree stage (run r46); ``sar_egress`` after its
-                                            tree -280.3 ps (run r45)
-clock trees                                 gate enables failing on the second pass's trees: 55 of 967 in
-                                            ``sar_ingress`` (worst -524.9 ps) and 128 of 1,572 in ``sar_egress``
-                                            (-348.2 ps), hold -141.8 and -167.5 ps (run r39); the egress RTL of f3adb22
-                                            that forms those enables from registers has no tree yet; the tree stage's
-                                            repair made no progress on ``sar_egress`` and was stopped; the changed
-                                            ingress RTL has not been synthesized; the top's tree is not built
-core skew                                   ``sar_ingress`` routed 67.2 ps at SS and 89.2 ps at FF by the project's script
-                                            (run r46); ``sar_egress`` 180.9 and 228.6 ps (run r45), 64.9 and 108.9 ps
-                                            before repair with the tree of branch ``p4`` (run r47); not measured across
-                                            the levels
-clock latency at the ``clk`` pin            open until the top's tree exists (section 4)
-top timing                                  no routed database; the placed top's one miss is ``rst_pool`` inside
-                                            ``sar_egress`` (-97.5 ps, run r37); no script yet times across the levels
-SLVT share                                  5.15% of ``sar_ingress``'s routed cells (run r46) and 8.1% of ``sar_egress``'s
-                                            after its tree (run r45), under 28%
-static IR drop                              ``sar_ingress`` routed: 1.87% of VDD and 2.70% of VSS at clock buffers against
-                                            1.6% (run r46); ``sar_egress`` and the top not judged routed (section 7)
-power                                       ``sar_ingress`` 99.0 mW on sign-off's workload at SS (run r46); ``sar_egress``
-                                            and the top not measured (section 8)
+detailed routing, every level               ``sar_ingress`` routed with 599 router violations left after 8 passes, most of
+                                            them in one column under the M9 strap at x 412.4 um between ``u_asm_3`` and
+                                            ``u_asm_7`` (run r53). ``sar_egress``'s global route left 3 overflows after 50
+                                            passes, and no detailed route of it has ended (run r56). The top is routed
+                                            with no violation on the partitions' placed views, not yet on their final
+                                            views (run r56).
+sign-off, every level                       ``sar_ingress``'s whole run on its final database is SIGNOFF OPEN with 19
+                                            checks passed, and open on slack, clocks, electrical rules, IR drop, routing,
+                                            DRC, LVS and the record (run r53). ``sar_egress`` and the top have no final
+                                            database and no run, and ``make signoff`` has not yet run end to end on
+                                            revision 3.
+core clock, partitions                      Not met. ``sar_ingress`` places at -125.0 ps after the placement repair and
+                                            reads -166.3 ps of setup and -6.4 ps of hold at SS (-23.4 ps at FF) after the
+                                            repair at global route (run r56). Routed without repair after the tree, it
+                                            read -220.8 ps of setup and -96.5 ps of hold at SS (-75.1 ps at FF) in
+                                            sign-off (run r53). ``sar_egress`` places at -139.7 ps and reads -239.1 ps of
+                                            setup and -91.3 ps of hold at SS (-112.6 ps at FF) after the tree stage's
+                                            repair (run r56).
+clock trees                                 Both partitions' tree stages end with their repair, ``sar_ingress``'s with
+                                            1,628 hold buffers and ``sar_egress``'s with 17,687 (run r56). Gate enables
+                                            were last counted on the second pass's trees, 55 of 967 failing in
+                                            ``sar_ingress`` (worst -524.9 ps) and 128 of 1,572 in ``sar_egress`` (-348.2
+                                            ps) (run r39). The top's ``apb_pclk`` tree is not balanced (run r51).
+core skew and clock latency                 Not met at FF. ``sar_ingress`` reads 67.2 ps at SS and 89.2 ps at FF on its
+                                            final database of run r46, and ``sar_egress`` 68.6 and 188.8 ps on its
+                                            balanced tree before repair (run r52). The latency from the ``clk`` pin to the
+                                            partitions' registers and the skew across the levels wait for the partitions'
+                                            final views (section 4).
+top timing                                  On the partitions' placed views the top reads -109.8 ps of setup and -86.5 ps
+                                            of hold at SS (-25.9 ps at FF) after the repair at global route (run r56). Its
+                                            detailed route has no timing figure, and section 3 gives the chip ports'
+                                            misses. ``make flat-timing`` has run only on placed partitions with ideal
+                                            clocks, where it failed (run r43).
+SLVT share                                  Under 28% wherever counted: ``sar_ingress`` 4.93% of 148,865 cells after the
+                                            repair at global route and ``sar_egress`` 9.4% after its placement repair (run
+                                            r56), the top 14.9% of its placed cells (run r42). Only ``sar_ingress`` has a
+                                            final netlist, at 5.06% of 153,035 cells (run r53).
+static IR drop                              ``sar_ingress`` routed reads 3.26% of VDD and 2.51% of VSS at clock cells near
+                                            the corridor against 1.6% (run r53). ``sar_egress`` has been judged only on
+                                            the second pass's tree, with its worst cell pins at 4.42% and 4.35% (run r39),
+                                            and the top not at all (section 7).
+power                                       ``sar_ingress`` 119.1 mW on sign-off's workload at SS (run r53).
+                                            ``sar_egress`` and the top are not measured (section 8).
 hand-off views                              ``make views`` (section 10) has run on placed databases only, with stand-in
-                                            GDS files (run r49); no level has a final database, and no target writes
-                                            revision B's GDS
-revision B ECO                              run only on the placed top (run r44, 0.106% of the cells, egress out
-                                            +70.3 ps); its routing steps, sign-off's frozen check and equivalence have
-                                            not run on a routed top
-scan                                        the shift simulation reads one flat netlist, not the three levels; the
-                                            partitions' chain lengths are in no run record
-partition sign-off                          ``sar_ingress`` has one whole run, open (run r46); ``sar_egress`` none; ``make
-                                            signoff`` has not run end to end on revision 3
-run time                                    ``sar_ingress`` took 2 h 14 min to detail-route at 8 threads with a peak of
-                                            48.9 GB, above the machine's 47 GB, so the route stage needs swap; the rest of
-                                            a level and the whole build are unmeasured
-bench run time                              208 s for sign-off's twelve runs against 40 s (CI trial of a06ac5d)
+                                            GDS files (run r49). Only ``sar_ingress`` has a final database (run r53), and
+                                            no target writes revision B's GDS.
+revision B ECO                              On the top routed on the partitions' placed views the ECO adds or moves 0.105%
+                                            of 270,261 cells and meets the egress budget by +49.6 ps at placement
+                                            parasitics (run r56). Its detailed route had not ended when the run was
+                                            recorded, and sign-off's frozen check and equivalence have not run on it.
+scan                                        ``sar_ingress``'s 8 chains in tree order shift their 28,733 flops in
+                                            simulation of its tree database (run r54). ``sar_egress``'s chains have not
+                                            been simulated and their lengths are in no run record, and no simulation
+                                            shifts the chains through all three levels.
+run time                                    ``sar_ingress``'s detailed route took 2 h 49 min at 8 threads with 46.4 GB
+                                            resident and about 9 GB more in swap, beside other stages (run r53), and its
+                                            global route with the repair 1 h 45 min (run r56). A whole level and the whole
+                                            build are unmeasured.
+bench run time                              104 s for sign-off's twelve runs against 40 s, beside other work on the
+                                            machine (run r50)
 mutant survivor 99                          ``bank_gate_rst[4]`` of the pool stuck at 0 is unobservable at the ports
                                             by reasoning, not proved, and caught only by a bound check of ``make sim``
                                             that sign-off's bench cannot use (salina_sar design review, section 12)
