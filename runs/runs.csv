@@ -106,21 +106,21 @@ r50-mutants,a048137,"mutant checks of the three levels before (b625f13) and afte
 r52-feed-egress,18eed5d,sar_egress tree balance with feed chains planned around the macros on the placement of b625f13 (insertion 966.4 to 1035.0 ps SS; core skew 68.6 ps SS and 188.8 ps FF before repair; stage stopped in its setup repair),-200,-73246,-185,,,,r52_feed_chains.rst
 r51-grt-top,7eafdd6,top's own tree (root at the corridor; a tap a region; balance against the partitions' view insertion) and global route on the partitions' placed views with both corridors open (overflow 10671 at 893453f),-159,-4062,-28,0,,,r51_top_tree_and_route.rst
 r51-route-top,7eafdd6,detailed route of the top at 4 threads (26 min; 15.1 GB peak); routed timing not extracted,,,,0,0,,r51_top_tree_and_route.rst
-r54-tree-order-ingress,4059ed9,"tree stage of sar_ingress on the main build's placement of b625f13 with the chains stitched again by clock gate and leaf (SI failing hold before repair at SS 4,649 to 412; hold repair ended within its bound)",-99,-23286,-57,,,,r54_scan_order.rst
-r53-place-ingress,b625f13,detailed placement and setup repair of sar_ingress rebuilt from synthesis,-23,-526,-8,,,,r53_second_rebuild.rst
-r53-place-egress,b625f13,detailed placement and setup repair of sar_egress rebuilt from synthesis,-141,-6398,-10,,,,r53_second_rebuild.rst
-r53-cts-ingress,b625f13,sar_ingress tree stage with run r47's tree (hold repair at its 10% bound),-91,-21187,-84,,,,r53_second_rebuild.rst
-r53-cts-egress,b625f13,sar_egress tree stage stopped in its hold repair (feed chain across the pool row; before-repair figures),-242,-139153,-193,,,,r53_second_rebuild.rst
-r53-grt-ingress,b625f13,global route of sar_ingress (no overflow after 8 passes),-150,-70289,-72,0,,,r53_second_rebuild.rst
+r54-tree-order-ingress,4059ed9,"tree stage of sar_ingress on the main build's placement of b625f13 with the chains stitched again by clock gate and leaf (SI failing hold before repair at SS 4,649 to 412; hold repair ended within its bound at -56.8 SS)",-99,-23286,-52.3,,,,r54_scan_order.rst
+r53-place-ingress,b625f13,detailed placement and setup repair of sar_ingress rebuilt from synthesis (hold -7.8 at SS; FF not recorded),-23,-526,,,,,r53_second_rebuild.rst
+r53-place-egress,b625f13,detailed placement and setup repair of sar_egress rebuilt from synthesis (hold -10.4 at SS; FF not recorded),-141,-6398,,,,,r53_second_rebuild.rst
+r53-cts-ingress,b625f13,sar_ingress tree stage with run r47's tree (hold repair at its 10% bound; SS hold -84.0),-91,-21187,-72.3,,,,r53_second_rebuild.rst
+r53-cts-egress,b625f13,sar_egress tree stage stopped in its hold repair (feed chain across the pool row; before-repair figures; SS hold -192.7),-242,-139153,-184.8,,,,r53_second_rebuild.rst
+r53-grt-ingress,b625f13,global route of sar_ingress (no overflow after 8 passes; SS hold -72.0),-150,-70289,-49.1,0,,,r53_second_rebuild.rst
 r53-route-ingress,b625f13,detailed route of sar_ingress at 8 threads (2 h 49 min; 46.4 GB resident with swap),,,,0,599,,r53_second_rebuild.rst
-r53-eco-ingress,97aeb6d,ECO stage on routed sar_ingress: four attempts crashed in the global router's callback; repair off since 7e02680,-221,-154383,-97,,,,r53_second_rebuild.rst
-r53-signoff-ingress,b625f13,whole sign-off of sar_ingress rebuilt (no ECO): SIGNOFF OPEN with 19 passed,-221,-158500,-97,0,599,22333,r53_second_rebuild.rst
-r56-place-ingress,67e1bff,detailed placement and setup repair of sar_ingress rebuilt from synthesis (worst path packer s4_valid to the allocator rows),-125,-10367,-8,,,,r56_third_rebuild_grt_repair.rst
-r56-place-egress,67e1bff,detailed placement and setup repair of sar_egress rebuilt from synthesis,-140,-6744,-10,,,,r56_third_rebuild_grt_repair.rst
-r56-cts-ingress,67e1bff,sar_ingress tree stage with the chains in tree order (1628 hold buffers within the bound; FF hold -63.2),-188,-37927,-57,,,,r56_third_rebuild_grt_repair.rst
-r56-cts-egress,67e1bff,sar_egress tree stage ended for the first time (17687 hold buffers; FF hold -112.6),-239,-50594,-91,,,,r56_third_rebuild_grt_repair.rst
-r56-grt-ingress,89be234,global route of sar_ingress with the bounded repair of grt_repair.tcl (before: -210.2 setup and -32.8 hold; FF hold -23.4 after),-166,-21759,-6,0,,,r56_third_rebuild_grt_repair.rst
-r56-grt-top,89be234,global route of the top on the partitions' placed views with the bounded repair (before -117.2 setup),-110,-674,-87,0,,,r56_third_rebuild_grt_repair.rst
+r53-eco-ingress,97aeb6d,ECO stage on routed sar_ingress: four attempts crashed in the global router's callback; repair off since 7e02680; SS hold -96.5,-221,-154383,-77.2,,,,r53_second_rebuild.rst
+r53-signoff-ingress,b625f13,whole sign-off of sar_ingress rebuilt (no ECO): SIGNOFF OPEN with 19 passed; SS hold -96.5,-221,-158500,-75.1,0,599,22333,r53_second_rebuild.rst
+r56-place-ingress,67e1bff,detailed placement and setup repair of sar_ingress rebuilt from synthesis (worst path packer s4_valid to the allocator rows; hold -8.2 at SS; FF not recorded),-125,-10367,,,,,r56_third_rebuild_grt_repair.rst
+r56-place-egress,67e1bff,detailed placement and setup repair of sar_egress rebuilt from synthesis (hold -10.4 at SS; FF not recorded),-140,-6744,,,,,r56_third_rebuild_grt_repair.rst
+r56-cts-ingress,67e1bff,sar_ingress tree stage with the chains in tree order (1628 hold buffers within the bound; SS hold -56.5),-188,-37927,-63.2,,,,r56_third_rebuild_grt_repair.rst
+r56-cts-egress,67e1bff,sar_egress tree stage ended for the first time (17687 hold buffers; SS hold -91.3),-239,-50594,-112.6,,,,r56_third_rebuild_grt_repair.rst
+r56-grt-ingress,89be234,global route of sar_ingress with the bounded repair of grt_repair.tcl (before: -210.2 setup and -32.8 hold at SS; SS hold -6.4 after),-166,-21759,-23.4,0,,,r56_third_rebuild_grt_repair.rst
+r56-grt-top,89be234,global route of the top on the partitions' placed views with the bounded repair (before -117.2 setup; SS hold -86.5 after),-110,-674,-25.9,0,,,r56_third_rebuild_grt_repair.rst
 r56-route-top,89be234,detailed route of the top on the partitions' placed views at 4 threads (1 h 12 min; 15.1 GB peak),,,,0,0,,r56_third_rebuild_grt_repair.rst
 r55-pool_write,273d428,unit placement of pool_write alone with LEVEL=sar_egress (repair_timing and detailed placement; -3.3 ps at b2eefd1; before repair -11.8 and -69.3 ps),1,0,,,,2742,r55_pool_writer_path.rst
 r56-grt-egress,89be234,global route of sar_egress before its repair at 4 threads (50 overflow passes; 1 h 35 min),,,,3,,,r56_third_rebuild_grt_repair.rst
