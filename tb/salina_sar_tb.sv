@@ -752,8 +752,9 @@ module salina_sar_tb;
     $display("traffic: %0d words in, %0d cells out, %0d lost stand-ins, %0d cells cut on transmit, %0d dropped by the planes",
              u_ingress.handshakes, released, lost, u_planes.tx_cut[0] + u_planes.tx_cut[1] +
              u_planes.tx_cut[2] + u_planes.tx_cut[3], u_planes.dropped);
-    $display("header latency: worst %0d cycles over %0d cells with no calendar wait", u_scoreboard.header_worst,
-             u_scoreboard.header_samples);
+    $display("header latency: worst %0d cycles over %0d cells, %0d of them with a calendar wait taken out, %0d not measured after a page switch",
+             u_scoreboard.header_worst, u_scoreboard.header_samples, u_scoreboard.header_waited,
+             u_scoreboard.header_switched);
     $display("loaded planes: %0d starts checked, %0d with the ingress port quiet (exactly 17 required), %0d later than 17 while words were packed, worst by %0d",
              u_scoreboard.loaded_checks, u_scoreboard.exact_count, u_scoreboard.slip_count, u_scoreboard.slip_worst);
     if (u_scoreboard.ambiguous != 0) begin
@@ -886,9 +887,15 @@ module salina_sar_tb;
 
   // Header latency against the limit of 11 cycles
   task automatic check_header_cycles(longint least_samples);
+    foreach (u_scoreboard.header_over[latency]) begin
+      $display("header latency: %0d cells at %0d cycles", u_scoreboard.header_over[latency], latency);
+    end
     $display("FIGURE header_cycles %0d", u_scoreboard.header_worst);
     if (u_scoreboard.header_samples < least_samples) begin
       fail($sformatf("only %0d cells measured for header_cycles", u_scoreboard.header_samples));
+    end
+    if (u_scoreboard.header_switched != 0) begin
+      fail($sformatf("%0d cells left out of header_cycles after a transmit page switch", u_scoreboard.header_switched));
     end
     if (u_scoreboard.header_worst > 11) begin
       $display("MISS header_cycles %0d above 11", u_scoreboard.header_worst);
@@ -978,8 +985,6 @@ module salina_sar_tb;
     $display("workload: ingress %0.3f Gb/s, egress in the window %0.3f Gb/s, peak ingress backlog %0d words",
              ingress_gbps, u_scoreboard.plain_gbps(period_ns), u_ingress.backlog_peak);
     print_figure("payload_gbps", payload);
-    $display("workload: header latency from %0d cells with no calendar wait; worst %0d cycles after a wait ended",
-             u_scoreboard.header_samples, u_scoreboard.header_after_wait);
     if (payload < 200.0) begin
       $display("MISS payload_gbps %0.3f below 200", payload);
     end

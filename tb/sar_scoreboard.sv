@@ -98,6 +98,7 @@ module sar_scoreboard (
   longint        tx_last_sof [PLANES];
   longint        tx_since_up [PLANES];
   longint        credit_time [PLANES][$];
+  longint        credit_held [PLANES][$];
   longint        last_sof_any;
   longint        link_down_cycle [PLANES];
   longint        cut_on_link;
@@ -143,7 +144,11 @@ module sar_scoreboard (
   // Header latency and plane loading
   int            header_worst;
   longint        header_samples;
-  int            header_after_wait;
+  longint        header_waited;
+  longint        header_over [int];
+  longint        header_early;
+  longint        header_switched;
+  int            last_sof_trib;
   longint        loaded_checks;
   longint        loaded_misses;
   longint        exact_count;
@@ -203,6 +208,7 @@ module sar_scoreboard (
       link_down_cycle[p] = -1000;
       cut_on_plane[p]    = 0;
       credit_time[p].delete();
+      credit_held[p].delete();
       rx_open[p]       = 1'b0;
       rx_beats[p]      = 0;
       rx_slot[p]       = -1;
@@ -236,7 +242,11 @@ module sar_scoreboard (
     loss_timeout      = 1024;
     header_worst      = 0;
     header_samples    = 0;
-    header_after_wait = 0;
+    header_waited     = 0;
+    header_early      = 0;
+    header_switched   = 0;
+    header_over.delete();
+    last_sof_trib     = -1;
     loaded_checks     = 0;
     loaded_misses     = 0;
     window_bits       = 0;
@@ -434,6 +444,9 @@ module sar_scoreboard (
   function automatic void transmit_edge(int p, int sofs_this_edge);
     if (fab_tx_credit[p] === 1'b1 && link_up[p]) begin
       credit_time[p].push_back(cycle);
+      if (credit_held[p].size() < 15) begin
+        credit_held[p].push_back(cycle);
+      end
     end
 
     if (fab_tx_valid[p] !== 1'b1) begin
@@ -453,7 +466,7 @@ module sar_scoreboard (
       logic [63:0] header;
       int          found;
       longint      handshake;
-      int          latency;
+      int          walk;
       header = fab_tx_data[64 * p +: 64];
       if (tx_open[p]) begin
         fail($sformatf("plane %0d header after %0d beats of the previous cell", p, tx_beats[p]));
@@ -503,6 +516,7 @@ module sar_scoreboard (
       sent[header] = tx_cell[p].item.payload;
 
       // Calendar order
+      walk = calendar_walk(p);
       if (!spray.dispatch(p)) begin
         fail($sformatf("cell of tributary %0d left on plane %0d against the transmit calendar", tx_cell[p].item.source, p));
         spray.states.delete();
@@ -518,29 +532,8 @@ module sar_scoreboard (
         end
       end
 
-      // Header latency, taken only where no calendar wait is possible
+      header_latency(p, walk);
       handshake = longint'(tx_cell[p].handshake);
-      latency   = int'(cycle - handshake);
-      if (last_sof_any <= handshake && tx_last_sof[p] <= handshake - CELL_BEATS &&
-          link_up_cycle[p] >= 0 && link_up_cycle[p] <= handshake - 3 &&
-          credits_by(p, handshake - 3) >= tx_since_up[p] + 1) begin
-        header_samples++;
-        if (latency > header_worst) begin
-          header_worst = latency;
-        end
-      end else begin
-        longint earliest;
-        earliest = last_sof_any + 1;
-        if (tx_last_sof[p] + CELL_BEATS > earliest) begin
-          earliest = tx_last_sof[p] + CELL_BEATS;
-        end
-        if (handshake > earliest) begin
-          earliest = handshake;
-        end
-        if (int'(cycle - earliest) > header_after_wait) begin
-          header_after_wait = int'(cycle - earliest);
-        end
-      end
 
       // A plane with a waiting cell and a credit starts it right after its last
       // beat when the ingress port has been quiet for 30 cycles; otherwise the
@@ -569,6 +562,7 @@ module sar_scoreboard (
       tx_beats[p]    = 1;
       tx_last_sof[p] = cycle;
       last_sof_any   = cycle;
+      last_sof_trib  = tx_cell[p].item.source;
       tx_since_up[p]++;
       tx_count[p]++;
       if (link_up[p] && tx_since_up[p] > credit_time[p].size()) begin
@@ -590,6 +584,133 @@ module sar_scoreboard (
     tx_beats[p]++;
     if (tx_beats[p] == CELL_BEATS) begin
       tx_open[p] = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Header latency
+  // ==========================================================================
+
+  // Without a wait the header leaves 10 cycles after the handshake. The ports
+  // show no grant, so each calendar wait is expressed as the earliest header
+  // that it allows, and only its excess over handshake + 10 is taken out.
+  localparam int HEADER_PIPELINE = 10;
+
+  // A credit pulse reaches the counter 3 cycles after the port and is
+  // granted from the next cycle, 6 cycles before the header
+  localparam int CREDIT_TO_HEADER = 10;
+
+  // Invalid entries the sprayer passes before the entry of plane p, the
+  // fewest over the states that the calendar model still holds, or -1 when
+  // every such state takes a page switch first
+  function automatic int calendar_walk(int p);
+    int fewest;
+    bit direct;
+    fewest = -1;
+    direct = 1'b0;
+    foreach (spray.states[i]) begin
+      for (int option = 0; option < 2; option++) begin
+        logic       page;
+        logic [3:0] entry;
+        if (option == 1 && !spray.states[i].pending) begin
+          continue;
+        end
+        page  = (option == 1) ? ~spray.states[i].page : spray.states[i].page;
+        entry = (option == 1) ? 4'd0 : spray.states[i].entry;
+        for (int k = 0; k < 16; k++) begin
+          logic [2:0] value;
+          value = spray.table_entry[page][4'(entry + 4'(k))];
+          if (value[2]) begin
+            if (int'(value[1:0]) == p && (fewest < 0 || k < fewest)) begin
+              fewest = k;
+            end
+            direct |= int'(value[1:0]) == p && option == 0;
+            break;
+          end
+        end
+      end
+    end
+    if (!direct && fewest >= 0) begin
+      return -1;
+    end
+    return (fewest < 0) ? 0 : fewest;
+  endfunction
+
+  // Every cell is measured. Its calendar wait ends at the latest of: one
+  // cycle after the previous cell's header (three for one tributary) plus the
+  // invalid entries passed, 17 cycles after its plane's last header, and the
+  // credit that the cell uses. The walk is counted from the previous header,
+  // because the ports do not show that cell's grant. The credits are counted
+  // as the plane's counter holds them, up to 15. A cell given to a plane only after a page switch
+  // may have waited at an entry of the old page, for a switch whose cycle the
+  // ports do not show, so it is counted apart and not measured.
+  function automatic void header_latency(int p, int walk);
+    longint handshake;
+    longint earliest;
+    longint bound;
+    longint term;
+    longint credit;
+    string  limiter;
+    int     latency;
+
+    if (credit_held[p].size() != 0) begin
+      credit = credit_held[p].pop_front();
+    end else begin
+      credit = -1000;
+    end
+    if (walk < 0) begin
+      header_switched++;
+      return;
+    end
+
+    handshake = longint'(tx_cell[p].handshake);
+    earliest  = handshake + HEADER_PIPELINE;
+    bound     = earliest;
+    limiter   = "none";
+
+    term = last_sof_any + 1 + walk;
+    if (last_sof_trib == int'(tx_cell[p].item.source) && term < last_sof_any + 3) begin
+      term = last_sof_any + 3;
+    end
+    if (term > bound) begin
+      bound   = term;
+      limiter = $sformatf("queued behind the header of cycle %0d, %0d invalid entries", last_sof_any, walk);
+    end
+    term = tx_last_sof[p] + CELL_BEATS;
+    if (term > bound) begin
+      bound   = term;
+      limiter = $sformatf("plane %0d busy with the header of cycle %0d", p, tx_last_sof[p]);
+    end
+    term = credit + CREDIT_TO_HEADER;
+    if (term > bound) begin
+      bound   = term;
+      limiter = $sformatf("plane %0d credit of cycle %0d", p, credit);
+    end
+
+    // A header ahead of a wait's bound means that the term is wrong
+    if (bound > earliest && cycle < bound) begin
+      header_early++;
+      fail($sformatf("header latency: tributary %0d header in cycle %0d, before the %0d that its calendar wait allows (%s)",
+                     tx_cell[p].item.source, cycle, bound, limiter));
+      return;
+    end
+
+    if (bound > earliest) begin
+      latency = int'(cycle - handshake) - int'(bound - earliest);
+      header_waited++;
+    end else begin
+      latency = int'(cycle - handshake);
+    end
+    header_samples++;
+    if (latency > header_worst) begin
+      header_worst = latency;
+    end
+    if (latency > 10) begin
+      header_over[latency] = header_over.exists(latency) ? header_over[latency] + 1 : 1;
+      if (latency > 11 && header_over[latency] <= 3) begin
+        note($sformatf("header latency %0d: tributary %0d seq %0d, handshake %0d, header %0d on plane %0d, wait to %0d (%s)",
+                       latency, tx_cell[p].item.source, tx_cell[p].item.seq, handshake, cycle, p, bound, limiter));
+      end
     end
   endfunction
 
@@ -1100,9 +1221,11 @@ module sar_scoreboard (
             link_up_cycle[p] = cycle;
             tx_since_up[p]   = 0;
             credit_time[p].delete();
+            credit_held[p].delete();
           end
           if (!up && link_up[p]) begin
             credit_time[p].delete();
+            credit_held[p].delete();
             link_down_cycle[p] = cycle;
           end
           link_up[p] = up;
