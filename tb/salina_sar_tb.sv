@@ -3743,6 +3743,233 @@ module salina_sar_tb;
   endtask
 
   // ==========================================================================
+  // Receive cuts: a cell cut right behind a whole cell, stragglers, link falls
+  // ==========================================================================
+
+  // Signals driven by the plane model at the falling edge of port cycle c - 1
+  // are seen at the port in cycle c, so a change made after that edge takes
+  // effect in port cycle c + 1
+  task automatic after_edge(longint port_cycle);
+    if (cycle > port_cycle) begin
+      fail($sformatf("bench: step planned for cycle %0d reached in cycle %0d", port_cycle, cycle));
+    end
+    while (cycle < port_cycle) begin
+      @(negedge clk);
+    end
+    #(period_ns / 10.0);
+  endtask
+
+  // Quiet tributaries with one playout entry each at four words a visit,
+  // enabled together; the first cell of each re-locks it and plays out
+  task automatic quiet_group(int dests [$]);
+    logic [31:0] enables [4];
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_EGR_ENABLE + 16'(4 * k), enables[k]);
+    end
+    foreach (dests[i]) begin
+      int entry;
+      entry = free_play_entry();
+      play_table[entry] = dests[i];
+      reg_write(REG_PLAY_RATE + 16'(4 * dests[i]), 32'h40000);
+      reg_write(REG_PLAY_TARGET + 16'(4 * dests[i]), 32'h0);
+      reg_write(REG_PLAY_CAL + 16'(4 * entry), 32'h100 | 32'(dests[i]));
+      enables[dests[i] / 32][dests[i] % 32] = 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_write(REG_EGR_ENABLE + 16'(4 * k), enables[k]);
+    end
+    foreach (dests[i]) begin
+      forge_at(dests[i], i % PLANES, 0, cycle + 20 + 6 * i);
+    end
+    foreach (dests[i]) begin
+      wait_settled(dests[i], cycle + 60, 2000);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cuts: cell A whole on plane p (beats L - 16 to L), the header of cell B
+  // in L + 1, and B cut either by the header of cell C after 1 to 5 beats
+  // (the header alone up to the header and four payload beats) or by
+  // fab_peer_up low from L + 1 for 2 to 40 cycles, with C the first cell
+  // after the link is back. C belongs to an enabled tributary or to a
+  // disabled one. A must be released whole with its own data, which the
+  // scoreboard checks, B counts once in CNT_ABORT, and a kept C is released.
+  // B is the head of a quiet tributary, so it reserves nothing that lasts
+  // whether it is checked and then aborted or cancelled before its check.
+  // --------------------------------------------------------------------------
+
+  int cut_whole [$];
+  int cut_kept  [$];
+  int cut_open;
+  int cut_drop;
+  int cut_drop_seq;
+  int cut_failed [$];
+
+  // The whole cell's tributary is taken in turn; one left holding its cell
+  // is retired, so that the trials after it start clean
+  function automatic int take_quiet(ref int pool [$], ref int turn);
+    int dest;
+    dest = pool[turn % pool.size()];
+    turn++;
+    return dest;
+  endfunction
+
+  task automatic cut_behind_trial(int plane, int phase, int beats, int gap, bit keep, ref int whole_turn,
+                                  ref int kept_turn);
+    int          whole;
+    int          third;
+    int          whole_seq;
+    int          open_seq;
+    int          third_seq;
+    int          errors_before;
+    longint      released_whole;
+    longint      released_third;
+    longint      last_beat;
+    longint      whole_due;
+    longint      open_due;
+    longint      third_due;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    string       what;
+    string       cut;
+    string       fate;
+
+    whole = take_quiet(cut_whole, whole_turn);
+    third = keep ? take_quiet(cut_kept, kept_turn) : cut_drop;
+    if (beats > 0) begin
+      cut = $sformatf("B cut by C after %0d beats", beats);
+    end else begin
+      cut = $sformatf("B cut by fab_peer_up low for %0d cycles", gap);
+    end
+    fate = "dropped";
+    if (keep) begin
+      fate = "kept";
+    end
+    what = $sformatf("plane %0d phase %0d, %s, C %s", plane, phase, cut, fate);
+    reg_read(REG_CNT_ABORT, aborts_before);
+    errors_before  = errors;
+    released_whole = u_scoreboard.eg_cells[whole];
+    released_third = u_scoreboard.eg_cells[third];
+    whole_seq = int'(u_scoreboard.reorder.expected[whole]);
+    open_seq  = int'(u_scoreboard.reorder.expected[cut_open]);
+    third_seq = keep ? int'(u_scoreboard.reorder.expected[third]) : cut_drop_seq;
+    cut_drop_seq += keep ? 0 : 1;
+
+    // Beat L of the whole cell falls on the trial's phase of four cycles
+    last_beat = cycle + 40;
+    last_beat += (phase - int'(last_beat % 4) + 4) % 4;
+    whole_due = last_beat - 16;
+    open_due  = last_beat + 1;
+    header_cycle.delete();
+    forge_at(whole, plane, whole_seq, whole_due);
+    if (beats > 0) begin
+      third_due = open_due + beats;
+      forge_at(cut_open, plane, open_seq, open_due, beats);
+      forge_at(third, plane, third_seq, third_due);
+    end else begin
+      forge_at(cut_open, plane, open_seq, open_due);
+      after_edge(open_due - 1);
+      u_planes.set_link(plane, 1'b0);
+      after_edge(open_due + gap - 1);
+      u_planes.set_link(plane, 1'b1);
+      third_due = cycle + 2;
+      forge_at(third, plane, third_seq, third_due);
+    end
+
+    wait_settled(whole, last_beat + 40, 600);
+    if (keep) begin
+      wait_settled(third, cycle, 600);
+    end
+    wait_settled(cut_open, cycle, 100);
+    expect_port(whole, whole_seq, whole_due);
+    expect_port(cut_open, open_seq, open_due);
+    if (beats > 0) begin
+      expect_port(third, third_seq, third_due);
+    end else if (!header_cycle.exists({7'(third), 9'(third_seq)})) begin
+      fail($sformatf("cuts, %s: cell C never reached the port after the link came back", what));
+    end
+    reg_read(REG_CNT_ABORT, aborts_after);
+
+    if (u_scoreboard.eg_cells[whole] - released_whole != 1) begin
+      fail($sformatf("cuts, %s: whole cell A (tributary %0d seq %0d) released %0d times, expected once", what,
+                     whole, whole_seq, u_scoreboard.eg_cells[whole] - released_whole));
+    end
+    if (keep && u_scoreboard.eg_cells[third] - released_third != 1) begin
+      fail($sformatf("cuts, %s: cell C (tributary %0d seq %0d) released %0d times, expected once", what, third,
+                     third_seq, u_scoreboard.eg_cells[third] - released_third));
+    end
+    if (aborts_after - aborts_before != 32'd1) begin
+      fail($sformatf("cuts, %s: CNT_ABORT rose by %0d for the one cut cell B", what, aborts_after - aborts_before));
+    end
+    if (errors != errors_before) begin
+      cut_failed.push_back(errors - errors_before);
+      $display("cuts: FAIL %s, cycle %0d: %0d errors", what, last_beat, errors - errors_before);
+      foreach (cut_whole[i]) begin
+        if (cut_whole[i] == whole && u_scoreboard.reorder.holds_cell(whole)) begin
+          cut_whole.delete(i);
+          break;
+        end
+      end
+      foreach (cut_kept[i]) begin
+        if (keep && cut_kept[i] == third && u_scoreboard.reorder.holds_cell(third)) begin
+          cut_kept.delete(i);
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_cuts();
+    int     whole_turn;
+    int     kept_turn;
+    int     gaps [$];
+    int     trials;
+    int     quiet [$];
+
+    begin_run(160000, 37);
+    set_skews(0, 0, 0, 0, 0);
+    program_playout(0);
+    watch_dest = 0;
+    for (int t = 64; t < 88; t++) begin
+      cut_whole.push_back(t);
+    end
+    for (int t = 88; t < 100; t++) begin
+      cut_kept.push_back(t);
+    end
+    cut_open     = 40;
+    cut_drop     = 41;
+    cut_drop_seq = 0;
+    quiet = cut_whole;
+    foreach (cut_kept[i]) begin
+      quiet.push_back(cut_kept[i]);
+    end
+    quiet.push_back(cut_open);
+    quiet_group(quiet);
+
+    gaps = '{2, 3, 5, 8, 13, 21, 30, 40};
+    whole_turn = 0;
+    kept_turn  = 0;
+    trials     = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int keep = 0; keep < 2; keep++) begin
+          for (int beats = 1; beats <= 5; beats++) begin
+            cut_behind_trial(plane, phase, beats, 0, keep, whole_turn, kept_turn);
+            trials++;
+          end
+          cut_behind_trial(plane, phase, 0, gaps[trials % gaps.size()], keep, whole_turn, kept_turn);
+          trials++;
+          if (cut_whole.size() == 0 || cut_kept.size() == 0) begin
+            abandon_run($sformatf("cuts: every quiet tributary retired after %0d trials", trials));
+          end
+        end
+      end
+    end
+    $display("cuts: %0d trials, %0d failed", trials, cut_failed.size());
+    watch_dest = -1;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3763,6 +3990,7 @@ module salina_sar_tb;
       "aborts":   run_aborts();
       "limits":   run_limits();
       "window":   run_window();
+      "cuts":     run_cuts();
       default: begin
         fail($sformatf("unknown run %s", test_name));
       end
