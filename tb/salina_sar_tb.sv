@@ -3969,6 +3969,112 @@ module salina_sar_tb;
     watch_dest = -1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // relock: tributary t, idle with nothing held and e its next sequence,
+  // gets a straggler e - 5 (late, within its 16-cell partition) on one plane
+  // and, some cycles behind it on another, e - 100 (late by more than the
+  // partition) followed by e - 99 and e - 98. The dropped straggler leaves t
+  // idle, so e - 100 re-locks t and the three cells are released. Up to 3
+  // cycles apart the two headers may be checked in either order, and the
+  // straggler is then late or out of window. Each trial has a tributary of
+  // its own, idle since its first cell, so that a failed trial leaves the
+  // others clean.
+  // --------------------------------------------------------------------------
+
+  localparam int RELOCK_TIMEOUT = 200;
+
+  task automatic relock_trial(int dest, int first_plane, int second_plane, int apart, output bit ok);
+    int          e;
+    int          errors_before;
+    longint      released;
+    longint      straggler_due;
+    longint      restart_due;
+    logic [31:0] late [2];
+    logic [31:0] window [2];
+    logic [31:0] relock [2];
+    string       what;
+
+    what = $sformatf("tributary %0d, straggler on plane %0d, re-lock candidate on plane %0d %0d cycles behind",
+                     dest, first_plane, second_plane, apart);
+    reg_read(REG_CNT_LATE, late[0]);
+    reg_read(REG_CNT_WINDOW, window[0]);
+    reg_read(REG_CNT_RELOCK, relock[0]);
+    errors_before = errors;
+    released      = u_scoreboard.eg_cells[dest];
+    e             = int'(u_scoreboard.reorder.expected[dest]);
+    if (u_scoreboard.reorder.idle_state(dest, cycle + 20) != 1) begin
+      fail($sformatf("bench: relock, %s: the tributary is not idle", what));
+    end
+
+    straggler_due = cycle + 20;
+    restart_due   = straggler_due + apart;
+    header_cycle.delete();
+    forge_at(dest, first_plane, (e + 507) % 512, straggler_due);
+    forge_at(dest, second_plane, (e + 412) % 512, restart_due, 0, 0, 1'b1);
+    forge_at(dest, second_plane, (e + 413) % 512, restart_due + 17);
+    forge_at(dest, second_plane, (e + 414) % 512, restart_due + 34);
+    wait_settled(dest, restart_due + 60, 600);
+    expect_port(dest, (e + 507) % 512, straggler_due);
+    expect_port(dest, (e + 412) % 512, restart_due);
+    reg_read(REG_CNT_LATE, late[1]);
+    reg_read(REG_CNT_WINDOW, window[1]);
+    reg_read(REG_CNT_RELOCK, relock[1]);
+
+    // Checked after the re-lock, the straggler is out of window; the model
+    // takes the port order, so its counts follow the block's order
+    if (apart <= 3 && late[1] == late[0] && window[1] - window[0] == 32'd1) begin
+      note($sformatf("relock, %s: the candidate was checked first", what));
+      u_scoreboard.reorder.outcome_count[int'(ARRIVE_LATE)]--;
+      u_scoreboard.reorder.outcome_count[int'(ARRIVE_WINDOW)]++;
+    end else if (late[1] - late[0] != 32'd1 || window[1] != window[0]) begin
+      fail($sformatf("relock, %s: CNT_LATE rose by %0d and CNT_WINDOW by %0d, expected the straggler %0d late",
+                     what, late[1] - late[0], window[1] - window[0], (e + 507) % 512));
+    end
+    if (relock[1] - relock[0] != 32'd1) begin
+      fail($sformatf("relock, %s: CNT_RELOCK rose by %0d, expected 1 for cell %0d", what, relock[1] - relock[0],
+                     (e + 412) % 512));
+    end
+    if (u_scoreboard.eg_cells[dest] - released != 3) begin
+      fail($sformatf("relock, %s: %0d cells released, expected cells %0d to %0d", what,
+                     u_scoreboard.eg_cells[dest] - released, (e + 412) % 512, (e + 414) % 512));
+    end
+    ok = errors == errors_before;
+    $display("relock: %s %s", ok ? "pass" : "FAIL", what);
+  endtask
+
+  task automatic run_relock();
+    int dests [$];
+    int pairs [4][2];
+    int failed;
+    int trial;
+    bit ok;
+
+    begin_run(60000, 37);
+    set_skews(0, 0, 0, 0, 0);
+    program_playout(0);
+    reg_write(REG_LOSS_TIMEOUT, 32'(RELOCK_TIMEOUT));
+    watch_dest = 0;
+    for (int k = 0; k < 24; k++) begin
+      dests.push_back(100 + k);
+      reg_write(REG_EGR_PART + 16'(4 * (100 + k)), 32'(16 * k) | (32'd16 << 16));
+    end
+    quiet_group(dests);
+    wait_cycles(RELOCK_TIMEOUT + 258 + 100);
+
+    pairs  = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 1}};
+    failed = 0;
+    trial  = 0;
+    foreach (pairs[k]) begin
+      for (int apart = 1; apart <= 6; apart++) begin
+        relock_trial(dests[trial], pairs[k][0], pairs[k][1], apart, ok);
+        failed += ok ? 0 : 1;
+        trial++;
+      end
+    end
+    $display("relock: %0d trials, %0d failed", trial, failed);
+    watch_dest = -1;
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -3991,6 +4097,7 @@ module salina_sar_tb;
       "limits":   run_limits();
       "window":   run_window();
       "cuts":     run_cuts();
+      "relock":   run_relock();
       default: begin
         fail($sformatf("unknown run %s", test_name));
       end
