@@ -4075,6 +4075,102 @@ module salina_sar_tb;
     watch_dest = -1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // falls: fab_peer_up low for 1 to 5 cycles while a cell is open on plane
+  // p, in a cycle without a beat, the cell sending a beat every other cycle.
+  // The link comes up again with exactly RX_CREDITS pulses, since the cut
+  // cell returns none, the cut counts once in CNT_ABORT, and a whole cell
+  // after it is released.
+  // --------------------------------------------------------------------------
+
+  longint credit_pulses [PLANES];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (fab_rx_credit[p] === 1'b1) begin
+        credit_pulses[p]++;
+      end
+    end
+  end
+
+  task automatic fall_trial(int dest, int plane, int beats, int low, output bit ok);
+    int          e;
+    int          errors_before;
+    longint      due;
+    longint      fall;
+    longint      pulses;
+    longint      released;
+    logic [31:0] aborts [2];
+    string       what;
+
+    what = $sformatf("plane %0d low for %0d cycles after %0d beats", plane, low, beats);
+    reg_read(REG_CNT_ABORT, aborts[0]);
+    errors_before = errors;
+    released      = u_scoreboard.eg_cells[dest];
+    e             = int'(u_scoreboard.reorder.expected[dest]);
+
+    // Beats in due, due + 2 and on, so the cycle after the last kept beat has none
+    due  = cycle + 20;
+    fall = due + 2 * (beats - 1) + 1;
+    header_cycle.delete();
+    forge_at(dest, plane, e, due, 0, 1);
+    after_edge(fall - 1);
+    pulses = credit_pulses[plane];
+    u_planes.set_link(plane, 1'b0);
+    after_edge(fall + low - 1);
+    u_planes.set_link(plane, 1'b1);
+    wait_cycles(60);
+    pulses = credit_pulses[plane] - pulses;
+    expect_port(dest, e, due);
+
+    forge_at(dest, plane, e, cycle + 10);
+    wait_settled(dest, cycle + 60, 600);
+    reg_read(REG_CNT_ABORT, aborts[1]);
+    if (pulses != RX_CREDITS) begin
+      fail($sformatf("falls, %s: %0d receive credit pulses at link up, expected %0d", what, pulses, RX_CREDITS));
+    end
+    if (aborts[1] - aborts[0] != 32'd1) begin
+      fail($sformatf("falls, %s: CNT_ABORT rose by %0d for one cut cell", what, aborts[1] - aborts[0]));
+    end
+    if (u_scoreboard.eg_cells[dest] - released != 1) begin
+      fail($sformatf("falls, %s: %0d cells released after the link came back, expected 1", what,
+                     u_scoreboard.eg_cells[dest] - released));
+    end
+    ok = errors == errors_before;
+    $display("falls: %s %s, %0d pulses", ok ? "pass" : "FAIL", what, pulses);
+  endtask
+
+  task automatic run_falls();
+    int dest;
+    int single [$];
+    int lows [$];
+    int failed;
+    int trials;
+    bit ok;
+
+    begin_run(60000, 37);
+    set_skews(0, 0, 0, 0, 0);
+    program_playout(0);
+    dest = 46;
+    watch_dest = dest;
+    single.push_back(dest);
+    quiet_group(single);
+    lows   = '{1, 2, 3, 5};
+    failed = 0;
+    trials = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      foreach (lows[k]) begin
+        for (int beats = 2; beats <= 16; beats += 7) begin
+          fall_trial(dest, plane, beats, lows[k], ok);
+          failed += ok ? 0 : 1;
+          trials++;
+        end
+      end
+    end
+    $display("falls: %0d trials, %0d failed", trials, failed);
+    watch_dest = -1;
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -4098,6 +4194,7 @@ module salina_sar_tb;
       "window":   run_window();
       "cuts":     run_cuts();
       "relock":   run_relock();
+      "falls":    run_falls();
       default: begin
         fail($sformatf("unknown run %s", test_name));
       end
