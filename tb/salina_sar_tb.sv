@@ -787,19 +787,23 @@ module salina_sar_tb;
     end
   endfunction
 
-  task automatic finish_run();
-    logic [31:0] data;
-    if (!finished) begin
-      u_scoreboard.final_check();
-      for (int p = 0; p < PLANES; p++) begin
-        if (!u_planes.credits_settled(p)) begin
-          fail($sformatf("plane %0d returned %0d receive credits for %0d cells since its link came up", p,
-                         u_planes.rx_pulses[p], u_planes.rx_headers[p]));
-        end
+  // Checks at the end of a run, or of a sequence before the next reset
+  task automatic final_checks();
+    u_scoreboard.final_check();
+    for (int p = 0; p < PLANES; p++) begin
+      if (!u_planes.credits_settled(p)) begin
+        fail($sformatf("plane %0d returned %0d receive credits for %0d cells since its link came up", p,
+                       u_planes.rx_pulses[p], u_planes.rx_headers[p]));
       end
-      reg_expect(REG_ID, ID_VALUE, "ID");
-      check_counters();
-      report_traffic();
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    check_counters();
+    report_traffic();
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      final_checks();
       $display("apb: %0d accesses", u_apb.accesses);
       $display("FIGURE cycles %0d", cycle);
       finished = 1'b1;
@@ -837,7 +841,7 @@ module salina_sar_tb;
   // ==========================================================================
 
   task automatic begin_run(longint watchdog, int step);
-    watchdog_cycles = watchdog;
+    watchdog_cycles = cycle + watchdog;
     dest_step       = step;
     next_base       = 0;
     check_apb_wait  = 1'b1;
