@@ -4176,6 +4176,27 @@ module salina_sar_tb;
   endtask
 
   // ==========================================================================
+  // aborts with the receive cut cases
+  // ==========================================================================
+
+  // Sign-off runs at most twelve bench runs, so the aborts run goes on with
+  // cuts, relock and falls, each from a reset of its own. The end-of-run
+  // checks are made before each reset, which clears the block's counters and
+  // the scoreboard.
+  task automatic run_aborts_and_cuts();
+    run_aborts();
+    final_checks();
+    $display("run cuts from cycle %0d", cycle);
+    run_cuts();
+    final_checks();
+    $display("run relock from cycle %0d", cycle);
+    run_relock();
+    final_checks();
+    $display("run falls from cycle %0d", cycle);
+    run_falls();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4193,7 +4214,7 @@ module salina_sar_tb;
       "resets":   run_resets();
       "playout":  run_playout();
       "protocol": run_protocol();
-      "aborts":   run_aborts();
+      "aborts":   run_aborts_and_cuts();
       "limits":   run_limits();
       "window":   run_window();
       "cuts":     run_cuts();
