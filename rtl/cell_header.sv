@@ -42,8 +42,9 @@ module cell_header
   output logic [63:0]            header
 );
 
-  localparam int GROUPS  = TRIBS / 16;
-  localparam int ENTRY_W = TRIB_W + 18;
+  localparam int GROUPS    = TRIBS / 16;
+  localparam int ENTRY_W   = TRIB_W + 18;
+  localparam int CTX_SLOTS = 3;
 
   // --------------------------------------------------------------------------
   // Register access
@@ -388,74 +389,111 @@ module cell_header
   // --------------------------------------------------------------------------
 
   // A dispatch whose header has not reached the macro takes it from the
-  // header register or the buffer, and that header is never written, because
-  // only this dispatch reads the row. Only a dispatch of a header already in
-  // the macro reads it, and then a header arriving in the same cycle must
-  // find the buffer empty.
-  logic               buf_valid;
-  logic [TRIB_W-1:0]  buf_row;
-  logic [63:0]        buf_data;
-  logic               hit_hdr;
-  logic               hit_buf;
-  logic               ctx_read;
-  logic               buf_write;
-  logic               hdr_live;
-  logic               hdr_write;
-  logic               buf_load;
-  logic               ctx_ce;
-  logic               ctx_we;
-  logic [TRIB_W-1:0]  ctx_addr;
-  logic [63:0]        ctx_wdata;
-  logic [63:0]        ctx_rdata;
+  // header register or a buffer slot, and that header is never written,
+  // because only this dispatch reads the row. Only a dispatch of a header
+  // already in the macro reads it, and then a header arriving in the same
+  // cycle must find a free slot.
+  logic [CTX_SLOTS-1:0] slot_valid;
+  logic [TRIB_W-1:0]    slot_row  [CTX_SLOTS];
+  logic [63:0]          slot_data [CTX_SLOTS];
+  logic [CTX_SLOTS-1:0] hit_slot;
+  logic [CTX_SLOTS-1:0] slot_pick;
+  logic [CTX_SLOTS-1:0] slot_free;
+  logic [CTX_SLOTS-1:0] slot_keep;
+  logic [CTX_SLOTS-1:0] slot_write;
+  logic [CTX_SLOTS-1:0] slot_taken;
+  logic                 hit_hdr;
+  logic                 ctx_read;
+  logic                 hdr_live;
+  logic                 hdr_write;
+  logic                 hdr_keep;
+  logic [TRIB_W-1:0]    pick_row;
+  logic [63:0]          pick_data;
+  logic [63:0]          hit_data;
+  logic                 ctx_ce;
+  logic                 ctx_we;
+  logic [TRIB_W-1:0]    ctx_addr;
+  logic [63:0]          ctx_wdata;
+  logic [63:0]          ctx_rdata;
 
-  assign hit_hdr   = hdr_valid & (hdr_trib == disp_trib);
-  assign hit_buf   = buf_valid & (buf_row == disp_trib);
-  assign ctx_ready = hit_hdr | hit_buf | ~buf_valid | ~hdr_valid;
-  assign ctx_busy  = buf_valid;
+  assign hit_hdr = hdr_valid & (hdr_trib == disp_trib);
 
-  assign ctx_read  = disp_go & ~hit_hdr & ~hit_buf;
-  assign buf_write = buf_valid & ~ctx_read & ~(disp_go & hit_buf);
-  assign hdr_live  = hdr_valid & ~(disp_go & hit_hdr);
-  assign hdr_write = hdr_live & ~ctx_read & ~buf_write;
-  assign buf_load  = hdr_live & (ctx_read | buf_write);
-
-  always_comb begin
-    ctx_ce    = ctx_read | buf_write | hdr_write;
-    ctx_we    = ~ctx_read;
-    ctx_addr  = hdr_trib;
-    ctx_wdata = hdr_data;
-    if (ctx_read) begin
-      ctx_addr = disp_trib;
-    end else if (buf_write) begin
-      ctx_addr  = buf_row;
-      ctx_wdata = buf_data;
-    end
+  for (genvar k = 0; k < CTX_SLOTS; k++) begin : g_hit
+    assign hit_slot[k] = slot_valid[k] & (slot_row[k] == disp_trib);
   end
+
+  assign ctx_ready = hit_hdr | (|hit_slot) | ~(&slot_valid) | ~hdr_valid;
+  assign ctx_busy  = &slot_valid;
+
+  // The lowest valid slot is written in any cycle without a read, and a kept
+  // header goes to the lowest empty slot, else to the slot being written.
+  // Both are chosen from the valid flags alone.
+  always_comb begin
+    slot_pick = '0;
+    slot_free = '0;
+    pick_row  = '0;
+    pick_data = '0;
+    hit_data  = '0;
+    for (int k = CTX_SLOTS - 1; k >= 0; k--) begin
+      if (slot_valid[k]) begin
+        slot_pick = CTX_SLOTS'(1) << k;
+        pick_row  = slot_row[k];
+        pick_data = slot_data[k];
+      end else begin
+        slot_free = CTX_SLOTS'(1) << k;
+      end
+      if (hit_slot[k]) begin
+        hit_data = slot_data[k];
+      end
+    end
+    slot_keep = (slot_free != '0) ? slot_free : slot_pick;
+  end
+
+  assign ctx_read   = disp_go & ~hit_hdr & ~(|hit_slot);
+  assign slot_write = slot_pick & {CTX_SLOTS{~ctx_read}};
+  assign slot_taken = hit_slot & {CTX_SLOTS{disp_go}};
+  assign hdr_live   = hdr_valid & ~(disp_go & hit_hdr);
+  assign hdr_write  = hdr_live & ~ctx_read & ~(|slot_valid);
+  assign hdr_keep   = hdr_live & ~hdr_write;
+
+  // The write data does not depend on the late read, which the macro
+  // ignores in a read cycle
+  assign ctx_ce    = ctx_read | (|slot_valid) | hdr_live;
+  assign ctx_we    = ~ctx_read;
+  assign ctx_addr  = ctx_read ? disp_trib : (|slot_valid) ? pick_row : hdr_trib;
+  assign ctx_wdata = (|slot_valid) ? pick_data : hdr_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buf_valid <= 1'b0;
+      slot_valid <= '0;
     end else begin
-      buf_valid <= buf_load | (buf_valid & ctx_read);
+      slot_valid <= (slot_valid & ~slot_write & ~slot_taken) | (slot_keep & {CTX_SLOTS{hdr_keep}});
     end
   end
 
-  // The buffer loads every header, because a header that does not enter it
-  // meets an empty buffer or one that is emptied in the same cycle. This
-  // keeps the late grant off the gate.
-  logic               buf_clk;
+  // Every header is loaded into the slot that would keep it, which is empty
+  // or emptied in that cycle, so loading a header that is not kept loses
+  // nothing. This keeps the late grant off the gates.
+  for (genvar k = 0; k < CTX_SLOTS; k++) begin : g_slot
+    logic               slot_clk;
+    logic [TRIB_W-1:0]  row;
+    logic [63:0]        data;
 
-  clock_gate u_buf_gate (
-    .clk     (clk),
-    .enable  (hdr_valid),
-    .reset   (1'b0),
-    .test_en (scan_en),
-    .gclk    (buf_clk)
-  );
+    clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (hdr_valid & slot_keep[k]),
+      .reset   (1'b0),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
 
-  always_ff @(posedge buf_clk) begin
-    buf_row  <= hdr_trib;
-    buf_data <= hdr_data;
+    always_ff @(posedge slot_clk) begin
+      row  <= hdr_trib;
+      data <= hdr_data;
+    end
+
+    assign slot_row[k]  = row;
+    assign slot_data[k] = data;
   end
 
   sram_128x64 u_ictx (
@@ -481,7 +519,7 @@ module cell_header
 
   always_ff @(posedge clk) begin
     if (disp_go & ~ctx_read) begin
-      own_data <= hit_hdr ? hdr_data : buf_data;
+      own_data <= hit_hdr ? hdr_data : hit_data;
     end
   end
 
