@@ -225,8 +225,8 @@ The packer stalls a word in S1 in five cases:
 * a dispatch is not admitted in this cycle, its cell's final word is in the position-3 bank and is not being stored
   in this cycle, and the word would read that bank (the word yields for one cycle so that the dispatch gets the bank
   in the next),
-* the word finishes a cell, the words in S2 and S3 also finish cells, the dispatch register is valid and the
-  context's header buffer is busy (the context yield of section 1.2).
+* the word finishes a cell, the words in S2 and S3 also finish cells, the dispatch register is valid and all three
+  entries of the context's header buffer are full (the context yield of section 1.2).
 
 A word of a disabled tributary is taken and discarded and never stalls. Every stall case needs a finished cell that
 has not yet been read by its dispatch. For the first case it is the tributary's own cell, and the two yields need a
@@ -439,35 +439,43 @@ next finishing word of the same tributary reaches S1 at least four cycles later,
 new sequence number. Every row of these tables has its own clock gate and loads a value formed once for the row being
 written: the register write data, the sequence number plus one, or the push register.
 
-The dispatch queue holds 128 entries of 25 bits (tributary and three rows), which absorbs bursts of up to 128 cells
-that finish together, and it never overflows, because each tributary has at most one finished cell. Its two oldest
-entries are kept in head registers, and the sprayer grants the first of them. The array is read through its own two
-levels from a read pointer that runs ahead of the head, one entry a cycle, while the head registers and the read in
-flight leave room. A push goes to a head register when one is free and the array and the read in flight hold no
-entry, and to the array otherwise. An entry written to the array in a cycle is read at the earliest in the next. A
-grant in a cycle in which the head registers and the array are empty takes the entry from the push register itself,
-and the entry then joins neither the head registers nor the array. This carries a cell from S2 to the dispatch
-register with no cycle lost. Every push is written into the array entry at the write pointer through that entry's
-clock gate, and only a push that goes to the array moves the pointer, so the grant, which decides where a push goes,
-reaches no entry gate. The entry at the write pointer is always free, because the queue holds at most 127 cells
-besides the one being pushed. The queue is kept out of the ingress context because that single-port macro is already
-read and written once per cell for the header. A header write that meets a dispatch read of the context waits in a
-one-entry buffer. The buffer's gate opens for every header, and its valid flop alone says whether it holds one. A
-header that is not kept there finds the buffer empty or emptied in that cycle, so loading it loses nothing.
+The dispatch queue holds 128 entries of 25 bits (tributary and three rows), which absorbs bursts of up to 128 cells that
+finish together, and it never overflows, because each tributary has at most one finished cell. Its two oldest entries
+are kept in head registers, and the sprayer grants the first of them. The array is read through its own two levels from
+a read pointer that runs ahead of the head, one entry a cycle, while the head registers and the read in flight leave
+room. A push goes to a head register when one is free and the array and the read in flight hold no entry, and to the
+array otherwise. An entry written to the array in a cycle is read at the earliest in the next. A grant in a cycle in
+which the head registers and the array are empty takes the entry from the push register itself, and the entry then joins
+neither the head registers nor the array. This carries a cell from S2 to the dispatch register with no cycle lost. Every
+push is written into the array entry at the write pointer through that entry's clock gate, and only a push that goes to
+the array moves the pointer, so the grant, which decides where a push goes, reaches no entry gate. The entry at the
+write pointer is always free, because the queue holds at most 127 cells besides the one being pushed. The queue is kept
+out of the ingress context because that single-port macro is already read and written once per cell for the header. A
+header write that meets a dispatch read of the context, or a buffered header being written, waits in a buffer of three
+entries. In a cycle without a dispatch read the lowest valid entry is written, or else the header in S3. A header that
+waits goes to the lowest empty entry, or to the entry being written when all three are valid. Both choices are made from
+the valid flags alone, so the grant reaches only the macro's address select, enable and write enable. Each entry has its
+own clock gate, and the entry that a waiting header would take loads every header, because that entry is empty or
+emptied in the cycle, so loading a header that does not wait loses nothing. The buffer gains a header only in a cycle in
+which a dispatch read meets a new header, and loses one in a cycle with neither and when a dispatch takes its header
+from it.
 
-A dispatch whose header has not yet reached the macro takes it from where it is and does not read the macro: from
-the context buffer, or from the header register while that header is in S3. The header is then not written at all,
-because row t is read only by this dispatch, and the dispatch needs no context slot. Only a dispatch whose header is
-already in the macro reads it, and it is admitted when the buffer is empty or no new header comes in that cycle.
-Without this rule a dispatch granted from the push register met the next two headers in the buffer, as at the start
-of run burst, and its header reached the port 12 cycles after the handshake (case W15).
+A dispatch whose header has not yet reached the macro takes it from where it is and does not read the macro: from an
+entry of the context buffer, or from the header register while that header is in S3. The header is then not written,
+because row t is read only by this dispatch, and the dispatch needs no access to the macro. Only a dispatch whose header
+is already in the macro reads it, and it is admitted when an entry is empty or no new header comes in that cycle.
+Without this rule a dispatch granted from the push register met the next two headers in the buffer, as at the start of
+run burst, and its header reached the port 12 cycles after the handshake (case W15). A dispatch that reads the macro
+therefore waits only after three dispatch reads have met new headers with no cycle between them in which the macro had
+neither.
 
 When cells finish in consecutive cycles, as in the round in which 128 tributaries started together all finish, a
-header reaches ``cell_header`` every cycle. Each new header then replaces the buffered one while the buffer writes,
-so the buffer stays busy and every dispatch waits until the run of headers ends. To avoid this the packer holds a
-finishing word back for one cycle when the two words ahead of it also finish cells and a dispatch waits for the
-buffer, so the header slot two cycles later is empty and the dispatch is read then. The buffer's valid flop goes to
-the packer as a port. In the ingress unit bench of revision 1, the run that offers the 128-tributary start in the
+header reaches ``cell_header`` every cycle. The macro then writes one header a cycle and the run brings one, so each
+dispatch read in the run leaves one more header in the buffer, and once the three entries are full every dispatch that
+reads the macro waits until the run of headers ends. To avoid this the packer holds a finishing word back for one
+cycle when the two words ahead of it also finish cells, the dispatch register holds a cell and the three entries are
+full, so the header slot two cycles later is empty and the dispatch is read then. The buffer's full flag goes to the
+packer as a port. In the ingress unit bench of revision 1, the run that offers the 128-tributary start in the
 top-level testbench's way went from 157.3 to 159.5 Gb/s of 159.1 over 200 rounds with this yield, and its backlog no
 longer grows with the run.
 
@@ -477,8 +485,8 @@ context. The assembly rows and the store entry are free from then on. No seriali
 dispatch. A final word stored in the same cycle is taken from its new entry, and one written to the bank in the same
 cycle from the position-3 write buffer. A dispatch read of one half is admitted only when its final word is in the
 store or goes into it in that cycle, or no residue read uses that half's position-3 bank in that cycle, when no bank that the read uses has a
-full buffer and a new write in the same cycle, and, when it reads the context macro, when the header buffer is empty
-or no new header comes in that cycle. With these
+full buffer and a new write in the same cycle, and, when it reads the context macro, when an entry of the header buffer
+is empty or no new header comes in that cycle. With these
 rules no write buffer overflows without a packer stall other than the third S1 case of section 1.1. The admission
 waits are part of the design, and they occur only while ingress words are being packed. Waits for the residue reads
 and the header buffer are cut short by the two yields. A dispatch waits for a full buffer of a bank of words 0 to 2
@@ -1472,7 +1480,7 @@ Instances          Macro             Address                   Contents and acce
 ``u_ictx``         fakeram7_128x64   row = trib                Ingress context: the 64-bit header of the tributary's
                                                                finished cell, written when it is built and read at
                                                                dispatch. A header write that meets the read waits in a
-                                                               one-entry buffer.
+                                                               buffer of three entries.
 ``u_pool_0..7``    fakeram7_256x256  bank = 4 (c mod 2) + w,   Word w of pool cell c, so a cell's four words lie in four
                                      row = c div 2             banks. One write a cycle, never delayed, at the macro
                                                                three cycles after its capture. A read is not picked for
@@ -1724,13 +1732,23 @@ admission (section 1.2). Only the calendar wait is taken out of the ``header_cyc
 needs a row, and of the S1 stalls only the pending wait, the buffer wait and the two yields can hold it. A pending
 wait means that the tributary's previous cell is still queued or waiting for its read, and the new cell is queued
 behind it. One cycle of margin covers a single admission wait, yield or buffer wait on the cell's own path, and two
-such cycles exceed the limit. Revision 1 left two cycles. Two cases that gave two waits are removed (case W15). Cells
-that finish in consecutive handshakes no longer wait for the context buffer, because a dispatch takes a header that
-has not reached the macro from the buffer or from S3, and a cell whose final word is in the position-3 bank waits for
-residue reads one cycle at most, because the word in S1 yields in the first cycle without admission. A skid-buffer
-wait or an S1 stall of the finishing word followed by an admission wait of its cell is not excluded by these rules
-and would exceed the limit. The bench's ``header_cycles`` figure, measured in run workload, is the check of this rule
-for revision 2.
+such cycles exceed the limit. Cells that finish in consecutive handshakes do not wait for the context buffer, because
+a dispatch takes a header that has not reached the macro from an entry or from S3, and a dispatch that reads the macro
+waits for the buffer only when its three entries are full (section 1.2). A cell whose final word is in the position-3
+bank waits for residue reads one cycle at most, because the word in S1 yields in the first cycle without admission.
+
+The following cases are not excluded by these rules and exceed the limit:
+
+* The finishing word of a cell is held in the port behind the finishing word of a cell of another tributary that
+  waits in S1 for its pending flag. When it is the k-th word behind that word, its header leaves at the earliest
+  k + 8 cycles after that word leaves S1, which is k - 1 cycles after the one cycle behind the cell ahead that counts
+  as calendar wait, so a k of 3 or more gives 12 cycles or more.
+* A dispatch waits two cycles or more for a full write buffer of a bank of words 0 to 2, which needs a write held in
+  that buffer and new writes to the bank in two consecutive cycles, as when the port passes on words that it held
+  during a pending wait.
+* A skid-buffer wait or an S1 stall of the finishing word is followed by an admission wait of its cell.
+
+The bench's ``header_cycles`` figure, measured in run workload, is the check of this rule.
 
 The other fixed pipelines are given in the following table. A pool access shown in cycle Q drives the eight macros in
 Q + 1 from registers at each macro (its row and bank select) and from a write strobe and write data registered
@@ -1815,7 +1833,7 @@ queue head          G           head register, else the push register when the h
                                 empty
 cell words          D + 1       write buffer of each bank, else the macro, into the bank's register
 cell word 3         D + 2       final-word store entry (also one written in D), else the position-3 bank register
-header              D           header register in S3, else the context buffer, else a read of the macro
+header              D           header register in S3, else an entry of the context buffer, else a read of the macro
 free flags          finder      the prefetched row and the row of the allocation register are left out
 ==================  ==========  =====================================================================================
 
@@ -2380,26 +2398,27 @@ Unit             Field                                                        Bi
                  level-1 registers of the queue                               8 x 25      200
                  head registers, push register, pointers and count            52 + 26 +   100
                                                                               22
-                 header register and context buffer                           72 + 79     151
+                 header register and context buffer (three entries)           72 + 223    295
                  register bus (read and write data, row, acknowledge, error)              75
                  header of a dispatch taken from S3 or the buffer             64 + 1      65
-                 total                                                                    6,583   3,400
+                 total                                                                    6,727   3,400
 ``tx_spray``     plane cell buffers                                           4 x 1,024   4,096
                  serializer output registers                                  4 x 64      256
                  calendar                                                     32 x 3      96
                  credits, beat counters, calendar pointer, dispatch register              117
                  (tributary, rows, t mod 3, plane), rotation of each plane
                  total                                                                    4,565   4,540
-all four         total                                                                    24,329  24,350
+all four         total                                                                    24,473  24,350
 ===============  ===========================================================  ==========  ======  ======
 
-The four units come to 24,329 flops, 21 under their budgets together. The count was first made from the
-specification alone at 24,001. Writing the RTL added the S1 word and fill time registers that the take into a
-registered S1 needs (301), the S3 allocation register that forwards a row to the header build (16), the header
-register of a dispatch that does not read the context (65), each bank's copy of the row taken last cycle (39 net)
-and 3 control flops, and removed the packer's copy of the final-word store flags, which now reach it as ports (96). The row fields of the dispatch queue (2,304 flops) are the row map of the
-finished cells, which the budget counted under ``cell_asm``, and this is why ``cell_header`` is 3,183 over its budget
-and ``cell_asm`` 3,633 under. ``ing_packer`` is 404 over, from the level-1 registers, the S1 registers and the
+The four units come to 24,473 flops, 123 over their budgets together. The count was first made from the specification
+alone at 24,001. Writing the RTL added the S1 word and fill time registers that the take into a registered S1 needs
+(301), the S3 allocation register that forwards a row to the header build (16), the header register of a dispatch that
+does not read the context (65), each bank's copy of the row taken last cycle (39 net) and 3 control flops, and removed
+the packer's copy of the final-word store flags, which now reach it as ports (96). The second and third entries of the
+context buffer (section 1.2) add 144. The row fields of the dispatch queue (2,304 flops) are the row map of the finished
+cells, which the budget counted under ``cell_asm``, and with those entries this is why ``cell_header`` is 3,327 over its
+budget and ``cell_asm`` 3,633 under. ``ing_packer`` is 404 over, from the level-1 registers, the S1 registers and the
 forwarding registers that the two-level reads of section 1.1 need, and ``tx_spray`` is 25 over, from the rows and
 rotation that its dispatch register and serializers carry.
 
@@ -2412,15 +2431,17 @@ Unit             Counted flops   Flop cells   Clock gates  Cells        Cells a 
 ===============  ==============  ===========  ===========  ===========  ==============
 ``ing_packer``   4,354           4,296        137          16,561       3.9
 ``cell_asm``     8,827           8,833        406          34,084       3.9
-``cell_header``  6,583           6,587        391          19,553       3.0
+``cell_header``  6,727           6,731        393          19,233       2.9
 ``tx_spray``     4,565           4,562        8            10,214       2.2
-all four         24,329          24,278       942          80,412       3.3
+all four         24,473          24,422       944          80,092       3.3
 ===============  ==============  ===========  ===========  ===========  ==============
 
-The four units map to 80,412 cells, against the estimate of about 84,000 from the flop count at 3.5 cells a flop.
-Yosys merges or removes a few flops whose value is fixed or copied (58 in ``ing_packer``). ``cell_asm`` has the most
-logic besides its flops: the six row finders over 64 free flags, the two-level read of the row map, and the 256-bit
-AND-OR of the cell read over macro outputs, write buffers and the twelve store entries.
+The row of ``cell_header`` is that of commit a389f56 (``make unit-synth-one UNIT=cell_header``), with the three entries
+of the context buffer (section 1.2), and at the commit before it the same synthesis gave 6,587 flops, 391 clock gates
+and 18,760 cells. The four units map to 80,092 cells, against the estimate of about 84,000 from the flop count at 3.5
+cells a flop. Yosys merges or removes a few flops whose value is fixed or copied (58 in ``ing_packer``). ``cell_asm``
+has the most logic besides its flops: the six row finders over 64 free flags, the two-level read of the row map, and the
+256-bit AND-OR of the cell read over macro outputs, write buffers and the twelve store entries.
 
 The registers of the cell read and the packer's lane masks (sections 1.1 and 4.1) were added after that count. They
 hold 2,048 bits of bank words, their read and held flags and the delayed store picks in ``cell_asm``, and two 32-bit
@@ -3051,7 +3072,7 @@ all                                             225,889     248,786
 The runs used three scripts (the block's flow with every module kept in r20 and r27, the ABC area script in r23 and
 the single-unit target in r22), so the split between the levels is an estimate. The figure of ``cell_header`` is
 that of revision 1, because no synthesis by unit of revision 2's ``cell_header`` has been recorded. Synthesized alone
-(section 9.5), revision 2's ``cell_header`` holds 6,587 flops against 3,663 in run r20, so the ingress figure is
+(section 9.5), revision 2's ``cell_header`` holds 6,731 flops against 3,663 in run r20, so the ingress figure is
 probably low and the egress figure high by a few thousand cells. The top's figure holds none of its repeaters.
 
 Each level synthesized alone with the RTL fixes of runs r36 and r37 gives 103,836 cells and 28,457 flops for
