@@ -422,8 +422,11 @@ module cell_header
     assign hit_slot[k] = slot_valid[k] & (slot_row[k] == disp_trib);
   end
 
-  assign ctx_ready = hit_hdr | (|hit_slot) | ~(&slot_valid) | ~hdr_valid;
+  // Admission looks at the flags alone, so no tributary compare reaches the
+  // grant. A dispatch whose header is in a slot or in S3 may then wait while
+  // all three slots are full, although it would not read the macro.
   assign ctx_busy  = &slot_valid;
+  assign ctx_ready = ~(ctx_busy & hdr_valid);
 
   // The lowest valid slot is written in any cycle without a read, and a kept
   // header goes to the lowest empty slot, else to the slot being written.
