@@ -462,12 +462,14 @@ from it.
 
 A dispatch whose header has not yet reached the macro takes it from where it is and does not read the macro: from an
 entry of the context buffer, or from the header register while that header is in S3. The header is then not written,
-because row t is read only by this dispatch, and the dispatch needs no access to the macro. Only a dispatch whose header
-is already in the macro reads it, and it is admitted when an entry is empty or no new header comes in that cycle.
-Without this rule a dispatch granted from the push register met the next two headers in the buffer, as at the start of
-run burst, and its header reached the port 12 cycles after the handshake (case W15). A dispatch that reads the macro
-therefore waits only after three dispatch reads have met new headers with no cycle between them in which the macro had
-neither.
+because row t is read only by this dispatch, and the dispatch needs no access to the macro. Without this rule a dispatch
+granted from the push register met the next two headers in the buffer, as at the start of run burst, and its header
+reached the port 12 cycles after the handshake (case W15). Only a dispatch whose header is already in the macro reads
+it. A dispatch is admitted when an entry is empty or no new header comes in that cycle, a condition formed from the
+valid flags alone so that no tributary compare reaches the grant. A dispatch whose header is in an entry or in S3
+therefore also waits while the three entries are full and a header comes, although it would not read the macro. A
+dispatch waits for the buffer only after three dispatch reads have met new headers with no cycle between them in which
+the macro had neither.
 
 When cells finish in consecutive cycles, as in the round in which 128 tributaries started together all finish, a
 header reaches ``cell_header`` every cycle. The macro then writes one header a cycle and the run brings one, so each
@@ -485,8 +487,8 @@ context. The assembly rows and the store entry are free from then on. No seriali
 dispatch. A final word stored in the same cycle is taken from its new entry, and one written to the bank in the same
 cycle from the position-3 write buffer. A dispatch read of one half is admitted only when its final word is in the
 store or goes into it in that cycle, or no residue read uses that half's position-3 bank in that cycle, when no bank that the read uses has a
-full buffer and a new write in the same cycle, and, when it reads the context macro, when an entry of the header buffer
-is empty or no new header comes in that cycle. With these
+full buffer and a new write in the same cycle, and when an entry of the header buffer is empty or no new header comes
+in that cycle. With these
 rules no write buffer overflows without a packer stall other than the third S1 case of section 1.1. The admission
 waits are part of the design, and they occur only while ingress words are being packed. Waits for the residue reads
 and the header buffer are cut short by the two yields. A dispatch waits for a full buffer of a bank of words 0 to 2
@@ -1733,8 +1735,8 @@ needs a row, and of the S1 stalls only the pending wait, the buffer wait and the
 wait means that the tributary's previous cell is still queued or waiting for its read, and the new cell is queued
 behind it. One cycle of margin covers a single admission wait, yield or buffer wait on the cell's own path, and two
 such cycles exceed the limit. Cells that finish in consecutive handshakes do not wait for the context buffer, because
-a dispatch takes a header that has not reached the macro from an entry or from S3, and a dispatch that reads the macro
-waits for the buffer only when its three entries are full (section 1.2). A cell whose final word is in the position-3
+a dispatch takes a header that has not reached the macro from an entry or from S3, and a dispatch waits for the buffer
+only while its three entries are full and a header comes (section 1.2). A cell whose final word is in the position-3
 bank waits for residue reads one cycle at most, because the word in S1 yields in the first cycle without admission.
 
 The following cases are not excluded by these rules and exceed the limit:
@@ -2431,17 +2433,17 @@ Unit             Counted flops   Flop cells   Clock gates  Cells        Cells a 
 ===============  ==============  ===========  ===========  ===========  ==============
 ``ing_packer``   4,354           4,296        137          16,561       3.9
 ``cell_asm``     8,827           8,833        406          34,084       3.9
-``cell_header``  6,727           6,731        393          19,233       2.9
+``cell_header``  6,727           6,731        393          19,090       2.8
 ``tx_spray``     4,565           4,562        8            10,214       2.2
-all four         24,473          24,422       944          80,092       3.3
+all four         24,473          24,422       944          79,949       3.3
 ===============  ==============  ===========  ===========  ===========  ==============
 
-The row of ``cell_header`` is that of commit a389f56 (``make unit-synth-one UNIT=cell_header``), with the three entries
-of the context buffer (section 1.2), and at the commit before it the same synthesis gave 6,587 flops, 391 clock gates
-and 18,760 cells. The four units map to 80,092 cells, against the estimate of about 84,000 from the flop count at 3.5
-cells a flop. Yosys merges or removes a few flops whose value is fixed or copied (58 in ``ing_packer``). ``cell_asm``
-has the most logic besides its flops: the six row finders over 64 free flags, the two-level read of the row map, and the
-256-bit AND-OR of the cell read over macro outputs, write buffers and the twelve store entries.
+The row of ``cell_header`` is that of commit bd56066 (``make unit-synth-one UNIT=cell_header``), with the three entries
+of the context buffer (section 1.2), and at commit 1c66dc6, with one entry, the same synthesis gave 6,587 flops, 391
+clock gates and 18,760 cells. The four units map to 79,949 cells, against the estimate of about 84,000 from the flop
+count at 3.5 cells a flop. Yosys merges or removes a few flops whose value is fixed or copied (58 in ``ing_packer``).
+``cell_asm`` has the most logic besides its flops: the six row finders over 64 free flags, the two-level read of the row
+map, and the 256-bit AND-OR of the cell read over macro outputs, write buffers and the twelve store entries.
 
 The registers of the cell read and the packer's lane masks (sections 1.1 and 4.1) were added after that count. They
 hold 2,048 bits of bank words, their read and held flags and the delayed store picks in ``cell_asm``, and two 32-bit
