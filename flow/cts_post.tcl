@@ -232,3 +232,8 @@ estimate_parasitics -placement
 # Without repair the tree is as in the first report, and a brief one saves
 # ten minutes
 clock_report $::env(REPORTS_DIR)/4_cts.rpt "Clock tree built, repair $::env(CTS_REPAIR)" [expr {!$::env(CTS_REPAIR)}]
+
+# Last, since no resizer command follows in this session
+if {$::env(DESIGN_NAME) ne "salina_sar"} {
+  puts [format "cts_post: %d placement buffers of the old scan order removed" [scan_remove_buffers]]
+}

@@ -250,24 +250,30 @@ for {set index 0} {$index < $chain_count} {incr index} {
   stitch $index [lindex $after $index]
 }
 
-# Placement buffers that served the old order alone
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  dict for {inst unused} $::scan_buffers {
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} {
-      continue
+# Placement buffers that served the old order alone are removed at the end
+# of the stage by scan_remove_buffers. Removed here, before the repairs,
+# they left the resizer's levelized driver list holding their pins, and
+# repair_design stopped on ORD-2018.
+proc scan_remove_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    dict for {inst unused} $::scan_buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} {
+        continue
+      }
+      dict unset ::scan_buffers $inst
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
     }
-    dict unset ::scan_buffers $inst
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-    set found 1
   }
+  return $removed
 }
 
 # Every chain again from its pins, against the order just stitched
@@ -284,5 +290,5 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $report
 
-puts [format "scan_order: %d chains stitched again, leaf changes %d to %d, scan wire %.0f to %.0f um, %d placement buffers removed" \
-  $chain_count $old_changes $new_changes $old_wire $new_wire $removed]
+puts [format "scan_order: %d chains stitched again, leaf changes %d to %d, scan wire %.0f to %.0f um" \
+  $chain_count $old_changes $new_changes $old_wire $new_wire]
