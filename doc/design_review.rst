@@ -277,19 +277,19 @@ T3    An ODU4-rate tributary is read out    high      A ready bit for the slot a
       more. The tributary's partition
       fills and its cells are dropped as
       late and out of window.
-T4    128 ODU0-rate tributaries started     medium    None yet.                             Found by ``header_cycles``      open, not fixed: bench run burst fails header_cycles (44, seed 1), a listed miss of make sim (``BENCH_MISSES``); sign-off's bench runs it and fails. Of the 3,072 cells measured, 525 take more than 11 cycles, 492 of them 12 and 10 of them 40 to 44 (make sim at 1d98fbe, seed 1). In a probe of that run 41 dispatches waited for assembly admission, up to 34 cycles, every wait of 30 cycles or more for the full position-3 buffer, and 484 waited two cycles for the ingress context (``ctx_ready``), the wait behind most of the cells at 12.
+T4    128 ODU0-rate tributaries started     medium    None yet.                             Found by ``header_cycles``      open, not fixed: bench run burst fails header_cycles (45, seed 1), a listed miss of make sim (``BENCH_MISSES``); sign-off's bench runs it and fails. Of the 3,072 cells measured, 374 take more than 11 cycles, 353 of them 12 and 10 of them 44 or 45 (make sim at 5b8472b, seed 1). In a probe of that run 24 dispatches waited for assembly admission, up to 35 cycles, every wait of 30 cycles or more for the full position-3 buffer, and 350 waited two cycles for the ingress context (``ctx_ready``), the wait behind most of the cells at 12.
       together, then 16 bytes off the                                                       measured over every cell in
       cells and then with one cell of each                                                  top-level bench run burst,
       lost, as in run burst. A dispatch                                                     which covers it. A probe of
       granted on a free plane with a                                                        dispatch admission in a
-      credit waits up to 34 cycles for                                                      scratch build traced the wait.
+      credit waits up to 35 cycles for                                                      scratch build traced the wait.
       admission. Its final word is in its
       position-3 row, because the
       final-word store is full, and that
       bank's write buffer is full with a
       new write in every cycle of the
       wait. The header then reaches the
-      port up to 44 cycles after its
+      port up to 45 cycles after its
       completing word, calendar wait taken
       out, against the limit of 11
       (salina_sar interface, section 5.4).

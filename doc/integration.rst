@@ -595,8 +595,8 @@ bench run time                              104 s for sign-off's twelve runs aga
 mutant survivor 99                          ``bank_gate_rst[4]`` of the pool stuck at 0 is unobservable at the ports
                                             by reasoning, not proved, and caught only by a bound check of ``make sim``
                                             that sign-off's bench cannot use (salina_sar design review, section 12)
-bench run ``burst``                         fails as a listed miss with ``header_cycles`` at 44 against 11 (make sim
-                                            at 1d98fbe, seed 1), and sign-off's bench runs it on every level
+bench run ``burst``                         fails as a listed miss with ``header_cycles`` at 45 against 11 (make sim
+                                            at 5b8472b, seed 1), and sign-off's bench runs it on every level
                                             (salina_sar design review, section 4, case T4)
 bench run ``window``                        fails as a listed miss (salina_sar design review, section 3, case W10)
 protocol models                             not rerun on revision 3
