@@ -24,6 +24,7 @@ module cell_asm
   input  logic [2:0]                    full_bank,
   input  logic [5:0]                    full_row,
   input  logic [WORD_W-1:0]             full_data,
+  input  logic                          full_second,
   input  logic                          res_valid,
   input  logic [1:0]                    res_offer,
   input  logic [1:0]                    res_grant,
@@ -310,12 +311,15 @@ module cell_asm
   // position-3 bank, which then carries residues only. While every entry is
   // taken the word is written to its position-3 row.
   logic [FINALS-1:0]    final_stored;
+  logic [FINALS-1:0]    final_parked;
   logic [FINALS-1:0]    final_load;
+  logic [FINALS-1:0]    final_same;
   logic [FINALS-1:0]    final_match;
   logic [FINALS-1:0]    final_pick;
   logic [TRIB_W-1:0]    final_trib [FINALS];
   logic [WORD_W-1:0]    final_data [FINALS];
   logic [TRIB_W-1:0]    final_new_trib;
+  logic                 final_new_same;
   logic                 final_new_hit;
   logic                 final_room;
 
@@ -324,11 +328,12 @@ module cell_asm
   // same flags, so both agree on the room left.
   logic [FINALS-1:0]    final_taken;
 
-  assign final_taken    = final_stored | final_pick;
+  assign final_taken    = final_stored | final_pick | final_parked;
   assign final_room     = (final_taken != '1);
   assign final_in       = full_valid & (full_bank[1:0] == 2'd3) & final_room;
   assign final_new_trib = {full_bank[2], full_row};
-  assign final_new_hit  = final_in & (final_new_trib == disp_trib);
+  assign final_new_same = (final_new_trib == disp_trib);
+  assign final_new_hit  = final_in & ~full_second & final_new_same;
   assign final_valid    = final_taken;
 
   always_comb begin
@@ -337,7 +342,8 @@ module cell_asm
     for (int i = 0; i < FINALS; i++) begin
       final_load[i]  = final_in & ~final_taken[i] & ~taken;
       taken          = taken | final_load[i];
-      final_match[i] = final_stored[i] & (final_trib[i] == disp_trib);
+      final_same[i]  = (final_trib[i] == disp_trib);
+      final_match[i] = final_stored[i] & final_same[i];
     end
   end
 
@@ -347,14 +353,22 @@ module cell_asm
   assign final_held = (final_match != '0);
   assign final_hit  = final_held | final_new_hit;
 
+  // The final word of a second cell is parked until the read of the cell
+  // ahead, the only other read of its tributary, so that read does not take
+  // it. The entry then joins the stored ones.
   always_ff @(posedge clk) begin
     if (rst) begin
       final_stored <= '0;
+      final_parked <= '0;
       final_pick   <= '0;
     end else begin
       for (int i = 0; i < FINALS; i++) begin
         final_stored[i] <= (final_stored[i] & ~(disp_go & final_match[i]))
-                         | (final_load[i] & ~(disp_go & final_new_hit));
+                         | (final_load[i] & ~full_second & ~(disp_go & final_new_hit))
+                         | (final_load[i] & full_second & disp_go & final_new_same)
+                         | (final_parked[i] & disp_go & final_same[i]);
+        final_parked[i] <= (final_parked[i] & ~(disp_go & final_same[i]))
+                         | (final_load[i] & full_second & ~(disp_go & final_new_same));
         final_pick[i]   <= disp_go & (final_match[i] | (final_load[i] & final_new_hit));
       end
     end

@@ -26,6 +26,8 @@ module cell_header
   input  logic                   done_valid,
   input  logic [TRIB_W-1:0]      done_trib,
   input  logic [HDR_TIME_W-1:0]  done_time,
+  input  logic                   header_held,
+  output logic                   held_full,
   input  logic [17:0]            map_rows,
 
   // Dispatch queue
@@ -241,7 +243,8 @@ module cell_header
   // Dispatch queue
   // --------------------------------------------------------------------------
 
-  // A tributary holds at most one finished cell, so 128 entries never fill.
+  // Every finished cell holds three assembly rows until its read, so at most
+  // 128 are finished at once and 128 entries never fill.
   // The two oldest entries wait in head registers, refilled through a
   // two-level read that runs ahead of them.
   logic                 push_valid;
@@ -416,7 +419,65 @@ module cell_header
   logic [63:0]          ctx_wdata;
   logic [63:0]          ctx_rdata;
 
-  assign hit_hdr = hdr_valid & (hdr_trib == disp_trib);
+  // Held headers
+  // The header of a second cell whose cell ahead in the tributary is not yet
+  // read waits in one of two registers, because that cell still owns the
+  // row. It is open until that read, which the compare then tells apart from
+  // the second cell's own, and its dispatch takes it from the register. The
+  // packer starts a second cell only while a register is free.
+  logic               hdr_held;
+  logic [1:0]         held_valid;
+  logic [1:0]         held_open;
+  logic [1:0]         held_load;
+  logic [1:0]         held_same;
+  logic [1:0]         hit_held;
+  logic [63:0]        held_data [2];
+  logic [63:0]        held_hit_data;
+
+  assign hdr_held     = hdr_valid & header_held;
+  assign hit_hdr      = hdr_valid & ~header_held & (hdr_trib == disp_trib);
+  assign held_load[0] = hdr_held & ~held_valid[0];
+  assign held_load[1] = hdr_held & held_valid[0];
+  assign held_full    = &held_valid;
+
+  for (genvar k = 0; k < 2; k++) begin : g_held
+    logic               held_clk;
+    logic [TRIB_W-1:0]  row;
+    logic [63:0]        data;
+
+    assign held_same[k] = (row == disp_trib);
+    assign hit_held[k]  = held_valid[k] & ~held_open[k] & held_same[k];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_valid[k] <= 1'b0;
+        held_open[k]  <= 1'b0;
+      end else if (held_load[k]) begin
+        held_valid[k] <= 1'b1;
+        held_open[k]  <= ~(disp_go & (hdr_trib == disp_trib));
+      end else begin
+        held_valid[k] <= held_valid[k] & ~(disp_go & hit_held[k]);
+        held_open[k]  <= held_open[k] & ~(disp_go & held_same[k]);
+      end
+    end
+
+    clock_gate u_held_gate (
+      .clk     (clk),
+      .enable  (held_load[k]),
+      .reset   (1'b0),
+      .test_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      row  <= hdr_trib;
+      data <= hdr_data;
+    end
+
+    assign held_data[k] = data;
+  end
+
+  assign held_hit_data = ({64{hit_held[0]}} & held_data[0]) | ({64{hit_held[1]}} & held_data[1]);
 
   for (genvar k = 0; k < CTX_SLOTS; k++) begin : g_hit
     assign hit_slot[k] = slot_valid[k] & (slot_row[k] == disp_trib);
@@ -452,10 +513,10 @@ module cell_header
     slot_keep = (slot_free != '0) ? slot_free : slot_pick;
   end
 
-  assign ctx_read   = disp_go & ~hit_hdr & ~(|hit_slot);
+  assign ctx_read   = disp_go & ~hit_hdr & ~(|hit_slot) & ~(|hit_held);
   assign slot_write = slot_pick & {CTX_SLOTS{~ctx_read}};
   assign slot_taken = hit_slot & {CTX_SLOTS{disp_go}};
-  assign hdr_live   = hdr_valid & ~(disp_go & hit_hdr);
+  assign hdr_live   = hdr_valid & ~hdr_held & ~(disp_go & hit_hdr);
   assign hdr_write  = hdr_live & ~ctx_read & ~(|slot_valid);
   assign hdr_keep   = hdr_live & ~hdr_write;
 
@@ -522,7 +583,7 @@ module cell_header
 
   always_ff @(posedge clk) begin
     if (disp_go & ~ctx_read) begin
-      own_data <= hit_hdr ? hdr_data : hit_data;
+      own_data <= hit_hdr ? hdr_data : (|hit_held) ? held_hit_data : hit_data;
     end
   end
 

@@ -34,6 +34,7 @@ module ing_packer
   output logic                   done_valid,
   output logic [TRIB_W-1:0]      done_trib,
   output logic [HDR_TIME_W-1:0]  done_time,
+  output logic                   header_held,
 
   // Row allocation for words 0 to 2
   input  logic [7:0]             prefetch_valid,
@@ -47,8 +48,9 @@ module ing_packer
   input  logic [FINALS-1:0]      final_valid,
   input  logic [FINALS*TRIB_W-1:0] final_tribs,
 
-  // Context buffer of cell_header
+  // Context buffer and held headers of cell_header
   input  logic                   ctx_busy,
+  input  logic                   held_full,
 
   // Dispatch read of a finished cell
   input  logic                   disp_valid,
@@ -66,6 +68,7 @@ module ing_packer
   output logic [2:0]             asm_full_bank,
   output logic [5:0]             asm_full_row,
   output logic [WORD_W-1:0]      asm_full_data,
+  output logic                   asm_full_second,
   output logic                   asm_res_valid,
   output logic [1:0]             asm_res_offer,
   output logic [1:0]             asm_res_grant,
@@ -113,6 +116,7 @@ module ing_packer
   logic                   s2_last;
   logic                   s2_res;
   logic                   s2_behind;
+  logic                   s2_second;
   logic                   s2_read;
   logic                   s2_read_asm;
   logic [1:0]             s2_source;
@@ -129,6 +133,7 @@ module ing_packer
   logic                   s3_last;
   logic                   s3_res;
   logic                   s3_behind;
+  logic                   s3_second;
   logic                   s3_read_asm;
   logic [1:0]             s3_source;
   logic [WORD_W-1:0]      s3_rot;
@@ -143,6 +148,7 @@ module ing_packer
   logic                   s4_last;
   logic                   s4_res;
   logic                   s4_final_in_row;
+  logic                   s4_second;
   logic [WORD_W-1:0]      s4_rot;
   logic [WORD_W-1:0]      s4_residue;
 
@@ -297,14 +303,96 @@ module ing_packer
   assign source = prev1 ? SRC_PREV1 : prev2 ? SRC_PREV2 : prev3 ? SRC_PREV3 : SRC_MEMORY;
 
   // Finished cell ahead
-  // Only the word that would finish the next cell waits for the dispatch
-  // read; words 0 to 2 of the next cell go to rows of their own.
-  assign disp_same     = (disp_trib == s1_trib);
+  // Words 0 to 2 of the next cell go to rows of their own. The word that
+  // would finish the next cell waits for the dispatch read of the cell ahead
+  // unless it can become the second cell. A read of a cell with a second
+  // cell behind it leaves the tributary pending.
+  logic                   second_open;
+  logic                   second_open_q;
+  logic                   open_q1;
+  logic                   read_q1;
+  logic                   first_q1;
+  logic [TRIB_W-1:0]      second_trib;
+  logic                   second_room;
+  logic                   open_same;
+  logic                   ahead_stored;
+  logic                   second_ok;
+  logic                   as_second;
+
+  assign open_same     = second_open & (second_trib == s1_trib);
+  assign disp_same     = (disp_trib == s1_trib) & ~open_same;
   assign disp_now      = disp_go & disp_same;
   assign behind        = pending_now & ~disp_now;
-  assign wait_final[0] = last & pending_now;
-  assign wait_final[1] = last & pending_now & ~disp_same;
+  assign as_second     = last & pending_now & ~disp_now;
+  assign wait_final[0] = last & pending_now & ~second_ok;
+  assign wait_final[1] = last & pending_now & ~disp_same & ~second_ok;
   assign wait_row      = full & ~last & ~prefetch_valid[bank];
+
+  // Second cell
+  // A finishing word of a pending tributary may leave before the read of the
+  // cell ahead, so that the port's words behind it do not wait out that
+  // cell's calendar wait. One such cell is open at a time, until that read.
+  // It needs the final word of the cell ahead in the store and room there
+  // for its own, so that neither takes the position-3 row, and a free one of
+  // the two held-header registers of cell_header.
+  always_comb begin
+    ahead_stored = 1'b0;
+    for (int i = 0; i < FINALS; i++) begin
+      ahead_stored = ahead_stored | (final_valid[i] & (final_trib[i] == s1_trib));
+    end
+  end
+
+  assign second_ok = ~second_open & ~held_full & ahead_stored & second_room;
+
+  // Room for a final word stored three cycles from now, a cycle ahead. The
+  // count leaves one entry for the word in stage 1 before this cycle.
+  logic                   room_next;
+
+  always_comb begin
+    int unsigned taken;
+    taken = ((s2_valid & s2_last) ? 1 : 0) + ((s3_valid & s3_last) ? 1 : 0) + ((s4_valid & s4_last) ? 1 : 0);
+    for (int i = 0; i < FINALS; i++) begin
+      taken = taken + (final_valid[i] ? 1 : 0);
+    end
+    room_next = (taken + 2 <= FINALS);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_room <= 1'b0;
+    end else begin
+      second_room <= room_next;
+    end
+  end
+
+  // Open from the second cell's stage 1 to the read of the cell ahead. The
+  // flag clears a cycle after that read, from the registered read, and the
+  // read's own cycle is masked, so that no compare of the late dispatch
+  // tributary reaches it.
+  assign first_q1    = read_q1 & open_q1 & (disp_trib_q1 == second_trib);
+  assign second_open = second_open_q & ~first_q1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_open_q <= 1'b0;
+      open_q1       <= 1'b0;
+      read_q1       <= 1'b0;
+    end else begin
+      open_q1 <= second_open;
+      read_q1 <= disp_go;
+      if (accept & as_second) begin
+        second_open_q <= 1'b1;
+      end else if (first_q1) begin
+        second_open_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & as_second) begin
+      second_trib <= s1_trib;
+    end
+  end
 
   // Write buffer hazard
   // The word in stage 3 writes in the cycle this word reads. When that write
@@ -471,13 +559,14 @@ module ing_packer
     end
   end
 
-  // Dispatch reads of the last two cycles, whose flag clears are not yet seen
+  // Dispatch reads of the last two cycles, whose flag clears are not yet
+  // seen, leaving out the read of a cell with a second cell behind it
+  assign disp_go_q1 = read_q1 & ~first_q1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      disp_go_q1 <= 1'b0;
       disp_go_q2 <= 1'b0;
     end else begin
-      disp_go_q1 <= disp_go;
       disp_go_q2 <= disp_go_q1;
     end
   end
@@ -525,8 +614,9 @@ module ing_packer
   end
 
   // Finished-cell flags, set from stage 2 and cleared in the cycle after the
-  // dispatch read. A set and a clear in one cycle leave the flag set,
-  // because the set belongs to the newer cell.
+  // dispatch read of the tributary's last finished cell. A set and a clear
+  // in one cycle leave the flag set, because the set belongs to the newer
+  // cell.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
@@ -587,6 +677,7 @@ module ing_packer
     s2_last     <= last;
     s2_res      <= (sum[4:0] != 5'd0);
     s2_behind   <= behind;
+    s2_second   <= as_second;
     s2_read     <= read;
     s2_read_asm <= home_now;
     s2_source   <= source;
@@ -655,14 +746,21 @@ module ing_packer
     s3_last     <= s2_last;
     s3_res      <= s2_res;
     s3_behind   <= s2_behind & ~s2_done;
+    s3_second   <= s2_second;
     s3_read_asm <= s2_read_asm;
     s3_source   <= s2_source;
     s3_rot      <= rot_coarse;
   end
 
   logic                   s3_done;
+  logic                   s3_open;
 
   assign s3_done = disp_go & (disp_trib == s3_trib);
+
+  // The header of a second cell whose cell ahead is not yet read waits in
+  // cell_header, because that cell still owns the context row
+  assign s3_open     = s3_second & second_open & (second_trib == s3_trib);
+  assign header_held = s3_valid & s3_last & s3_open;
 
   // Rotate left by 0 to 7 bytes
   logic [WORD_W-1:0]      rot_fine;
@@ -771,6 +869,7 @@ module ing_packer
     s4_last         <= s3_last;
     s4_res          <= s3_res;
     s4_final_in_row <= s3_behind & ~s3_done & ~s3_final_next;
+    s4_second       <= s3_second;
     s4_rot          <= rot_fine;
     s4_residue      <= residue_next;
   end
@@ -814,6 +913,10 @@ module ing_packer
   assign asm_full_bank  = s4_bank;
   assign asm_full_row   = s4_last ? s4_trib[5:0] : s4_row;
   assign asm_full_data  = merged;
+
+  // A second cell's final word is parked in the store until the read of
+  // the cell ahead
+  assign asm_full_second = s4_second & second_open & (second_trib == s4_trib);
 
   // --------------------------------------------------------------------------
   // Final-word store flags of cell_asm

@@ -74,6 +74,8 @@ module sar_ingress
   logic                   done_valid;
   logic [TRIB_W-1:0]      done_trib;
   logic [HDR_TIME_W-1:0]  done_time;
+  logic                   header_held;
+  logic                   held_full;
 
   logic                   asm_read_valid;
   logic                   asm_read_half;
@@ -83,6 +85,7 @@ module sar_ingress
   logic [2:0]             asm_full_bank;
   logic [5:0]             asm_full_row;
   logic [WORD_W-1:0]      asm_full_data;
+  logic                   asm_full_second;
   logic                   asm_res_valid;
   logic [1:0]             asm_res_offer;
   logic [1:0]             asm_res_grant;
@@ -166,6 +169,7 @@ module sar_ingress
     .done_valid      (done_valid),
     .done_trib       (done_trib),
     .done_time       (done_time),
+    .header_held     (header_held),
     .prefetch_valid  (prefetch_valid),
     .alloc_valid     (alloc_valid),
     .alloc_bank      (alloc_bank),
@@ -175,6 +179,7 @@ module sar_ingress
     .final_valid     (final_valid),
     .final_tribs     (final_tribs),
     .ctx_busy        (ctx_busy),
+    .held_full       (held_full),
     .disp_valid      (disp_valid),
     .disp_go         (disp_go),
     .disp_trib       (disp_trib),
@@ -186,6 +191,7 @@ module sar_ingress
     .asm_full_bank   (asm_full_bank),
     .asm_full_row    (asm_full_row),
     .asm_full_data   (asm_full_data),
+    .asm_full_second (asm_full_second),
     .asm_res_valid   (asm_res_valid),
     .asm_res_offer   (asm_res_offer),
     .asm_res_grant   (asm_res_grant),
@@ -212,6 +218,7 @@ module sar_ingress
     .full_bank   (asm_full_bank),
     .full_row    (asm_full_row),
     .full_data   (asm_full_data),
+    .full_second (asm_full_second),
     .res_valid   (asm_res_valid),
     .res_offer   (asm_res_offer),
     .res_grant   (asm_res_grant),
@@ -258,6 +265,8 @@ module sar_ingress
     .done_valid  (done_valid),
     .done_trib   (done_trib),
     .done_time   (done_time),
+    .header_held (header_held),
+    .held_full   (held_full),
     .map_rows    (map_rows),
     .queue_valid (queue_valid),
     .queue_trib  (queue_trib),

@@ -137,6 +137,7 @@ module tx_spray
   logic                plane_free;
   logic                has_credit;
   logic                grant;
+  logic                spaced;
   logic                advance;
   logic                waiting;
 
@@ -145,7 +146,7 @@ module tx_spray
   assign entry_plane = cal_plane[entry];
   assign has_credit  = (credit[entry_plane] != 4'd0);
   assign plane_free  = (hold[entry_plane] == 4'd0) & ~(disp_valid & (disp_plane == entry_plane));
-  assign grant       = entry_valid & queue_valid & has_credit & plane_free & (~disp_valid | disp_go);
+  assign grant       = entry_valid & queue_valid & has_credit & plane_free & spaced & (~disp_valid | disp_go);
   assign advance     = ~entry_valid | grant;
   assign waiting     = entry_valid & ~grant & (~has_credit | ~queue_valid);
   assign switch_now  = switch_req & (advance | waiting);
@@ -162,6 +163,17 @@ module tx_spray
       pointer <= pointer + 1'b1;
     end
   end
+
+  // Two cells of one tributary are read at least three cycles apart, as
+  // when the second is pushed after the first one's read. Only a second cell
+  // of the packer can meet the first in the dispatch register or a cycle
+  // after its read.
+  logic                read_valid;
+  logic [TRIB_W-1:0]   read_trib;
+  logic [1:0]          read_plane;
+  logic [1:0]          read_rot;
+
+  assign spaced = ~(disp_valid & (queue_trib == disp_trib)) & ~(read_valid & (queue_trib == read_trib));
 
   // Dispatch register, one cell between grant and read
   assign disp_go = disp_valid & asm_ready & ctx_ready;
@@ -220,10 +232,6 @@ module tx_spray
   // Serializers
   // --------------------------------------------------------------------------
 
-  logic                read_valid;
-  logic [1:0]          read_plane;
-  logic [1:0]          read_rot;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
@@ -235,6 +243,7 @@ module tx_spray
   always_ff @(posedge clk) begin
     read_plane <= disp_plane;
     read_rot   <= disp_rot;
+    read_trib  <= disp_trib;
   end
 
   for (genvar p = 0; p < PLANES; p++) begin : g_plane
