@@ -155,21 +155,23 @@ the home flag is set or cleared at the end of S5 by a strobe decoded from that r
 came before that edge takes the home from S5 or S6 (section 4.1).
 
 A finished cell's final word normally does not use the position-3 bank at all. ``cell_asm`` keeps it in a final-word
-store of 12 entries (tributary and 256-bit word, in flops) from the S4 write until the dispatch read, and the word
-takes the lowest free entry. While all 12 entries are taken the word is written to its position-3 row, and the cell
-is read from there at dispatch. A full store therefore never stalls the packer, and a burst of finishing cells, as
-in case R2 of the salina_sar design review (128 cells), fills the store and continues through the position-3 banks.
-A dispatch compares its tributary with every entry and with the word being stored in the same cycle. Two cycles
-after the read, word 3 of the cell is taken from the entry through the cell read's merge, and the position-3 bank is
-not read. Admission ignores that bank for a word already in the store and for one stored in the dispatch cycle
-itself. The packer's full-word write comes from its S4 flops, so the second compare adds no late path to the grant.
-Revision 1 admitted only the first, so a cell dispatched from the push register, whose final word is stored in its
-read cycle, waited a cycle whenever a residue read used its position-3 bank in that cycle. The entry is free from
-the second cycle after the read, because the merge takes its word in the cycle before. Its flag to the packer shows
-it as taken until then, so both units count the same free entries. The valid and tributary flops of the store go to
-the packer as ports, so that it knows which position-3 rows are free. Revision 1 kept a copy of them in the packer,
-and revision 2 removes the copy (96 flops) so that the two can never disagree. A build of the revision 1 testbench
-with a counter, kept outside the repository, saw the runs burst and lockstep send 1,222 and 2,390 final words
+store of 12 entries (tributary and 256-bit word, in flops) from the S4 write until the dispatch read, and the word takes
+the lowest free entry. While all 12 entries are taken the word is written to its position-3 row, and the cell is read
+from there at dispatch. A full store therefore never stalls the packer, and a burst of finishing cells, as in case R2 of
+the salina_sar design review (128 cells), fills the store and continues through the position-3 banks. A dispatch
+compares its tributary with every entry and with the word being stored in the same cycle. Two cycles after the read,
+word 3 of the cell is taken from the entry through the cell read's merge, and the position-3 bank is not read. Admission
+ignores that bank for a word already in the store and for one stored in the dispatch cycle itself. The packer's
+full-word write comes from its S4 flops, so the second compare adds no late path to the grant. Revision 1 admitted only
+the first, so a cell dispatched from the push register, whose final word is stored in its read cycle, waited a cycle
+whenever a residue read used its position-3 bank in that cycle. The entry is free from the second cycle after the read,
+because the merge takes its word in the cycle before. Its flag to the packer shows it as taken until then, so both units
+count the same free entries. The final word of an open second cell (see below) is parked in its entry. A parked entry is
+taken but not matched, and it joins the stored entries at the next dispatch read of its tributary, which is the read of
+the cell ahead, or at once when that read comes in the cycle in which the word is stored. The valid and tributary flops
+of the store go to the packer as ports, so that it knows which position-3 rows are free. Revision 1 kept a copy of them
+in the packer, and revision 2 removes the copy (96 flops) so that the two can never disagree. A build of the revision 1
+testbench with a counter, kept outside the repository, saw the runs burst and lockstep send 1,222 and 2,390 final words
 through the position-3 banks and the run residue none.
 
 Every residue-store and assembly bank has a write buffer, with two entries on the residue store and the position-3
@@ -208,17 +210,29 @@ home.
 
 The pending flag of a tributary marks a finished cell not yet read by its dispatch. It is set at the end of the S2
 cycle of the word that finishes the cell, from the S2 registers, and cleared at the end of the cycle after the
-dispatch read, from a register that holds the tributary of the read. A set and a clear of one flag at the end of the
-same cycle leave it set. This happens when a finishing word leaves S1 in the cycle of its tributary's dispatch read,
-and the set then belongs to the newer cell (case W14). A finishing full word (position 3) of a pending
-tributary waits in S1 until the dispatch read. A tributary therefore never holds more than two cells, the finished
-one and its open one, and a final word never meets the final word of the cell before it. The full words at positions
-0 to 2 of the open cell do not wait for the dispatch, because they are written to rows of their own (section 1.2).
+dispatch read of the tributary's last finished cell, from a register that holds the tributary of the read. A set and
+a clear of one flag at the end of the same cycle leave it set. This happens when a finishing word leaves S1 in the
+cycle of its tributary's dispatch read, and the set then belongs to the newer cell (case W14). The full words at
+positions 0 to 2 of the open cell do not wait for the dispatch, because they are written to rows of their own
+(section 1.2).
+
+A finishing full word (position 3) of a pending tributary becomes a second cell of its tributary, and leaves S1,
+when no other second cell is open, the final word of the cell ahead is in the final-word store, the store will have
+room for this word in its S4 cycle and one of the two held-header registers of ``cell_header`` is free. Otherwise it
+waits in S1 until the dispatch read of the cell ahead. A second cell is open from its S1 cycle until the dispatch
+read of the cell ahead, and the packer keeps the open flag and the tributary. While it is open its final word is
+parked in the store and its header waits in a held-header register (section 1.2), because the cell ahead still owns
+its entry match and the tributary's context row. That read leaves the pending flag set. The room test is registered
+a cycle ahead from the store flags and the finishing words in S2 to S4, with one entry kept for the word in S1 then,
+so that neither final word of the tributary ever goes to its position-3 row and a final word never meets the final
+word of the cell ahead in that row. A tributary therefore holds at most two finished cells and its open one. The
+second cell keeps a finishing word from holding the port's words behind it for the calendar wait of the cell ahead,
+which would delay their headers (section 4).
 
 The packer stalls a word in S1 in five cases:
 
-* the word is a full word at position 3, its tributary is pending, and the dispatch read of that tributary is not in
-  the same cycle,
+* the word is a full word at position 3, its tributary is pending, it cannot become a second cell, and the dispatch
+  read that leaves its tributary without a finished cell is not in the same cycle,
 * the word is a full word at position 0 to 2 and the bank that takes it has no prefetched free row (section 1.2),
 * the word's S2 read would meet an S4 write that has only one possible bank, and that bank's buffer will be full in
   the next cycle,
@@ -361,14 +375,14 @@ cycles after it, S4 three cycles later). No write of the new owner can therefore
 a write of the old cell still in the bank's buffer is written before any write of the new owner, because each buffer
 drains in order.
 
-A bank runs out of rows only while it holds a word of a finished cell of its half, because without one it holds at
-most one word of each open cell of the 64 tributaries of the half, and the tributary that asks for a row holds none
-there yet. A word that finds no free row stalls in S1 (section 1.1) until a dispatch read of that half frees one.
-Dispatch reads never wait for the packer's progress, because the admission waits of this section end once S2 to S4
-have drained, which takes three cycles behind a stalled S1. A tributary holds at most two cells and never needs a
-third. After a core reset every free flag is set, every prefetched row and the queue are empty and no tributary is
-pending. The row map and the row fields of the queue carry no reset, because they are read only for rows that a word
-has written since.
+A bank runs out of rows only while it holds a word of a finished cell of its half, because without one it holds at most
+one word of each open cell of the 64 tributaries of the half, and the tributary that asks for a row holds none there
+yet. A word that finds no free row stalls in S1 (section 1.1) until a dispatch read of that half frees one. Dispatch
+reads never wait for the packer's progress, because the admission waits of this section end once S2 to S4 have drained,
+which takes three cycles behind a stalled S1. A tributary holds at most two finished cells and its open one, and never
+needs more. After a core reset every free flag is set, every prefetched row and the queue are empty and no tributary is
+pending. The row map and the row fields of the queue carry no reset, because they are read only for rows that a word has
+written since.
 
 Revision 2 had to let a tributary start its next cell before its finished cell is dispatched, which the lockstep case
 of the salina_sar design review needs (case R2, its residual). Whole-cell free lists give no gain there (case V5),
@@ -440,36 +454,44 @@ new sequence number. Every row of these tables has its own clock gate and loads 
 written: the register write data, the sequence number plus one, or the push register.
 
 The dispatch queue holds 128 entries of 25 bits (tributary and three rows), which absorbs bursts of up to 128 cells that
-finish together, and it never overflows, because each tributary has at most one finished cell. Its two oldest entries
-are kept in head registers, and the sprayer grants the first of them. The array is read through its own two levels from
-a read pointer that runs ahead of the head, one entry a cycle, while the head registers and the read in flight leave
-room. A push goes to a head register when one is free and the array and the read in flight hold no entry, and to the
-array otherwise. An entry written to the array in a cycle is read at the earliest in the next. A grant in a cycle in
-which the head registers and the array are empty takes the entry from the push register itself, and the entry then joins
-neither the head registers nor the array. This carries a cell from S2 to the dispatch register with no cycle lost. Every
-push is written into the array entry at the write pointer through that entry's clock gate, and only a push that goes to
-the array moves the pointer, so the grant, which decides where a push goes, reaches no entry gate. The entry at the
-write pointer is always free, because the queue holds at most 127 cells besides the one being pushed. The queue is kept
-out of the ingress context because that single-port macro is already read and written once per cell for the header. A
-header write that meets a dispatch read of the context, or a buffered header being written, waits in a buffer of three
-entries. In a cycle without a dispatch read the lowest valid entry is written, or else the header in S3. A header that
-waits goes to the lowest empty entry, or to the entry being written when all three are valid. Both choices are made from
-the valid flags alone, so the grant reaches only the macro's address select, enable and write enable. Each entry has its
-own clock gate, and the entry that a waiting header would take loads every header, because that entry is empty or
-emptied in the cycle, so loading a header that does not wait loses nothing. The buffer gains a header only in a cycle in
-which a dispatch read meets a new header, and loses one in a cycle with neither and when a dispatch takes its header
-from it.
+finish together, and it never overflows, because every finished cell holds a row in each of three banks of its half
+until its read, so that at most 128 cells are finished at once. Its two oldest entries are kept in head registers, and
+the sprayer grants the first of them. The array is read through its own two levels from a read pointer that runs ahead
+of the head, one entry a cycle, while the head registers and the read in flight leave room. A push goes to a head
+register when one is free and the array and the read in flight hold no entry, and to the array otherwise. An entry
+written to the array in a cycle is read at the earliest in the next. A grant in a cycle in which the head registers and
+the array are empty takes the entry from the push register itself, and the entry then joins neither the head registers
+nor the array. This carries a cell from S2 to the dispatch register with no cycle lost. Every push is written into the
+array entry at the write pointer through that entry's clock gate, and only a push that goes to the array moves the
+pointer, so the grant, which decides where a push goes, reaches no entry gate. The entry at the write pointer is always
+free, because the queue holds at most 127 cells besides the one being pushed. The queue is kept out of the ingress
+context because that single-port macro is already read and written once per cell for the header. A header write that
+meets a dispatch read of the context, or a buffered header being written, waits in a buffer of three entries. In a cycle
+without a dispatch read the lowest valid entry is written, or else the header in S3. A header that waits goes to the
+lowest empty entry, or to the entry being written when all three are valid. Both choices are made from the valid flags
+alone, so the grant reaches only the macro's address select, enable and write enable. Each entry has its own clock gate,
+and the entry that a waiting header would take loads every header, because that entry is empty or emptied in the cycle,
+so loading a header that does not wait loses nothing. The buffer gains a header only in a cycle in which a dispatch read
+meets a new header, and loses one in a cycle with neither and when a dispatch takes its header from it.
+
+The header of an open second cell (section 1.1) is not written, because the cell ahead still owns row t. It waits in
+one of two held-header registers (tributary, header, valid and open flags), which load from S3 when the packer marks
+the header as held. The register stays open until the dispatch read of the cell ahead, so that read, which compares
+the same tributary, does not take it, and it is freed by the second cell's own read. Two registers are kept because a
+header stays in its register after the cell ahead is read, and a second cell of the same or another tributary can
+open from the next cycle. The packer opens a second cell only while a register is free, and no other held header can
+be on its way to the registers then, because a header is held only while its cell is open.
 
 A dispatch whose header has not yet reached the macro takes it from where it is and does not read the macro: from an
-entry of the context buffer, or from the header register while that header is in S3. The header is then not written,
-because row t is read only by this dispatch, and the dispatch needs no access to the macro. Without this rule a dispatch
-granted from the push register met the next two headers in the buffer, as at the start of run burst, and its header
-reached the port 12 cycles after the handshake (case W15). Only a dispatch whose header is already in the macro reads
-it. A dispatch is admitted when an entry is empty or no new header comes in that cycle, a condition formed from the
-valid flags alone so that no tributary compare reaches the grant. A dispatch whose header is in an entry or in S3
-therefore also waits while the three entries are full and a header comes, although it would not read the macro. A
-dispatch waits for the buffer only after three dispatch reads have met new headers with no cycle between them in which
-the macro had neither.
+entry of the context buffer, from a held-header register, or from the header register while that header is in S3. The
+header is then not written, because row t is read only by this dispatch, and the dispatch needs no access to the macro.
+Without this rule a dispatch granted from the push register met the next two headers in the buffer, as at the start of
+run burst, and its header reached the port 12 cycles after the handshake (case W15). Only a dispatch whose header is
+already in the macro reads it. A dispatch is admitted when an entry is empty or no new header comes in that cycle, a
+condition formed from the valid flags alone so that no tributary compare reaches the grant. A dispatch whose header is
+in an entry or in S3 therefore also waits while the three entries are full and a header comes, although it would not
+read the macro. A dispatch waits for the buffer only after three dispatch reads have met new headers with no cycle
+between them in which the macro had neither.
 
 When cells finish in consecutive cycles, as in the round in which 128 tributaries started together all finish, a
 header reaches ``cell_header`` every cycle. The macro then writes one header a cycle and the run brings one, so each
@@ -508,7 +530,9 @@ being read in that cycle. A grant pops the queue, takes one credit and moves to 
 taken at an entry boundary, or while the sprayer waits at a valid entry whose plane has no credit or while no cell is
 waiting, so that software can take a plane without credit out of the calendar and a request on an idle transmit side
 completes. The new page starts at entry 0. A calendar write takes effect from the cycle after its register bus
-acknowledge.
+acknowledge. The sprayer does not grant a cell of the tributary of the cell in the dispatch register or of the cell
+read in the cycle before, so that two cells of one tributary are read at least three cycles apart and their headers
+leave at least three cycles apart. Only a second cell (section 1.1) can meet the cell ahead there.
 
 Each plane has a 4-bit credit counter, zero while its link is down, incremented by a returned credit (saturating at 15)
 and decremented by a grant. A grant loads the dispatch register with the queue head (tributary and three rows), the
@@ -1531,8 +1555,9 @@ fill count          ing_packer   128 x 7     fill update, L1 in P, L2 in S1     
 residue home        ing_packer   128 x 1     fill update, L1 in P, L2 in S1       fill update, flag at end of S5
                                  flags
 pending             ing_packer   128 x 1     fill update, L1 in P, L2 in S1       header build, set at end of S2;
-                                 flags                                            dispatch, cleared at end of D + 1;
-                                                                                  a set wins over a clear
+                                 flags                                            dispatch of the last finished cell,
+                                                                                  cleared at end of D + 1; a set wins
+                                                                                  over a clear
 ``ING_ENABLE``      cell_header  4 x 32      fill update, L1 in P, L2 in S1;      register access, at end of A + 1
                                              register access, one 32-bit word
 row map             cell_asm     128 x 3 x   header build, L1 in S1, L2 in S2     fill update, entry (t, w) in S2
@@ -1728,23 +1753,25 @@ H + 9    far repeater
 H + 10   ``fab_tx_sof`` on the port
 =======  =========================================================================================
 
-The limit of 11 cycles (salina_sar interface, section 5.4) therefore leaves one. Cycles are added by a skid-buffer
-wait of the finishing word, by an S1 stall of it, by the calendar (queue, credits, a busy plane) and by dispatch
-admission (section 1.2). Only the calendar wait is taken out of the ``header_cycles`` figure. A finishing word never
-needs a row, and of the S1 stalls only the pending wait, the buffer wait and the two yields can hold it. A pending
-wait means that the tributary's previous cell is still queued or waiting for its read, and the new cell is queued
-behind it. One cycle of margin covers a single admission wait, yield or buffer wait on the cell's own path, and two
-such cycles exceed the limit. Cells that finish in consecutive handshakes do not wait for the context buffer, because
-a dispatch takes a header that has not reached the macro from an entry or from S3, and a dispatch waits for the buffer
-only while its three entries are full and a header comes (section 1.2). A cell whose final word is in the position-3
-bank waits for residue reads one cycle at most, because the word in S1 yields in the first cycle without admission.
+The limit of 11 cycles (salina_sar interface, section 5.4) therefore leaves one. Cycles are added by a skid-buffer wait
+of the finishing word, by an S1 stall of it, by the calendar (queue, credits, a busy plane) and by dispatch admission
+(section 1.2). Only the calendar wait is taken out of the ``header_cycles`` figure. A finishing word never needs a row,
+and of the S1 stalls only the pending wait, the buffer wait and the two yields can hold it. A pending wait means that a
+cell ahead in the tributary is still queued or waiting for its read, and the new cell is queued behind it. It comes only
+when the finishing word cannot become a second cell (section 1.1). One cycle of margin covers a single admission wait,
+yield or buffer wait on the cell's own path, and two such cycles exceed the limit. Cells that finish in consecutive
+handshakes do not wait for the context buffer, because a dispatch takes a header that has not reached the macro from an
+entry or from S3, and a dispatch waits for the buffer only while its three entries are full and a header comes (section
+1.2). A cell whose final word is in the position-3 bank waits for residue reads one cycle at most, because the word in
+S1 yields in the first cycle without admission.
 
 The following cases are not excluded by these rules and exceed the limit:
 
-* The finishing word of a cell is held in the port behind the finishing word of a cell of another tributary that
-  waits in S1 for its pending flag. When it is the k-th word behind that word, its header leaves at the earliest
-  k + 8 cycles after that word leaves S1, which is k - 1 cycles after the one cycle behind the cell ahead that counts
-  as calendar wait, so a k of 3 or more gives 12 cycles or more.
+* The finishing word of a cell is held in the port behind the finishing word of a cell of another tributary that waits
+  in S1 for its pending flag, because another second cell is open, both held-header registers are taken, the final
+  word of the cell ahead is in its position-3 row or the store may be full. When it is the k-th word behind that word,
+  its header leaves at the earliest k + 8 cycles after that word leaves S1, which is k - 1 cycles after the one cycle
+  behind the cell ahead that counts as calendar wait, so a k of 3 or more gives 12 cycles or more.
 * A dispatch waits two cycles or more for a full write buffer of a bank of words 0 to 2, which needs a write held in
   that buffer and new writes to the bank in two consecutive cycles, as when the port passes on words that it held
   during a pending wait.
@@ -1823,8 +1850,8 @@ Field               Reader      Sources, youngest first
 ==================  ==========  =====================================================================================
 fill count          S1          new count of a word of t in S2, then in S3, then the level-2 select
 pending             S1          set by a final word of t in S2 or S3, else the level-2 select cleared by a dispatch
-                                read of t in this cycle or one of the two before (a set and a clear landing at the
-                                end of one cycle leave the flag set)
+                                read of t's last finished cell in this cycle or one of the two before (a set and a
+                                clear landing at the end of one cycle leave the flag set)
 residue home        S1          new home of a word of t in S5, then in S6, else the level-2 select or, after the
                                 first S1 cycle, the hold register (a word of t in S2 to S4 is the residue bypass,
                                 which needs no home)
@@ -1835,7 +1862,8 @@ queue head          G           head register, else the push register when the h
                                 empty
 cell words          D + 1       write buffer of each bank, else the macro, into the bank's register
 cell word 3         D + 2       final-word store entry (also one written in D), else the position-3 bank register
-header              D           header register in S3, else an entry of the context buffer, else a read of the macro
+header              D           header register in S3, else an entry of the context buffer or a held-header
+                                register, else a read of the macro
 free flags          finder      the prefetched row and the row of the allocation register are left out
 ==================  ==========  =====================================================================================
 
