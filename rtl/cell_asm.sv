@@ -6,7 +6,7 @@ module cell_asm
   import sar_pkg::*;
 #(
   parameter int FINALS   = 12,
-  parameter int DEPTH012 = 1,
+  parameter int DEPTH012 = 2,
   parameter int DEPTH3   = 2
 ) (
   input  logic                          clk,
