@@ -174,8 +174,7 @@ in the packer, and revision 2 removes the copy (96 flops) so that the two can ne
 testbench with a counter, kept outside the repository, saw the runs burst and lockstep send 1,222 and 2,390 final words
 through the position-3 banks and the run residue none.
 
-Every residue-store and assembly bank has a write buffer, with two entries on the residue store and the position-3
-banks and one entry on the six banks that hold words 0 to 2. In each cycle a read goes first, then the oldest
+Every residue-store and assembly bank has a write buffer of two entries. In each cycle a read goes first, then the oldest
 buffered write, and a new write that meets a read or a non-empty buffer joins the buffer. A read of a buffered row
 takes the youngest buffered data for that row. The row compares are made from flops while the macro is read. The
 packer's old residue and the residue read of a position-3 bank are then one AND-OR of the macro outputs and buffer
@@ -503,22 +502,23 @@ packer as a port. In the ingress unit bench of revision 1, the run that offers t
 top-level testbench's way went from 157.3 to 159.5 Gb/s of 159.1 over 200 rounds with this yield, and its backlog no
 longer grows with the run.
 
-At dispatch ``tx_spray`` reads all four words of the cell and its header in one cycle: rows r0 to r2 of the three
-banks 4h + ((w + t) mod 3), the final word from the store or row t[5:0] of bank 4h + 3, and row t of the ingress
-context. The assembly rows and the store entry are free from then on. No serializer reads the assembly after
-dispatch. A final word stored in the same cycle is taken from its new entry, and one written to the bank in the same
-cycle from the position-3 write buffer. A dispatch read of one half is admitted only when its final word is in the
-store or goes into it in that cycle, or no residue read uses that half's position-3 bank in that cycle, when no bank that the read uses has a
-full buffer and a new write in the same cycle, and when an entry of the header buffer is empty or no new header comes
-in that cycle. With these
-rules no write buffer overflows without a packer stall other than the third S1 case of section 1.1. The admission
-waits are part of the design, and they occur only while ingress words are being packed. Waits for the residue reads
-and the header buffer are cut short by the two yields. A dispatch waits for a full buffer of a bank of words 0 to 2
-only when the buffer already holds a write and another write to that bank comes in the read cycle, which needs writes
-to the bank in two consecutive cycles. A run of consecutive tributaries at one position writes each bank every third
-cycle, and the wait does not arise there. It is not bounded for an arbitrary stream, and a yield for it was measured
-on revision 1 and not kept, because it lost the 19 x 31-byte case of section 1.1 (190.1 Gb/s of 190.8 with a backlog
-of 45 words, and 189.6 Gb/s with 66).
+At dispatch ``tx_spray`` reads all four words of the cell and its header in one cycle: rows r0 to r2 of the three banks
+4h + ((w + t) mod 3), the final word from the store or row t[5:0] of bank 4h + 3, and row t of the ingress context. The
+assembly rows and the store entry are free from then on. No serializer reads the assembly after dispatch. A final word
+stored in the same cycle is taken from its new entry, and one written to the bank in the same cycle from the position-3
+write buffer. A dispatch read of one half is admitted only when its final word is in the store or goes into it in that
+cycle, or no residue read uses that half's position-3 bank in that cycle, when no bank that the read uses has a full
+buffer and a new write in the same cycle, and when an entry of the header buffer is empty or no new header comes in that
+cycle. With these rules no write buffer overflows without a packer stall other than the third S1 case of section 1.1.
+The admission waits are part of the design, and they occur only while ingress words are being packed. Waits for the
+residue reads and the header buffer are cut short by the two yields. A dispatch waits for a full buffer of a bank of
+words 0 to 2 only when both entries hold writes and another write to that bank comes in the read cycle. A bank of words
+0 to 2 is read only by dispatch, so its buffer holds two writes only after writes to it met dispatch reads of its half
+in two cycles, and a wait of two cycles also needs writes to the bank in both cycles of the wait. A run of consecutive
+tributaries at one position writes each bank every third cycle, and the wait does not arise there. It is not bounded for
+an arbitrary stream. A yield for it was measured on revision 1 and not kept, because it lost the 19 x 31-byte case of
+section 1.1 (190.1 Gb/s of 190.8 with a backlog of 45 words, and 189.6 Gb/s with 66). A yield in S1 comes three cycles
+before the write that it holds back, so it cannot end a wait whose writes are already in S2 to S4.
 
 1.3 Spraying and the planes
 ---------------------------
@@ -1501,8 +1501,7 @@ Instances          Macro             Address                   Contents and acce
                                      allocated. Bank 4         residue home 1, and a cell's final word only while the
                                      trib[6] + 3, row =        final-word store is full. A dispatch reads one row of three
                                      trib[5:0] for residue     or four banks of one half in one cycle, and writes that
-                                     home 1 and final words    meet a read wait in buffers of two entries on the
-                                                               position-3 banks and one on the others.
+                                     home 1 and final words    meet a read wait in buffers of two entries.
 ``u_ictx``         fakeram7_128x64   row = trib                Ingress context: the 64-bit header of the tributary's
                                                                finished cell, written when it is built and read at
                                                                dispatch. A header write that meets the read waits in a
@@ -1772,9 +1771,8 @@ The following cases are not excluded by these rules and exceed the limit:
   word of the cell ahead is in its position-3 row or the store may be full. When it is the k-th word behind that word,
   its header leaves at the earliest k + 8 cycles after that word leaves S1, which is k - 1 cycles after the one cycle
   behind the cell ahead that counts as calendar wait, so a k of 3 or more gives 12 cycles or more.
-* A dispatch waits two cycles or more for a full write buffer of a bank of words 0 to 2, which needs a write held in
-  that buffer and new writes to the bank in two consecutive cycles, as when the port passes on words that it held
-  during a pending wait.
+* A dispatch waits two cycles or more for a full write buffer of a bank of words 0 to 2, which needs both entries of
+  that buffer holding writes and new writes to the bank in two consecutive cycles.
 * A skid-buffer wait or an S1 stall of the finishing word is followed by an admission wait of its cell.
 
 The bench's ``header_cycles`` figure, measured in run workload, is the check of this rule.
@@ -2496,6 +2494,24 @@ Unit             Change                                                         
                  of the bank word registers (8 in the RTL, merged into 1)
 all three                                                                               +273
 ===============  =====================================================================  ======
+
+The second cell of section 1.1 and the second entry of the write buffers of banks 4h to 4h + 2 (section 1.2) change
+the four units as the following table gives. The figures are those of ``make unit-place`` of each unit (Yosys, SS
+corner, placement and timing repair) at commit 8921a24 and at commits 3e858a0 and cc65cc5. No synthesis of
+``sar_ingress`` with these changes has been recorded.
+
+===============  ==================================================================  ================  ================
+Unit             Change                                                              Flops             Cells
+===============  ==================================================================  ================  ================
+``ing_packer``   open flag and its registered read and open copies, tributary,       4,622 to 4,635    23,047 to 23,006
+                 room flag, second-cell tags of S2 to S4, less the clear register
+                 of the last read
+``cell_asm``     parked flags of the final-word store (12), second entry and ring    10,926 to 12,522  44,392 to 50,115
+                 pointers of the six write buffers of banks 4h to 4h + 2
+``cell_header``  two held-header registers (header, tributary, valid, open)          6,731 to 6,877    22,207 to 22,454
+``tx_spray``     tributary of the cell read in the cycle before                      4,562 to 4,569    16,352 to 16,466
+all four                                                                             +1,762            +6,043
+===============  ==================================================================  ================  ================
 
 9.6 Egress flop count
 ---------------------
