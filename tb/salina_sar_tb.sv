@@ -752,8 +752,9 @@ module salina_sar_tb;
     $display("traffic: %0d words in, %0d cells out, %0d lost stand-ins, %0d cells cut on transmit, %0d dropped by the planes",
              u_ingress.handshakes, released, lost, u_planes.tx_cut[0] + u_planes.tx_cut[1] +
              u_planes.tx_cut[2] + u_planes.tx_cut[3], u_planes.dropped);
-    $display("header latency: worst %0d cycles over %0d cells with no calendar wait", u_scoreboard.header_worst,
-             u_scoreboard.header_samples);
+    $display("header latency: worst %0d cycles over %0d cells, %0d of them with a calendar wait taken out, %0d not measured after a page switch",
+             u_scoreboard.header_worst, u_scoreboard.header_samples, u_scoreboard.header_waited,
+             u_scoreboard.header_switched);
     $display("loaded planes: %0d starts checked, %0d with the ingress port quiet (exactly 17 required), %0d later than 17 while words were packed, worst by %0d",
              u_scoreboard.loaded_checks, u_scoreboard.exact_count, u_scoreboard.slip_count, u_scoreboard.slip_worst);
     if (u_scoreboard.ambiguous != 0) begin
@@ -786,19 +787,23 @@ module salina_sar_tb;
     end
   endfunction
 
-  task automatic finish_run();
-    logic [31:0] data;
-    if (!finished) begin
-      u_scoreboard.final_check();
-      for (int p = 0; p < PLANES; p++) begin
-        if (!u_planes.credits_settled(p)) begin
-          fail($sformatf("plane %0d returned %0d receive credits for %0d cells since its link came up", p,
-                         u_planes.rx_pulses[p], u_planes.rx_headers[p]));
-        end
+  // Checks at the end of a run, or of a sequence before the next reset
+  task automatic final_checks();
+    u_scoreboard.final_check();
+    for (int p = 0; p < PLANES; p++) begin
+      if (!u_planes.credits_settled(p)) begin
+        fail($sformatf("plane %0d returned %0d receive credits for %0d cells since its link came up", p,
+                       u_planes.rx_pulses[p], u_planes.rx_headers[p]));
       end
-      reg_expect(REG_ID, ID_VALUE, "ID");
-      check_counters();
-      report_traffic();
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    check_counters();
+    report_traffic();
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      final_checks();
       $display("apb: %0d accesses", u_apb.accesses);
       $display("FIGURE cycles %0d", cycle);
       finished = 1'b1;
@@ -836,7 +841,7 @@ module salina_sar_tb;
   // ==========================================================================
 
   task automatic begin_run(longint watchdog, int step);
-    watchdog_cycles = watchdog;
+    watchdog_cycles = cycle + watchdog;
     dest_step       = step;
     next_base       = 0;
     check_apb_wait  = 1'b1;
@@ -886,9 +891,15 @@ module salina_sar_tb;
 
   // Header latency against the limit of 11 cycles
   task automatic check_header_cycles(longint least_samples);
+    foreach (u_scoreboard.header_over[latency]) begin
+      $display("header latency: %0d cells at %0d cycles", u_scoreboard.header_over[latency], latency);
+    end
     $display("FIGURE header_cycles %0d", u_scoreboard.header_worst);
     if (u_scoreboard.header_samples < least_samples) begin
       fail($sformatf("only %0d cells measured for header_cycles", u_scoreboard.header_samples));
+    end
+    if (u_scoreboard.header_switched != 0) begin
+      fail($sformatf("%0d cells left out of header_cycles after a transmit page switch", u_scoreboard.header_switched));
     end
     if (u_scoreboard.header_worst > 11) begin
       $display("MISS header_cycles %0d above 11", u_scoreboard.header_worst);
@@ -978,8 +989,6 @@ module salina_sar_tb;
     $display("workload: ingress %0.3f Gb/s, egress in the window %0.3f Gb/s, peak ingress backlog %0d words",
              ingress_gbps, u_scoreboard.plain_gbps(period_ns), u_ingress.backlog_peak);
     print_figure("payload_gbps", payload);
-    $display("workload: header latency from %0d cells with no calendar wait; worst %0d cycles after a wait ended",
-             u_scoreboard.header_samples, u_scoreboard.header_after_wait);
     if (payload < 200.0) begin
       $display("MISS payload_gbps %0.3f below 200", payload);
     end
@@ -3738,6 +3747,456 @@ module salina_sar_tb;
   endtask
 
   // ==========================================================================
+  // Receive cuts: a cell cut right behind a whole cell, stragglers, link falls
+  // ==========================================================================
+
+  // Signals driven by the plane model at the falling edge of port cycle c - 1
+  // are seen at the port in cycle c, so a change made after that edge takes
+  // effect in port cycle c + 1
+  task automatic after_edge(longint port_cycle);
+    if (cycle > port_cycle) begin
+      fail($sformatf("bench: step planned for cycle %0d reached in cycle %0d", port_cycle, cycle));
+    end
+    while (cycle < port_cycle) begin
+      @(negedge clk);
+    end
+    #(period_ns / 10.0);
+  endtask
+
+  // Quiet tributaries with one playout entry each at four words a visit,
+  // enabled together; the first cell of each re-locks it and plays out
+  task automatic quiet_group(int dests [$]);
+    logic [31:0] enables [4];
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_EGR_ENABLE + 16'(4 * k), enables[k]);
+    end
+    foreach (dests[i]) begin
+      int entry;
+      entry = free_play_entry();
+      play_table[entry] = dests[i];
+      reg_write(REG_PLAY_RATE + 16'(4 * dests[i]), 32'h40000);
+      reg_write(REG_PLAY_TARGET + 16'(4 * dests[i]), 32'h0);
+      reg_write(REG_PLAY_CAL + 16'(4 * entry), 32'h100 | 32'(dests[i]));
+      enables[dests[i] / 32][dests[i] % 32] = 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_write(REG_EGR_ENABLE + 16'(4 * k), enables[k]);
+    end
+    foreach (dests[i]) begin
+      forge_at(dests[i], i % PLANES, 0, cycle + 20 + 6 * i);
+    end
+    foreach (dests[i]) begin
+      wait_settled(dests[i], cycle + 60, 2000);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cuts: cell A whole on plane p (beats L - 16 to L), the header of cell B
+  // in L + 1, and B cut either by the header of cell C after 1 to 5 beats
+  // (the header alone up to the header and four payload beats) or by
+  // fab_peer_up low from L + 1 for 2 to 40 cycles, with C the first cell
+  // after the link is back. C belongs to an enabled tributary or to a
+  // disabled one. A must be released whole with its own data, which the
+  // scoreboard checks, B counts once in CNT_ABORT, and a kept C is released.
+  // B is the head of a quiet tributary, so it reserves nothing that lasts
+  // whether it is checked and then aborted or cancelled before its check.
+  // --------------------------------------------------------------------------
+
+  int cut_whole [$];
+  int cut_kept  [$];
+  int cut_open;
+  int cut_drop;
+  int cut_drop_seq;
+  int cut_failed [$];
+
+  // The whole cell's tributary is taken in turn; one left holding its cell
+  // is retired, so that the trials after it start clean
+  function automatic int take_quiet(ref int pool [$], ref int turn);
+    int dest;
+    dest = pool[turn % pool.size()];
+    turn++;
+    return dest;
+  endfunction
+
+  task automatic cut_behind_trial(int plane, int phase, int beats, int gap, bit keep, ref int whole_turn,
+                                  ref int kept_turn);
+    int          whole;
+    int          third;
+    int          whole_seq;
+    int          open_seq;
+    int          third_seq;
+    int          errors_before;
+    longint      released_whole;
+    longint      released_third;
+    longint      last_beat;
+    longint      whole_due;
+    longint      open_due;
+    longint      third_due;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    string       what;
+    string       cut;
+    string       fate;
+
+    whole = take_quiet(cut_whole, whole_turn);
+    third = keep ? take_quiet(cut_kept, kept_turn) : cut_drop;
+    if (beats > 0) begin
+      cut = $sformatf("B cut by C after %0d beats", beats);
+    end else begin
+      cut = $sformatf("B cut by fab_peer_up low for %0d cycles", gap);
+    end
+    fate = "dropped";
+    if (keep) begin
+      fate = "kept";
+    end
+    what = $sformatf("plane %0d phase %0d, %s, C %s", plane, phase, cut, fate);
+    reg_read(REG_CNT_ABORT, aborts_before);
+    errors_before  = errors;
+    released_whole = u_scoreboard.eg_cells[whole];
+    released_third = u_scoreboard.eg_cells[third];
+    whole_seq = int'(u_scoreboard.reorder.expected[whole]);
+    open_seq  = int'(u_scoreboard.reorder.expected[cut_open]);
+    third_seq = keep ? int'(u_scoreboard.reorder.expected[third]) : cut_drop_seq;
+    cut_drop_seq += keep ? 0 : 1;
+
+    // Beat L of the whole cell falls on the trial's phase of four cycles
+    last_beat = cycle + 40;
+    last_beat += (phase - int'(last_beat % 4) + 4) % 4;
+    whole_due = last_beat - 16;
+    open_due  = last_beat + 1;
+    header_cycle.delete();
+    forge_at(whole, plane, whole_seq, whole_due);
+    if (beats > 0) begin
+      third_due = open_due + beats;
+      forge_at(cut_open, plane, open_seq, open_due, beats);
+      forge_at(third, plane, third_seq, third_due);
+    end else begin
+      forge_at(cut_open, plane, open_seq, open_due);
+      after_edge(open_due - 1);
+      u_planes.set_link(plane, 1'b0);
+      after_edge(open_due + gap - 1);
+      u_planes.set_link(plane, 1'b1);
+      third_due = cycle + 2;
+      forge_at(third, plane, third_seq, third_due);
+    end
+
+    wait_settled(whole, last_beat + 40, 600);
+    if (keep) begin
+      wait_settled(third, cycle, 600);
+    end
+    wait_settled(cut_open, cycle, 100);
+    expect_port(whole, whole_seq, whole_due);
+    expect_port(cut_open, open_seq, open_due);
+    if (beats > 0) begin
+      expect_port(third, third_seq, third_due);
+    end else if (!header_cycle.exists({7'(third), 9'(third_seq)})) begin
+      fail($sformatf("cuts, %s: cell C never reached the port after the link came back", what));
+    end
+    reg_read(REG_CNT_ABORT, aborts_after);
+
+    if (u_scoreboard.eg_cells[whole] - released_whole != 1) begin
+      fail($sformatf("cuts, %s: whole cell A (tributary %0d seq %0d) released %0d times, expected once", what,
+                     whole, whole_seq, u_scoreboard.eg_cells[whole] - released_whole));
+    end
+    if (keep && u_scoreboard.eg_cells[third] - released_third != 1) begin
+      fail($sformatf("cuts, %s: cell C (tributary %0d seq %0d) released %0d times, expected once", what, third,
+                     third_seq, u_scoreboard.eg_cells[third] - released_third));
+    end
+    if (aborts_after - aborts_before != 32'd1) begin
+      fail($sformatf("cuts, %s: CNT_ABORT rose by %0d for the one cut cell B", what, aborts_after - aborts_before));
+    end
+    if (errors != errors_before) begin
+      cut_failed.push_back(errors - errors_before);
+      $display("cuts: FAIL %s, cycle %0d: %0d errors", what, last_beat, errors - errors_before);
+      foreach (cut_whole[i]) begin
+        if (cut_whole[i] == whole && u_scoreboard.reorder.holds_cell(whole)) begin
+          cut_whole.delete(i);
+          break;
+        end
+      end
+      foreach (cut_kept[i]) begin
+        if (keep && cut_kept[i] == third && u_scoreboard.reorder.holds_cell(third)) begin
+          cut_kept.delete(i);
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_cuts();
+    int     whole_turn;
+    int     kept_turn;
+    int     gaps [$];
+    int     trials;
+    int     quiet [$];
+
+    begin_run(160000, 37);
+    set_skews(0, 0, 0, 0, 0);
+    program_playout(0);
+    watch_dest = 0;
+    for (int t = 64; t < 88; t++) begin
+      cut_whole.push_back(t);
+    end
+    for (int t = 88; t < 100; t++) begin
+      cut_kept.push_back(t);
+    end
+    cut_open     = 40;
+    cut_drop     = 41;
+    cut_drop_seq = 0;
+    quiet = cut_whole;
+    foreach (cut_kept[i]) begin
+      quiet.push_back(cut_kept[i]);
+    end
+    quiet.push_back(cut_open);
+    quiet_group(quiet);
+
+    gaps = '{2, 3, 5, 8, 13, 21, 30, 40};
+    whole_turn = 0;
+    kept_turn  = 0;
+    trials     = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int keep = 0; keep < 2; keep++) begin
+          for (int beats = 1; beats <= 5; beats++) begin
+            cut_behind_trial(plane, phase, beats, 0, keep, whole_turn, kept_turn);
+            trials++;
+          end
+          cut_behind_trial(plane, phase, 0, gaps[trials % gaps.size()], keep, whole_turn, kept_turn);
+          trials++;
+          if (cut_whole.size() == 0 || cut_kept.size() == 0) begin
+            abandon_run($sformatf("cuts: every quiet tributary retired after %0d trials", trials));
+          end
+        end
+      end
+    end
+    $display("cuts: %0d trials, %0d failed", trials, cut_failed.size());
+    watch_dest = -1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // relock: tributary t, idle with nothing held and e its next sequence,
+  // gets a straggler e - 5 (late, within its 16-cell partition) on one plane
+  // and, some cycles behind it on another, e - 100 (late by more than the
+  // partition) followed by e - 99 and e - 98. The dropped straggler leaves t
+  // idle, so e - 100 re-locks t and the three cells are released. Up to 3
+  // cycles apart the two headers may be checked in either order, and the
+  // straggler is then late or out of window. Each trial has a tributary of
+  // its own, idle since its first cell, so that a failed trial leaves the
+  // others clean.
+  // --------------------------------------------------------------------------
+
+  localparam int RELOCK_TIMEOUT = 200;
+
+  task automatic relock_trial(int dest, int first_plane, int second_plane, int apart, output bit ok);
+    int          e;
+    int          errors_before;
+    longint      released;
+    longint      straggler_due;
+    longint      restart_due;
+    logic [31:0] late [2];
+    logic [31:0] window [2];
+    logic [31:0] relock [2];
+    string       what;
+
+    what = $sformatf("tributary %0d, straggler on plane %0d, re-lock candidate on plane %0d %0d cycles behind",
+                     dest, first_plane, second_plane, apart);
+    reg_read(REG_CNT_LATE, late[0]);
+    reg_read(REG_CNT_WINDOW, window[0]);
+    reg_read(REG_CNT_RELOCK, relock[0]);
+    errors_before = errors;
+    released      = u_scoreboard.eg_cells[dest];
+    e             = int'(u_scoreboard.reorder.expected[dest]);
+    if (u_scoreboard.reorder.idle_state(dest, cycle + 20) != 1) begin
+      fail($sformatf("bench: relock, %s: the tributary is not idle", what));
+    end
+
+    straggler_due = cycle + 20;
+    restart_due   = straggler_due + apart;
+    header_cycle.delete();
+    forge_at(dest, first_plane, (e + 507) % 512, straggler_due);
+    forge_at(dest, second_plane, (e + 412) % 512, restart_due, 0, 0, 1'b1);
+    forge_at(dest, second_plane, (e + 413) % 512, restart_due + 17);
+    forge_at(dest, second_plane, (e + 414) % 512, restart_due + 34);
+    wait_settled(dest, restart_due + 60, 600);
+    expect_port(dest, (e + 507) % 512, straggler_due);
+    expect_port(dest, (e + 412) % 512, restart_due);
+    reg_read(REG_CNT_LATE, late[1]);
+    reg_read(REG_CNT_WINDOW, window[1]);
+    reg_read(REG_CNT_RELOCK, relock[1]);
+
+    // Checked after the re-lock, the straggler is out of window; the model
+    // takes the port order, so its counts follow the block's order
+    if (apart <= 3 && late[1] == late[0] && window[1] - window[0] == 32'd1) begin
+      note($sformatf("relock, %s: the candidate was checked first", what));
+      u_scoreboard.reorder.outcome_count[int'(ARRIVE_LATE)]--;
+      u_scoreboard.reorder.outcome_count[int'(ARRIVE_WINDOW)]++;
+    end else if (late[1] - late[0] != 32'd1 || window[1] != window[0]) begin
+      fail($sformatf("relock, %s: CNT_LATE rose by %0d and CNT_WINDOW by %0d, expected the straggler %0d late",
+                     what, late[1] - late[0], window[1] - window[0], (e + 507) % 512));
+    end
+    if (relock[1] - relock[0] != 32'd1) begin
+      fail($sformatf("relock, %s: CNT_RELOCK rose by %0d, expected 1 for cell %0d", what, relock[1] - relock[0],
+                     (e + 412) % 512));
+    end
+    if (u_scoreboard.eg_cells[dest] - released != 3) begin
+      fail($sformatf("relock, %s: %0d cells released, expected cells %0d to %0d", what,
+                     u_scoreboard.eg_cells[dest] - released, (e + 412) % 512, (e + 414) % 512));
+    end
+    ok = errors == errors_before;
+    $display("relock: %s %s", ok ? "pass" : "FAIL", what);
+  endtask
+
+  task automatic run_relock();
+    int dests [$];
+    int pairs [4][2];
+    int failed;
+    int trial;
+    bit ok;
+
+    begin_run(60000, 37);
+    set_skews(0, 0, 0, 0, 0);
+    program_playout(0);
+    reg_write(REG_LOSS_TIMEOUT, 32'(RELOCK_TIMEOUT));
+    watch_dest = 0;
+    for (int k = 0; k < 24; k++) begin
+      dests.push_back(100 + k);
+      reg_write(REG_EGR_PART + 16'(4 * (100 + k)), 32'(16 * k) | (32'd16 << 16));
+    end
+    quiet_group(dests);
+    wait_cycles(RELOCK_TIMEOUT + 258 + 100);
+
+    pairs  = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 1}};
+    failed = 0;
+    trial  = 0;
+    foreach (pairs[k]) begin
+      for (int apart = 1; apart <= 6; apart++) begin
+        relock_trial(dests[trial], pairs[k][0], pairs[k][1], apart, ok);
+        failed += ok ? 0 : 1;
+        trial++;
+      end
+    end
+    $display("relock: %0d trials, %0d failed", trial, failed);
+    watch_dest = -1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // falls: fab_peer_up low for 1 to 5 cycles while a cell is open on plane
+  // p, in a cycle without a beat, the cell sending a beat every other cycle.
+  // The link comes up again with exactly RX_CREDITS pulses, since the cut
+  // cell returns none, the cut counts once in CNT_ABORT, and a whole cell
+  // after it is released.
+  // --------------------------------------------------------------------------
+
+  longint credit_pulses [PLANES];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (fab_rx_credit[p] === 1'b1) begin
+        credit_pulses[p]++;
+      end
+    end
+  end
+
+  task automatic fall_trial(int dest, int plane, int beats, int low, output bit ok);
+    int          e;
+    int          errors_before;
+    longint      due;
+    longint      fall;
+    longint      pulses;
+    longint      released;
+    logic [31:0] aborts [2];
+    string       what;
+
+    what = $sformatf("plane %0d low for %0d cycles after %0d beats", plane, low, beats);
+    reg_read(REG_CNT_ABORT, aborts[0]);
+    errors_before = errors;
+    released      = u_scoreboard.eg_cells[dest];
+    e             = int'(u_scoreboard.reorder.expected[dest]);
+
+    // Beats in due, due + 2 and on, so the cycle after the last kept beat has none
+    due  = cycle + 20;
+    fall = due + 2 * (beats - 1) + 1;
+    header_cycle.delete();
+    forge_at(dest, plane, e, due, 0, 1);
+    after_edge(fall - 1);
+    pulses = credit_pulses[plane];
+    u_planes.set_link(plane, 1'b0);
+    after_edge(fall + low - 1);
+    u_planes.set_link(plane, 1'b1);
+    wait_cycles(60);
+    pulses = credit_pulses[plane] - pulses;
+    expect_port(dest, e, due);
+
+    forge_at(dest, plane, e, cycle + 10);
+    wait_settled(dest, cycle + 60, 600);
+    reg_read(REG_CNT_ABORT, aborts[1]);
+    if (pulses != RX_CREDITS) begin
+      fail($sformatf("falls, %s: %0d receive credit pulses at link up, expected %0d", what, pulses, RX_CREDITS));
+    end
+    if (aborts[1] - aborts[0] != 32'd1) begin
+      fail($sformatf("falls, %s: CNT_ABORT rose by %0d for one cut cell", what, aborts[1] - aborts[0]));
+    end
+    if (u_scoreboard.eg_cells[dest] - released != 1) begin
+      fail($sformatf("falls, %s: %0d cells released after the link came back, expected 1", what,
+                     u_scoreboard.eg_cells[dest] - released));
+    end
+    ok = errors == errors_before;
+    $display("falls: %s %s, %0d pulses", ok ? "pass" : "FAIL", what, pulses);
+  endtask
+
+  task automatic run_falls();
+    int dest;
+    int single [$];
+    int lows [$];
+    int failed;
+    int trials;
+    bit ok;
+
+    begin_run(60000, 37);
+    set_skews(0, 0, 0, 0, 0);
+    program_playout(0);
+    dest = 46;
+    watch_dest = dest;
+    single.push_back(dest);
+    quiet_group(single);
+    lows   = '{1, 2, 3, 5};
+    failed = 0;
+    trials = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      foreach (lows[k]) begin
+        for (int beats = 2; beats <= 16; beats += 7) begin
+          fall_trial(dest, plane, beats, lows[k], ok);
+          failed += ok ? 0 : 1;
+          trials++;
+        end
+      end
+    end
+    $display("falls: %0d trials, %0d failed", trials, failed);
+    watch_dest = -1;
+  endtask
+
+  // ==========================================================================
+  // aborts with the receive cut cases
+  // ==========================================================================
+
+  // Sign-off runs at most twelve bench runs, so the aborts run goes on with
+  // cuts, relock and falls, each from a reset of its own. The end-of-run
+  // checks are made before each reset, which clears the block's counters and
+  // the scoreboard.
+  task automatic run_aborts_and_cuts();
+    run_aborts();
+    final_checks();
+    $display("run cuts from cycle %0d", cycle);
+    run_cuts();
+    final_checks();
+    $display("run relock from cycle %0d", cycle);
+    run_relock();
+    final_checks();
+    $display("run falls from cycle %0d", cycle);
+    run_falls();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3755,9 +4214,12 @@ module salina_sar_tb;
       "resets":   run_resets();
       "playout":  run_playout();
       "protocol": run_protocol();
-      "aborts":   run_aborts();
+      "aborts":   run_aborts_and_cuts();
       "limits":   run_limits();
       "window":   run_window();
+      "cuts":     run_cuts();
+      "relock":   run_relock();
+      "falls":    run_falls();
       default: begin
         fail($sformatf("unknown run %s", test_name));
       end
