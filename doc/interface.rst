@@ -112,14 +112,17 @@ Cell byte b is sent in payload beat 1 + b div 8, in bits 8(b mod 8) + 7 to 8(b m
 3.3 Ready
 ---------
 
-``ing_ready`` is low from the fall of ``rst_n`` and rises at edge 3 after ``rst_n`` rises (section 11.1). After
-that it can be low in a cycle n only while at least one cell that a handshake before cycle n completed has not yet
-started on its plane, that is, its header beat has not been seen on ``fab_tx_sof`` by cycle n. The packer holds words
-back only while it waits for the dispatch of such a cell. The word that would finish a tributary's next cell waits
-until the tributary's finished cell is dispatched. A full word for positions 0 to 2 waits while the assembly memory
-that takes it has no free row, which happens only while that memory holds a word of a finished cell. Other words wait
-for one cycle at a time, when a write of the packer must wait for a memory that a dispatch read holds, or when a word
-gives a memory or a header slot to a dispatch that waits for it.
+``ing_ready`` is low from the fall of ``rst_n`` and rises at edge 3 after ``rst_n`` rises (section 11.1). After that
+it can be low in a cycle n only while at least one cell that a handshake before cycle n completed has not yet started
+on its plane, that is, its header beat has not been seen on ``fab_tx_sof`` by cycle n. The packer holds words back
+only while it waits for the dispatch of such a cell. The word that would finish a tributary's next cell while its
+finished cell waits completes a second cell at once. It waits for that finished cell's dispatch only while another
+second cell is waiting for the dispatch of the cell ahead of it, both held-header registers are in use, the finished
+cell's last word is in the assembly memory instead of the final-word store, or the store has fewer than two free
+entries once the finishing words in the packer are counted. A full word for positions 0 to 2 waits while the assembly
+memory that takes it has no free row, which happens only while that memory holds a word of a finished cell. Other
+words wait for one cycle at a time, when a write of the packer must wait for a memory that a dispatch read holds, or
+when a word gives a memory or a header slot to a dispatch that waits for it.
 
 Back-to-back words of one tributary are never held back for any other reason, and one tributary at up to 200 Gb/s,
 with every entry of the active page valid and every plane holding credits, never sees ``ing_ready`` low.
@@ -603,20 +606,24 @@ bank)                                       the buffered row takes the buffered 
                                             when that buffer is still full.
 assembly write of a tributary's next cell   Fixed. The dispatched cell carries exactly its own 128 bytes. Words 0 to
 against the dispatch read of its finished   2 of the next cell are written to memory rows of their own before the
-cell                                        dispatch read, and the word that finishes the next cell waits for the
-                                            dispatch read, with the port stalling (section 3.3).
+cell                                        dispatch read. The word that finishes the next cell completes a second
+                                            cell, whose last word and header are kept apart from the finished cell
+                                            until its dispatch read, or waits for that read in the cases of section
+                                            3.3, with the port stalling.
 assembly write of any tributary against a   Fixed. The read goes first and the write waits in the bank's write
 dispatch read of the same bank              buffer, and a read of the buffered row takes the buffered data. A
                                             dispatch waits while a residue read uses its position-3 bank and while
                                             the bank's write buffer is full and a new write for the bank arrives. No
                                             byte is lost or reordered.
-header write of a finishing word against    Fixed. The read goes first and the header waits in a one-entry buffer.
+header write of a finishing word against    Fixed. The read goes first and the header waits in a three-entry buffer.
 the dispatch read of the ingress context    A dispatch whose header is still in that buffer or about to be written
                                             takes it from there and does not read the memory. A dispatch that reads
-                                            the memory waits while the buffer is full and another header arrives,
-                                            and a finishing word behind two finishing words holds back one cycle
-                                            while such a dispatch waits, so the port can stall for a cycle (section
-                                            3.3).
+                                            the memory waits while the buffer is full and another header arrives, and
+                                            a finishing word behind two finishing words holds back one cycle while
+                                            such a dispatch waits, so the port can stall for a cycle (section 3.3).
+                                            The header of a second cell is not written while the cell ahead is not
+                                            dispatched. It waits in a held-header register, from which its own
+                                            dispatch takes it.
 pool bank write against readout of the      Fixed. A write is never delayed, and a word is not picked for readout in a
 same bank                                   cycle in which its bank may be written. Released words always carry the
                                             data of their cell. A slot is released only when full, so a read never
