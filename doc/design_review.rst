@@ -1698,7 +1698,144 @@ keeps any that a later grid puts there. The top reads views without the M6 and M
 around the corridors (run r51), and it is routed with no violation on the partitions' placed views (run r56). Its
 routed DRC over the partitions' GDS waits for their final views. P6 stays open.
 
-14. Status
+14. Second cell of a tributary
+==============================
+
+Commits 3e858a0, 1f35003, e5c73b1 and cc65cc5 change the ingress to bring the header latency to 11 cycles. The word
+that finishes a tributary's next cell while its finished cell waits for dispatch can leave S1 as a second cell. One
+second cell is open at a time, until the dispatch read of the cell ahead. Its final word is parked in its entry of the
+final-word store (``final_parked`` of ``cell_asm``), its header waits in one of two held-header registers of
+``cell_header``, and ``tx_spray`` grants no cell of the tributary in the dispatch register or read in the cycle
+before, so two cells of one tributary are read at least three cycles apart. The write buffers of the banks of words
+0 to 2 go from one entry to two (``DEPTH012``). Specification sections 1.1 to 1.3 and 4 describe the change.
+
+The change costs 1,762 flops and 6,043 cells over the four units (specification section 9.5). The unit placements of
+the author (``make unit-place``, SS, placement parasitics, at 8921a24 and after the change) move the worst slack as the
+following table gives. This review did not run synthesis or placement.
+
+===============  ==========  ==========
+Unit             Before      After
+===============  ==========  ==========
+``ing_packer``   -62.2 ps    -74.1 ps
+``cell_asm``     -68.8 ps    -43.9 ps
+``tx_spray``     +93.2 ps    +31.2 ps
+``cell_header``  +148.4 ps   +146.3 ps
+===============  ==========  ==========
+
+The review read the RTL difference from main in full, with ``ing_packer``, ``cell_asm``, ``cell_header`` and
+``tx_spray`` whole, specification sections 1.1 to 1.3 and the table of section 9.5, and interface sections 3.3, 5.2,
+5.4 and 13.1. It did not read specification sections 4 and 4.1 in full, and it did not repeat the author's mix runs
+of seeds 1 to 24. It ran ``make sim`` on 968b3af (seed 1): every run passes but the listed misses burst and window,
+with ``header_cycles`` 11 and 200.052 Gb/s of payload in run workload, and ``header_cycles`` 45 in run burst (case
+T4). No fault that loses or reorders data was found. The findings are given in the following table.
+
+====  ====================================  ========  ====================================  ==============================  ============================
+No.   Failing case                          Severity  Fix                                   Covered by                      Status
+====  ====================================  ========  ====================================  ==============================  ============================
+W22   Interface section 3.3 says that the   low       Both sections give the exact          Bench runs b2b, credits,        fixed in the interface, c165137
+      word finishing a tributary's next               condition of the wait (``second_ok``  playout, protocol and
+      cell waits until the finished cell              of ``ing_packer``), the three-entry   workload, which open second
+      is dispatched, and section 13.1 says            buffer and the held header of a       cells.
+      the same and gives the header buffer            second cell.
+      one entry. The RTL of 3e858a0 lets
+      that word leave S1 as a second cell
+      (1,456 times in run b2b, seed 1),
+      and the buffer has three entries.
+W23   No bench run reaches several          medium    None yet. A bench case that reaches   The probe counts of section     open: 0 of each in the thirteen runs of make sim (seed 1); a scratch variant of run b2b meant to clear the enable of tributary 9 while its second cell was open did not reach that state within 20,000 cycles
+      branches of the change: a second                each branch and checks the cells of   14.1 in every run.
+      cell refused because the last word              the tributary. Until then these
+      of the cell ahead is in its                     branches rest on the reading of
+      position-3 row or the final-word                section 14.2.
+      store lacks room, a core reset or an
+      ``ING_ENABLE`` clear while a second
+      cell is open, a dispatch held by a
+      held header that arrives while the
+      three header slots are full, and a
+      page switch requested during a
+      spacing wait.
+W24   The packer's unit placement loses     medium    None yet. The added stall terms come  Placement of ``sar_ingress``    open: the author's ``make unit-place`` at 3e858a0, not run again by this review; no partition placement has the change
+      slack, from -62.2 to -74.1 ps                   from registers, and the 12 ps have    with the change.
+      (``disp_trib`` to ``word_take``,                not been traced to a gate.
+      ``alloc_valid`` from -57.1 to -64.6
+      ps), on the ingress partition's
+      known failing paths (case P3).
+====  ====================================  ========  ====================================  ==============================  ============================
+
+14.1 Probe counts
+-----------------
+
+A probe bound into ``sar_ingress`` of a scratch build outside the repository counted the events of the change in every
+run of ``make sim`` (seed 1), and every run gave the same verdict as without it. It also counted, and found in no run,
+a held-header load while both registers were valid, a second cell's final word sent to its position-3 row, more than
+one parked entry, and a dispatch that matched a held register and another header source at once. The runs that open
+second cells give the counts of the following table. Runs residue, lockstep, faults, resets, aborts, limits, burst and
+window open none.
+
+========  ======  ======  ======  =========  =========  =======  ======================
+Run       Opened  Held    Parked  Stored at  Read from  Spacing  S1 cycles waiting with
+                                  once       held       waits    a pending cell ahead
+========  ======  ======  ======  =========  =========  =======  ======================
+workload  147     99      73      24         99         60       18
+b2b       1,456   1,456   1,455   213        1,456      0        26,502
+credits   182     150     139     9          150        15       3,105
+playout   552     416     336     96         416        354      17
+protocol  12      12      12      0          12         0        122
+========  ======  ======  ======  =========  =========  =======  ======================
+
+A second cell whose cell ahead is read in the cycle after its S1 sends its header to the context as usual, and one
+whose cell ahead is read while its final word is in S4 stores that word at once, so a run can hold fewer headers and
+park fewer words than it opens second cells. Every waiting cycle had another second cell open or both held-header
+registers taken. None was refused for the store's room or for a last word in the position-3 row. Both held-header
+registers were valid in 19,962 cycles of run b2b and 106 of run workload. The write buffers of banks 4h to 4h + 2
+held two writes in 505 cycles of run residue and 48 of run lockstep, and in two cycles of each such a buffer held
+back a waiting dispatch.
+
+14.2 Hazards read in the RTL
+----------------------------
+
+The following hazards were worked through the RTL. Each is handled as stated, and the last column names the runs that
+reach it.
+
+==============================  ==============================================================  ====================
+Hazard                          How the RTL handles it                                          Reached by
+==============================  ==============================================================  ====================
+order of the two cells'         The queue is in finishing order, the spacing rule reads the     every run of the
+headers and words at the        second cell at least three cycles after the first, and the      table above
+plane ports                     first read takes only stored entries, so it leaves the parked
+                                word, which joins the stored entries at that read.
+sequence numbers                The second cell's S1 comes at least four cycles after the       every run of the
+                                first cell's, whose S3 writes the number, and a held header     table above
+                                keeps the number built in S2.
+context row and held headers    A held header is never written. It stays open until the read    every run of the
+                                of the cell ahead, also when that read comes in its load        table above
+                                cycle. The packer opens a second cell only with a register
+                                free, and the header of the one before is loaded by then,
+                                so a load never meets two valid registers.
+held header with full header    ``ctx_ready`` also falls for a held header, so a slot that      no run
+slots                           ``slot_keep`` loads is always emptied in that cycle.
+final-word store capacity       The room flag counts every taken entry (stored, picked or       no run refused a
+                                parked) and the finishing words in S2 to S4, and keeps two      second cell for it
+                                entries, so the second cell's final word always finds one.
+pending flag and residue        The read of the cell ahead is left out of ``disp_go_q1`` and    every run of the
+home                            ``disp_go_q2``, so the tributary stays pending. ``s2_done``     table above
+                                still clears ``s3_behind`` at that read, which only matters
+                                for a final word in the position-3 row, and both cells' final
+                                words are in the store.
+ING_ENABLE clear while a        Enables act on words in S1 only. The second cell is complete    no run
+second cell is open             when it opens and is dispatched as usual.
+core reset                      The open flag and its copies, the room flag, the parked and     no run
+                                held flags reset. Data registers are read only under them.
+link down                       The ingress does not see it. A read for a plane whose link is   run credits, 330
+                                down starts no cell, as for any cell.                           cycles
+page switch                     A spacing wait is neither a grant nor a credit or empty-queue   run credits, 2
+                                wait, so a request is taken at the next grant, at most two      switches while open;
+                                cycles after the read of the cell ahead. The order of cells     no request met a
+                                is unchanged.                                                   spacing wait
+third cell of one tributary     It waits while its own second cell is open and may become a     runs b2b and
+                                second cell from the cycle after the read of the cell ahead.    protocol
+==============================  ==============================================================  ====================
+
+15. Status
 ==========
 
 A finding is closed when the test or run that covers it has passed. Until then its status is open, and a finding
