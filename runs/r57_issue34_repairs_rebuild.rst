@@ -2,9 +2,9 @@
 .. r57_issue34_repairs_rebuild.rst    receive and header repairs, both partitions rebuilt
 .. ---------------------------------------------------------------------------
 
-===================================================================
+=====================================================================
 r57: receive-path and header latency repairs, both partitions rebuilt
-===================================================================
+=====================================================================
 
 Four faults were reported at the chip ports: a whole cell's last word lost
 when the next cell is cut within four beats, a re-lock candidate dropped
@@ -152,3 +152,69 @@ banks, whose clock pins the stage drives from their own buffers by the
 north edge, and 1,557 are data pins led by the ingress port's word
 register. Which of these took the 13,711 buffers was not traced, and run
 r56 recorded no such count to compare with.
+
+4 Global route
+--------------
+
+``sar_ingress`` on 8921a24 (8 threads, 1 h 10 min for the stage, 4.8 GB
+peak) routed without overflow. Its repair (``5_1_grt.rpt``):
+
+.. code-block:: text
+
+   before         SS setup WNS   -146.4 ps  TNS     -51923.7 ps  SS hold WNS    -27.7 ps  FF hold WNS    -24.6 ps  cells  144593  SLVT  4.52%
+   setup round 1  SS setup WNS    -97.3 ps  TNS     -22156.2 ps  SS hold WNS    -27.7 ps  FF hold WNS    -24.6 ps  cells  144768  SLVT  4.79%
+   setup round 2  SS setup WNS    -97.5 ps  TNS     -17668.9 ps  SS hold WNS    -27.7 ps  FF hold WNS    -24.6 ps  cells  144810  SLVT  4.90%
+   setup repair stopped after 2 rounds at its bound of 30 minutes
+   after          SS setup WNS   -102.1 ps  TNS     -17115.5 ps  SS hold WNS      2.9 ps  FF hold WNS     -6.8 ps  cells  146123  SLVT  4.86%
+
+Against run r56 (-166.3 ps, -6.4 ps SS and -23.4 ps FF) setup is 64 ps
+better and hold met at SS. The hold miss left is again the transmit
+planes' ``credit_port`` fed from ``fab_tx_credit`` (-6.8 ps at FF). The
+stop after a round without gain (3d40952) did not act: round 2 gained
+4.5 ns of TNS.
+
+``sar_egress`` on 1c66dc6 (6 threads) used all 50 overflow passes and
+ended with 14 overflows (M4 6, M5 5, M6 3; run r56: 3). Its repair was in
+its hold step at the end of the session, with setup near -230 ps and the
+pool's ``east_q`` and bank registers worst; it has no figure here.
+
+5 The second attempt at the header latency
+------------------------------------------
+
+Branch hdr12 (3e858a0, cc65cc5, merged as 8efc092) lets the word that
+finishes a tributary's next cell leave S1 as a second cell while the cell
+ahead waits for its dispatch, one such cell open at a time, and gives the
+write buffers of the banks of words 0 to 2 two entries. On the scratch mix
+(seeds 1 to 48) and the workload run (seeds 1 to 16) the worst header
+latency is 11. ``make sim`` at 8efc092 passes every run but the listed
+misses burst (45, unchanged) and window; the workload run reads 200.052
+Gb/s and 11 cycles. Workload seed 8 fails the bench's ingress rate check
+(199.723 Gb/s), as seeds 6 and 7 did before the change. The change costs
+1,762 flops and 6,043 cells over the four units. A review on branch review
+(design review section 14) found no fault and lists what no run reaches
+(W23).
+
+``sar_ingress`` placed with it (6 threads, separate build folder):
+
+.. code-block:: text
+
+   before   setup WNS   -271.9 ps  TNS   -112051.3 ps  hold WNS     -7.3 ps  cells  115224  SLVT   2.9%
+   after    setup WNS    -49.8 ps  TNS    -10005.9 ps  hold WNS     -7.3 ps  cells  115238  SLVT   3.2%
+
+Against -20.6 ps and -0.02 ns on 8921a24 (section 2) (at 8 threads, so the thread
+counts differ), the worst path from ``u_tx_spray.disp_trib`` into
+``u_cell_header.fetch_l1`` and the bank address of ``u_asm_2`` are the
+change's cost, 2.8 ps short of the placement target. The tree and routes
+of section 3 and 4 are of 8921a24, not of the RTL now on main.
+
+6 What failed or was not checked
+--------------------------------
+
+* No partition was detail-routed and no sign-off ran past the bench: issue
+  34's layout and sign-off are still to be done, on main's RTL.
+* Sign-off's coverage and mutant checks cannot run while run burst fails
+  (pending rows ``*:bench``, ``*:coverage``, ``*:mutants``).
+* The ingress tree's 13,711 hold buffers (at the bound) were not traced to
+  their endpoint kinds.
+* ``sar_egress``'s rise of balance (about 110 ps) and its hold skew inside
+  one reorder row were not traced.

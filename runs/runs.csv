@@ -124,3 +124,11 @@ r56-grt-top,89be234,global route of the top on the partitions' placed views with
 r56-route-top,89be234,detailed route of the top on the partitions' placed views at 4 threads (1 h 12 min; 15.1 GB peak),,,,0,0,,r56_third_rebuild_grt_repair.rst
 r55-pool_write,273d428,unit placement of pool_write alone with LEVEL=sar_egress (repair_timing and detailed placement; -3.3 ps at b2eefd1; before repair -11.8 and -69.3 ps),1,0,,,,2742,r55_pool_writer_path.rst
 r56-grt-egress,89be234,global route of sar_egress before its repair at 4 threads (50 overflow passes; 1 h 35 min),,,,3,,,r56_third_rebuild_grt_repair.rst
+r57-place-ingress-trial,1c66dc6,detailed placement of sar_ingress with repair at 4 threads (before -319.6; FF not recorded),-51,-2550,,,,,r57_issue34_repairs_rebuild.rst
+r57-place-ingress,8921a24,detailed placement of sar_ingress with repair at 8 threads (before -201.8; FF not recorded),-21,-22,,,,,r57_issue34_repairs_rebuild.rst
+r57-place-egress,1c66dc6,detailed placement of sar_egress with repair at 6 threads (before -336.6; FF not recorded),-160,-16888,,,,,r57_issue34_repairs_rebuild.rst
+r57-cts-ingress,8921a24,tree of sar_ingress with repair (13711 hold buffers at the bound; SS hold -28.8),-65,-20355,-61.3,,,,r57_issue34_repairs_rebuild.rst
+r57-cts-egress,1c66dc6,tree of sar_egress with repair (11305 hold buffers; SS hold -141.2),-231,-69000,-212.9,,,,r57_issue34_repairs_rebuild.rst
+r57-grt-ingress,8921a24,global route of sar_ingress with repair (before -146.4; SS hold +2.9 after),-102,-17116,-6.8,0,,,r57_issue34_repairs_rebuild.rst
+r57-grt-egress,1c66dc6,global route of sar_egress before its repair (50 overflow passes; repair not ended),,,,14,,,r57_issue34_repairs_rebuild.rst
+r57-place-ingress-hdr12,8efc092 RTL,detailed placement of sar_ingress with the second-cell change at 6 threads (before -271.9; FF not recorded),-50,-10006,,,,,r57_issue34_repairs_rebuild.rst
