@@ -42,31 +42,23 @@ rebuilt through global routing on the RTL before the last header change
 (-49.8 ps). No level was detail-routed or signed off in r57, so the layout
 and sign-off of these repairs are still to be done.
 
-Run r56 built both partitions from synthesis (67e1bff) through their clock
-trees and global routing, which now repairs timing with the router's
-parasitics. `sar_ingress` routes globally without overflow at -166.3 ps of
-setup and -6.4 ps of hold at SS (r56, 89be234). `sar_egress`'s global
-route left 3 overflows after 50 passes (r56), and no detailed route of it
-has ever ended. The newest detailed route and sign-off run of
-`sar_ingress` are those of run r53 (b625f13), with 599 router violations
-left and SIGNOFF OPEN on 19 passed checks. The top is detail-routed with
-no violation on the partitions' placed views, not yet on their final
-views, and revision B's ECO on that routed top adds or moves 0.105% of the
-cells, its detailed route not ended (r56). `make views` has run on placed
-databases only (r49).
+The newest detailed route and sign-off run of `sar_ingress` are those of
+run r53 (b625f13), with 599 router violations left and SIGNOFF OPEN on 19
+passed checks; `sar_egress` has never been detail-routed. The top is
+detail-routed with no violation on the partitions' placed views, and
+revision B's ECO on that routed top adds or moves 0.105% of the cells, its
+detailed route not ended (r56). `make views` has run on placed databases
+only (r49).
 
-Setup is missed at every level. `sar_ingress` places at -125.0 ps on a
-path from the packer's `s4_valid` into the assembly's allocator rows,
-through a cell that the placement repair left unsized for a reason not yet
-traced (r56). `sar_egress` places at -139.7 ps on the pool writer's
-candidate slot path (r56). Run r55 shortened that path in the RTL, but the
-partition has not been placed with it. The top reads -109.8 ps after its
-repair at global routing (r56). Hold is not closed either, at -6.4
-ps (SS) and -23.4 ps (FF) in `sar_ingress` after the repair at global
-routing and at -91.3 ps (SS) in `sar_egress` after its tree (r56). The core
-skew at FF misses 80 ps in both partitions (89.2 ps in r46, 188.8 ps in
-r52), in `sar_egress` because its latest sinks sit behind long tree wires
-while the balance pads at SS alone.
+Setup is missed at every level. `sar_ingress` reads -102.1 ps after its
+repair at global routing on 8921a24, with hold met at SS and -6.8 ps at FF
+(r57); with main's RTL it places at -49.8 ps, on the dispatch path into the
+context header fetch. `sar_egress` places at -160.4 ps on the arrival
+check's A2 decision into the plane's cell slot, leaves its tree at -230.7
+ps setup and -141.2 ps hold, and its global route keeps 14 overflows
+(r57). The top reads -109.8 ps after its repair at global routing (r56).
+The core skew at FF misses 80 ps in both partitions (89.2 ps in r46, 188.8
+ps in r52).
 
 `sar_ingress`'s routed database carries a column of router violations
 under the M9 strap at the mouth of the channel between `u_asm_3` and
@@ -75,7 +67,7 @@ the corridor against 1.6% (r53). The ECO stage's timing repair crashed on
 that routed database (r53), so it is off by default and the repair runs at
 global routing instead. At the chip pins the fabric outputs miss revision
 A's budget (r51) and both fabric groups miss revision B's (r56). The bench
-takes 104 s against 40 s (r50).
+takes 129 s against 40 s (r57).
 
 ## Targets against measured results
 
