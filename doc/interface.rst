@@ -125,7 +125,8 @@ words wait for one cycle at a time, when a write of the packer must wait for a m
 when a word gives a memory or a header slot to a dispatch that waits for it.
 
 Back-to-back words of one tributary are never held back for any other reason, and one tributary at up to 200 Gb/s,
-with every entry of the active page valid and every plane holding credits, never sees ``ing_ready`` low.
+with the 16 entries of the active page valid and repeating one order of the four planes, and every plane holding
+credits, never sees ``ing_ready`` low.
 
 The following table gives the sustained ingress rates that the design must hold.
 
@@ -241,13 +242,15 @@ header of the cell that used it.
 ------------------
 
 A cell's header reaches its plane's port within 11 cycles of the handshake that completed it, not counting its
-calendar wait. The calendar wait is the cycles in which the cell is queued behind the cell dispatched before it (until
-one cycle after that cell's header, three cycles when both are of one tributary), while the sprayer passes invalid
-entries to reach its entry, or while its entry's plane has no credit or is busy. For a cell that completes when the
-dispatch queue is empty and the plane of the current calendar entry is idle with a credit, ``fab_tx_sof`` is high no
-later than cycle n + 11, where cycle n is the completing handshake. The workload run reports the worst figure as
-``header_cycles``, with the calendar wait taken out. While other words are being packed, the dispatch read can also wait
-for the assembly or context memories (section 5.2). Those cycles are not a calendar wait and count in the figure.
+calendar wait. The calendar wait is the number of cycles by which the earliest header that the calendar allows comes
+after cycle n + 10, where cycle n is the completing handshake. That earliest header is the latest of the cycle after
+the header of the cell dispatched before it (the third cycle after it when both are of one tributary) plus one cycle
+for each invalid entry that the sprayer passes to reach the cell's entry, 17 cycles after the last header on the
+cell's plane, and 10 cycles after the credit pulse that the cell uses. For a cell that completes when the dispatch
+queue is empty and the plane of the current calendar entry is idle with a credit, ``fab_tx_sof`` is high no later than
+cycle n + 11. The workload run reports the worst figure as ``header_cycles``, with the calendar wait taken out. While
+other words are being packed, the dispatch read can also wait for the assembly or context memories (section 5.2).
+Those cycles are not a calendar wait and count in the figure.
 
 6. Fabric receive
 =================
