@@ -782,9 +782,10 @@ AR     c - 1  level 1 of both rows, header registered beside the datapath, t com
 A1     c      level 2 of both rows, merge the decisions of c - 2 and c - 1 (table below), restore fill time bits
               47:45, form e, held, the head and its offset h = head - base, compute for three distances (s - e,
               s - e - 1 and, after a re-lock of t in cycle c, s - s_prev) the late, out-of-window and re-lock
-              flags and slots, and register them with the comparisons of t and u against the operation in A2.
-              The slots are formed for each source of the head (the table, the head history register and the
-              head write-back register) and the source is chosen last. The flags take the merged ``advances``.
+              flags and slots, and register them with the comparisons of t and u against the operation in A2,
+              the loss sweep's visit in L4 and the flush tributary of c + 1. The slots are formed for each
+              source of the head (the table, the head history register and the head write-back register) and
+              the source is chosen last. The flags take the merged ``advances``.
 A2     c + 1  apply the decisions of cycle c, look up both candidate slots, decide the abort and then the
               header, and load the write-back registers, the tag pipeline and the plane state, with the
               distance from the new ``seq_base`` to the sequence number of the header then in AR
@@ -820,14 +821,16 @@ release or skip of t            c - 2,        A1     t             ``head_slot``
                                                                    cleared
 release of t                    c             A1     t             known from registers at the start of c, taken off the
                                                                    held count in A1 and selecting the advanced distance
-skip of t                       c             A2     t             registered at the end of c, selects the advanced
+skip of t                       c             A2     t (in A1)     registered at the end of c, selects the advanced
                                                                    distance and the next head
-flush of t, or t's walk busy    c - 2 to      A2     t             dropped (outcome 1)
+flush of t, or t's walk busy    c - 2 to      A2     t (in A1)     dropped (outcome 1), the walk compared in A2
                                 c + 1
 sweep visit of t                c - 2 to c    A1,    t             ``aged`` and ``restart`` from the sweep's write-back
-                                              A2                   and history registers (c - 2, c - 1 in A1, c in A2)
+                                              A2                   and history registers (c - 2, c - 1 in A1, c in A2,
+                                                                   compared on t in A1)
 slot decisions (reservation,    c             A2     slot number   from the slot write-back registers, a candidate that is
-abort, release, walk, fill)                                        reserved or full in them is taken, one freed is free
+abort, walk, fill)                                                 reserved or full in them is taken, one freed is free
+release of t                    c             A2     slot number   the head that A1 formed before the release is free
 the operation's own abort       c + 1         A2     slot number   applied first (reserved to empty, held - 1)
 ==============================  ============  =====  ============  =========================================================
 
@@ -855,12 +858,26 @@ that is not split into two registered levels. The candidates are known only at t
 decision window (B + 4 to B + 7 for a header in the port flop in B + 1) leaves no cycle for a second level. The read
 starts from registers, and its result feeds only the decision and the write-back registers, so the path ends in A2.
 
-A1 registers the head, the slot after it and the distance slots for e and for s_prev, and A2 chooses among them.
-Two of the choices are made in A2 without a read of their own. When the operation in A2 a cycle before re-locked t,
-the distance slot is the one for s_prev, and when a skip of t was decided a cycle before, the re-lock slot is the
-slot after the head. In both cases t held no cell other than those of the forwards, so every slot of t reads empty
-in the table and only the forwards of the last row of the table above, compared on the chosen slot number, can find
-it taken.
+A1 registers the head, the slot after it, the head before any release of t in c and the distance slots for e and
+for s_prev, and A2 chooses among them. Two of the choices are made in A2 without a read of their own. When the
+operation in A2 a cycle before re-locked t, the distance slot is the one for s_prev, and when a skip of t was decided
+a cycle before, the re-lock slot is the slot after the head. In both cases t held no cell other than those of the
+forwards, so every slot of t reads empty in the table and only the forwards of the last rows of the table above,
+compared on the chosen slot number, can find it taken.
+
+The table rows stand about 250 um west of the arrival datapath and its plane state, so no state of ``reorder`` enters
+the A2 decision other than as a single bit at its end. A1 compares t and u with the tributary of the sweep visit in
+L4, which is also that of a skip decided in c, and with the flush tributary of c + 1 (``flush_trib_next``). A2 then
+takes only ``sk_valid``, ``sw_wb_aged`` and ``flush_valid`` from ``reorder`` into the decision, and the issue of the
+cycle (``is_valid``, compared on t in A2) only takes one off the accepted cell's distance. It forms the decision both
+without and with the skip, and ``sk_valid`` selects one at the end. A late cell that is not idle is dropped and
+reserves nothing, so the chosen slot and its lookup follow the re-lock case before the idle test, which gates only the
+outcome. A release of another tributary cannot free a slot of t's partition, so A2 frees a slot only for t's own
+release, at the head that A1 formed before it. The abort's slot is freed in the lookup even when a flush of u in A2
+drops the abort, because that flush also drops the header (u = t) or leaves the slot outside t's partition. In run r58
+the placed worst path (-160.4 ps) ran from ``a2_hdr_trib`` through the skip compare, west to the re-lock slot select
+and its compare with ``rf_slot`` in ``reorder``, and back east to ``cell_slot``, with about 500 um of wire in one
+cycle.
 
 The A2 decision drives only write-back registers, the tag pipeline, the plane state and the counter pulses. It loads
 the header's row write (t, the new ``seq_base`` after a re-lock, ``held_in`` + 1 for an accept or re-lock, and
@@ -3027,6 +3044,9 @@ distance taken down for an issue in A1 or A2, the clearing of ``next_ready`` by 
 an A2 header of its tributary in L2, L3 and L4 (without it a reserved head is skipped, the skip of case V3), the
 withhold for a release of any tributary in L4, the forward of ``restart`` strobes, the ``restart`` of an abort of the
 head, the count rule for ``aged`` and the idle test.
+
+The model frees a slot in A2 for a release of any tributary, so the RTL's rule that only the tributary's own release
+frees one (section 1.4.4) is checked by a bound check of the testbench alone.
 
 Some rules of the withhold list protect no property of ownership, data or order. A header in L0 or L1 reserves its slot
 before the sweep's slot read in L3 and, when it takes the held count from zero, sends a ``restart`` strobe that the

@@ -95,6 +95,10 @@ module pool_write
   input  logic                      is_valid,
   input  logic [TRIB_W-1:0]         is_trib,
 
+  // Loss sweep visit deciding in this cycle (L4)
+  input  logic                      sv_valid,
+  input  logic [TRIB_W-1:0]         sv_trib,
+
   // Loss sweep write-back and history registers
   input  logic                      sw_wb_valid,
   input  logic [TRIB_W-1:0]         sw_wb_trib,
@@ -105,6 +109,7 @@ module pool_write
   // Flush of a tributary's old partition
   input  logic                      flush_valid,
   input  logic [TRIB_W-1:0]         flush_trib,
+  input  logic [TRIB_W-1:0]         flush_trib_next,
   input  logic [POOL_SLOT_W-1:0]    flush_base,
   input  logic [8:0]                flush_size,
   output logic                      walk_busy,
@@ -385,6 +390,9 @@ module pool_write
   logic                   a2_issue;
   logic                   a2_flush_seen;
   logic                   a2_flush_abort;
+  logic                   a2_flush_next;
+  logic                   a2_flush_abort_next;
+  logic                   a2_visit_same;
   class_t                 a2_class_normal;
   class_t                 a2_class_advanced;
   class_t                 a2_class_relocked;
@@ -392,6 +400,7 @@ module pool_write
   logic [8:0]             a2_dist_relocked;
   logic [POOL_SLOT_W-1:0] a2_cand_head;
   logic [POOL_SLOT_W-1:0] a2_cand_next;
+  logic [POOL_SLOT_W-1:0] a2_freed_head;
   logic [POOL_SLOT_W-1:0] a2_cand_normal;
   logic [POOL_SLOT_W-1:0] a2_cand_relocked;
   logic [8:0]             a2_seq_relock;
@@ -648,40 +657,44 @@ module pool_write
   end
 
   always_ff @(posedge clk) begin
-    a2_trib           <= a1_trib;
-    a2_seq_q          <= a1_seq;
-    a2_fill_time      <= a1_fill_time;
-    a2_plane          <= op_plane;
-    a2_utrib          <= a1_abort_trib;
-    a2_abort_slot     <= cell_slot[op_plane];
-    a2_enable         <= ar_enable;
-    a2_relock_flag    <= relock_m;
-    a2_aged           <= aged_m & ~restart_m;
-    a2_busy           <= busy_m | release_now
-                       | (a2_abort & (a2_utrib == a1_trib));
-    a2_empty          <= held_void_m ? ~(prev_abort_t | own_abort_t) : held_diff == 9'(held_taken);
-    a2_prev_hdr       <= prev_hdr_t;
-    a2_release        <= release_now;
-    a2_issue          <= is_valid & (is_trib == a1_trib);
-    a2_flush_seen     <= (flush_valid & (flush_trib == a1_trib))
-                       | (flush_q1 & (flush_trib_q1 == a1_trib))
-                       | (flush_q2 & (flush_trib_q2 == a1_trib));
-    a2_flush_abort    <= flush_valid & (flush_trib == a1_abort_trib);
-    a2_class_normal   <= classify(dist_normal, part_size_full);
-    a2_class_advanced <= classify(dist_advanced, part_size_full);
-    a2_class_relocked <= classify(dist_relocked, part_size_full);
-    a2_dist_normal    <= dist_normal;
-    a2_dist_relocked  <= dist_relocked;
-    a2_cand_head      <= release_now ? head_next : head_m;
-    a2_cand_next      <= head_next;
-    a2_cand_normal    <= source_slot[source];
-    a2_cand_relocked  <= source_relocked[source];
-    a2_seq_relock     <= a1_seq - advances_m - 9'(release_now);
-    a2_held_in        <= held_in_m;
-    a2_held_relock    <= held_out_a1 + 9'd1;
-    a2_ab_held_in     <= ab_held_in_m;
-    a2_ab_held_out    <= ab_held_out_m;
-    a2_ab_held_void   <= ab_held_void_m;
+    a2_trib             <= a1_trib;
+    a2_seq_q            <= a1_seq;
+    a2_fill_time        <= a1_fill_time;
+    a2_plane            <= op_plane;
+    a2_utrib            <= a1_abort_trib;
+    a2_abort_slot       <= cell_slot[op_plane];
+    a2_enable           <= ar_enable;
+    a2_relock_flag      <= relock_m;
+    a2_aged             <= aged_m & ~restart_m;
+    a2_busy             <= busy_m | release_now
+                         | (a2_abort & (a2_utrib == a1_trib));
+    a2_empty            <= held_void_m ? ~(prev_abort_t | own_abort_t) : held_diff == 9'(held_taken);
+    a2_prev_hdr         <= prev_hdr_t;
+    a2_release          <= release_now;
+    a2_issue            <= is_valid & (is_trib == a1_trib);
+    a2_flush_seen       <= (flush_valid & (flush_trib == a1_trib))
+                         | (flush_q1 & (flush_trib_q1 == a1_trib))
+                         | (flush_q2 & (flush_trib_q2 == a1_trib));
+    a2_flush_abort      <= flush_valid & (flush_trib == a1_abort_trib);
+    a2_flush_next       <= flush_trib_next == a1_trib;
+    a2_flush_abort_next <= flush_trib_next == a1_abort_trib;
+    a2_visit_same       <= sv_valid & (sv_trib == a1_trib);
+    a2_class_normal     <= classify(dist_normal, part_size_full);
+    a2_class_advanced   <= classify(dist_advanced, part_size_full);
+    a2_class_relocked   <= classify(dist_relocked, part_size_full);
+    a2_dist_normal      <= dist_normal;
+    a2_dist_relocked    <= dist_relocked;
+    a2_cand_head        <= release_now ? head_next : head_m;
+    a2_cand_next        <= head_next;
+    a2_freed_head       <= head_m;
+    a2_cand_normal      <= source_slot[source];
+    a2_cand_relocked    <= source_relocked[source];
+    a2_seq_relock       <= a1_seq - advances_m - 9'(release_now);
+    a2_held_in          <= held_in_m;
+    a2_held_relock      <= held_out_a1 + 9'd1;
+    a2_ab_held_in       <= ab_held_in_m;
+    a2_ab_held_out      <= ab_held_out_m;
+    a2_ab_held_void     <= ab_held_void_m;
   end
 
   // ==========================================================================
@@ -734,28 +747,31 @@ module pool_write
     return taken | (table_taken & ~freed);
   endfunction
 
+  // The table rows stand far from this datapath, so each input from
+  // reorder enters the decision late, as one bit, with its compares made in
+  // A1. Both outcomes of a skip of t decided a cycle before are formed and
+  // sk_valid selects one last. Only t's own release can free a slot of t's
+  // partition, so the release free is taken from A1's head.
   logic                   skip_now;
+  logic                   abort_kept;
   logic                   prev_added;
   logic                   prev_relocked;
-  logic                   advanced;
-  class_t                 a2_class;
-  // A distance of 256 or more is late or out of window
-  // verilator lint_off UNUSEDSIGNAL
-  logic [8:0]             a2_distance;
-  // verilator lint_on UNUSEDSIGNAL
   logic                   own_abort;
   logic                   own_abort_same;
   logic                   dropped;
   logic                   empty;
   logic                   aged_now;
   logic                   idle;
-  logic                   relock;
-  logic [POOL_SLOT_W-1:0] relock_slot;
   logic [POOL_SLOT_W-1:0] distance_slot;
-  logic [POOL_SLOT_W-1:0] reserve_slot;
-  logic                   relock_taken;
   logic                   distance_taken;
-  logic                   dup;
+  logic [POOL_SLOT_W-1:0] relock_slot  [2];
+  logic                   relock_taken [2];
+  // A distance of 256 or more is late or out of window
+  // verilator lint_off UNUSEDSIGNAL
+  logic [8:0]             a2_distance;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [POOL_SLOT_W-1:0] reserve_slot;
+  logic                   relock_case;
   logic                   accept;
   logic                   relock_ok;
   logic                   drop_disabled;
@@ -764,58 +780,92 @@ module pool_write
   logic                   drop_dup;
 
   // The operation in A2 a cycle ago has its writes in the write-back registers
-  assign skip_now       = sk_valid & (sk_trib == a2_trib);
+  assign skip_now       = sk_valid & a2_visit_same;
   assign prev_added     = a2_prev_hdr & hdr_wb.valid & hdr_wb.clear;
   assign prev_relocked  = a2_prev_hdr & hdr_wb.valid & hdr_wb.seq_we;
-  assign advanced       = a2_release | skip_now;
-  assign own_abort      = a2_abort & ~a2_flush_abort & ~(flush_valid & (flush_trib == a2_utrib));
+  assign abort_kept     = a2_abort & ~a2_flush_abort;
+  assign own_abort      = abort_kept & ~(flush_valid & a2_flush_abort_next);
   assign own_abort_same = own_abort & a2_hdr & (a2_utrib == a2_trib);
   assign a2_abort_live  = own_abort;
 
-  always_comb begin
-    if (prev_relocked) begin
-      a2_class    = a2_class_relocked;
-      a2_distance = a2_dist_relocked;
-    end else if (advanced) begin
-      a2_class    = a2_class_advanced;
-      a2_distance = a2_dist_normal - 9'd1;
-    end else begin
-      a2_class    = a2_class_normal;
-      a2_distance = a2_dist_normal;
-    end
-  end
-
-  assign aged_now = (sw_wb_valid & (sw_wb_trib == a2_trib)) ? sw_wb_aged : a2_aged;
+  assign aged_now = a2_visit_same ? sw_wb_aged : a2_aged;
   // Only accepted and re-locked headers end idleness, and one from the
   // operation ahead in A2 counts through prev_added, in empty
-  assign idle     = aged_now & ~a2_busy & ~skip_now;
+  assign idle     = aged_now & ~a2_busy;
   assign empty    = a2_empty & ~prev_added;
-  assign dropped  = ~a2_enable | a2_flush_seen | (flush_valid & (flush_trib == a2_trib))
+  assign dropped  = ~a2_enable | a2_flush_seen | (flush_valid & a2_flush_next)
                   | (walk_busy & (walk_trib == a2_trib));
-
-  // A late cell re-locks only after the tributary has been idle for the loss
-  // timeout, so a straggler never moves the expected sequence back
-  assign relock = empty & ((a2_relock_flag & ~prev_added) | a2_class.ahead | (a2_class.far_late & idle));
 
   // Both candidates are read in one level from registers. After a re-lock
   // of the tributary in the previous cycle, or with a skip decided in it,
   // the tributary held no other cell, so its slots read empty in the table
-  // and only the forwards can find the candidate taken.
-  assign relock_slot    = skip_now ? a2_cand_next : a2_cand_head;
+  // and only the forwards can find the candidate taken. The abort's slot is
+  // freed even when a flush of u in A2 drops the abort, because that flush
+  // drops the header too (u = t) or leaves the slot outside t's partition.
+  assign relock_slot[0] = a2_cand_head;
+  assign relock_slot[1] = a2_cand_next;
   assign distance_slot  = prev_relocked ? a2_cand_relocked : a2_cand_normal;
-  assign relock_taken   = slot_view(slot_taken[a2_cand_head], relock_slot, res_wb, fill_wb, free_wb,
-                                    walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
   assign distance_taken = slot_view(slot_taken[a2_cand_normal] & ~prev_relocked, distance_slot, res_wb,
-                                    fill_wb, free_wb, walk_wb, rf_valid, rf_slot, own_abort, a2_abort_slot);
-  assign reserve_slot   = relock ? relock_slot : distance_slot;
-  assign dup            = relock ? relock_taken : distance_taken;
+                                    fill_wb, free_wb, walk_wb, a2_release, a2_freed_head, abort_kept,
+                                    a2_abort_slot);
 
+  for (genvar k = 0; k < 2; k++) begin : g_outcome
+    class_t                 cls;
+    logic [8:0]             distance;
+    logic                   relock_sure;
+    logic                   relock_late;
+    logic                   relock;
+    logic                   relock_pick;
+    logic [POOL_SLOT_W-1:0] slot;
+    logic                   dup;
+    logic                   late_drop;
+    logic                   window_drop;
+    logic                   dup_drop;
+    logic                   relocked;
+    logic                   accepted;
+
+    always_comb begin
+      if (prev_relocked) begin
+        cls      = a2_class_relocked;
+        distance = a2_dist_relocked;
+      end else if (a2_release || k == 1) begin
+        cls      = a2_class_advanced;
+        distance = a2_dist_normal - 9'd1;
+      end else begin
+        cls      = a2_class_normal;
+        distance = a2_dist_normal;
+      end
+    end
+
+    // A late cell re-locks only after the tributary has been idle for the
+    // loss timeout, so a straggler never moves the expected sequence back.
+    // Otherwise it is dropped and reserves nothing, so the slot follows the
+    // re-lock case and idleness gates only the outcome.
+    assign relock_sure     = empty & ((a2_relock_flag & ~prev_added) | cls.ahead);
+    assign relock_late     = empty & cls.far_late;
+    assign relock          = relock_sure | (relock_late & idle & (k == 0));
+    assign relock_taken[k] = slot_view(slot_taken[a2_cand_head], relock_slot[k], res_wb, fill_wb, free_wb,
+                                       walk_wb, a2_release, a2_freed_head, abort_kept, a2_abort_slot);
+
+    assign relock_pick = relock_sure | relock_late;
+    assign slot        = relock_pick ? relock_slot[k] : distance_slot;
+    assign dup         = relock_pick ? relock_taken[k] : distance_taken;
+    assign late_drop   = a2_hdr & ~dropped & ~relock & cls.late;
+    assign window_drop = a2_hdr & ~dropped & ~relock & ~cls.late & cls.window;
+    assign dup_drop    = a2_hdr & ~dropped & (relock | ~(cls.late | cls.window)) & dup;
+    assign relocked    = a2_hdr & ~dropped & relock & ~dup;
+    assign accepted    = a2_hdr & ~dropped & ~relock & ~cls.late & ~cls.window & ~dup;
+  end
+
+  assign reserve_slot  = skip_now ? g_outcome[1].slot : g_outcome[0].slot;
+  assign a2_distance   = skip_now ? g_outcome[1].distance : g_outcome[0].distance;
+  assign relock_case   = skip_now ? g_outcome[1].relock_pick : g_outcome[0].relock_pick;
   assign drop_disabled = a2_hdr & dropped;
-  assign drop_late     = a2_hdr & ~dropped & ~relock & a2_class.late;
-  assign drop_window   = a2_hdr & ~dropped & ~relock & ~a2_class.late & a2_class.window;
-  assign drop_dup      = a2_hdr & ~dropped & (relock | ~(a2_class.late | a2_class.window)) & dup;
-  assign relock_ok     = a2_hdr & ~dropped & relock & ~dup;
-  assign accept        = a2_hdr & ~dropped & ~relock & ~a2_class.late & ~a2_class.window & ~dup;
+  assign drop_late     = skip_now ? g_outcome[1].late_drop : g_outcome[0].late_drop;
+  assign drop_window   = skip_now ? g_outcome[1].window_drop : g_outcome[0].window_drop;
+  assign drop_dup      = skip_now ? g_outcome[1].dup_drop : g_outcome[0].dup_drop;
+  assign relock_ok     = skip_now ? g_outcome[1].relocked : g_outcome[0].relocked;
+  assign accept        = skip_now ? g_outcome[1].accepted : g_outcome[0].accepted;
 
   // Held counts as they stand after the operation in A2 a cycle ago
   logic [8:0] held_in_now;
@@ -1016,7 +1066,7 @@ module pool_write
           cell_slot[p]     <= reserve_slot;
           cell_trib[p]     <= a2_trib;
           cell_words[p]    <= 2'd0;
-          cell_distance[p] <= relock ? 8'd0 : a2_distance[7:0] - {7'd0, issued};
+          cell_distance[p] <= relock_case ? 8'd0 : a2_distance[7:0] - {7'd0, issued};
         end
       end
     end

@@ -80,6 +80,8 @@ module reorder
   output logic [TRIB_W-1:0]        sk_trib,
   output logic                     is_valid,
   output logic [TRIB_W-1:0]        is_trib,
+  output logic                     sv_valid,
+  output logic [TRIB_W-1:0]        sv_trib,
   output logic                     sw_wb_valid,
   output logic [TRIB_W-1:0]        sw_wb_trib,
   output logic                     sw_wb_aged,
@@ -89,6 +91,7 @@ module reorder
   // Flush and walk
   output logic                     flush_valid,
   output logic [TRIB_W-1:0]        flush_trib,
+  output logic [TRIB_W-1:0]        flush_trib_next,
   output logic [POOL_SLOT_W-1:0]   flush_base,
   output logic [8:0]               flush_size,
   input  logic                     walk_busy,
@@ -526,7 +529,6 @@ module reorder
   logic              part_pending_next;
   logic              pend_reading_next;
   logic              flush_next;
-  logic [TRIB_W-1:0] flush_trib_next;
   logic [15:0]       flush_row;
   logic [GROUPS-1:0] flush_group;
 
@@ -892,6 +894,9 @@ module reorder
       cnt_lost    <= skip;
     end
   end
+
+  assign sv_valid = l_valid[4];
+  assign sv_trib  = l4_trib;
 
   always_ff @(posedge clk) begin
     sw_wb_trib <= l4_trib;

@@ -165,6 +165,8 @@ module sar_egress
   logic [TRIB_W-1:0]       sk_trib;
   logic                    is_valid;
   logic [TRIB_W-1:0]       is_trib;
+  logic                    sv_valid;
+  logic [TRIB_W-1:0]       sv_trib;
   logic                    sw_wb_valid;
   logic [TRIB_W-1:0]       sw_wb_trib;
   logic                    sw_wb_aged;
@@ -172,6 +174,7 @@ module sar_egress
   logic                    sw_hi_aged;
   logic                    flush_valid;
   logic [TRIB_W-1:0]       flush_trib;
+  logic [TRIB_W-1:0]       flush_trib_next;
   logic [POOL_SLOT_W-1:0]  flush_base;
   logic [8:0]              flush_size;
   logic                    walk_busy;
@@ -300,6 +303,8 @@ module sar_egress
     .sk_trib           (sk_trib),
     .is_valid          (is_valid),
     .is_trib           (is_trib),
+    .sv_valid          (sv_valid),
+    .sv_trib           (sv_trib),
     .sw_wb_valid       (sw_wb_valid),
     .sw_wb_trib        (sw_wb_trib),
     .sw_wb_aged        (sw_wb_aged),
@@ -307,6 +312,7 @@ module sar_egress
     .sw_hi_aged        (sw_hi_aged),
     .flush_valid       (flush_valid),
     .flush_trib        (flush_trib),
+    .flush_trib_next   (flush_trib_next),
     .flush_base        (flush_base),
     .flush_size        (flush_size),
     .walk_busy         (walk_busy),
@@ -403,6 +409,8 @@ module sar_egress
     .sk_trib          (sk_trib),
     .is_valid         (is_valid),
     .is_trib          (is_trib),
+    .sv_valid         (sv_valid),
+    .sv_trib          (sv_trib),
     .sw_wb_valid      (sw_wb_valid),
     .sw_wb_trib       (sw_wb_trib),
     .sw_wb_aged       (sw_wb_aged),
@@ -410,6 +418,7 @@ module sar_egress
     .sw_hi_aged       (sw_hi_aged),
     .flush_valid      (flush_valid),
     .flush_trib       (flush_trib),
+    .flush_trib_next  (flush_trib_next),
     .flush_base       (flush_base),
     .flush_size       (flush_size),
     .walk_busy        (walk_busy),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// sar_gate_checks.sv    bench checks behind the clock gate enables
+// sar_gate_checks.sv    bench checks bound into gates and forwards
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -100,6 +100,77 @@ module pool_bank_reset_check #(
 
 endmodule
 
+// ============================================================================
+// Arrival decision: the inputs taken early or locally equal the late ones
+// ============================================================================
+
+// A2 compares its tributaries with the sweep and flush registers in A1, and
+// frees a slot only for t's own release and the kept abort. Each must equal
+// what the registers of A2's cycle give.
+module pool_write_arrival_check (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       a2_hdr,
+  input  logic [6:0] a2_trib,
+  input  logic [6:0] a2_utrib,
+  input  logic       dropped,
+  input  logic       sk_valid,
+  input  logic [6:0] sk_trib,
+  input  logic       skip_now,
+  input  logic       sw_wb_valid,
+  input  logic [6:0] sw_wb_trib,
+  input  logic       a2_visit_same,
+  input  logic [6:0] flush_trib,
+  input  logic       a2_flush_next,
+  input  logic       a2_flush_abort_next,
+  input  logic       rf_valid,
+  input  logic [8:0] rf_slot,
+  input  logic       a2_release,
+  input  logic [8:0] a2_freed_head,
+  input  logic       own_abort,
+  input  logic       abort_kept,
+  input  logic [8:0] a2_abort_slot,
+  input  logic [8:0] reserve_slot
+);
+
+  import sar_tb_pkg::*;
+
+  logic started = 1'b0;
+  logic release_old;
+  logic release_new;
+  logic abort_old;
+  logic abort_new;
+
+  assign release_old = rf_valid & (rf_slot == reserve_slot);
+  assign release_new = a2_release & (a2_freed_head == reserve_slot);
+  assign abort_old   = own_abort & (a2_abort_slot == reserve_slot);
+  assign abort_new   = abort_kept & (a2_abort_slot == reserve_slot);
+
+  always @(posedge clk) begin
+    started <= !rst;
+    if (started && !rst) begin
+      if (skip_now != (sk_valid && sk_trib == a2_trib)) begin
+        fail("pool_write: skip compare of A1 differs from A2's");
+      end
+      if (a2_visit_same != (sw_wb_valid && sw_wb_trib == a2_trib)) begin
+        fail("pool_write: sweep visit compare of A1 differs from A2's");
+      end
+      if (a2_flush_next != (flush_trib == a2_trib) || a2_flush_abort_next != (flush_trib == a2_utrib)) begin
+        fail("pool_write: flush compare of A1 differs from A2's");
+      end
+      if (a2_release && !(rf_valid && rf_slot == a2_freed_head)) begin
+        fail($sformatf("pool_write: release of tributary %0d frees slot %0d, not %0d", a2_trib, rf_slot,
+                       a2_freed_head));
+      end
+      if (a2_hdr && !dropped && (release_old != release_new || abort_old != abort_new)) begin
+        fail($sformatf("pool_write: slot %0d freed differently for the header of tributary %0d", reserve_slot,
+                       a2_trib));
+      end
+    end
+  end
+
+endmodule
+
 bind ing_port ing_port_ring_check u_ring_check (
   .clk        (clk),
   .rst        (rst),
@@ -125,4 +196,30 @@ bind pool pool_bank_reset_check u_bank_reset_check (
   .bank_clear ({g_bank_reg[7].data_q == '0, g_bank_reg[6].data_q == '0, g_bank_reg[5].data_q == '0,
                 g_bank_reg[4].data_q == '0, g_bank_reg[3].data_q == '0, g_bank_reg[2].data_q == '0,
                 g_bank_reg[1].data_q == '0, g_bank_reg[0].data_q == '0})
+);
+
+bind pool_write pool_write_arrival_check u_arrival_check (
+  .clk                 (clk),
+  .rst                 (rst),
+  .a2_hdr              (a2_hdr),
+  .a2_trib             (a2_trib),
+  .a2_utrib            (a2_utrib),
+  .dropped             (dropped),
+  .sk_valid            (sk_valid),
+  .sk_trib             (sk_trib),
+  .skip_now            (skip_now),
+  .sw_wb_valid         (sw_wb_valid),
+  .sw_wb_trib          (sw_wb_trib),
+  .a2_visit_same       (a2_visit_same),
+  .flush_trib          (flush_trib),
+  .a2_flush_next       (a2_flush_next),
+  .a2_flush_abort_next (a2_flush_abort_next),
+  .rf_valid            (rf_valid),
+  .rf_slot             (rf_slot),
+  .a2_release          (a2_release),
+  .a2_freed_head       (a2_freed_head),
+  .own_abort           (own_abort),
+  .abort_kept          (abort_kept),
+  .a2_abort_slot       (a2_abort_slot),
+  .reserve_slot        (reserve_slot)
 );
