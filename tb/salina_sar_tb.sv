@@ -889,21 +889,34 @@ module salina_sar_tb;
     return u_ingress.ready_low_cycles - ready_low_mark;
   endfunction
 
-  // Header latency against the limit of 11 cycles
-  task automatic check_header_cycles(longint least_samples);
+  // Header latency against the limit of 11 cycles, over the cells since the
+  // last restart_header. A phase names its own figure.
+  task automatic check_header_cycles(string phase, longint least_samples);
+    string figure;
+    figure = (phase == "") ? "header_cycles" : {phase, "_header_cycles"};
     foreach (u_scoreboard.header_over[latency]) begin
-      $display("header latency: %0d cells at %0d cycles", u_scoreboard.header_over[latency], latency);
+      $display("%s: %0d cells at %0d cycles", figure, u_scoreboard.header_over[latency], latency);
     end
-    $display("FIGURE header_cycles %0d", u_scoreboard.header_worst);
+    $display("%s: worst %0d cycles over %0d cells, %0d of them with a calendar wait taken out", figure,
+             u_scoreboard.header_worst, u_scoreboard.header_samples, u_scoreboard.header_waited);
+    $display("FIGURE %s %0d", figure, u_scoreboard.header_worst);
     if (u_scoreboard.header_samples < least_samples) begin
-      fail($sformatf("only %0d cells measured for header_cycles", u_scoreboard.header_samples));
+      fail($sformatf("only %0d cells measured for %s, at least %0d needed", u_scoreboard.header_samples, figure,
+                     least_samples));
     end
     if (u_scoreboard.header_switched != 0) begin
-      fail($sformatf("%0d cells left out of header_cycles after a transmit page switch", u_scoreboard.header_switched));
+      fail($sformatf("%0d cells left out of %s after a transmit page switch", u_scoreboard.header_switched, figure));
     end
     if (u_scoreboard.header_worst > 11) begin
-      $display("MISS header_cycles %0d above 11", u_scoreboard.header_worst);
-      fail($sformatf("header_cycles %0d above the limit of 11", u_scoreboard.header_worst));
+      $display("MISS %s %0d above 11", figure, u_scoreboard.header_worst);
+      fail($sformatf("%s %0d above the limit of 11", figure, u_scoreboard.header_worst));
+    end
+  endtask
+
+  // Every completed cell started on its plane
+  task automatic wait_headers();
+    while (u_scoreboard.dispatch.size() != 0) begin
+      @(posedge clk);
     end
   endtask
 
@@ -992,7 +1005,7 @@ module salina_sar_tb;
     if (payload < 200.0) begin
       $display("MISS payload_gbps %0.3f below 200", payload);
     end
-    check_header_cycles(100);
+    check_header_cycles("", 100);
     if (ingress_gbps < 0.999 * offered) begin
       fail($sformatf("ingress took %0.3f Gb/s of %0.3f offered", ingress_gbps, offered));
     end
@@ -1293,6 +1306,7 @@ module salina_sar_tb;
     // Sixteen tributaries of residue bank 0 in 24-byte words. A first short
     // word of a different size on each tributary spreads the cell ends, so
     // that no word has to wait for a dispatch.
+    u_scoreboard.restart_header();
     for (int i = 0; i < first_plan; i++) begin
       u_ingress.first_bytes[mix[i].trib] = 1 + (7 * i) % 24;
       u_ingress.set_trib(mix[i].trib, mix[i].gbps, mix[i].bytes, mix[i].phase);
@@ -1305,9 +1319,12 @@ module salina_sar_tb;
     while (!u_ingress.idle()) begin
       @(posedge clk);
     end
+    wait_headers();
+    check_header_cycles("residue16", 2000);
     wait_cycles(2000);
 
     // Nineteen tributaries of residue bank 1 in 31-byte words
+    u_scoreboard.restart_header();
     for (int i = first_plan; i < mix.size(); i++) begin
       u_ingress.first_bytes[mix[i].trib] = 1 + (5 * (i - first_plan)) % 31;
       u_ingress.set_trib(mix[i].trib, mix[i].gbps, mix[i].bytes, mix[i].phase);
@@ -1315,6 +1332,7 @@ module salina_sar_tb;
     wait_cycles(3000);
     measure_phase("residue19", 19 * ODU2_GBPS, 12000);
     drain(8000);
+    check_header_cycles("residue19", 2000);
     expect_no_loss();
     expect_released(10);
   endtask
@@ -1362,6 +1380,7 @@ module salina_sar_tb;
     longint loaded;
     offered = 128.0 * gbps / (CORE_GHZ * period_ns);
     loaded  = u_scoreboard.loaded_checks;
+    u_scoreboard.restart_header();
     foreach (mix[i]) begin
       u_ingress.set_trib(mix[i].trib, gbps, 32, 0.999);
     end
@@ -1375,6 +1394,10 @@ module salina_sar_tb;
     while (!u_ingress.idle()) begin
       @(posedge clk);
     end
+
+    // Four rounds of full words complete a cell on every tributary
+    wait_headers();
+    check_header_cycles(name, 32 * rounds);
     wait_cycles(200);
   endtask
 
@@ -1398,7 +1421,7 @@ module salina_sar_tb;
     end
 
     // The same start 16 bytes off the cells, so that every word reads and
-    // writes a residue on both banks; only the bytes are checked here
+    // writes a residue on both banks. Its rate is not judged.
     foreach (mix[i]) begin
       u_ingress.first_bytes[mix[i].trib] = 16;
     end
@@ -1412,13 +1435,12 @@ module salina_sar_tb;
     end
     burst_phase("burst_loss", ODU0_GBPS, 12, held);
     drain(8000);
-    check_header_cycles(10);
     expect_no_loss(TRIBS);
     expect_released(8);
   endtask
 
-  // The lockstep and unaligned bursts are open limits of this revision;
-  // a miss fails the run and stays listed.
+  // A rate below the table's or a header latency above 11 cycles in either
+  // phase fails the run
   task automatic run_lockstep();
     bit held_aligned;
     bit held_unaligned;

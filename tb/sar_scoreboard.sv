@@ -240,12 +240,7 @@ module sar_scoreboard (
     rx_aborts         = 0;
     races             = 0;
     loss_timeout      = 1024;
-    header_worst      = 0;
-    header_samples    = 0;
-    header_waited     = 0;
-    header_early      = 0;
-    header_switched   = 0;
-    header_over.delete();
+    restart_header();
     last_sof_trib     = -1;
     loaded_checks     = 0;
     loaded_misses     = 0;
@@ -712,6 +707,16 @@ module sar_scoreboard (
                        latency, tx_cell[p].item.source, tx_cell[p].item.seq, handshake, cycle, p, bound, limiter));
       end
     end
+  endfunction
+
+  // Header figures from now on, for one phase of a run
+  function automatic void restart_header();
+    header_worst    = 0;
+    header_samples  = 0;
+    header_waited   = 0;
+    header_early    = 0;
+    header_switched = 0;
+    header_over.delete();
   endfunction
 
   function automatic longint credits_by(int p, longint limit);
