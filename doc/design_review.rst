@@ -259,11 +259,15 @@ T2    128 ODU0-rate tributaries started     medium    A finishing word that foll
       together finish 128 cells in                    finishing words holds back one cycle  Ingress unit bench runs of the  in top-level bench run
       consecutive cycles. A header then               while a dispatch waits for the        same start.                     burst. Ingress unit bench:
       reaches the ingress context every               buffer, so a header slot is left                                      159.5 of 159.1 over 200
-      cycle and keeps its one-entry buffer            empty for the dispatch read                                           rounds (157.3 before).
-      busy, so every dispatch of that                 (specification section 1.2).
-      round waits until the headers end
-      and ingress carries 155.4 Gb/s of
-      159.3 in top-level bench run burst.
+      cycle and keeps its one-entry buffer            empty for the dispatch read                                           rounds (157.3 before). The
+      busy, so every dispatch of that                 (specification section 1.2).                                          yield is replaced by the
+      round waits until the headers end                                                                                     context room test of case
+      and ingress carries 155.4 Gb/s of                                                                                     T4, which holds a finishing
+      159.3 in top-level bench run burst.                                                                                   word only while the header
+                                                                                                                            buffer may lack room for it,
+                                                                                                                            and no dispatch waits for
+                                                                                                                            the buffer. Run burst passes
+                                                                                                                            at 159.3 (seed 1).
 T3    An ODU4-rate tributary is read out    high      A ready bit for the slot after the    Top-level bench run workload    fixed: a ready bit for the slot after the head, a fourth word in either cycle parity and a priority for a tributary owed 8 words or more give one tributary 0.5 words a cycle. Bench run workload passes with payload_gbps 200.09 and no cell dropped or skipped, and run playout passes. The pipeline model holds the new bit and passes; a variant without its clearing fails.
       below its NCO rate. After the fourth            head, a fourth word in either cycle   (payload_gbps).
       word of a cell its next head is                 parity where no tag read or context
@@ -277,20 +281,20 @@ T3    An ODU4-rate tributary is read out    high      A ready bit for the slot a
       more. The tributary's partition
       fills and its cells are dropped as
       late and out of window.
-T4    128 ODU0-rate tributaries started     medium    None yet.                             Found by ``header_cycles``      open, not fixed: bench run burst fails header_cycles (45, seed 1), a listed miss of make sim (``BENCH_MISSES``); sign-off's bench runs it and fails. Of the 3,072 cells measured, 374 take more than 11 cycles, 353 of them 12 and 10 of them 44 or 45 (make sim at 5b8472b, seed 1). In a probe of that run 24 dispatches waited for assembly admission, up to 35 cycles, every wait of 30 cycles or more for the full position-3 buffer, and 350 waited two cycles for the ingress context (``ctx_ready``), the wait behind most of the cells at 12.
-      together, then 16 bytes off the                                                       measured over every cell in
-      cells and then with one cell of each                                                  top-level bench run burst,
-      lost, as in run burst. A dispatch                                                     which covers it. A probe of
-      granted on a free plane with a                                                        dispatch admission in a
-      credit waits up to 35 cycles for                                                      scratch build traced the wait.
-      admission. Its final word is in its
-      position-3 row, because the
-      final-word store is full, and that
-      bank's write buffer is full with a
-      new write in every cycle of the
-      wait. The header then reaches the
-      port up to 45 cycles after its
-      completing word, calendar wait taken
+T4    128 ODU0-rate tributaries started     medium    A cell in the dispatch register is    ``header_cycles`` of top-level  fixed in the specification and the RTL: bench run burst passes with header_cycles 10 (45 before), and runs lockstep and residue print a worst header latency of 10 (44 and 11 before, and 12 in run residue at seed 3), at unchanged rates (make sim's runs at seed 1, residue and workload also at seeds 2 to 5). A bench build outside the repository that also judges header_cycles in runs lockstep and residue gives 10 in each of their phases and in each phase of run burst (seed 1). Each new check of the bench build was seen to fail on a scratch copy of the RTL without what it guards: the yield, the position-3 and context room tests, the hazard's branch for a final-word read, the hazard's branch for a residue that only the store can take, and a dispatch register that holds a cell. The room test of a bank of words 0 to 2 can be removed at three entries without any run noticing, and the overflow check fails without it at one entry.
+      together, then 16 bytes off the                 read in the next cycle, and every     bench run burst (limit 11),
+      cells and then with one cell of each            memory gives the dispatch read        and the worst header latency
+      lost, as in run burst. A dispatch               priority. A write that meets it       that every run prints. Bench
+      granted on a free plane with a                  waits in a deeper buffer (three       checks in ``cell_asm``,
+      credit waits up to 35 cycles for                entries on a bank of words 0 to 2,    ``cell_header``,
+      admission. Its final word is in its             four on a position-3 bank and on the  ``ing_packer`` and
+      position-3 row, because the                     ingress context), and a word leaves   ``tx_spray`` of buffer
+      final-word store is full, and that              S1 only while its buffer has room     overflow, of a residue read
+      bank's write buffer is full with a              for it even if every write ahead of   meeting a final-word read and
+      new write in every cycle of the                 it meets a read. The final word is    of a dispatch that waits.
+      wait. The header then reaches the               read from its position-3 row a cycle
+      port up to 45 cycles after its                  after the other words (specification
+      completing word, calendar wait taken            sections 1.1 to 1.3).
       out, against the limit of 11
       (salina_sar interface, section 5.4).
       Specification section 1.2 gives no
@@ -494,7 +498,7 @@ W14   A finishing word that leaves S1 in    high      A set and a clear of one p
       and its header and final word
       overwrite those of the undispatched
       second.
-W15   Four cells finish in consecutive      high      A dispatch whose header is in the     ``header_cycles`` of run        fixed in the specification, b13371f, and the RTL, 1ff8ebe, 9dff694 and cab15a0; header_cycles 10 in run workload (make sim at cab15a0, seed 1); run burst does not report it, and the bench reports a figure above 11 as a MISS line without failing the run
+W15   Four cells finish in consecutive      high      A dispatch whose header is in the     ``header_cycles`` of run        fixed in the specification, b13371f, and the RTL, 1ff8ebe, 9dff694 and cab15a0; header_cycles 10 in run workload (make sim at cab15a0, seed 1); run burst does not report it, and the bench reports a figure above 11 as a MISS line without failing the run. The dispatch yield now holds the word that would read the position-3 bank in the cycle of the final-word read, and no dispatch waits for admission (case T4)
       handshakes on an idle fabric, as in             context buffer or the S3 header       workload (limit 11). Run burst
       the first finishing round of run                register takes it from there, does    does not report the figure
       burst. The second cell's dispatch               not read the macro, and the header    yet.
@@ -1811,8 +1815,11 @@ context row and held headers    A held header is never written. It stays open un
                                 cycle. The packer opens a second cell only with a register
                                 free, and the header of the one before is loaded by then,
                                 so a load never meets two valid registers.
-held header with full header    ``ctx_ready`` also falls for a held header, so a slot that      no run
-slots                           ``slot_keep`` loads is always emptied in that cycle.
+held header with full header    The packer's context room test counts every header in S3,       no run
+slots                           held or not, so a header meets a dispatch read of the macro
+                                only while a slot is free, and the slot that ``slot_keep``
+                                loads is empty or emptied in that cycle (``cell_header``
+                                checks it in the bench build).
 final-word store capacity       The room flag counts every taken entry (stored, picked or       no run refused a
                                 parked) and the finishing words in S2 to S4, and keeps two      second cell for it
                                 entries, so the second cell's final word always finds one.

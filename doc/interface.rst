@@ -121,8 +121,8 @@ second cell is waiting for the dispatch of the cell ahead of it, both held-heade
 cell's last word is in the assembly memory instead of the final-word store, or the store has fewer than two free
 entries once the finishing words in the packer are counted. A full word for positions 0 to 2 waits while the assembly
 memory that takes it has no free row, which happens only while that memory holds a word of a finished cell. Other
-words wait for one cycle at a time, when a write of the packer must wait for a memory that a dispatch read holds, or
-when a word gives a memory or a header slot to a dispatch that waits for it.
+words wait while a write of the packer could find the write buffer of a memory full behind dispatch reads, or for one
+cycle when a word gives a memory to the read of a dispatched cell's last word.
 
 Back-to-back words of one tributary are never held back for any other reason, and one tributary at up to 200 Gb/s,
 with every entry of the active page valid and every plane holding credits, never sees ``ing_ready`` low.
@@ -199,8 +199,8 @@ cell is never started less than 17 cycles after the previous cell on its plane. 
 completed by the start of its current cell, whose calendar entry has been reached and which holds a credit starts
 that cell exactly 17 cycles after the current one when the ingress port took no word in the 30 cycles before the
 start (cycles s - 30 to s - 1, where s is the start). While ingress words are being packed the start can be later,
-by the cycles in which the cell's dispatch waits for the assembly or context memories (section 13.1). A cell is cut
-short only when its link goes down (section 7).
+by the cycles in which the packer holds the word that completed the cell (section 3.3). A cell is cut short only when
+its link goes down (section 7).
 
 5.2 Dispatch order and the calendar
 -----------------------------------
@@ -214,8 +214,7 @@ invalid entry takes one cycle. It stays at an entry until it has given that entr
 waiting cell, a credit on the plane and the plane's serializer in the last beat of a cell or idle. The k-th cell
 dispatched after a core reset or a page switch therefore goes to the plane of the k-th valid entry visited. The sprayer
 waits at an entry whose plane has no credit even when other planes could take the cell. Once given to a plane, the cell
-is read from the assembly memories, and that read waits while the packer holds a memory that it needs (section 13.1).
-Cells given later wait behind it, so the wait delays the following calendar entries as well.
+is read from the assembly memories in the next cycle, and that read never waits (section 13.1).
 
 A page switch is requested by writing 1 to ``TX_CAL_CTRL`` bit 4. It is taken when the sprayer leaves an entry
 (after giving it a cell, or passing it as invalid), or at once while the sprayer waits at a valid entry to which no
@@ -246,8 +245,9 @@ one cycle after that cell's header, three cycles when both are of one tributary)
 entries to reach its entry, or while its entry's plane has no credit or is busy. For a cell that completes when the
 dispatch queue is empty and the plane of the current calendar entry is idle with a credit, ``fab_tx_sof`` is high no
 later than cycle n + 11, where cycle n is the completing handshake. The workload run reports the worst figure as
-``header_cycles``, with the calendar wait taken out. While other words are being packed, the dispatch read can also wait
-for the assembly or context memories (section 5.2). Those cycles are not a calendar wait and count in the figure.
+``header_cycles``, with the calendar wait taken out. While other words are being packed, the packer can hold the
+completing word, or a word ahead of it, for a memory's write buffer or for the read of a dispatched cell's last word
+(section 3.3). Those cycles are not a calendar wait and count in the figure.
 
 6. Fabric receive
 =================
@@ -612,15 +612,15 @@ cell                                        dispatch read. The word that finishe
                                             3.3, with the port stalling.
 assembly write of any tributary against a   Fixed. The read goes first and the write waits in the bank's write
 dispatch read of the same bank              buffer, and a read of the buffered row takes the buffered data. A
-                                            dispatch waits while a residue read uses its position-3 bank and while
-                                            the bank's write buffer is full and a new write for the bank arrives. No
-                                            byte is lost or reordered.
-header write of a finishing word against    Fixed. The read goes first and the header waits in a three-entry buffer.
+                                            dispatch never waits. The packer holds a word whose write could find
+                                            the buffer full, and a word that would read a residue from the bank
+                                            that a dispatched cell's last word is read from, so the port can stall
+                                            (section 3.3). No byte is lost or reordered.
+header write of a finishing word against    Fixed. The read goes first and the header waits in a four-entry buffer.
 the dispatch read of the ingress context    A dispatch whose header is still in that buffer or about to be written
-                                            takes it from there and does not read the memory. A dispatch that reads
-                                            the memory waits while the buffer is full and another header arrives, and
-                                            a finishing word behind two finishing words holds back one cycle while
-                                            such a dispatch waits, so the port can stall for a cycle (section 3.3).
+                                            takes it from there and does not read the memory. A dispatch never
+                                            waits. The packer holds a finishing word while the buffer might lack
+                                            room for its header, so the port can stall (section 3.3).
                                             The header of a second cell is not written while the cell ahead is not
                                             dispatched. It waits in a held-header register, from which its own
                                             dispatch takes it.

@@ -131,9 +131,9 @@ so the header carries the time base of the handshake however long the word waits
 
 The level-2 select of the fill count and the addition share the S1 cycle, and this one read is not registered between
 its second level and its use. Registering it would move S1 to the third cycle after the handshake and the header to
-its port in exactly the 11 cycles of the limit, with no cycle left for a dispatch admission wait, which counts in
-that limit. The level-2 select is an 8:1 AND-OR from registers placed beside the adder, and it replaces the 128:1
-select of revision 1 on the same path.
+its port in exactly the 11 cycles of the limit, with no cycle left for a yield or a buffer wait of the finishing word,
+which counts in that limit. The level-2 select is an 8:1 AND-OR from registers placed beside the adder, and it
+replaces the 128:1 select of revision 1 on the same path.
 
 A word whose tributary has a word one, two or three cycles ahead (in S2, S3 or S4 while it is in S1) takes its old
 residue from the youngest of them (from the S4 merge output, or from two history registers) and does not read memory.
@@ -150,50 +150,57 @@ holds a final word that waits for dispatch, which is the case when the word fini
 the bank, or when the word follows such a cell of its tributary that has not yet been dispatched. The residue then
 goes to the residue store, and the home names it. For a following word this test is made in S3 against the entries of
 the final-word store and the final word that S4 stores in that cycle, and is registered, so the store compare is not
-on the S4 path to dispatch admission. The choice is made late in S4 and is registered in S5 with the tributary, and
+on the S4 path to the S1 stall. The choice is made late in S4 and is registered in S5 with the tributary, and
 the home flag is set or cleared at the end of S5 by a strobe decoded from that register. A word whose level-1 read
 came before that edge takes the home from S5 or S6 (section 4.1).
 
 A finished cell's final word normally does not use the position-3 bank at all. ``cell_asm`` keeps it in a final-word
-store of 12 entries (tributary and 256-bit word, in flops) from the S4 write until the dispatch read, and the word takes
-the lowest free entry. While all 12 entries are taken the word is written to its position-3 row, and the cell is read
-from there at dispatch. A full store therefore never stalls the packer, and a burst of finishing cells, as in case R2 of
-the salina_sar design review (128 cells), fills the store and continues through the position-3 banks. A dispatch
-compares its tributary with every entry and with the word being stored in the same cycle. Two cycles after the read,
-word 3 of the cell is taken from the entry through the cell read's merge, and the position-3 bank is not read. Admission
-ignores that bank for a word already in the store and for one stored in the dispatch cycle itself. The packer's
-full-word write comes from its S4 flops, so the second compare adds no late path to the grant. Revision 1 admitted only
-the first, so a cell dispatched from the push register, whose final word is stored in its read cycle, waited a cycle
-whenever a residue read used its position-3 bank in that cycle. The entry is free from the second cycle after the read,
-because the merge takes its word in the cycle before. Its flag to the packer shows it as taken until then, so both units
-count the same free entries. The final word of an open second cell (see below) is parked in its entry. A parked entry is
-taken but not matched, and it joins the stored entries at the next dispatch read of its tributary, which is the read of
-the cell ahead, or at once when that read comes in the cycle in which the word is stored. The valid and tributary flops
-of the store go to the packer as ports, so that it knows which position-3 rows are free. Revision 1 kept a copy of them
-in the packer, and revision 2 removes the copy (96 flops) so that the two can never disagree. A build of the revision 1
-testbench with a counter, kept outside the repository, saw the runs burst and lockstep send 1,222 and 2,390 final words
-through the position-3 banks and the run residue none.
+store of 12 entries (tributary and 256-bit word, in flops) from the S4 write until the dispatch read, and the word
+takes the lowest free entry. While all 12 entries are taken the word is written to its position-3 row, and the cell is
+read from there at dispatch. A full store therefore never stalls the packer, and a burst of finishing cells, as in
+case R2 of the salina_sar design review (128 cells), fills the store and continues through the position-3 banks. A
+dispatch compares its tributary with every entry and with the word being stored in the same cycle. Three cycles after
+the read, word 3 of the cell is taken from the entry through the cell read's merge, and the position-3 bank is not
+read. This holds for a word already in the store and for one stored in the dispatch cycle itself. The packer's
+full-word write comes from its S4 flops, so the second compare adds no late path. Any other cell reads its final word
+from its position-3 row in the cycle after the dispatch read, from registers of the row and half loaded in the read
+cycle (section 1.2). The entry is free from the third cycle after the read, because the merge takes its word in the
+cycle before. Its flag to the packer shows it as taken until then, so both units count the same free entries. The
+final word of an open second cell (see below) is parked in its entry. A parked entry is taken but not matched, and it
+joins the stored entries at the next dispatch read of its tributary, which is the read of the cell ahead, or at once
+when that read comes in the cycle in which the word is stored. The valid and tributary flops of the store go to the
+packer as ports, so that it knows which position-3 rows are free. Revision 1 kept a copy of them in the packer, and
+revision 2 removes the copy (96 flops) so that the two can never disagree. A build of the revision 1 testbench with a
+counter, kept outside the repository, saw the runs burst and lockstep send 1,222 and 2,390 final words through the
+position-3 banks and the run residue none.
 
-Every residue-store and assembly bank has a write buffer of two entries. In each cycle a read goes first, then the oldest
-buffered write, and a new write that meets a read or a non-empty buffer joins the buffer. A read of a buffered row
-takes the youngest buffered data for that row. The row compares are made from flops while the macro is read. The
-packer's old residue and the residue read of a position-3 bank are then one AND-OR of the macro outputs and buffer
-entries that can supply them. Each word of the cell read is registered at its bank in the cycle after the read, from
-the macro output or a buffered entry, and the words of the two halves and the final-word store are merged in the
-next cycle (section 1.3). A bank's write data is its oldest buffered entry while the buffer is not empty, and the
-new write otherwise. The banks of words 0 to 2 are read only by dispatch, and a write to them waits only behind a
-dispatch read.
+Every residue-store and assembly bank has a write buffer. Its depth is given in the following table, which section 1.2
+derives. In each cycle a read goes first, then the oldest buffered write, and a new write that meets a read or a
+non-empty buffer joins the buffer. A read is never delayed. A read of a buffered row takes the youngest buffered data
+for that row. The row compares are made from flops while the macro is read. The packer's old residue and the residue
+read of a position-3 bank are then one AND-OR of the macro outputs and buffer entries that can supply them. Each word
+of the cell read is registered at its bank in the cycle after the read, from the macro output or a buffered entry. The
+words of the two halves are merged in the next cycle, and the final word a cycle after them (section 1.3). A bank's
+write data is its oldest buffered entry while the buffer is not empty, and the new write otherwise. The banks of words
+0 to 2 are read only by dispatch, and a write to them waits only behind a dispatch read.
 
-The busy and full flags of every bank buffer are also kept in flops formed one cycle ahead. For each value of the
-dispatch grant a bank registers the flags that its count will show in the next cycle, and a register of the grant
-selects one pair, so the selected flags always equal those of the count. Admission and the packer read only these
-flags. The bank counts, which sit along the whole macro row, then reach no grant decision in the cycle in which the
-grant returns to them. The packer sends its S4 residue write for both values of the grant, so that the position-3
-banks can form both pairs.
+====================  =======  ==================================  ==============================================
+Buffer                Entries  Reads                               Writes
+====================  =======  ==================================  ==============================================
+residue store h       2        residue read (S2)                   residue (S4)
+bank 4h to 4h + 2     3        dispatch read (D)                   full word at position 0 to 2 (S4)
+bank 4h + 3           4        residue read (S2), final-word read  residue, or final word while the store is full
+                               (D + 1)                             (S4)
+ingress context       4        dispatch read (D)                   header (S3)
+====================  =======  ==================================  ==============================================
 
-The grant and the residue home are known only late in S4, so no buffer gate takes them. The entries of an assembly bank
-buffer do not move: a new write lands in the entry at the buffer's write pointer, the oldest entry is the one at its
-read pointer, and the grant moves only the pointers. While the buffer is empty an entry's gate opens for any write that
+``cell_asm`` sends the level of every assembly bank buffer (its count register, 3 bits) to the packer, which forms its
+room tests from it (section 1.2). The dispatch register is read in the cycle after its grant, so every read of a cycle
+is known from registers early in that cycle, and no buffer decision waits for the grant.
+
+The residue home is known only late in S4, so no buffer gate takes it. The entries of an assembly bank buffer do not
+move: a new write lands in the entry at the buffer's write pointer, the oldest entry is the one at its read pointer,
+and a push or a drain moves only the pointers. While the buffer is empty an entry's gate opens for any write that
 may come, a full word for the bank or, on a position-3 bank, a residue offered by the packer for its half. While the
 buffer is busy the gate opens only for a sure write, a full word or, on a position-3 bank, the residue that the packer
 must write there (``asm_must_valid``), because with a busy buffer the packer has no other home for it. A full buffer
@@ -228,53 +235,52 @@ word of the cell ahead in that row. A tributary therefore holds at most two fini
 second cell keeps a finishing word from holding the port's words behind it for the calendar wait of the cell ahead,
 which would delay their headers (section 4).
 
-The packer stalls a word in S1 in five cases:
+The packer stalls a word in S1 in seven cases:
 
 * the word is a full word at position 3, its tributary is pending, it cannot become a second cell, and the dispatch
   read that leaves its tributary without a finished cell is not in the same cycle,
-* the word is a full word at position 0 to 2 and the bank that takes it has no prefetched free row (section 1.2),
-* the word's S2 read would meet an S4 write that has only one possible bank, and that bank's buffer will be full in
-  the next cycle,
-* a dispatch is not admitted in this cycle, its cell's final word is in the position-3 bank and is not being stored
-  in this cycle, and the word would read that bank (the word yields for one cycle so that the dispatch gets the bank
-  in the next),
-* the word finishes a cell, the words in S2 and S3 also finish cells, the dispatch register is valid and all three
-  entries of the context's header buffer are full (the context yield of section 1.2).
+* the word is a full word at position 0 to 2, and the bank that takes it has no prefetched free row or its write
+  buffer may lack room for the word (the room test of section 1.2),
+* the word finishes a cell, the final-word store may be full when the word reaches S4, and the write buffer of its
+  position-3 bank may lack room for the word (section 1.2),
+* the word finishes a cell and the context's header buffer may lack room for its header (section 1.2),
+* the word's S2 read of the residue store would meet an S4 residue of its half that only the store can take, and the
+  store's buffer will be full in the next cycle,
+* as the previous case, but the residue could go to the position-3 bank, except that the bank is read in that cycle
+  for the final word of the cell in the dispatch register,
+* the cell in the dispatch register has its final word in its position-3 row, and the word would read a residue
+  from that bank in the next cycle, in which the dispatch reads the final word (the dispatch yield).
 
-A word of a disabled tributary is taken and discarded and never stalls. Every stall case needs a finished cell that
-has not yet been read by its dispatch. For the first case it is the tributary's own cell, and the two yields need a
-waiting dispatch. A bank of words 0 to 2 has 64 rows and takes at most one word of each open cell of the 64
-tributaries of its half. It can run out of free rows only while it also holds a word of a finished cell of that half,
-which is the second case. A write buffer fills only while reads take the bank's slots, and the only reads besides the
-one residue read of a cycle, whose write the other home takes, are dispatch reads. This is why ``ing_ready`` falls
-only while a completed cell has not started on its plane (salina_sar interface, section 3.3), which names these waits.
+A word of a disabled tributary is taken and discarded and never stalls. Every stall case needs a finished cell whose
+header has not yet left. For the first case it is the tributary's own cell. The room test of a bank of words 0 to 2
+acts only while a cell is queued or finishes in S2, the test of a position-3 buffer only while the final-word store
+holds or expects 12 final words, the context test counts the headers of cells not yet read, and the last two cases
+and the yield need a cell in the dispatch register. A bank of words 0 to 2 has 64 rows and takes at most one word of
+each open cell of the 64 tributaries of its half. It can run out of free rows only while it also holds a word of a
+finished cell of that half. This is why ``ing_ready`` falls only while a completed cell has not started on its plane
+(salina_sar interface, section 3.3), which names these waits.
 
-The dispatch grant is known only late in the S1 cycle, after admission (section 1.2). The first stall case, the
-dispatch yield and, through the residue home of S4, the next state of the write buffers all depend on it. The packer
-therefore forms the stall for both values of the grant, each with its own residue home and buffer states, and the
-grant selects one, so it passes a single select on its way to the take and the row allocation. The next state of the
-position-3 buffers is formed in the packer as ``cell_asm`` forms it, from that unit's registered busy and full flags,
-which is exact for their depth of two. The packer's match of the dispatch against the final-word store also counts an
-entry read in the cycle before, which ``cell_asm`` leaves out. The two agree for every granted dispatch, because the
-next cell of a tributary is pushed to the queue at the earliest in the cycle after its dispatch read and granted a
-cycle later.
+A cell is read in the cycle after its grant (section 1.3), so every stall case that depends on the dispatch takes it
+from the dispatch register, and the grant reaches no stall. The packer's match of the dispatch against the final-word
+store also counts the entries read in the two cycles before, which ``cell_asm`` leaves out. The two agree for every
+dispatch, because two cells of one tributary are read at least three cycles apart (section 1.3).
 
 With an idle fabric the dispatch read of a cell comes at S1 + 3 of its finishing word, before the next finishing word
 of the same tributary can reach S1, because a cell takes at least four words. One tributary at up to 200 Gb/s then
 takes at most two rows of each bank and never stalls, and its consecutive full words go to three different banks
 (section 1.2). A write that meets the dispatch read waits one cycle in its bank's buffer and never meets a second
-write there. Both yields need a dispatch that waits, so they never act with an idle fabric. The dispatch yield acts
-in the first cycle in which the dispatch is not admitted, so a cell whose final word is in the position-3 bank loses
-one cycle to residue reads at most (case W15).
+write there. The room tests never act for one tributary, because its words in S2 to S4 write other banks than its
+word in S1 and it holds at most two finished cells, and its final words never go to the position-3 row, so the yield
+does not act either.
 
-The buffer depths are parameters of ``ing_packer`` and ``cell_asm``. The two-entry buffers on the residue store and
-the position-3 banks, the yield, and the store of 12 entries were chosen on the revision 1 RTL from the R1 cases of
-the salina_sar design review, which the following table gives for the store depth (bench run residue, seed 1, builds
-that differ only in the number of entries, rates in Gb/s, offered 200.0 and 190.7, the first row without the store).
-In the 16 x 24-byte case up to 12 cells were finished and not yet dispatched at once, because the tributaries finish
-their cells in groups and the four planes take a cell each 17 cycles between them. With fewer entries the last cells
-of a group take the bank path, and each of them adds a write and a read on the busy position-3 bank, which delays
-further dispatches.
+The buffer depths are parameters of ``ing_packer`` and ``cell_asm``, and the two units must be given the same values.
+The two-entry buffers on the residue store and the store of 12 entries were chosen on the revision 1 RTL from the R1
+cases of the salina_sar design review, which the following table gives for the store depth (bench run residue, seed 1,
+builds that differ only in the number of entries, rates in Gb/s, offered 200.0 and 190.7, the first row without the
+store). In the 16 x 24-byte case up to 12 cells were finished and not yet dispatched at once, because the tributaries
+finish their cells in groups and the four planes take a cell each 17 cycles between them. With fewer entries the last
+cells of a group take the bank path, and each of them adds a write and a read on the busy position-3 bank, which
+delays further dispatches.
 
 =================  ======  ======  =================
 Store entries      16x24B  19x31B  Backlog (16x24B)
@@ -290,7 +296,8 @@ The run with 12 entries passes both cases. Its backlog stays within 32 words, th
 a counter no final word took the bank path. Those builds also held the eight parking registers that revision 2
 removes, and the parking depth was chosen in the same bench. Revision 2 changes nothing on the residue store and the
 position-3 banks, and it spreads the full words over three banks per half instead of one bank per position (section
-3.2), so the R1 cases are expected to hold. They are measured again on the revised RTL.
+3.2), so the R1 cases are expected to hold. Bench run residue (seed 1) measures 200.04 and 190.77 Gb/s on the RTL
+with the buffer depths and room tests of section 1.2.
 
 The access count bounds the 16 x 24-byte case in the top-level bench run residue (seed 1). Each tributary starts with
 a short word of 1 + (7i mod 24) bytes, so 14 of the 16 never reach a fill offset that is a multiple of 32, and 97% of
@@ -374,14 +381,13 @@ cycles after it, S4 three cycles later). No write of the new owner can therefore
 a write of the old cell still in the bank's buffer is written before any write of the new owner, because each buffer
 drains in order.
 
-A bank runs out of rows only while it holds a word of a finished cell of its half, because without one it holds at most
-one word of each open cell of the 64 tributaries of the half, and the tributary that asks for a row holds none there
-yet. A word that finds no free row stalls in S1 (section 1.1) until a dispatch read of that half frees one. Dispatch
-reads never wait for the packer's progress, because the admission waits of this section end once S2 to S4 have drained,
-which takes three cycles behind a stalled S1. A tributary holds at most two finished cells and its open one, and never
-needs more. After a core reset every free flag is set, every prefetched row and the queue are empty and no tributary is
-pending. The row map and the row fields of the queue carry no reset, because they are read only for rows that a word has
-written since.
+A bank runs out of rows only while it holds a word of a finished cell of its half, because without one it holds at
+most one word of each open cell of the 64 tributaries of the half, and the tributary that asks for a row holds none
+there yet. A word that finds no free row stalls in S1 (section 1.1) until a dispatch read of that half frees one.
+Dispatch reads never wait for the packer, as the end of this section gives. A tributary holds at most two finished
+cells and its open one, and never needs more. After a core reset every free flag is set, every prefetched row and the
+queue are empty and no tributary is pending. The row map and the row fields of the queue carry no reset, because they
+are read only for rows that a word has written since.
 
 Revision 2 had to let a tributary start its next cell before its finished cell is dispatched, which the lockstep case
 of the salina_sar design review needs (case R2, its residual). Whole-cell free lists give no gain there (case V5),
@@ -452,26 +458,27 @@ next finishing word of the same tributary reaches S1 at least four cycles later,
 new sequence number. Every row of these tables has its own clock gate and loads a value formed once for the row being
 written: the register write data, the sequence number plus one, or the push register.
 
-The dispatch queue holds 128 entries of 25 bits (tributary and three rows), which absorbs bursts of up to 128 cells that
-finish together, and it never overflows, because every finished cell holds a row in each of three banks of its half
-until its read, so that at most 128 cells are finished at once. Its two oldest entries are kept in head registers, and
-the sprayer grants the first of them. The array is read through its own two levels from a read pointer that runs ahead
-of the head, one entry a cycle, while the head registers and the read in flight leave room. A push goes to a head
-register when one is free and the array and the read in flight hold no entry, and to the array otherwise. An entry
-written to the array in a cycle is read at the earliest in the next. A grant in a cycle in which the head registers and
-the array are empty takes the entry from the push register itself, and the entry then joins neither the head registers
-nor the array. This carries a cell from S2 to the dispatch register with no cycle lost. Every push is written into the
-array entry at the write pointer through that entry's clock gate, and only a push that goes to the array moves the
-pointer, so the grant, which decides where a push goes, reaches no entry gate. The entry at the write pointer is always
-free, because the queue holds at most 127 cells besides the one being pushed. The queue is kept out of the ingress
-context because that single-port macro is already read and written once per cell for the header. A header write that
-meets a dispatch read of the context, or a buffered header being written, waits in a buffer of three entries. In a cycle
-without a dispatch read the lowest valid entry is written, or else the header in S3. A header that waits goes to the
-lowest empty entry, or to the entry being written when all three are valid. Both choices are made from the valid flags
-alone, so the grant reaches only the macro's address select, enable and write enable. Each entry has its own clock gate,
-and the entry that a waiting header would take loads every header, because that entry is empty or emptied in the cycle,
-so loading a header that does not wait loses nothing. The buffer gains a header only in a cycle in which a dispatch read
-meets a new header, and loses one in a cycle with neither and when a dispatch takes its header from it.
+The dispatch queue holds 128 entries of 25 bits (tributary and three rows), which absorbs bursts of up to 128 cells
+that finish together, and it never overflows, because every finished cell holds a row in each of three banks of its
+half until its read, so that at most 128 cells are finished at once. Its two oldest entries are kept in head
+registers, and the sprayer grants the first of them. The array is read through its own two levels from a read pointer
+that runs ahead of the head, one entry a cycle, while the head registers and the read in flight leave room. A push
+goes to a head register when one is free and the array and the read in flight hold no entry, and to the array
+otherwise. An entry written to the array in a cycle is read at the earliest in the next. A grant in a cycle in which
+the head registers and the array are empty takes the entry from the push register itself, and the entry then joins
+neither the head registers nor the array. This carries a cell from S2 to the dispatch register with no cycle lost.
+Every push is written into the array entry at the write pointer through that entry's clock gate, and only a push that
+goes to the array moves the pointer, so the grant, which decides where a push goes, reaches no entry gate. The entry
+at the write pointer is always free, because the queue holds at most 127 cells besides the one being pushed. The queue
+is kept out of the ingress context because that single-port macro is already read and written once per cell for the
+header. A header write that meets a dispatch read of the context, or a buffered header being written, waits in a
+buffer of four entries. In a cycle without a dispatch read the lowest valid entry is written, or else the header in
+S3. A header that waits goes to the lowest empty entry, or to the entry being written when all four are valid. Both
+choices are made from the valid flags alone, so the dispatch reaches only the macro's address select, enable and write
+enable. Each entry has its own clock gate, and the entry that a waiting header would take loads every header, because
+that entry is empty or emptied in the cycle, so loading a header that does not wait loses nothing. The buffer gains a
+header only in a cycle in which a dispatch read meets a new header, and loses one in a cycle with neither and when a
+dispatch takes its header from it.
 
 The header of an open second cell (section 1.1) is not written, because the cell ahead still owns row t. It waits in
 one of two held-header registers (tributary, header, valid and open flags), which load from S3 when the packer marks
@@ -486,73 +493,151 @@ entry of the context buffer, from a held-header register, or from the header reg
 header is then not written, because row t is read only by this dispatch, and the dispatch needs no access to the macro.
 Without this rule a dispatch granted from the push register met the next two headers in the buffer, as at the start of
 run burst, and its header reached the port 12 cycles after the handshake (case W15). Only a dispatch whose header is
-already in the macro reads it. A dispatch is admitted when an entry is empty or no new header comes in that cycle, a
-condition formed from the valid flags alone so that no tributary compare reaches the grant. A dispatch whose header is
-in an entry or in S3 therefore also waits while the three entries are full and a header comes, although it would not
-read the macro. A dispatch waits for the buffer only after three dispatch reads have met new headers with no cycle
-between them in which the macro had neither.
+already in the macro reads it, and that read always gets the macro.
 
 When cells finish in consecutive cycles, as in the round in which 128 tributaries started together all finish, a
 header reaches ``cell_header`` every cycle. The macro then writes one header a cycle and the run brings one, so each
-dispatch read in the run leaves one more header in the buffer, and once the three entries are full every dispatch that
-reads the macro waits until the run of headers ends. To avoid this the packer holds a finishing word back for one
-cycle when the two words ahead of it also finish cells, the dispatch register holds a cell and the three entries are
-full, so the header slot two cycles later is empty and the dispatch is read then. The buffer's full flag goes to the
-packer as a port. In the ingress unit bench of revision 1, the run that offers the 128-tributary start in the
-top-level testbench's way went from 157.3 to 159.5 Gb/s of 159.1 over 200 rounds with this yield, and its backlog no
-longer grows with the run.
+dispatch read in the run leaves one more header in the buffer. The packer therefore holds a finishing word in S1 while
+the entries in use, the header in S3 and a finishing word in S2 come to four or more (the context test below), and the
+header slot that the held word leaves empty two cycles later lets the macro write a buffered header. In a run of
+finishing words each dispatch read that meets a header then costs the port one cycle. ``cell_header`` forms the test
+(``ctx_block``) from its valid flags, its S3 header register and the packer's S2 flag, so no tributary compare reaches
+it.
 
-At dispatch ``tx_spray`` reads all four words of the cell and its header in one cycle: rows r0 to r2 of the three banks
-4h + ((w + t) mod 3), the final word from the store or row t[5:0] of bank 4h + 3, and row t of the ingress context. The
-assembly rows and the store entry are free from then on. No serializer reads the assembly after dispatch. A final word
-stored in the same cycle is taken from its new entry, and one written to the bank in the same cycle from the position-3
-write buffer. A dispatch read of one half is admitted only when its final word is in the store or goes into it in that
-cycle, or no residue read uses that half's position-3 bank in that cycle, when no bank that the read uses has a full
-buffer and a new write in the same cycle, and when an entry of the header buffer is empty or no new header comes in that
-cycle. With these rules no write buffer overflows without a packer stall other than the third S1 case of section 1.1.
-The admission waits are part of the design, and they occur only while ingress words are being packed. Waits for the
-residue reads and the header buffer are cut short by the two yields. A dispatch waits for a full buffer of a bank of
-words 0 to 2 only when both entries hold writes and another write to that bank comes in the read cycle. A bank of words
-0 to 2 is read only by dispatch, so its buffer holds two writes only after writes to it met dispatch reads of its half
-in two cycles, and a wait of two cycles also needs writes to the bank in both cycles of the wait. A run of consecutive
-tributaries at one position writes each bank every third cycle, and the wait does not arise there. It is not bounded for
-an arbitrary stream. A yield for it was measured on revision 1 and not kept, because it lost the 19 x 31-byte case of
-section 1.1 (190.1 Gb/s of 190.8 with a backlog of 45 words, and 189.6 Gb/s with 66). A yield in S1 comes three cycles
-before the write that it holds back, so it cannot end a wait whose writes are already in S2 to S4.
+At dispatch ``tx_spray`` reads the cell's words 0 to 2 and its header in the cycle after the grant: rows r0 to r2 of
+the three banks 4h + ((w + t) mod 3) and row t of the ingress context. The final word is taken from the store, or read
+from row t[5:0] of bank 4h + 3 in the next cycle (the final-word read). The assembly rows and the store entry are free
+from then on. No serializer reads the assembly after dispatch. A final word stored in the read cycle is taken from its
+new entry, and one written to the bank up to the final-word read is taken from the position-3 write buffer. The
+final-word read is registered in ``cell_asm`` from the store compare of the read cycle, so the bank's address comes
+from flops. A residue of the tributary that reaches S4 in the cycle of the final-word read goes to the residue store,
+because the packer tests for a final word in the row (section 1.1) without the dispatch read of the cycle before, so
+no write of the row's next owner is taken by that read.
+
+Every dispatch read and every final-word read gets its macros in its cycle, and a dispatch never waits. A write that
+meets a read joins its bank's buffer, a header its context buffer. The rest of this section gives why no buffer
+overflows.
+
+A buffer overflows only when a read meets a new write while the buffer is full. Its level rises by one in a cycle in
+which a read meets a new write and otherwise stays or falls. The new writes of cycles s to s + 2 come from the words in
+S4, S3 and S2 in cycle s, and the write of cycle s + 3 from the word in S1, whose read in s + 3 is not known in s. A
+word that writes a buffer therefore leaves S1 in cycle s only if the buffer's level in s, plus one if the S4 write
+meets a read in s, plus one for each word in S3 and S2 that writes the same buffer, is less than the buffer's depth
+(the room test). The word's write then finds room in s + 3 even if a read meets every write from s to s + 3. Every
+write to the buffer has passed the test, so by induction no buffer overflows. The test is formed from registers of
+cycle s: the level, which ``cell_asm`` sends from each count register, the stage flags and the dispatch register,
+whose cell is the read of cycle s. The context buffer takes its headers from S3, so its test looks two cycles ahead
+and counts the entries in use, the header in S3 and a finishing word in S2. The writes that each test counts are given
+in the following table.
+
+=========================  =====  ==================================================================================
+Buffer                     Depth  Writes counted, and when the test applies
+=========================  =====  ==================================================================================
+bank of words 0 to 2       3      full words for the bank, while a cell is queued or the word in S2 finishes one,
+                                  because no dispatch read of s + 1 to s + 3 is possible otherwise
+position-3 bank            4      finishing words of the half, for a finishing word whose final word may find the
+                                  store full (the entries in use and the finishing words in S2 to S4 leave no entry
+                                  for it)
+ingress context            4      headers and finishing words, for every finishing word
+=========================  =====  ==================================================================================
+
+The depths were chosen in bench builds outside the repository that differ only in them (seed 1). With two entries on
+the banks of words 0 to 2 the room test held the 16 x 24-byte case of run residue to 193.5 Gb/s of 200 and run
+workload to 199.7, both failing, and three entries hold every rate. Three entries on the position-3 banks also held
+every rate of runs burst, lockstep, residue, workload and b2b. Four are kept because in a run of finishing words whose
+final words go to their rows the bank is written in every cycle, so a buffered write never drains, and with three
+entries a single buffered write would hold every finishing word behind two others. The context needs four entries for
+the latency bound below. A probe in another such build counted the S1 cycles in which each test held a word, as the
+following table gives (seed 1, S1 cycles, a cycle counted once for each test that holds).
+
+=========  ====================  ===============  =======  ======  =====
+Run        Bank of words 0 to 2  Position-3 bank  Context  Hazard  Yield
+=========  ====================  ===============  =======  ======  =====
+burst      0                     406              585      772     73
+lockstep   6                     543              663      1,083   138
+residue    130                   0                1        0       0
+workload   0                     0                0        0       0
+=========  ====================  ===============  =======  ======  =====
+
+The deepest levels seen in those runs were three on a bank of words 0 to 2 (run residue) and four on a position-3
+bank and on the context (runs burst and lockstep).
+
+The deeper buffers cost flops in ``cell_asm`` and ``cell_header``, and removing admission saves logic in
+``tx_spray``. Each unit was synthesized alone before and with the change (``make unit-synth-one``, Yosys and ABC at
+941 ps against the LVT SS libraries, no placement), with the results of the following table, each given before and
+then with the change.
+
+===============  ==============  ==============  ==============  ===================
+Unit             Flops           Clock gates     Cells           Cell area (um2)
+===============  ==============  ==============  ==============  ===================
+``cell_asm``     12,522, 15,165  420, 430        38,380, 43,443  6,374, 7,506
+``cell_header``  6,877, 6,949    395, 396        19,632, 19,781  3,298, 3,333
+``ing_packer``   4,635, 4,635    138, 138        17,529, 17,501  2,659, 2,653
+``tx_spray``     4,569, 4,569    8, 12           11,482, 9,702   2,025, 1,924
+all four         28,603, 31,318  961, 976        87,023, 90,427  14,356, 15,415
+===============  ==============  ==============  ==============  ===================
+
+A position-3 bank is read by the packer's residue reads and by final-word reads, and only a final word that finds the
+store full raises its level. A residue goes to the bank only when the bank is neither read nor busy, or when the
+residue store cannot take it. The latter needs a read of the residue store by the word in S2, which then does not read
+the position-3 bank, and the hazard of section 1.1 holds back the word in S1 whose store read would meet such a residue
+in the cycle of a final-word read. A residue store buffer takes only the packer's own writes and reads, and the hazard
+of section 1.1 keeps it from overflowing as before. The final-word read of cycle D + 1 meets no residue read of its
+bank, because the word that would make that read is in S1 in cycle D and the dispatch yield holds it for one cycle.
+
+The context buffer's test costs no header latency. While it holds a finishing word, the entries in use, the S3 header
+and the S2 word belong to at least four cells that finished before that word and are not yet read. At most one cell is
+read a cycle, so three of them are still unread in the cycle after the last held cycle, and the held cell cannot be
+read before the cycle after the last of them, three cycles after it leaves S1, which is when it would be read without
+the stall. Its header leaves at the earliest one cycle after the header of the cell ahead. The room tests of the
+assembly banks and the yield can hold a word without such cells ahead of it, and section 4 counts them with the S1
+stalls. The test of a bank of words 0 to 2 acts only when the buffer level, an S4 write that meets a read and the
+words for the bank in S3 and S2 come to three. A run of consecutive tributaries at one position writes each bank every
+third cycle, so at most one of those words is for the bank.
+
+Before the room tests a dispatch waited for admission while a buffer that it used was full and a new write came, and a
+yield in S1, three cycles before the write that it held back, could not end a wait whose writes were already in S2 to
+S4. A yield for the buffers of the banks of words 0 to 2 lost the 19 x 31-byte case of section 1.1 (190.1 Gb/s of
+190.8 with a backlog of 45 words), and without it a dispatch could wait for those buffers without bound (case T4 of the
+salina_sar design review). The room tests act in S1 as well, but on the room that the words behind the read need, so
+the read itself never waits. Bench run residue (seed 1) measures 200.04 and 190.77 Gb/s with them.
 
 1.3 Spraying and the planes
 ---------------------------
 
 The plane calendar is two pages of 16 entries in flops. Each cycle the sprayer looks at one entry of the active page.
 It passes an invalid entry in one cycle. At a valid entry for plane p it grants the head of the dispatch queue to p
-when the queue is not empty, p holds a credit, p's serializer can take a cell and the dispatch register is free or
-being read in that cycle. A grant pops the queue, takes one credit and moves to the next entry. A page switch is
-taken at an entry boundary, or while the sprayer waits at a valid entry whose plane has no credit or while no cell is
-waiting, so that software can take a plane without credit out of the calendar and a request on an idle transmit side
-completes. The new page starts at entry 0. A calendar write takes effect from the cycle after its register bus
-acknowledge. The sprayer does not grant a cell of the tributary of the cell in the dispatch register or of the cell
-read in the cycle before, so that two cells of one tributary are read at least three cycles apart and their headers
-leave at least three cycles apart. Only a second cell (section 1.1) can meet the cell ahead there.
+when the queue is not empty, p holds a credit and p's serializer can take a cell. The dispatch register is read in
+every cycle in which it holds a cell, so it never holds the grant back, and the grant depends on no memory of the
+ingress. A grant pops the queue, takes one credit and moves to the next entry. A page switch is taken at an entry
+boundary, or while the sprayer waits at a valid entry whose plane has no credit or while no cell is waiting, so that
+software can take a plane without credit out of the calendar and a request on an idle transmit side completes. The new
+page starts at entry 0. A calendar write takes effect from the cycle after its register bus acknowledge. The sprayer
+does not grant a cell of the tributary of the cell in the dispatch register or of the cell read in the cycle before,
+so that two cells of one tributary are read at least three cycles apart and their headers leave at least three cycles
+apart. Only a second cell (section 1.1) can meet the cell ahead there.
 
-Each plane has a 4-bit credit counter, zero while its link is down, incremented by a returned credit (saturating at 15)
-and decremented by a grant. A grant loads the dispatch register with the queue head (tributary and three rows), the
-plane and the tributary's rotation t mod 3, and the dispatch read follows in the next cycle. In the cycle after the read
-the header is loaded from the ingress context into the serializer's output register, the serializer takes t mod 3, and
-each assembly bank that was read registers its word beside the macro (section 1.1). In the cycle after that the
-registered words of the two halves and the final-word store entry are merged by an OR, because every bank register that
-was not read holds zero, and the cell is loaded into the plane's cell buffer in bank order. The first payload beat goes
-to the output register in the same cycle, from the low 64 bits of the merged word in slot t mod 3, since the buffer does
-not yet hold the cell. The serializer takes word w (0 to 2) from the buffer slot of bank (w + t) mod 3 and word 3 from
-slot 3 when it starts the word's four beats. The rotation of section 1.2 therefore adds no select to the read path. The
-serializer then sends the header beat and 16 payload beats. A plane can be read again 17 cycles after its last read, so
-a loaded plane starts a cell every 17 cycles with no idle beat unless the dispatch read waits for its admission (section
-1.2). The calendar is strict, so such a wait delays the following entries as well. Each plane's 64-bit stream then runs
-east through two repeater stages to the ``tx_plane`` port flops. While a link is down the serializer's valid is forced
-low, a cell in progress is cut short, and a read already in flight for that plane starts no cell. The output register's
-clock gate opens for every read of its plane and leaves out ``link_up``, which arrives late from the other partition, so
-such a read still loads a beat into the output register, and the beat leaves with valid low. ``tx_plane`` clears valid
-and start of cell in all three of its stages while the link is down, and returns credits west through a port flop and
-two repeater stages.
+Each plane has a 4-bit credit counter, zero while its link is down, incremented by a returned credit (saturating at
+15) and decremented by a grant. The dispatch register loads the queue head (tributary and three rows), the plane and
+the tributary's rotation t mod 3 in every cycle and is read only under its valid flag, which a grant sets, so the
+grant reaches one flop of the register. The dispatch read follows in the next cycle. In the cycle after the read the
+header is loaded from the ingress context into the serializer's output register, the serializer takes t mod 3, and
+each assembly bank of words 0 to 2 that was read registers its word beside the macro (section 1.1). In the cycle after
+that the registered words of the two halves are merged by an OR, because every bank register that was not read holds
+zero, and words 0 to 2 are loaded into the plane's cell buffer in bank order. The first payload beat goes to the
+output register in the same cycle, from the low 64 bits of the merged word in slot t mod 3, since the buffer does not
+yet hold the cell. The final word follows a cycle later, from the store entry or the register of the position-3 bank,
+whose final-word read comes a cycle after the dispatch read (section 1.2), and loads slot 3 of the buffer through a
+clock gate of its own in the cycle of the second beat. It is sent from the thirteenth payload beat. The serializer
+takes word w (0 to 2) from the buffer slot of bank (w + t) mod 3 and word 3 from slot 3 when it starts the word's four
+beats. The rotation of section 1.2 therefore adds no select to the read path. The serializer then sends the header
+beat and 16 payload beats. A plane can be read again 17 cycles after its last read, so a loaded plane starts a cell
+every 17 cycles with no idle beat. Each plane's 64-bit stream then runs east through two repeater stages to the
+``tx_plane`` port flops. While a link is down the serializer's valid is forced low, a cell in progress is cut short,
+and a read already in flight for that plane starts no cell. The output register's clock gate opens for every read of
+its plane and leaves out ``link_up``, which arrives late from the other partition, so such a read still loads a beat
+into the output register, and the beat leaves with valid low. ``tx_plane`` clears valid and start of cell in all three
+of its stages while the link is down, and returns credits west through a port flop and two repeater stages.
 
 Each ``rx_plane`` holds its port flops and the link state (``fab_up`` and the registered ``fab_peer_up``), builds
 256-bit words from four beats, hands the header to ``pool_write`` and returns credits. It aborts a cell on an early
@@ -1500,12 +1585,14 @@ Instances          Macro             Address                   Contents and acce
                                      word w of 0 to 2, row     The position-3 banks (``u_asm_3``, ``u_asm_7``) hold
                                      allocated. Bank 4         residue home 1, and a cell's final word only while the
                                      trib[6] + 3, row =        final-word store is full. A dispatch reads one row of three
-                                     trib[5:0] for residue     or four banks of one half in one cycle, and writes that
-                                     home 1 and final words    meet a read wait in buffers of two entries.
+                                     trib[5:0] for residue     banks of one half, and a position-3 row in the next cycle
+                                     home 1 and final words    when its final word is not in the store. Writes that meet
+                                                               a read wait in buffers of three entries, four on a
+                                                               position-3 bank.
 ``u_ictx``         fakeram7_128x64   row = trib                Ingress context: the 64-bit header of the tributary's
                                                                finished cell, written when it is built and read at
                                                                dispatch. A header write that meets the read waits in a
-                                                               buffer of three entries.
+                                                               buffer of four entries.
 ``u_pool_0..7``    fakeram7_256x256  bank = 4 (c mod 2) + w,   Word w of pool cell c, so a cell's four words lie in four
                                      row = c div 2             banks. One write a cycle, never delayed, at the macro
                                                                three cycles after its capture. A read is not picked for
@@ -1585,15 +1672,15 @@ S2 of the finishing word, two and three cycles after its handshake at the earlie
 ---------------------------
 
 Each ingress macro takes one access a cycle. The order of the requesters in a cycle is given in the following table.
-A write that does not get the slot waits in the bank's write buffer (section 1.1), and a stall or an admission wait
-keeps the buffer from overflowing.
+A write that does not get the slot waits in the bank's write buffer (section 1.1), and an S1 stall keeps the buffer
+from overflowing (section 1.2).
 
 ==================  ================================================================================================
 Macro               Order in a cycle
 ==================  ================================================================================================
 residue bank h      packer's residue read (S2), then the oldest buffered write, then a new residue write (S4)
 bank 4h to 4h + 2   dispatch read, then the oldest buffered write, then a new full-word write (S4)
-bank 4h + 3         packer's residue read or dispatch read (never both, by admission), then the oldest buffered
+bank 4h + 3         packer's residue read or final-word read (never both, by the yield), then the oldest buffered
                     write, then a new residue or final-word write (S4)
 ingress context     dispatch read, then the buffered header, then a new header (S3)
 ==================  ================================================================================================
@@ -1640,8 +1727,8 @@ of its half's full-word rate (a quarter for the writes, since it takes one of th
 that are not final words, and a quarter for the reads, one a cell). In a run of 64 words at one position in burst
 and lockstep it takes 0.33 writes and 0.24 reads a cycle, 0.57 in all, and it is written every third cycle. The
 ingress context carries two accesses a cell, 0.37 a cycle at 200 Gb/s and 0.47 at the planes' 0.235 cells a cycle,
-and in a run of finishing words the header buffer and the context yield of section 1.2 let one dispatch read in about
-every 4.25 cycles.
+and in a run of finishing words the header buffer and the context room test of section 1.2 let one dispatch read in
+about every 4.25 cycles.
 
 The cycle model of section 1.2, in the form that also holds these slots, the write buffers, the final-word store, the
 ingress context and the admission rules, gave the average rates of the following table for the whole run (sum of
@@ -1744,25 +1831,27 @@ H + 4    grant from the push register, dispatch register loaded, header written 
          context
 H + 5    dispatch read of the assembly and the ingress context (the final word, stored in the
          same cycle, is taken from the final-word store, and a header still in the buffer from there)
-H + 6    assembly words registered at their banks, beat register loaded with the header
-H + 7    header beat in the serializer output register, ``CNT_TX_CELLS`` event, plane cell buffer
-         and first payload beat loaded from the merged words
-H + 8    near repeater
+H + 6    assembly words registered at their banks, beat register loaded with the header, final-word
+         read of a position-3 bank when the final word is not in the store
+H + 7    header beat in the serializer output register, ``CNT_TX_CELLS`` event, words 0 to 2 of the
+         plane cell buffer and first payload beat loaded from the merged words
+H + 8    near repeater, final word loaded into the plane cell buffer (its beats reach the output
+         register from H + 20)
 H + 9    far repeater
 H + 10   ``fab_tx_sof`` on the port
 =======  =========================================================================================
 
 The limit of 11 cycles (salina_sar interface, section 5.4) therefore leaves one. Cycles are added by a skid-buffer wait
-of the finishing word, by an S1 stall of it, by the calendar (queue, credits, a busy plane) and by dispatch admission
-(section 1.2). Only the calendar wait is taken out of the ``header_cycles`` figure. A finishing word never needs a row,
-and of the S1 stalls only the pending wait, the buffer wait and the two yields can hold it. A pending wait means that a
-cell ahead in the tributary is still queued or waiting for its read, and the new cell is queued behind it. It comes only
-when the finishing word cannot become a second cell (section 1.1). One cycle of margin covers a single admission wait,
-yield or buffer wait on the cell's own path, and two such cycles exceed the limit. Cells that finish in consecutive
-handshakes do not wait for the context buffer, because a dispatch takes a header that has not reached the macro from an
-entry or from S3, and a dispatch waits for the buffer only while its three entries are full and a header comes (section
-1.2). A cell whose final word is in the position-3 bank waits for residue reads one cycle at most, because the word in
-S1 yields in the first cycle without admission.
+of the finishing word, by an S1 stall of it and by the calendar (queue, credits, a busy plane). A dispatch read never
+waits (section 1.2). Only the calendar wait is taken out of the ``header_cycles`` figure. A finishing word never needs
+a row, and of the S1 stalls the pending wait, the hazard, the room tests of the position-3 banks and the context and
+the yield can hold it. A pending wait means that a cell ahead in the tributary is still queued or waiting for its read,
+and the new cell is queued behind it. It comes only when the finishing word cannot become a second cell (section 1.1).
+The context room test holds a finishing word only while at least four cells ahead of it are unread, and its header
+then leaves no earlier than one cycle after the header of the cell ahead, which is calendar wait (section 1.2). One
+cycle of margin covers a single hazard, yield or room-test stall on the cell's own path, and two such cycles exceed
+the limit. The yield holds a word once for each dispatch in a row of consecutive dispatches whose final words are in
+the position-3 bank of the word's half, and section 1.2 gives when a room test of an assembly bank holds a word.
 
 The following cases are not excluded by these rules and exceed the limit:
 
@@ -1771,11 +1860,13 @@ The following cases are not excluded by these rules and exceed the limit:
   word of the cell ahead is in its position-3 row or the store may be full. When it is the k-th word behind that word,
   its header leaves at the earliest k + 8 cycles after that word leaves S1, which is k - 1 cycles after the one cycle
   behind the cell ahead that counts as calendar wait, so a k of 3 or more gives 12 cycles or more.
-* A dispatch waits two cycles or more for a full write buffer of a bank of words 0 to 2, which needs both entries of
-  that buffer holding writes and new writes to the bank in two consecutive cycles.
-* A skid-buffer wait or an S1 stall of the finishing word is followed by an admission wait of its cell.
+* The finishing word, or a word ahead of it in the port, is held for two cycles or more by the hazard, the yield or
+  the room tests of the assembly banks, as by two consecutive dispatches with final words in position-3 rows of the
+  word's half while it would read a residue there, or by a run of full words that hit one bank while its buffer holds
+  writes.
+* A skid-buffer wait of the finishing word is followed by an S1 stall of it.
 
-The bench's ``header_cycles`` figure, measured in run workload, is the check of this rule.
+The bench's ``header_cycles`` figure, measured in runs workload and burst, is the check of this rule.
 
 The other fixed pipelines are given in the following table. A pool access shown in cycle Q drives the eight macros in
 Q + 1 from registers at each macro (its row and bank select) and from a write strobe and write data registered
@@ -1789,7 +1880,7 @@ Path                           Count  Stages
 =============================  =====  ===========================================================================
 ingress packing                5      P, S1 to S4 (section 4.1)
 header build                   3      S1 to S3 of the finishing word (section 4.1)
-dispatch                       4      G, D, D + 1, D + 2 (section 4.1)
+dispatch                       5      G, D to D + 3 (section 4.1)
 time base to its users         2      port flop, repeater
 serializer to fabric port      3      two repeater stages, ``tx_plane`` port flop
 fabric credit to sprayer       3      ``tx_plane`` port flop, two repeater stages
@@ -1819,8 +1910,8 @@ Stage  Work
 P      level-1 reads of fill count, home, pending and enable with trib[3:0] in each group of 16,
        registered, t mod 3 from ``ing_port`` registered
 S1     level-2 select with trib[6:4], forwarding, fill count plus byte count, position w = f div 32,
-       full word and final word, stall cases for both values of the dispatch grant and the grant's
-       select, bypass choice, row allocation from the prefetched row in the cycle the word leaves,
+       full word and final word, stall cases with the room tests of the write buffers, bypass
+       choice, row allocation from the prefetched row in the cycle the word leaves,
        level-1 reads of destination, sequence number and row map in every S1 cycle, resolved fields
        into the hold register when the word stalls, home in the hold register updated from S5, fill
        time from ``time_ing`` in the first cycle if the port's was late
@@ -1858,8 +1949,9 @@ old residue         S3          S4 merge output or the two history registers for
 row map             S2          row allocated by a word of t in S3, else the level-2 select
 queue head          G           head register, else the push register when the head registers and the array are
                                 empty
-cell words          D + 1       write buffer of each bank, else the macro, into the bank's register
-cell word 3         D + 2       final-word store entry (also one written in D), else the position-3 bank register
+cell words          D + 1       write buffer of each bank, else the macro, into the bank's register (D + 2 for
+                                the final-word read of a position-3 bank)
+cell word 3         D + 3       final-word store entry (also one written in D), else the position-3 bank register
 header              D           header register in S3, else an entry of the context buffer or a held-header
                                 register, else a read of the macro
 free flags          finder      the prefetched row and the row of the allocation register are left out
@@ -1879,16 +1971,17 @@ and reads the array in two cycles (level 1 with pointer bits 3:0, level 2 with b
 Stage  Work
 =====  ==================================================================================================
 G      calendar entry of plane p valid, queue head present, credit and serializer free: grant, queue
-       pop, credit taken, dispatch register loaded (tributary, rows, t mod 3, plane)
-D      admission (section 1.2) from the registered buffer flags, read of three or four assembly banks
-       and the ingress context, store compare, read and free registers loaded when the read is made,
-       buffer flags of the next cycle registered for both values of the grant; D repeats while
-       admission waits
+       pop, credit taken, dispatch valid set (the register loads the head, its rows, t mod 3 and
+       the plane in every cycle)
+D      read of three assembly banks and the ingress context, store compare, read, free and
+       final-word read registers loaded
 D + 1  word of each bank read registered beside its macro (macro output or buffered write), beat
-       register loaded with the header, pending flag cleared and three free flags set at the end
+       register loaded with the header, pending flag cleared and three free flags set at the end,
+       final-word read of the position-3 bank when the final word is not in the store
 D + 2  header beat in the serializer output register (then two repeaters and the port flop), bank
-       registers and store entry merged by an OR into the plane cell buffer, first payload beat
-       into the beat register
+       registers merged by an OR into words 0 to 2 of the plane cell buffer, first payload beat into
+       the beat register, position-3 bank word registered
+D + 3  store entry or position-3 bank register into the final word of the plane cell buffer
 =====  ==================================================================================================
 
 A register access taken in cycle A makes the level-1 read of ``ING_DEST`` and registers the decoded row and the write

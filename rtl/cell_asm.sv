@@ -6,8 +6,9 @@ module cell_asm
   import sar_pkg::*;
 #(
   parameter int FINALS   = 12,
-  parameter int DEPTH012 = 2,
-  parameter int DEPTH3   = 2
+  parameter int DEPTH012 = 3,
+  parameter int DEPTH3   = 4,
+  parameter int LEVEL_W  = 3
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -27,14 +28,12 @@ module cell_asm
   input  logic                          full_second,
   input  logic                          res_valid,
   input  logic [1:0]                    res_offer,
-  input  logic [1:0]                    res_grant,
   input  logic                          res_half,
   input  logic [5:0]                    res_row,
   input  logic [WORD_W-1:0]             res_data,
   input  logic                          must_valid,
   input  logic                          must_half,
-  output logic [1:0]                    buffer_busy,
-  output logic [1:0]                    buffer_full,
+  output logic [8*LEVEL_W-1:0]          buffer_level,
 
   // Row allocation in the packer's stage 1, row returned in stage 2
   output logic [7:0]                    prefetch_valid,
@@ -54,12 +53,11 @@ module cell_asm
   output logic [FINALS*TRIB_W-1:0]      final_tribs,
 
   // Dispatch read of a whole cell
-  input  logic                          disp_valid,
   input  logic [TRIB_W-1:0]             disp_trib,
   input  logic [17:0]                   disp_rows,
   input  logic [1:0]                    disp_rot,
-  output logic                          disp_ready,
   input  logic                          disp_go,
+  output logic [1:0]                    final_read,
   output logic [CELL_WORDS*WORD_W-1:0]  cell_data
 );
 
@@ -72,18 +70,12 @@ module cell_asm
   logic [5:0]         bank_addr  [BANKS];
   logic [WORD_W-1:0]  bank_wdata [BANKS];
   logic [WORD_W-1:0]  bank_rdata [BANKS];
-  logic [WORD_W-1:0]  buffer_data0 [BANKS];
-  logic [WORD_W-1:0]  buffer_data1 [BANKS];
   logic [BANKS-1:0]   take_memory;
-  logic [BANKS-1:0]   take_data0;
-  logic [BANKS-1:0]   take_data1;
+  logic [WORD_W-1:0]  buffer_word [BANKS];
   logic [BANKS-1:0]   bank_disp;
 
   logic [BANKS-1:0]   busy;
-  logic [BANKS-1:0]   busy_ahead;
-  logic [BANKS-1:0]   full_ahead;
   logic [BANKS-1:0]   full_hit;
-  logic [BANKS-1:0]   blocked;
 
   logic               disp_half;
   logic               final_in;
@@ -323,12 +315,13 @@ module cell_asm
   logic                 final_new_hit;
   logic                 final_room;
 
-  // An entry read by a dispatch stays taken for one more cycle, because the
-  // cell read takes its word two cycles after the read. The packer sees the
-  // same flags, so both agree on the room left.
+  // An entry read by a dispatch stays taken for two more cycles, because the
+  // cell read takes its word three cycles after the read. The packer sees
+  // the same flags, so both agree on the room left.
   logic [FINALS-1:0]    final_taken;
+  logic [FINALS-1:0]    final_pick_q;
 
-  assign final_taken    = final_stored | final_pick | final_parked;
+  assign final_taken    = final_stored | final_pick | final_pick_q | final_parked;
   assign final_room     = (final_taken != '1);
   assign final_in       = full_valid & (full_bank[1:0] == 2'd3) & final_room;
   assign final_new_trib = {full_bank[2], full_row};
@@ -348,10 +341,29 @@ module cell_asm
   end
 
   // A cell whose final word is in the store, or goes into it in the read
-  // cycle, does not read its position-3 bank, so admission leaves that bank
-  // out. The packer's full-word write comes from its stage 4 flops.
+  // cycle, does not read its position-3 bank. Any other cell reads its
+  // position-3 row in the cycle after the dispatch read, from registers.
   assign final_held = (final_match != '0);
   assign final_hit  = final_held | final_new_hit;
+
+  logic               final_read_valid;
+  logic               final_read_half;
+  logic [5:0]         final_read_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_read_valid <= 1'b0;
+    end else begin
+      final_read_valid <= disp_go & ~final_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    final_read_half <= disp_half;
+    final_read_row  <= disp_trib[5:0];
+  end
+
+  assign final_read = {final_read_valid & final_read_half, final_read_valid & ~final_read_half};
 
   // The final word of a second cell is parked until the read of the cell
   // ahead, the only other read of its tributary, so that read does not take
@@ -400,36 +412,15 @@ module cell_asm
   end
 
   // --------------------------------------------------------------------------
-  // Dispatch admission
+  // Full-word writes
   // --------------------------------------------------------------------------
 
-  // A dispatch read waits for a residue read of its position-3 bank, and for
-  // any bank whose buffer is full while a new write for it arrives. Otherwise
-  // that write could not be buffered. The full flags are the registered
-  // copies of each bank, not its count, so that no bank count reaches the
-  // grant.
-  for (genvar b = 0; b < BANKS; b++) begin : g_block
+  // A final word goes to its position-3 row only while the store is full
+  for (genvar b = 0; b < BANKS; b++) begin : g_full
     if (b % 4 == 3) begin : g_final
       assign full_hit[b] = full_valid & (full_bank == 3'(b)) & ~final_room;
-      assign blocked[b]  = full_ahead[b] & (full_hit[b] | (must_valid & (must_half == b[2])));
     end else begin : g_word
       assign full_hit[b] = full_valid & (full_bank == 3'(b));
-      assign blocked[b]  = full_ahead[b] & full_hit[b];
-    end
-  end
-
-  always_comb begin
-    disp_ready = disp_valid;
-    if (read_valid & (read_half == disp_half) & ~final_hit) begin
-      disp_ready = 1'b0;
-    end
-    for (int k = 0; k < 3; k++) begin
-      if (blocked[{disp_half, 2'(k)}]) begin
-        disp_ready = 1'b0;
-      end
-    end
-    if (blocked[{disp_half, 2'd3}] & ~final_hit) begin
-      disp_ready = 1'b0;
     end
   end
 
@@ -455,43 +446,44 @@ module cell_asm
 
   // Order on each bank: a read (residue or dispatch), then the buffered writes,
   // oldest first. A new write that finds the bank taken or the buffer in use
-  // joins the buffer.
+  // joins the buffer. A read never waits, and the packer holds back in its
+  // stage 1 any write that could find the buffer full behind a read.
   logic [5:0]         read_row_q [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int DEPTH = (b % 4 == 3) ? DEPTH3 : DEPTH012;
+    localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-    logic               res_hit;
-    logic               new_write;
-    logic               write_sure;
-    logic               write_maybe;
-    logic [5:0]         new_row;
-    logic [WORD_W-1:0]  new_data;
-    logic               disp_read;
-    logic               res_read;
-    logic [5:0]         disp_row;
-    logic               push;
-    logic               pop;
-    logic [1:0]         count;
-    logic [1:0]         count_next;
-    logic               write_slot;
-    logic               read_slot;
-    logic [5:0]         slot_row  [2];
-    logic [WORD_W-1:0]  slot_data [2];
-    logic [1:0]         slot_held;
-    logic [1:0]         slot_hit;
-    logic [1:0]         slot_take;
-    logic               grant_q;
-    logic [1:0]         busy_grant;
-    logic [1:0]         full_grant;
+    logic                res_hit;
+    logic                new_write;
+    logic                write_sure;
+    logic                write_maybe;
+    logic [5:0]          new_row;
+    logic [WORD_W-1:0]   new_data;
+    logic                disp_read;
+    logic                res_read;
+    logic [5:0]          disp_row;
+    logic                push;
+    logic                pop;
+    logic [LEVEL_W-1:0]  count;
+    logic [LEVEL_W-1:0]  count_next;
+    logic [PTR_W-1:0]    write_slot;
+    logic [PTR_W-1:0]    read_slot;
+    logic [5:0]          slot_row  [DEPTH];
+    logic [WORD_W-1:0]   slot_data [DEPTH];
+    logic [DEPTH-1:0]    slot_held;
+    logic [DEPTH-1:0]    slot_hit;
+    logic [DEPTH-1:0]    slot_take;
+    logic [PTR_W:0]      slot_age  [DEPTH];
+    logic [PTR_W+1:0]    slot_span [DEPTH];
 
     // While the buffer is busy the packer has no choice of home for a
     // residue of this half, so its write here is exactly must_valid
     if (b % 4 == 3) begin : g_pos3
       assign res_hit     = res_valid & (res_half == b[2]);
       assign res_read    = read_valid & (read_half == b[2]);
-      assign disp_read   = disp_go & (disp_half == b[2]) & ~final_hit;
-      assign disp_row    = disp_trib[5:0];
+      assign disp_read   = final_read_valid & (final_read_half == b[2]);
+      assign disp_row    = final_read_row;
       assign new_row     = full_hit[b] ? full_row : res_row;
       assign new_data    = full_hit[b] ? full_data : res_data;
       assign write_sure  = full_hit[b] | (must_valid & (must_half == b[2]));
@@ -532,91 +524,52 @@ module cell_asm
       end
     end
 
-    // Write data is selected by the buffer state alone, so the late dispatch
-    // grant does not reach the 256-bit data select
+    // Write data is selected by the buffer state alone
     assign bank_wdata[b] = busy[b] ? slot_data[read_slot] : new_data;
 
-    assign count_next = count + {1'b0, push} - {1'b0, pop};
+    assign count_next = count + LEVEL_W'(push) - LEVEL_W'(pop);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        count <= 2'd0;
+        count <= '0;
       end else begin
         count <= count_next;
       end
     end
 
-    assign busy[b] = (count != 2'd0);
+    assign busy[b]                              = (count != '0);
+    assign buffer_level[LEVEL_W*b +: LEVEL_W] = count;
 
-    // Buffer state for each value of the dispatch grant
-    // The grant reaches every bank late in the cycle, so each bank registers
-    // its busy and full flags of the next cycle for both values and a copy
-    // of the grant picks one. Admission and the packer read these flops,
-    // which equal the count's own flags, instead of the count.
-    for (genvar g = 0; g < 2; g++) begin : g_grant
-      logic             read_for;
-      logic             write_for;
-      logic             push_for;
-      logic             pop_for;
-      logic [1:0]       count_for;
-
-      if (b % 4 == 3) begin : g_pos3
-        assign read_for  = g[0] & (disp_half == b[2]) & ~final_hit;
-        assign write_for = full_hit[b] | (res_grant[g] & (res_half == b[2]));
-      end else begin : g_pos012
-        assign read_for  = g[0] & (disp_half == b[2]);
-        assign write_for = full_hit[b];
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (~rst & push & ~pop & (count == LEVEL_W'(DEPTH))) begin
+        $error("cell_asm: write buffer of bank %0d overflows", b);
       end
-
-      assign push_for  = write_for & (res_read | read_for | busy[b]);
-      assign pop_for   = busy[b] & ~res_read & ~read_for;
-      assign count_for = count + {1'b0, push_for} - {1'b0, pop_for};
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          busy_grant[g] <= 1'b0;
-          full_grant[g] <= 1'b0;
-        end else begin
-          busy_grant[g] <= (count_for != 2'd0);
-          full_grant[g] <= (count_for == 2'(DEPTH));
-        end
+      if (~rst & res_read & disp_read) begin
+        $error("cell_asm: residue read meets the final-word read of a dispatch on bank %0d", b);
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        grant_q <= 1'b0;
-      end else begin
-        grant_q <= disp_go;
-      end
-    end
-
-    assign busy_ahead[b] = grant_q ? busy_grant[1] : busy_grant[0];
-    assign full_ahead[b] = grant_q ? full_grant[1] : full_grant[0];
+`endif
 
     // Buffer slots in a ring
     // The slots do not move. A new write lands in the write slot and the
-    // oldest entry is the read slot, so the late grant moves only the
-    // pointers. A slot's gate opens for any write that may come, which is
-    // harmless while that slot is free. A full buffer takes a write only
-    // together with a drain, and then only a sure one, because its write
-    // slot is the oldest entry.
-    if (DEPTH == 2) begin : g_ring
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          write_slot <= 1'b0;
-          read_slot  <= 1'b0;
-        end else begin
-          write_slot <= write_slot ^ push;
-          read_slot  <= read_slot ^ pop;
+    // oldest entry is the read slot. A slot's gate opens for any write that
+    // may come while the buffer is empty, which is harmless because that slot
+    // is free, and only for a sure write while it is busy. A full buffer
+    // takes a write only together with a drain, into the entry being
+    // drained, because its write slot is then the read slot.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_slot <= '0;
+        read_slot  <= '0;
+      end else begin
+        if (push) begin
+          write_slot <= (write_slot == PTR_W'(DEPTH - 1)) ? '0 : write_slot + 1'b1;
+        end
+        if (pop) begin
+          read_slot <= (read_slot == PTR_W'(DEPTH - 1)) ? '0 : read_slot + 1'b1;
         end
       end
-
-      assign slot_held = (count == 2'd2) ? 2'b11 : {busy[b] & read_slot, busy[b] & ~read_slot};
-    end else begin : g_single
-      assign write_slot = 1'b0;
-      assign read_slot  = 1'b0;
-      assign slot_held  = {1'b0, busy[b]};
     end
 
     for (genvar k = 0; k < DEPTH; k++) begin : g_slot
@@ -625,7 +578,7 @@ module cell_asm
       logic [5:0]         row;
       logic [WORD_W-1:0]  data;
 
-      assign load = (write_slot == k[0]) & (busy[b] ? write_sure : write_maybe);
+      assign load = (write_slot == PTR_W'(k)) & (busy[b] ? write_sure : write_maybe);
 
       clock_gate u_buffer_gate (
         .clk     (clk),
@@ -640,13 +593,13 @@ module cell_asm
         data <= new_data;
       end
 
+      // Age from the oldest entry, 0 for the read slot
+      assign slot_span[k] = (PTR_W+2)'(k + DEPTH) - (PTR_W+2)'(read_slot);
+      assign slot_age[k]  = (slot_span[k] >= (PTR_W+2)'(DEPTH)) ? (PTR_W+1)'(slot_span[k] - (PTR_W+2)'(DEPTH))
+                                                                : (PTR_W+1)'(slot_span[k]);
+      assign slot_held[k] = (LEVEL_W'(slot_age[k]) < count);
       assign slot_row[k]  = row;
       assign slot_data[k] = data;
-    end
-
-    for (genvar k = DEPTH; k < 2; k++) begin : g_none
-      assign slot_row[k]  = '0;
-      assign slot_data[k] = '0;
     end
 
     // Read row, kept to find a buffered write for the same row
@@ -655,27 +608,29 @@ module cell_asm
     end
 
     // A write that met the read waits in the buffer and is newer than the
-    // bank. The younger entry wins when both hold the row.
-    for (genvar k = 0; k < 2; k++) begin : g_hit
-      assign slot_hit[k]  = slot_held[k] & (slot_row[k] == read_row_q[b]);
-      assign slot_take[k] = slot_hit[k] & (((count == 2'd2) & (read_slot != k[0])) | ~slot_hit[1 - k]);
+    // bank. The youngest entry wins when several hold the row.
+    always_comb begin
+      for (int k = 0; k < DEPTH; k++) begin
+        slot_hit[k] = slot_held[k] & (slot_row[k] == read_row_q[b]);
+      end
+      for (int k = 0; k < DEPTH; k++) begin
+        slot_take[k] = slot_hit[k];
+        for (int j = 0; j < DEPTH; j++) begin
+          if ((j != k) && slot_hit[j] && (slot_age[j] > slot_age[k])) begin
+            slot_take[k] = 1'b0;
+          end
+        end
+      end
     end
 
-    assign take_data0[b]   = slot_take[0];
-    assign take_data1[b]   = slot_take[1];
-    assign take_memory[b]  = ~slot_hit[0] & ~slot_hit[1];
-    assign buffer_data0[b] = slot_data[0];
-    assign buffer_data1[b] = slot_data[1];
-  end
+    always_comb begin
+      buffer_word[b] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        buffer_word[b] = buffer_word[b] | ({WORD_W{slot_take[k]}} & slot_data[k]);
+      end
+    end
 
-  // The packer forms the next state of the position-3 buffers from these
-  // flags for either value of the dispatch grant. Its rule holds for a depth
-  // of two only.
-  assign buffer_busy = {busy_ahead[7], busy_ahead[3]};
-  assign buffer_full = {full_ahead[7], full_ahead[3]};
-
-  if (DEPTH3 != 2) begin : g_depth_check
-    $error("cell_asm: the packer's buffer forecast needs DEPTH3 = 2");
+    assign take_memory[b] = (slot_hit == '0);
   end
 
   // --------------------------------------------------------------------------
@@ -696,8 +651,7 @@ module cell_asm
     for (int h = 0; h < 2; h++) begin
       read_data = read_data
                 | ({WORD_W{(read_half_q == h[0]) & take_memory[4*h+3]}} & bank_rdata[4*h+3])
-                | ({WORD_W{(read_half_q == h[0]) & take_data0[4*h+3]}}  & buffer_data0[4*h+3])
-                | ({WORD_W{(read_half_q == h[0]) & take_data1[4*h+3]}}  & buffer_data1[4*h+3]);
+                | ({WORD_W{(read_half_q == h[0])}} & buffer_word[4*h+3]);
     end
   end
 
@@ -710,7 +664,9 @@ module cell_asm
   // cycle after the read, so the macro drives no select or long wire. A
   // buffered write of the row replaces the macro word there, by a select
   // from flops. A register holds zero unless it carries the word read in the
-  // cycle before, so the two halves merge in a plain OR.
+  // cycle before, so the two halves merge in a plain OR. The position-3
+  // banks are read a cycle after the others, and their words arrive a cycle
+  // later.
   logic [BANKS-1:0]   disp_read_q;
   logic [BANKS-1:0]   word_held;
   logic [WORD_W-1:0]  bank_word [BANKS];
@@ -729,8 +685,7 @@ module cell_asm
     logic               word_clk;
     logic               rst_q;
     logic               use_memory;
-    logic               use_data0;
-    logic               use_data1;
+    logic               use_buffer;
     logic [WORD_W-1:0]  word_q;
 
     // The gate opens in reset, which clears the register. It takes a reset
@@ -742,8 +697,7 @@ module cell_asm
     end
 
     assign use_memory = ~rst & disp_read_q[b] & take_memory[b];
-    assign use_data0  = ~rst & disp_read_q[b] & take_data0[b];
-    assign use_data1  = ~rst & disp_read_q[b] & take_data1[b];
+    assign use_buffer = ~rst & disp_read_q[b];
 
     clock_gate u_word_gate (
       .clk     (clk),
@@ -755,23 +709,25 @@ module cell_asm
 
     always_ff @(posedge word_clk) begin
       word_q <= ({WORD_W{use_memory}} & bank_rdata[b])
-              | ({WORD_W{use_data0}}  & buffer_data0[b])
-              | ({WORD_W{use_data1}}  & buffer_data1[b]);
+              | ({WORD_W{use_buffer}} & buffer_word[b]);
     end
 
     assign bank_word[b] = word_q;
   end
 
-  // Cell merge, two cycles after the read
+  // Cell merge, words 0 to 2 two cycles after the read and the final word
+  // three cycles after it
   // The words leave in bank order, and the serializer undoes the rotation. A
   // final word from the store finds both position-3 registers at zero.
-  logic [FINALS-1:0]  final_pick_q;
+  logic [FINALS-1:0]  final_pick_q2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      final_pick_q <= '0;
+      final_pick_q  <= '0;
+      final_pick_q2 <= '0;
     end else begin
-      final_pick_q <= final_pick;
+      final_pick_q  <= final_pick;
+      final_pick_q2 <= final_pick_q;
     end
   end
 
@@ -782,7 +738,7 @@ module cell_asm
       cell_word[k] = bank_word[k] | bank_word[4+k];
     end
     for (int i = 0; i < FINALS; i++) begin
-      cell_word[3] = cell_word[3] | ({WORD_W{final_pick_q[i]}} & final_data[i]);
+      cell_word[3] = cell_word[3] | ({WORD_W{final_pick_q2[i]}} & final_data[i]);
     end
   end
 

@@ -4,7 +4,9 @@
 
 module cell_header
   import sar_pkg::*;
-(
+#(
+  parameter int CTX_SLOTS = 4
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
@@ -32,6 +34,7 @@ module cell_header
 
   // Dispatch queue
   output logic                   queue_valid,
+  output logic                   queue_busy,
   output logic [TRIB_W-1:0]      queue_trib,
   output logic [17:0]            queue_rows,
   input  logic                   queue_pop,
@@ -39,14 +42,13 @@ module cell_header
   // Header read at dispatch
   input  logic                   disp_go,
   input  logic [TRIB_W-1:0]      disp_trib,
-  output logic                   ctx_ready,
-  output logic                   ctx_busy,
+  output logic                   ctx_block,
   output logic [63:0]            header
 );
 
   localparam int GROUPS    = TRIBS / 16;
   localparam int ENTRY_W   = TRIB_W + 18;
-  localparam int CTX_SLOTS = 3;
+  localparam int SLOT_W    = $clog2(CTX_SLOTS + 1);
 
   // --------------------------------------------------------------------------
   // Register access
@@ -300,6 +302,7 @@ module cell_header
   assign fetched  = fetch_l1[fetch_group];
 
   assign queue_valid = head_valid[0] | (push_valid & empty);
+  assign queue_busy  = head_valid[0] | push_valid | ~empty;
   assign queue_trib  = head_valid[0] ? head_entry[0][TRIB_W-1:0] : push_entry[TRIB_W-1:0];
   assign queue_rows  = head_valid[0] ? head_entry[0][ENTRY_W-1:TRIB_W] : push_entry[ENTRY_W-1:TRIB_W];
 
@@ -394,8 +397,8 @@ module cell_header
   // A dispatch whose header has not reached the macro takes it from the
   // header register or a buffer slot, and that header is never written,
   // because only this dispatch reads the row. Only a dispatch of a header
-  // already in the macro reads it, and then a header arriving in the same
-  // cycle must find a free slot.
+  // already in the macro reads it, and it always gets the macro, so a header
+  // arriving in the same cycle must find a free slot.
   logic [CTX_SLOTS-1:0] slot_valid;
   logic [TRIB_W-1:0]    slot_row  [CTX_SLOTS];
   logic [63:0]          slot_data [CTX_SLOTS];
@@ -483,11 +486,21 @@ module cell_header
     assign hit_slot[k] = slot_valid[k] & (slot_row[k] == disp_trib);
   end
 
-  // Admission looks at the flags alone, so no tributary compare reaches the
-  // grant. A dispatch whose header is in a slot or in S3 may then wait while
-  // all three slots are full, although it would not read the macro.
-  assign ctx_busy  = &slot_valid;
-  assign ctx_ready = ~(ctx_busy & hdr_valid);
+  // The packer holds a finishing word in stage 1 unless the slots leave
+  // room for its header and the two ahead of it, which reach the buffer
+  // first, even if a dispatch read meets each of them
+  logic [SLOT_W-1:0]    slot_count;
+  logic [SLOT_W+1:0]    slot_claim;
+
+  always_comb begin
+    slot_count = '0;
+    for (int k = 0; k < CTX_SLOTS; k++) begin
+      slot_count = slot_count + SLOT_W'(slot_valid[k]);
+    end
+  end
+
+  assign slot_claim = (SLOT_W+2)'(slot_count) + (SLOT_W+2)'(hdr_valid) + (SLOT_W+2)'(done_valid);
+  assign ctx_block  = (slot_claim >= (SLOT_W+2)'(CTX_SLOTS));
 
   // The lowest valid slot is written in any cycle without a read, and a kept
   // header goes to the lowest empty slot, else to the slot being written.
@@ -534,6 +547,17 @@ module cell_header
       slot_valid <= (slot_valid & ~slot_write & ~slot_taken) | (slot_keep & {CTX_SLOTS{hdr_keep}});
     end
   end
+
+  // A header of S3, held or not, always finds a free slot in a read cycle,
+  // because the packer's room test counts it. Otherwise the slot that every
+  // header loads would be a valid one.
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (~rst & hdr_valid & (slot_free == '0) & ctx_read) begin
+      $error("cell_header: header of tributary %0d finds the context buffer full", hdr_trib);
+    end
+  end
+`endif
 
   // Every header is loaded into the slot that would keep it, which is empty
   // or emptied in that cycle, so loading a header that is not kept loses

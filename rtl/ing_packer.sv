@@ -6,7 +6,10 @@ module ing_packer
   import sar_pkg::*;
 #(
   parameter int FINALS      = 12,
-  parameter int STORE_DEPTH = 2
+  parameter int STORE_DEPTH = 2,
+  parameter int DEPTH012    = 3,
+  parameter int DEPTH3      = 4,
+  parameter int LEVEL_W     = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -48,12 +51,12 @@ module ing_packer
   input  logic [FINALS-1:0]      final_valid,
   input  logic [FINALS*TRIB_W-1:0] final_tribs,
 
-  // Context buffer and held headers of cell_header
-  input  logic                   ctx_busy,
+  // Context buffer, dispatch queue and held headers of cell_header
+  input  logic                   ctx_block,
+  input  logic                   queue_busy,
   input  logic                   held_full,
 
   // Dispatch read of a finished cell
-  input  logic                   disp_valid,
   input  logic                   disp_go,
   input  logic [TRIB_W-1:0]      disp_trib,
 
@@ -71,14 +74,13 @@ module ing_packer
   output logic                   asm_full_second,
   output logic                   asm_res_valid,
   output logic [1:0]             asm_res_offer,
-  output logic [1:0]             asm_res_grant,
   output logic                   asm_res_half,
   output logic [5:0]             asm_res_row,
   output logic [WORD_W-1:0]      asm_res_data,
   output logic                   asm_must_valid,
   output logic                   asm_must_half,
-  input  logic [1:0]             asm_buffer_busy,
-  input  logic [1:0]             asm_buffer_full
+  input  logic [8*LEVEL_W-1:0]   asm_buffer_level,
+  input  logic [1:0]             asm_final_read
 );
 
   localparam int GROUPS = TRIBS / 16;
@@ -163,10 +165,11 @@ module ing_packer
   logic                   final_held;
   logic                   final_room;
 
+  logic [7:0]             bank_open;
+  logic [1:0]             final_block;
   logic [1:0]             store_busy;
   logic [1:0]             store_full;
-  logic [1:0]             store_full_next [2];
-  logic [1:0]             asm_full_next   [2];
+  logic [1:0]             store_full_next;
   logic [1:0]             store_hit0;
   logic [1:0]             store_hit1;
   logic [WORD_W-1:0]      store_data0 [2];
@@ -232,12 +235,12 @@ module ing_packer
   logic                   disp_same;
   logic                   disp_now;
   logic                   behind;
-  logic [1:0]             wait_final;
+  logic                   wait_final;
   logic                   wait_row;
-  logic [1:0]             hazard;
+  logic                   wait_store;
+  logic                   wait_context;
+  logic                   hazard;
   logic                   yield;
-  logic                   context_yield;
-  logic [1:0]             stall_for;
   logic                   stall;
   logic                   leave;
   logic                   accept;
@@ -324,9 +327,10 @@ module ing_packer
   assign disp_now      = disp_go & disp_same;
   assign behind        = pending_now & ~disp_now;
   assign as_second     = last & pending_now & ~disp_now;
-  assign wait_final[0] = last & pending_now & ~second_ok;
-  assign wait_final[1] = last & pending_now & ~disp_same & ~second_ok;
-  assign wait_row      = full & ~last & ~prefetch_valid[bank];
+  assign wait_final    = last & pending_now & ~disp_now & ~second_ok;
+  assign wait_row      = full & ~last & ~bank_open[bank];
+  assign wait_store    = last & final_block[half];
+  assign wait_context  = last & ctx_block;
 
   // Second cell
   // A finishing word of a pending tributary may leave before the read of the
@@ -395,12 +399,14 @@ module ing_packer
   end
 
   // Write buffer hazard
-  // The word in stage 3 writes in the cycle this word reads. When that write
-  // has one possible home, and this read takes the same bank, the write must
-  // wait in the bank's buffer. Hold this word back if that buffer will still
-  // be full then.
+  // The word in stage 3 writes in the cycle this word reads the residue
+  // store. When the store is then the write's only home, or when the
+  // position-3 bank of its half is read for a dispatch in that cycle, the
+  // write must wait in the store's buffer. Hold this word back if that
+  // buffer will still be full then.
   logic                   s3_final_sure;
   logic                   s3_final_own;
+  logic                   final_next;
 
   always_comb begin
     int unsigned taken;
@@ -414,46 +420,27 @@ module ing_packer
   end
 
   always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      hazard[g] = 1'b0;
-      if (read & s3_valid & (s3_trib[6] == half)) begin
-        if (home_now) begin
-          hazard[g] = s3_last & ~s3_final_sure & asm_full_next[g][half];
-        end else begin
-          hazard[g] = s3_res & store_full_next[g][half]
-                    & ((s3_last & ~s3_final_sure) | (s3_behind & ~s3_final_own));
-        end
-      end
+    hazard = 1'b0;
+    if (read & ~home_now & s3_valid & s3_res & (s3_trib[6] == half) & store_full_next[half]) begin
+      hazard = (s3_last & ~s3_final_sure) | (s3_behind & ~s3_final_own) | (final_next & (disp_trib[6] == half));
     end
   end
 
   // Dispatch yield
-  // Residue reads win the position-3 bank. A dispatch of that half that is
-  // not admitted, and whose final word sits in the bank, takes the bank from
-  // the next word that would read it.
+  // A dispatch whose final word is in its position-3 row reads that row in
+  // the cycle after the dispatch read. The word that would read a residue
+  // from the same bank in that cycle waits one cycle.
   logic                   final_storing;
 
   assign final_storing = s4_valid & s4_last & final_room & (s4_trib == disp_trib);
-  assign yield         = disp_valid & read & home_now & (half == disp_trib[6])
-                       & ~final_held & ~final_storing;
+  assign final_next    = disp_go & ~final_held & ~final_storing;
+  assign yield         = final_next & read & home_now & (half == disp_trib[6]);
 
-  // Context yield
-  // cell_header writes every header into its single-port context memory, and
-  // a header that meets a dispatch read waits in a one-entry buffer. While
-  // cells finish every cycle that buffer stays full and a dispatch that reads
-  // the memory waits for the whole run, so a finishing word behind two
-  // finishing words holds back one cycle to leave a gap.
-  assign context_yield = last & disp_valid & ctx_busy & s2_valid & s2_last & s3_valid & s3_last;
+  // Stage 1 stall
+  // The dispatch register is read in the cycle after its grant, so every
+  // case is formed from registers of this cycle and no grant reaches it.
+  assign stall = live & (wait_final | wait_row | wait_store | wait_context | hazard | yield);
 
-  // Stall for each value of the dispatch grant
-  // The grant comes late from cell_asm's admission, and the finished-cell
-  // wait, the yield and, through the residue home, the write buffers all
-  // depend on it. Both stalls are formed from earlier signals and the grant
-  // picks one, so it passes a single select on its way to the allocation.
-  assign stall_for[0] = live & (wait_final[0] | wait_row | hazard[0] | yield | context_yield);
-  assign stall_for[1] = live & (wait_final[1] | wait_row | hazard[1] | context_yield);
-
-  assign stall     = disp_go ? stall_for[1] : stall_for[0];
   assign leave     = s1_valid & ~stall;
   assign word_take = word_valid & ~(s1_valid & stall);
   assign accept    = live & ~stall;
@@ -752,10 +739,7 @@ module ing_packer
     s3_rot      <= rot_coarse;
   end
 
-  logic                   s3_done;
   logic                   s3_open;
-
-  assign s3_done = disp_go & (disp_trib == s3_trib);
 
   // The header of a second cell whose cell ahead is not yet read waits in
   // cell_header, because that cell still owns the context row
@@ -868,7 +852,7 @@ module ing_packer
     s4_full         <= s3_full;
     s4_last         <= s3_last;
     s4_res          <= s3_res;
-    s4_final_in_row <= s3_behind & ~s3_done & ~s3_final_next;
+    s4_final_in_row <= s3_behind & ~s3_final_next;
     s4_second       <= s3_second;
     s4_rot          <= rot_fine;
     s4_residue      <= residue_next;
@@ -950,61 +934,96 @@ module ing_packer
   logic                   store_read  [2];
   logic                   res_half;
   logic                   store_direct;
-  logic [1:0]             asm_direct;
+  logic                   asm_direct;
   logic                   store_accept;
-  logic [1:0]             store_for;
   logic                   to_store;
   logic                   to_asm;
-  logic                   disp_final_bank;
+  logic [LEVEL_W-1:0]     asm_level [8];
 
-  assign disp_final_bank = ~final_held & ~final_storing;
+  for (genvar b = 0; b < 8; b++) begin : g_level
+    assign asm_level[b] = asm_buffer_level[LEVEL_W*b +: LEVEL_W];
+  end
 
   assign store_read[0] = s2_valid & s2_read & ~s2_read_asm & ~s2_trib[6];
   assign store_read[1] = s2_valid & s2_read & ~s2_read_asm &  s2_trib[6];
   assign res_half      = s4_trib[6];
   assign store_direct  = ~store_read[res_half] & ~store_busy[res_half];
-  assign asm_direct[0] = ~(asm_read_valid & (asm_read_half == res_half)) & ~asm_buffer_busy[res_half];
-  assign asm_direct[1] = asm_direct[0] & ~((disp_trib[6] == res_half) & disp_final_bank);
+  assign asm_direct    = ~(asm_read_valid & (asm_read_half == res_half)) & ~asm_final_read[res_half]
+                       & (asm_level[{res_half, 2'd3}] == '0);
   assign store_accept  = ~(store_read[res_half] & store_full[res_half]);
 
-  // Home for each value of the dispatch grant, which picks one
-  assign store_for[0] = s4_valid & s4_res & (store_only | store_direct | (~asm_direct[0] & store_accept));
-  assign store_for[1] = s4_valid & s4_res & (store_only | store_direct | (~asm_direct[1] & store_accept));
-
-  assign to_store = disp_go ? store_for[1] : store_for[0];
+  assign to_store = s4_valid & s4_res & (store_only | store_direct | (~asm_direct & store_accept));
   assign to_asm   = s4_valid & s4_res & ~to_store;
-
-  // Position-3 write buffers of cell_asm in the next cycle
-  // These are cell_asm's own next states for each value of the grant, from
-  // its busy and full flags, which is exact for its depth of two. A full
-  // buffer stays full unless it drains, and one short of full fills when a
-  // write meets a read. The store flags also show an entry read in the
-  // cycle before, which cell_asm leaves out of its match. No granted
-  // dispatch can match that entry, because a tributary is never dispatched
-  // in two consecutive cycles.
-  for (genvar g = 0; g < 2; g++) begin : g_asm_next
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic             bank_read;
-      logic             new_write;
-
-      assign bank_read = (asm_read_valid & (asm_read_half == h[0]))
-                       | (g[0] & (disp_trib[6] == h[0]) & disp_final_bank);
-      assign new_write = (s4_valid & s4_last & ~final_room & (res_half == h[0]))
-                       | (s4_valid & s4_res & ~store_for[g] & (res_half == h[0]));
-
-      assign asm_full_next[g][h] = (asm_buffer_full[h] & (bank_read | new_write))
-                                 | (asm_buffer_busy[h] & ~asm_buffer_full[h] & bank_read & new_write);
-    end
-  end
 
   assign asm_res_valid  = to_asm;
   assign asm_res_offer  = res_offer;
-  assign asm_res_grant  = {s4_valid & s4_res & ~store_for[1], s4_valid & s4_res & ~store_for[0]};
   assign asm_res_half   = res_half;
   assign asm_res_row    = s4_trib[5:0];
   assign asm_res_data   = residue_out;
   assign asm_must_valid = s4_valid & s4_res & ~store_only & ~store_accept;
   assign asm_must_half  = res_half;
+
+  // --------------------------------------------------------------------------
+  // Room in the assembly write buffers
+  // --------------------------------------------------------------------------
+
+  // A dispatch read never waits, so a write that meets it joins its bank's
+  // buffer. A word leaves stage 1 only if its own write three cycles later
+  // still finds room when every write ahead of it to the same bank meets a
+  // read: the buffer's level, the stage 4 write if it meets a read now, and
+  // the writes in stages 2 and 3. A bank of words 0 to 2 can be read in
+  // those cycles only for a cell that is queued or finishes in stage 2.
+  logic                   read_ahead;
+
+  assign read_ahead = queue_busy | (s2_valid & s2_last);
+
+  for (genvar b = 0; b < 8; b++) begin : g_room
+    if (b % 4 == 3) begin : g_none
+      assign bank_open[b] = prefetch_valid[b];
+    end else begin : g_rows
+      logic             meet4;
+      logic             write3;
+      logic             write2;
+      logic [LEVEL_W:0] claim;
+
+      assign meet4  = s4_valid & s4_full & ~s4_last & (s4_bank == 3'(b)) & disp_go & (disp_trib[6] == b[2]);
+      assign write3 = s3_valid & s3_full & ~s3_last & (s3_bank == 3'(b));
+      assign write2 = s2_valid & s2_full & ~s2_last & (s2_bank == 3'(b));
+      assign claim  = (LEVEL_W+1)'(asm_level[b]) + (LEVEL_W+1)'(meet4) + (LEVEL_W+1)'(write3) + (LEVEL_W+1)'(write2);
+
+      assign bank_open[b] = prefetch_valid[b] & ~(read_ahead & (claim >= (LEVEL_W+1)'(DEPTH012)));
+    end
+  end
+
+  // The same for a final word that may find the store full in stage 4 and
+  // go to its position-3 row. A read of that bank meets a write only when the
+  // write is such a final word, because a residue that the store cannot take
+  // never meets a read there (the hazard above).
+  logic                   final_sure;
+
+  always_comb begin
+    int unsigned taken;
+    taken = ((s2_valid & s2_last) ? 1 : 0) + ((s3_valid & s3_last) ? 1 : 0) + ((s4_valid & s4_last) ? 1 : 0);
+    for (int i = 0; i < FINALS; i++) begin
+      taken = taken + (final_valid[i] ? 1 : 0);
+    end
+    final_sure = (taken + 1 <= FINALS);
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_final_room
+    logic             meet4;
+    logic             final3;
+    logic             final2;
+    logic [LEVEL_W:0] claim;
+
+    assign meet4  = s4_valid & s4_last & ~final_room & (s4_trib[6] == h[0])
+                  & ((asm_read_valid & (asm_read_half == h[0])) | asm_final_read[h]);
+    assign final3 = s3_valid & s3_last & (s3_trib[6] == h[0]);
+    assign final2 = s2_valid & s2_last & (s2_trib[6] == h[0]);
+    assign claim  = (LEVEL_W+1)'(asm_level[4*h+3]) + (LEVEL_W+1)'(meet4) + (LEVEL_W+1)'(final3) + (LEVEL_W+1)'(final2);
+
+    assign final_block[h] = ~final_sure & (claim >= (LEVEL_W+1)'(DEPTH3));
+  end
 
   // ==========================================================================
   // Stages 5 and 6: home flag and its forwarding
@@ -1092,19 +1111,18 @@ module ing_packer
     assign store_busy[h]      = (count != 2'd0);
     assign store_full[h]      = (count == 2'(STORE_DEPTH));
 
-    // Full in the next cycle for each value of the grant
-    for (genvar g = 0; g < 2; g++) begin : g_grant
-      logic             push_grant;
-      logic [1:0]       count_grant;
-
-      assign push_grant  = store_for[g] & (res_half == h[0]) & (store_read[h] | store_busy[h]);
-      assign count_grant = count + {1'b0, push_grant} - {1'b0, pop};
-
-      assign store_full_next[g][h] = (count_grant == 2'(STORE_DEPTH));
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (~rst & push & ~pop & store_full[h]) begin
+        $error("ing_packer: write buffer of residue store %0d overflows", h);
+      end
     end
+`endif
+
+    assign store_full_next[h] = (count_next == 2'(STORE_DEPTH));
 
     // Entry 0 is the oldest, and entry 1 moves into it when it drains
-    // The home decision comes late through the dispatch grant, so the gates
+    // The home decision comes late in stage 4, so the gates
     // open for every residue of this half that the store cannot write at
     // once, whichever home it takes. Such a residue is also the only one that
     // can go to the position-3 bank, whose buffers take the same offer. An

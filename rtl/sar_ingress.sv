@@ -88,14 +88,13 @@ module sar_ingress
   logic                   asm_full_second;
   logic                   asm_res_valid;
   logic [1:0]             asm_res_offer;
-  logic [1:0]             asm_res_grant;
   logic                   asm_res_half;
   logic [5:0]             asm_res_row;
   logic [WORD_W-1:0]      asm_res_data;
   logic                   asm_must_valid;
   logic                   asm_must_half;
-  logic [1:0]             asm_buffer_busy;
-  logic [1:0]             asm_buffer_full;
+  logic [8*3-1:0]         asm_buffer_level;
+  logic [1:0]             asm_final_read;
 
   logic [TRIB_W-1:0]      table_trib;
   logic [7:0]             prefetch_valid;
@@ -109,17 +108,15 @@ module sar_ingress
   logic [FINAL_WORDS*TRIB_W-1:0] final_tribs;
 
   logic                   queue_valid;
+  logic                   queue_busy;
   logic [TRIB_W-1:0]      queue_trib;
   logic [17:0]            queue_rows;
   logic                   queue_pop;
-  logic                   disp_valid;
   logic [TRIB_W-1:0]      disp_trib;
   logic [17:0]            disp_rows;
   logic [1:0]             disp_rot;
-  logic                   disp_ready;
   logic                   disp_go;
-  logic                   ctx_ready;
-  logic                   ctx_busy;
+  logic                   ctx_block;
   logic [63:0]            header;
   logic [CELL_WORDS*WORD_W-1:0] cell_data;
 
@@ -178,9 +175,9 @@ module sar_ingress
     .alloc_row       (alloc_row),
     .final_valid     (final_valid),
     .final_tribs     (final_tribs),
-    .ctx_busy        (ctx_busy),
+    .ctx_block       (ctx_block),
+    .queue_busy      (queue_busy),
     .held_full       (held_full),
-    .disp_valid      (disp_valid),
     .disp_go         (disp_go),
     .disp_trib       (disp_trib),
     .asm_read_valid  (asm_read_valid),
@@ -194,14 +191,13 @@ module sar_ingress
     .asm_full_second (asm_full_second),
     .asm_res_valid   (asm_res_valid),
     .asm_res_offer   (asm_res_offer),
-    .asm_res_grant   (asm_res_grant),
     .asm_res_half    (asm_res_half),
     .asm_res_row     (asm_res_row),
     .asm_res_data    (asm_res_data),
     .asm_must_valid  (asm_must_valid),
     .asm_must_half   (asm_must_half),
-    .asm_buffer_busy (asm_buffer_busy),
-    .asm_buffer_full (asm_buffer_full)
+    .asm_buffer_level (asm_buffer_level),
+    .asm_final_read   (asm_final_read)
   );
 
   cell_asm #(
@@ -221,14 +217,12 @@ module sar_ingress
     .full_second (asm_full_second),
     .res_valid   (asm_res_valid),
     .res_offer   (asm_res_offer),
-    .res_grant   (asm_res_grant),
     .res_half    (asm_res_half),
     .res_row     (asm_res_row),
     .res_data    (asm_res_data),
     .must_valid  (asm_must_valid),
     .must_half   (asm_must_half),
-    .buffer_busy (asm_buffer_busy),
-    .buffer_full    (asm_buffer_full),
+    .buffer_level   (asm_buffer_level),
     .prefetch_valid (prefetch_valid),
     .alloc_valid    (alloc_valid),
     .alloc_bank     (alloc_bank),
@@ -240,12 +234,11 @@ module sar_ingress
     .map_rows       (map_rows),
     .final_valid    (final_valid),
     .final_tribs    (final_tribs),
-    .disp_valid     (disp_valid),
     .disp_trib      (disp_trib),
     .disp_rows      (disp_rows),
     .disp_rot       (disp_rot),
-    .disp_ready     (disp_ready),
     .disp_go        (disp_go),
+    .final_read     (asm_final_read),
     .cell_data      (cell_data)
   );
 
@@ -269,13 +262,13 @@ module sar_ingress
     .held_full   (held_full),
     .map_rows    (map_rows),
     .queue_valid (queue_valid),
+    .queue_busy  (queue_busy),
     .queue_trib  (queue_trib),
     .queue_rows  (queue_rows),
     .queue_pop   (queue_pop),
     .disp_go     (disp_go),
     .disp_trib   (disp_trib),
-    .ctx_ready   (ctx_ready),
-    .ctx_busy    (ctx_busy),
+    .ctx_block   (ctx_block),
     .header      (header)
   );
 
@@ -296,12 +289,9 @@ module sar_ingress
     .queue_trib   (queue_trib),
     .queue_rows   (queue_rows),
     .queue_pop    (queue_pop),
-    .disp_valid   (disp_valid),
     .disp_trib    (disp_trib),
     .disp_rows    (disp_rows),
     .disp_rot     (disp_rot),
-    .asm_ready    (disp_ready),
-    .ctx_ready    (ctx_ready),
     .disp_go      (disp_go),
     .cell_data    (cell_data),
     .header       (header),

@@ -31,12 +31,9 @@ module tx_spray
   output logic                          queue_pop,
 
   // Dispatch read
-  output logic                          disp_valid,
   output logic [TRIB_W-1:0]             disp_trib,
   output logic [17:0]                   disp_rows,
   output logic [1:0]                    disp_rot,
-  input  logic                          asm_ready,
-  input  logic                          ctx_ready,
   output logic                          disp_go,
   input  logic [CELL_WORDS*WORD_W-1:0]  cell_data,
   input  logic [63:0]                   header,
@@ -134,6 +131,7 @@ module tx_spray
   logic [3:0]          credit [PLANES];
   logic [3:0]          hold   [PLANES];
   logic [1:0]          disp_plane;
+  logic                disp_valid;
   logic                plane_free;
   logic                has_credit;
   logic                grant;
@@ -146,7 +144,7 @@ module tx_spray
   assign entry_plane = cal_plane[entry];
   assign has_credit  = (credit[entry_plane] != 4'd0);
   assign plane_free  = (hold[entry_plane] == 4'd0) & ~(disp_valid & (disp_plane == entry_plane));
-  assign grant       = entry_valid & queue_valid & has_credit & plane_free & spaced & (~disp_valid | disp_go);
+  assign grant       = entry_valid & queue_valid & has_credit & plane_free & spaced;
   assign advance     = ~entry_valid | grant;
   assign waiting     = entry_valid & ~grant & (~has_credit | ~queue_valid);
   assign switch_now  = switch_req & (advance | waiting);
@@ -176,26 +174,42 @@ module tx_spray
   assign spaced = ~(disp_valid & (queue_trib == disp_trib)) & ~(read_valid & (queue_trib == read_trib));
 
   // Dispatch register, one cell between grant and read
-  assign disp_go = disp_valid & asm_ready & ctx_ready;
+  // The memories give the dispatch read priority, so a granted cell is read
+  // in the next cycle and the grant never waits for them.
+  assign disp_go = disp_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       disp_valid <= 1'b0;
-    end else if (grant) begin
-      disp_valid <= 1'b1;
-    end else if (disp_go) begin
-      disp_valid <= 1'b0;
+    end else begin
+      disp_valid <= grant;
     end
   end
 
-  // The rotation of the tributary's rows, t mod 3, travels with the cell
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      disp_trib  <= queue_trib;
-      disp_rows  <= queue_rows;
-      disp_rot   <= 2'(queue_trib % 7'd3);
-      disp_plane <= entry_plane;
+`ifndef SYNTHESIS
+  // A cell waits in the dispatch register for one cycle at most
+  logic                disp_waited;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      disp_waited <= 1'b0;
+    end else begin
+      disp_waited <= disp_valid & ~disp_go;
+      if (disp_valid & ~disp_go & disp_waited) begin
+        $error("tx_spray: dispatch of tributary %0d not read after two cycles", disp_trib);
+      end
     end
+  end
+`endif
+
+  // The rotation of the tributary's rows, t mod 3, travels with the cell.
+  // The register loads in every cycle and is read only under disp_valid, so
+  // the grant reaches its valid flop alone and not 29 load enables.
+  always_ff @(posedge clk) begin
+    disp_trib  <= queue_trib;
+    disp_rows  <= queue_rows;
+    disp_rot   <= 2'(queue_trib % 7'd3);
+    disp_plane <= entry_plane;
   end
 
   // Credits, one per cell, none while the link is down
@@ -249,7 +263,10 @@ module tx_spray
   for (genvar p = 0; p < PLANES; p++) begin : g_plane
     logic                load;
     logic                cell_clk;
+    logic                final_clk;
     logic [PAYLOAD-1:0]  payload;
+    logic [3*WORD_W-1:0] payload_words;
+    logic [WORD_W-1:0]   payload_final;
     logic [1:0]          rot;
     logic [4:0]          beat;
     logic [3:0]          index;
@@ -269,8 +286,10 @@ module tx_spray
       end
     end
 
-    // The cycle of the header beat (out_sof) loads the cell. The buffer is
-    // read only while a cell is sent, so its gate takes no reset.
+    // The cycle of the header beat (out_sof) loads words 0 to 2 and the next
+    // cycle the final word, which cell_asm reads a cycle after the others.
+    // The buffer is read only while a cell is sent, so its gates take no
+    // reset.
     clock_gate u_cell_gate (
       .clk     (clk),
       .enable  (out_sof),
@@ -279,11 +298,25 @@ module tx_spray
       .gclk    (cell_clk)
     );
 
+    clock_gate u_final_gate (
+      .clk     (clk),
+      .enable  (beat == 5'd2),
+      .reset   (1'b0),
+      .test_en (scan_en),
+      .gclk    (final_clk)
+    );
+
     // The cell arrives in bank order. Word w of 0 to 2 sits in slot
     // (w + t) mod 3 and the final word in slot 3.
     always_ff @(posedge cell_clk) begin
-      payload <= cell_data;
+      payload_words <= cell_data[0 +: 3*WORD_W];
     end
+
+    always_ff @(posedge final_clk) begin
+      payload_final <= cell_data[3*WORD_W +: WORD_W];
+    end
+
+    assign payload = {payload_final, payload_words};
 
     assign index = 4'(beat - 5'd1);
 
