@@ -281,7 +281,7 @@ T3    An ODU4-rate tributary is read out    high      A ready bit for the slot a
       more. The tributary's partition
       fills and its cells are dropped as
       late and out of window.
-T4    128 ODU0-rate tributaries started     medium    A cell in the dispatch register is    ``header_cycles`` of top-level  fixed in the specification and the RTL: bench run burst passes with header_cycles 10 (45 before), and runs lockstep and residue print a worst header latency of 10 (44 and 11 before, and 12 in run residue at seed 3), at unchanged rates (make sim's runs at seed 1, residue and workload also at seeds 2 to 5). A bench build outside the repository that also judges header_cycles in runs lockstep and residue gives 10 in each of their phases and in each phase of run burst (seed 1). Each new check of the bench build was seen to fail on a scratch copy of the RTL without what it guards: the yield, the position-3 and context room tests, the hazard's branch for a final-word read, the hazard's branch for a residue that only the store can take, and a dispatch register that holds a cell. The room test of a bank of words 0 to 2 can be removed at three entries without any run noticing, and the overflow check fails without it at one entry.
+T4    128 ODU0-rate tributaries started     medium    A cell in the dispatch register is    ``header_cycles`` of top-level  fixed in the specification and the RTL: the bench judges header_cycles in every phase of runs residue, burst and lockstep, and each reads 10 at unchanged rates (45 in run burst and 44 in lockstep's unaligned phase before, 12 in residue19 at seed 3), with 11 on the workload run (sign-off's bench of the top at 8fc0b32, seed 1; residue and workload also at seeds 2 to 5 by make sim). Each new check of the bench build was seen to fail on a scratch copy of the RTL without what it guards: the yield, the position-3 and context room tests, the hazard's branch for a final-word read, the hazard's branch for a residue that only the store can take, and a dispatch register that holds a cell. The room test of a bank of words 0 to 2 can be removed at three entries without any run noticing, and the overflow check fails without it at one entry.
       together, then 16 bytes off the                 read in the next cycle, and every     bench run burst (limit 11),
       cells and then with one cell of each            memory gives the dispatch read        and the worst header latency
       lost, as in run burst. A dispatch               priority. A write that meets it       that every run prints. Bench

@@ -591,14 +591,11 @@ run time                                    ``sar_ingress``'s detailed route too
                                             resident and about 9 GB more in swap, beside other stages (run r53), and its
                                             global route with the repair 1 h 45 min (run r56). A whole level and the whole
                                             build are unmeasured.
-bench run time                              104 s for sign-off's twelve runs against 40 s, beside other work on the
-                                            machine (run r50)
+bench run time                              122 s for sign-off's runs of the top against 40 s, beside other work on the
+                                            machine (run r59)
 mutant survivor 99                          ``bank_gate_rst[4]`` of the pool stuck at 0 is unobservable at the ports
                                             by reasoning, not proved, and caught only by a bound check of ``make sim``
                                             that sign-off's bench cannot use (salina_sar design review, section 12)
-bench run ``burst``                         fails as a listed miss with ``header_cycles`` at 45 against 11 (make sim
-                                            at 5b8472b, seed 1), and sign-off's bench runs it on every level
-                                            (salina_sar design review, section 4, case T4)
 bench run ``window``                        fails as a listed miss (salina_sar design review, section 3, case W10)
 protocol models                             not rerun on revision 3
 die outline                                 930.42 x 240.84 um (3.9:1) against the plan's strip of about 5:1, because

@@ -100,18 +100,18 @@ bench` with seed 1 on a clean clone.
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed; sign-off's macros check passes on `sar_ingress`'s final database (r53) and has not run on `sar_egress` or the top | r53, b625f13 |
 | sign-off | SIGNOFF PASS at every level | `sar_ingress`: SIGNOFF OPEN on its rebuilt final database without ECO, 19 checks passed, open on slack, clocks, electrical, IR, DRC, LVS, routing and the record (r53, 55 min 38 s at 6 jobs, not run since). `sar_egress`, the top and revision B: not run, since none has a final database. Not met. | r53, b625f13 |
 | power | reported | `sar_ingress` 119.1 mW on sign-off's workload at SS (r53, not measured since); `sar_egress` and the top not measured | r53, b625f13 |
-| payload rate | at least 200 Gb/s | 200.052 Gb/s at seed 1 (`make sim` at 8efc092); the figure moves by one cell (0.027 Gb/s) with the edges of its window, and read 199.97 at seed 1 on 8921a24 | make sim at 8efc092, r57 |
-| header latency | at most 11 cycles | 11 cycles on the workload run over every cell, calendar wait taken out, at seeds 1 to 16, and on a scratch mix of issue 34 at seeds 1 to 48; run burst 45 cycles (dispatches wait up to 35 cycles for the position-3 assembly bank after a synchronized start, design review T4). Not met in run burst | make sim at 8efc092, r57 |
-| R1 residue bank | 200 and 190.7 Gb/s offered | 200.04 and 190.77 Gb/s, `ing_ready` low 0 cycles in both | sign-off bench of the top, r57, 2ce4d0c |
-| R2 synchronized start | 159 Gb/s sustained | 159.265 Gb/s, 159.234 unaligned, 159.249 with a cell of every tributary lost | sign-off bench of the top, r57, 2ce4d0c |
+| payload rate | at least 200 Gb/s | 200.05 Gb/s on the workload run at seed 1 | sign-off bench of the top, r59, 8fc0b32 |
+| header latency | at most 11 cycles | calendar wait taken out, over every cell: 11 on the workload run, 10 in every phase of runs residue (residue16, residue19), burst (burst, burst_unaligned, burst_loss) and lockstep (lockstep, unaligned), each judged against 11 (sign-off bench of the top, seed 1); workload 11 and residue 10 also at seeds 2 to 5 (`make sim` runs). Met | sign-off bench of the top, r59, 8fc0b32 |
+| R1 residue bank | 200 and 190.7 Gb/s offered | 200.04 and 190.77 Gb/s, `ing_ready` low in 80 and 8 cycles (0 and 0 before the write buffers' room test, r57) | sign-off bench of the top, r59, 8fc0b32 |
+| R2 synchronized start | 159 Gb/s sustained | 159.26 Gb/s, 159.23 unaligned, 159.25 with a cell of every tributary lost | sign-off bench of the top, r59, 8fc0b32 |
 | R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 +185.0 ppm, largest gap 10 cycles; ODU0 +2,892 ppm, largest gap 262 cycles; rows 2 and 105 at +1,210 and +874 ppm; each within the bench's tolerance of at least 1,000 ppm plus the window's quantization | sign-off bench of the top, r57, 2ce4d0c |
-| S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.26 unaligned | sign-off bench of the top, r57, 2ce4d0c |
+| S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.16 unaligned | sign-off bench of the top, r59, 8fc0b32 |
 | scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins (r37); the tree stage stitches each partition chain again by clock gate and leaf, which on `sar_ingress` leaves 412 scan inputs failing hold at SS before repair (4,649 in placement order) and none after, and its 8 chains shift in simulation (r54); `sar_egress`'s chains have not been simulated; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 (r35) | r54, 4059ed9; r37, a8e60a9; r35, 855b4a7 |
-| bench run time | all runs, under 40 s in all | 129 s by sign-off's count of the top's twelve runs, beside two layout runs on the machine; not met, mostly because every table row's clock gate is a clock domain of its own under Verilator (r29), and run aborts now also runs the cut, re-lock and link-fall sequences | sign-off bench of the top, r57, 2ce4d0c; r29 |
+| bench run time | all runs, under 40 s in all | 122 s by sign-off's count of the top's runs, beside two layout runs on the machine; not met, mostly because every table row's clock gate is a clock domain of its own under Verilator (r29), and run aborts also runs the cut, re-lock and link-fall sequences | sign-off bench of the top, r59, 8fc0b32; r29 |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
-| coverage | 90% of lines and of branches | 99.76% of lines, 99.20% of branches; not measured since run r57's bench and RTL changes | r50, a048137 |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | each level's own draw after run r50's bench tests: `sar_ingress` 27 of 30 (90%) and 17 of 20 (85%), `sar_egress` 26 of 30 (86.7%) and 19 of 20 (95%), top 30 of 30 and 17 of 20 (85%); every survivor's outcome is in the design review, section 12, and egress survivors 17 and 107 are not resolved; not drawn since the bench tests of run r57, because sign-off's mutant check needs every run to pass with no mutant on and run burst fails (design review T4) | r50, a048137 |
+| coverage | 90% of lines and of branches | 99.70% of lines (2,626 of 2,634), 99.12% of branches (902 of 910), sign-off's coverage check of the top | r59, 8fc0b32 |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | the top's draw: 30 of 30 (100%) and 16 of 20 in control logic (80%); survivors 95 (`cell_asm`'s final-word read half), 100 (`pool`'s bank gate reset copy), 101 and 111 (`pool_write`'s re-lock and abort flush terms) have no test yet and are listed in the design review, section 12; the partitions' own draws are in the run record r59 | r59, 8fc0b32 |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
 | revision B ECO | at most 4% of cells added or moved | on the top routed on the partitions' placed views, 280 repeaters on the egress port nets, 4 on the gate's inputs and one gate moved, 0.105% of the three levels' 270,261 cells, met (r56); its port slack is in the revision B row above; the ECO's detailed route had not ended when recorded, and sign-off's frozen and equivalence checks have not judged it | r56, aa36df0 |
 
