@@ -338,7 +338,7 @@ words of a cell always lie in three different banks. A tributary's next cell is 
 finished cell waits, and only the next cell's final word waits for the dispatch (section 1.1).
 
 The row allocation uses the structures of the following table, all in ``cell_asm`` except the row fields of the
-dispatch queue, which ``cell_header`` holds.
+dispatch queue, which ``cell_header`` holds, with up to four of the oldest in ``tx_spray``.
 
 ==========================  ===================  =========================================================
 Structure                   Size                 Use
@@ -460,25 +460,36 @@ written: the register write data, the sequence number plus one, or the push regi
 
 The dispatch queue holds 128 entries of 25 bits (tributary and three rows), which absorbs bursts of up to 128 cells
 that finish together, and it never overflows, because every finished cell holds a row in each of three banks of its
-half until its read, so that at most 128 cells are finished at once. Its two oldest entries are kept in head
-registers, and the sprayer grants the first of them. The array is read through its own two levels from a read pointer
-that runs ahead of the head, one entry a cycle, while the head registers and the read in flight leave room. A push
-goes to a head register when one is free and the array and the read in flight hold no entry, and to the array
-otherwise. An entry written to the array in a cycle is read at the earliest in the next. A grant in a cycle in which
-the head registers and the array are empty takes the entry from the push register itself, and the entry then joins
-neither the head registers nor the array. This carries a cell from S2 to the dispatch register with no cycle lost.
-Every push is written into the array entry at the write pointer through that entry's clock gate, and only a push that
-goes to the array moves the pointer, so the grant, which decides where a push goes, reaches no entry gate. The entry
-at the write pointer is always free, because the queue holds at most 127 cells besides the one being pushed. The queue
-is kept out of the ingress context because that single-port macro is already read and written once per cell for the
-header. A header write that meets a dispatch read of the context, or a buffered header being written, waits in a
-buffer of four entries. In a cycle without a dispatch read the lowest valid entry is written, or else the header in
-S3. A header that waits goes to the lowest empty entry, or to the entry being written when all four are valid. Both
-choices are made from the valid flags alone, so the dispatch reaches only the macro's address select, enable and write
-enable. Each entry has its own clock gate, and the entry that a waiting header would take loads every header, because
-that entry is empty or emptied in the cycle, so loading a header that does not wait loses nothing. The buffer gains a
-header only in a cycle in which a dispatch read meets a new header, and loses one in a cycle with neither and when a
-dispatch takes its header from it.
+half until its read, so that at most 128 cells are finished at once. The push register and the array are in
+``cell_header`` beside the packer, and up to four of the oldest entries wait in head registers in ``tx_spray`` beside
+the grant. The sprayer grants the first head register and pops it in the same cycle. An entry crosses to the heads in
+one direction only, from the push register or from the array's two-level read, and ``cell_header`` learns of a grant
+from ``disp_go`` in the next cycle. It counts an entry as held from the cycle in which it is sent until the cycle
+after its grant, so the count is the number that the heads hold plus the grant of the cycle before. A push is sent to
+the heads when the array and the read in flight hold no entry and the count is below four, and it is written to the
+array otherwise. The array is read from a read pointer that runs ahead of the heads, one entry a cycle, while the
+count and the read in flight come to less than four. The heads then never hold more than four entries, and the fourth
+covers the cycle by which the count lags, so a grant in every cycle still finds the next entry at the head. An entry
+written to the array in a cycle is read at the earliest in the next. A push that reaches the heads while they are
+empty can be granted in the same cycle, and it then joins neither the heads nor the array. This carries a cell from
+S2 to the dispatch register with no cycle lost. Every push is written into the array entry at the write pointer
+through that entry's clock gate, and only a push that goes to the array moves the pointer. The entry at the write
+pointer is always free, because the queue holds at most 127 cells besides the one being pushed. The queue decisions
+of ``cell_header`` use its own registers and ``disp_go`` alone, and the grant uses the head registers and the push
+register, so no path crosses between the two units more than once in a cycle. The heads hold the count less
+``disp_go``, and the room test of the packer (below) counts a cell as queued while it is in the heads, the array, the
+read in flight or the push register. The bench build checks that entries reach the heads and the grant in the order
+of their pushes, that no entry finds the heads full and that no push finds the array full.
+
+The queue is kept out of the ingress context because that single-port macro is already read and written once per cell
+for the header. A header write that meets a dispatch read of the context, or a buffered header being written, waits
+in a buffer of four entries. In a cycle without a dispatch read the lowest valid entry is written, or else the header
+in S3. A header that waits goes to the lowest empty entry, or to the entry being written when all four are valid.
+Both choices are made from the valid flags alone, so the dispatch reaches only the macro's address select, enable and
+write enable. Each entry has its own clock gate, and the entry that a waiting header would take loads every header,
+because that entry is empty or emptied in the cycle, so loading a header that does not wait loses nothing. The buffer
+gains a header only in a cycle in which a dispatch read meets a new header, and loses one in a cycle with neither and
+when a dispatch takes its header from it.
 
 The header of an open second cell (section 1.1) is not written, because the cell ahead still owns row t. It waits in
 one of two held-header registers (tributary, header, valid and open flags), which load from S3 when the packer marks

@@ -32,12 +32,12 @@ module cell_header
   output logic                   held_full,
   input  logic [17:0]            map_rows,
 
-  // Dispatch queue
-  output logic                   queue_valid,
+  // Dispatch queue, entries to the heads in tx_spray
   output logic                   queue_busy,
-  output logic [TRIB_W-1:0]      queue_trib,
-  output logic [17:0]            queue_rows,
-  input  logic                   queue_pop,
+  output logic                   head_push,
+  output logic [QUEUE_W-1:0]     head_push_entry,
+  output logic                   head_fill,
+  output logic [QUEUE_W-1:0]     head_fill_entry,
 
   // Header read at dispatch
   input  logic                   disp_go,
@@ -47,7 +47,7 @@ module cell_header
 );
 
   localparam int GROUPS    = TRIBS / 16;
-  localparam int ENTRY_W   = TRIB_W + 18;
+  localparam int ENTRY_W   = QUEUE_W;
   localparam int SLOT_W    = $clog2(CTX_SLOTS + 1);
 
   // --------------------------------------------------------------------------
@@ -246,9 +246,9 @@ module cell_header
   // --------------------------------------------------------------------------
 
   // Every finished cell holds three assembly rows until its read, so at most
-  // 128 are finished at once and 128 entries never fill.
-  // The two oldest entries wait in head registers, refilled through a
-  // two-level read that runs ahead of them.
+  // 128 are finished at once and 128 entries never fill. The oldest entries
+  // wait in the head registers of tx_spray, refilled through a two-level
+  // read that runs ahead of them.
   logic                 push_valid;
   logic [ENTRY_W-1:0]   push_entry;
   logic                 push_clk;
@@ -280,31 +280,28 @@ module cell_header
   logic                 fetch_valid;
   logic [2:0]           fetch_group;
   logic [ENTRY_W-1:0]   fetch_l1 [GROUPS];
-  logic [1:0]           head_valid;
-  logic [ENTRY_W-1:0]   head_entry [2];
+  logic [2:0]           head_count;
 
   logic                 empty;
-  logic                 bypass;
-  logic                 pop_head;
-  logic [1:0]           left;
   logic                 to_head;
   logic                 to_array;
   logic                 fetch;
-  logic [ENTRY_W-1:0]   fetched;
 
+  // A grant in tx_spray is seen here only as disp_go a cycle later, so
+  // head_count holds an entry from the cycle it is sent until the cycle
+  // after its grant. Nothing here waits for the grant of the cycle. The
+  // heads hold head_count less disp_go, which the packer's room test takes
+  // as queued cells.
   assign empty    = (stored == '0) & ~fetch_valid;
-  assign bypass   = queue_pop & ~head_valid[0];
-  assign pop_head = queue_pop & head_valid[0];
-  assign left     = 2'(head_valid[0]) + 2'(head_valid[1]) - 2'(pop_head);
-  assign to_head  = push_valid & ~bypass & empty & (left != 2'd2);
-  assign to_array = push_valid & ~bypass & ~to_head;
-  assign fetch    = (stored != '0) & ((left + 2'(fetch_valid)) < 2'd2);
-  assign fetched  = fetch_l1[fetch_group];
+  assign to_head  = push_valid & empty & (head_count < 3'(QUEUE_HEADS));
+  assign to_array = push_valid & ~to_head;
+  assign fetch    = (stored != '0) & ((head_count + 3'(fetch_valid)) < 3'(QUEUE_HEADS));
 
-  assign queue_valid = head_valid[0] | (push_valid & empty);
-  assign queue_busy  = head_valid[0] | push_valid | ~empty;
-  assign queue_trib  = head_valid[0] ? head_entry[0][TRIB_W-1:0] : push_entry[TRIB_W-1:0];
-  assign queue_rows  = head_valid[0] ? head_entry[0][ENTRY_W-1:TRIB_W] : push_entry[ENTRY_W-1:TRIB_W];
+  assign queue_busy      = (head_count != 3'(disp_go)) | push_valid | ~empty;
+  assign head_push       = to_head;
+  assign head_push_entry = push_entry;
+  assign head_fill       = fetch_valid;
+  assign head_fill_entry = fetch_l1[fetch_group];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -312,6 +309,7 @@ module cell_header
       read_ptr    <= '0;
       stored      <= '0;
       fetch_valid <= 1'b0;
+      head_count  <= '0;
     end else begin
       if (to_array) begin
         write_ptr <= write_ptr + 1'b1;
@@ -321,6 +319,7 @@ module cell_header
       end
       stored      <= stored + (TRIB_W+1)'(to_array) - (TRIB_W+1)'(fetch);
       fetch_valid <= fetch;
+      head_count  <= head_count + 3'(to_head | fetch_valid) - 3'(disp_go);
     end
   end
 
@@ -333,44 +332,10 @@ module cell_header
     end
   end
 
-  // Head registers: entry 0 is the oldest and entry 1 moves into it on a pop.
-  // A fetched entry and a push into the heads never come in the same cycle.
-  logic [1:0]           head_valid_next;
-  logic [ENTRY_W-1:0]   head_in;
-  logic                 head_in_valid;
-
-  assign head_in_valid = fetch_valid | to_head;
-  assign head_in       = fetch_valid ? fetched : push_entry;
-
-  always_comb begin
-    head_valid_next = pop_head ? {1'b0, head_valid[1]} : head_valid;
-    if (head_in_valid) begin
-      head_valid_next[left[0]] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 2'b00;
-    end else begin
-      head_valid <= head_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop_head) begin
-      head_entry[0] <= head_entry[1];
-    end
-    if (head_in_valid) begin
-      head_entry[left[0]] <= head_in;
-    end
-  end
-
   // Every push is also written to the array entry at the write pointer,
   // which is free because the queue never holds 128 entries besides the
-  // push. Only to_array moves the pointer, so a push that goes to a head
-  // register or straight to the grant leaves a free entry written, and the
-  // late grant stays off the entry gates.
+  // push. Only to_array moves the pointer, so a push that goes to the heads
+  // leaves a free entry written.
   for (genvar e = 0; e < TRIBS; e++) begin : g_queue
     logic               entry_clk;
     logic [ENTRY_W-1:0] value;
@@ -389,6 +354,41 @@ module cell_header
 
     assign queue_mem[e] = value;
   end
+
+`ifndef SYNTHESIS
+  // Queue order to the heads, head count and array room
+  logic [ENTRY_W-1:0]   queue_model [$];
+  logic [ENTRY_W-1:0]   queue_oldest;
+  logic [ENTRY_W-1:0]   queue_sent;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      queue_model.delete();
+    end else begin
+      if (push_valid) begin
+        queue_model.push_back(push_entry);
+        if (stored >= (TRIB_W+1)'(TRIBS)) begin
+          $error("cell_header: push of tributary %0d finds no free queue entry", push_entry[TRIB_W-1:0]);
+        end
+      end
+      if (head_push | head_fill) begin
+        queue_sent = head_fill ? head_fill_entry : head_push_entry;
+        if (queue_model.size() == 0) begin
+          $error("cell_header: entry of tributary %0d sent to the heads with none pushed", queue_sent[TRIB_W-1:0]);
+        end else begin
+          queue_oldest = queue_model.pop_front();
+          if (queue_oldest != queue_sent) begin
+            $error("cell_header: entry of tributary %0d sent out of queue order, %0d is oldest",
+                   queue_sent[TRIB_W-1:0], queue_oldest[TRIB_W-1:0]);
+          end
+        end
+      end
+      if ((head_count > 3'(QUEUE_HEADS)) | ((head_count == '0) & disp_go)) begin
+        $error("cell_header: head count %0d out of range", head_count);
+      end
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Ingress context: the header of each finished cell until dispatch

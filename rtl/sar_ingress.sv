@@ -107,11 +107,11 @@ module sar_ingress
   logic [FINAL_WORDS-1:0] final_valid;
   logic [FINAL_WORDS*TRIB_W-1:0] final_tribs;
 
-  logic                   queue_valid;
   logic                   queue_busy;
-  logic [TRIB_W-1:0]      queue_trib;
-  logic [17:0]            queue_rows;
-  logic                   queue_pop;
+  logic                   head_push;
+  logic [QUEUE_W-1:0]     head_push_entry;
+  logic                   head_fill;
+  logic [QUEUE_W-1:0]     head_fill_entry;
   logic [TRIB_W-1:0]      disp_trib;
   logic [17:0]            disp_rows;
   logic [1:0]             disp_rot;
@@ -243,62 +243,62 @@ module sar_ingress
   );
 
   cell_header u_cell_header (
-    .clk         (clk),
-    .rst         (rst_cell_header),
-    .scan_en     (scan_en),
-    .rb_req      (rb_req_header),
-    .rb_we       (rb_we),
-    .rb_addr     (rb_addr),
-    .rb_wdata    (rb_wdata),
-    .rb_ack      (rb_ack_header),
-    .rb_rdata    (rb_rdata_header),
-    .rb_err      (rb_err_header),
-    .trib_enable (trib_enable),
-    .table_index (table_trib[3:0]),
-    .done_valid  (done_valid),
-    .done_trib   (done_trib),
-    .done_time   (done_time),
-    .header_held (header_held),
-    .held_full   (held_full),
-    .map_rows    (map_rows),
-    .queue_valid (queue_valid),
-    .queue_busy  (queue_busy),
-    .queue_trib  (queue_trib),
-    .queue_rows  (queue_rows),
-    .queue_pop   (queue_pop),
-    .disp_go     (disp_go),
-    .disp_trib   (disp_trib),
-    .ctx_block   (ctx_block),
-    .header      (header)
+    .clk             (clk),
+    .rst             (rst_cell_header),
+    .scan_en         (scan_en),
+    .rb_req          (rb_req_header),
+    .rb_we           (rb_we),
+    .rb_addr         (rb_addr),
+    .rb_wdata        (rb_wdata),
+    .rb_ack          (rb_ack_header),
+    .rb_rdata        (rb_rdata_header),
+    .rb_err          (rb_err_header),
+    .trib_enable     (trib_enable),
+    .table_index     (table_trib[3:0]),
+    .done_valid      (done_valid),
+    .done_trib       (done_trib),
+    .done_time       (done_time),
+    .header_held     (header_held),
+    .held_full       (held_full),
+    .map_rows        (map_rows),
+    .queue_busy      (queue_busy),
+    .head_push       (head_push),
+    .head_push_entry (head_push_entry),
+    .head_fill       (head_fill),
+    .head_fill_entry (head_fill_entry),
+    .disp_go         (disp_go),
+    .disp_trib       (disp_trib),
+    .ctx_block       (ctx_block),
+    .header          (header)
   );
 
   tx_spray u_tx_spray (
-    .clk          (clk),
-    .rst          (rst_tx_spray),
-    .scan_en      (scan_en),
-    .rb_req       (rb_req_spray),
-    .rb_we        (rb_we),
-    .rb_addr      (rb_addr),
-    .rb_wdata     (rb_wdata[4:0]),
-    .rb_ack       (rb_ack_spray),
-    .rb_rdata     (rb_rdata_spray),
-    .rb_err       (rb_err_spray),
-    .link_up      (link_up),
-    .credit_pulse (credit_pulse),
-    .queue_valid  (queue_valid),
-    .queue_trib   (queue_trib),
-    .queue_rows   (queue_rows),
-    .queue_pop    (queue_pop),
-    .disp_trib    (disp_trib),
-    .disp_rows    (disp_rows),
-    .disp_rot     (disp_rot),
-    .disp_go      (disp_go),
-    .cell_data    (cell_data),
-    .header       (header),
-    .beat_valid   (beat_valid),
-    .beat_sof     (beat_sof),
-    .beat_data    (beat_data),
-    .cnt_tx_cell  (cnt_tx_cell)
+    .clk             (clk),
+    .rst             (rst_tx_spray),
+    .scan_en         (scan_en),
+    .rb_req          (rb_req_spray),
+    .rb_we           (rb_we),
+    .rb_addr         (rb_addr),
+    .rb_wdata        (rb_wdata[4:0]),
+    .rb_ack          (rb_ack_spray),
+    .rb_rdata        (rb_rdata_spray),
+    .rb_err          (rb_err_spray),
+    .link_up         (link_up),
+    .credit_pulse    (credit_pulse),
+    .head_push       (head_push),
+    .head_push_entry (head_push_entry),
+    .head_fill       (head_fill),
+    .head_fill_entry (head_fill_entry),
+    .disp_trib       (disp_trib),
+    .disp_rows       (disp_rows),
+    .disp_rot        (disp_rot),
+    .disp_go         (disp_go),
+    .cell_data       (cell_data),
+    .header          (header),
+    .beat_valid      (beat_valid),
+    .beat_sof        (beat_sof),
+    .beat_data       (beat_data),
+    .cnt_tx_cell     (cnt_tx_cell)
   );
 
   // --------------------------------------------------------------------------

@@ -18,6 +18,8 @@ package sar_pkg;
   localparam int RX_CREDITS   = 4;
   localparam int SCAN_CHAINS  = 17;
   localparam int FINAL_WORDS  = 12;
+  localparam int QUEUE_HEADS  = 4;
+  localparam int QUEUE_W      = TRIB_W + 18;
 
   // Pool size and the widths that follow it
   // Slot arithmetic wraps at 2**POOL_SLOT_W, which is the pool size only

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tx_spray.sv    plane calendar, credits, dispatch and serializers
+// tx_spray.sv    queue head, plane calendar, credits, dispatch and serializers
 // ----------------------------------------------------------------------------
 
 module tx_spray
@@ -24,11 +24,11 @@ module tx_spray
   input  logic [PLANES-1:0]             link_up,
   input  logic [PLANES-1:0]             credit_pulse,
 
-  // Dispatch queue
-  input  logic                          queue_valid,
-  input  logic [TRIB_W-1:0]             queue_trib,
-  input  logic [17:0]                   queue_rows,
-  output logic                          queue_pop,
+  // Dispatch queue entries, {rows, tributary}
+  input  logic                          head_push,
+  input  logic [QUEUE_W-1:0]            head_push_entry,
+  input  logic                          head_fill,
+  input  logic [QUEUE_W-1:0]            head_fill_entry,
 
   // Dispatch read
   output logic [TRIB_W-1:0]             disp_trib,
@@ -121,6 +121,96 @@ module tx_spray
   end
 
   // --------------------------------------------------------------------------
+  // Dispatch queue head
+  // --------------------------------------------------------------------------
+
+  // The oldest entries of the queue wait here beside the grant, so that the
+  // grant, the pop and the head update stay local. cell_header sends entries
+  // in queue order and learns of each pop from disp_go a cycle later. It
+  // counts an entry as held until then, so these registers never overflow.
+  logic [QUEUE_HEADS-1:0] head_valid;
+  logic [QUEUE_W-1:0]     head_entry [QUEUE_HEADS];
+  logic [QUEUE_HEADS-1:0] head_kept;
+  logic [QUEUE_HEADS-1:0] head_load;
+  logic                   head_in_valid;
+  logic [QUEUE_W-1:0]     head_in;
+  logic                   queue_valid;
+  logic [QUEUE_W-1:0]     queue_entry;
+  logic [TRIB_W-1:0]      queue_trib;
+  logic                   pop_head;
+  logic                   grant;
+
+  // A push reaches the heads only when nothing is queued ahead of it, so
+  // with the heads empty it can be granted at once and stored nowhere
+  assign queue_valid   = head_valid[0] | head_push;
+  assign queue_entry   = head_valid[0] ? head_entry[0] : head_push_entry;
+  assign queue_trib    = queue_entry[TRIB_W-1:0];
+  assign pop_head      = grant & head_valid[0];
+  assign head_in_valid = head_fill | (head_push & (head_valid[0] | ~grant));
+  assign head_in       = head_fill ? head_fill_entry : head_push_entry;
+  assign head_kept     = pop_head ? (head_valid >> 1) : head_valid;
+
+  // An entry joins at the first free register after the pop
+  assign head_load = {QUEUE_HEADS{head_in_valid}} & ~head_kept & {head_kept[QUEUE_HEADS-2:0], 1'b1};
+
+  for (genvar k = 0; k < QUEUE_HEADS - 1; k++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (head_load[k]) begin
+        head_entry[k] <= head_in;
+      end else if (pop_head) begin
+        head_entry[k] <= head_entry[k+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load[QUEUE_HEADS-1]) begin
+      head_entry[QUEUE_HEADS-1] <= head_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= '0;
+    end else begin
+      head_valid <= head_kept | head_load;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Queue order and head room
+  logic [QUEUE_W-1:0]     head_model [$];
+  logic [QUEUE_W-1:0]     head_oldest;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_model.delete();
+    end else begin
+      if (head_push & head_fill) begin
+        $error("tx_spray: a push and a fill reach the queue head in one cycle");
+      end
+      if (head_in_valid & (&head_kept)) begin
+        $error("tx_spray: entry of tributary %0d finds the queue head full", head_in[TRIB_W-1:0]);
+      end
+      if (head_push | head_fill) begin
+        head_model.push_back(head_in);
+      end
+      if (grant) begin
+        if (head_model.size() == 0) begin
+          $error("tx_spray: grant of tributary %0d with no entry sent", queue_trib);
+        end else begin
+          head_oldest = head_model.pop_front();
+          if (head_oldest != queue_entry) begin
+            $error("tx_spray: grant of tributary %0d out of queue order, %0d is oldest",
+                   queue_trib, head_oldest[TRIB_W-1:0]);
+          end
+        end
+      end
+    end
+  end
+`endif
+
+  // --------------------------------------------------------------------------
   // Calendar walk and grant
   // --------------------------------------------------------------------------
 
@@ -134,7 +224,6 @@ module tx_spray
   logic                disp_valid;
   logic                plane_free;
   logic                has_credit;
-  logic                grant;
   logic                spaced;
   logic                advance;
   logic                waiting;
@@ -148,7 +237,6 @@ module tx_spray
   assign advance     = ~entry_valid | grant;
   assign waiting     = entry_valid & ~grant & (~has_credit | ~queue_valid);
   assign switch_now  = switch_req & (advance | waiting);
-  assign queue_pop   = grant;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,7 +295,7 @@ module tx_spray
   // the grant reaches its valid flop alone and not 29 load enables.
   always_ff @(posedge clk) begin
     disp_trib  <= queue_trib;
-    disp_rows  <= queue_rows;
+    disp_rows  <= queue_entry[QUEUE_W-1:TRIB_W];
     disp_rot   <= 2'(queue_trib % 7'd3);
     disp_plane <= entry_plane;
   end
