@@ -1610,6 +1610,86 @@ resets, 8,200 of the twelve runs' 625,800 cycles (1.3%). Run back to back from s
 runs took 8.3, 5.2 and 7.0 s against 7.5, 4.8 and 6.4 s, about 2 s more, and sign-off's count of all twelve runs
 went from 98 s to 104 s in runs made beside other work (run r50). The bench was already far over its 40 s.
 
+12.3 Survivors of the top's draw on 850501a
+-------------------------------------------
+
+The top's mutant check on 850501a caught 30 of 30 mutants of the whole draw and 16 of 20 of the control draw, with
+mutant 108 of the control draw, survivor 105 of the first table of this section, found equivalent and mutant 102 set
+aside. Survivors 100 and 111 are survivor 99 and survivor 108 of the first table, and 95 and 101 are new. Each
+mutation was written by hand into a scratch copy of the RTL with a passive count of the changed condition (not
+kept), built as ``make sim`` builds the bench and run through its thirteen runs. The outcome of each survivor is
+given in the following table.
+
+=======  ============================================  ===================================================================
+No.      Mutation                                      Outcome
+=======  ============================================  ===================================================================
+95       ``final_read_half`` inverted in               Not resolved. ``final_read`` sets two decisions of the packer, the
+         ``cell_asm``'s ``final_read`` (line 366).     home of a residue (``asm_direct``) and the room test of a final
+         The packer takes a final-word read of one     word in S1 (``final_block``). A final-word read comes only for a
+         half's position-3 bank as one of the other    cell whose final word went to its row while the store was full. In
+         half. The bank's own read is unchanged.       runs burst and lockstep the scratch copy made 2,168 and 2,593 such
+                                                       reads, sent 81 and 172 residues to the other home and changed the
+                                                       room test in 15 and 26 cycles, 9 and 8 of them admitting a word
+                                                       that the unmutated test holds back. No buffer overflowed, and every
+                                                       run passes. No other run makes a final-word read. A changed home is
+                                                       timing only, as for ingress 94 of section 12.2. An admitted word
+                                                       changes an output only if its write finds the buffer full, which
+                                                       needs a read of that bank in every cycle from the word's S1 to its
+                                                       write, so that nothing drains, and every write that the test counts
+                                                       to meet one. No test was written for that case.
+100      Bank 4's ``bank_gate_rst`` stuck at 0         Unobservable at the ports, by reasoning, not proved. The reason
+         (``pool.sv`` line 79).                        given for survivor 99 stands, and the case that it left open does
+                                                       not arise. A skip comes only with the head slot empty, when no cell
+                                                       of the tributary is partly played, its stand-in is four lost words
+                                                       stepped by ``word_index`` from word 0, and the only word that can
+                                                       meet a flush is a word 0, which R1 drops (specification section
+                                                       1.4.8). Every cell read from memory starts at word 0, so after
+                                                       power-up bank 4 is read before any other bank of the east group.
+                                                       Sign-off's all-ones start also sets ``bank_read_q`` and
+                                                       ``bank_held``, so the gate opens at the first edge, in reset, and
+                                                       the register is cleared with the mutant too. From that start the
+                                                       scratch copy never held a stale word out of reset, and each run
+                                                       failed only on ``pool_bank_reset_check`` (and run window also on
+                                                       W10, its listed miss). From random starts
+                                                       (``+verilator+rand+reset+2``, seeds 1 to 6) the register kept a
+                                                       power-up word out of reset with seeds 5 and 6, for 1,162 to 64,034
+                                                       cycles of a run until bank 4's first read, and the east merge took
+                                                       such a word only at the first edge, before the reset copies had
+                                                       loaded. Every run failed on the same check alone, and run window
+                                                       also on W10.
+101      ``empty`` stuck at 1 in ``relock_late`` of    Timing only, by reasoning. Outcome 1 applies when a skip of the
+         outcome 1 (``pool_write.sv`` line 845).       tributary lands in the header's A2, so the tributary holds a cell.
+                                                       Its re-lock is ``relock_sure`` alone, so the term moves only the
+                                                       chosen slot and its lookup. A far-late header there is late with or
+                                                       without the mutant, and dropped, and it reserves nothing. Its slot
+                                                       then reaches only the banks closed to the next cycle's pick
+                                                       (``busy_next``), the word 0 and word 3 banks of the slot after the
+                                                       head instead of those of the distance slot. A pick can move by a
+                                                       cycle, which no rule of the interface fixes. The scratch copy's
+                                                       count found no such header in the thirteen runs, and every run
+                                                       passes, with the phase of run protocol below.
+111      ``flush_trib == a1_abort_trib`` stuck at 0    Unobservable at the ports, by reasoning, not proved. The reason
+         in ``pool_write``'s ``a2_flush_abort`` (line  given for survivor 108 stands. The slot that the abort frees lies
+         678).                                         in the old partition, which the new one may overlap, but the
+                                                       tributary's arrivals are dropped until the walk has freed the old
+                                                       slots. The scratch copy's count found no abort whose A1 falls in
+                                                       its own tributary's flush cycle in any of the thirteen runs, so no
+                                                       run reaches the condition. No directed trial was made.
+=======  ============================================  ===================================================================
+
+The same term of outcome 0 decides a re-lock. A tributary that holds a cell is idle only once the sweep's count has
+passed the loss timeout, which needs a visit whose skip is withheld, and no run sent a far-late cell then. Run
+protocol now has such a phase on its made-up tributary. Under ``LOSS_TIMEOUT`` 0, cell e + 1 waits behind a
+missing head while 80 cells more than a partition behind arrive, one every five cycles, so an A2 header of the
+tributary withholds every visit's skip and the count passes the timeout with the cell held. Interface section 8.2
+makes each of them late, ``CNT_LATE`` must rise by 80 and ``CNT_RELOCK`` by 0, and the head is then skipped and cell
+e + 1 released. The phase takes 820 of run protocol's 99,808 cycles. With ``empty`` stuck at 1 in both outcomes,
+a scratch copy re-locks the tributary at the first such cell after the count has passed the timeout, ``CNT_LATE``
+rises by 58 and ``CNT_RELOCK`` by 1, and run protocol fails, from a start of zeros and from all ones. Its count
+finds the case in no other run, and the other runs pass. The phase does not catch survivor 101, whose outcome it
+never selects. On the unmodified RTL with the phase, ``make sim`` passes all twelve runs, and run window fails as its
+listed miss. Sign-off's mutant check was not rerun.
+
 13. Revision 3 placements and clock trees
 =========================================
 

@@ -2663,6 +2663,7 @@ module salina_sar_tb;
     watchdog_cycles = cycle + 90000;
     late_head_sweep(forge_dest);
     twin_copies(forge_dest);
+    stragglers_behind_head(forge_dest);
     drain(6000);
 
     // Design review case X1 on a tributary of its own
@@ -2969,6 +2970,55 @@ module salina_sar_tb;
       fail($sformatf("re-locks after the copies released %0d cells, expected 2", u_scoreboard.eg_cells[dest] - released));
     end
     watch_dest = -1;
+  endtask
+
+  // Cells more than a partition behind, one every five cycles, while cell
+  // e + 1 waits behind a missing head. Each visit of the sweep then meets an
+  // A2 header of the tributary and withholds the skip, so the visit count
+  // passes the loss timeout with the cell still held. The tributary holds a
+  // cell and is never idle, so every straggler is late and none re-locks.
+  task automatic stragglers_behind_head(int dest);
+    localparam int STRAGGLERS = 80;
+    logic [31:0] late_start;
+    logic [31:0] late_end;
+    logic [31:0] relock_start;
+    logic [31:0] relock_end;
+    longint      released;
+    longint      lost;
+    longint      late;
+    longint      origin;
+    longint      start;
+    int          e;
+
+    start = cycle;
+    reg_write(REG_LOSS_TIMEOUT, 32'd0);
+    reg_read(REG_CNT_LATE, late_start);
+    reg_read(REG_CNT_RELOCK, relock_start);
+    e        = int'(u_scoreboard.reorder.expected[dest]);
+    released = u_scoreboard.eg_cells[dest];
+    lost     = u_scoreboard.reorder.lost;
+    late     = count_of(ARRIVE_LATE);
+    origin   = cycle + 20;
+
+    forge_at(dest, 0, (e + 1) % 512, origin);
+    for (int k = 0; k < STRAGGLERS; k++) begin
+      forge_at(dest, k % 4, (e + 400 + k % 64) % 512, origin + 20 + 5 * k);
+    end
+    wait_settled(dest, origin + 60 + 5 * STRAGGLERS, 1500);
+
+    reg_read(REG_CNT_LATE, late_end);
+    reg_read(REG_CNT_RELOCK, relock_end);
+    $display("protocol: %0d stragglers behind a missing head, CNT_LATE rose by %0d, CNT_RELOCK by %0d, %0d cells released, %0d skipped (cycles %0d to %0d)",
+             STRAGGLERS, late_end - late_start, relock_end - relock_start, u_scoreboard.eg_cells[dest] - released,
+             u_scoreboard.reorder.lost - lost, start, cycle);
+    expect_delta("stragglers behind a missing head", ARRIVE_LATE, late, STRAGGLERS);
+    if (late_end - late_start != 32'(STRAGGLERS) || relock_end != relock_start ||
+        u_scoreboard.eg_cells[dest] - released != 1 || u_scoreboard.reorder.lost - lost != 1) begin
+      fail($sformatf("stragglers behind a missing head: CNT_LATE rose by %0d and CNT_RELOCK by %0d, %0d cells released and %0d skipped, expected %0d, 0, 1 and 1",
+                     late_end - late_start, relock_end - relock_start, u_scoreboard.eg_cells[dest] - released,
+                     u_scoreboard.reorder.lost - lost, STRAGGLERS));
+    end
+    reg_write(REG_LOSS_TIMEOUT, 32'd200);
   endtask
 
   // A run that cannot go on, such as after an APB access that never ends
