@@ -3314,7 +3314,7 @@ outlines. The regions are given in the following table, with x and y measured fr
 ===============  =====================  ===================  ==================================================
 Region           Origin (um)            Size (um)            Contents
 ===============  =====================  ===================  ==================================================
-``sar_ingress``  2.16, 125.808          589.14 x 112.86      ``ing_port`` at the west end beside the ingress
+``sar_ingress``  2.16, 125.808          641.358 x 112.86     ``ing_port`` at the west end beside the ingress
                                                              client pins, the ten residue and assembly macros in
                                                              one row against the north edge from x = 25 um in
                                                              five mirrored pairs around 20 um pin channels,
@@ -3341,7 +3341,7 @@ The following table gives each level's starting utilization, taken from its synt
 ===============  ==========  ==============  ==============  ===============  ===========
 Level            Cells       Cell area       Macro area      Core             Utilization
 ===============  ==========  ==============  ==============  ===============  ===========
-``sar_ingress``  103,918     14,974 um2      15,922 um2      588.06 x 111.78  47.0%
+``sar_ingress``  121,415     17,716 um2      15,922 um2      640.28 x 111.78  47.0%
 ``sar_egress``   142,031     19,850 um2      24,471 um2      914.22 x 103.14  47.0%
 ===============  ==========  ==============  ==============  ===============  ===========
 
@@ -3440,8 +3440,8 @@ every macro reads under the partition's 10.1 mV.
 The budgets at the partition pins are the port delays of each partition's SDC, held by its own sign-off
 configuration, and are derived here. A partition pin that is joined to a chip pin keeps the chip's budget and adds 10
 ps for the top's short wire. The fabric pins take revision B's budget of 489 ps already, because revision B leaves the
-partitions as they are. ``sar_ingress``'s fabric pins are 339 um from the chip's east edge, and that wire takes 205
-ps more. ``sar_egress``'s egress client outputs are set from revision B's longest top route, about
+partitions as they are. ``sar_ingress``'s fabric pins are 287 um from the chip's east edge, and that wire is given
+205 ps, which the 339 um of the narrower outline before run r59 took. ``sar_egress``'s egress client outputs are set from revision B's longest top route, about
 200 um around the southwest corner with repeaters and the top's reset gate of ``egr_valid``, which cost about 120 ps
 in run r31. They get 470 + 120 = 590 ps, which leaves 941 - 28 - 590 = 323 ps inside the partition.
 
