@@ -138,3 +138,8 @@ r58-cts-egress,aa06adb,tree of sar_egress on its clock trunk with repair (7358 h
 r58-cts-ingress,d3d0426,tree of sar_ingress on its clock trunk with repair (240 hold buffers; SS hold -29.3; before repair -244.1),-176,-59729,-34.4,,,,r58_egress_clock_trunk.rst
 r58-grt-ingress,d3d0426,global route of sar_ingress on its trunk tree with repair (no overflow; before -265.2; SS hold +23.6),-211,-94864,5.0,0,,,r58_egress_clock_trunk.rst
 r58-grt-egress,d3d0426,global route of sar_egress on its trunk tree (50 overflow passes; before repair -252.6; first setup round -182.3; hold step not ended when recorded),-182,,,4,,,r58_egress_clock_trunk.rst
+r59-place-egress,a7b84ad,detailed placement of sar_egress with repair at 8 threads on the pipelined A2 decision (before -228.2),-124,-582,-9.8,,,,r59_dispatch_and_arrival_paths.rst
+r59-cts-egress,a7b84ad,tree of sar_egress on its clock trunk with repair (7761 hold buffers; SS hold +12.2; core skew 65.5 SS and 73.8 FF),-76,-7203,4.4,,,,r59_dispatch_and_arrival_paths.rst
+r59-place-ingress-mend,8fc0b32,detailed placement of sar_ingress at 4 threads with the dispatch mend (before -437.7),-391,-160407,-10.4,,,,r59_dispatch_and_arrival_paths.rst
+r59-cts-ingress-mend,8fc0b32,tree of sar_ingress with repair (11603 hold buffers; FF setup -80.1; stopped before global route),-448,-217245,-18.3,,,,r59_dispatch_and_arrival_paths.rst
+r59-place-ingress-queue,9ed7fed,detailed placement of sar_ingress at 3 threads with the queue heads in tx_spray (old outline),-168,-37300,,,,,r59_dispatch_and_arrival_paths.rst
