@@ -31,46 +31,38 @@ doc/layout_LEVEL.png, both partitions' after their tree stages of run r58
 The design is **not signed off**. No level has passed sign-off, and every
 open item stands in `signoff/pending` with its figure and cause.
 
-Run r57 repaired four faults found at the chip ports (a whole cell's last
-word lost behind a cut cell, a re-lock candidate dropped behind a dropped
-straggler, five receive credits after a one-cycle link fall, and headers at
-12 cycles) and added a test of each to the bench's `aborts` run. The header
-latency is now measured over every cell with the calendar wait taken out:
-11 on the workload run, 45 in run `burst`, a listed miss that also keeps
-sign-off's coverage and mutant checks from running. Run r58 built both
-partitions on main's RTL through global routing, each on a designed clock
-trunk (`flow/clock_trunk.tcl`). No level was detail-routed or signed off on
-this RTL, so the layout and sign-off of run r57's repairs are still to be
-done.
+Every bench run now judges the header latency, with the calendar wait
+taken out, against 11 cycles: 10 in every phase of runs residue, burst
+and lockstep and 11 on the workload run. A granted cell is read in the
+next cycle, every memory gives that read priority, and the writes it
+displaces wait in deeper buffers (run r59, specification section 1.2).
+Run burst, a listed miss at 45 cycles before, passes, and sign-off's
+coverage and mutant checks run again: the top and `sar_ingress` meet
+their mutant targets, `sar_egress`'s own draw catches 24 of 30 (80%
+against 85%).
 
-The newest detailed route and sign-off run of `sar_ingress` are those of
-run r53 (b625f13), with 599 router violations left and SIGNOFF OPEN on 19
-passed checks; `sar_egress` has never been detail-routed. The top is
-detail-routed with no violation on the partitions' placed views, and
-revision B's ECO on that routed top adds or moves 0.105% of the cells, its
-detailed route not ended (r56). `make views` has run on placed databases
-only (r49).
+Two paths that one cycle could not carry across the strip are pipelined
+in the RTL. In `sar_ingress` the dispatch queue's oldest entries now wait
+beside the grant in `tx_spray`, which took a placement from -390.7 to
+-167.7 ps (r59). In `sar_egress` the arrival check's A2 decision takes
+its compares from A1, and the partition reads -123.8 ps after placement
+and -76.1 ps after its tree stage with hold met at SS and FF, against
+-160.4 and -206.1 ps in r58. `sar_ingress` was widened to 640.28 um for
+the area of the deeper buffers.
 
-Setup is missed at every level, by too much to start detailed routing.
-`sar_ingress` places at -174.9 ps on main's RTL, on the dispatch path from
-`disp_trib` through the grant into the context header's head registers,
-and reads -210.5 ps after its repair at global routing, with hold met at
-SS and FF and no overflow (r58). `sar_egress` places at -160.4 ps on the
-arrival check's A2 decision, whose one-cycle path crosses 250 um of the
-strip twice, and leaves its tree at -206.1 ps with hold met at SS and FF;
-its global route keeps 4 overflows over `u_pool_5` (r58). The top reads
--109.8 ps after its repair at global routing (r56). The clock trunks took
-`sar_egress`'s tree from 1,109 to 1,183 ps down to 692 to 754 ps, and the core
-skew of each partition alone now meets 80 ps at SS and FF (r58).
-
-`sar_ingress`'s routed database carries a column of router violations
-under the M9 strap at the mouth of the channel between `u_asm_3` and
-`u_asm_7`, 46 LVS shorts, and 3.26% of static IR drop at balance cells near
-the corridor against 1.6% (r53). The ECO stage's timing repair crashed on
-that routed database (r53), so it is off by default and the repair runs at
-global routing instead. At the chip pins the fabric outputs miss revision
-A's budget (r51) and both fabric groups miss revision B's (r56). The bench
-takes 129 s against 40 s (r57).
+No level was detail-routed or signed off on this RTL, so its layout and
+sign-off are still to be done. The newest detailed route and sign-off
+run of `sar_ingress` are those of run r53 (b625f13), on older RTL, with
+599 router violations left and SIGNOFF OPEN on 19 passed checks;
+`sar_egress` has never been detail-routed. The top is detail-routed with
+no violation on the partitions' placed views of r56, and revision B's
+ECO on that routed top adds or moves 0.105% of the cells, its detailed
+route not ended (r56). `make views` has run on placed databases only
+(r49). The ECO stage's timing repair crashed on r53's routed database,
+so it is off by default and the repair runs at global routing instead.
+At the chip pins the fabric outputs miss revision A's budget (r51) and
+both fabric groups miss revision B's (r56). The bench takes 122 s against
+40 s (r59).
 
 ## Targets against measured results
 
