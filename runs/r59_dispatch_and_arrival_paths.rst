@@ -65,22 +65,29 @@ four entries now wait in ``tx_spray`` beside the grant, and
 ``cell_header`` sends entries east one way and learns of each pop from
 ``disp_go`` a cycle later (9ed7fed). Every bench figure is unchanged.
 
-==========================  ==============  ==============  ==============
-Placement, ``sar_ingress``  r58 (d3d0426)   8fc0b32         9ed7fed
-==========================  ==============  ==============  ==============
-setup WNS after repair      -174.9 ps       -390.7 ps       -167.7 ps
-setup TNS after repair      -40.61 ns       -160.4 ns       -37.3 ns
-==========================  ==============  ==============  ==============
-
-The 9ed7fed figure is from one placement at 3 threads in the old
-outline. Its worst path runs from ``u_ing_packer.s2_last`` through the
-room test and row allocation to ``u_cell_asm.g_alloc[4].g_rows.row_q[0]``,
-and the packer and assembly paths were already failing before.
-
 The deeper buffers and the queue heads raised the cell area at synthesis
 from 14,974 to 17,716 um2, and the floorplan check of the CI trial failed
 at 51.2% in the 588.06 um core. The core is now 640.278 um wide (47.0%),
 and the top's east region narrows from 339 to 287 um (03eb372).
+
+==========================  =============  =============  =============  =============
+Placement, ``sar_ingress``  r58 (d3d0426)  8fc0b32        9ed7fed        03eb372
+==========================  =============  =============  =============  =============
+core width                  588.06 um      588.06 um      588.06 um      640.28 um
+threads                     6              4              3              5
+setup WNS before repair     -268.6 ps      -437.7 ps      not recorded   -369.5 ps
+setup WNS after repair      -174.9 ps      -390.7 ps      -167.7 ps      -89.9 ps
+setup TNS after repair      -40.61 ns      -160.4 ns      -37.3 ns       -6.21 ns
+cells                       115,274        126,673        not recorded   128,079
+==========================  =============  =============  =============  =============
+
+In the 9ed7fed placement the worst path ran from ``u_ing_packer.s2_last``
+through the room test and row allocation to
+``u_cell_asm.g_alloc[4].g_rows.row_q[0]``. In the wider outline the worst
+endpoint is again a prefetched row of that bank,
+``u_cell_asm.g_alloc[4].g_rows.row_q[3]``. Placement of one netlist has
+spread by 125 ps between builds before (r57, r58), so the gain of the
+wider outline alone is not separated from that spread.
 
 3 A2 decision of ``sar_egress``
 -------------------------------

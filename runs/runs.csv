@@ -143,3 +143,4 @@ r59-cts-egress,a7b84ad,tree of sar_egress on its clock trunk with repair (7761 h
 r59-place-ingress-mend,8fc0b32,detailed placement of sar_ingress at 4 threads with the dispatch mend (before -437.7),-391,-160407,-10.4,,,,r59_dispatch_and_arrival_paths.rst
 r59-cts-ingress-mend,8fc0b32,tree of sar_ingress with repair (11603 hold buffers; FF setup -80.1; stopped before global route),-448,-217245,-18.3,,,,r59_dispatch_and_arrival_paths.rst
 r59-place-ingress-queue,9ed7fed,detailed placement of sar_ingress at 3 threads with the queue heads in tx_spray (old outline),-168,-37300,,,,,r59_dispatch_and_arrival_paths.rst
+r59-place-ingress,03eb372,detailed placement of sar_ingress at 5 threads in the 640.28 um core (before -369.5),-90,-6214,-5.9,,,,r59_dispatch_and_arrival_paths.rst
