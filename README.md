@@ -84,7 +84,7 @@ bench` with seed 1 on a clean clone.
 | port budgets, revision A | 376 / 376 / 423 / 329 / 4000 ps | the top with its own tree, globally routed on the partitions' placed views, read on the global routes at SS and FF: fabric out misses setup by 124.5 ps from the top's flops to `fab_tx_valid` (3 endpoints) and by 86.3 ps from `sar_ingress`'s pins to `fab_tx_*` (36); 2 inputs into `sar_ingress`'s pins miss setup by 34.0 ps; the inputs that reach a partition pin by wire miss hold by 56.6 ps into `sar_ingress` (278 endpoints; 8.8 ps on 265 at FF) and by 31.5 ps into `sar_egress` (268; met at FF); egress out, `ing_ready`, time base and APB have no failing endpoint, with no figure recorded; not met. The top rebuilt in r56 was not timed by port group at these budgets | r51, 7eafdd6; r56, 89be234 |
 | port budgets, revision B | 470 egress, 489 fabric | revision B's ECO on the top routed on the partitions' placed views, SS, placement parasitics: egress out +49.6 ps at 470 ps with revision B's pins; fabric in -100.1 ps (2 failing) and fabric out -140.0 ps (121 failing) at 489 ps, the same before the ECO with revision A's pins; the ECO's detailed route not ended, so no routed figure; not met. The partitions hold revision B's budgets themselves: `sar_ingress`'s `fab_tx_valid[1]` misses its 694 ps by 8.9 ps (r53, routed, sign-off) and its `fab_tx_credit` inputs miss hold by 23.4 ps at FF (r56, global route after repair); `sar_egress` egress out +181.3 ps at 590 ps, fabric in +342.6 ps and fabric out +131.4 ps at 499 ps (r41, placement, ideal clocks) | r56, aa36df0 and 89be234; r53, b625f13; r41, d5c21f6 |
 | starting utilization | 47% | `sar_ingress` 47.0% (640.28 x 111.78 um core, widened from 588.06 um for the deeper write buffers, r59), `sar_egress` 47% (r35), each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height, r42) | r42, 741383c; r35, 9ce1e33 |
-| layers | signal M1 to M7, power M8 and M9 | Signals are routed on M2 to M7 (`flow/route.mk`) and the grid takes M8 and M9 at every level, met. Routing itself is not clean. `sar_ingress`: global route without overflow on main's RTL (r58, d3d0426); its newest detailed route, on older RTL, left 599 router violations after 8 passes (2 h 49 min at 8 threads, 46.4 GB resident with swap), most of them in one column under the M9 strap at x 412.4 um, and sign-off read DRC M7.W.2 14, M7.AUX.3 12 and the router's column, and LVS 46 shorts (r53, not measured since). `sar_egress`: global route with 4 overflows after 50 passes, all vertical where wires cross the top edge of `u_pool_5` (r58, d3d0426; 14 in r57); no detailed route has ended. Top on the partitions' placed views: detailed route with no violation in 1 h 12 min at 4 threads, 15.1 GB peak (r56); M7 is used only inside the partitions' corridors (r51). Revision B: the ECO's detailed route read 7,739, 297 and 451 violations after its first three passes and had not ended (r56). Not met. | r58, d3d0426; r56, 89be234 and aa36df0; r53, b625f13; r51, 7eafdd6 |
+| layers | signal M1 to M7, power M8 and M9 | Signals are routed on M2 to M7 (`flow/route.mk`) and the grid takes M8 and M9 at every level, met. Routing itself is not clean. `sar_ingress`: global route without overflow on r58's RTL (d3d0426), not yet routed on the RTL of r59; its newest detailed route, on older RTL, left 599 router violations after 8 passes (2 h 49 min at 8 threads, 46.4 GB resident with swap), most of them in one column under the M9 strap at x 412.4 um, and sign-off read DRC M7.W.2 14, M7.AUX.3 12 and the router's column, and LVS 46 shorts (r53, not measured since). `sar_egress`: global route with 9 overflows after 50 passes, all vertical on M5 (r59, a7b84ad; 4 over `u_pool_5`'s top edge in r58); no detailed route has ended. Top on the partitions' placed views: detailed route with no violation in 1 h 12 min at 4 threads, 15.1 GB peak (r56); M7 is used only inside the partitions' corridors (r51). Revision B: the ECO's detailed route read 7,739, 297 and 451 violations after its first three passes and had not ended (r56). Not met. | r59, a7b84ad; r58, d3d0426; r56, 89be234 and aa36df0; r53, b625f13; r51, 7eafdd6 |
 | SLVT share | at most 28% of cells | `sar_ingress` 4.19% of 140,612 cells after the repair at global route (r58, d3d0426); `sar_egress` 9.4% after the placement repair (r58, same placement as r57); top 14.9% of its placed cells (r42, not measured since); revision B not counted. Met. | r58, d3d0426; r42, 741383c |
 | core skew | 80 ps across all levels | Not measured across the levels: `make clock-skew-levels` needs every level's final netlist and SPEF (r43). Each level alone, placement parasitics, on the clock trunks: `sar_ingress` 62.0 ps at SS and 54.7 ps at FF on its balanced tree, insertion up to 547.8 ps, and `sar_egress` 62.1 ps at SS and 71.3 ps at FF on its tree after repair, insertion up to 743.6 ps (r58); sign-off's port register skew on `sar_ingress`'s routed database read 60.3 ps at SS against 47.05 ps (r53, not measured since); top not measured, because `make clock-skew` stops on the top's tree database (r51). Met in each partition alone, not measured across the levels. | r58, d3d0426; r53, b625f13; r51, 7eafdd6 |
 | static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_ingress` routed, sign-off on its workload: 3.26% of VDD and 2.51% of VSS at clock cells of the balance near the corridor (r53, not measured since). `sar_egress`: `make ir-judge` at an activity of 0.2 on the second pass's tree, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`) and the worst cell pins at 4.42% and 4.35% (r39, not measured since). Top not judged. Not met. | r53, b625f13; r39, 032ac86 (branch `route1`) |
