@@ -1610,6 +1610,71 @@ resets, 8,200 of the twelve runs' 625,800 cycles (1.3%). Run back to back from s
 runs took 8.3, 5.2 and 7.0 s against 7.5, 4.8 and 6.4 s, about 2 s more, and sign-off's count of all twelve runs
 went from 98 s to 104 s in runs made beside other work (run r50). The bench was already far over its 40 s.
 
+A later check of ``sar_egress`` caught 24 of 30 mutants of a new whole draw (80%, against at least 85%). Its numbers
+are not those of the table above, and its six survivors are given in the following table. Four of them have a test in
+two new phases at the end of run protocol, on the quiet tributaries 120 and 87. Each of the four mutations was
+written by hand into a scratch copy of the RTL and built as ``make sim`` builds the bench, and run protocol was run
+on it as ``make sim`` runs it (seed 1, ``+verilator+seed+1``, not sign-off's all-ones start). It fails there against
+each of the four and passes on the unmodified RTL. Sign-off's mutant check was not rerun.
+
+=======  ============================================  ===================================================================
+No.      Mutation                                      Outcome
+=======  ============================================  ===================================================================
+egr 8    Reset value of ``enable_clear_valid``         Changes no output, by reasoning. It is egr 8 of the table above on
+         inverted (``sar_egress.sv`` line 491).        the same line, and the reason of survivor 14 of section 5 stands.
+                                                       No run was made with the mutation.
+egr 12   Bit 4 of the loop-state write data inverted   Not tested. It is egr 12 of the table above, and the reason of
+         at the macro pin (``u_playout.u_sweep.u_loop  survivor 21 of section 5 stands. The new phases keep both gains
+         .u_macro``).                                  zero, where the change never reaches I >>> 8. No run was made with
+                                                       the mutation.
+egr 18   ``hd_hi_held_out[0]`` inverted (``reorder     Killed. It is egr 17 of the table above. The released count from
+         .sv`` line 951).                              the head history register reaches an output only through an arrival
+                                                       check of the same tributary two cycles after a release, and the
+                                                       trial sweep named there never placed a check in that cycle. The
+                                                       phase on tributary 87 of egr 22 below sets the cycle from the
+                                                       fourth word's pick instead, and for one plane of each lead checks
+                                                       e + 10 in X + 4. With the mutation, in the trial on plane 1 with
+                                                       lead 1, cell 23 is released with the data of cell 24, the tributary
+                                                       then stops, and the run fails.
+egr 22   Bit 0 of the head history register's slot     Killed. The candidate is used when a header of t is checked one
+         inverted in the re-lock candidate             cycle after a re-lock of t and two cycles after the release of t's
+         ``source_head[1] + dist_relocked``            last cell, and no run did that. The new phase on tributary 87 plays
+         (``pool_write.sv`` line 612).                 its only cell e at four words a visit, so that its fourth word is
+                                                       picked in a known cycle X. Cell e + 10 reaches plane q in X - lead
+                                                       and e + 11 reaches plane q + 1 a cycle later, for q of 0 to 3 and a
+                                                       lead of 1 and -1. Both headers are then at least 11 cycles ahead of
+                                                       the fourth word at the port, so interface section 8.2 requires both
+                                                       checks to see the release, e + 10 to re-lock the tributary and
+                                                       e + 11 to be accepted behind it. The arrival slots put e + 10's
+                                                       check in X + 3 and e + 11's in X + 4 for one plane. With the
+                                                       mutation, in the trial on plane 0 with lead 1, cell 12 is released
+                                                       with data that no cell carried, the tributary then stops, and the
+                                                       run fails. Both killed mutants fail first in trials of lead 1. The
+                                                       trials of lead -1 were kept but not shown to be needed.
+egr 24   ``slot_q[2]`` of ``reorder``'s row 120        Killed. It is egr 20 of the table above, but run lockstep no longer
+         stuck at 0 (line 1394), bit 2 of the          catches it: the scratch copy passes run lockstep. Why its head no
+         tributary's head slot.                        longer reaches a slot with bit 2 set there was not examined. The
+                                                       new phase on tributary 120 holds six cells in an eight-cell
+                                                       partition at slots 64 to 71 and then plays them, so the head steps
+                                                       through slots 68 and 69. With the mutation cells 4 and 5 are read
+                                                       from other slots, the scoreboard finds their data wrong, and the
+                                                       run fails.
+egr 27   ``s3_kp[2]`` inverted in the low partial      Killed. It is egr 23 of the table above. The same phase on
+         product of ``GAIN_KP`` (``playout_loop.sv``   tributary 120 uses gain set 0 with both gains zero, a
+         line 415).                                    ``PLAY_TARGET`` of 65,535 and ``PLAY_RATE`` 0x40000. Interface
+                                                       section 9.2 makes the increment exactly four words, so from a
+                                                       fraction of zero each visit plays one whole cell, and the six cells
+                                                       must end 128 cycles apart. With the mutation the gain acts as 4,
+                                                       the error of about -32,700 gives P = -2 by the loop arithmetic once
+                                                       the first release lets the loop run, a visit credits three words,
+                                                       and cell 2 ends 250 cycles after cell 1. The run fails.
+=======  ============================================  ===================================================================
+
+Run protocol with the two phases ends at cycle 105,632. Section 12.3 gives 99,808 cycles for it before them, so they
+add about 5,800 cycles, 0.8% of the 756,432 cycles of the thirteen runs. On the unmodified RTL with the phases,
+``make -f tb/bench.mk sim`` passes all twelve runs, and run window fails as its listed miss. Run protocol took 10.7 s
+there and the thirteen runs 79 s, beside other work.
+
 12.3 Survivors of the top's draw on 850501a
 -------------------------------------------
 

@@ -2677,6 +2677,16 @@ module salina_sar_tb;
     age_of_release(85, 1);
     drain(6000);
 
+    // Row 120 and the loop with gains zero and an error far below zero
+    watchdog_cycles = cycle + 20000;
+    stock_at_four_words(120);
+    drain(6000);
+
+    // Cells far ahead checked around the release of the only cell
+    watchdog_cycles = cycle + 20000;
+    ahead_of_release(87);
+    drain(6000);
+
     // Transmit page switched once on the idle calendar, to a page of plane 2
     // and then back to a page of plane 1
     watchdog_cycles = cycle + 20000;
@@ -3152,6 +3162,146 @@ module salina_sar_tb;
     wait_settled(dest, cycle, 3000);
     $display("protocol: loop age on slot %0d, cell 2 held from cycle %0d, played at cycle %0d", base, mark,
              u_scoreboard.eg_last_word[dest]);
+    watch_dest = -1;
+  endtask
+
+  // A stock of six cells played at exactly four words a visit, with both
+  // gains of set 0 zero and the largest target, so that the loop's error is
+  // far below zero but its increment must stay PLAY_RATE. From a fraction of
+  // zero every visit then plays one whole cell, 128 cycles after the last,
+  // also in the visits after the first release makes the loop run. The
+  // eight-cell partition starts on a multiple of eight, so the head steps
+  // through slots with bit 2 set.
+  task automatic stock_at_four_words(int dest);
+    int     entry;
+    int     base;
+    longint released;
+
+    entry = free_play_entry();
+    play_table[entry] = dest;
+    base = (next_base + 7) / 8 * 8;
+    next_base = base + 8;
+    reg_write(REG_GAIN, 32'h0);
+    reg_write(REG_GAIN + 16'd4, 32'h0);
+    quiet_egress(dest, base, 8, 0, entry);
+    reg_write(REG_PLAY_TARGET + 16'(4 * dest), 32'hFFFF);
+    watch_dest = dest;
+    cell_ends.delete();
+    released = u_scoreboard.eg_cells[dest];
+
+    for (int k = 0; k < 6; k++) begin
+      forge_at(dest, k % PLANES, k, cycle + 10 + 20 * k);
+    end
+    wait_cycles(400);
+    reg_write(REG_PLAY_RATE + 16'(4 * dest), 32'h40000);
+    wait_settled(dest, cycle + 60, 2000);
+
+    if (cell_ends.size() != 6 || u_scoreboard.eg_cells[dest] - released != 6) begin
+      fail($sformatf("tributary %0d released %0d cells from a stock of six in its partition at %0d", dest,
+                     u_scoreboard.eg_cells[dest] - released, base));
+    end else begin
+      for (int k = 1; k < 6; k++) begin
+        if (cell_ends[k] - cell_ends[k - 1] != 128) begin
+          fail($sformatf("tributary %0d at four words a visit with gains zero: cell %0d ended %0d cycles after cell %0d",
+                         dest, k, cell_ends[k] - cell_ends[k - 1], k - 1));
+        end
+      end
+    end
+    $display("protocol: stock of six on slots %0d to %0d, last cell out in cycle %0d", base, base + 5,
+             u_scoreboard.eg_last_word[dest]);
+    reg_write(REG_PLAY_TARGET + 16'(4 * dest), 32'h0);
+    watch_dest = -1;
+  endtask
+
+  // Two cells far ahead of a tributary whose only cell, its head e, is
+  // released in the cycles around their checks. The head's fourth word is
+  // picked in cycle X and is at the port in X + 10. Cell e + 10 reaches plane
+  // q's port in X - lead and e + 11 reaches plane q + 1's a cycle later, so
+  // the rotation of arrival slots checks it exactly a cycle after e + 10.
+  // It is sent as a twin, because the plane model otherwise keeps two
+  // headers of one tributary four cycles apart. Both headers reach the port
+  // at least 11 cycles before the fourth word, so both checks see the
+  // release (interface section 8.2): e + 10 re-locks the empty tributary and
+  // e + 11 is accepted behind it. Over the four planes one trial of each
+  // lead checks e + 10 in X + 3 or X + 4, where the release is taken from
+  // the head write-back or history register.
+  task automatic ahead_behind_release(int dest, int lead, int plane, int play_phase);
+    int     e;
+    int     next_plane;
+    longint pick;
+    longint head_due;
+    longint first_due;
+    longint relock;
+    longint late;
+    longint window;
+    longint released;
+    longint lost;
+
+    e          = int'(u_scoreboard.reorder.expected[dest]);
+    next_plane = (plane + 1) % PLANES;
+    pick       = (cycle + 100 - play_phase) / 128 * 128 + 128 + play_phase;
+    head_due   = pick - 55;
+    first_due  = pick - lead;
+    relock     = count_of(ARRIVE_RELOCK_AHEAD);
+    late       = count_of(ARRIVE_LATE);
+    window     = count_of(ARRIVE_WINDOW);
+    released   = u_scoreboard.eg_cells[dest];
+    lost       = u_scoreboard.reorder.lost;
+    header_cycle.delete();
+    cell_ends.delete();
+    forge_at(dest, (plane + 2) % PLANES, e, head_due);
+    forge_at(dest, plane, (e + 10) % 512, first_due);
+    forge_at(dest, next_plane, (e + 11) % 512, first_due + 1, 0, 0, 1'b1);
+    wait_settled(dest, pick + 60, 1200);
+    expect_port(dest, e, head_due);
+    expect_port(dest, (e + 10) % 512, first_due);
+    expect_port(dest, (e + 11) % 512, first_due + 1);
+
+    if (cell_ends.size() == 0 || cell_ends[0] != pick + 10) begin
+      fail($sformatf("ahead of a release, lead %0d, plane %0d: fourth word of head %0d not at the port in cycle %0d",
+                     lead, plane, e, pick + 10));
+    end
+    if (count_of(ARRIVE_RELOCK_AHEAD) - relock != 1 || count_of(ARRIVE_WINDOW) != window ||
+        count_of(ARRIVE_LATE) != late || u_scoreboard.reorder.lost != lost ||
+        u_scoreboard.eg_cells[dest] - released != 3) begin
+      fail($sformatf("ahead of a release, lead %0d, plane %0d: %0d re-locks, %0d out of window, %0d late, %0d lost and %0d cells released, expected cell %0d to re-lock after head %0d and cell %0d behind it",
+                     lead, plane, count_of(ARRIVE_RELOCK_AHEAD) - relock, count_of(ARRIVE_WINDOW) - window,
+                     count_of(ARRIVE_LATE) - late, u_scoreboard.reorder.lost - lost,
+                     u_scoreboard.eg_cells[dest] - released, (e + 10) % 512, e, (e + 11) % 512));
+    end
+  endtask
+
+  localparam int AHEAD_LEADS [2] = '{1, -1};
+
+  task automatic ahead_of_release(int dest);
+    int entry;
+    int base;
+    int play_phase;
+
+    entry = free_play_entry();
+    play_table[entry] = dest;
+    base = next_base;
+    next_base += 8;
+    quiet_egress(dest, base, 8, 0, entry);
+    watch_dest = dest;
+
+    forge_at(dest, 0, 0, cycle + 10);
+    wait_cycles(100);
+    cell_ends.delete();
+    reg_write(REG_PLAY_RATE + 16'(4 * dest), 32'h40000);
+    wait_settled(dest, cycle, 600);
+    if (cell_ends.size() != 1) begin
+      fail($sformatf("the first cell of tributary %0d ended %0d times at the egress port", dest, cell_ends.size()));
+      watch_dest = -1;
+      return;
+    end
+    play_phase = int'((cell_ends[0] - 10) % 128);
+
+    foreach (AHEAD_LEADS[k]) begin
+      for (int p = 0; p < PLANES; p++) begin
+        ahead_behind_release(dest, AHEAD_LEADS[k], p, play_phase);
+      end
+    end
     watch_dest = -1;
   endtask
 
