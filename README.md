@@ -102,8 +102,8 @@ bench` with seed 1 on a clean clone.
 | bench run time | all runs, under 40 s in all | 122 s by sign-off's count of the top's runs, beside two layout runs on the machine; not met, mostly because every table row's clock gate is a clock domain of its own under Verilator (r29), and run aborts also runs the cut, re-lock and link-fall sequences | sign-off bench of the top, r59, 8fc0b32; r29 |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
-| coverage | 90% of lines and of branches | 99.70% of lines (2,626 of 2,634), 99.12% of branches (902 of 910), sign-off's coverage check of the top | r59, 8fc0b32 |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | the top's draw on 8fc0b32: 30 of 30 (100%) and 16 of 20 in control logic (80%); survivors 95 (`cell_asm`'s final-word read half), 100 (`pool`'s bank gate reset copy), 101 and 111 (`pool_write`'s re-lock and abort flush terms) have no test yet and are listed in the design review, section 12; the partitions' own draws on ed9f6a3: `sar_ingress` 29 of 30 and 18 of 20 (met), `sar_egress` 24 of 30 (80%, not met) and 20 of 20; run protocol has since gained tests that catch four of its six survivors when applied by hand, and the draw has not been run again (signoff/pending) | r59, 8fc0b32 |
+| coverage | 90% of lines and of branches | 99.70% of lines (2,647 of 2,655), 99.14% of branches (921 of 929), sign-off's coverage check of the top | CI trial of 03eb372, r59 |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | the top's draw on 8fc0b32 and again in the CI trial of 03eb372: 30 of 30 (100%) and 16 of 20 in control logic (80%); survivors 95 (`cell_asm`'s final-word read half), 100 (`pool`'s bank gate reset copy), 101 and 111 (`pool_write`'s re-lock and abort flush terms) have no test yet and are listed in the design review, section 12; the partitions' own draws on ed9f6a3: `sar_ingress` 29 of 30 and 18 of 20 (met), `sar_egress` 24 of 30 (80%, not met) and 20 of 20; run protocol has since gained tests that catch four of its six survivors when applied by hand, and the draw has not been run again (signoff/pending) | r59, 8fc0b32 |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
 | revision B ECO | at most 4% of cells added or moved | on the top routed on the partitions' placed views, 280 repeaters on the egress port nets, 4 on the gate's inputs and one gate moved, 0.105% of the three levels' 270,261 cells, met (r56); its port slack is in the revision B row above; the ECO's detailed route had not ended when recorded, and sign-off's frozen and equivalence checks have not judged it | r56, aa36df0 |
 
