@@ -89,6 +89,27 @@ endpoint is again a prefetched row of that bank,
 spread by 125 ps between builds before (r57, r58), so the gain of the
 wider outline alone is not separated from that spread.
 
+The tree stage of that placement (5 threads) gave:
+
+=========================  ========================  ========================
+Figure                     r58 (d3d0426)             r59 (03eb372)
+=========================  ========================  ========================
+balance, end               500.8 to 562.8 ps         536.7 to 598.7 ps
+setup WNS before repair    -244.1 ps                 -334.0 ps
+hold SS, FF before repair  -101.3, -81.4 ps          -125.9, -88.1 ps
+setup after repair         -176.4 ps, -59.73 ns      -142.4 ps, -22.64 ns
+hold SS, FF after repair   -29.3, -34.4 ps           -5.6, -17.9 ps
+hold buffers               240                       8,476 (RSZ-0064)
+core skew SS, FF           62.0, 54.7 ps             62.1, 55.6 ps
+=========================  ========================  ========================
+
+The worst setup path after the tree is a gate enable,
+``u_ing_packer.res_write[0]`` into a store buffer gate
+(``g_store[0].g_second.u_buffer1_gate``), whose gate is clocked 167 ps
+before the launching flop. The hold left is at the port flop of
+``fab_tx_credit[3]`` (-17.8 ps at FF). The global route stage was running
+when this record was written.
+
 3 A2 decision of ``sar_egress``
 -------------------------------
 
@@ -115,7 +136,10 @@ core skew SS, FF           62.1, 71.3 ps            65.5, 73.8 ps
 =========================  =======================  =======================
 
 The core skew is ``scripts/clock_skew.py`` on the stage's ``4_cts.odb``
-with placement parasitics. After placement the worst path is the reset
+with placement parasitics. Global routing left 9 vertical overflows on M5
+after its 50 passes (4 in r58) and read -269.8 ps before its repair, whose
+first setup round had reached -91.0 ps, its worst endpoint the enable of
+``u_pool.u_east_gate``, when this record was written. After placement the worst path is the reset
 copy ``u_pool.east_rst`` into the 256 flops of ``u_pool.east_q``, whose
 wire runs to x = 6 um. After the tree the worst is a clock gate enable,
 ``u_pool_write.wr_valid`` into ``u_pool.u_repeat_gate``, whose gate is

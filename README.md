@@ -23,7 +23,7 @@ planes teal at its east end), the top's cells in the channel and in its
 east region, where it carries the fabric transmit wires, `sar_egress` in
 the south sub-strip (pool row grey at the west, pool and reorder blue to
 purple, playout pink, receive planes teal). Each level's own picture is
-doc/layout_LEVEL.png, both partitions' after their tree stages of run r58
+doc/layout_LEVEL.png, both partitions' after their tree stages of run r59
 (`make picture DESIGN=LEVEL CHECK_ODB=.../4_cts.odb`).
 
 ## Status
@@ -76,8 +76,8 @@ bench` with seed 1 on a clean clone.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` on main's RTL (d3d0426): -174.9 ps after the placement repair (-49.8 ps in a trial of the same RTL with another placement, r57); -176.4 ps setup and -29.3 ps hold at SS (-34.4 ps at FF) after the tree stage's repair; -210.5 ps setup with hold met at SS and FF after the repair at global route (r58); routed, sign-off read setup -220.8 ps at SS and hold -96.5 ps at SS and -75.1 ps at FF on older RTL with no repair after the tree (r53, not measured since). `sar_egress` (d3d0426, RTL unchanged since 1c66dc6): -160.4 ps after the placement repair, its worst path the arrival check's A2 decision into the plane's `cell_slot`; -206.1 ps setup with hold met at SS and FF after the tree stage's repair; -252.6 ps before the repair at global route and -182.3 ps after its first setup round, the repair's hold step still running after an hour when the session ended (r58); never detail-routed. Top, on the partitions' placed views: setup -109.8 ps and hold -86.5 ps at SS (-25.9 ps at FF) after the repair at global route (r56). Revision B: port groups only (rows below). Not met at any level. | r58, d3d0426; r57, 8efc092; r56, 89be234; r53, b625f13 |
-| clock tree | gate enables met with the tree built | Both partitions on clock trunks (r58, d3d0426). `sar_ingress`: balance 500.8 to 562.8 ps at SS; after the stage's repair setup -176.4 ps and hold -29.3 ps at SS (-34.4 ps at FF) with 240 hold buffers. `sar_egress`: balance 691.5 to 753.5 ps; setup -206.1 ps, hold +12.3 ps at SS and +8.0 ps at FF with 7,358 hold buffers. Top: its own tree on the partitions' placed views, balanced at 509.9 to 571.8 ps, setup -109.7 ps and hold -86.7 ps at SS (+51.2 and -32.0 ps at FF) after the stage's repair; the `apb_pclk` tree is not balanced (r51). Gate enables were last counted on the second pass's trees: 55 of 967 failing in `sar_ingress` and 128 of 1,572 in `sar_egress`, worst -524.9 and -348.2 ps (r39, not measured since). Not met. | r58, d3d0426; r51, 7eafdd6; r39, 032ac86 (branch `route1`) |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` on the RTL of r59 in its 640.28 um outline (03eb372): -89.9 ps after the placement repair (TNS -6.21 ns), its worst endpoint a prefetched row of `cell_asm`'s allocation; -142.4 ps setup (TNS -22.6 ns), hold -5.6 ps at SS and -17.9 ps at FF after the tree stage's repair (r59, global route running when recorded). On older RTL: -210.5 ps with hold met after the repair at global route (r58, d3d0426), and routed, sign-off read setup -220.8 ps at SS (r53). `sar_egress` on the pipelined A2 decision (a7b84ad): -123.8 ps after the placement repair (TNS -0.58 ns), its worst path a reset copy into `u_pool.east_q`; -76.1 ps setup with hold met at SS (+12.2 ps) and FF (+4.4 ps) after the tree stage's repair; -269.8 ps before the repair at global route and -91.0 ps during its first setup round, not ended when recorded (r59); never detail-routed. Top, on the partitions' placed views of older RTL: setup -109.8 ps and hold -86.5 ps at SS (-25.9 ps at FF) after the repair at global route (r56). Revision B: port groups only (rows below). Not met at any level. | r59, 03eb372 and a7b84ad; r58, d3d0426; r56, 89be234; r53, b625f13 |
+| clock tree | gate enables met with the tree built | Both partitions on clock trunks. `sar_egress` (r59, a7b84ad): balance 699.5 to 761.7 ps at SS; after the stage's repair setup -76.1 ps, hold +12.2 ps at SS and +4.4 ps at FF with 7,761 hold buffers; its worst setup path is a gate enable, `u_pool_write.wr_valid` into `u_pool.u_repeat_gate`, whose gate is clocked 194 ps before the launching flop. `sar_ingress` (r59, 03eb372): balance 536.7 to 598.7 ps; after the stage's repair setup -142.4 ps, its worst path a gate enable in the packer's store buffers clocked 167 ps before the launching flop, and hold -5.6 ps at SS and -17.9 ps at FF at `fab_tx_credit[3]`'s port flop, with 8,476 hold buffers (RSZ-0064); core skew 62.1 ps at SS and 55.6 ps at FF. Top: its own tree on the partitions' placed views of older RTL, balanced at 509.9 to 571.8 ps, setup -109.7 ps and hold -86.7 ps at SS (+51.2 and -32.0 ps at FF) after the stage's repair; the `apb_pclk` tree is not balanced (r51). Gate enables were last counted on the second pass's trees: 55 of 967 failing in `sar_ingress` and 128 of 1,572 in `sar_egress`, worst -524.9 and -348.2 ps (r39, not measured since). Not met. | r59, 03eb372 and a7b84ad; r51, 7eafdd6; r39, 032ac86 (branch `route1`) |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
 | uncertainty | setup 28 ps, hold 8 ps | set in every SDC | constraints/ |
@@ -85,8 +85,8 @@ bench` with seed 1 on a clean clone.
 | port budgets, revision B | 470 egress, 489 fabric | revision B's ECO on the top routed on the partitions' placed views, SS, placement parasitics: egress out +49.6 ps at 470 ps with revision B's pins; fabric in -100.1 ps (2 failing) and fabric out -140.0 ps (121 failing) at 489 ps, the same before the ECO with revision A's pins; the ECO's detailed route not ended, so no routed figure; not met. The partitions hold revision B's budgets themselves: `sar_ingress`'s `fab_tx_valid[1]` misses its 694 ps by 8.9 ps (r53, routed, sign-off) and its `fab_tx_credit` inputs miss hold by 23.4 ps at FF (r56, global route after repair); `sar_egress` egress out +181.3 ps at 590 ps, fabric in +342.6 ps and fabric out +131.4 ps at 499 ps (r41, placement, ideal clocks) | r56, aa36df0 and 89be234; r53, b625f13; r41, d5c21f6 |
 | starting utilization | 47% | `sar_ingress` 47.0% (640.28 x 111.78 um core, widened from 588.06 um for the deeper write buffers, r59), `sar_egress` 47% (r35), each outline from its synthesis; die 930.42 x 240.84 um (3.9:1, the plan's 5:1 missed because the ingress row needs 112 um of height, r42) | r42, 741383c; r35, 9ce1e33 |
 | layers | signal M1 to M7, power M8 and M9 | Signals are routed on M2 to M7 (`flow/route.mk`) and the grid takes M8 and M9 at every level, met. Routing itself is not clean. `sar_ingress`: global route without overflow on r58's RTL (d3d0426), not yet routed on the RTL of r59; its newest detailed route, on older RTL, left 599 router violations after 8 passes (2 h 49 min at 8 threads, 46.4 GB resident with swap), most of them in one column under the M9 strap at x 412.4 um, and sign-off read DRC M7.W.2 14, M7.AUX.3 12 and the router's column, and LVS 46 shorts (r53, not measured since). `sar_egress`: global route with 9 overflows after 50 passes, all vertical on M5 (r59, a7b84ad; 4 over `u_pool_5`'s top edge in r58); no detailed route has ended. Top on the partitions' placed views: detailed route with no violation in 1 h 12 min at 4 threads, 15.1 GB peak (r56); M7 is used only inside the partitions' corridors (r51). Revision B: the ECO's detailed route read 7,739, 297 and 451 violations after its first three passes and had not ended (r56). Not met. | r59, a7b84ad; r58, d3d0426; r56, 89be234 and aa36df0; r53, b625f13; r51, 7eafdd6 |
-| SLVT share | at most 28% of cells | `sar_ingress` 4.19% of 140,612 cells after the repair at global route (r58, d3d0426); `sar_egress` 9.4% after the placement repair (r58, same placement as r57); top 14.9% of its placed cells (r42, not measured since); revision B not counted. Met. | r58, d3d0426; r42, 741383c |
-| core skew | 80 ps across all levels | Not measured across the levels: `make clock-skew-levels` needs every level's final netlist and SPEF (r43). Each level alone, placement parasitics, on the clock trunks: `sar_ingress` 62.0 ps at SS and 54.7 ps at FF on its balanced tree, insertion up to 547.8 ps, and `sar_egress` 62.1 ps at SS and 71.3 ps at FF on its tree after repair, insertion up to 743.6 ps (r58); sign-off's port register skew on `sar_ingress`'s routed database read 60.3 ps at SS against 47.05 ps (r53, not measured since); top not measured, because `make clock-skew` stops on the top's tree database (r51). Met in each partition alone, not measured across the levels. | r58, d3d0426; r53, b625f13; r51, 7eafdd6 |
+| SLVT share | at most 28% of cells | `sar_ingress` 3.7% of 128,079 cells after the placement repair (r59, 03eb372); `sar_egress` 9.5% of 153,251 after the placement repair (r59, a7b84ad); top 14.9% of its placed cells (r42, not measured since); revision B not counted. Met. | r59, 03eb372 and a7b84ad; r42, 741383c |
+| core skew | 80 ps across all levels | Not measured across the levels: `make clock-skew-levels` needs every level's final netlist and SPEF (r43). Each level alone, placement parasitics, on the clock trunks: `sar_egress` 65.5 ps at SS and 73.8 ps at FF on its tree after repair, insertion up to 751.8 ps (r59, a7b84ad); `sar_ingress` 62.1 ps at SS and 55.6 ps at FF, insertion up to 583.4 ps (r59, 03eb372); sign-off's port register skew on `sar_ingress`'s routed database read 60.3 ps at SS against 47.05 ps (r53, not measured since); top not measured, because `make clock-skew` stops on the top's tree database (r51). Met in each partition alone, not measured across the levels. | r59, 03eb372 and a7b84ad; r53, b625f13; r51, 7eafdd6 |
 | static IR drop | 2% per rail: 1.6% a partition, 0.4% the top | `sar_ingress` routed, sign-off on its workload: 3.26% of VDD and 2.51% of VSS at clock cells of the balance near the corridor (r53, not measured since). `sar_egress`: `make ir-judge` at an activity of 0.2 on the second pass's tree, every macro supply pin under 1.6% (worst 1.57% of VDD and 1.42% of VSS at `u_ectx`) and the worst cell pins at 4.42% and 4.35% (r39, not measured since). Top not judged. Not met. | r53, b625f13; r39, 032ac86 (branch `route1`) |
 | size | ceilings 222,000, 262,000 and 14,000 cells | `sar_ingress` 94,753 logic cells by sign-off's size check of its final database (r46; the check passed again in r53 with no figure recorded); `sar_egress` 142,031 cells by synthesis (r35, not counted in a run record since); top 6,044 cells by synthesis (r43). Met. | r53, b625f13; r46, b1bb101; r43, 3f34255; r35, 9ce1e33 |
 | macros | 23 | 11 in `sar_ingress`, 12 in `sar_egress`, all fixed; sign-off's macros check passes on `sar_ingress`'s final database (r53) and has not run on `sar_egress` or the top | r53, b625f13 |
