@@ -874,7 +874,7 @@ V6    Counted from the revision 2           medium    The specification's count 
       each field one writer (1,920) and
       the write-back, history and added
       pipeline registers.
-V7    A header whose beat is at the port    medium    The arrival check reads its two       Timing of the placed revision   open: A2 reads its candidates in one level from registers. The placed ``sar_egress`` misses by 139.7 ps on the pool writer's path into ``a2_cand_normal`` (r56), and the unit placed alone with the path shortened in run r55 meets after repair (+0.6 ps, r55). In run r58 the worst path (-160.4 ps at placement) ran from A2's skip compare west to the release free's compare with ``rf_slot`` in ``reorder`` and back east to ``cell_slot``. A2 now makes its tributary compares in A1, forms its decision with and without a skip of the cycle before and lets ``sk_valid`` select one last, and frees a slot only for t's own release (specification section 1.4.4).
+V7    A header whose beat is at the port    medium    The arrival check reads its two       Timing of the placed revision   open: A2 reads its candidates in one level from registers. The placed ``sar_egress`` misses by 139.7 ps on the pool writer's path into ``a2_cand_normal`` (r56), and the unit placed alone with the path shortened in run r55 meets after repair (+0.6 ps, r55). In run r58 the worst path (-160.4 ps at placement) ran from A2's skip compare west to the release free's compare with ``rf_slot`` in ``reorder`` and back east to ``cell_slot``. A2 now makes its tributary compares in A1, forms its decision with and without a skip of the cycle before and lets ``sk_valid`` select one last, and frees a slot only for t's own release (specification section 1.4.4). The partition then placed at -123.8 ps, its worst path elsewhere, and left its tree stage at -76.1 ps (run r59).
       in B reaches the port flop in B + 1.            candidate slots in one level in A2    2 (A2 and the pick), and the
       With the row read and the slot                  from registered slot numbers, and     bench runs protocol and
       lookup each split into two                      its result drives only write-back     workload.

@@ -253,10 +253,10 @@ and no derate.
 ===============  ==================================  =========================================  ==========================
 Level            Sink arrivals after the balance     Core skew by the project's check           Database of the skew
 ===============  ==================================  =========================================  ==========================
-``sar_ingress``  500.8 to 562.8 ps (run r58)         62.0 ps, 54.7 ps at FF, insertion up to    balanced tree before
-                                                     547.8 ps                                   repair (run r58)
-``sar_egress``   691.5 to 753.5 ps (run r58)         62.1 ps, 71.3 ps at FF, insertion up to    tree after the stage's
-                                                     743.6 ps                                   repair (run r58)
+``sar_ingress``  536.7 to 598.7 ps (run r59)         62.1 ps, 55.6 ps at FF, insertion up to    tree after the stage's
+                                                     583.4 ps                                   repair (run r59)
+``sar_egress``   699.5 to 761.7 ps (run r59)         65.5 ps, 73.8 ps at FF, insertion up to    tree after the stage's
+                                                     751.8 ps                                   repair (run r59)
 top              509.9 to 571.8 ps, partition pins   not measured, because ``make clock-skew``  tree database (run r51)
                  at 539.5 and 541.9 ps, the top's    stops on the top's tree database
                  flops at 547.2 ps on average
@@ -267,7 +267,7 @@ Each partition's clock runs from its pin through a trunk of BUFx12 cells to 16 t
 column of the strip, every tap behind the same number of buffers and the same length of wire
 (``flow/clock_trunk.tcl``). The tree builder builds only below the taps and the clock gates, and the balance pads
 each branch into a 50 ps window at SS. Both partitions meet the target of 80 ps at SS and FF on these trees (run
-r58). The top was balanced on the partitions' placed views of run r51, whose clock pins carry no insertion, and has
+r59). The top was balanced on the partitions' placed views of run r51, whose clock pins carry no insertion, and has
 not been built since the trunks. The insertion delay from the ``clk`` pin to the partitions' registers, which sets
 where the mean arrival of section 3 lies for the chip, and the skew across the levels therefore wait for the
 partitions' final views.
@@ -545,20 +545,20 @@ sign-off, every level                       ``sar_ingress``'s whole run on its f
                                             DRC, LVS and the record (run r53). ``sar_egress`` and the top have no final
                                             database and no run, and ``make signoff`` has not yet run end to end on
                                             revision 3.
-core clock, partitions                      Not met. On main's RTL ``sar_ingress`` places at -174.9 ps and leaves its
-                                            tree stage at -176.4 ps of setup and -29.3 ps of hold at SS (-34.4 ps at FF),
-                                            and ``sar_egress`` places at -160.4 ps and leaves its tree stage at -206.1 ps
-                                            of setup with hold met at SS and FF (run r58). Routed without repair after the
+core clock, partitions                      Not met. On the RTL of run r59 ``sar_ingress`` places at -89.9 ps and leaves
+                                            its tree stage at -142.4 ps of setup and -5.6 ps of hold at SS (-17.9 ps at
+                                            FF), and ``sar_egress`` places at -123.8 ps and leaves its tree stage at -76.1
+                                            ps of setup with hold met at SS and FF (run r59). Routed without repair after the
                                             tree, ``sar_ingress`` read -220.8 ps of setup and -96.5 ps of hold at SS
                                             (-75.1 ps at FF) in sign-off on older RTL (run r53).
-clock trees                                 Both partitions' tree stages end with their repair, ``sar_ingress``'s with 240
-                                            hold buffers and ``sar_egress``'s with 7,358 (run r58). Gate enables were last
+clock trees                                 Both partitions' tree stages end with their repair, ``sar_ingress``'s with
+                                            8,476 hold buffers and ``sar_egress``'s with 7,761 (run r59). Gate enables were last
                                             counted on the second pass's trees, 55 of 967 failing in ``sar_ingress``
                                             (worst -524.9 ps) and 128 of 1,572 in ``sar_egress`` (-348.2 ps) (run r39).
                                             The top's ``apb_pclk`` tree is not balanced (run r51).
-core skew and clock latency                 Met in each partition alone: ``sar_ingress`` reads 62.0 ps at SS and 54.7 ps
-                                            at FF on its balanced tree, and ``sar_egress`` 62.1 and 71.3 ps on its tree
-                                            after repair (run r58). The latency from the ``clk`` pin to the partitions'
+core skew and clock latency                 Met in each partition alone: ``sar_ingress`` reads 62.1 ps at SS and 55.6 ps
+                                            at FF, and ``sar_egress`` 65.5 and 73.8 ps, each on its tree after repair
+                                            (run r59). The latency from the ``clk`` pin to the partitions'
                                             registers and the skew across the levels wait for the partitions' final views
                                             (section 4).
 top timing                                  On the partitions' placed views the top reads -109.8 ps of setup and -86.5 ps
