@@ -105,7 +105,7 @@ no capacity held back on M3, M5 and M7 closed to the edge  205
 =========================================================  ==========
 
 Neither removes the class. Detailed routing was started with the 70
-overflows of the committed setting, against issue 23's rule of none,
+overflows of the committed setting, against the rule of none before detailed routing,
 because the stage's memory, time and violation classes were the pass's
 aim and five placements and settings since run r39 left 23 to 70.
 

@@ -6,7 +6,7 @@
 r48: ECO stage on the routed database, tried on a stand-in
 ==========================================================
 
-Issue 24 asks that the last timing misses of each level be repaired by ECO
+The last timing misses of each level are to be repaired by ECO
 on its routed database, in a stage of the flow with its own make target,
 with the repair bounded in time and the SLVT share held within 28%. This
 run adds that stage (``make eco``) between the route and final stages. No

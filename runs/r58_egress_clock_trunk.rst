@@ -6,7 +6,7 @@
 r58: ``sar_egress`` clock trunk, both partitions on main's RTL
 ==============================================================
 
-This run builds both partitions on the RTL of 8efc092 (issue 34's repairs
+This run builds both partitions on the RTL of 8efc092 (run r57's port repairs
 and the second-cell change) to global routing, with a designed clock
 trunk in ``sar_egress``. Figures are at SS in the functional mode unless
 stated. ``sar_ingress`` ran at 6 threads and ``sar_egress`` at 8, in
