@@ -137,9 +137,10 @@ core skew SS, FF           62.1, 71.3 ps            65.5, 73.8 ps
 
 The core skew is ``scripts/clock_skew.py`` on the stage's ``4_cts.odb``
 with placement parasitics. Global routing left 9 vertical overflows on M5
-after its 50 passes (4 in r58) and read -269.8 ps before its repair, whose
-first setup round had reached -91.0 ps, its worst endpoint the enable of
-``u_pool.u_east_gate``, when this record was written. After placement the worst path is the reset
+after its 50 passes (4 in r58) and read -269.8 ps before its repair. The
+setup round ended at its 30-minute bound at -76.4 ps (TNS -28.9 ns), worst
+``u_pool_write.hw_held_in[8]``, and the hold step had started from -44.3 ps
+(832 endpoints) when this record was written. After placement the worst path is the reset
 copy ``u_pool.east_rst`` into the 256 flops of ``u_pool.east_q``, whose
 wire runs to x = 6 um. After the tree the worst is a clock gate enable,
 ``u_pool_write.wr_valid`` into ``u_pool.u_repeat_gate``, whose gate is

@@ -145,4 +145,4 @@ r59-cts-ingress-mend,8fc0b32,tree of sar_ingress with repair (11603 hold buffers
 r59-place-ingress-queue,9ed7fed,detailed placement of sar_ingress at 3 threads with the queue heads in tx_spray (old outline),-168,-37300,,,,,r59_dispatch_and_arrival_paths.rst
 r59-place-ingress,03eb372,detailed placement of sar_ingress at 5 threads in the 640.28 um core (before -369.5),-90,-6214,-5.9,,,,r59_dispatch_and_arrival_paths.rst
 r59-cts-ingress,03eb372,tree of sar_ingress on its clock trunk with repair (8476 hold buffers RSZ-0064; SS hold -5.6; core skew 62.1 SS and 55.6 FF),-142,-22645,-17.9,,,,r59_dispatch_and_arrival_paths.rst
-r59-grt-egress,a7b84ad,global route of sar_egress (50 overflow passes; before repair -269.8; first setup round at -91.0 and not ended when recorded),-91,,,9,,,r59_dispatch_and_arrival_paths.rst
+r59-grt-egress,a7b84ad,global route of sar_egress (50 overflow passes; before repair -269.8; setup round at its 30-minute bound; hold step from -44.3 not ended when recorded),-76,,,9,,,r59_dispatch_and_arrival_paths.rst

@@ -76,7 +76,7 @@ bench` with seed 1 on a clean clone.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` on the RTL of r59 in its 640.28 um outline (03eb372): -89.9 ps after the placement repair (TNS -6.21 ns), its worst endpoint a prefetched row of `cell_asm`'s allocation; -142.4 ps setup (TNS -22.6 ns), hold -5.6 ps at SS and -17.9 ps at FF after the tree stage's repair (r59, global route running when recorded). On older RTL: -210.5 ps with hold met after the repair at global route (r58, d3d0426), and routed, sign-off read setup -220.8 ps at SS (r53). `sar_egress` on the pipelined A2 decision (a7b84ad): -123.8 ps after the placement repair (TNS -0.58 ns), its worst path a reset copy into `u_pool.east_q`; -76.1 ps setup with hold met at SS (+12.2 ps) and FF (+4.4 ps) after the tree stage's repair; -269.8 ps before the repair at global route and -91.0 ps during its first setup round, not ended when recorded (r59); never detail-routed. Top, on the partitions' placed views of older RTL: setup -109.8 ps and hold -86.5 ps at SS (-25.9 ps at FF) after the repair at global route (r56). Revision B: port groups only (rows below). Not met at any level. | r59, 03eb372 and a7b84ad; r58, d3d0426; r56, 89be234; r53, b625f13 |
+| core clock | 941 ps at SS, 0.63 V, 100 C, OCV; within 5% (-47 ps) at placement | `sar_ingress` on the RTL of r59 in its 640.28 um outline (03eb372): -89.9 ps after the placement repair (TNS -6.21 ns), its worst endpoint a prefetched row of `cell_asm`'s allocation; -142.4 ps setup (TNS -22.6 ns), hold -5.6 ps at SS and -17.9 ps at FF after the tree stage's repair (r59, global route running when recorded). On older RTL: -210.5 ps with hold met after the repair at global route (r58, d3d0426), and routed, sign-off read setup -220.8 ps at SS (r53). `sar_egress` on the pipelined A2 decision (a7b84ad): -123.8 ps after the placement repair (TNS -0.58 ns), its worst path a reset copy into `u_pool.east_q`; -76.1 ps setup with hold met at SS (+12.2 ps) and FF (+4.4 ps) after the tree stage's repair; -269.8 ps before the repair at global route and -76.4 ps (TNS -28.9 ns) after its setup round, which ended at its 30-minute bound, with the hold step running from -44.3 ps when recorded (r59); never detail-routed. Top, on the partitions' placed views of older RTL: setup -109.8 ps and hold -86.5 ps at SS (-25.9 ps at FF) after the repair at global route (r56). Revision B: port groups only (rows below). Not met at any level. | r59, 03eb372 and a7b84ad; r58, d3d0426; r56, 89be234; r53, b625f13 |
 | clock tree | gate enables met with the tree built | Both partitions on clock trunks. `sar_egress` (r59, a7b84ad): balance 699.5 to 761.7 ps at SS; after the stage's repair setup -76.1 ps, hold +12.2 ps at SS and +4.4 ps at FF with 7,761 hold buffers; its worst setup path is a gate enable, `u_pool_write.wr_valid` into `u_pool.u_repeat_gate`, whose gate is clocked 194 ps before the launching flop. `sar_ingress` (r59, 03eb372): balance 536.7 to 598.7 ps; after the stage's repair setup -142.4 ps, its worst path a gate enable in the packer's store buffers clocked 167 ps before the launching flop, and hold -5.6 ps at SS and -17.9 ps at FF at `fab_tx_credit[3]`'s port flop, with 8,476 hold buffers (RSZ-0064); core skew 62.1 ps at SS and 55.6 ps at FF. Top: its own tree on the partitions' placed views of older RTL, balanced at 509.9 to 571.8 ps, setup -109.7 ps and hold -86.7 ps at SS (+51.2 and -32.0 ps at FF) after the stage's repair; the `apb_pclk` tree is not balanced (r51). Gate enables were last counted on the second pass's trees: 55 of 967 failing in `sar_ingress` and 128 of 1,572 in `sar_egress`, worst -524.9 and -348.2 ps (r39, not measured since). Not met. | r59, 03eb372 and a7b84ad; r51, 7eafdd6; r39, 032ac86 (branch `route1`) |
 | APB clock | 10 ns, asynchronous | constrained in the top; crossings bounded by set_max_delay | constraints/func.sdc |
 | modes | func, shift (100 MHz) | SDCs of both modes for every level; sign-off's early check passes on every level's globally placed database | CI trial of a8e60a9 |
