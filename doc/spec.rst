@@ -981,9 +981,12 @@ strobes that clear ``relock`` and ``held_void`` and set ``restart`` when the hel
 row write (u, ``held_in`` - 1, and ``restart`` when the held count reaches zero or the aborted cell is u's head,
 cell distance 0 at the start of A2) and the slot write-back registers (reservation and abort). A re-lock writes
 ``seq_base`` = s - ``advances`` and ``held_in`` = ``held_out`` + 1, which is the held count of one whether or not
-``held_void`` was set, with ``advances`` and ``held_out`` taken as merged above. The accepted cell's plane state is
-loaded with its slot, tributary and distance d = s - e, less one when the readout issued the fourth word of a real
-cell of t in cycle c or c + 1 (section 1.4.5). A2 also registers the tag (sequence number and the restored 48-bit
+``held_void`` was set, with ``advances`` and ``held_out`` taken as merged above. Every header in A2 loads its plane's
+state with its slot, tributary and distance d = s - e, less one when the readout issued the fourth word of a real
+cell of t in cycle c or c + 1 (section 1.4.5), and only the open flag waits for the accept or re-lock, so the slot
+lookup drives one flop a plane. The plane's previous cell is closed by then, because its fourth word is captured
+before the next header's A1 and an abort settled in that A1 closes it. The bench checks this in every A2 cycle, and
+the check was seen to fail on a copy of ``pool_write`` whose last capture leaves the cell open. A2 also registers the tag (sequence number and the restored 48-bit
 fill time), which is written to the tag macro of the slot's parity at A2 + 4.
 
 In revision 1 the accept reached every tributary row in A2's own cycle, which was the placed worst path (-958 ps at
@@ -2207,8 +2210,10 @@ level-1 registers are small and load through an enable or in every cycle. ``rx_p
 registers and its header register, and ``csr`` gates each of its 16 counters with a registered event. ``reorder``
 gates the six field groups of each row (section 1.4.1), and ``playout`` gates each calendar entry and each
 tributary's NCO phase, credit count, issue count and increment, 768 gates in each unit. The pool gates its write
-repeater, its write data, each bank's output register, its west and east group registers and its merge and return
-registers, and ``pool_write`` gates the word of its capture register.
+data, each bank's output register, its west and east group registers and its merge and return registers, and
+``pool_write`` gates the word of its capture register. The write repeater loads in every cycle, because its gate would
+take its enable from ``pool_write`` across half the row while clocked a subtree earlier than that flop. The enables of
+the group, merge and return gates are registered a cycle ahead from the read flags, so each gate sees a flop beside it.
 
 Every clock gate takes an enable formed from registers. A gate sees its clock a subtree earlier than its flops, and in
 the clock trees of run r37 enables that came from the packer's take, the S1 stall, the dispatch grant, the residue home,
@@ -2850,12 +2855,15 @@ included.
 ======================================  ==================  ===========  ==========================================
 Group                                   Pin                 Copies       Why the late cycle is harmless
 ======================================  ==================  ===========  ==========================================
-``pool``: write repeater, write data,   ``rst_pool``        21, one for  Its read and write requests come from
+``pool``: write repeater, write data,   ``rst_pool``        53, one for  Its read and write requests come from
 broadcast, each bank's read flags and                       each stage,  flops that leave reset at the pin's edge,
 output register, west and east group                        two for      so none falls in the late cycle.
-registers, merge and return                                 each bank    ``egr_port`` is in reset from the pin's
-registers with their word tags                                           edge, so a word still in the return
-                                                                         pipeline reaches no pin.
+registers, merge and return                                 each bank,   ``egr_port`` is in reset from the pin's
+registers with their word tags                              eight for    edge, so a word still in the return
+                                                            each group,  pipeline reaches no pin.
+                                                            merge and
+                                                            return
+                                                            register
 ``pool_write`` capture register (its    ``rst_pool_write``  1            No cell is open in the late cycle, so the
 gate only)                                                               gate's extra opening loads a word that
                                                                          ``wr_valid``, which follows the pin,

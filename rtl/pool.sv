@@ -35,6 +35,8 @@ module pool
   localparam int BANKS = POOL_BANKS;
   localparam int META_W = TRIB_W + 2;
   localparam int RET_STAGES = 5;
+  localparam int SLICES = 8;
+  localparam int SLICE_W = WORD_W / SLICES;
 
   // ==========================================================================
   // Reset copies
@@ -96,17 +98,48 @@ module pool
     return_rst <= rst;
   end
 
+  // The 256-bit group, merge and return registers span a macro edge, so
+  // each 32-bit slice of them is cleared by a copy placed among its flops
+  logic [SLICES-1:0] west_slice_rst;
+  logic [SLICES-1:0] east_slice_rst;
+  logic [SLICES-1:0] merge_slice_rst;
+  logic [SLICES-1:0] ret_slice_rst;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_rst
+    (* keep *)
+    always_ff @(posedge clk) begin
+      west_slice_rst[s] <= rst;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      east_slice_rst[s] <= rst;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      merge_slice_rst[s] <= rst;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ret_slice_rst[s] <= rst;
+    end
+  end
+
   // ==========================================================================
   // Write repeater
   // ==========================================================================
 
   // The capture register sits beside the receive planes, so the write takes
-  // one register midway to the pool row before its request registers
+  // one register midway to the pool row before its request registers. The
+  // repeater loads in every cycle and has no clock gate. Its source changes
+  // only on a capture, and a gate here would take its enable from pool_write
+  // across half the row while clocked a subtree earlier than that flop.
   logic                  rep_valid;
   logic [2:0]            rep_bank;
   logic [POOL_ROW_W-1:0] rep_row;
   logic [WORD_W-1:0]     rep_data;
-  logic                  repeat_clk;
 
   always_ff @(posedge clk) begin
     if (repeat_rst) begin
@@ -119,17 +152,6 @@ module pool
   always_ff @(posedge clk) begin
     rep_bank <= wr_bank;
     rep_row  <= wr_row;
-  end
-
-  clock_gate u_repeat_gate (
-    .clk     (clk),
-    .enable  (wr_valid),
-    .reset   (repeat_rst),
-    .test_en (scan_en),
-    .gclk    (repeat_clk)
-  );
-
-  always_ff @(posedge repeat_clk) begin
     rep_data <= wr_data;
   end
 
@@ -345,7 +367,6 @@ module pool
   logic              west_held;
   logic              east_held;
   logic              merge_held;
-  logic              ret_held;
   logic              west_load;
   logic              east_load;
   logic              merge_load;
@@ -355,10 +376,33 @@ module pool
   logic              merge_clk;
   logic              ret_clk;
 
-  assign west_load  = (|bank_held[3:0]) | west_held;
-  assign east_load  = (|bank_held[7:4]) | east_held;
-  assign merge_load = west_held | east_held | merge_held;
-  assign ret_load   = merge_held | ret_held;
+  // Gate enables, registered a cycle ahead from the valids that the held
+  // flops take, so each gate sees a flop beside it
+  always_ff @(posedge clk) begin
+    if (west_rst) begin
+      west_load <= 1'b0;
+    end else begin
+      west_load <= (|bank_read_q[3:0]) | (|bank_held[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (east_rst) begin
+      east_load <= 1'b0;
+    end else begin
+      east_load <= (|bank_read_q[7:4]) | (|bank_held[7:4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_rst) begin
+      merge_load <= 1'b0;
+      ret_load   <= 1'b0;
+    end else begin
+      merge_load <= (|bank_held) | west_held | east_held;
+      ret_load   <= west_held | east_held | merge_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (west_rst) begin
@@ -379,10 +423,8 @@ module pool
   always_ff @(posedge clk) begin
     if (return_rst) begin
       merge_held <= 1'b0;
-      ret_held   <= 1'b0;
     end else begin
       merge_held <= west_held | east_held;
-      ret_held   <= merge_held;
     end
   end
 
@@ -418,35 +460,49 @@ module pool
     .gclk    (ret_clk)
   );
 
+  logic [WORD_W-1:0] west_merge;
+  logic [WORD_W-1:0] east_merge;
+
+  assign west_merge = g_bank_reg[0].data_q | g_bank_reg[1].data_q | g_bank_reg[2].data_q | g_bank_reg[3].data_q;
+  assign east_merge = g_bank_reg[4].data_q | g_bank_reg[5].data_q | g_bank_reg[6].data_q | g_bank_reg[7].data_q;
+
   always_ff @(posedge west_clk) begin
-    if (west_rst) begin
-      west_q <= '0;
-    end else begin
-      west_q <= g_bank_reg[0].data_q | g_bank_reg[1].data_q | g_bank_reg[2].data_q | g_bank_reg[3].data_q;
+    for (int s = 0; s < SLICES; s++) begin
+      if (west_slice_rst[s]) begin
+        west_q[SLICE_W*s +: SLICE_W] <= '0;
+      end else begin
+        west_q[SLICE_W*s +: SLICE_W] <= west_merge[SLICE_W*s +: SLICE_W];
+      end
     end
   end
 
   always_ff @(posedge east_clk) begin
-    if (east_rst) begin
-      east_q <= '0;
-    end else begin
-      east_q <= g_bank_reg[4].data_q | g_bank_reg[5].data_q | g_bank_reg[6].data_q | g_bank_reg[7].data_q;
+    for (int s = 0; s < SLICES; s++) begin
+      if (east_slice_rst[s]) begin
+        east_q[SLICE_W*s +: SLICE_W] <= '0;
+      end else begin
+        east_q[SLICE_W*s +: SLICE_W] <= east_merge[SLICE_W*s +: SLICE_W];
+      end
     end
   end
 
   always_ff @(posedge merge_clk) begin
-    if (return_rst) begin
-      merge_q <= '0;
-    end else begin
-      merge_q <= west_q | east_q;
+    for (int s = 0; s < SLICES; s++) begin
+      if (merge_slice_rst[s]) begin
+        merge_q[SLICE_W*s +: SLICE_W] <= '0;
+      end else begin
+        merge_q[SLICE_W*s +: SLICE_W] <= west_q[SLICE_W*s +: SLICE_W] | east_q[SLICE_W*s +: SLICE_W];
+      end
     end
   end
 
   always_ff @(posedge ret_clk) begin
-    if (return_rst) begin
-      ret_data <= '0;
-    end else begin
-      ret_data <= merge_q;
+    for (int s = 0; s < SLICES; s++) begin
+      if (ret_slice_rst[s]) begin
+        ret_data[SLICE_W*s +: SLICE_W] <= '0;
+      end else begin
+        ret_data[SLICE_W*s +: SLICE_W] <= merge_q[SLICE_W*s +: SLICE_W];
+      end
     end
   end
 

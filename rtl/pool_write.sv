@@ -892,6 +892,13 @@ module pool_write
     end
   end
 
+  // Both held counts that a decision can leave are summed ahead of it
+  logic [8:0] held_in_kept;
+  logic [8:0] held_in_added;
+
+  assign held_in_kept  = held_in_now - 9'(own_abort_same);
+  assign held_in_added = held_in_now + {8'd0, ~own_abort_same};
+
   assign ab_count_after = a2_ab_held_void ? 9'd0 : ab_held_in_now - 9'd1 - a2_ab_held_out;
   assign ab_head        = cell_distance[a2_plane] == 8'd0;
   assign ab_restart     = ab_count_after == 9'd0 | ab_head;
@@ -925,8 +932,10 @@ module pool_write
     hdr_wb.held_we  <= accept | relock_ok | own_abort_same;
     if (relock_ok) begin
       hdr_wb.held_in <= a2_held_relock;
+    end else if (accept) begin
+      hdr_wb.held_in <= held_in_added;
     end else begin
-      hdr_wb.held_in <= held_in_now + 9'(accept) - 9'(own_abort_same);
+      hdr_wb.held_in <= held_in_kept;
     end
     hdr_wb.clear    <= accept | relock_ok;
     hdr_wb.restart  <= ((accept | relock_ok) & empty) | (own_abort_same & ab_restart);
@@ -1060,13 +1069,20 @@ module pool_write
         end
 
         // The new cell misses the advances of its own A2 cycle and the one
-        // before, which the decision did not see
-        if ((accept || relock_ok) && a2_plane == 2'(p)) begin
-          cell_open[p]     <= 1'b1;
+        // before, which the decision did not see. Its fields load for every
+        // header in A2 and only cell_open waits for the slot lookup. The
+        // plane's previous cell is closed by then, because its word 3 is
+        // captured before the next header's A1 and an abort settled in that
+        // A1 closes it.
+        if (a2_hdr && a2_plane == 2'(p)) begin
           cell_slot[p]     <= reserve_slot;
           cell_trib[p]     <= a2_trib;
           cell_words[p]    <= 2'd0;
           cell_distance[p] <= relock_case ? 8'd0 : a2_distance[7:0] - {7'd0, issued};
+        end
+
+        if ((accept || relock_ok) && a2_plane == 2'(p)) begin
+          cell_open[p] <= 1'b1;
         end
       end
     end
@@ -1387,5 +1403,18 @@ module pool_write
       nh_full = 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // A header in A2 loads its plane's cell fields, so the cell before it on
+  // that plane must be closed by then or close in the same cycle
+  always @(posedge clk) begin
+    if (~rst & a2_hdr & cell_open[a2_plane]
+        & ~(op_abort & (op_plane == a2_plane))
+        & ~(capture & capture_last & (capture_plane == a2_plane))
+        & ~(flush_valid & (cell_trib[a2_plane] == flush_trib))) begin
+      $error("pool_write: header in A2 on plane %0d while its cell is still open", a2_plane);
+    end
+  end
+`endif
 
 endmodule
