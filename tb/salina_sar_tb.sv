@@ -851,6 +851,7 @@ module salina_sar_tb;
       u_planes.skew[p]         = 0;
       u_planes.jitter[p]       = 0;
       u_planes.credit_delay[p] = 16 + 8 * p;
+      u_planes.credit_spread[p] = 0;
       u_planes.gap_permille[p] = 0;
     end
     reset_all();
@@ -1542,6 +1543,275 @@ module salina_sar_tb;
       @(posedge clk);
     end
     wait_cycles(20);
+  endtask
+
+  // ==========================================================================
+  // phases: rate row 1 with streams never 32-byte aligned
+  // ==========================================================================
+
+  localparam longint PHASES_SETTLE = 2000;
+  localparam longint PHASES_WINDOW = 12000;
+  localparam int     PHASES_DRAWS  = 2;
+
+  // The least backlog over the last 64 cycles of a window, about four rounds
+  // of the 16 tributaries, leaves out the words that the phases bring
+  // together within a round. A port that takes every word empties its queue
+  // in every few rounds, so this figure stays at a few words, and a port that
+  // loses words lifts it for the rest of the run.
+  localparam int     PHASES_FLOOR_CYCLES = 64;
+  localparam int     PHASES_FLOOR_LIMIT  = 4;
+
+  // A port that takes every word can differ from the words offered in a
+  // window only by the change in the few words waiting, under 0.1% here
+  localparam real    PHASES_RATE_SHARE = 0.999;
+
+  // One draw of 16 tributaries t = 1 + 4k at 12.5 Gb/s in 24-byte words. Each
+  // first brings its open cell to fill[k] bytes, 1 to 7, so that all 16
+  // finish their cells in the same round and no stream is ever 32-byte
+  // aligned. Its 24-byte words start start[k] cycles later.
+  task automatic phases_draw(string name, int fill [16], int start [16], longint window, ref int misses);
+    real    words;
+    longint due_start;
+    longint due_end;
+    longint bytes_start;
+    longint cycle_start;
+    longint low;
+    int     backlog_start;
+    int     least;
+    real    offered;
+    real    taken;
+    string  fills;
+    string  starts;
+    int     longest;
+
+    fills  = "";
+    starts = "";
+    for (int k = 0; k < 16; k++) begin
+      fills  = {fills, $sformatf(" %0d", fill[k])};
+      starts = {starts, $sformatf(" %0d", start[k])};
+    end
+    $display("%s: cells open at%s bytes, 24-byte words from cycles%s", name, fills, starts);
+
+    // Short word first, then full words up to the fill. Leads of more than
+    // one word are taken before the rate words start, so that they do not
+    // queue ahead of them.
+    longest = 0;
+    for (int k = 0; k < 16; k++) begin
+      int lead;
+      lead = (fill[k] - u_scoreboard.packer.open_bytes(1 + 4 * k) + 128) % 128;
+      if (lead % 32 != 0) begin
+        u_ingress.script(1 + 4 * k, lead % 32, 1);
+      end
+      for (int w = 0; w < lead / 32; w++) begin
+        u_ingress.script(1 + 4 * k, 32, 1);
+      end
+      if ((lead + 31) / 32 > longest) begin
+        longest = (lead + 31) / 32;
+      end
+    end
+    if (longest > 1) begin
+      wait_script();
+    end
+    u_scoreboard.restart_header();
+    words = sar_ref_pkg::words_per_cycle(12.5, 24);
+    for (int k = 0; k < 16; k++) begin
+      u_ingress.set_trib(1 + 4 * k, 12.5, 24, 1.0 - (real'(start[k]) - 0.5) * words);
+    end
+    wait_cycles(PHASES_SETTLE);
+
+    // Rate window
+    mark_ready();
+    due_start = 0;
+    for (int k = 0; k < 16; k++) begin
+      due_start += u_ingress.due_words[1 + 4 * k];
+    end
+    bytes_start   = u_ingress.total_bytes;
+    cycle_start   = cycle;
+    backlog_start = u_ingress.backlog();
+    least         = 1 << 30;
+    for (longint c = 0; c < window; c++) begin
+      @(posedge clk);
+      if (window - c <= PHASES_FLOOR_CYCLES && u_ingress.backlog() < least) begin
+        least = u_ingress.backlog();
+      end
+    end
+    due_end = 0;
+    for (int k = 0; k < 16; k++) begin
+      due_end += u_ingress.due_words[1 + 4 * k];
+    end
+    low     = ready_low_since();
+    offered = real'(due_end - due_start) * 24.0 * 8.0 / (real'(cycle - cycle_start) * period_ns);
+    taken   = real'(u_ingress.total_bytes - bytes_start) * 8.0 / (real'(cycle - cycle_start) * period_ns);
+    $display("%s: %0.3f Gb/s offered, %0.3f Gb/s taken over %0d cycles, ing_ready low in %0d", name, offered, taken,
+             cycle - cycle_start, low);
+    $display("%s: backlog %0d words at the start, %0d at the end, at least %0d in the last %0d cycles", name,
+             backlog_start, u_ingress.backlog(), least, PHASES_FLOOR_CYCLES);
+    print_figure({name, "_offered_gbps"}, offered);
+    print_figure({name, "_gbps"}, taken);
+    print_figure({name, "_backlog"}, real'(u_ingress.backlog()));
+    print_figure({name, "_ready_low_cycles"}, real'(low));
+    if (taken < PHASES_RATE_SHARE * offered) begin
+      $display("MISS %s_gbps %0.3f of %0.3f offered", name, taken, offered);
+      fail($sformatf("%s: %0.3f Gb/s taken of %0.3f offered", name, taken, offered));
+      misses++;
+    end
+    if (least > PHASES_FLOOR_LIMIT) begin
+      $display("MISS %s_backlog %0d words waiting through the last %0d cycles", name, least, PHASES_FLOOR_CYCLES);
+      fail($sformatf("%s: at least %0d words waiting in each of the last %0d cycles, %0d at the end", name, least,
+                     PHASES_FLOOR_CYCLES, u_ingress.backlog()));
+      misses++;
+    end
+
+    // Every word taken and every cell started
+    for (int k = 0; k < 16; k++) begin
+      u_ingress.stop_trib(1 + 4 * k);
+    end
+    while (!u_ingress.idle()) begin
+      @(posedge clk);
+    end
+    wait_headers();
+    check_header_cycles(name, 200);
+    wait_cycles(200);
+  endtask
+
+  task automatic run_phases();
+    int     fill [16];
+    int     start [16];
+    int     drawn [$];
+    int     planes [$];
+    int     draws;
+    int     misses;
+    longint window;
+
+    if (!$value$plusargs("rate_cycles=%d", window)) begin
+      window = PHASES_WINDOW;
+    end
+    if (!$value$plusargs("draws=%d", draws)) begin
+      draws = PHASES_DRAWS;
+    end
+    begin_run(60000 + (draws + 1) * (window + PHASES_SETTLE + 2000), 37);
+
+    // Every draw is made before traffic, so that a change of the design's
+    // timing leaves the draws of a seed as they were
+    for (int d = 0; d < draws; d++) begin
+      for (int k = 0; k < 16; k++) begin
+        drawn.push_back(1 + int'($urandom % 7));
+        drawn.push_back(1 + int'($urandom % 17));
+      end
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      add_trib(1 + 4 * k, 12.5, 24, 2, 8);
+      mix[k].play_scale = 1.05;
+    end
+    reg_write(REG_LOSS_TIMEOUT, 32'd1024);
+    program_mix();
+    program_playout(0);
+    for (int e = 0; e < 16; e++) begin
+      planes.push_back((e % 4 == 0) ? 2 : (e % 4 == 1) ? 1 : (e % 4 == 2) ? 3 : 0);
+    end
+    program_tx_calendar(0, planes);
+    enable_mix();
+    for (int p = 0; p < PLANES; p++) begin
+      u_planes.credit_delay[p]  = 17;
+      u_planes.credit_spread[p] = 28;
+    end
+    wait_cycles(20);
+
+    // Phases and first words as reported with the fault, from reset
+    misses = 0;
+    fill  = '{2, 5, 2, 2, 1, 5, 4, 1, 7, 6, 4, 7, 1, 2, 5, 4};
+    start = '{14, 4, 8, 10, 12, 9, 7, 9, 9, 14, 13, 17, 16, 14, 6, 11};
+    phases_draw("phases", fill, start, window, misses);
+
+    // Drawn phases and fills
+    for (int d = 0; d < draws; d++) begin
+      for (int k = 0; k < 16; k++) begin
+        fill[k]  = drawn.pop_front();
+        start[k] = drawn.pop_front();
+      end
+      phases_draw($sformatf("phases_draw%0d", d + 1), fill, start, window, misses);
+    end
+
+    $display("phases: %0d of %0d rate checks missed", misses, 2 * (draws + 1));
+    drain(8000);
+    expect_no_loss();
+    expect_released(10);
+  endtask
+
+  // ==========================================================================
+  // banks: full words of one half sharing t mod 3
+  // ==========================================================================
+
+  localparam longint BANKS_CYCLES = 12000;
+
+  // The 21 tributaries of half 0 with t mod 3 = 2 put their full words of one
+  // position into one assembly bank. All start together at 9.49 Gb/s in full
+  // words on a page of planes 0 to 3 in entries 0 to 3. Fifteen first send a
+  // short word and up to three full words, which staggers their cell ends.
+  // Only the header latency is judged; the rate is reported.
+  task automatic run_banks();
+    int     lead [15][3];
+    int     planes [$];
+    longint cycles;
+    longint start;
+    longint bytes_start;
+    real    offered;
+    real    taken;
+
+    if (!$value$plusargs("rate_cycles=%d", cycles)) begin
+      cycles = BANKS_CYCLES;
+    end
+    begin_run(60000 + cycles, 37);
+    for (int t = 2; t < 64; t += 3) begin
+      add_trib(t, 9.49, 32, 2, 8);
+      mix[mix.size() - 1].play_scale = 1.05;
+    end
+    reg_write(REG_LOSS_TIMEOUT, 32'd1024);
+    program_mix();
+    program_playout(0);
+    planes = '{0, 1, 2, 3};
+    program_tx_calendar(0, planes);
+    enable_mix();
+    for (int p = 0; p < PLANES; p++) begin
+      u_planes.credit_delay[p]  = 17;
+      u_planes.credit_spread[p] = 28;
+    end
+    wait_cycles(20);
+
+    // Leads: tributary, bytes of the short word, full words
+    lead = '{'{8, 11, 0}, '{11, 2, 1}, '{14, 31, 0}, '{17, 5, 3}, '{23, 26, 1}, '{29, 17, 1}, '{32, 26, 3},
+             '{35, 25, 3}, '{38, 8, 1}, '{41, 16, 0}, '{44, 21, 3}, '{47, 8, 2}, '{50, 23, 0}, '{56, 13, 0},
+             '{62, 22, 1}};
+    u_scoreboard.restart_header();
+    mark_ready();
+    foreach (lead[i]) begin
+      u_ingress.script(lead[i][0], lead[i][1], 1);
+      for (int w = 0; w < lead[i][2]; w++) begin
+        u_ingress.script(lead[i][0], 32, 1);
+      end
+    end
+    foreach (mix[i]) begin
+      u_ingress.set_trib(mix[i].trib, mix[i].gbps, 32, 0.999);
+    end
+    wait_cycles(1000);
+    bytes_start = u_ingress.total_bytes;
+    start       = cycle;
+    wait_cycles(cycles);
+    offered = mix_gbps();
+    taken   = real'(u_ingress.total_bytes - bytes_start) * 8.0 / (real'(cycle - start) * period_ns);
+    $display("banks: %0.3f Gb/s offered, %0.3f Gb/s taken over %0d cycles, ing_ready low in %0d, backlog %0d",
+             offered, taken, cycle - start, ready_low_since(), u_ingress.backlog());
+    print_figure("banks_gbps", taken);
+    u_ingress.stop_all();
+    while (!u_ingress.idle()) begin
+      @(posedge clk);
+    end
+    wait_headers();
+    check_header_cycles("banks", 1000);
+    drain(8000);
+    expect_no_loss();
+    expect_released(10);
   endtask
 
   // ==========================================================================
@@ -4431,6 +4701,8 @@ module salina_sar_tb;
       "residue":  run_residue();
       "burst":    run_burst();
       "lockstep": run_lockstep();
+      "phases":   run_phases();
+      "banks":    run_banks();
       "faults":   run_faults();
       "credits":  run_credits();
       "resets":   run_resets();

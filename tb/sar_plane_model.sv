@@ -67,6 +67,7 @@ module sar_plane_model (
   int  skew         [PLANES];
   int  jitter       [PLANES];
   int  credit_delay [PLANES];
+  int  credit_spread [PLANES];
   bit  withhold     [PLANES];
   int  gap_permille [PLANES];
   bit  hold_delivery;
@@ -108,6 +109,7 @@ module sar_plane_model (
       skew[p]         = 0;
       jitter[p]       = 0;
       credit_delay[p] = 20;
+      credit_spread[p] = 0;
       withhold[p]     = 1'b0;
       gap_permille[p] = 0;
       peer_up[p]      = 1'b1;
@@ -189,6 +191,16 @@ module sar_plane_model (
     for (int k = 0; k < count; k++) begin
       tx_credit_due[plane].push_back(last + 2 * (k + 1));
     end
+  endfunction
+
+  // Cycles from a header to its credit pulse. A spread draws each return
+  // from credit_delay to credit_delay + spread; a pulse due behind a later
+  // one in the queue leaves in the cycle after it.
+  function automatic int credit_return(int plane);
+    if (credit_spread[plane] <= 0) begin
+      return credit_delay[plane];
+    end
+    return credit_delay[plane] + int'($urandom % (credit_spread[plane] + 1));
   endfunction
 
   // A cell that never left the block, given straight to a receive plane,
@@ -341,7 +353,7 @@ module sar_plane_model (
           if (withhold[p]) begin
             tx_withheld[p]++;
           end else begin
-            tx_credit_due[p].push_back(cycle + credit_delay[p]);
+            tx_credit_due[p].push_back(cycle + credit_return(p));
           end
         end else if (tx_open[p]) begin
           tx_payload[p][64 * (tx_beats[p] - 1) +: 64] = fab_tx_data[64 * p +: 64];
@@ -390,7 +402,7 @@ module sar_plane_model (
         rx_pulses[p] = -1000000;
       end
       if (withhold[p] == 1'b0 && tx_withheld[p] > 0 && link_model[p]) begin
-        tx_credit_due[p].push_back(cycle + credit_delay[p]);
+        tx_credit_due[p].push_back(cycle + credit_return(p));
         tx_withheld[p]--;
       end
     end
