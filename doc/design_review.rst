@@ -299,6 +299,18 @@ T4    128 ODU0-rate tributaries started     medium    A cell in the dispatch reg
       (salina_sar interface, section 5.4).
       Specification section 1.2 gives no
       bound for this wait.
+T5    Rate row 1 with streams never         high      Five entries on each bank of words 0  Top-level bench runs phases     fixed in the RTL: both runs fail on the RTL before the fix and pass after it, phases at 200.04 Gb/s with no cycle of ing_ready low and banks at 10 cycles (make sim, seed 1). A run of full words to one bank that outlasts the planes' period can still hold words ahead of a finishing word, which specification section 4 lists.
+      32-byte aligned, and 21 tributaries             to 2 in cell_asm and in the packer's  (rate and backlog) and banks
+      of one half whose full words share t            room test (specification section      (header_cycles).
+      mod 3. With three entries on a bank             1.2).
+      of words 0 to 2, the room test held
+      a full word whenever the bank's
+      level and the words for it in S2 to
+      S4 came to three while a cell was
+      queued. Row 1 then lost the rate
+      (199.40 Gb/s of 200.08, backlog
+      growing) and headers reached 12
+      cycles, calendar wait taken out.
 ====  ====================================  ========  ====================================  ==============================  ============================
 
 5. Mutants

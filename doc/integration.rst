@@ -27,7 +27,7 @@ The die is 930.42 x 240.84 um. The regions of the following table are measured f
 ===============  ===============  ======================  ===============================================================
 Region           Origin (um)      Size (um)               Contents
 ===============  ===============  ======================  ===============================================================
-``sar_ingress``  2.16, 125.808    641.358 x 112.86        11 macros in one row against the north edge, ingress logic,
+``sar_ingress``  2.16, 125.808    677.70 x 112.86         11 macros in one row against the north edge, ingress logic,
                                                           transmit planes at the east end
 top channel      0.54, 115.02     full length x 10.8      ``apb_slave``, ``csr``, ``time_base``, both reset synchronizers,
                                                           the clock root, repeaters
@@ -187,7 +187,7 @@ the flat trial of run r31.
 Each partition carries its share of the chip pins with the chip's budget plus the top's wire, as the following table
 gives (salina_sar specification, section 12.6). The fabric pins take revision B's budget in both revisions, because
 revision B leaves the partitions as they are, and ``sar_ingress``'s fabric pins add 205 ps for the top's wire to the
-chip's east edge, 287 um long (the 205 ps were taken for the 339 um of the narrower outline before run r59). The last two columns give the newest slack recorded for each group, setup at SS unless
+chip's east edge, 251 um long (the 205 ps were taken for the 339 um of an older, narrower outline). The last two columns give the newest slack recorded for each group, setup at SS unless
 stated, and the run that made it.
 
 =============================  ===============  =====  ==========  ===========  ==============================  ====

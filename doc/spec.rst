@@ -188,7 +188,7 @@ write data is its oldest buffered entry while the buffer is not empty, and the n
 Buffer                Entries  Reads                               Writes
 ====================  =======  ==================================  ==============================================
 residue store h       2        residue read (S2)                   residue (S4)
-bank 4h to 4h + 2     3        dispatch read (D)                   full word at position 0 to 2 (S4)
+bank 4h to 4h + 2     5        dispatch read (D)                   full word at position 0 to 2 (S4)
 bank 4h + 3           4        residue read (S2), final-word read  residue, or final word while the store is full
                                (D + 1)                             (S4)
 ingress context       4        dispatch read (D)                   header (S3)
@@ -544,7 +544,7 @@ in the following table.
 =========================  =====  ==================================================================================
 Buffer                     Depth  Writes counted, and when the test applies
 =========================  =====  ==================================================================================
-bank of words 0 to 2       3      full words for the bank, while a cell is queued or the word in S2 finishes one,
+bank of words 0 to 2       5      full words for the bank, while a cell is queued or the word in S2 finishes one,
                                   because no dispatch read of s + 1 to s + 3 is possible otherwise
 position-3 bank            4      finishing words of the half, for a finishing word whose final word may find the
                                   store full (the entries in use and the finishing words in S2 to S4 leave no entry
@@ -552,7 +552,17 @@ position-3 bank            4      finishing words of the half, for a finishing w
 ingress context            4      headers and finishing words, for every finishing word
 =========================  =====  ==================================================================================
 
-The depths were chosen in bench builds outside the repository that differ only in them (seed 1). With two entries on
+The depth of a bank of words 0 to 2 was chosen on bench runs phases and banks (seed 1), which play rate row 1 of the
+salina_sar interface (section 3.3) with streams never 32-byte aligned and 21 tributaries of half 0 whose full words
+share t mod 3, in builds outside the repository that differ only in the buffers. With three entries the room test
+held row 1 to 199.40 Gb/s of 200.08 with a growing backlog, and headers reached 12 cycles in run banks. With five
+entries it held no word in either run, nor in 12 drawn runs of the second kind (21 or 22 tributaries, 120 to 199 Gb/s,
+words of 17 to 32 bytes, random leads and phases), whose deepest level was three. A build whose test counted only
+the reads that the planes' hold counts allow held no word there either, but let the level rise to five and held
+words for five cycles in a row in the probe of section 4, so the simpler test is kept. Eight entries with that
+bound took 2,600 um2 of cells more than five and still held words in the probe (6 or 7 cycles, up to five in a row).
+The depths of the other buffers were chosen in older
+builds (seed 1). With two entries on
 the banks of words 0 to 2 the room test held the 16 x 24-byte case of run residue to 193.5 Gb/s of 200 and run
 workload to 199.7, both failing, and three entries hold every rate. Three entries on the position-3 banks also held
 every rate of runs burst, lockstep, residue, workload and b2b. Four are kept because in a run of finishing words whose
@@ -603,8 +613,10 @@ read before the cycle after the last of them, three cycles after it leaves S1, w
 the stall. Its header leaves at the earliest one cycle after the header of the cell ahead. The room tests of the
 assembly banks and the yield can hold a word without such cells ahead of it, and section 4 counts them with the S1
 stalls. The test of a bank of words 0 to 2 acts only when the buffer level, an S4 write that meets a read and the
-words for the bank in S3 and S2 come to three. A run of consecutive tributaries at one position writes each bank every
-third cycle, so at most one of those words is for the bank.
+words for the bank in S3 and S2 come to five. A bank's level rises only in a cycle in which a dispatch read of its
+half meets a write to it, and a plane is read at most once in 17 cycles, so at most four such cycles fall in any 17.
+A run of consecutive tributaries at one position writes each bank every third cycle, so at most one of the words in
+S2 to S4 is for the bank.
 
 Before the room tests a dispatch waited for admission while a buffer that it used was full and a new write came, and a
 yield in S1, three cycles before the write that it held back, could not end a wait whose writes were already in S2 to
@@ -1889,9 +1901,14 @@ The following cases are not excluded by these rules and exceed the limit:
   its header leaves at the earliest k + 8 cycles after that word leaves S1, which is k - 1 cycles after the one cycle
   behind the cell ahead that counts as calendar wait, so a k of 3 or more gives 12 cycles or more.
 * The finishing word, or a word ahead of it in the port, is held for two cycles or more by the hazard, the yield or
-  the room tests of the assembly banks, as by two consecutive dispatches with final words in position-3 rows of the
-  word's half while it would read a residue there, or by a run of full words that hit one bank while its buffer holds
-  writes.
+  the room test of a position-3 bank, as by two consecutive dispatches with final words in position-3 rows of the
+  word's half while it would read a residue there.
+* Words ahead of the finishing word are held for two cycles in all by the room test of a bank of words 0 to 2, in a
+  run of full words to that bank that outlasts the planes' 17-cycle period while every plane takes a cell. A bench
+  probe outside the repository, with the 64 tributaries of half 0 at 3.1 Gb/s in full words and their leads set so
+  that all of them write one bank in the same round, saw 9 held cycles in 12,000, never two in a row, and no header
+  over 10 cycles, because no finishing word was behind the held words. A finishing word that follows two of them
+  closely would be late by two cycles.
 * A skid-buffer wait of the finishing word is followed by an S1 stall of it.
 
 The bench's ``header_cycles`` figure, measured in runs workload and burst, is the check of this rule.
@@ -3314,7 +3331,7 @@ outlines. The regions are given in the following table, with x and y measured fr
 ===============  =====================  ===================  ==================================================
 Region           Origin (um)            Size (um)            Contents
 ===============  =====================  ===================  ==================================================
-``sar_ingress``  2.16, 125.808          641.358 x 112.86     ``ing_port`` at the west end beside the ingress
+``sar_ingress``  2.16, 125.808          677.70 x 112.86      ``ing_port`` at the west end beside the ingress
                                                              client pins, the ten residue and assembly macros in
                                                              one row against the north edge from x = 25 um in
                                                              five mirrored pairs around 20 um pin channels,
@@ -3341,7 +3358,7 @@ The following table gives each level's starting utilization, taken from its synt
 ===============  ==========  ==============  ==============  ===============  ===========
 Level            Cells       Cell area       Macro area      Core             Utilization
 ===============  ==========  ==============  ==============  ===============  ===========
-``sar_ingress``  121,415     17,716 um2      15,922 um2      640.28 x 111.78  47.0%
+``sar_ingress``  135,855     19,626 um2      15,922 um2      676.62 x 111.78  47.0%
 ``sar_egress``   142,031     19,850 um2      24,471 um2      914.22 x 103.14  47.0%
 ===============  ==========  ==============  ==============  ===============  ===========
 
@@ -3440,8 +3457,8 @@ every macro reads under the partition's 10.1 mV.
 The budgets at the partition pins are the port delays of each partition's SDC, held by its own sign-off
 configuration, and are derived here. A partition pin that is joined to a chip pin keeps the chip's budget and adds 10
 ps for the top's short wire. The fabric pins take revision B's budget of 489 ps already, because revision B leaves the
-partitions as they are. ``sar_ingress``'s fabric pins are 287 um from the chip's east edge, and that wire is given
-205 ps, which the 339 um of the narrower outline before run r59 took. ``sar_egress``'s egress client outputs are set from revision B's longest top route, about
+partitions as they are. ``sar_ingress``'s fabric pins are 251 um from the chip's east edge, and that wire is given
+205 ps, which the 339 um of an older, narrower outline took. ``sar_egress``'s egress client outputs are set from revision B's longest top route, about
 200 um around the southwest corner with repeaters and the top's reset gate of ``egr_valid``, which cost about 120 ps
 in run r31. They get 470 + 120 = 590 ps, which leaves 941 - 28 - 590 = 323 ps inside the partition.
 

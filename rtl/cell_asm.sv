@@ -6,7 +6,7 @@ module cell_asm
   import sar_pkg::*;
 #(
   parameter int FINALS   = 12,
-  parameter int DEPTH012 = 3,
+  parameter int DEPTH012 = 5,
   parameter int DEPTH3   = 4,
   parameter int LEVEL_W  = 3
 ) (

@@ -7,7 +7,7 @@ module ing_packer
 #(
   parameter int FINALS      = 12,
   parameter int STORE_DEPTH = 2,
-  parameter int DEPTH012    = 3,
+  parameter int DEPTH012    = 5,
   parameter int DEPTH3      = 4,
   parameter int LEVEL_W     = 3
 ) (

@@ -5,7 +5,7 @@
 # sar_egress sits 12.96 um from the west edge and 10.8 um from the south
 # edge (the top margin), the top channel is 10.8 um tall, and sar_ingress
 # sits 2.16 um from the west edge and 2.172 um from the north edge. sar_egress ends 2.16 um from
-# the east edge, and sar_ingress 287 um short of it, where the top carries
+# the east edge, and sar_ingress 251 um short of it, where the top carries
 # the fabric transmit wires to their pins. Both offsets are multiples of
 # the 10.8 um M9 pitch apart, so that the top's straps continue theirs.
 # Each origin is also a multiple of the 48 nm M4 track pitch, so that the

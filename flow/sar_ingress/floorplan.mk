@@ -2,12 +2,12 @@
 # floorplan.mk    sar_ingress outline, macros, pins and grid
 # ----------------------------------------------------------------------------
 
-# Sized for 47% at synthesis: 17,716 um2 of cells and 15,922 um2 of
-# macros in a core of 640.278 by 111.78 um (414 rows), 47.0%. The height
+# Sized for 47% at synthesis: 19,626 um2 of cells and 15,922 um2 of
+# macros in a core of 676.62 by 111.78 um (414 rows), 47.0%. The height
 # gives the 3,100 nets that cross the macro row 65 um of rows below it
 # (run r40), and two rows of margin keep the outer followpins inside the die.
-export DIE_AREA            = 0 0 641.358 112.86
-export CORE_AREA           = 0.54 0.54 640.818 112.32
+export DIE_AREA            = 0 0 677.70 112.86
+export CORE_AREA           = 0.54 0.54 677.16 112.32
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sar_ingress/macros.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/sar_ingress/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
