@@ -3366,7 +3366,7 @@ The following table gives each level's starting utilization, taken from its synt
 ===============  ==========  ==============  ==============  ===============  ===========
 Level            Cells       Cell area       Macro area      Core             Utilization
 ===============  ==========  ==============  ==============  ===============  ===========
-``sar_ingress``  135,855     19,626 um2      15,922 um2      676.62 x 111.78  47.0%
+``sar_ingress``  137,487     19,691 um2      15,922 um2      676.62 x 111.78  47.1%
 ``sar_egress``   142,031     19,850 um2      24,471 um2      914.22 x 103.14  47.0%
 ===============  ==========  ==============  ==============  ===============  ===========
 

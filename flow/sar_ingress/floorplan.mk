@@ -2,8 +2,8 @@
 # floorplan.mk    sar_ingress outline, macros, pins and grid
 # ----------------------------------------------------------------------------
 
-# Sized for 47% at synthesis: 19,626 um2 of cells and 15,922 um2 of
-# macros in a core of 676.62 by 111.78 um (414 rows), 47.0%. The height
+# Sized for 47% at synthesis: 19,691 um2 of cells and 15,922 um2 of
+# macros in a core of 676.62 by 111.78 um (414 rows), 47.1%. The height
 # gives the 3,100 nets that cross the macro row 65 um of rows below it
 # (run r40), and two rows of margin keep the outer followpins inside the die.
 export DIE_AREA            = 0 0 677.70 112.86
