@@ -85,9 +85,10 @@ registered. S1 takes the word at the end of P unless the word in S1 stalls, and 
 stall. The stall is formed in S1 from the level-1 registers, the S1 registers and the forwarding compares. Neither the
 port's tributary select nor a 128-row select lies on the path from the port flops to the entry clock gates.
 
-S1 holds the word data in two registers written alternately. In every cycle in which the port offers a word, that word
-is written into the register that S1 does not hold through that register's own clock gate, whether it is taken or not.
-The take flips the flop that selects S1's register. The tributary and its copy, the byte count and t mod 3 load with the
+S1 holds the word data and its fill time in two registers each, written alternately. In every cycle in which the port
+offers a word, that word and its time are written into the register that S1 does not hold through that register's own
+clock gate, whether it is taken or not. The take flips the flop that selects S1's register. The held register's time
+is refreshed with ``time_ing`` once, in the word's first S1 cycle, when the port showed it a cycle late. The tributary and its copy, the byte count and t mod 3 load with the
 take as a data enable and have no clock gate. S2's registers load in every cycle in which S1 holds a word, and the
 decision that the word leaves S1 reaches only S2's valid flop. Every stage register is read only under its valid flop,
 so a register loaded for a word that did not advance is never used, and neither the take nor the stall reaches a clock
@@ -228,8 +229,10 @@ room for this word in its S4 cycle and one of the two held-header registers of `
 waits in S1 until the dispatch read of the cell ahead. A second cell is open from its S1 cycle until the dispatch
 read of the cell ahead, and the packer keeps the open flag and the tributary. While it is open its final word is
 parked in the store and its header waits in a held-header register (section 1.2), because the cell ahead still owns
-its entry match and the tributary's context row. That read leaves the pending flag set. The room test is registered
-a cycle ahead from the store flags and the finishing words in S2 to S4, with one entry kept for the word in S1 then,
+its entry match and the tributary's context row. That read leaves the pending flag set. The store's match of the cell ahead is
+made a cycle ahead against the store's next state (``final_valid_next``, with the entry that S4 fills), for the port's
+word and for the word in S1, and ``cell_asm`` sends its entry count from a register, so the S1 stall takes both from
+flops. The room test is registered a cycle ahead from the store count and the finishing words in S2 to S4, with one entry kept for the word in S1 then,
 so that neither final word of the tributary ever goes to its position-3 row and a final word never meets the final
 word of the cell ahead in that row. A tributary therefore holds at most two finished cells and its open one. The
 second cell keeps a finishing word from holding the port's words behind it for the calendar wait of the cell ahead,
@@ -511,9 +514,10 @@ header reaches ``cell_header`` every cycle. The macro then writes one header a c
 dispatch read in the run leaves one more header in the buffer. The packer therefore holds a finishing word in S1 while
 the entries in use, the header in S3 and a finishing word in S2 come to four or more (the context test below), and the
 header slot that the held word leaves empty two cycles later lets the macro write a buffered header. In a run of
-finishing words each dispatch read that meets a header then costs the port one cycle. ``cell_header`` forms the test
-(``ctx_block``) from its valid flags, its S3 header register and the packer's S2 flag, so no tributary compare reaches
-it.
+finishing words each dispatch read that meets a header then costs the port one cycle. ``cell_header`` sends two levels of
+the test from its valid flags and its S3 header register, full (``ctx_full``) and one short of full (``ctx_near``),
+and the packer adds its own S2 finishing flag to the second, so that neither a tributary compare nor the S2 flag makes
+a round trip through ``cell_header``.
 
 At dispatch ``tx_spray`` reads the cell's words 0 to 2 and its header in the cycle after the grant: rows r0 to r2 of
 the three banks 4h + ((w + t) mod 3) and row t of the ingress context. The final word is taken from the store, or read

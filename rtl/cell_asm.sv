@@ -48,9 +48,14 @@ module cell_asm
   input  logic [TRIB_W-1:0]             done_trib,
   output logic [17:0]                   map_rows,
 
-  // Final-word store flags to the packer
+  // Final-word store flags to the packer, with their next state and the
+  // entries loaded in this cycle
   output logic [FINALS-1:0]             final_valid,
   output logic [FINALS*TRIB_W-1:0]      final_tribs,
+  output logic [$clog2(FINALS+1)-1:0]   final_count,
+  output logic [FINALS-1:0]             final_valid_next,
+  output logic [FINALS-1:0]             final_fill,
+  output logic                          final_clear,
 
   // Dispatch read of a whole cell
   input  logic [TRIB_W-1:0]             disp_trib,
@@ -317,11 +322,17 @@ module cell_asm
 
   // An entry read by a dispatch stays taken for two more cycles, because the
   // cell read takes its word three cycles after the read. The packer sees
-  // the same flags, so both agree on the room left.
+  // the same flags, so both agree on the room left. The taken flags and
+  // their count are registered from the next state of the four, because
+  // they reach the packer's stall, and the packer also gets that next state.
   logic [FINALS-1:0]    final_taken;
   logic [FINALS-1:0]    final_pick_q;
+  logic [FINALS-1:0]    stored_next;
+  logic [FINALS-1:0]    parked_next;
+  logic [FINALS-1:0]    pick_next;
+  logic [FINALS-1:0]    taken_next;
+  logic [$clog2(FINALS+1)-1:0] final_count_next;
 
-  assign final_taken    = final_stored | final_pick | final_pick_q | final_parked;
   assign final_room     = (final_taken != '1);
   assign final_in       = full_valid & (full_bank[1:0] == 2'd3) & final_room;
   assign final_new_trib = {full_bank[2], full_row};
@@ -368,23 +379,55 @@ module cell_asm
   // The final word of a second cell is parked until the read of the cell
   // ahead, the only other read of its tributary, so that read does not take
   // it. The entry then joins the stored ones.
+  always_comb begin
+    for (int i = 0; i < FINALS; i++) begin
+      stored_next[i] = (final_stored[i] & ~(disp_go & final_match[i]))
+                     | (final_load[i] & ~full_second & ~(disp_go & final_new_hit))
+                     | (final_load[i] & full_second & disp_go & final_new_same)
+                     | (final_parked[i] & disp_go & final_same[i]);
+      parked_next[i] = (final_parked[i] & ~(disp_go & final_same[i]))
+                     | (final_load[i] & full_second & ~(disp_go & final_new_same));
+      pick_next[i]   = disp_go & (final_match[i] | (final_load[i] & final_new_hit));
+    end
+  end
+
+  assign taken_next = stored_next | parked_next | pick_next | final_pick;
+
+  always_comb begin
+    final_count_next = '0;
+    for (int i = 0; i < FINALS; i++) begin
+      final_count_next = final_count_next + ($clog2(FINALS+1))'(taken_next[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       final_stored <= '0;
       final_parked <= '0;
       final_pick   <= '0;
+      final_taken  <= '0;
+      final_count  <= '0;
     end else begin
-      for (int i = 0; i < FINALS; i++) begin
-        final_stored[i] <= (final_stored[i] & ~(disp_go & final_match[i]))
-                         | (final_load[i] & ~full_second & ~(disp_go & final_new_hit))
-                         | (final_load[i] & full_second & disp_go & final_new_same)
-                         | (final_parked[i] & disp_go & final_same[i]);
-        final_parked[i] <= (final_parked[i] & ~(disp_go & final_same[i]))
-                         | (final_load[i] & full_second & ~(disp_go & final_new_same));
-        final_pick[i]   <= disp_go & (final_match[i] | (final_load[i] & final_new_hit));
-      end
+      final_stored <= stored_next;
+      final_parked <= parked_next;
+      final_pick   <= pick_next;
+      final_taken  <= taken_next;
+      final_count  <= final_count_next;
     end
   end
+
+  // The next state leaves out the reset, whose path from the partition edge
+  // is too long for the packer's compares. A registered copy clears their
+  // results instead.
+  logic               rst_final;
+
+  always_ff @(posedge clk) begin
+    rst_final <= rst;
+  end
+
+  assign final_valid_next = taken_next;
+  assign final_fill       = final_load;
+  assign final_clear      = rst_final;
 
   for (genvar i = 0; i < FINALS; i++) begin : g_final
     logic               entry_clk;

@@ -42,7 +42,8 @@ module cell_header
   // Header read at dispatch
   input  logic                   disp_go,
   input  logic [TRIB_W-1:0]      disp_trib,
-  output logic                   ctx_block,
+  output logic                   ctx_full,
+  output logic                   ctx_near,
   output logic [63:0]            header
 );
 
@@ -488,9 +489,11 @@ module cell_header
 
   // The packer holds a finishing word in stage 1 unless the slots leave
   // room for its header and the two ahead of it, which reach the buffer
-  // first, even if a dispatch read meets each of them
+  // first, even if a dispatch read meets each of them. The packer adds its
+  // own stage 2 word to these two levels, so that the late stage 2 flag does
+  // not make a round trip through this unit.
   logic [SLOT_W-1:0]    slot_count;
-  logic [SLOT_W+1:0]    slot_claim;
+  logic [SLOT_W:0]      slot_claim;
 
   always_comb begin
     slot_count = '0;
@@ -499,8 +502,9 @@ module cell_header
     end
   end
 
-  assign slot_claim = (SLOT_W+2)'(slot_count) + (SLOT_W+2)'(hdr_valid) + (SLOT_W+2)'(done_valid);
-  assign ctx_block  = (slot_claim >= (SLOT_W+2)'(CTX_SLOTS));
+  assign slot_claim = (SLOT_W+1)'(slot_count) + (SLOT_W+1)'(hdr_valid);
+  assign ctx_full   = (slot_claim >= (SLOT_W+1)'(CTX_SLOTS));
+  assign ctx_near   = (slot_claim >= (SLOT_W+1)'(CTX_SLOTS - 1));
 
   // The lowest valid slot is written in any cycle without a read, and a kept
   // header goes to the lowest empty slot, else to the slot being written.

@@ -50,9 +50,14 @@ module ing_packer
   // Final-word store of cell_asm
   input  logic [FINALS-1:0]      final_valid,
   input  logic [FINALS*TRIB_W-1:0] final_tribs,
+  input  logic [$clog2(FINALS+1)-1:0] final_count,
+  input  logic [FINALS-1:0]      final_valid_next,
+  input  logic [FINALS-1:0]      final_fill,
+  input  logic                   final_clear,
 
   // Context buffer, dispatch queue and held headers of cell_header
-  input  logic                   ctx_block,
+  input  logic                   ctx_full,
+  input  logic                   ctx_near,
   input  logic                   queue_busy,
   input  logic                   held_full,
 
@@ -330,7 +335,7 @@ module ing_packer
   assign wait_final    = last & pending_now & ~disp_now & ~second_ok;
   assign wait_row      = full & ~last & ~bank_open[bank];
   assign wait_store    = last & final_block[half];
-  assign wait_context  = last & ctx_block;
+  assign wait_context  = last & (ctx_full | (ctx_near & s2_valid & s2_last));
 
   // Second cell
   // A finishing word of a pending tributary may leave before the read of the
@@ -339,12 +344,31 @@ module ing_packer
   // It needs the final word of the cell ahead in the store and room there
   // for its own, so that neither takes the position-3 row, and a free one of
   // the two held-header registers of cell_header.
+  // The compare is made a cycle ahead against the store's next state, for
+  // the port's word and for the word in stage 1, so that the stall sees one
+  // flop. A word in its first stage 1 cycle was the port's word then.
+  logic [TRIB_W-1:0]      final_trib_next [FINALS];
+  logic                   ahead_new;
+  logic                   ahead_old;
+  logic                   ahead_new_q;
+  logic                   ahead_old_q;
+
   always_comb begin
-    ahead_stored = 1'b0;
+    ahead_new = 1'b0;
+    ahead_old = 1'b0;
     for (int i = 0; i < FINALS; i++) begin
-      ahead_stored = ahead_stored | (final_valid[i] & (final_trib[i] == s1_trib));
+      final_trib_next[i] = final_fill[i] ? s4_trib : final_trib[i];
+      ahead_new = ahead_new | (final_valid_next[i] & (final_trib_next[i] == word_trib));
+      ahead_old = ahead_old | (final_valid_next[i] & (final_trib_next[i] == s1_trib));
     end
   end
+
+  always_ff @(posedge clk) begin
+    ahead_new_q <= ahead_new;
+    ahead_old_q <= ahead_old;
+  end
+
+  assign ahead_stored = ~final_clear & (s1_first ? ahead_new_q : ahead_old_q);
 
   assign second_ok = ~second_open & ~held_full & ahead_stored & second_room;
 
@@ -355,9 +379,7 @@ module ing_packer
   always_comb begin
     int unsigned taken;
     taken = ((s2_valid & s2_last) ? 1 : 0) + ((s3_valid & s3_last) ? 1 : 0) + ((s4_valid & s4_last) ? 1 : 0);
-    for (int i = 0; i < FINALS; i++) begin
-      taken = taken + (final_valid[i] ? 1 : 0);
-    end
+    taken = taken + int'(final_count);
     room_next = (taken + 2 <= FINALS);
   end
 
@@ -404,20 +426,28 @@ module ing_packer
   // position-3 bank of its half is read for a dispatch in that cycle, the
   // write must wait in the store's buffer. Hold this word back if that
   // buffer will still be full then.
+  // The store compare of stage 3 is made a cycle ahead with the tributary
+  // of stage 2, which stage 3 always takes.
   logic                   s3_final_sure;
   logic                   s3_final_own;
   logic                   final_next;
+  logic                   own_next;
+  logic                   own_q;
 
   always_comb begin
-    int unsigned taken;
-    taken        = 0;
-    s3_final_own = 1'b0;
+    own_next = 1'b0;
     for (int i = 0; i < FINALS; i++) begin
-      taken        = taken + (final_valid[i] ? 1 : 0);
-      s3_final_own = s3_final_own | (final_valid[i] & (final_trib[i] == s3_trib));
+      own_next = own_next | (final_valid_next[i] & (final_trib_next[i] == s2_trib));
     end
-    s3_final_sure = (taken + ((s4_valid & s4_last) ? 1 : 0)) < FINALS;
   end
+
+  always_ff @(posedge clk) begin
+    own_q <= own_next;
+  end
+
+  assign s3_final_own = ~final_clear & own_q;
+
+  assign s3_final_sure = (int'(final_count) + ((s4_valid & s4_last) ? 1 : 0)) < FINALS;
 
   always_comb begin
     hazard = 1'b0;
@@ -522,18 +552,51 @@ module ing_packer
     end
   end
 
-  // The port shows the time one cycle late for a word straight from its
-  // flops, so that word takes time_ing in its first stage 1 cycle. The time
-  // then holds while the word waits.
-  always_ff @(posedge clk) begin
-    if (s1_load) begin
-      s1_time      <= word_time;
-      s1_time_late <= word_time_late;
-    end else if (s1_valid) begin
-      s1_time      <= time_now;
-      s1_time_late <= 1'b0;
+  // Fill time
+  // The time has two registers beside the data's and is written on the same
+  // side, so the take reaches none of its flops. The port shows the time
+  // one cycle late for a word straight from its flops, so that word takes
+  // time_ing in its first stage 1 cycle. The time then holds while the word
+  // waits.
+  logic [HDR_TIME_W-1:0]  s1_time_side [2];
+  logic [1:0]             s1_late_side;
+
+  for (genvar k = 0; k < 2; k++) begin : g_s1_time
+    logic                   write;
+    logic                   refresh;
+    logic                   time_clk;
+    logic [HDR_TIME_W-1:0]  value;
+    logic                   late;
+
+    assign write   = word_valid & (s1_side != k[0]);
+    assign refresh = s1_valid & (s1_side == k[0]) & late;
+
+    clock_gate u_time_gate (
+      .clk     (clk),
+      .enable  (write | refresh),
+      .reset   (1'b0),
+      .test_en (scan_en),
+      .gclk    (time_clk)
+    );
+
+    always_ff @(posedge time_clk) begin
+      value <= (s1_side != k[0]) ? word_time : time_ing;
     end
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        late <= word_time_late;
+      end else if (refresh) begin
+        late <= 1'b0;
+      end
+    end
+
+    assign s1_time_side[k] = value;
+    assign s1_late_side[k] = late;
   end
+
+  assign s1_time      = s1_side ? s1_time_side[1] : s1_time_side[0];
+  assign s1_time_late = s1_side ? s1_late_side[1] : s1_late_side[0];
 
   // Hold register of a waiting word. Its home follows the word of the same
   // tributary ahead of it, which moves the residue while this word waits.
@@ -909,7 +972,7 @@ module ing_packer
   logic [FINALS-1:0]      final_match;
   logic                   store_only;
 
-  assign final_room = (final_valid != '1);
+  assign final_room = (final_count != ($clog2(FINALS+1))'(FINALS));
 
   always_comb begin
     for (int i = 0; i < FINALS; i++) begin
@@ -1004,9 +1067,7 @@ module ing_packer
   always_comb begin
     int unsigned taken;
     taken = ((s2_valid & s2_last) ? 1 : 0) + ((s3_valid & s3_last) ? 1 : 0) + ((s4_valid & s4_last) ? 1 : 0);
-    for (int i = 0; i < FINALS; i++) begin
-      taken = taken + (final_valid[i] ? 1 : 0);
-    end
+    taken = taken + int'(final_count);
     final_sure = (taken + 1 <= FINALS);
   end
 
@@ -1083,20 +1144,22 @@ module ing_packer
       ce    = 1'b0;
       we    = 1'b0;
       addr  = s2_trib[5:0];
-      wdata = residue_out;
       if (store_read[h]) begin
         ce = 1'b1;
       end else if (store_busy[h]) begin
         ce    = 1'b1;
         we    = 1'b1;
         addr  = row0;
-        wdata = data0;
       end else if (new_write) begin
         ce   = 1'b1;
         we   = 1'b1;
         addr = s4_trib[5:0];
       end
     end
+
+    // The macro ignores the write data in a read cycle, so the data select
+    // leaves out the read, which comes late from stage 2
+    assign wdata = store_busy[h] ? data0 : residue_out;
 
     assign count_next = count + {1'b0, push} - {1'b0, pop};
 

@@ -81,13 +81,19 @@ module ing_port
 
   logic [1:0]             count;
   logic [1:0]             count_next;
+  logic [1:0]             count_take;
+  logic [1:0]             count_keep;
   logic                   push;
-  logic                   pop;
+  logic                   push_take;
 
-  // A word taken straight from the port flops does not go through the buffer
-  assign pop        = (count != 2'd0) & word_take;
-  assign push       = port_valid & ~((count == 2'd0) & word_take);
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  // A word taken straight from the port flops does not go through the
+  // buffer. The state after a take and after none is formed from flops, and
+  // the late take only selects between them.
+  assign push_take  = port_valid & (count != 2'd0);
+  assign count_take = (count == 2'd0) ? 2'd0 : count + {1'b0, port_valid} - 2'd1;
+  assign count_keep = count + {1'b0, port_valid};
+  assign count_next = word_take ? count_take : count_keep;
+  assign push       = word_take ? push_take : port_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,11 +112,15 @@ module ing_port
   // are full (see Ready), so a write never meets a live entry.
   logic [2:0]             write_sel;
   logic [2:0]             read_sel;
-  logic [2:0]             read_next;
+  logic [2:0]             read_take;
+  logic [2:0]             head_take;
+  logic [2:0]             head_keep;
   logic [2:0]             head_sel;
   logic [2:0]             written;
 
-  assign read_next = pop ? {read_sel[1:0], read_sel[2]} : read_sel;
+  assign read_take = (count != 2'd0) ? {read_sel[1:0], read_sel[2]} : read_sel;
+  assign head_take = read_take & {3{count_take != 2'd0}};
+  assign head_keep = read_sel & {3{count_keep != 2'd0}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,8 +132,8 @@ module ing_port
       if (push) begin
         write_sel <= {write_sel[1:0], write_sel[2]};
       end
-      read_sel <= read_next;
-      head_sel <= read_next & {3{count_next != 2'd0}};
+      read_sel <= word_take ? read_take : read_sel;
+      head_sel <= word_take ? head_take : head_keep;
       written  <= write_sel & {3{port_valid}};
     end
   end
@@ -193,7 +203,7 @@ module ing_port
     if (rst) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= (count_next != 2'd0);
+      head_valid <= word_take ? (count_take != 2'd0) : (count_keep != 2'd0);
     end
   end
 

@@ -106,6 +106,10 @@ module sar_ingress
   logic [17:0]            map_rows;
   logic [FINAL_WORDS-1:0] final_valid;
   logic [FINAL_WORDS*TRIB_W-1:0] final_tribs;
+  logic [$clog2(FINAL_WORDS+1)-1:0] final_count;
+  logic [FINAL_WORDS-1:0] final_valid_next;
+  logic [FINAL_WORDS-1:0] final_fill;
+  logic                   final_clear;
 
   logic                   queue_busy;
   logic                   head_push;
@@ -116,7 +120,8 @@ module sar_ingress
   logic [17:0]            disp_rows;
   logic [1:0]             disp_rot;
   logic                   disp_go;
-  logic                   ctx_block;
+  logic                   ctx_full;
+  logic                   ctx_near;
   logic [63:0]            header;
   logic [CELL_WORDS*WORD_W-1:0] cell_data;
 
@@ -175,7 +180,12 @@ module sar_ingress
     .alloc_row       (alloc_row),
     .final_valid     (final_valid),
     .final_tribs     (final_tribs),
-    .ctx_block       (ctx_block),
+    .final_count     (final_count),
+    .final_valid_next (final_valid_next),
+    .final_fill      (final_fill),
+    .final_clear     (final_clear),
+    .ctx_full        (ctx_full),
+    .ctx_near        (ctx_near),
     .queue_busy      (queue_busy),
     .held_full       (held_full),
     .disp_go         (disp_go),
@@ -234,6 +244,10 @@ module sar_ingress
     .map_rows       (map_rows),
     .final_valid    (final_valid),
     .final_tribs    (final_tribs),
+    .final_count    (final_count),
+    .final_valid_next (final_valid_next),
+    .final_fill     (final_fill),
+    .final_clear    (final_clear),
     .disp_trib      (disp_trib),
     .disp_rows      (disp_rows),
     .disp_rot       (disp_rot),
@@ -268,7 +282,8 @@ module sar_ingress
     .head_fill_entry (head_fill_entry),
     .disp_go         (disp_go),
     .disp_trib       (disp_trib),
-    .ctx_block       (ctx_block),
+    .ctx_full        (ctx_full),
+    .ctx_near        (ctx_near),
     .header          (header)
   );
 

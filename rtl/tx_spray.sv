@@ -349,6 +349,7 @@ module tx_spray
   end
 
   for (genvar p = 0; p < PLANES; p++) begin : g_plane
+    logic                read_here;
     logic                load;
     logic                cell_clk;
     logic                final_clk;
@@ -364,7 +365,8 @@ module tx_spray
     logic [BEAT_W-1:0]   out_data;
     logic [BEAT_W-1:0]   first_data;
 
-    assign load = read_valid & (read_plane == 2'(p)) & link_up[p];
+    assign read_here = read_valid & (read_plane == 2'(p));
+    assign load      = read_here & link_up[p];
 
     // Header and rotation in the cycle after the read, the cell a cycle later,
     // when cell_asm has registered it at the macros
@@ -448,20 +450,21 @@ module tx_spray
       end
     end
 
-    // The gate leaves out link_up, which comes late from the pin. A read for a
-    // plane whose link is down then loads a beat that is sent with valid low.
+    // The gate and the data select leave out link_up, which comes late from
+    // the pin. A read for a plane whose link is down then loads its header
+    // beat, which is sent with valid low.
     logic                beat_clk;
 
     clock_gate u_beat_gate (
       .clk     (clk),
-      .enable  ((read_valid & (read_plane == 2'(p))) | (beat != 5'd0)),
+      .enable  (read_here | (beat != 5'd0)),
       .reset   (1'b0),
       .test_en (scan_en),
       .gclk    (beat_clk)
     );
 
     always_ff @(posedge beat_clk) begin
-      if (load) begin
+      if (read_here) begin
         out_data <= header;
       end else if (out_sof) begin
         out_data <= first_data;
