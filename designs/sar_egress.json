@@ -93,8 +93,6 @@
       "+test=workload +seed=1",
       "+test=b2b +seed=1",
       "+test=residue +seed=1",
-      "+test=phases +seed=1",
-      "+test=banks +seed=1",
       "+test=burst +seed=1",
       "+test=lockstep +seed=1",
       "+test=faults +seed=1",

@@ -1767,6 +1767,18 @@ finds the case in no other run, and the other runs pass. The phase does not catc
 never selects. On the unmodified RTL with the phase, ``make sim`` passes all twelve runs, and run window fails as its
 listed miss. Sign-off's mutant check was not rerun.
 
+The top's draw on f568c6f (CI trial of run r61) caught 29 of 30 of the whole draw and 16 of 20 of the control draw.
+Survivors 95, 100 and 101 are those of the table above. Two are new, and neither has a test yet:
+
+* 18, bit 22 of the reset constant of ``u_pool.west_q``'s first 32-bit slice inverted (``pool.sv`` line 472). The
+  register leaves reset with that bit set and is read only under the held flags of a bank read, which reset clears,
+  and every read loads the register first, so by reasoning the bit never reaches a port. Not proved.
+* 102, the packer's compare of a waiting S1 word against the final-word store's next state stuck at 0
+  (``ing_packer.sv`` line 362). A finishing word that waited in S1 for another reason then never sees the final word
+  of the cell ahead in the store, so it waits for that cell's dispatch instead of becoming a second cell. This is
+  timing only, and a run that makes such a word wait and compares its header time with the second-cell rule would
+  catch it. No such run exists.
+
 13. Revision 3 placements and clock trees
 =========================================
 

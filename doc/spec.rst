@@ -3365,13 +3365,13 @@ top margin       0, 0                   12.96 along the      egress client wires
                                         along the south      port flops
 ===============  =====================  ===================  ==================================================
 
-The following table gives each level's starting utilization, taken from its synthesis.
+The following table gives each level's starting utilization, taken from its synthesis in run r61.
 
 ===============  ==========  ==============  ==============  ===============  ===========
 Level            Cells       Cell area       Macro area      Core             Utilization
 ===============  ==========  ==============  ==============  ===============  ===========
-``sar_ingress``  137,487     19,691 um2      15,922 um2      676.62 x 111.78  47.1%
-``sar_egress``   142,031     19,850 um2      24,471 um2      914.22 x 103.14  47.0%
+``sar_ingress``  135,452     19,630 um2      15,922 um2      676.62 x 111.78  47.0%
+``sar_egress``   144,912     20,242 um2      24,471 um2      914.22 x 103.14  47.4%
 ===============  ==========  ==============  ==============  ===============  ===========
 
 ``sar_ingress`` is as tall as the nets that cross its macro row need. About 3,100 nets cross the row, because the

@@ -6,7 +6,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 BENCH_DIR      ?= build/bench
 BENCH_JOBS     ?= 2
 BENCH_PERIOD   ?= 0.941
-BENCH_RUNS     ?= workload b2b residue phases banks burst lockstep faults credits resets playout protocol aborts limits
+BENCH_RUNS     ?= workload b2b residue burst lockstep faults credits resets playout protocol aborts limits
 BENCH_MISSES   ?= window
 
 BENCH_PACKAGES  = rtl/sar_pkg.sv model/sar_ref_pkg.sv tb/sar_tb_pkg.sv

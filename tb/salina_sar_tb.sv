@@ -4675,6 +4675,18 @@ module salina_sar_tb;
   // cuts, relock and falls, each from a reset of its own. The end-of-run
   // checks are made before each reset, which clears the block's counters and
   // the scoreboard.
+  // Sign-off takes at most 12 runs, so the rate rows of interface section 3.3
+  // that residue does not play run after it
+  task automatic run_residue_rows();
+    run_residue();
+    final_checks();
+    $display("run phases from cycle %0d", cycle);
+    run_phases();
+    final_checks();
+    $display("run banks from cycle %0d", cycle);
+    run_banks();
+  endtask
+
   task automatic run_aborts_and_cuts();
     run_aborts();
     final_checks();
@@ -4698,7 +4710,7 @@ module salina_sar_tb;
     case (test_name)
       "workload": run_workload();
       "b2b":      run_b2b();
-      "residue":  run_residue();
+      "residue":  run_residue_rows();
       "burst":    run_burst();
       "lockstep": run_lockstep();
       "phases":   run_phases();
