@@ -146,3 +146,11 @@ r59-place-ingress-queue,9ed7fed,detailed placement of sar_ingress at 3 threads w
 r59-place-ingress,03eb372,detailed placement of sar_ingress at 5 threads in the 640.28 um core (before -369.5),-90,-6214,-5.9,,,,r59_dispatch_and_arrival_paths.rst
 r59-cts-ingress,03eb372,tree of sar_ingress on its clock trunk with repair (8476 hold buffers RSZ-0064; SS hold -5.6; core skew 62.1 SS and 55.6 FF),-142,-22645,-17.9,,,,r59_dispatch_and_arrival_paths.rst
 r59-grt-egress,a7b84ad,global route of sar_egress (50 overflow passes; before repair -269.8; setup round at its 30-minute bound; hold step from -44.3 not ended when recorded),-76,,,9,,,r59_dispatch_and_arrival_paths.rst
+r61-place-egress,6e3cbb6,detailed placement of sar_egress at 7 threads (plane state for every header; pool group registers with local resets; before -310.3),-50,-109,-8.2,,,,r61_row_buffers_and_stall_inputs.rst
+r61-cts-egress,6e3cbb6,tree of sar_egress on its clock trunk with repair (balance 676.5 to 738.5; FF hold +6.5),-61,-973,13.6,,,,r61_row_buffers_and_stall_inputs.rst
+r61-grt-egress,6e3cbb6,global route of sar_egress (50 overflow passes; -164.7 before repair; setup round at its 30-minute bound; 666 hold buffers; FF setup -205.2 on u_pool.east_q),-443,-2385,9.5,7,,,r61_row_buffers_and_stall_inputs.rst
+r61-place-ingress-d5,c09bb0c,detailed placement of sar_ingress at 7 threads in the 676.62 um core with five-entry row buffers (before -516.0; packer S1 at x = 563 um),-208,-82919,-10.7,,,19691,r61_row_buffers_and_stall_inputs.rst
+r61-cts-ingress-d5,c09bb0c,tree of sar_ingress with repair (global route stopped at its start),-276,-199727,-23.9,,,,r61_row_buffers_and_stall_inputs.rst
+r61-anchors,c09bb0c,scratch global placement of sar_ingress with 304 packer control flops held FIRM at x = 45 and at x = 290 um (both stopped during repair),-826,,,,,,r61_row_buffers_and_stall_inputs.rst
+r61-place-ingress,f568c6f,detailed placement of sar_ingress at 7 threads with the S1 stall inputs from flops (before -615.3),-263,-104311,-8.9,,,19630,r61_row_buffers_and_stall_inputs.rst
+r61-cts-ingress,f568c6f,tree of sar_ingress with repair (balance 587.4 to 651.1),-312,-200986,-42.9,,,,r61_row_buffers_and_stall_inputs.rst
