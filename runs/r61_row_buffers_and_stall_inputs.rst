@@ -98,8 +98,11 @@ A scratch placement of 0577287 at 4 threads read -248.4 ps (TNS -41.7 ns)
 and its tree -309.1 ps (TNS -97.0 ns), with S1 at x = 510 um and the port
 at x = 46 um. The mends halve the TNS in that like-for-like pair, but the
 worst slack is set by where the placer puts S1, which no run has yet
-controlled. The global route of f568c6f was running when this record was
-written.
+controlled. A scratch placement of f568c6f in the old 640.28 um outline
+(4 threads, outside the floorplan check's utilization) read -270.4 ps (TNS
+-98.7 ns) with S1 at x = 522 um and the port's select at 33 um, so the
+wider outline is not what moves the packer. The global route of f568c6f
+was running when this record was written.
 
 3 ``sar_egress``
 ----------------

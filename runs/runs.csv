@@ -154,3 +154,4 @@ r61-cts-ingress-d5,c09bb0c,tree of sar_ingress with repair (global route stopped
 r61-anchors,c09bb0c,scratch global placement of sar_ingress with 304 packer control flops held FIRM at x = 45 and at x = 290 um (both stopped during repair),-826,,,,,,r61_row_buffers_and_stall_inputs.rst
 r61-place-ingress,f568c6f,detailed placement of sar_ingress at 7 threads with the S1 stall inputs from flops (before -615.3),-263,-104311,-8.9,,,19630,r61_row_buffers_and_stall_inputs.rst
 r61-cts-ingress,f568c6f,tree of sar_ingress with repair (balance 587.4 to 651.1),-312,-200986,-42.9,,,,r61_row_buffers_and_stall_inputs.rst
+r61-place-ingress-640,f568c6f,scratch detailed placement of sar_ingress at 4 threads in the old 640.28 um core (before -493.5; packer S1 at x = 522 um),-270,-98708,-7.9,,,19630,r61_row_buffers_and_stall_inputs.rst

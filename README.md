@@ -102,11 +102,11 @@ bench` with seed 1 on a clean clone.
 | R6 playout | ODU4 and ODU0 at their NCO rates | ODU4 +185.0 ppm, largest gap 10 cycles; ODU0 +2,892 ppm, largest gap 262 cycles; rows 2 and 105 at +1,210 and +874 ppm; each within the bench's tolerance of at least 1,000 ppm plus the window's quantization | sign-off bench of the top, r57, 2ce4d0c |
 | S3 lockstep | 128 x 1.5625 Gb/s sustained | 200.03 Gb/s in lockstep, 200.16 unaligned | sign-off bench of the top, r59, 8fc0b32 |
 | scan chains | 16 on clk, 1 on apb_pclk | chains 0 to 7 in `sar_ingress` and 8 to 15 in `sar_egress`, 8 a partition of equal count in bands that start and end beside their pins (r37); the tree stage stitches each partition chain again by clock gate and leaf, which on `sar_ingress` leaves 412 scan inputs failing hold at SS before repair (4,649 in placement order) and none after, and its 8 chains shift in simulation (r54); `sar_egress`'s chains have not been simulated; the top's 773 clk flops continue chain 15 and its 89 apb_pclk flops form chain 16 (r35) | r54, 4059ed9; r37, a8e60a9; r35, 855b4a7 |
-| bench run time | all runs, under 40 s in all | 118 s by sign-off's count of the top's runs in the CI trial of f568c6f, beside two layout runs on the machine; not met, mostly because every table row's clock gate is a clock domain of its own under Verilator (r29), and runs aborts and residue each run several sequences | CI trial of f568c6f, r61; r29 |
+| bench run time | all runs, under 40 s in all | 118 s by sign-off's count of the top's runs in the CI trial of f568c6f, beside two layout runs on the machine, and 186.6 s in that of 1e59be3 beside three; not met, mostly because every table row's clock gate is a clock domain of its own under Verilator (r29), and runs aborts and residue each run several sequences | CI trials of f568c6f and 1e59be3, r61; r29 |
 | four-state reset check | no control output unknown | scripts/xcheck.sh passes | CI |
 | protocol models | every run passes within 5 minutes, every wrong variant fails | not rerun on revision 3, whose units keep revision 2's function; `make model` passed its 13 runs on 126f9ad | 126f9ad |
-| coverage | 90% of lines and of branches | 99.70% of lines, 99.17% of branches, sign-off's coverage check of the top | CI trial of f568c6f, r61 |
-| mutants | 85% of 30 caught, 70% of 20 in control logic | the top's draw in the CI trial of f568c6f: 29 of 30 (96.7%) and 16 of 20 in control logic (80%); survivors 18 (a reset constant bit of `pool`'s west group register), 95 (`cell_asm`'s final-word read half), 100 (`pool`'s bank gate reset copy), 101 (`pool_write`'s re-lock term) and 102 (the packer's store compare of a waiting S1 word) have no test yet and are listed in the design review, section 12; the partitions' own draws on ed9f6a3: `sar_ingress` 29 of 30 and 18 of 20 (met), `sar_egress` 24 of 30 (80%, not met) and 20 of 20; run protocol has since gained tests that catch four of its six survivors when applied by hand, and the draw has not been run again (signoff/pending) | CI trial of f568c6f, r61; ed9f6a3, r59 |
+| coverage | 90% of lines and of branches | 99.70% of lines, 99.17% of branches, sign-off's coverage check of the top | CI trials of f568c6f and 1e59be3, r61 |
+| mutants | 85% of 30 caught, 70% of 20 in control logic | the top's draw in the CI trials of f568c6f and 1e59be3: 29 of 30 (96.7%) and 16 of 20 in control logic (80%); survivors 18 (a reset constant bit of `pool`'s west group register), 95 (`cell_asm`'s final-word read half), 100 (`pool`'s bank gate reset copy), 101 (`pool_write`'s re-lock term) and 102 (the packer's store compare of a waiting S1 word) have no test yet and are listed in the design review, section 12; the partitions' own draws on ed9f6a3: `sar_ingress` 29 of 30 and 18 of 20 (met), `sar_egress` 24 of 30 (80%, not met) and 20 of 20; run protocol has since gained tests that catch four of its six survivors when applied by hand, and the draw has not been run again (signoff/pending) | CI trial of f568c6f, r61; ed9f6a3, r59 |
 | hierarchy equivalence | revision 3 equal to revision 2 | proved at the top ports, 227,252 points | r33, 0a69541 |
 | revision B ECO | at most 4% of cells added or moved | on the top routed on the partitions' placed views, 280 repeaters on the egress port nets, 4 on the gate's inputs and one gate moved, 0.105% of the three levels' 270,261 cells, met (r56); its port slack is in the revision B row above; the ECO's detailed route had not ended when recorded, and sign-off's frozen and equivalence checks have not judged it | r56, aa36df0 |
 
